@@ -1,0 +1,512 @@
+Interface specification
+=======================
+
+This page defines what is seen at the ports and registers of the NoC segment
+and of its two partitions, the router (``noc_router``) and the memory partition
+(``noc_mem``). A testbench must be able to check the block from this page alone.
+Formats are also written out in ``rtl/noc_pkg.sv``, which is the authority for
+bit positions.
+
+Nodes and traffic
+-----------------
+
+Every endpoint of the network is a node with a 6-bit number
+``{segment[2:0], local[2:0]}``. Local numbers 0 to 3 are the fabric ports of
+routers 0 to 3, and local number 4 is the memory partition. Local numbers 5 to 7
+are not used. A segment knows its own number from the ``seg_id`` strap.
+
+Fabric ports issue requests (reads and writes of 64-byte lines) to memory nodes,
+in this segment or another one, and receive the responses. The memory partition
+answers requests. Configuration packets enter at the segment's west and east
+links and are written into the registers of the addressed partition.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Reset
+     - Logic
+   * - ``noc_clk``
+     - 1.0 ns
+     - ``noc_rst_n``
+     - routers, links, the memory partition's front end, configuration, top pipelines
+   * - ``fab_clk``
+     - 2.0 ns
+     - ``fab_rst_n``
+     - fabric side of each router's adapter, the top's fabric register slices
+   * - ``mc_clk``
+     - 1.25 ns
+     - ``mc_rst_n``
+     - controller side of the memory partition
+
+The clocks are asynchronous to each other. Each reset is active low and may be
+asserted at any time. It is synchronized by two flops in every partition that
+uses it, so the logic enters and leaves reset two or three cycles of its own
+clock after the pin changes. A reset must be held low for at least 8 cycles of
+its clock. While the logic behind a port is in reset, that port accepts no
+transfer: ready and valid outputs are low, and a link receiver drives its ``up``
+and credit outputs low.
+
+Link channels
+-------------
+
+A link is a pair of channels, one in each direction. ``rx`` flows into the block
+and ``tx`` flows out of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Direction on an rx channel
+     - Meaning
+   * - ``valid``
+     - in
+     - a flit is on ``flit`` this cycle
+   * - ``flit[143:0]``
+     - in
+     - the flit, with its VC in bits 143:142
+   * - ``credit[NUM_VCS-1:0]``
+     - out
+     - one pulse returns one buffer entry of that VC
+   * - ``up``
+     - out
+     - high while the receiver is out of reset
+
+A sender keeps one credit counter for each VC. After reset, and whenever the
+receiver's ``up`` rises, every counter is loaded with the receiver's depth,
+``64 / NUM_VCS`` flits (16 with four VCs). A flit may be sent on VC ``v`` only
+while its counter is above zero. Sending decrements the counter and each credit
+pulse increments it. The receiver returns a credit when the flit leaves its
+buffer, or at once when it drops the flit.
+
+While ``up`` is low, the sender treats the output as fenced (see below) and sends
+nothing. A receiver whose own transmit side sees the neighbour's ``up`` low takes
+the neighbour as down, and closes every packet that it has open from that
+neighbour with a poisoned tail.
+
+Flits and packets
+-----------------
+
+.. list-table:: Flit
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 143:142
+     - VC
+   * - 141
+     - head
+   * - 140
+     - tail
+   * - 139
+     - poison (only on a tail)
+   * - 138:128
+     - zero
+   * - 127:0
+     - payload: header fields in a head flit, 16 data bytes in a data flit
+
+.. list-table:: Head flit payload
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Use
+   * - 127:122
+     - dest
+     - destination node
+   * - 121:116
+     - src
+     - source node
+   * - 115:113
+     - opcode
+     - 0 read request, 1 write request, 2 read response, 3 write acknowledgement,
+       4 configuration write
+   * - 112:111
+     - status
+     - responses: 0 OKAY, 2 SLVERR, 3 DECERR
+   * - 110:98
+     - tag
+     - chosen by the requester, returned unchanged in the response
+   * - 97:64
+     - line address
+     - byte address bits 39:6
+   * - 63:0
+     - strobe
+     - write request: one bit per byte of the line
+
+A configuration packet uses bits 75:64 of the head as the register address and
+bits 31:0 as the data.
+
+.. list-table:: Packets
+   :header-rows: 1
+
+   * - Packet
+     - Flits
+     - Class
+   * - read request
+     - head (with tail set)
+     - request
+   * - write request
+     - head, 4 data flits
+     - request
+   * - read response
+     - head, 4 data flits
+     - response
+   * - write acknowledgement
+     - head (with tail set)
+     - response
+   * - configuration write
+     - head (with tail set)
+     - request
+
+Data flit ``k`` (k = 0 to 3) carries bytes ``16k`` to ``16k+15`` of the line,
+byte ``16k+i`` in payload bits ``8i+7:8i``. A read response always has four data
+flits. Its data is zero when its status is not OKAY.
+
+A packet that is cut short is closed by a poisoned tail: a flit with tail and
+poison set and head clear, on the packet's VC. Its destination drops the packet.
+A poisoned read or write request is answered with an SLVERR response. A poisoned
+read response is returned to the AXI master with SLVERR.
+
+Virtual channels and routing
+----------------------------
+
+Requests and responses never share a VC. The lower ``NUM_VCS / 2`` VCs (rounded
+down) carry requests and the rest carry responses. With four VCs, VCs 0 and 1 carry
+requests and VCs 2 and 3 responses. The source picks a packet's VC from its class
+and its destination: when both VCs of the class are enabled, the VC is the class's
+first VC plus bit 0 of ``dest``; when one is enabled, that one; when none, the
+class's first VC. The VC never changes along the path, so every packet from one
+source to one destination takes one VC and one path and arrives in order.
+
+Each router has a route table of 64 entries, indexed by ``dest``, that gives the
+output port: 0 outer, 1 inner, 2 fabric, 3 memory. After reset the table routes
+minimally for the straps. Westward means the outer port for routers 0 and 1 and
+the inner port for routers 2 and 3, and eastward the reverse.
+
+.. list-table:: Route table after reset
+   :header-rows: 1
+
+   * - Destination
+     - Port
+   * - another segment with a lower number
+     - westward
+   * - another segment with a higher number
+     - eastward
+   * - this segment, local = ``router_id``
+     - fabric
+   * - this segment, local 4
+     - memory
+   * - this segment, local 0 to 3 below ``router_id``
+     - westward
+   * - this segment, local 0 to 3 above ``router_id``
+     - eastward
+   * - this segment, local 5 to 7
+     - fabric
+
+Configuration packets are never routed by the table. A router passes a
+configuration packet from its outer input to its inner output and from its inner
+input to its outer output. One that reaches a fabric or memory input is dropped.
+
+Router
+------
+
+A router has four inputs and four outputs: outer, inner, fabric and memory. Each
+output VC belongs to one packet from its head to its tail, so packets never
+interleave on a VC. Each output grants one input a cycle by round robin, and each
+input offers one VC a cycle. An input may switch to the same port it came from.
+
+Latency and throughput:
+
+* A flit that arrives at an idle router on a link or memory input pin in cycle
+  ``t`` leaves the output pin in cycle ``t + 5``. The limit is 6.
+* One VC can stream one flit per cycle on every output. With traffic in which no
+  two inputs want one output, the router passes four flits per cycle.
+
+A link or memory input whose VC receives a head while a packet is still open on
+that VC closes the open packet with a poisoned tail and takes the head as a new
+packet.
+
+Fences
+~~~~~~
+
+Each port can be fenced by the ``FENCE`` register. A fence takes effect at once.
+
+* A fenced input accepts every flit, drops it and returns its credit. If it had
+  forwarded the head of a packet whose tail had not yet arrived, it sends a
+  poisoned tail in place of the rest.
+* A fenced output drops the rest of an open packet and every flit switched to it.
+  The flits' credits are returned to their inputs as if they had been sent.
+* A link output fences itself while its receiver's ``up`` is low, and when a flit
+  has waited for a credit longer than ``CREDIT_TIMEOUT``. A time-out fence holds
+  until the receiver's ``up`` falls and rises again.
+
+Configuration bus
+~~~~~~~~~~~~~~~~~
+
+Each partition takes register writes on ``cfg_valid``, ``cfg_addr[11:0]`` and
+``cfg_data[31:0]`` (``noc_clk``). A write takes one cycle and is never refused.
+Configuration registers are on the free-running clock and work with every clock
+gate off. A route table, VC enable or address map change takes effect for packets
+whose head arrives after the write. A fence takes effect in the cycle after the
+write.
+
+.. list-table:: Router registers
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Bits
+     - Reset
+     - Meaning
+   * - 0x000 + n
+     - ``ROUTE[n]``
+     - 1:0
+     - as the table above
+     - output port for destination node n (n = 0 to 63)
+   * - 0x040
+     - ``VC_ENABLE``
+     - NUM_VCS-1:0
+     - all ones
+     - VCs that the fabric port may use for its requests
+   * - 0x041
+     - ``FENCE``
+     - 3:0
+     - 0
+     - fence outer, inner, fabric, memory (bits 0 to 3)
+   * - 0x042
+     - ``CREDIT_TIMEOUT``
+     - 15:0
+     - 0 (off)
+     - a link output fences itself after waiting between ``16N`` and ``16N + 16``
+       cycles for a credit
+   * - 0x043
+     - ``FAB_TIMEOUT``
+     - 15:0
+     - 0 (off)
+     - a fabric request with no response after between ``256N`` and ``256N + 512``
+       ``noc_clk`` cycles is answered with SLVERR
+   * - 0x080 + 4r
+     - ``MAP_BASE[r]``
+     - 27:0
+     - 0
+     - region r base, address bits 39:12
+   * - 0x081 + 4r
+     - ``MAP_MASK[r]``
+     - 27:0
+     - 0
+     - region r mask, address bits 39:12
+   * - 0x082 + 4r
+     - ``MAP_TARGET[r]``
+     - 31, 5:0
+     - region 0: enabled, ``{seg_id, 4}``; others disabled
+     - bit 31 enables region r, bits 5:0 give its destination node
+
+Writes to addresses not listed are ignored. Bits not listed are ignored.
+
+Fabric port
+-----------
+
+Each router has an AXI4 slave port with 256-bit data and 4-bit IDs on
+``fab_clk``. The top registers every channel of it in a full register slice.
+
+Bursts must be INCR with ``AxSIZE`` 5 (32 bytes). A burst of another type or size
+is answered with SLVERR for every beat (write beats are accepted and dropped). The
+low five address bits are ignored, and the strobes select the bytes written.
+Bursts must not cross a 4 KB boundary, as AXI requires.
+
+The address map has eight regions. The first enabled region for which
+``(addr[39:12] & MASK) == (BASE & MASK)`` gives the destination node. A burst
+that matches no region is answered by the adapter itself with DECERR. The map is
+looked up once for each burst.
+
+A burst is split into one packet for each 64-byte line that it touches. A read
+packet reads the whole line, and the adapter returns only the beats the burst
+asked for. A write packet carries the whole line with strobes, which are zero for
+the bytes that the burst does not write. The response of every beat of a read
+carries the status of its packet. A write's BRESP is the highest status code of
+its packets (DECERR over SLVERR over OKAY).
+
+Order:
+
+* Responses with one ID are returned in the order of their requests. The adapter
+  holds a burst whose ID has transactions outstanding to another destination
+  until those have completed. DECERR counts as a destination.
+* Responses with different IDs may be returned in any order, and read data of
+  different IDs may interleave at 64-byte line boundaries.
+* Requests from one port to one destination arrive there in issue order.
+
+Responses always drain. The adapter reserves room for every response before it
+sends the request, so a master that holds RREADY or BREADY low stalls only its
+own port, never the network.
+
+A packet that has no response after ``FAB_TIMEOUT`` is answered with SLVERR, and
+its late response is dropped.
+
+A response packet that reaches a fabric port with a ``dest`` other than the
+port's own node, or a request packet that reaches it, is dropped.
+
+Memory partition
+----------------
+
+``noc_mem`` takes request packets from the four routers (``rtr0`` to ``rtr3``)
+and answers each on the port it came from. A round-robin merge accepts one flit a
+cycle. Commands reach the controller in acceptance order. Each router receives
+its responses in the order in which its requests were accepted.
+
+A read request answers with the 64-byte line as the controller returns it, and a
+write request with a write acknowledgement once the controller has accepted the
+command and both data beats. A write request with no strobe set still issues the
+command. A response goes to the request's ``src`` node, with ``src`` set to the
+memory node, the request's tag and line address, and a status of OKAY, or SLVERR
+for a poisoned request or a controller error.
+
+Up to 32 reads can be outstanding at the controller, each under its own tag.
+The write buffer and the read buffer each hold 32 lines.
+
+.. list-table:: Memory partition registers
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Bits
+     - Reset
+     - Meaning
+   * - 0x040
+     - ``VC_ENABLE``
+     - NUM_VCS-1:0
+     - all ones
+     - VCs that responses may use
+   * - 0x041
+     - ``FENCE``
+     - 3:0
+     - 0
+     - fence router ports 0 to 3
+
+Controller port
+~~~~~~~~~~~~~~~
+
+The ``mc_`` port is on ``mc_clk``. It carries commands, write data and read data.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Direction
+     - Meaning
+   * - ``mc_cmd_valid``, ``mc_cmd_ready``
+     - out, in
+     - command handshake
+   * - ``mc_cmd_write``
+     - out
+     - 1 write, 0 read
+   * - ``mc_cmd_addr[33:0]``
+     - out
+     - line address (byte address bits 39:6)
+   * - ``mc_cmd_tag[4:0]``
+     - out
+     - read tag; for a write, the write buffer slot
+   * - ``mc_wdata_valid``, ``mc_wdata_ready``
+     - out, in
+     - write data handshake
+   * - ``mc_wdata[255:0]``, ``mc_wdata_strb[31:0]``
+     - out
+     - one half line; the first beat holds bytes 0 to 31
+   * - ``mc_wdata_last``
+     - out
+     - second beat of a line
+   * - ``mc_rdata_valid``
+     - in
+     - read data beat; there is no ready
+   * - ``mc_rdata[255:0]``, ``mc_rdata_tag[4:0]``
+     - in
+     - half line and its tag; the first beat holds bytes 0 to 31
+   * - ``mc_rdata_last``
+     - in
+     - second beat of a tag
+   * - ``mc_rdata_err``
+     - in
+     - uncorrectable error on this beat
+
+Each write command is followed on the write data channel by its two beats, in
+command order. The controller returns two read data beats for each read tag, in
+order, and may return different tags in any order and interleaved. It never
+returns a tag that is not outstanding. Commands to one line complete in issue
+order, so a read issued after a write to that line returns the written data.
+
+Top
+---
+
+The top adds fixed pipeline stages, all on ``noc_clk``:
+
+* one register stage each way at the west and east edges, between the pins and
+  routers 0 and 3,
+* one register stage each way on the memory links of routers 0 and 3.
+
+The fabric ports ``fab0_`` to ``fab3_`` reach routers 0 to 3 through full AXI
+register slices on ``fab_clk``.
+
+The configuration ingress at each edge takes every configuration packet whose
+``dest`` segment is ``seg_id`` and writes its register on the ``cfg_`` bus of the
+partition named by its local number (0 to 3 routers, 4 the memory partition).
+Those with another local number are dropped. It returns their credits to the
+neighbour through a pending-credit counter, in cycles when the router behind it
+returns no credit for that VC. Configuration packets for other segments pass on
+through the routers to the far edge. When both edges write in one cycle, the west
+write goes first.
+
+Resets of one domain
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - What the rest of the block does
+   * - ``noc_rst_n``
+     - Each fabric port holds AWREADY and ARREADY low, takes and drops the W beats
+       of bursts that it had accepted, and answers every outstanding transaction
+       with SLVERR. The memory partition's ``mc_clk`` side keeps every tag that the
+       controller still holds busy until its data returns, and drops the data.
+   * - ``fab_rst_n``
+     - Each router's fabric port acts as a fenced port until the responses to its
+       requests in flight have all arrived and been dropped. Both sides of its
+       crossing then restart together, and the ``fab_clk`` side reloads its copy of
+       the address map before it accepts a burst.
+   * - ``mc_rst_n``
+     - The memory partition answers its outstanding transactions with SLVERR and
+       holds new commands until the controller side is out of reset.
+   * - neighbour segment
+     - A link output whose receiver's ``up`` falls fences itself, and reloads its
+       credit counters to full when ``up`` rises. A link input whose neighbour is
+       down closes its open packets with a poisoned tail.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - reads and writes to one line from different routers
+     - ordered by acceptance at the memory partition's merge; which goes first is
+       free, and every read returns the data of the writes accepted before it
+   * - reads and writes to one line from one fabric port, same ID
+     - in issue order
+   * - two writes, or two reads, to one line from one fabric port, different IDs
+     - the packets reach the memory partition in the order in which the bursts
+       were accepted; the order of the responses is free
+   * - a read and a write to one line from one fabric port, different IDs
+     - free, because AXI orders nothing between the read and write channels
+   * - configuration write under traffic
+     - applies to packets whose head arrives after it; packets already routed
+       finish on their old route
+   * - fence under traffic
+     - acts at once, with poisoned tails as above
+   * - both edges write configuration in one cycle
+     - west first
