@@ -86,7 +86,10 @@ buffer, or at once when it drops the flit.
 While ``up`` is low, the sender treats the output as fenced (see below) and sends
 nothing. A receiver whose own transmit side sees the neighbour's ``up`` low takes
 the neighbour as down, and closes every packet that it has open from that
-neighbour with a poisoned tail.
+neighbour with a poisoned tail. It returns no credit for the flits that it
+received from the neighbour before the neighbour went down, because the
+neighbour's counters are full again when it comes out of reset. Those flits are
+still delivered.
 
 Flits and packets
 -----------------

@@ -1,0 +1,324 @@
+NoC segment plan
+================
+
+The NoC segment is one slice of the hard network on chip of a large FPGA. The
+device strings eight segments along its top and bottom I/O rows. Each segment
+holds four virtual-channel routers, one memory partition that merges them onto a
+port of the hard DDR5 controller (one 32-bit DDR5-6400 subchannel, 256-bit user
+port), and a thin top level that carries the links between them. It is built in
+ASAP7 and closes at 1.0 GHz at SS, 0.63 V, 100 C.
+
+What is seen at the ports and registers is defined in the interface
+specification. This document covers how the segment is built: the partitioning,
+the pipelines and their sizes, the clocking, the floorplan and the margins behind
+them.
+
+Partitioning
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Planned cells
+     - Macros
+   * - Router partition
+     - ``noc_router``
+     - ``u_router0`` to ``u_router3``
+     - 22,000
+     - 17
+   * - Memory partition
+     - ``noc_mem``
+     - ``u_mem``
+     - 18,000
+     - 8
+   * - Top
+     - ``noc_segment``
+     -
+     - 13,000 of its own
+     -
+
+The router is hardened once and placed four times, with routers 2 and 3 mirrored
+about the vertical axis so that every router's inner side and memory pins face
+the memory partition. The only memory is the kit's ``fakeregfile_64x64`` (64
+words of 64 bits, one write port, one registered read port on its own clock),
+always used behind the wrapper ``sram_64x64`` with the write mask tied high. Its
+Liberty view is typical only, so every figure that rests on its timing or power
+is an estimate and is marked so.
+
+``NUM_VCS`` sets the number of virtual channels on every link. It is 4 by
+default and may be 2 to 4. The input buffers keep their three macros at every
+value, so each VC holds ``64 / NUM_VCS`` flits.
+
+Router
+------
+
+Data path
+~~~~~~~~~
+
+A router has four inputs and four outputs (outer, inner, fabric and memory).
+The outer, inner and memory inputs each hold their flits in three macros, used
+as 64 entries of 192 bits of which 144 are used. The fabric input is fed
+straight from the adapter's crossing FIFO and carries only requests.
+
+An idle flit takes five cycles from an input pin to an output pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+   * - 1
+     - input register at the pin
+   * - 2
+     - route lookup (64-entry table indexed by ``dest``) and buffer bypass into
+       the VC's head stage
+   * - 3
+     - switch allocation and credit update, grant registered
+   * - 4
+     - crossbar, driven by copies of the grant register
+   * - 5
+     - output register at the pin
+
+The limit is six. Each VC keeps its next head flits in a small flop stage fed
+from the macro, so allocation never waits for a 218 ps macro read.
+
+Allocation
+~~~~~~~~~~
+
+The allocator is separable and input first. Each input offers one VC a cycle,
+chosen by round robin among its VCs that have a flit, a credit at the output,
+and either own their output VC already or carry a head while that output VC is
+free. Each output grants one input by round robin. An output VC belongs to one
+packet from its head to its tail, so two packets never interleave on a VC, and
+one input can never be granted by two outputs in one cycle.
+
+Allocation and the credit update close in one cycle. This is the loop that
+lets one VC stream a flit every cycle, and it is the router's critical path: the
+grant drives the select of four 144-bit four-way muxes among 17 macros. The grant
+is therefore registered and copied, so that each output mux is driven by flops
+placed beside it.
+
+Credit loop and buffer depth
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A sender may stream one VC without a gap only if the receiver's depth for that
+VC covers the credit round trip. Between two routers inside a segment the round
+trip is about seven cycles: the flit's output register, the receiver's input
+register, bypass and allocation, the credit's register at the receiver and the
+sender's counter update. At the segment edge, the edge pipeline adds one stage
+each way and the neighbour's own edge stages add two more, about eleven cycles.
+With four VCs each holds 16 flits, so every link can stream one VC at the full
+rate. With two VCs the margin doubles.
+
+Throughput
+~~~~~~~~~~
+
+The router switches up to four flits per cycle. The workload that measures it
+loads each output of router 1 with one stream and no two streams on one output:
+
+* west-to-east transit traffic leaves on the inner output,
+* east-to-west transit traffic leaves on the outer output,
+* router 1's own fabric writes and reads to the segment's memory leave on the
+  memory output (a write request is five flits, a read request one),
+* their responses leave on the fabric output (a read response is five flits, an
+  acknowledgement one).
+
+With writes and reads in equal numbers ``W = R`` lines per cycle, the memory
+output carries ``5W + R`` and the fabric output ``5R + W`` flits per cycle, so
+both outputs fill at ``W = R = 1/6``. That is 10.7 GB/s each way, within the
+16 GB/s of the 256-bit fabric port at 500 MHz and, together, within the
+controller's 25.6 GB/s.
+
+Fabric adapter
+--------------
+
+The fabric port is an AXI4 slave with 256-bit data on ``fab_clk``. The adapter
+splits each burst into 64-byte packets, maps each to a destination node through
+an eight-region address map, and answers an unmapped address with DECERR
+itself.
+
+Data crosses to ``noc_clk`` in a gray-pointer FIFO held in four two-clock macros
+(64 entries of 256 bits), and comes back in another four. Packet heads, write
+strobes and response IDs travel beside the data in narrow flop FIFOs with their
+own gray pointers, so that the macros hold data alone and a 64-byte packet costs
+two macro entries. With heads in the macros a write packet would cost three
+entries and the crossing would carry only 0.75 flits per cycle each way.
+
+Room in the response FIFOs is reserved per packet as a burst is split: two data
+entries for a read and one acknowledgement slot for a write. Responses therefore
+always drain at the adapter, and a burst of any legal length is accepted, since
+the split simply waits for room. The master copy of the address map is a
+``noc_clk`` register, and the ``fab_clk`` side uses a shadow copy loaded through
+a request and acknowledge handshake between bursts.
+
+Memory partition
+----------------
+
+The memory partition takes requests from the four routers through a round-robin
+merge that accepts one flit a cycle. Write data goes into four two-clock macros
+(32 slots of 64 bytes), and commands cross to ``mc_clk`` in a gray-pointer flop
+FIFO. Each read takes one of 32 tags. The controller may return read data out of
+order, and each beat is written into the read buffer (four two-clock macros, 32
+slots) at its tag. Completed tags cross back to ``noc_clk``, and each router
+receives its responses in the order its requests were accepted.
+
+Thirty-two tags cover the controller's bandwidth over its read latency. At
+25.6 GB/s a 64-byte line takes 2.5 ns, so 32 lines in flight cover 80 ns of
+latency, which is about the loaded read latency of a DDR5 subchannel.
+
+Top
+---
+
+The top's own logic is the edge link pipeline on the west and east links, one
+stage on each of the long memory links of routers 0 and 3, a full AXI register
+slice on each fabric port, the configuration ingress at each edge and the clock
+gates for its own flops.
+
+Configuration packets travel on request VCs and pass straight from one link to
+the other in every router. The ingress at each edge takes those addressed to
+this segment and writes them over the ``cfg_`` bus of the addressed partition. It
+returns their credits through a pending-credit counter, in cycles when the router
+behind it returns none for that VC, so configuration works from reset and reaches
+a partition whose links are fenced.
+
+Fences and fault containment
+----------------------------
+
+A fenced link behaves as a sink that drops flits and returns credits, the
+"black hole" that the technical report describing the methodology used by
+off-line functional/structural test (section 4.1.4, De-activation/activation)
+uses to take a faulty channel out of a network. Section 4.1.2 of that report
+shows that a single faulty channel can block the whole network or inject false
+packets. We therefore fence a link output by itself when its receiver's ``up``
+falls or when it has waited longer than its credit time-out, and poison the tail
+of every packet that a fence or a reset cuts. A requester that loses a path
+learns it from its transaction time-out, as in section 4.1.5 of the same report.
+
+Requests and responses use disjoint VCs, which keeps the request and response
+traffic free of mutual deadlock in the way that the report's separate command and
+response networks do (section 6.1).
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Enters
+     - Domain
+   * - ``noc_clk``
+     - 1.0 ns
+     - south edge, middle
+     - routers, links, memory partition front end, configuration
+   * - ``fab_clk``
+     - 2.0 ns
+     - north edge, middle
+     - fabric side of each adapter, fabric register slices
+   * - ``mc_clk``
+     - 1.25 ns
+     - south edge, middle
+     - controller side of the memory partition
+
+The three clocks are asynchronous to one another. Each reset is synchronized by
+two flops in every partition that uses it and then used synchronously. Every flop
+is a scan flop and none has an asynchronous reset.
+
+At the top, ``noc_clk`` drives a balanced trunk to each partition's clock pin and
+to the top's own flops, and each partition's pin is reached early by that
+partition's own insertion delay. Inside each router there is a root clock gate
+for each port and one for the switch. The memory partition has one for each
+router port, one for the merge and response path and one on its ``mc_clk`` side.
+Their enables come from one-cycle idle detection (valid in, buffered flits,
+credits owed). Synchronizers, credit returns, configuration registers and idle
+detection stay on the free-running clock. The skew budget of 100 ps over every
+``noc_clk`` register of the flat design covers the insertion delay of these
+gates.
+
+Macro clock pins are tapped ahead of the register leaves by a planned useful
+skew, sized at the fast corner against the macro's 50 ps hold and the 10% derate
+of its typical-only view. An early tap of 40 ps at SS is only about 22 ps at FF,
+so the remaining hold buffering on macro inputs is counted against the
+hold-buffer limit.
+
+Modes
+-----
+
+``func`` runs the periods above. ``shift`` runs all three clocks at 10 ns with
+``scan_en`` high. Both use 30 ps setup and 5 ps hold uncertainty and 5% OCV
+derates on cells and nets, and 10% on the macros. Chains are stitched inside
+each partition by location after global placement, one clock domain to a chain
+and at most 1,000 flops a chain, and no chain ends on a synchronizer's first
+stage. Every partition chain has its own top port. The ASAP7 scan flop has only
+an inverted output, so the chains invert.
+
+Floorplan
+---------
+
+The five partitions stand in one row between a 12 um channel along the north
+edge and one along the south edge, with 12 um channels between them and at the
+west and east ends::
+
+    north  | fab slice 0 | fab slice 1 |  link R1-R2  | fab slice 2 | fab slice 3 |
+           |     R0      |     R1      |   noc_mem   |  R2 (MY)    |  R3 (MY)    |
+    south  |  R0 memory link ->   | mc_ port |   <- R3 memory link  |
+
+Link pins sit at the north end of the outer and inner edges, and memory pins at
+the south end of the inner edge. R0 to R1 and R2 to R3 cross one vertical
+channel, and the R1 to R2 link runs through the north channel above the memory
+partition. The memory links of R1 and R2 cross their vertical channel straight
+into the memory partition. Those of R0 and R3 run in the south channel under
+their neighbour and enter the memory partition from below at its ends.
+
+A link is two channels of 150 wires (valid, 144 flit bits, four credits and
+``up``), 300 in all. A 12 um channel offers 250 tracks on M4 (48 nm pitch) and
+187 on M6 (64 nm pitch), 437 together, so no run of a channel may carry more than
+one link. The channel wire count checks every channel segment of the floorplan
+against that.
+
+Inside a router the macros sit with the port they serve: three along the outer
+edge, three along the inner edge, three along the south edge for the memory
+input, and the eight crossing macros along the north edge next to the fabric
+pins. The crossbar and allocators take the centre. A macro's pins are all on one
+edge, so each macro is flipped to face the logic, with room for the pin escape
+and the hold buffers.
+
+Sizes
+~~~~~
+
+Utilization is the area of standard cells (taps included, fill and decap not)
+plus macros, over the core area, measured on the routed database. It must reach
+52% in the router and 54% in the memory partition, so the outline is never
+larger than those figures give. A macro is 8.36 x 28 um (234 um2). The router's
+17 macros take 3,980 um2 and the memory partition's eight 1,870 um2.
+
+The first sizes, before synthesis, were a router of about 130 x 128 um, a memory
+partition of about 75 x 128 um and a die of about 670 x 152 um. The outline is
+fixed at RTL freeze from the first full routed pass.
+
+Power
+-----
+
+Partitions use M1 to M6, with followpin rails, M5 and M6 straps and supply pins
+on M6. The top uses up to M7, with M7 straps that join the partitions' M6 pins.
+Static IR drop is held to 1.5% at each level, so that the two levels add to no
+more than the 3% limit. The top's grid is fed at points on its M7 straps that
+stand for the device grid above it. The requirements count 1.2 mW per macro,
+while the kit's fake Liberty gives a macro's clock pins about 2.7 mW each at
+1 GHz, so the project's own IR figure with exactly 1.2 mW per macro is reported
+beside the sign-off one.
+
+Verification
+------------
+
+The self-checking testbench drives the segment's pins only. It models the
+neighbouring segments at the west and east links, an AXI master on each fabric
+port and the DDR controller, and checks every response against a reference model
+written from the interface specification. One of its runs is a sustained
+workload that measures the router's throughput and idle hop and gives the
+activity for power. The protocols were model-checked before their RTL was
+written, as the protocol models document describes.
