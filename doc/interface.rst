@@ -255,8 +255,9 @@ Each partition takes register writes on ``cfg_valid``, ``cfg_addr[11:0]`` and
 ``cfg_data[31:0]`` (``noc_clk``). A write takes one cycle and is never refused.
 Configuration registers are on the free-running clock and work with every clock
 gate off. A route table, VC enable or address map change takes effect for packets
-whose head arrives after the write. A fence takes effect in the cycle after the
-write.
+whose head arrives after the write (at the memory partition, for responses that
+start four or more cycles after it). A fence takes effect within two cycles after
+the write.
 
 .. list-table:: Router registers
    :header-rows: 1
@@ -368,8 +369,25 @@ command. A response goes to the request's ``src`` node, with ``src`` set to the
 memory node, the request's tag and line address, and a status of OKAY, or SLVERR
 for a poisoned request or a controller error.
 
-Up to 32 reads can be outstanding at the controller, each under its own tag.
-The write buffer and the read buffer each hold 32 lines.
+Up to 32 transactions, reads and writes together, can be outstanding at the
+controller, each under its own tag, so 32 reads can be reordered when no write
+is waiting. The write buffer and the read buffer each hold 32 lines. A read is
+accepted when its head is taken from the router port, and a write when its last
+flit is. Command order and each port's response order follow acceptance.
+
+Malformed request packets are handled as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Packet
+     - Outcome
+   * - a write head with tail set, or a write with fewer than four data flits
+     - SLVERR acknowledgement, no command
+   * - a head on a VC whose write is still open
+     - the open write is closed as poisoned (SLVERR), the head starts a new packet
+   * - a data flit with no open packet, a configuration packet or a response
+     - dropped, credit returned, no response
 
 .. list-table:: Memory partition registers
    :header-rows: 1
