@@ -80,16 +80,21 @@ A sender keeps one credit counter for each VC. After reset, and whenever the
 receiver's ``up`` rises, every counter is loaded with the receiver's depth,
 ``64 / NUM_VCS`` flits (16 with four VCs). A flit may be sent on VC ``v`` only
 while its counter is above zero. Sending decrements the counter and each credit
-pulse increments it. The receiver returns a credit when the flit leaves its
-buffer, or at once when it drops the flit.
+pulse increments it. Credits that arrive while ``up`` is low are ignored. The
+receiver returns a credit when the flit leaves its buffer, or at once when it
+drops the flit.
+
+The ``up`` bit passes through the same pipeline stages as the flits and credits
+of its link. A receiver raises ``up`` 16 cycles after it leaves reset, and drops
+without credit every flit that arrives before then, because flits that the
+sender launched before it saw ``up`` fall may still be on the way.
 
 While ``up`` is low, the sender treats the output as fenced (see below) and sends
 nothing. A receiver whose own transmit side sees the neighbour's ``up`` low takes
-the neighbour as down, and closes every packet that it has open from that
-neighbour with a poisoned tail. It returns no credit for the flits that it
-received from the neighbour before the neighbour went down, because the
-neighbour's counters are full again when it comes out of reset. Those flits are
-still delivered.
+the neighbour as down. It closes every packet that it had forwarded from that
+neighbour with a poisoned tail, and drops every flit that it still holds from the
+neighbour without returning credits, because the neighbour's counters are full
+again when it comes out of reset.
 
 Flits and packets
 -----------------
@@ -241,12 +246,18 @@ Each port can be fenced by the ``FENCE`` register. A fence takes effect at once.
 
 * A fenced input accepts every flit, drops it and returns its credit. If it had
   forwarded the head of a packet whose tail had not yet arrived, it sends a
-  poisoned tail in place of the rest.
+  poisoned tail in place of the rest. After the fence is lifted it keeps dropping
+  up to the tail of a packet whose head it dropped.
 * A fenced output drops the rest of an open packet and every flit switched to it.
-  The flits' credits are returned to their inputs as if they had been sent.
+  The flits' credits are returned to their inputs as if they had been sent. An
+  output VC whose packet was cut, by a fence or by ``up`` falling, keeps dropping
+  that packet up to its tail, even after the fence is lifted or ``up`` rises.
+* A fenced output whose receiver is still up closes the packet that it had
+  started with a poisoned tail as soon as it has a credit for it, and sends no
+  new head before that.
 * A link output fences itself while its receiver's ``up`` is low, and when a flit
   has waited for a credit longer than ``CREDIT_TIMEOUT``. A time-out fence holds
-  until the receiver's ``up`` falls and rises again.
+  until ``FENCE`` is written or the receiver's ``up`` falls and rises again.
 
 Configuration bus
 ~~~~~~~~~~~~~~~~~
