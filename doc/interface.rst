@@ -78,9 +78,11 @@ and ``tx`` flows out of it.
 
 A sender keeps one credit counter for each VC. After reset, and whenever the
 receiver's ``up`` rises, every counter is loaded with the receiver's depth,
-``64 / NUM_VCS`` flits (16 with four VCs). A flit may be sent on VC ``v`` only
+``64 / NUM_VCS`` flits (32 with two VCs). A flit may be sent on VC ``v`` only
 while its counter is above zero. Sending decrements the counter and each credit
 pulse increments it. Credits that arrive while ``up`` is low are ignored. The
+memory partition is the one receiver with another depth: it gives each request
+VC of a router port 16 flits. The
 receiver returns a credit when the flit leaves its buffer, or at once when it
 drops the flit.
 
@@ -185,7 +187,8 @@ Virtual channels and routing
 
 Requests and responses never share a VC. The lower ``NUM_VCS / 2`` VCs (rounded
 down) carry requests and the rest carry responses. With four VCs, VCs 0 and 1 carry
-requests and VCs 2 and 3 responses. The source picks a packet's VC from its class
+requests and VCs 2 and 3 responses. The segment is built with two VCs, so VC 0
+carries requests and VC 1 responses. The source picks a packet's VC from its class
 and its destination: when both VCs of the class are enabled, the VC is the class's
 first VC plus bit 0 of ``dest``; when one is enabled, that one; when none, the
 class's first VC. The VC never changes along the path, so every packet from one

@@ -6,7 +6,7 @@
 module noc_mem
   import noc_pkg::*;
 #(
-  parameter int NUM_VCS = 4
+  parameter int NUM_VCS = DEFAULT_NUM_VCS
 )
 (
   // Clocks and resets

@@ -23,7 +23,7 @@ module noc_mem_rx
 );
 
   localparam int NUM_REQ_VCS = NUM_VCS / 2;
-  localparam int DEPTH = 64 / NUM_VCS;
+  localparam int DEPTH = MEM_LINK_DEPTH;
   localparam int OWED_W = $clog2(DEPTH + 2) + 1;
 
   // Input register

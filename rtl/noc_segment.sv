@@ -2,7 +2,7 @@
 module noc_segment
   import noc_pkg::*;
 #(
-  parameter int NUM_VCS = 4
+  parameter int NUM_VCS = DEFAULT_NUM_VCS
 )
 (
   // Clocks and resets
