@@ -1,0 +1,49 @@
+# Commands of the tools that run each step
+
+# Synthesis
+SYNTH := gatesyn
+SYNTH_THREADS ?= 4
+ASAP7_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SYNTH_VTS := RVT LVT SLVT
+SYNTH_LIBS = $(foreach vt,$(SYNTH_VTS),\
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+  $(ASAP7_LIB_DIR)/fakeregfile_64x64.lib
+
+# $(call synth_command,TOP,FILES,SDC,OUT,BLACKBOXES,PARAMETERS)
+synth_command = SYNTH_TOP=$(1) SYNTH_FILES="$(2)" SYNTH_SDC=$(3) SYNTH_OUT=$(4) \
+  SYNTH_BLACKBOXES="$(5)" SYNTH_PARAMS="$(6)" SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_THREADS=$(SYNTH_THREADS) \
+  $(SYNTH) --run-record $(4)/run.json tools/synth.tcl > $(4)/synth.log 2>&1
+
+# Placement and routing, with OpenROAD's command line
+PNR := laypnr
+PNR_THREADS ?= 4
+PNR_FLAGS = -no_init -no_splash -exit -threads $(PNR_THREADS)
+
+# Simulation
+SIM := poppy
+SIM_RUN = $(SIM) sim
+
+# Equivalence
+EQUIV := eqcheck
+EQUIV_THREADS ?= 4
+
+# $(call equiv_command,TOP,NETLIST,WORK,CLOCKS,BLACKBOXES,PARAMETERS,STAGES,FILES,RESETS)
+equiv_command = python3 tools/eqcheck.py --top $(1) --netlist $(2) --work $(3) \
+  $(foreach clock,$(4),--clock $(clock)) $(foreach reset,$(9),--reset $(reset)) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) \
+  $(foreach box,$(5),--blackbox $(box)) $(foreach param,$(6),--param $(param)) \
+  $(if $(7),--stages $(7)) --threads $(EQUIV_THREADS) $(8)
+
+# Each tool is installed and reports its version
+.PHONY: tools-check
+tools-check:
+	@for tool in $(SYNTH) $(PNR) $(SIM) $(EQUIV); do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
+	@$(SYNTH) --version | head -1
+	@$(PNR) -version | head -1
+	@$(SIM) --version | head -1
+	@$(EQUIV) --version | head -1
