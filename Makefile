@@ -1,0 +1,130 @@
+# NoC segment: synthesis, layout, equivalence and sign-off of its three levels
+#
+# Files handed from step to step:
+#   build/<level>/synth/<level>.v        synthesized netlist, with a copy named synth.v
+#   build/<level>/synth/synth.sdc        functional constraints with scan_en left free, for the layout flow
+#   constraints/<level>.<mode>.sdc       constraints, read in place by every step
+#   build/<level>/global_place.{odb,def} the layout after global placement (flow/flow.mk)
+#   build/noc_router/global_place.v      its netlist, for the equivalence check
+
+LEVELS := noc_router noc_mem noc_segment
+BUILD ?= build
+FLOW_BUILD ?= $(BUILD)
+PYTHON ?= python3
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export FLOW_HOME
+.DEFAULT_GOAL := all
+
+include tools/tools.mk
+-include flow/flow.mk
+-include protocol/model.mk
+
+.PHONY: all test signoff FORCE \
+  $(addprefix synth-,$(LEVELS)) $(addprefix eqcheck-,$(LEVELS)) $(addprefix early-,$(LEVELS)) \
+  $(addprefix function-,$(LEVELS)) eqcheck-router-gpl
+FORCE:
+
+all: $(addprefix synth-,$(LEVELS))
+
+# Design files, as each level's JSON lists them
+design_files = $(shell $(PYTHON) -c 'import glob, json, sys; found = [path for pattern in json.load(open(sys.argv[1]))["files"] for path in sorted(glob.glob(pattern)) or [pattern]]; print(" ".join(dict.fromkeys(found)))' designs/$(1).json)
+
+# Clocks of each level
+clocks_noc_router := noc_clk fab_clk
+clocks_noc_mem := noc_clk mc_clk
+clocks_noc_segment := noc_clk fab_clk mc_clk
+
+# Resets, active low
+resets_noc_router := noc_rst_n fab_rst_n
+resets_noc_mem := noc_rst_n mc_rst_n
+resets_noc_segment := noc_rst_n fab_rst_n mc_rst_n
+
+# The top keeps its partitions as instances of hardened blocks
+blackboxes_noc_segment := noc_router noc_mem
+
+# NUM_VCS=N overrides the RTL's default, for size studies only
+SYNTH_PARAMETERS = $(if $(NUM_VCS),NUM_VCS=$(NUM_VCS))
+
+# Content stamps
+# A .sum is rewritten only when the checksum of its inputs changes, so a step
+# reruns on new content and never on a new date alone.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Synthesis
+define synth_rules
+$(BUILD)/synth/$(1)/inputs.sum: FORCE
+	$$(call content_stamp,$(call design_files,$(1)) constraints/noc_common.sdc constraints/$(1).func.sdc \
+	  designs/$(1).json tools/synth.tcl tools/tools.mk,$$(SYNTH_PARAMETERS))
+
+$(BUILD)/$(1)/synth/$(1).v: $(BUILD)/synth/$(1)/inputs.sum
+	rm -rf $(BUILD)/synth/$(1)/run
+	mkdir -p $(BUILD)/synth/$(1)/run $$(@D)
+	$$(call synth_command,$(1),$(call design_files,$(1)),constraints/$(1).func.sdc,$(BUILD)/synth/$(1)/run,$(blackboxes_$(1)),$$(SYNTH_PARAMETERS)) \
+	  || { tail -20 $(BUILD)/synth/$(1)/run/synth.log; exit 1; }
+	@grep -h -E 'FLOW-04[0-2]|standard cells' $(BUILD)/synth/$(1)/run/synth.log || true
+	cp $(BUILD)/synth/$(1)/run/$(1).v $$@
+	cp $$@ $$(@D)/synth.v
+	printf 'set ::env(SCAN_EN_FREE) 1\nsource constraints/$(1).func.sdc\n' > $$(@D)/synth.sdc
+
+synth-$(1): $(BUILD)/$(1)/synth/$(1).v
+endef
+$(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
+
+# Equivalence of each synthesized netlist with its RTL
+define eqcheck_rules
+eqcheck-$(1): $(BUILD)/$(1)/synth/$(1).v
+	$$(call equiv_command,$(1),$$<,$(BUILD)/synth/$(1)/eqcheck,$(clocks_$(1)),$(blackboxes_$(1)),$$(SYNTH_PARAMETERS),$(BUILD)/synth/$(1)/run/stages,$(call design_files,$(1)),$(resets_$(1)))
+endef
+$(foreach level,$(LEVELS),$(eval $(call eqcheck_rules,$(level))))
+
+# Equivalence of the router after global placement
+$(BUILD)/noc_router/global_place.v: $(BUILD)/noc_router/global_place.odb
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(BUILD)/noc_router/global_place.def NETLIST=$@ \
+	  $(PNR) $(PNR_FLAGS) tools/def_netlist.tcl > $(BUILD)/noc_router/global_place_netlist.log 2>&1 \
+	  || { tail -20 $(BUILD)/noc_router/global_place_netlist.log; rm -f $@; exit 1; }
+
+eqcheck-router-gpl: $(BUILD)/noc_router/global_place.v
+	$(call equiv_command,noc_router,$<,$(BUILD)/synth/noc_router/eqcheck-gpl,$(clocks_noc_router),,$(SYNTH_PARAMETERS),$(BUILD)/synth/noc_router/run/stages,$(call design_files,noc_router),$(resets_noc_router))
+
+# Early sign-off: constraints against the limits, on the synthesized netlist unless EARLY_INPUT names a placed DEF
+define early_rules
+early-$(1): $$(if $$(EARLY_INPUT),,$(BUILD)/$(1)/synth/$(1).v)
+	signoff run signoff/$(1).toml --early $$(or $$(EARLY_INPUT),$(BUILD)/$(1)/synth/$(1).v) \
+	  --out $(BUILD)/signoff-early/$(1) -j 4
+
+function-$(1):
+	signoff run signoff/$(1).toml --only lock,design,bench --out $(BUILD)/signoff-early/$(1)-function -j 4
+endef
+$(foreach level,$(LEVELS),$(eval $(call early_rules,$(level))))
+
+# CI
+# Every step runs even after one fails, and the closing line counts them.
+TEST_STEPS := $(addprefix function-,$(LEVELS)) router-gpl eqcheck-router-gpl \
+  early-noc_router@EARLY_INPUT=$(BUILD)/noc_router/global_place.def early-noc_mem early-noc_segment check-floorplan
+
+test:
+	@passed=0; failed=0; failures=""; \
+	for step in $(TEST_STEPS); do \
+	  target=$${step%%@*}; setting=$$(echo "$$step" | sed -n 's/^[^@]*@//p'); \
+	  echo "=== $$target $$setting"; \
+	  if $(MAKE) --no-print-directory $$target $$setting; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); failures="$$failures $$target"; fi; \
+	done; \
+	if [ $$failed -gt 0 ]; then echo "failed:$$failures"; fi; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Whole sign-off, outside CI
+# The layout flow ends at detailed placement so far, so the whole runs will fail on the missing routed
+# database and GDS until routing, the final views and the GDS merge are written.
+signoff: $(addprefix place-,$(LEVELS))
+	@status=0; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j 4 || status=1; \
+	done; \
+	exit $$status
