@@ -1,0 +1,665 @@
+// Fabric side of the adapter. It splits AXI bursts into one packet per 64-byte
+// line and turns completed packets back into R beats and B responses. Each packet
+// holds a slot (the low tag bits, which also pick its macro entries) until the
+// master has taken its response. Slots go out in tag order, so when the noc side
+// goes down we answer the busy ones oldest first and keep each ID in order.
+module noc_fab_slave
+  import noc_pkg::*;
+(
+  input  logic                   fab_clk,
+  input  logic                   fab_rst_n,
+  input  logic                   scan_en,
+  output logic                   fab_gclk,
+
+  // AXI4 slave
+  input  logic [AXI_ID_W-1:0]    fab_awid,
+  input  logic [AXI_ADDR_W-1:0]  fab_awaddr,
+  input  logic [7:0]             fab_awlen,
+  input  logic [2:0]             fab_awsize,
+  input  logic [1:0]             fab_awburst,
+  input  logic                   fab_awvalid,
+  output logic                   fab_awready,
+  input  logic [AXI_STRB_W-1:0]  fab_wstrb,
+  input  logic                   fab_wvalid,
+  output logic                   fab_wready,
+  output logic [AXI_ID_W-1:0]    fab_bid,
+  output logic [1:0]             fab_bresp,
+  output logic                   fab_bvalid,
+  input  logic                   fab_bready,
+  input  logic [AXI_ID_W-1:0]    fab_arid,
+  input  logic [AXI_ADDR_W-1:0]  fab_araddr,
+  input  logic [7:0]             fab_arlen,
+  input  logic [2:0]             fab_arsize,
+  input  logic [1:0]             fab_arburst,
+  input  logic                   fab_arvalid,
+  output logic                   fab_arready,
+  output logic [AXI_ID_W-1:0]    fab_rid,
+  output logic [AXI_DATA_W-1:0]  fab_rdata,
+  output logic [1:0]             fab_rresp,
+  output logic                   fab_rlast,
+  output logic                   fab_rvalid,
+  input  logic                   fab_rready,
+
+  // Link state, synchronized from the noc side
+  input  logic                   noc_ready,
+  output logic                   fab_ready,
+
+  // Address map and tag handshake
+  input  logic [8*63-1:0]        map_snapshot,
+  input  logic [TAG_W-1:0]       tag_snapshot,
+  output logic                   map_request,
+  input  logic                   map_acknowledge,
+  input  logic                   map_dirty,
+
+  // Packet heads to the noc side
+  output logic                   head_valid,
+  output logic [119:0]           head_data,
+  input  logic                   head_ready,
+
+  // Completed slots from the noc side
+  input  logic                   response_valid,
+  input  logic [6:0]             response_data,
+  output logic                   response_ready,
+
+  // Macro ports
+  output logic                   request_write,
+  output logic [5:0]             request_address,
+  output logic                   response_read,
+  output logic [5:0]             response_address,
+  input  logic [AXI_DATA_W-1:0]  response_rdata
+);
+
+  localparam int SLOTS = 32;
+  localparam int SLOT_W = 5;
+  localparam int IDS = 1 << AXI_ID_W;
+  localparam int REGION_W = 63;
+  localparam int COUNT_W = 6;
+  localparam int TARGET_W = NODE_W + 1;
+
+  logic running;
+  logic flushed;
+  logic clock_enable;
+
+  // Clock gate for the whole fab side but the link and map handshakes
+  noc_clock_gate u_clock_gate (
+    .clk         (fab_clk),
+    .enable      (clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (fab_gclk)
+  );
+
+  // Link state
+  // The side goes up only after it has seen the noc side down, so that both
+  // ends of every crossing FIFO have been reset before either end restarts.
+  typedef enum logic [1:0] {
+    LINK_DOWN  = 2'd0,
+    LINK_READY = 2'd1,
+    LINK_UP    = 2'd2
+  } link_state_t;
+
+  link_state_t link_state;
+  logic        noc_was_down;
+
+  always_ff @(posedge fab_clk) begin
+    if (!fab_rst_n) begin
+      link_state <= LINK_DOWN;
+      noc_was_down <= 1'b0;
+    end else begin
+      case (link_state)
+        LINK_DOWN: begin
+          if (!noc_ready)
+            noc_was_down <= 1'b1;
+          if ((noc_was_down || !noc_ready) && flushed)
+            link_state <= LINK_READY;
+        end
+        LINK_READY: begin
+          noc_was_down <= 1'b0;
+          if (noc_ready)
+            link_state <= LINK_UP;
+        end
+        default: begin
+          if (!noc_ready) begin
+            link_state <= LINK_DOWN;
+            noc_was_down <= 1'b1;
+          end
+        end
+      endcase
+    end
+  end
+
+  assign running = (link_state == LINK_UP) && noc_ready;
+  assign fab_ready = (link_state != LINK_DOWN);
+
+  // Shadow address map
+  logic map_loading;
+  logic map_valid;
+  logic map_load;
+  logic tag_lost;
+  logic tag_load;
+  logic map_clk;
+
+  assign map_load = map_loading && (map_acknowledge == map_request);
+  assign tag_load = map_load && tag_lost && running;
+
+  always_ff @(posedge fab_clk) begin
+    if (!fab_rst_n) begin
+      map_request <= 1'b0;
+      map_loading <= 1'b0;
+      map_valid <= 1'b0;
+      tag_lost <= 1'b1;
+    end else begin
+      if (map_load) begin
+        map_loading <= 1'b0;
+      end else if (running && !map_loading && (!map_valid || map_dirty)) begin
+        map_request <= !map_request;
+        map_loading <= 1'b1;
+      end
+
+      if (!running)
+        map_valid <= 1'b0;
+      else if (map_load)
+        map_valid <= 1'b1;
+
+      if (tag_load)
+        tag_lost <= 1'b0;
+    end
+  end
+
+  noc_clock_gate u_map_gate (
+    .clk         (fab_clk),
+    .enable      (map_load),
+    .test_enable (scan_en),
+    .gated_clk   (map_clk)
+  );
+
+  logic [8*REGION_W-1:0] map_shadow;
+
+  always_ff @(posedge map_clk) begin
+    map_shadow <= map_snapshot;
+  end
+
+  // Accepted bursts waiting for the splitters
+  logic                  ar_next_valid;
+  logic [AXI_ID_W-1:0]   ar_next_id;
+  logic [AXI_ADDR_W-1:5] ar_next_addr;
+  logic [7:0]            ar_next_len;
+  logic                  ar_next_bad;
+  logic                  aw_next_valid;
+  logic [AXI_ID_W-1:0]   aw_next_id;
+  logic [AXI_ADDR_W-1:5] aw_next_addr;
+  logic [7:0]            aw_next_len;
+  logic                  aw_next_bad;
+  logic                  ar_promote;
+  logic                  aw_promote;
+  logic                  accept_open;
+
+  assign accept_open = fab_rst_n && running && map_valid;
+  assign fab_arready = accept_open && !ar_next_valid;
+  assign fab_awready = accept_open && !aw_next_valid;
+
+  always_ff @(posedge fab_gclk) begin
+    if (!fab_rst_n) begin
+      ar_next_valid <= 1'b0;
+      aw_next_valid <= 1'b0;
+    end else begin
+      if (fab_arvalid && fab_arready)
+        ar_next_valid <= 1'b1;
+      else if (ar_promote)
+        ar_next_valid <= 1'b0;
+
+      if (fab_awvalid && fab_awready)
+        aw_next_valid <= 1'b1;
+      else if (aw_promote)
+        aw_next_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge fab_gclk) begin
+    if (fab_arvalid && fab_arready) begin
+      ar_next_id <= fab_arid;
+      ar_next_addr <= fab_araddr[AXI_ADDR_W-1:5];
+      ar_next_len <= fab_arlen;
+      ar_next_bad <= (fab_arburst != 2'b01) || (fab_arsize != 3'd5);
+    end
+    if (fab_awvalid && fab_awready) begin
+      aw_next_id <= fab_awid;
+      aw_next_addr <= fab_awaddr[AXI_ADDR_W-1:5];
+      aw_next_len <= fab_awlen;
+      aw_next_bad <= (fab_awburst != 2'b01) || (fab_awsize != 3'd5);
+    end
+  end
+
+  // Address lookup, shared by the two channels as a burst reaches its splitter
+  logic                  lookup_write;
+  logic                  lookup_turn_write;
+  logic [AXI_ADDR_W-1:12] lookup_page;
+  logic                  lookup_bad;
+  logic [1:0]            lookup_status;
+  logic [NODE_W-1:0]     lookup_node;
+
+  assign lookup_page = lookup_write ? aw_next_addr[AXI_ADDR_W-1:12] : ar_next_addr[AXI_ADDR_W-1:12];
+  assign lookup_bad = lookup_write ? aw_next_bad : ar_next_bad;
+
+  logic [7:0] region_hit;
+
+  for (genvar region = 0; region < 8; region++) begin : g_region
+    logic [27:0] base;
+    logic [27:0] mask;
+    assign base = map_shadow[REGION_W*region +: 28];
+    assign mask = map_shadow[REGION_W*region+28 +: 28];
+    assign region_hit[region] = map_shadow[REGION_W*region+62] && ((lookup_page & mask) == base);
+  end
+
+  always_comb begin
+    lookup_status = ST_DECERR;
+    lookup_node = '0;
+    // Region 0 is tried last, so the lowest enabled match wins
+    for (int region = 7; region >= 0; region--) begin
+      if (region_hit[region]) begin
+        lookup_status = ST_OKAY;
+        lookup_node = map_shadow[REGION_W*region+56 +: NODE_W];
+      end
+    end
+    if (lookup_bad) begin
+      lookup_status = ST_SLVERR;
+      lookup_node = '0;
+    end
+  end
+
+  // Slot window
+  logic [TAG_W-1:0]  tag_next;
+  logic [TAG_W-1:0]  tag_oldest;
+  logic [TAG_W-1:0]  window;
+  logic [SLOT_W-1:0] slot_next;
+  logic              slot_free;
+  logic [SLOTS-1:0]  slot_busy;
+  logic              head_room;
+
+  assign window = tag_next - tag_oldest;
+  assign slot_next = tag_next[SLOT_W-1:0];
+  assign slot_free = !window[SLOT_W];
+  assign head_room = head_ready || !running;
+
+  // Per-ID order tables
+  logic [COUNT_W-1:0]  read_count [IDS];
+  logic [TARGET_W-1:0] read_target [IDS];
+  logic [COUNT_W-1:0]  write_count [IDS];
+  logic [TARGET_W-1:0] write_target [IDS];
+
+  // Read splitter
+  logic                  ar_cur_valid;
+  logic [AXI_ID_W-1:0]   ar_cur_id;
+  logic [1:0]            ar_cur_status;
+  logic [NODE_W-1:0]     ar_cur_node;
+  logic [LINE_ADDR_W-1:0] ar_cur_line;
+  logic                  ar_cur_half;
+  logic [8:0]            ar_cur_left;
+  logic [TARGET_W-1:0]   ar_cur_target;
+  logic [1:0]            read_mask;
+  logic [1:0]            read_beats;
+  logic                  read_last;
+  logic                  read_order_ok;
+  logic                  read_want;
+  logic                  read_fire;
+
+  assign ar_cur_target = {ar_cur_status != ST_OKAY, ar_cur_node};
+  assign read_mask = ar_cur_half ? 2'b10 : (ar_cur_left > 9'd1 ? 2'b11 : 2'b01);
+  assign read_beats = (read_mask == 2'b11) ? 2'd2 : 2'd1;
+  assign read_last = (ar_cur_left == {7'd0, read_beats});
+  assign read_order_ok = (read_count[ar_cur_id] == '0) || (read_target[ar_cur_id] == ar_cur_target);
+
+  // Write splitter
+  logic                  aw_cur_valid;
+  logic [AXI_ID_W-1:0]   aw_cur_id;
+  logic [1:0]            aw_cur_status;
+  logic [NODE_W-1:0]     aw_cur_node;
+  logic [LINE_ADDR_W-1:0] aw_cur_line;
+  logic                  aw_cur_half;
+  logic [8:0]            aw_cur_left;
+  logic [TARGET_W-1:0]   aw_cur_target;
+  logic                  write_open;
+  logic [31:0]           strobe_low;
+  logic                  write_completes;
+  logic                  write_order_ok;
+  logic                  write_turn;
+  logic                  w_fire;
+  logic                  write_push;
+  logic [STRB_W-1:0]     write_strobe;
+
+  assign aw_cur_target = {aw_cur_status != ST_OKAY, aw_cur_node};
+  assign write_completes = aw_cur_half || (aw_cur_left == 9'd1);
+  assign write_order_ok = write_open || (write_count[aw_cur_id] == '0) || (write_target[aw_cur_id] == aw_cur_target);
+
+  // Allocation, one head a cycle
+  // A write packet holds slot_next from its first beat to its head, so reads
+  // wait while one is open. Otherwise reads and writes take turns. The turn is
+  // decided from registers alone, because WVALID arrives late in the cycle.
+  logic               write_able;
+  logic               write_head_valid;
+  logic [119:0]       write_head;
+
+  assign read_want = ar_cur_valid && read_order_ok && slot_free && head_room;
+  assign write_able = aw_cur_valid && write_order_ok && slot_free
+                      && (!write_completes || !write_head_valid || head_room);
+  assign read_fire = read_want && !write_open && !write_head_valid && (!write_turn || !write_able);
+  assign fab_wready = fab_rst_n && write_able && !read_fire;
+  assign w_fire = fab_wvalid && fab_wready;
+  assign write_push = w_fire && write_completes;
+
+  assign write_strobe = aw_cur_half ? {fab_wstrb, write_open ? strobe_low : 32'd0} : {32'd0, fab_wstrb};
+
+  // Write heads wait a cycle in a register, to keep WVALID off the FIFO's storage enables
+  always_ff @(posedge fab_gclk) begin
+    if (!fab_rst_n)
+      write_head_valid <= 1'b0;
+    else if (write_push)
+      write_head_valid <= 1'b1;
+    else if (head_room)
+      write_head_valid <= 1'b0;
+  end
+
+  always_ff @(posedge fab_gclk) begin
+    if (write_push)
+      write_head <= {1'b1, aw_cur_status, aw_cur_node, tag_next, aw_cur_line, write_strobe};
+  end
+
+  assign head_valid = (read_fire || write_head_valid) && running;
+  assign head_data = write_head_valid ? write_head
+                     : {1'b0, ar_cur_status, ar_cur_node, tag_next, ar_cur_line, {STRB_W{1'b0}}};
+
+  assign request_write = w_fire;
+  assign request_address = {slot_next, aw_cur_half};
+
+  // Splitter state
+  logic read_done;
+  logic write_done;
+
+  assign read_done = read_fire && read_last;
+  assign write_done = w_fire && (aw_cur_left == 9'd1);
+
+  // The lookup is given to a channel whose splitter is free or on its last
+  // packet, chosen from registers alone so that the AXI inputs only decide
+  // whether the looked-up burst is loaded.
+  logic ar_could;
+  logic aw_could;
+
+  assign ar_could = ar_next_valid && (!ar_cur_valid || read_last);
+  assign aw_could = aw_next_valid && (!aw_cur_valid || (aw_cur_left == 9'd1));
+  assign lookup_write = aw_could && (!ar_could || lookup_turn_write);
+  assign ar_promote = ar_could && !lookup_write && (!ar_cur_valid || read_done);
+  assign aw_promote = lookup_write && (!aw_cur_valid || write_done);
+
+  always_ff @(posedge fab_gclk) begin
+    if (!fab_rst_n) begin
+      ar_cur_valid <= 1'b0;
+      aw_cur_valid <= 1'b0;
+      write_open <= 1'b0;
+      write_turn <= 1'b0;
+      lookup_turn_write <= 1'b0;
+    end else begin
+      if (ar_promote)
+        ar_cur_valid <= 1'b1;
+      else if (read_done)
+        ar_cur_valid <= 1'b0;
+
+      if (aw_promote)
+        aw_cur_valid <= 1'b1;
+      else if (write_done)
+        aw_cur_valid <= 1'b0;
+
+      if (w_fire)
+        write_open <= !write_completes;
+
+      if (read_fire)
+        write_turn <= 1'b1;
+      else if (write_push || (!w_fire && !write_open))
+        write_turn <= 1'b0;
+
+      if (ar_promote)
+        lookup_turn_write <= 1'b1;
+      else if (aw_promote)
+        lookup_turn_write <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge fab_gclk) begin
+    if (ar_promote) begin
+      ar_cur_id <= ar_next_id;
+      ar_cur_status <= lookup_status;
+      ar_cur_node <= lookup_node;
+      ar_cur_line <= ar_next_addr[AXI_ADDR_W-1:6];
+      ar_cur_half <= ar_next_addr[5];
+      ar_cur_left <= {1'b0, ar_next_len} + 9'd1;
+    end else if (read_fire) begin
+      ar_cur_line <= ar_cur_line + 1'b1;
+      ar_cur_half <= 1'b0;
+      ar_cur_left <= ar_cur_left - {7'd0, read_beats};
+    end
+
+    if (aw_promote) begin
+      aw_cur_id <= aw_next_id;
+      aw_cur_status <= lookup_status;
+      aw_cur_node <= lookup_node;
+      aw_cur_line <= aw_next_addr[AXI_ADDR_W-1:6];
+      aw_cur_half <= aw_next_addr[5];
+      aw_cur_left <= {1'b0, aw_next_len} + 9'd1;
+    end else if (w_fire) begin
+      if (aw_cur_half)
+        aw_cur_line <= aw_cur_line + 1'b1;
+      aw_cur_half <= !aw_cur_half;
+      aw_cur_left <= aw_cur_left - 9'd1;
+    end
+
+    if (w_fire && !write_completes)
+      strobe_low <= fab_wstrb;
+  end
+
+  // Slot table
+  logic                  allocate;
+  logic [AXI_ID_W-1:0]   slot_id [SLOTS];
+  logic [SLOTS-1:0]      slot_read;
+  logic [1:0]            slot_mask [SLOTS];
+  logic [SLOTS-1:0]      slot_last;
+  logic                  free_slot;
+  logic [SLOT_W-1:0]     cur_slot;
+
+  assign allocate = read_fire || write_push;
+
+  always_ff @(posedge fab_gclk) begin
+    if (allocate) begin
+      slot_id[slot_next] <= read_fire ? ar_cur_id : aw_cur_id;
+      slot_read[slot_next] <= read_fire;
+      slot_mask[slot_next] <= read_fire ? read_mask : 2'b00;
+      slot_last[slot_next] <= read_fire ? read_last : (aw_cur_left == 9'd1);
+    end
+  end
+
+  always_ff @(posedge fab_gclk) begin
+    if (!fab_rst_n) begin
+      slot_busy <= '0;
+      tag_next <= '0;
+      tag_oldest <= '0;
+    end else if (tag_load) begin
+      tag_next <= tag_snapshot;
+      tag_oldest <= tag_snapshot;
+    end else begin
+      if (allocate) begin
+        slot_busy[slot_next] <= 1'b1;
+        tag_next <= tag_next + 1'b1;
+      end
+      if (free_slot)
+        slot_busy[cur_slot] <= 1'b0;
+      if ((tag_oldest != tag_next) && !slot_busy[tag_oldest[SLOT_W-1:0]])
+        tag_oldest <= tag_oldest + 1'b1;
+    end
+  end
+
+  // Response source
+  // While the noc side is up, completed slots come through the response FIFO.
+  // While it is down, we answer the oldest busy slot with SLVERR ourselves.
+  logic              cur_valid;
+  logic [1:0]        cur_status;
+  logic              cur_read;
+  logic [1:0]        cur_mask;
+  logic [AXI_ID_W-1:0] cur_id;
+  logic              cur_last;
+  logic              cur_done;
+  logic              walk_valid;
+  logic              take_fifo;
+  logic              take_walk;
+  logic [SLOT_W-1:0] take_slot;
+  logic [1:0]        take_status;
+
+  assign walk_valid = !running && (tag_oldest != tag_next) && slot_busy[tag_oldest[SLOT_W-1:0]];
+  assign take_fifo = running && response_valid && (!cur_valid || cur_done);
+  assign take_walk = walk_valid && !cur_valid;
+  assign response_ready = take_fifo;
+  assign take_slot = running ? response_data[6:2] : tag_oldest[SLOT_W-1:0];
+  assign take_status = running ? response_data[1:0] : ST_SLVERR;
+
+  // R issue
+  // The macro's read register serves as the R data register, because it holds while ren is low.
+  logic                r_out_valid;
+  logic                r_out_ok;
+  logic                r_advance;
+  logic                r_issue;
+  logic                beat_half;
+  logic                beat_final;
+
+  assign r_advance = !r_out_valid || fab_rready;
+  assign r_issue = cur_valid && cur_read && r_advance;
+  assign beat_half = !cur_mask[0];
+  assign beat_final = (cur_mask != 2'b11);
+  assign response_read = r_issue && (cur_status == ST_OKAY);
+  assign response_address = {cur_slot, beat_half};
+
+  // B merge
+  logic [1:0] b_merge [IDS];
+  logic       b_out_valid;
+  logic       b_advance;
+  logic [1:0] b_status;
+  logic       b_issue;
+
+  assign b_advance = !b_out_valid || fab_bready;
+  assign b_status = (b_merge[cur_id] > cur_status) ? b_merge[cur_id] : cur_status;
+  assign b_issue = cur_valid && !cur_read && cur_last && b_advance;
+
+  assign cur_done = (r_issue && beat_final) || (cur_valid && !cur_read && (!cur_last || b_advance));
+  assign free_slot = cur_done;
+
+  always_ff @(posedge fab_gclk) begin
+    if (!fab_rst_n) begin
+      cur_valid <= 1'b0;
+    end else if (take_fifo || take_walk) begin
+      cur_valid <= 1'b1;
+    end else if (cur_done) begin
+      cur_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge fab_gclk) begin
+    if (take_fifo || take_walk) begin
+      cur_slot <= take_slot;
+      cur_status <= take_status;
+      cur_read <= slot_read[take_slot];
+      cur_mask <= slot_mask[take_slot];
+      cur_id <= slot_id[take_slot];
+      cur_last <= slot_last[take_slot];
+    end else if (r_issue) begin
+      cur_mask[beat_half] <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge fab_gclk) begin
+    if (!fab_rst_n) begin
+      r_out_valid <= 1'b0;
+      b_out_valid <= 1'b0;
+    end else begin
+      if (r_issue)
+        r_out_valid <= 1'b1;
+      else if (fab_rready)
+        r_out_valid <= 1'b0;
+
+      if (b_issue)
+        b_out_valid <= 1'b1;
+      else if (fab_bready)
+        b_out_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge fab_gclk) begin
+    if (r_issue) begin
+      fab_rid <= cur_id;
+      fab_rresp <= cur_status;
+      fab_rlast <= cur_last && beat_final;
+      r_out_ok <= (cur_status == ST_OKAY);
+    end
+    if (b_issue) begin
+      fab_bid <= cur_id;
+      fab_bresp <= b_status;
+    end
+  end
+
+  assign fab_rvalid = r_out_valid && fab_rst_n;
+  assign fab_bvalid = b_out_valid && fab_rst_n;
+  assign fab_rdata = r_out_ok ? response_rdata : '0;
+
+  // Per-ID counts, targets and B status
+  logic [IDS-1:0] read_up;
+  logic [IDS-1:0] read_down;
+  logic [IDS-1:0] write_up;
+  logic [IDS-1:0] write_down;
+  logic [IDS-1:0] write_answer;
+
+  always_comb begin
+    for (int id = 0; id < IDS; id++) begin
+      read_up[id] = read_fire && (ar_cur_id == AXI_ID_W'(id));
+      read_down[id] = free_slot && cur_read && (cur_id == AXI_ID_W'(id));
+      write_up[id] = write_push && (aw_cur_id == AXI_ID_W'(id));
+      write_down[id] = free_slot && !cur_read && (cur_id == AXI_ID_W'(id));
+      write_answer[id] = cur_valid && !cur_read && (cur_id == AXI_ID_W'(id));
+    end
+  end
+
+  always_ff @(posedge fab_gclk) begin
+    if (!fab_rst_n) begin
+      for (int id = 0; id < IDS; id++) begin
+        read_count[id] <= '0;
+        write_count[id] <= '0;
+        b_merge[id] <= ST_OKAY;
+      end
+    end else begin
+      for (int id = 0; id < IDS; id++) begin
+        if (read_up[id] && !read_down[id])
+          read_count[id] <= read_count[id] + 1'b1;
+        else if (read_down[id] && !read_up[id])
+          read_count[id] <= read_count[id] - 1'b1;
+
+        if (write_up[id] && !write_down[id])
+          write_count[id] <= write_count[id] + 1'b1;
+        else if (write_down[id] && !write_up[id])
+          write_count[id] <= write_count[id] - 1'b1;
+
+        if (write_answer[id] && b_issue)
+          b_merge[id] <= ST_OKAY;
+        else if (write_answer[id] && !cur_last)
+          b_merge[id] <= b_status;
+      end
+    end
+  end
+
+  always_ff @(posedge fab_gclk) begin
+    if (read_fire)
+      read_target[ar_cur_id] <= ar_cur_target;
+    if (write_push)
+      write_target[aw_cur_id] <= aw_cur_target;
+  end
+
+  // Idle detection
+  assign flushed = !ar_next_valid && !aw_next_valid && !ar_cur_valid && !aw_cur_valid && !write_head_valid
+                   && (tag_oldest == tag_next) && !cur_valid && !r_out_valid && !b_out_valid;
+
+  assign clock_enable = !fab_rst_n || fab_arvalid || fab_awvalid || fab_wvalid || !flushed
+                        || response_valid || map_loading;
+
+endmodule
