@@ -112,6 +112,7 @@ module noc_router
   logic [127:0]        route_table;
   logic [NUM_VCS-1:0]  vc_enable;
   logic [3:0]          fence;
+  logic                fence_written;
   logic [15:0]         credit_timeout;
   logic [15:0]         fab_timeout;
   logic [8*28-1:0]     map_base;
@@ -134,6 +135,7 @@ module noc_router
     .route_table    (route_table),
     .vc_enable      (vc_enable),
     .fence          (fence),
+    .fence_written  (fence_written),
     .credit_timeout (credit_timeout),
     .fab_timeout    (fab_timeout),
     .map_base       (map_base),
@@ -207,7 +209,12 @@ module noc_router
   logic [3:0][NUM_VCS-1:0] credit_ok;
   logic [3:0][NUM_VCS-1:0] credit_take;
   logic [3:0][NUM_VCS-1:0] refund;
+  logic [3:0][NUM_VCS-1:0] poison_take;
+  logic [3:0]              poison_block;
+  logic [3:0][NUM_VCS-1:0] credit_left;
   logic [3:0]              output_fenced;
+  logic [3:0]              output_up;
+  logic [3:0]              output_busy;
   logic [3:0]              alloc_fenced;
   logic [3:0]              down;
   logic [3:0][3:0]         credit_wait;
@@ -231,14 +238,19 @@ module noc_router
     .credit_in      (outer_tx_credit),
     .up_in          (outer_tx_up),
     .take           (credit_take[PORT_OUTER]),
+    .poison_take    (poison_take[PORT_OUTER]),
     .refund         (refund[PORT_OUTER]),
+    .poison_block   (poison_block[PORT_OUTER]),
     .fence          (fence[PORT_OUTER]),
+    .fence_written  (fence_written),
     .waiting        (waiting[PORT_OUTER]),
     .credit_timeout (credit_timeout),
     .timeout_tick   (timeout_tick),
     .credit_ok      (credit_ok[PORT_OUTER]),
+    .credit_left    (credit_left[PORT_OUTER]),
     .fenced         (output_fenced[PORT_OUTER]),
     .alloc_fenced   (alloc_fenced[PORT_OUTER]),
+    .up             (output_up[PORT_OUTER]),
     .down           (down[PORT_OUTER])
   );
 
@@ -252,14 +264,19 @@ module noc_router
     .credit_in      (inner_tx_credit),
     .up_in          (inner_tx_up),
     .take           (credit_take[PORT_INNER]),
+    .poison_take    (poison_take[PORT_INNER]),
     .refund         (refund[PORT_INNER]),
+    .poison_block   (poison_block[PORT_INNER]),
     .fence          (fence[PORT_INNER]),
+    .fence_written  (fence_written),
     .waiting        (waiting[PORT_INNER]),
     .credit_timeout (credit_timeout),
     .timeout_tick   (timeout_tick),
     .credit_ok      (credit_ok[PORT_INNER]),
+    .credit_left    (credit_left[PORT_INNER]),
     .fenced         (output_fenced[PORT_INNER]),
     .alloc_fenced   (alloc_fenced[PORT_INNER]),
+    .up             (output_up[PORT_INNER]),
     .down           (down[PORT_INNER])
   );
 
@@ -273,14 +290,19 @@ module noc_router
     .credit_in      (resp_credit),
     .up_in          (1'b1),
     .take           (credit_take[PORT_FAB]),
+    .poison_take    (poison_take[PORT_FAB]),
     .refund         (refund[PORT_FAB]),
+    .poison_block   (poison_block[PORT_FAB]),
     .fence          (fence[PORT_FAB]),
+    .fence_written  (fence_written),
     .waiting        (waiting[PORT_FAB]),
     .credit_timeout (credit_timeout),
     .timeout_tick   (timeout_tick),
     .credit_ok      (credit_ok[PORT_FAB]),
+    .credit_left    (credit_left[PORT_FAB]),
     .fenced         (output_fenced[PORT_FAB]),
     .alloc_fenced   (alloc_fenced[PORT_FAB]),
+    .up             (output_up[PORT_FAB]),
     .down           (down[PORT_FAB])
   );
 
@@ -294,22 +316,25 @@ module noc_router
     .credit_in      (mem_tx_credit),
     .up_in          (mem_tx_up),
     .take           (credit_take[PORT_MEM]),
+    .poison_take    (poison_take[PORT_MEM]),
     .refund         (refund[PORT_MEM]),
+    .poison_block   (poison_block[PORT_MEM]),
     .fence          (fence[PORT_MEM]),
+    .fence_written  (fence_written),
     .waiting        (waiting[PORT_MEM]),
     .credit_timeout (credit_timeout),
     .timeout_tick   (timeout_tick),
     .credit_ok      (credit_ok[PORT_MEM]),
+    .credit_left    (credit_left[PORT_MEM]),
     .fenced         (output_fenced[PORT_MEM]),
     .alloc_fenced   (alloc_fenced[PORT_MEM]),
+    .up             (output_up[PORT_MEM]),
     .down           (down[PORT_MEM])
   );
 
   // Inputs
-  logic [3:0]              offer_valid;
   logic [3:0][3:0]         offer_port;
   logic [3:0][NUM_VCS-1:0] offer_vc;
-  logic [3:0]              offer_head;
   logic [3:0]              offer_tail;
   logic [3:0]              granted;
   logic [3:0][DATA_W-1:0]  xbar_in;
@@ -332,10 +357,8 @@ module noc_router
     .route_table   (route_table),
     .out_busy      (out_busy),
     .out_credit_ok (credit_ok),
-    .offer_valid   (offer_valid[PORT_OUTER]),
     .offer_port    (offer_port[PORT_OUTER]),
     .offer_vc      (offer_vc[PORT_OUTER]),
-    .offer_head    (offer_head[PORT_OUTER]),
     .offer_tail    (offer_tail[PORT_OUTER]),
     .granted       (granted[PORT_OUTER]),
     .credit_wait   (credit_wait[PORT_OUTER]),
@@ -359,10 +382,8 @@ module noc_router
     .route_table   (route_table),
     .out_busy      (out_busy),
     .out_credit_ok (credit_ok),
-    .offer_valid   (offer_valid[PORT_INNER]),
     .offer_port    (offer_port[PORT_INNER]),
     .offer_vc      (offer_vc[PORT_INNER]),
-    .offer_head    (offer_head[PORT_INNER]),
     .offer_tail    (offer_tail[PORT_INNER]),
     .granted       (granted[PORT_INNER]),
     .credit_wait   (credit_wait[PORT_INNER]),
@@ -383,10 +404,8 @@ module noc_router
     .route_table   (route_table),
     .out_busy      (out_busy),
     .out_credit_ok (credit_ok),
-    .offer_valid   (offer_valid[PORT_FAB]),
     .offer_port    (offer_port[PORT_FAB]),
     .offer_vc      (offer_vc[PORT_FAB]),
-    .offer_head    (offer_head[PORT_FAB]),
     .offer_tail    (offer_tail[PORT_FAB]),
     .granted       (granted[PORT_FAB]),
     .credit_wait   (credit_wait[PORT_FAB]),
@@ -410,10 +429,8 @@ module noc_router
     .route_table   (route_table),
     .out_busy      (out_busy),
     .out_credit_ok (credit_ok),
-    .offer_valid   (offer_valid[PORT_MEM]),
     .offer_port    (offer_port[PORT_MEM]),
     .offer_vc      (offer_vc[PORT_MEM]),
-    .offer_head    (offer_head[PORT_MEM]),
     .offer_tail    (offer_tail[PORT_MEM]),
     .granted       (granted[PORT_MEM]),
     .credit_wait   (credit_wait[PORT_MEM]),
@@ -428,16 +445,15 @@ module noc_router
   logic [3:0]             switched_valid;
   logic [3:0][DATA_W-1:0] switched_data;
   logic [3:0]             switched_taken;
+  logic [3:0]             switch_pending;
 
   noc_router_alloc #(
     .NUM_VCS (NUM_VCS)
   ) u_alloc (
     .clk           (switch_clk),
     .rst_n         (rst_n),
-    .offer_valid   (offer_valid),
     .offer_port    (offer_port),
     .offer_vc      (offer_vc),
-    .offer_head    (offer_head),
     .offer_tail    (offer_tail),
     .output_fenced (alloc_fenced),
     .granted       (granted),
@@ -459,8 +475,11 @@ module noc_router
     .out_valid        (switched_valid),
     .out_data         (switched_data),
     .out_credit_taken (switched_taken),
-    .pending          (output_pending)
+    .pending          (switch_pending)
   );
+
+  // An output also stays clocked while it owes a poisoned tail
+  assign output_pending = switch_pending | output_busy;
 
   // Outputs
   logic              resp_valid;
@@ -472,13 +491,19 @@ module noc_router
     .clk             (noc_clk),
     .gated_clk       (port_clk[PORT_OUTER]),
     .rst_n           (rst_n),
+    .clock_enable    (port_enable[PORT_OUTER]),
     .in_valid        (switched_valid[PORT_OUTER]),
     .in_data         (switched_data[PORT_OUTER]),
     .in_credit_taken (switched_taken[PORT_OUTER]),
     .fenced          (output_fenced[PORT_OUTER]),
+    .up              (output_up[PORT_OUTER]),
+    .credit_left     (credit_left[PORT_OUTER]),
     .tx_valid        (outer_tx_valid),
     .tx_flit         (outer_tx_flit),
-    .refund          (refund[PORT_OUTER])
+    .refund          (refund[PORT_OUTER]),
+    .poison_take     (poison_take[PORT_OUTER]),
+    .poison_block    (poison_block[PORT_OUTER]),
+    .busy            (output_busy[PORT_OUTER])
   );
 
   noc_router_output #(
@@ -487,13 +512,19 @@ module noc_router
     .clk             (noc_clk),
     .gated_clk       (port_clk[PORT_INNER]),
     .rst_n           (rst_n),
+    .clock_enable    (port_enable[PORT_INNER]),
     .in_valid        (switched_valid[PORT_INNER]),
     .in_data         (switched_data[PORT_INNER]),
     .in_credit_taken (switched_taken[PORT_INNER]),
     .fenced          (output_fenced[PORT_INNER]),
+    .up              (output_up[PORT_INNER]),
+    .credit_left     (credit_left[PORT_INNER]),
     .tx_valid        (inner_tx_valid),
     .tx_flit         (inner_tx_flit),
-    .refund          (refund[PORT_INNER])
+    .refund          (refund[PORT_INNER]),
+    .poison_take     (poison_take[PORT_INNER]),
+    .poison_block    (poison_block[PORT_INNER]),
+    .busy            (output_busy[PORT_INNER])
   );
 
   noc_router_output #(
@@ -502,13 +533,19 @@ module noc_router
     .clk             (noc_clk),
     .gated_clk       (port_clk[PORT_FAB]),
     .rst_n           (rst_n),
+    .clock_enable    (port_enable[PORT_FAB]),
     .in_valid        (switched_valid[PORT_FAB]),
     .in_data         (switched_data[PORT_FAB]),
     .in_credit_taken (switched_taken[PORT_FAB]),
     .fenced          (output_fenced[PORT_FAB]),
+    .up              (output_up[PORT_FAB]),
+    .credit_left     (credit_left[PORT_FAB]),
     .tx_valid        (resp_valid),
     .tx_flit         (resp_flit),
-    .refund          (refund[PORT_FAB])
+    .refund          (refund[PORT_FAB]),
+    .poison_take     (poison_take[PORT_FAB]),
+    .poison_block    (poison_block[PORT_FAB]),
+    .busy            (output_busy[PORT_FAB])
   );
 
   noc_router_output #(
@@ -517,13 +554,19 @@ module noc_router
     .clk             (noc_clk),
     .gated_clk       (port_clk[PORT_MEM]),
     .rst_n           (rst_n),
+    .clock_enable    (port_enable[PORT_MEM]),
     .in_valid        (switched_valid[PORT_MEM]),
     .in_data         (switched_data[PORT_MEM]),
     .in_credit_taken (switched_taken[PORT_MEM]),
     .fenced          (output_fenced[PORT_MEM]),
+    .up              (output_up[PORT_MEM]),
+    .credit_left     (credit_left[PORT_MEM]),
     .tx_valid        (mem_tx_valid),
     .tx_flit         (mem_tx_flit),
-    .refund          (refund[PORT_MEM])
+    .refund          (refund[PORT_MEM]),
+    .poison_take     (poison_take[PORT_MEM]),
+    .poison_block    (poison_block[PORT_MEM]),
+    .busy            (output_busy[PORT_MEM])
   );
 
   // Fabric adapter

@@ -11,10 +11,8 @@ module noc_router_alloc
   input  logic                    clk,
   input  logic                    rst_n,
 
-  input  logic [3:0]              offer_valid,
   input  logic [3:0][3:0]         offer_port,
   input  logic [3:0][NUM_VCS-1:0] offer_vc,
-  input  logic [3:0]              offer_head,
   input  logic [3:0]              offer_tail,
   input  logic [3:0]              output_fenced,
 
@@ -31,7 +29,7 @@ module noc_router_alloc
 
   for (genvar o = 0; o < 4; o++) begin : g_output
     for (genvar i = 0; i < 4; i++) begin : g_request
-      assign request[o][i] = offer_valid[i] && offer_port[i][o];
+      assign request[o][i] = offer_port[i][o];
     end
 
     noc_router_rr_arbiter #(
@@ -47,20 +45,17 @@ module noc_router_alloc
 
   // Granted flit at each output
   logic [3:0][NUM_VCS-1:0] grant_vc;
-  logic [3:0]              grant_head;
   logic [3:0]              grant_tail;
 
   always_comb begin
     granted = '0;
     for (int o = 0; o < 4; o++) begin
       grant_vc[o] = '0;
-      grant_head[o] = 1'b0;
       grant_tail[o] = 1'b0;
       for (int i = 0; i < 4; i++) begin
         granted[i] = granted[i] || grant[o][i];
         if (grant[o][i]) begin
           grant_vc[o] = grant_vc[o] | offer_vc[i];
-          grant_head[o] = grant_head[o] || offer_head[i];
           grant_tail[o] = grant_tail[o] || offer_tail[i];
         end
       end
@@ -70,7 +65,9 @@ module noc_router_alloc
     end
   end
 
-  // Output VC ownership from head to tail
+  // Output VC ownership from head to tail. Only a head is offered to a free output
+  // VC, and only its owner offers a data flit or a poisoned tail. A granted flit
+  // therefore leaves the VC busy unless it is a tail.
   logic [3:0][NUM_VCS-1:0] busy_q;
 
   always_ff @(posedge clk) begin
@@ -79,7 +76,7 @@ module noc_router_alloc
         if (!rst_n) begin
           busy_q[o][v] <= 1'b0;
         end else if (grant_vc[o][v]) begin
-          busy_q[o][v] <= !grant_tail[o] && (busy_q[o][v] || grant_head[o]);
+          busy_q[o][v] <= !grant_tail[o];
         end
       end
     end

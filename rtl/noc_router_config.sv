@@ -19,6 +19,7 @@ module noc_router_config
   output logic [127:0]            route_table,
   output logic [NUM_VCS-1:0]      vc_enable,
   output logic [3:0]              fence,
+  output logic                    fence_written,
   output logic [15:0]             credit_timeout,
   output logic [15:0]             fab_timeout,
   output logic [8*28-1:0]         map_base,
@@ -56,8 +57,7 @@ module noc_router_config
     end
   endfunction
 
-  // The bus is registered at the pins, but a fence write is decoded straight from
-  // them so that the fence acts in the cycle after the write.
+  // Bus registered at the pins
   logic                  write_q;
   logic [CFG_ADDR_W-1:0] addr_q;
   logic [27:0]           data_q;
@@ -125,16 +125,25 @@ module noc_router_config
     end
   end
 
+  // A fence acts two cycles after its write on the bus. The pulse beside it ends a
+  // credit time-out fence, which only a FENCE write or a fall of up clears.
+  logic fence_written_q;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fence_q <= '0;
-    end else if (cfg_valid && (cfg_addr == 12'h041)) begin
-      fence_q <= cfg_data[3:0];
+      fence_written_q <= 1'b0;
+    end else begin
+      fence_written_q <= write_q && (addr_q == 12'h041);
+      if (write_q && (addr_q == 12'h041)) begin
+        fence_q <= data_q[3:0];
+      end
     end
   end
 
   assign vc_enable = vc_enable_q;
   assign fence = fence_q;
+  assign fence_written = fence_written_q;
   assign credit_timeout = credit_timeout_q;
   assign fab_timeout = fab_timeout_q;
 

@@ -1,5 +1,5 @@
 // Credit counters of one router output, with the receiver's up bit and the credit
-// time-out for a link. Counters are reloaded at reset and whenever up rises.
+// time-out for a link. Counters hold at full depth while up is low.
 module noc_router_credit #(
   parameter int NUM_VCS = 4,
   parameter int DEPTH = 16,
@@ -13,16 +13,21 @@ module noc_router_credit #(
   input  logic               up_in,
 
   input  logic [NUM_VCS-1:0] take,
+  input  logic [NUM_VCS-1:0] poison_take,
   input  logic [NUM_VCS-1:0] refund,
+  input  logic               poison_block,
 
   input  logic               fence,
+  input  logic               fence_written,
   input  logic               waiting,
   input  logic [15:0]        credit_timeout,
   input  logic               timeout_tick,
 
   output logic [NUM_VCS-1:0] credit_ok,
+  output logic [NUM_VCS-1:0] credit_left,
   output logic               fenced,
   output logic               alloc_fenced,
+  output logic               up,
   output logic               down
 );
 
@@ -31,7 +36,6 @@ module noc_router_credit #(
   // Pin registers
   logic [NUM_VCS-1:0] credit_q;
   logic               up_q;
-  logic               up_rise;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -42,44 +46,19 @@ module noc_router_credit #(
   end
 
   if (LINK) begin : g_up
-    logic up_last_q;
-
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         up_q <= 1'b0;
-        up_last_q <= 1'b0;
       end else begin
         up_q <= up_in;
-        up_last_q <= up_q;
       end
     end
-
-    assign up_rise = up_q && !up_last_q;
   end else begin : g_no_up
     assign up_q = 1'b1;
-    assign up_rise = 1'b0;
   end
 
-  // Counters. The allocator reads a flop that is set while the counter is above zero
-  // or the output is fenced, and sees the fence a cycle late like the credit it takes.
-  logic [NUM_VCS-1:0][COUNT_W-1:0] count_q;
-  logic [NUM_VCS-1:0]              credit_ok_q;
-
-  always_ff @(posedge clk) begin
-    for (int v = 0; v < NUM_VCS; v++) begin
-      logic [COUNT_W:0] returned;
-      returned = (COUNT_W + 1)'(count_q[v]) + (COUNT_W + 1)'(credit_q[v]) + (COUNT_W + 1)'(refund[v]);
-      if (!rst_n || up_rise) begin
-        count_q[v] <= COUNT_W'(DEPTH);
-        credit_ok_q[v] <= 1'b1;
-      end else begin
-        count_q[v] <= take[v] ? COUNT_W'(returned - 1'b1) : COUNT_W'(returned);
-        credit_ok_q[v] <= fenced || ((returned != '0) && !(take[v] && (returned == (COUNT_W + 1)'(1))));
-      end
-    end
-  end
-
-  // Credit time-out, counted down in steps of 16 cycles while a flit waits
+  // Credit time-out, counted down in steps of 16 cycles while a flit waits. Once
+  // it fires it holds until FENCE is written or up falls.
   logic timeout_q;
 
   if (LINK) begin : g_timeout
@@ -87,20 +66,21 @@ module noc_router_credit #(
     logic [15:0] remaining_q;
 
     always_ff @(posedge clk) begin
-      if (!rst_n || up_rise) begin
+      if (!rst_n || !up_q) begin
         waiting_q <= 1'b0;
         remaining_q <= '0;
         timeout_q <= 1'b0;
       end else begin
         waiting_q <= waiting;
+        if (fence_written) begin
+          timeout_q <= 1'b0;
+        end else if (waiting_q && timeout_tick && (remaining_q == '0)) begin
+          timeout_q <= timeout_q || (credit_timeout != '0);
+        end
         if (!waiting_q) begin
           remaining_q <= credit_timeout;
-        end else if (timeout_tick) begin
-          if (remaining_q == '0) begin
-            timeout_q <= timeout_q || (credit_timeout != '0);
-          end else begin
-            remaining_q <= remaining_q - 1'b1;
-          end
+        end else if (timeout_tick && (remaining_q != '0)) begin
+          remaining_q <= remaining_q - 1'b1;
         end
       end
     end
@@ -108,7 +88,8 @@ module noc_router_credit #(
     assign timeout_q = 1'b0;
   end
 
-  assign fenced = fence || !up_q || timeout_q;
+  assign fenced = fence || !up_q || (timeout_q && !fence_written);
+  assign up = up_q;
   assign down = !up_q;
 
   // The allocator takes no credit while it sees the output fenced
@@ -119,6 +100,41 @@ module noc_router_credit #(
       fenced_q <= 1'b0;
     end else begin
       fenced_q <= fenced;
+    end
+  end
+
+  // Counters. The allocator's take arrives at the end of the allocation loop, so it is
+  // registered on its own and subtracted in the next cycle, and the flag that the
+  // allocator reads is picked by it from two values formed earlier.
+  logic [NUM_VCS-1:0][COUNT_W-1:0] count_q;
+  logic [NUM_VCS-1:0]              take_q;
+  logic [NUM_VCS-1:0][COUNT_W-1:0] count;
+  logic [NUM_VCS-1:0]              credit_ok_q;
+
+  always_comb begin
+    for (int v = 0; v < NUM_VCS; v++) begin
+      count[v] = count_q[v] - COUNT_W'(take_q[v]);
+      credit_left[v] = count[v] != '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int v = 0; v < NUM_VCS; v++) begin
+      logic [COUNT_W:0] returned;
+      logic             ok_kept;
+      logic             ok_taken;
+      returned = (COUNT_W + 1)'(count[v]) + (COUNT_W + 1)'(credit_q[v]) + (COUNT_W + 1)'(refund[v]) - (COUNT_W + 1)'(poison_take[v]);
+      ok_kept = fenced || (!poison_block && (returned != '0));
+      ok_taken = fenced || (!poison_block && (returned > (COUNT_W + 1)'(1)));
+      if (!rst_n || !up_q) begin
+        count_q[v] <= COUNT_W'(DEPTH);
+        take_q[v] <= 1'b0;
+        credit_ok_q[v] <= 1'b1;
+      end else begin
+        count_q[v] <= COUNT_W'(returned);
+        take_q[v] <= take[v];
+        credit_ok_q[v] <= take[v] ? ok_taken : ok_kept;
+      end
     end
   end
 

@@ -25,10 +25,8 @@ module noc_router_input
 
   input  logic [3:0][NUM_VCS-1:0]         out_busy,
   input  logic [3:0][NUM_VCS-1:0]         out_credit_ok,
-  output logic                            offer_valid,
   output logic [3:0]                      offer_port,
   output logic [NUM_VCS-1:0]              offer_vc,
-  output logic                            offer_head,
   output logic                            offer_tail,
   input  logic                            granted,
   output logic [3:0]                      credit_wait,
@@ -39,67 +37,91 @@ module noc_router_input
   localparam int DEPTH = 64 / NUM_VCS;
   localparam int PTR_W = $clog2(DEPTH);
   localparam int COUNT_W = $clog2(DEPTH + 1);
-  localparam int ENTRY_W = PAYLOAD_W + 6;
-  localparam int E_HEAD = PAYLOAD_W;
-  localparam int E_TAIL = PAYLOAD_W + 1;
-  localparam int E_POISON = PAYLOAD_W + 2;
-  localparam int E_DROP = PAYLOAD_W + 3;
-  localparam int E_ROUTE = PAYLOAD_W + 4;
+  localparam int CONTROL_W = 8;
+  localparam int ENTRY_W = PAYLOAD_W + CONTROL_W;
+  localparam int E_HEAD = 0;
+  localparam int E_TAIL = 1;
+  localparam int E_POISON = 2;
+  localparam int E_DROP = 3;
+  localparam int E_PORT = 4;
+  localparam int UP_DELAY = 16;
 
-  // Input register on the free-running clock, so a flit is taken with every gate off
+  // Input register on the free-running clock, so a flit is taken with every gate off.
+  // The destination is split into two one-hot halves on the way in, which shortens
+  // the route lookup behind the register.
   logic                           in_valid_q;
   logic [VC_ID_W+3+PAYLOAD_W-1:0] in_flit_q;
+  logic [7:0]                     dest_high_q;
+  logic [7:0]                     dest_low_q;
+  logic                           config_q;
   logic                           up_q;
+  logic [4:0]                     up_count_q;
+
+  // Up rises a fixed time after reset, and what arrives before is dropped without
+  // credit, because the sender may still have flits on the way from before it saw up fall.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      up_q <= 1'b0;
+      up_count_q <= '0;
+    end else begin
+      if (!up_q) begin
+        up_count_q <= up_count_q + 1'b1;
+      end
+      up_q <= up_q || (up_count_q == 5'(UP_DELAY - 1));
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_valid_q <= 1'b0;
-      up_q <= 1'b0;
     end else begin
-      in_valid_q <= rx_valid;
-      up_q <= 1'b1;
+      in_valid_q <= rx_valid && up_q;
     end
   end
 
   always_ff @(posedge clk) begin
     in_flit_q <= {rx_flit[F_VC_HI:F_POISON], rx_flit[PAYLOAD_W-1:0]};
+    dest_high_q <= 8'(1) << rx_flit[H_DEST_HI -: 3];
+    dest_low_q <= 8'(1) << rx_flit[H_DEST_LO +: 3];
+    config_q <= rx_flit[F_HEAD] && (rx_flit[H_OP_HI:H_OP_LO] == OP_CONFIG);
   end
 
   assign rx_up = up_q;
 
   // Route lookup
-  logic [1:0]         in_route;
-  logic               in_drop;
-  logic [VC_ID_W-1:0] in_vc;
-  logic               in_head;
-  logic [ENTRY_W-1:0] in_entry;
+  logic [3:0]           in_port;
+  logic                 in_drop;
+  logic [VC_ID_W-1:0]   in_vc;
+  logic                 in_head;
+  logic [ENTRY_W-1:0]   in_entry;
 
   assign in_head = in_flit_q[PAYLOAD_W+2];
 
   noc_router_route_lookup #(
     .PORT (PORT)
   ) u_route (
-    .route_table (route_table),
-    .head        (in_head),
-    .payload     (in_flit_q[PAYLOAD_W-1:0]),
-    .route       (in_route),
-    .drop        (in_drop)
+    .route_table   (route_table),
+    .config_packet (config_q),
+    .dest_high     (dest_high_q),
+    .dest_low      (dest_low_q),
+    .port          (in_port),
+    .drop          (in_drop)
   );
 
   assign in_vc = in_flit_q[PAYLOAD_W+3 +: VC_ID_W];
-  assign in_entry = {in_route, in_drop, in_flit_q[PAYLOAD_W], in_flit_q[PAYLOAD_W+1], in_head, in_flit_q[PAYLOAD_W-1:0]};
+  assign in_entry = {in_port, in_drop, in_flit_q[PAYLOAD_W], in_flit_q[PAYLOAD_W+1], in_head, in_flit_q[PAYLOAD_W-1:0]};
 
-  // Queue state
-  logic [NUM_VCS-1:0][1:0][ENTRY_W-1:0] slot_q;
-  logic [NUM_VCS-1:0]                   slot_rptr_q;
-  logic [NUM_VCS-1:0]                   slot_wptr_q;
-  logic [NUM_VCS-1:0][1:0]              slot_count_q;
-  logic [NUM_VCS-1:0][PTR_W-1:0]        macro_wptr_q;
-  logic [NUM_VCS-1:0][PTR_W-1:0]        macro_rptr_q;
-  logic [NUM_VCS-1:0][COUNT_W-1:0]      macro_count_q;
-  logic                                 landing_q;
-  logic [NUM_VCS-1:0]                   landing_vc_q;
-  logic [NUM_VCS-1:0]                   streaming_q;
+  // Queue state. The payload of the two front flits sits in a ring of two slots, and
+  // their control bits in a front and a second register, so that the allocator reads
+  // the front flit's fields straight from flops.
+  logic [NUM_VCS-1:0][1:0][PAYLOAD_W-1:0] slot_q;
+  logic [NUM_VCS-1:0][CONTROL_W-1:0]      second_q;
+  logic [NUM_VCS-1:0]                     slot_wptr_q;
+  logic [NUM_VCS-1:0][PTR_W-1:0]          macro_wptr_q;
+  logic [NUM_VCS-1:0][PTR_W-1:0]          macro_rptr_q;
+  logic [NUM_VCS-1:0][COUNT_W-1:0]        macro_count_q;
+  logic                                   landing_q;
+  logic [NUM_VCS-1:0]                     landing_vc_q;
 
   logic [NUM_VCS-1:0]            arrive;
   logic [NUM_VCS-1:0]            absorb;
@@ -111,6 +133,24 @@ module noc_router_input
   logic [NUM_VCS-1:0]            read_grant;
   logic [NUM_VCS-1:0][PTR_W-1:0] read_ptr;
   logic [NUM_VCS-1:0]            pop;
+  logic [NUM_VCS-1:0]            pop_if_sent;
+  logic [NUM_VCS-1:0]            pop_if_idle;
+  logic [NUM_VCS-1:0]            sent_last;
+
+  // Control bits of the front flit, registered for an idle VC (0) and a granted one
+  // (1). The grant of the last cycle picks the one in use, as in the VC control, so the
+  // grant does not drive the wide front mux.
+  logic [NUM_VCS-1:0][1:0][CONTROL_W-1:0] front_q;
+  logic [NUM_VCS-1:0][CONTROL_W-1:0]      front;
+  logic [NUM_VCS-1:0][1:0]                slot_count_q;
+  logic [NUM_VCS-1:0]                     slot_rptr_q;
+  logic [NUM_VCS-1:0]                     streaming_q;
+
+  always_comb begin
+    for (int v = 0; v < NUM_VCS; v++) begin
+      front[v] = front_q[v][sent_last[v]];
+    end
+  end
 
   function automatic logic [PTR_W-1:0] next_ptr(input logic [PTR_W-1:0] ptr);
     next_ptr = (ptr == PTR_W'(DEPTH - 1)) ? '0 : ptr + 1'b1;
@@ -194,31 +234,41 @@ module noc_router_input
     .rdata (rdata[2])
   );
 
-  logic [ENTRY_W-1:0] rdata_entry;
-  logic [ENTRY_W-1:0] fill_entry;
+  logic [ENTRY_W-1:0]   rdata_entry;
+  logic [ENTRY_W-1:0]   fill_entry;
+  logic [CONTROL_W-1:0] fill_control;
 
   assign rdata_entry = {rdata[2][ENTRY_W-129:0], rdata[1], rdata[0]};
   assign fill_entry = absorb_any ? rdata_entry : in_entry;
+  assign fill_control = fill_entry[ENTRY_W-1:PAYLOAD_W];
+
+  logic [NUM_VCS-1:0][1:0] count_kept;
+  logic [NUM_VCS-1:0][1:0] count_popped;
+  logic [NUM_VCS-1:0]      valid_kept;
+  logic [NUM_VCS-1:0]      valid_popped;
+
+  always_comb begin
+    for (int v = 0; v < NUM_VCS; v++) begin
+      count_kept[v] = (!rst_n || down) ? 2'd0 : slot_count_q[v] + 2'(fill[v]);
+      count_popped[v] = (!rst_n || down) ? 2'd0 : slot_count_q[v] + 2'(fill[v]) - 2'd1;
+      valid_kept[v] = count_kept[v] != '0;
+      valid_popped[v] = count_popped[v] != '0;
+    end
+  end
 
   // Front stage and macro pointers. While the neighbour is down the queues are
   // emptied every cycle, because its counters come back full when it leaves reset.
   always_ff @(posedge gated_clk) begin
     for (int v = 0; v < NUM_VCS; v++) begin
-      if (!rst_n || down) begin
-        slot_rptr_q[v] <= 1'b0;
+      logic clear;
+      clear = !rst_n || down;
+      if (clear) begin
         slot_wptr_q[v] <= 1'b0;
-        slot_count_q[v] <= '0;
         macro_wptr_q[v] <= '0;
         macro_rptr_q[v] <= '0;
         macro_count_q[v] <= '0;
       end else begin
         slot_wptr_q[v] <= slot_wptr_q[v] ^ fill[v];
-        slot_rptr_q[v] <= slot_rptr_q[v] ^ pop[v];
-        if (pop[v] && !fill[v]) begin
-          slot_count_q[v] <= slot_count_q[v] - 1'b1;
-        end else if (fill[v] && !pop[v]) begin
-          slot_count_q[v] <= slot_count_q[v] + 1'b1;
-        end
         if (macro_write[v]) begin
           macro_wptr_q[v] <= next_ptr(macro_wptr_q[v]);
         end
@@ -227,9 +277,42 @@ module noc_router_input
         end
         macro_count_q[v] <= macro_count_q[v] + COUNT_W'(macro_write[v]) - COUNT_W'(absorb[v]);
       end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    for (int v = 0; v < NUM_VCS; v++) begin
       if (fill[v]) begin
-        slot_q[v][slot_wptr_q[v]] <= fill_entry;
+        slot_q[v][slot_wptr_q[v]] <= fill_entry[PAYLOAD_W-1:0];
       end
+    end
+  end
+
+  logic [NUM_VCS-1:0][CONTROL_W-1:0] front_popped;
+  logic [NUM_VCS-1:0][CONTROL_W-1:0] front_kept;
+
+  always_comb begin
+    for (int v = 0; v < NUM_VCS; v++) begin
+      front_popped[v] = (slot_count_q[v] == 2'd2) ? second_q[v] : fill_control;
+      front_kept[v] = (slot_count_q[v] == '0) ? fill_control : front[v];
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    for (int v = 0; v < NUM_VCS; v++) begin
+      if (fill[v] && (slot_count_q[v] == 2'd1)) begin
+        second_q[v] <= fill_control;
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    for (int v = 0; v < NUM_VCS; v++) begin
+      slot_count_q[v] <= pop[v] ? count_popped[v] : count_kept[v];
+      slot_rptr_q[v] <= !(!rst_n || down) && (slot_rptr_q[v] ^ pop[v]);
+      streaming_q[v] <= !(!rst_n || down) && (pop[v] || (absorb[v] && (slot_count_q[v] == '0)));
+      front_q[v][0] <= pop_if_idle[v] ? front_popped[v] : front_kept[v];
+      front_q[v][1] <= pop_if_sent[v] ? front_popped[v] : front_kept[v];
     end
   end
 
@@ -237,40 +320,29 @@ module noc_router_input
     if (!rst_n || down) begin
       landing_q <= 1'b0;
       landing_vc_q <= '0;
-      streaming_q <= '0;
     end else begin
       landing_q <= |read_want;
       landing_vc_q <= read_grant;
-      for (int v = 0; v < NUM_VCS; v++) begin
-        streaming_q[v] <= pop[v] || (absorb[v] && (slot_count_q[v] == '0));
-      end
     end
   end
 
   // Packet state and the offer to the switch
-  logic [NUM_VCS-1:0]                front_valid;
-  logic [NUM_VCS-1:0]                front_head;
-  logic [NUM_VCS-1:0]                front_tail;
-  logic [NUM_VCS-1:0]                front_poison;
-  logic [NUM_VCS-1:0]                front_drop;
-  logic [NUM_VCS-1:0][1:0]           front_route;
-  logic [NUM_VCS-1:0][1:0][PAYLOAD_W-1:0] slot_payload;
-  logic [NUM_VCS-1:0]                queue_empty;
-  logic                              owns_any;
+  logic [NUM_VCS-1:0]                     front_valid;
+  logic [NUM_VCS-1:0]                     front_head;
+  logic [NUM_VCS-1:0]                     front_tail;
+  logic [NUM_VCS-1:0]                     front_poison;
+  logic [NUM_VCS-1:0]                     front_drop;
+  logic [NUM_VCS-1:0][3:0]                front_port;
+  logic                                   owns_any;
 
   always_comb begin
     for (int v = 0; v < NUM_VCS; v++) begin
-      logic [ENTRY_W-1:0] front;
-      front = slot_q[v][slot_rptr_q[v]];
       front_valid[v] = slot_count_q[v] != '0;
-      front_head[v] = front[E_HEAD];
-      front_tail[v] = front[E_TAIL];
-      front_poison[v] = front[E_POISON];
-      front_drop[v] = front[E_DROP];
-      front_route[v] = front[E_ROUTE +: 2];
-      slot_payload[v][0] = slot_q[v][0][PAYLOAD_W-1:0];
-      slot_payload[v][1] = slot_q[v][1][PAYLOAD_W-1:0];
-      queue_empty[v] = (slot_count_q[v] == '0) && (macro_count_q[v] == '0) && !arrive[v];
+      front_head[v] = front[v][E_HEAD];
+      front_tail[v] = front[v][E_TAIL];
+      front_poison[v] = front[v][E_POISON];
+      front_drop[v] = front[v][E_DROP];
+      front_port[v] = front[v][E_PORT +: 4];
     end
   end
 
@@ -285,31 +357,36 @@ module noc_router_input
     .front_tail    (front_tail),
     .front_poison  (front_poison),
     .front_drop    (front_drop),
-    .front_route   (front_route),
+    .front_port    (front_port),
     .front_slot    (slot_rptr_q),
-    .slot_payload  (slot_payload),
-    .queue_empty   (queue_empty),
+    .front_popped  (front_popped),
+    .front_kept    (front_kept),
+    .valid_popped  (valid_popped),
+    .valid_kept    (valid_kept),
+    .slot_payload  (slot_q),
     .fenced        (fenced),
     .down          (down),
     .out_busy      (out_busy),
     .out_credit_ok (out_credit_ok),
-    .offer_valid   (offer_valid),
     .offer_port    (offer_port),
     .offer_vc      (offer_vc),
-    .offer_head    (offer_head),
     .offer_tail    (offer_tail),
     .granted       (granted),
     .pop           (pop),
+    .pop_if_sent   (pop_if_sent),
+    .pop_if_idle   (pop_if_idle),
+    .sent_last     (sent_last),
     .credit_wait   (credit_wait),
     .xbar_data     (xbar_data),
     .owns_any      (owns_any)
   );
 
-  // Credit return on the free-running clock, so a pulse never sticks behind a gate
+  // Credit return on the free-running clock, so a pulse never sticks behind a gate.
+  // Flits dropped because the neighbour is down return none.
   logic [NUM_VCS-1:0] credit_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || down) begin
       credit_q <= '0;
     end else begin
       credit_q <= pop;

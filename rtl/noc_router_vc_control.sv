@@ -17,10 +17,13 @@ module noc_router_vc_control
   input  logic [LOCAL_VCS-1:0]             front_tail,
   input  logic [LOCAL_VCS-1:0]             front_poison,
   input  logic [LOCAL_VCS-1:0]             front_drop,
-  input  logic [LOCAL_VCS-1:0][1:0]        front_route,
+  input  logic [LOCAL_VCS-1:0][3:0]        front_port,
   input  logic [LOCAL_VCS-1:0]             front_slot,
+  input  logic [LOCAL_VCS-1:0][7:0]        front_popped,
+  input  logic [LOCAL_VCS-1:0][7:0]        front_kept,
+  input  logic [LOCAL_VCS-1:0]             valid_popped,
+  input  logic [LOCAL_VCS-1:0]             valid_kept,
   input  logic [LOCAL_VCS-1:0][1:0][PAYLOAD_W-1:0] slot_payload,
-  input  logic [LOCAL_VCS-1:0]             queue_empty,
 
   input  logic                             fenced,
   input  logic                             down,
@@ -28,42 +31,82 @@ module noc_router_vc_control
   input  logic [3:0][NUM_VCS-1:0]          out_busy,
   input  logic [3:0][NUM_VCS-1:0]          out_credit_ok,
 
-  output logic                             offer_valid,
   output logic [3:0]                       offer_port,
   output logic [NUM_VCS-1:0]               offer_vc,
-  output logic                             offer_head,
   output logic                             offer_tail,
   input  logic                             granted,
 
   output logic [LOCAL_VCS-1:0]             pop,
+  output logic [LOCAL_VCS-1:0]             pop_if_sent,
+  output logic [LOCAL_VCS-1:0]             pop_if_idle,
+  output logic [LOCAL_VCS-1:0]             sent_last,
   output logic [3:0]                       credit_wait,
   output logic [VC_ID_W+3+PAYLOAD_W-1:0]   xbar_data,
   output logic                             owns_any
 );
 
-  logic [LOCAL_VCS-1:0]      owns_q;
-  logic [LOCAL_VCS-1:0][1:0] own_port_q;
-  logic [LOCAL_VCS-1:0]      closing_q;
+  // Ownership runs from a forwarded head to its tail. A packet cut by a fence or a
+  // neighbour reset stays cut after the fence lifts until its poisoned tail has gone,
+  // and its remaining flits are then discarded as flits without a head.
+  //
+  // The state is kept twice, once for an idle VC and once for a granted one, and the
+  // registered grant picks a copy in the next cycle. The grant then drives one flop per
+  // VC instead of the wide state mux at the end of the allocation loop.
+  localparam int S_OWNS = 0;
+  localparam int S_CUT = 1;
+  localparam int S_READY = 2;
+  localparam int S_CLOSE = 3;
+  localparam int S_OWN_PORT = 4;
+  localparam int S_PORT = 8;
+  localparam int STATE_W = 12;
+
+  logic [LOCAL_VCS-1:0][1:0][STATE_W-1:0] state_q;
+  logic [LOCAL_VCS-1:0][1:0]              pick_q;
+  logic [LOCAL_VCS-1:0]                   sent_copy_q;
+
+  logic [LOCAL_VCS-1:0]      owns;
+  logic [LOCAL_VCS-1:0]      cut;
+  logic [LOCAL_VCS-1:0]      ready;
+  logic [LOCAL_VCS-1:0]      close;
+  logic [LOCAL_VCS-1:0][3:0] own_port;
+  logic [LOCAL_VCS-1:0][3:0] port;
+
+  // Terms of the allocation loop, picked by a one-hot copy of the grant
+  always_comb begin
+    for (int v = 0; v < LOCAL_VCS; v++) begin
+      logic [STATE_W-1:0] picked;
+      picked = ({STATE_W{pick_q[v][0]}} & state_q[v][0]) | ({STATE_W{pick_q[v][1]}} & state_q[v][1]);
+      owns[v] = picked[S_OWNS];
+      ready[v] = picked[S_READY];
+      close[v] = picked[S_CLOSE];
+      port[v] = picked[S_PORT +: 4];
+      cut[v] = state_q[v][sent_copy_q[v]][S_CUT];
+      own_port[v] = state_q[v][sent_copy_q[v]][S_OWN_PORT +: 4];
+    end
+  end
 
   logic [LOCAL_VCS-1:0]      poison_want;
   logic [LOCAL_VCS-1:0]      normal_want;
   logic [LOCAL_VCS-1:0]      discard;
   logic [LOCAL_VCS-1:0]      eligible;
   logic [LOCAL_VCS-1:0]      stalled;
-  logic [LOCAL_VCS-1:0][1:0] port;
   logic [LOCAL_VCS-1:0]      offer;
+  logic                      offer_head;
 
   // What each VC wants this cycle
   always_comb begin
     for (int v = 0; v < LOCAL_VCS; v++) begin
-      logic owner_ok;
-      port[v] = owns_q[v] ? own_port_q[v] : front_route[v];
-      poison_want[v] = owns_q[v] && (fenced || (front_valid[v] && front_head[v]) || (closing_q[v] && queue_empty[v]));
-      normal_want[v] = !fenced && front_valid[v] && !front_drop[v] && (front_head[v] != owns_q[v]);
-      discard[v] = front_valid[v] && (fenced || (!owns_q[v] && (front_drop[v] || !front_head[v])));
-      owner_ok = owns_q[v] || !out_busy[port[v]][v];
-      eligible[v] = (poison_want[v] || normal_want[v]) && owner_ok && out_credit_ok[port[v]][v];
-      stalled[v] = (poison_want[v] || normal_want[v]) && owner_ok && !out_credit_ok[port[v]][v];
+      logic [3:0] room;
+      logic [3:0] short;
+      poison_want[v] = close[v] || (owns[v] && (fenced || down));
+      normal_want[v] = ready[v] && !fenced && !down;
+      discard[v] = front_valid[v] && (fenced || down || (!owns[v] && (front_drop[v] || !front_head[v])));
+      for (int o = 0; o < 4; o++) begin
+        room[o] = port[v][o] && (owns[v] || !out_busy[o][v]) && out_credit_ok[o][v];
+        short[o] = port[v][o] && (owns[v] || !out_busy[o][v]) && !out_credit_ok[o][v];
+      end
+      eligible[v] = (poison_want[v] || normal_want[v]) && (|room);
+      stalled[v] = (poison_want[v] || normal_want[v]) && (|short);
     end
   end
 
@@ -80,7 +123,6 @@ module noc_router_vc_control
 
   // Offer to the output arbiters
   always_comb begin
-    offer_valid = |eligible;
     offer_port = '0;
     offer_vc = '0;
     offer_head = 1'b0;
@@ -88,10 +130,10 @@ module noc_router_vc_control
     credit_wait = '0;
     for (int v = 0; v < LOCAL_VCS; v++) begin
       offer_vc[v] = offer[v];
-      offer_port[port[v]] = offer_port[port[v]] || offer[v];
+      offer_port = offer_port | (offer[v] ? port[v] : 4'b0000);
       offer_head = offer_head || (offer[v] && !poison_want[v] && front_head[v]);
       offer_tail = offer_tail || (offer[v] && (poison_want[v] || front_tail[v]));
-      credit_wait[port[v]] = credit_wait[port[v]] || stalled[v];
+      credit_wait = credit_wait | (stalled[v] ? port[v] : 4'b0000);
     end
   end
 
@@ -99,6 +141,8 @@ module noc_router_vc_control
   always_comb begin
     for (int v = 0; v < LOCAL_VCS; v++) begin
       pop[v] = (granted && offer[v] && !poison_want[v]) || discard[v];
+      pop_if_sent[v] = !poison_want[v];
+      pop_if_idle[v] = discard[v];
     end
   end
 
@@ -150,28 +194,46 @@ module noc_router_vc_control
 
   assign xbar_data = {control_q, payload};
 
-  // Packet state: a VC owns its output VC from a forwarded head to its tail
+  // Packet state for an idle VC (0) and a granted one (1)
   always_ff @(posedge clk) begin
     for (int v = 0; v < LOCAL_VCS; v++) begin
-      logic sent;
-      logic sent_head;
-      sent = granted && offer[v];
-      sent_head = sent && !poison_want[v] && front_head[v];
-      if (!rst_n) begin
-        owns_q[v] <= 1'b0;
-        closing_q[v] <= 1'b0;
-      end else begin
-        if (sent) begin
-          owns_q[v] <= !poison_want[v] && !front_tail[v];
+      logic [1:0]      owns_next;
+      logic [1:0]      cut_next;
+      logic [1:0][3:0] own_port_next;
+      logic [1:0][7:0] front_next;
+      logic [1:0]      valid_next;
+      owns_next[0] = owns[v];
+      owns_next[1] = !poison_want[v] && !front_tail[v];
+      own_port_next[0] = own_port[v];
+      own_port_next[1] = (!poison_want[v] && front_head[v]) ? front_port[v] : own_port[v];
+      front_next[0] = discard[v] ? front_popped[v] : front_kept[v];
+      front_next[1] = poison_want[v] ? front_kept[v] : front_popped[v];
+      valid_next[0] = discard[v] ? valid_popped[v] : valid_kept[v];
+      valid_next[1] = poison_want[v] ? valid_kept[v] : valid_popped[v];
+      for (int k = 0; k < 2; k++) begin
+        cut_next[k] = owns_next[k] && (cut[v] || fenced || down);
+        if (!rst_n) begin
+          state_q[v][k] <= '0;
+        end else begin
+          state_q[v][k][S_OWNS] <= owns_next[k];
+          state_q[v][k][S_CUT] <= cut_next[k];
+          state_q[v][k][S_READY] <= valid_next[k] && !front_next[k][3] && (front_next[k][0] != owns_next[k]);
+          state_q[v][k][S_CLOSE] <= owns_next[k] && (cut_next[k] || (valid_next[k] && front_next[k][0]));
+          state_q[v][k][S_OWN_PORT +: 4] <= own_port_next[k];
+          state_q[v][k][S_PORT +: 4] <= owns_next[k] ? own_port_next[k] : front_next[k][7:4];
         end
-        closing_q[v] <= down || (closing_q[v] && !(sent && (poison_want[v] || front_head[v])) && !(!owns_q[v] && queue_empty[v]));
       end
-      if (sent_head) begin
-        own_port_q[v] <= front_route[v];
+      if (!rst_n) begin
+        pick_q[v] <= 2'b01;
+        sent_copy_q[v] <= 1'b0;
+      end else begin
+        pick_q[v] <= (granted && offer[v]) ? 2'b10 : 2'b01;
+        sent_copy_q[v] <= granted && offer[v];
       end
     end
   end
 
-  assign owns_any = |owns_q;
+  assign sent_last = sent_copy_q;
+  assign owns_any = |owns;
 
 endmodule
