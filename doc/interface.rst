@@ -351,7 +351,10 @@ its packets (DECERR over SLVERR over OKAY).
 
 Order:
 
-* Responses with one ID are returned in the order of their requests. The adapter
+* Read responses with one ID are returned in the order of their requests, and so
+  are write responses with one ID. Reads and writes are ordered apart, as AXI
+  orders them. The beats of one read burst are returned in address order, each
+  with the status of its own packet. The adapter
   holds a burst whose ID has transactions outstanding to another destination
   until those have completed. DECERR counts as a destination.
 * Responses with different IDs may be returned in any order, and read data of
@@ -531,13 +534,14 @@ Where requests meet
    * - reads and writes to one line from different routers
      - ordered by acceptance at the memory partition's merge; which goes first is
        free, and every read returns the data of the writes accepted before it
-   * - reads and writes to one line from one fabric port, same ID
-     - in issue order
+   * - two writes, or two reads, to one line from one fabric port, same ID
+     - in issue order, responses too
    * - two writes, or two reads, to one line from one fabric port, different IDs
      - the packets reach the memory partition in the order in which the bursts
        were accepted; the order of the responses is free
-   * - a read and a write to one line from one fabric port, different IDs
-     - free, because AXI orders nothing between the read and write channels
+   * - a read and a write to one line from one fabric port, same or different IDs
+     - free, because AXI orders nothing between the read and write channels; a
+       master that needs the order waits for the write response before it reads
    * - configuration write under traffic
      - applies to packets whose head arrives after it; packets already routed
        finish on their old route
