@@ -509,7 +509,9 @@ Resets of one domain
      - Each fabric port holds AWREADY and ARREADY low, takes and drops the W beats
        of bursts that it had accepted, and answers every outstanding transaction
        with SLVERR. The memory partition's ``mc_clk`` side keeps every tag that the
-       controller still holds busy until its data returns, and drops the data.
+       controller still holds busy until its data returns, and drops the data. New
+       commands wait until the controller has returned everything that it held
+       from before the reset.
    * - ``fab_rst_n``
      - Each router's fabric port acts as a fenced port until the responses to its
        requests in flight have all arrived and been dropped. Both sides of its

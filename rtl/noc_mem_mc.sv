@@ -64,12 +64,16 @@ module noc_mem_mc
   logic [1:0]            lines_accepted;
 
   // Command stage
+  // After a noc_clk reset, new commands wait until the controller has finished
+  // everything it held from before, so that a number is never handed out while
+  // its old data can still return.
   logic cmd_in_write;
+  logic stale_any;
   logic cmd_take;
   logic cmd_handshake;
 
   assign cmd_in_write = cmd_in_data[103];
-  assign cmd_take = cmd_in_valid && (!mc_cmd_valid || mc_cmd_ready)
+  assign cmd_take = cmd_in_valid && (!mc_cmd_valid || mc_cmd_ready) && !stale_any
                  && !(cmd_in_write && wq_count == 2'(WQ_DEPTH));
   assign cmd_in_pop = cmd_take;
   assign cmd_handshake = mc_cmd_valid && mc_cmd_ready;
@@ -203,9 +207,11 @@ module noc_mem_mc
     beat_error <= mc_rdata_err;
   end
 
-  logic beat_taken;
+  logic [31:0] beat_select;
+  logic        beat_taken;
 
-  assign beat_taken = beat_valid && read_held[beat_tag];
+  assign beat_select = 32'd1 << beat_tag;
+  assign beat_taken = beat_valid && ((read_held & beat_select) != '0);
   assign rbuf_we = beat_taken;
   assign rbuf_waddr = {beat_tag, beat_last};
   assign rbuf_wdata = beat_data;
@@ -219,34 +225,41 @@ module noc_mem_mc
   logic        read_finish;
   logic        write_finish;
 
+  logic [31:0] read_take;
+  logic [31:0] read_lost;
+  logic [31:0] read_clear;
+
+  assign stale_any = (read_stale != '0) || (write_stale != '0);
   assign read_finish = beat_taken && beat_last;
   assign write_finish = beat_done;
+  assign read_take = (cmd_take && !cmd_in_write) ? (32'd1 << cmd_in_data[68:64]) : 32'd0;
+  assign read_lost = link_up ? 32'd0 : read_held;
+  assign read_clear = read_finish ? beat_select : 32'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_held <= '0;
-      write_held <= '0;
       read_stale <= '0;
-      write_stale <= '0;
       read_error <= '0;
     end else begin
+      read_held <= (read_held | read_take) & ~read_clear;
+      read_stale <= (read_stale | read_lost) & ~read_clear;
+      if (beat_taken) begin
+        read_error <= (read_error & ~beat_select) | (beat_select & {32{!beat_last && beat_error}});
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_held <= '0;
+      write_stale <= '0;
+    end else begin
       if (!link_up) begin
-        read_stale <= read_stale | read_held;
         write_stale <= write_stale | write_held;
       end
-      if (cmd_take) begin
-        if (cmd_in_write) begin
-          write_held[cmd_in_data[68:64]] <= 1'b1;
-        end else begin
-          read_held[cmd_in_data[68:64]] <= 1'b1;
-        end
-      end
-      if (beat_taken) begin
-        read_error[beat_tag] <= !beat_last && beat_error;
-      end
-      if (read_finish) begin
-        read_held[beat_tag] <= 1'b0;
-        read_stale[beat_tag] <= 1'b0;
+      if (cmd_take && cmd_in_write) begin
+        write_held[cmd_in_data[68:64]] <= 1'b1;
       end
       if (write_finish) begin
         write_held[out_slot] <= 1'b0;
@@ -255,12 +268,23 @@ module noc_mem_mc
     end
   end
 
-  assign read_done_valid = read_finish && !read_stale[beat_tag];
-  assign read_done_data = {beat_tag, read_error[beat_tag] || beat_error};
-  assign write_done_valid = write_finish && !write_stale[out_slot];
-  assign write_done_slot = out_slot;
+  // Completions are registered, to keep the tag lookups off the crossing's write
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_done_valid <= 1'b0;
+      write_done_valid <= 1'b0;
+    end else begin
+      read_done_valid <= read_finish && ((read_stale & beat_select) == '0);
+      write_done_valid <= write_finish && !write_stale[out_slot];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_done_data <= {beat_tag, ((read_error & beat_select) != '0) || beat_error};
+    write_done_slot <= out_slot;
+  end
 
   assign busy = cmd_in_valid || mc_cmd_valid || (wq_count != 2'd0) || mc_wdata_valid
-             || (read_held != '0) || (write_held != '0) || beat_valid;
+             || (read_held != '0) || (write_held != '0) || beat_valid || read_done_valid || write_done_valid;
 
 endmodule

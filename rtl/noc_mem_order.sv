@@ -189,40 +189,53 @@ module noc_mem_order
 
   // Free number, chosen a cycle ahead
   // The number being handed out and the one in the allocation stage are masked,
-  // because their in_use bits are not set yet. The choice is also kept one-hot,
-  // so that the masks need no decoder.
-  function automatic logic [MC_TAG_W-1:0] encode(input logic [31:0] onehot);
-    encode = '0;
-    for (int number = 0; number < 32; number++) begin
-      if (onehot[number]) begin
-        encode = encode | MC_TAG_W'(number);
+  // because their in_use bits are not set yet. Two lowest-free searches run side
+  // by side, with and without the number on offer, and the merge's late
+  // allocation only picks between them. Each search looks within bytes first,
+  // which keeps it to a few levels of logic.
+  function automatic logic [MC_TAG_W:0] lowest(input logic [31:0] bits);
+    logic [3:0]      byte_any;
+    logic [3:0][2:0] byte_index;
+    lowest = '0;
+    for (int group = 0; group < 4; group++) begin
+      byte_any[group] = (bits[8*group +: 8] != 8'd0);
+      byte_index[group] = 3'd0;
+      for (int position = 7; position >= 0; position--) begin
+        if (bits[8*group + position]) begin
+          byte_index[group] = 3'(position);
+        end
+      end
+    end
+    for (int group = 3; group >= 0; group--) begin
+      if (byte_any[group]) begin
+        lowest = {1'b1, 2'(group), byte_index[group]};
       end
     end
   endfunction
 
-  logic [31:0] free;
-  logic [31:0] free_other;
-  logic [31:0] pick;
-  logic [31:0] pick_other;
+  logic [31:0]         free;
+  logic [MC_TAG_W:0]   pick;
+  logic [MC_TAG_W:0]   pick_other;
+  logic [MC_TAG_W:0]   pick_next;
+  logic [31:0]         pick_mask;
+  logic [31:0]         pick_other_mask;
 
   assign free = ~in_use & ~held & ~alloc_mask;
-  assign free_other = free & ~free_mask;
-  assign pick = free & (~free + 1'b1);
-  assign pick_other = free_other & (~free_other + 1'b1);
+  assign pick = lowest(free);
+  assign pick_other = lowest(free & ~free_mask);
+  assign pick_mask = pick[MC_TAG_W] ? (32'd1 << pick[MC_TAG_W-1:0]) : 32'd0;
+  assign pick_other_mask = pick_other[MC_TAG_W] ? (32'd1 << pick_other[MC_TAG_W-1:0]) : 32'd0;
+  assign pick_next = alloc_in_valid ? pick_other : pick;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       free_valid <= 1'b0;
       free_number <= '0;
       free_mask <= '0;
-    end else if (alloc_in_valid) begin
-      free_valid <= (free_other != '0);
-      free_number <= encode(pick_other);
-      free_mask <= pick_other;
     end else begin
-      free_valid <= (free != '0);
-      free_number <= encode(pick);
-      free_mask <= pick;
+      free_valid <= pick_next[MC_TAG_W];
+      free_number <= pick_next[MC_TAG_W-1:0];
+      free_mask <= alloc_in_valid ? pick_other_mask : pick_mask;
     end
   end
 

@@ -82,6 +82,7 @@ module noc_mem_resp
   logic [3:0][NUM_RESP_VCS-1:0]               next_room_read;
   logic [3:0][NUM_RESP_VCS-1:0]               next_room_ack;
   logic [3:0][NUM_RESP_VCS-1:0]               refund;
+  logic [3:0][NUM_RESP_VCS-1:0]               credit_in;
   logic [3:0]                                  up_prev;
 
   // Port choice
@@ -236,35 +237,61 @@ module noc_mem_resp
 
   assign data_payload = out_error ? '0 : (out_half ? rbuf_rdata[255:128] : rbuf_rdata[127:0]);
 
+  // Cut packets
+  // A flit that meets a fence or a receiver going down cuts its packet, and the
+  // rest of the packet is dropped up to its tail even if the port reopens. When
+  // the receiver is still up and has the head, the first dropped flit goes out as
+  // a poisoned tail on the credit reserved for it, to close the packet there.
+  logic cut;
+  logic blocked;
+  logic send_flit;
+  logic send_poison;
+
+  assign blocked = fence_next[out_port];
+  assign send_flit = out_valid && !out_drop && !cut && !blocked;
+  assign send_poison = out_valid && !out_drop && !cut && blocked && !out_head && tx_up[out_port];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cut <= 1'b0;
+    end else if (out_valid) begin
+      cut <= !out_tail && !out_drop && (cut || blocked);
+    end
+  end
+
   always_comb begin
     flit = '0;
     flit[F_VC_HI:F_VC_LO] = flit_vc;
-    flit[F_HEAD] = out_head;
-    flit[F_TAIL] = out_tail;
-    flit[PAYLOAD_W-1:0] = out_head ? head_payload : data_payload;
+    if (send_poison) begin
+      flit[F_TAIL] = 1'b1;
+      flit[F_POISON] = 1'b1;
+    end else begin
+      flit[F_HEAD] = out_head;
+      flit[F_TAIL] = out_tail;
+      flit[PAYLOAD_W-1:0] = out_head ? head_payload : data_payload;
+    end
   end
 
-  // A fence written while a flit is in the output stage drops that flit. Its
-  // credit is given back a cycle later, when the fence register shows the write.
-  logic       tried;
-  logic [1:0] tried_port;
-  logic       tried_vc;
+  // A dropped flit gives its credit back a cycle later
+  logic       refund_valid;
+  logic [1:0] refund_port;
+  logic       refund_vc;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tx_valid <= 4'd0;
-      tried <= 1'b0;
+      refund_valid <= 1'b0;
     end else begin
       for (int port = 0; port < 4; port++) begin
-        tx_valid[port] <= out_valid && (out_port == 2'(port)) && !out_drop && !fence_next[port];
+        tx_valid[port] <= (send_flit || send_poison) && (out_port == 2'(port));
       end
-      tried <= out_valid && !out_drop;
+      refund_valid <= out_valid && !out_drop && !send_flit && !send_poison;
     end
   end
 
   always_ff @(posedge clk) begin
-    tried_port <= out_port;
-    tried_vc <= out_vc;
+    refund_port <= out_port;
+    refund_vc <= out_vc;
   end
 
   for (genvar port = 0; port < 4; port++) begin : g_tx
@@ -291,7 +318,8 @@ module noc_mem_resp
     for (int port = 0; port < 4; port++) begin
       for (int vc = 0; vc < NUM_RESP_VCS; vc++) begin
         spend[port][vc] = active && !cur_drop && (cur_port == 2'(port)) && (32'(cur_vc) == vc);
-        refund[port][vc] = tried && fence[port] && (tried_port == 2'(port)) && (32'(tried_vc) == vc);
+        refund[port][vc] = refund_valid && (refund_port == 2'(port)) && (32'(refund_vc) == vc);
+        credit_in[port][vc] = tx_credit[port][NUM_REQ_VCS + vc] && tx_up[port];
       end
     end
   end
@@ -305,16 +333,16 @@ module noc_mem_resp
           next_credits[port][vc] = CREDIT_W'(DEPTH);
         end else begin
           next_credits[port][vc] = credits[port][vc]
-                                 + CREDIT_W'(tx_credit[port][NUM_REQ_VCS + vc])
+                                 + CREDIT_W'(credit_in[port][vc])
                                  + CREDIT_W'(refund[port][vc])
                                  - CREDIT_W'(spend[port][vc]);
         end
         // Next count against 6 and 2, with the one-bit changes applied to the
         // thresholds so that the sum is left out of the path
-        if (tx_credit[port][NUM_REQ_VCS + vc] && !spend[port][vc]) begin
+        if (credit_in[port][vc] && !spend[port][vc]) begin
           next_room_read[port][vc] = (credits[port][vc] >= CREDIT_W'(5));
           next_room_ack[port][vc] = (credits[port][vc] >= CREDIT_W'(1));
-        end else if (!tx_credit[port][NUM_REQ_VCS + vc] && spend[port][vc]) begin
+        end else if (!credit_in[port][vc] && spend[port][vc]) begin
           next_room_read[port][vc] = (credits[port][vc] >= CREDIT_W'(7));
           next_room_ack[port][vc] = (credits[port][vc] >= CREDIT_W'(3));
         end else begin
@@ -335,6 +363,6 @@ module noc_mem_resp
     end
   end
 
-  assign busy = active || out_valid || tried || (tx_valid != 4'd0);
+  assign busy = active || out_valid || refund_valid || (tx_valid != 4'd0);
 
 endmodule

@@ -54,14 +54,52 @@ module noc_mem_rx
     in_flit <= {rx_flit[F_HEAD], rx_flit[F_TAIL], rx_flit[F_POISON], rx_flit[PAYLOAD_W-1:0]};
   end
 
+  // Start-up and neighbour loss
+  // The up bit rises 16 cycles after reset, and flits that arrive before it are
+  // dropped without credit, because the router may still have flits in flight
+  // from before our reset. When the router's own up falls, everything held from
+  // it is dropped without credit, since its counters come back full.
+  logic       in_live;
+  logic [3:0] wake_count;
+  logic       neighbour_was_up;
+  logic       flush;
+
+  always_ff @(posedge free_clk) begin
+    if (!rst_n) begin
+      wake_count <= 4'd0;
+      rx_up <= 1'b0;
+      in_live <= 1'b0;
+      neighbour_was_up <= 1'b0;
+    end else begin
+      if (!rx_up) begin
+        wake_count <= wake_count + 1'b1;
+      end
+      if (wake_count == 4'd15) begin
+        rx_up <= 1'b1;
+      end
+      in_live <= rx_up;
+      neighbour_was_up <= neighbour_up;
+    end
+  end
+
+  assign flush = neighbour_was_up && !neighbour_up;
+
   // Request VCs are buffered, the rest dropped
-  logic request_vc;
-  logic keep;
-  logic drop;
+  // A fenced port drains its buffers a flit a cycle, with credits, and hides them
+  // from the merge.
+  logic                   request_vc;
+  logic                   accept;
+  logic                   keep;
+  logic                   drop;
+  logic [NUM_REQ_VCS-1:0] buffer_valid;
+  logic [NUM_REQ_VCS-1:0] buffer_pop;
 
   assign request_vc = (32'(in_vc) < NUM_REQ_VCS);
-  assign keep = in_valid && request_vc && !fence;
-  assign drop = in_valid && !keep && (32'(in_vc) < NUM_VCS);
+  assign accept = in_valid && in_live && !flush;
+  assign keep = accept && request_vc && !fence;
+  assign drop = accept && !keep && (32'(in_vc) < NUM_VCS);
+  assign front_valid = fence ? '0 : buffer_valid;
+  assign buffer_pop = fence ? buffer_valid : pop;
 
   logic [NUM_REQ_VCS-1:0] stored;
 
@@ -73,21 +111,21 @@ module noc_mem_rx
       .clk         (clk),
       .rst_n       (rst_n),
       .scan_en     (scan_en),
+      .flush       (flush),
       .push        (keep && (32'(in_vc) == vc)),
       .push_flit   (in_flit),
-      .pop         (pop[vc]),
-      .front_valid (front_valid[vc]),
+      .pop         (buffer_pop[vc]),
+      .front_valid (buffer_valid[vc]),
       .front_flit  (front_flit[vc]),
       .stored      (stored[vc])
     );
   end
 
-  assign busy = in_valid || (|front_valid) || (|stored);
+  assign busy = in_valid || (|buffer_valid) || (|stored) || flush;
 
   // Credit return
   // A pop and a drop can hit one VC in the same cycle, so owed credits are counted
-  // and paid one pulse a cycle. Nothing is paid while the router is down, because
-  // its counters are loaded full when it comes back.
+  // and paid one pulse a cycle.
   logic [NUM_VCS-1:0][OWED_W-1:0] owed;
   logic [NUM_REQ_VCS-1:0]         popped;
   logic                           dropped;
@@ -95,11 +133,11 @@ module noc_mem_rx
 
   // Pops and drops are registered first, to keep the merge decision off this path
   always_ff @(posedge free_clk) begin
-    if (!rst_n) begin
+    if (!rst_n || flush) begin
       popped <= '0;
       dropped <= 1'b0;
     end else begin
-      popped <= pop;
+      popped <= buffer_pop;
       dropped <= drop;
     end
     dropped_vc <= in_vc;
@@ -109,15 +147,13 @@ module noc_mem_rx
     if (!rst_n) begin
       owed <= '0;
       rx_credit <= '0;
-      rx_up <= 1'b0;
     end else begin
-      rx_up <= 1'b1;
       for (int vc = 0; vc < NUM_VCS; vc++) begin
         logic popped_here;
         logic dropped_here;
         popped_here = (vc < NUM_REQ_VCS) && popped[vc % NUM_REQ_VCS];
         dropped_here = dropped && (32'(dropped_vc) == vc);
-        if (!neighbour_up) begin
+        if (flush) begin
           rx_credit[vc] <= 1'b0;
           owed[vc] <= '0;
         end else begin

@@ -12,6 +12,7 @@ module noc_mem_vc_buffer #(
   input  logic             clk,
   input  logic             rst_n,
   input  logic             scan_en,
+  input  logic             flush,
 
   input  logic             push,
   input  logic [WIDTH-1:0] push_flit,
@@ -63,7 +64,7 @@ module noc_mem_vc_buffer #(
   );
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || flush) begin
       front_valid <= 1'b0;
     end else if (front_free) begin
       front_valid <= chain_valid[1] || bypass;
@@ -105,7 +106,7 @@ module noc_mem_vc_buffer #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || flush) begin
       chain_valid <= '0;
     end else begin
       for (int stage = 1; stage < STAGES; stage++) begin
