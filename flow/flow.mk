@@ -1,0 +1,106 @@
+# Layout of each level, from the synthesized netlist to detailed placement
+
+FLOW_LEVELS := noc_router noc_mem noc_segment
+FLOW_STAGES := floorplan macro_place pin_place power_grid scan_swap global_place scan_stitch detail_place
+FLOW_BUILD ?= $(or $(BUILD),build)
+FLOW_THREADS ?= 4
+FLOW_CPUS ?=
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+PYTHON ?= python3
+
+# The router's command line comes from the tool include (PNR, PNR_FLAGS)
+FLOW_RUN = $(if $(FLOW_CPUS),taskset -c $(FLOW_CPUS)) $(PNR) $(PNR_FLAGS)
+
+flow_netlist = $(FLOW_BUILD)/$(1)/synth/$(1).v
+
+# Functional constraints with scan_en left free, as synthesis hands them on
+flow_sdc = $(FLOW_BUILD)/$(1)/synth/synth.sdc
+flow_common = flow/load.tcl flow/$(1).cfg $(call flow_sdc,$(1)) constraints/noc_common.sdc constraints/$(1).func.sdc
+
+# Python and data read by each stage beside its Tcl script
+flow_floorplan_inputs = flow/floorplan.py flow/flowcfg.py
+flow_macro_place_inputs = flow/macros.py flow/flowcfg.py
+flow_pin_place_inputs = flow/pins.py flow/flowcfg.py
+flow_scan_stitch_inputs = flow/scan_chains.py flow/flowcfg.py
+
+# Partitions that the top places as abstracts
+flow_noc_segment_partitions = noc_router noc_mem
+flow_partition_views = $(foreach p,$(flow_$(1)_partitions),$(FLOW_BUILD)/$(p)/abstract.sum)
+
+.PHONY: FORCE router-gpl check-floorplan channel-wires $(addprefix place-,$(FLOW_LEVELS)) \
+  $(addprefix check-floorplan-,$(FLOW_LEVELS)) $(addprefix abstract-,$(FLOW_LEVELS))
+FORCE:
+
+# Content stamps: a .sum is rewritten only when the checksum of what it covers
+# changes, so a stage reruns on new content and never on a new date alone.
+define flow_stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# One rule set per level and stage
+define flow_stage_rules
+$(FLOW_BUILD)/$(1)/$(2).sum: $(3) FORCE
+	$$(call flow_stamp,$(3) $(call flow_common,$(1)) flow/$(2).tcl $(flow_$(2)_inputs))
+
+$(FLOW_BUILD)/$(1)/$(2).odb: $(FLOW_BUILD)/$(1)/$(2).sum
+	@test -n "$(PNR)" || { echo "PNR is not set: the tool include names the layout tool"; exit 1; }
+	LEVEL=$(1) STAGE=$(2) OUT=$(FLOW_BUILD)/$(1) BUILD=$(FLOW_BUILD) \
+	SETTINGS=flow/$(1).cfg NETLIST=$(call flow_netlist,$(1)) SDC=$(call flow_sdc,$(1)) \
+	INPUT_DB=$(FLOW_BUILD)/$(1)/$(4).odb PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(FLOW_THREADS) \
+	PYTHON=$(PYTHON) PYTHONDONTWRITEBYTECODE=1 \
+	$$(FLOW_RUN) flow/$(2).tcl > $(FLOW_BUILD)/$(1)/$(2).log 2>&1 \
+	  || { tail -30 $(FLOW_BUILD)/$(1)/$(2).log; rm -f $$@; exit 1; }
+	@grep -h -E '^(floorplan|macros|pins|fences|scan|worst slack|tns|FLOW)' $(FLOW_BUILD)/$(1)/$(2).log || true
+endef
+
+# The first stage covers the netlist, and for the top the partitions' views
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_stage_rules,$(level),floorplan,$(call flow_netlist,$(level)) $(call flow_partition_views,$(level)),none)))
+$(foreach level,$(FLOW_LEVELS),\
+  $(foreach index,$(wordlist 2,$(words $(FLOW_STAGES)),$(shell seq 1 $(words $(FLOW_STAGES)))),\
+    $(eval $(call flow_stage_rules,$(level),$(word $(index),$(FLOW_STAGES)),$(FLOW_BUILD)/$(level)/$(word $(shell expr $(index) - 1),$(FLOW_STAGES)).sum,$(word $(shell expr $(index) - 1),$(FLOW_STAGES))))))
+
+# Each stage waits for the database of the one before it
+$(foreach level,$(FLOW_LEVELS),\
+  $(foreach index,$(shell seq 2 $(words $(FLOW_STAGES))),\
+    $(eval $(FLOW_BUILD)/$(level)/$(word $(index),$(FLOW_STAGES)).odb: | $(FLOW_BUILD)/$(level)/$(word $(shell expr $(index) - 1),$(FLOW_STAGES)).odb)))
+
+router-gpl: $(FLOW_BUILD)/noc_router/global_place.odb
+
+$(addprefix place-,$(FLOW_LEVELS)): place-%: $(FLOW_BUILD)/%/detail_place.odb
+
+# Placed abstracts of a partition: LEF, and a timing view per corner in a session of its own
+flow_corners := SS FF TT
+define flow_abstract_rules
+$(FLOW_BUILD)/$(1)/abstract.sum: $(FLOW_BUILD)/$(1)/detail_place.sum FORCE
+	$$(call flow_stamp,$(FLOW_BUILD)/$(1)/detail_place.sum flow/abstract.tcl $(call flow_common,$(1)))
+
+$(FLOW_BUILD)/$(1)/$(1).lef: $(FLOW_BUILD)/$(1)/abstract.sum | $(FLOW_BUILD)/$(1)/detail_place.odb
+	@test -n "$(PNR)" || { echo "PNR is not set: the tool include names the layout tool"; exit 1; }
+	for corner in $(flow_corners); do \
+	  LEVEL=$(1) STAGE=abstract CORNER=$$$$corner NOC_VIEWS=1 OUT=$(FLOW_BUILD)/$(1) BUILD=$(FLOW_BUILD) \
+	  SETTINGS=flow/$(1).cfg SDC=$(call flow_sdc,$(1)) INPUT_DB=$(FLOW_BUILD)/$(1)/detail_place.odb \
+	  PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(FLOW_THREADS) \
+	  $$(FLOW_RUN) flow/abstract.tcl > $(FLOW_BUILD)/$(1)/abstract_$$$$corner.log 2>&1 \
+	    || { tail -20 $(FLOW_BUILD)/$(1)/abstract_$$$$corner.log; rm -f $$@; exit 1; }; \
+	done
+
+abstract-$(1): $(FLOW_BUILD)/$(1)/$(1).lef
+endef
+$(foreach level,noc_router noc_mem,$(eval $(call flow_abstract_rules,$(level))))
+$(FLOW_BUILD)/noc_segment/floorplan.odb: | $(FLOW_BUILD)/noc_router/noc_router.lef $(FLOW_BUILD)/noc_mem/noc_mem.lef
+
+# Placed design against the floorplan and scan targets
+define flow_check_rules
+check-floorplan-$(1): $(FLOW_BUILD)/$(1)/detail_place.odb
+	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) flow/check_floorplan.py --settings flow/$(1).cfg --level $(1) \
+	  --def $(FLOW_BUILD)/$(1)/detail_place.def --lef-dir $(PLATFORM_DIR)/lef --build $(FLOW_BUILD)
+endef
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_check_rules,$(level))))
+
+check-floorplan: $(addprefix check-floorplan-,$(FLOW_LEVELS))
+
+# Wires along the top's channel segments, from the partitions' abstracts
+channel-wires: $(FLOW_BUILD)/noc_router/noc_router.lef $(FLOW_BUILD)/noc_mem/noc_mem.lef
+	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) flow/channel_wires.py --settings flow/noc_segment.cfg --build $(FLOW_BUILD)

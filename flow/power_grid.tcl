@@ -1,0 +1,53 @@
+# Taps and the power grid
+source flow/load.tcl
+
+set halo [dict get $settings macro_row_halo]
+tapcell -distance [dict get $settings tap_distance] \
+  -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x $halo -halo_width_y $halo
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+set rail [dict get $settings rail_width]
+set pitch [dict get $settings strap_pitch]
+define_pdn_grid -name core -pins [dict get $settings supply_pin_layer]
+add_pdn_stripe -grid core -layer M1 -width $rail -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail -followpins
+add_pdn_stripe -grid core -layer M5 -width [dict get $settings strap_width_m5] -pitch $pitch -offset [expr {$pitch / 2}]
+add_pdn_stripe -grid core -layer M6 -width [dict get $settings strap_width_m6] -pitch $pitch -offset [expr {$pitch / 2}]
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+if {[dict exists $settings partitions]} {
+  # Top: M7 straps over the partitions join their M6 supply pins. Vias between
+  # M6 and M7 keep a cut pitch of 0.34 by 0.08 um, because pdngen's default
+  # arrays break the kit's V6 spacing.
+  set top_pitch [dict get $settings top_strap_pitch]
+  add_pdn_stripe -grid core -layer M7 -width [dict get $settings strap_width_m7] -pitch $top_pitch -offset [expr {$top_pitch / 2}]
+  add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+  define_pdn_grid -macro -default -name partitions -grid_over_boundary
+  add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
+} else {
+  # Partition: M5 stripes across the macros' M4 rails, supply pins on M6
+  set macro_pitch [dict get $settings macro_strap_pitch]
+  define_pdn_grid -macro -default -name macros -halo {0.5 0.5} -grid_over_boundary
+  add_pdn_stripe -grid macros -layer M5 -width [dict get $settings strap_width_m5] -pitch $macro_pitch -offset [expr {$macro_pitch / 2}]
+  add_pdn_connect -grid macros -layers {M4 M5}
+  add_pdn_connect -grid macros -layers {M5 M6}
+}
+pdngen
+
+check_supplies
+foreach net {VDD VSS} {
+  tee -variable grid_log [list check_power_grid -net $net]
+  if {[regexp -nocase {unconnected|error} $grid_log]} {
+    puts "FLOW-ERROR: $net grid has unconnected parts"
+    exit 1
+  }
+}
+
+write_stage power_grid
