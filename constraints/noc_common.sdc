@@ -7,6 +7,10 @@ source /opt/signoff/sdc.tcl
 # scan_en stays free and only the sign-off modes fix its value.
 proc noc_scan_mode {value} {
   if {[info exists ::env(SCAN_EN_FREE)] && $::env(SCAN_EN_FREE)} {
+    # scan_en only changes in shift mode, and the functional mode holds it at 0,
+    # so its paths get the time that the shift mode gives them (10 ns period less
+    # the 4 ns port budget) and not the functional period
+    set_max_delay 6000 -from [get_ports scan_en]
     return
   }
   # scan_en selects shift or functional paths for the whole block

@@ -199,6 +199,25 @@ module noc_segment
     .rst_n     (fab_reset_n)
   );
 
+  // The edge channels lie up to 460 um from the noc_rst_n pin, too far for one
+  // synchronized reset to reach their flops in a cycle, so the link stages and
+  // ingress of each edge have their own synchronizer in the edge channel. Edge
+  // logic leaves reset within a cycle of the rest.
+  logic west_reset_n;
+  logic east_reset_n;
+
+  noc_reset_sync u_west_reset_sync (
+    .clk       (noc_clk),
+    .rst_n_pin (noc_rst_n),
+    .rst_n     (west_reset_n)
+  );
+
+  noc_reset_sync u_east_reset_sync (
+    .clk       (noc_clk),
+    .rst_n_pin (noc_rst_n),
+    .rst_n     (east_reset_n)
+  );
+
   // Link channels, named by sender and receiver
   logic                  west_stage_to_r0_valid;
   logic [FLIT_W-1:0]     west_stage_to_r0_flit;
@@ -297,24 +316,58 @@ module noc_segment
   logic [NUM_VCS-1:0]    mem_to_r2_credit;
   logic                  mem_to_r2_up;
 
+  // Segment strap copies
+  logic [SEG_W-1:0]      seg_id_centre;
+  logic [SEG_W-1:0]      seg_id_west;
+  logic [SEG_W-1:0]      seg_id_east;
+  logic [SEG_W-1:0]      seg_id_router0;
+  logic [SEG_W-1:0]      seg_id_router1;
+  logic [SEG_W-1:0]      seg_id_router2;
+  logic [SEG_W-1:0]      seg_id_router3;
+  logic [SEG_W-1:0]      seg_id_mem;
+
   // Configuration ingress outputs
   logic                  west_router_valid;
   logic [NUM_VCS-1:0]    west_router_credit;
   logic                  east_router_valid;
   logic [NUM_VCS-1:0]    east_router_credit;
-  logic                  west_write_valid;
-  logic [LOCAL_W-1:0]    west_write_target;
-  logic [CFG_ADDR_W-1:0] west_write_addr;
-  logic [CFG_DATA_W-1:0] west_write_data;
-  logic                  west_write_grant;
-  logic                  east_write_valid;
-  logic [LOCAL_W-1:0]    east_write_target;
-  logic [CFG_ADDR_W-1:0] east_write_addr;
-  logic [CFG_DATA_W-1:0] east_write_data;
-  logic                  east_write_grant;
+  logic                  west_request_valid;
+  logic [LOCAL_W-1:0]    west_request_target;
+  logic [CFG_ADDR_W-1:0] west_request_addr;
+  logic [CFG_DATA_W-1:0] west_request_data;
+  logic                  east_request_valid;
+  logic [LOCAL_W-1:0]    east_request_target;
+  logic [CFG_ADDR_W-1:0] east_request_addr;
+  logic [CFG_DATA_W-1:0] east_request_data;
+  logic                  east_request_done;
+
+  // Configuration requests half way to the arbiter
+  logic                  west_hop_valid;
+  logic [LOCAL_W-1:0]    west_hop_target;
+  logic [CFG_ADDR_W-1:0] west_hop_addr;
+  logic [CFG_DATA_W-1:0] west_hop_data;
+  logic                  east_hop_valid;
+  logic [LOCAL_W-1:0]    east_hop_target;
+  logic [CFG_ADDR_W-1:0] east_hop_addr;
+  logic [CFG_DATA_W-1:0] east_hop_data;
+  logic                  east_hop_done;
+
+  // Configuration bus and its stages towards the partitions
   logic [4:0]            cfg_valid;
   logic [CFG_ADDR_W-1:0] cfg_addr;
   logic [CFG_DATA_W-1:0] cfg_data;
+  logic [1:0]            cfg_west_valid;
+  logic [CFG_ADDR_W-1:0] cfg_west_addr;
+  logic [CFG_DATA_W-1:0] cfg_west_data;
+  logic                  cfg_router0_valid;
+  logic [CFG_ADDR_W-1:0] cfg_router0_addr;
+  logic [CFG_DATA_W-1:0] cfg_router0_data;
+  logic [1:0]            cfg_east_valid;
+  logic [CFG_ADDR_W-1:0] cfg_east_addr;
+  logic [CFG_DATA_W-1:0] cfg_east_data;
+  logic                  cfg_router3_valid;
+  logic [CFG_ADDR_W-1:0] cfg_router3_addr;
+  logic [CFG_DATA_W-1:0] cfg_router3_data;
 
   // Fabric slices to routers
   logic [AXI_ID_W-1:0]   slice0_awid;
@@ -440,7 +493,7 @@ module noc_segment
   // West edge
   noc_seg_link_stage #(.NUM_VCS(NUM_VCS)) u_west_rx_stage (
     .clk             (noc_clk),
-    .rst_n           (noc_reset_n),
+    .rst_n           (west_reset_n),
     .scan_en         (scan_en),
     .in_valid        (west_rx_valid),
     .in_flit         (west_rx_flit),
@@ -454,7 +507,7 @@ module noc_segment
 
   noc_seg_link_stage #(.NUM_VCS(NUM_VCS)) u_west_tx_stage (
     .clk             (noc_clk),
-    .rst_n           (noc_reset_n),
+    .rst_n           (west_reset_n),
     .scan_en         (scan_en),
     .in_valid        (r0_to_west_stage_valid),
     .in_flit         (r0_to_west_stage_flit),
@@ -469,7 +522,7 @@ module noc_segment
   // East edge
   noc_seg_link_stage #(.NUM_VCS(NUM_VCS)) u_east_rx_stage (
     .clk             (noc_clk),
-    .rst_n           (noc_reset_n),
+    .rst_n           (east_reset_n),
     .scan_en         (scan_en),
     .in_valid        (east_rx_valid),
     .in_flit         (east_rx_flit),
@@ -483,7 +536,7 @@ module noc_segment
 
   noc_seg_link_stage #(.NUM_VCS(NUM_VCS)) u_east_tx_stage (
     .clk             (noc_clk),
-    .rst_n           (noc_reset_n),
+    .rst_n           (east_reset_n),
     .scan_en         (scan_en),
     .in_valid        (r3_to_east_stage_valid),
     .in_flit         (r3_to_east_stage_flit),
@@ -552,64 +605,218 @@ module noc_segment
     .out_up          (mem_stage_to_r3_up)
   );
 
-  // Configuration ingress and bus. The bus takes west first, so only the east
-  // ingress queues its writes.
+  // Segment strap
+  // The strap reaches users at both ends of the die, so it is registered near its
+  // pin, again half way to each end and once more beside each user. It is static,
+  // and the stages fill while reset is asserted.
+  noc_seg_strap_stage #(.WIDTH(SEG_W)) u_seg_id_pin (
+    .clk       (noc_clk),
+    .in_strap  (seg_id),
+    .out_strap (seg_id_centre)
+  );
+
+  noc_seg_strap_stage #(.WIDTH(SEG_W)) u_seg_id_west (
+    .clk       (noc_clk),
+    .in_strap  (seg_id_centre),
+    .out_strap (seg_id_west)
+  );
+
+  noc_seg_strap_stage #(.WIDTH(SEG_W)) u_seg_id_east (
+    .clk       (noc_clk),
+    .in_strap  (seg_id_centre),
+    .out_strap (seg_id_east)
+  );
+
+  noc_seg_strap_stage #(.WIDTH(SEG_W)) u_seg_id_router0 (
+    .clk       (noc_clk),
+    .in_strap  (seg_id_west),
+    .out_strap (seg_id_router0)
+  );
+
+  noc_seg_strap_stage #(.WIDTH(SEG_W)) u_seg_id_router1 (
+    .clk       (noc_clk),
+    .in_strap  (seg_id_west),
+    .out_strap (seg_id_router1)
+  );
+
+  noc_seg_strap_stage #(.WIDTH(SEG_W)) u_seg_id_router2 (
+    .clk       (noc_clk),
+    .in_strap  (seg_id_east),
+    .out_strap (seg_id_router2)
+  );
+
+  noc_seg_strap_stage #(.WIDTH(SEG_W)) u_seg_id_router3 (
+    .clk       (noc_clk),
+    .in_strap  (seg_id_east),
+    .out_strap (seg_id_router3)
+  );
+
+  noc_seg_strap_stage #(.WIDTH(SEG_W)) u_seg_id_mem (
+    .clk       (noc_clk),
+    .in_strap  (seg_id_centre),
+    .out_strap (seg_id_mem)
+  );
+
+  // Configuration ingress
+  // An east write keeps the credit of its flit until the arbiter has taken it,
+  // so the east side holds as many writes as the neighbour can have in flight on
+  // its request VCs. The west write is always taken first and never waits.
+  localparam int CFG_EAST_DEPTH = (NUM_VCS / 2) * (64 / NUM_VCS);
+
   noc_seg_cfg_ingress #(
     .NUM_VCS  (NUM_VCS),
     .CAN_WAIT (1'b0)
   ) u_west_ingress (
     .clk             (noc_clk),
-    .rst_n           (noc_reset_n),
-    .seg_id          (seg_id),
+    .rst_n           (west_reset_n),
+    .scan_en         (scan_en),
+    .seg_id          (seg_id_west),
     .neighbour_up    (r0_to_west_stage_up),
     .in_valid        (west_stage_to_r0_valid),
     .in_flit         (west_stage_to_r0_flit),
     .router_valid    (west_router_valid),
     .router_credit   (west_router_credit),
     .link_credit     (west_stage_to_r0_credit),
-    .write_valid     (west_write_valid),
-    .write_target    (west_write_target),
-    .write_addr      (west_write_addr),
-    .write_data      (west_write_data),
-    .write_grant     (west_write_grant)
+    .request_valid   (west_request_valid),
+    .request_target  (west_request_target),
+    .request_addr    (west_request_addr),
+    .request_data    (west_request_data),
+    .request_done    (1'b0)
   );
 
   noc_seg_cfg_ingress #(
-    .NUM_VCS  (NUM_VCS),
-    .CAN_WAIT (1'b1)
+    .NUM_VCS     (NUM_VCS),
+    .CAN_WAIT    (1'b1),
+    .QUEUE_DEPTH (CFG_EAST_DEPTH)
   ) u_east_ingress (
     .clk             (noc_clk),
-    .rst_n           (noc_reset_n),
-    .seg_id          (seg_id),
+    .rst_n           (east_reset_n),
+    .scan_en         (scan_en),
+    .seg_id          (seg_id_east),
     .neighbour_up    (r3_to_east_stage_up),
     .in_valid        (east_stage_to_r3_valid),
     .in_flit         (east_stage_to_r3_flit),
     .router_valid    (east_router_valid),
     .router_credit   (east_router_credit),
     .link_credit     (east_stage_to_r3_credit),
-    .write_valid     (east_write_valid),
-    .write_target    (east_write_target),
-    .write_addr      (east_write_addr),
-    .write_data      (east_write_data),
-    .write_grant     (east_write_grant)
+    .request_valid   (east_request_valid),
+    .request_target  (east_request_target),
+    .request_addr    (east_request_addr),
+    .request_data    (east_request_data),
+    .request_done    (east_request_done)
   );
 
-  noc_seg_cfg_bus u_cfg_bus (
+  // Requests to the arbiter
+  // Each edge is about 400 um from the arbiter, so each way has one stage half way.
+  // Both ways have the same length, which keeps the west write first when both
+  // edges take one in the same cycle.
+  noc_seg_cfg_stage #(
+    .VALID_W (1),
+    .DATA_W  (LOCAL_W + CFG_ADDR_W + CFG_DATA_W)
+  ) u_cfg_west_hop (
+    .clk       (noc_clk),
+    .rst_n     (noc_reset_n),
+    .in_valid  (west_request_valid),
+    .in_data   ({west_request_target, west_request_addr, west_request_data}),
+    .in_done   (),
+    .out_valid (west_hop_valid),
+    .out_data  ({west_hop_target, west_hop_addr, west_hop_data}),
+    .out_done  (1'b0)
+  );
+
+  noc_seg_cfg_stage #(
+    .VALID_W     (1),
+    .DATA_W      (LOCAL_W + CFG_ADDR_W + CFG_DATA_W),
+    .RETURN_DONE (1'b1)
+  ) u_cfg_east_hop (
+    .clk       (noc_clk),
+    .rst_n     (noc_reset_n),
+    .in_valid  (east_request_valid),
+    .in_data   ({east_request_target, east_request_addr, east_request_data}),
+    .in_done   (east_request_done),
+    .out_valid (east_hop_valid),
+    .out_data  ({east_hop_target, east_hop_addr, east_hop_data}),
+    .out_done  (east_hop_done)
+  );
+
+  // Arbiter
+  noc_seg_cfg_bus #(
+    .EAST_DEPTH (CFG_EAST_DEPTH)
+  ) u_cfg_bus (
     .clk          (noc_clk),
     .rst_n        (noc_reset_n),
-    .west_valid   (west_write_valid),
-    .west_target  (west_write_target),
-    .west_addr    (west_write_addr),
-    .west_data    (west_write_data),
-    .west_grant   (west_write_grant),
-    .east_valid   (east_write_valid),
-    .east_target  (east_write_target),
-    .east_addr    (east_write_addr),
-    .east_data    (east_write_data),
-    .east_grant   (east_write_grant),
+    .west_valid   (west_hop_valid),
+    .west_target  (west_hop_target),
+    .west_addr    (west_hop_addr),
+    .west_data    (west_hop_data),
+    .east_valid   (east_hop_valid),
+    .east_target  (east_hop_target),
+    .east_addr    (east_hop_addr),
+    .east_data    (east_hop_data),
+    .east_done    (east_hop_done),
     .cfg_valid    (cfg_valid),
     .cfg_addr     (cfg_addr),
     .cfg_data     (cfg_data)
+  );
+
+  // Bus stages
+  // The memory partition is read straight from the arbiter. Routers 1 and 2 are
+  // about 200 um away and get one stage, routers 0 and 3 about 370 um and get two.
+  // Every partition sees its writes in the order they were taken.
+  noc_seg_cfg_stage #(
+    .VALID_W (2),
+    .DATA_W  (CFG_ADDR_W + CFG_DATA_W)
+  ) u_cfg_bus_west (
+    .clk       (noc_clk),
+    .rst_n     (noc_reset_n),
+    .in_valid  (cfg_valid[1:0]),
+    .in_data   ({cfg_addr, cfg_data}),
+    .in_done   (),
+    .out_valid (cfg_west_valid),
+    .out_data  ({cfg_west_addr, cfg_west_data}),
+    .out_done  (1'b0)
+  );
+
+  noc_seg_cfg_stage #(
+    .VALID_W (1),
+    .DATA_W  (CFG_ADDR_W + CFG_DATA_W)
+  ) u_cfg_bus_router0 (
+    .clk       (noc_clk),
+    .rst_n     (noc_reset_n),
+    .in_valid  (cfg_west_valid[0]),
+    .in_data   ({cfg_west_addr, cfg_west_data}),
+    .in_done   (),
+    .out_valid (cfg_router0_valid),
+    .out_data  ({cfg_router0_addr, cfg_router0_data}),
+    .out_done  (1'b0)
+  );
+
+  noc_seg_cfg_stage #(
+    .VALID_W (2),
+    .DATA_W  (CFG_ADDR_W + CFG_DATA_W)
+  ) u_cfg_bus_east (
+    .clk       (noc_clk),
+    .rst_n     (noc_reset_n),
+    .in_valid  (cfg_valid[3:2]),
+    .in_data   ({cfg_addr, cfg_data}),
+    .in_done   (),
+    .out_valid (cfg_east_valid),
+    .out_data  ({cfg_east_addr, cfg_east_data}),
+    .out_done  (1'b0)
+  );
+
+  noc_seg_cfg_stage #(
+    .VALID_W (1),
+    .DATA_W  (CFG_ADDR_W + CFG_DATA_W)
+  ) u_cfg_bus_router3 (
+    .clk       (noc_clk),
+    .rst_n     (noc_reset_n),
+    .in_valid  (cfg_east_valid[1]),
+    .in_data   ({cfg_east_addr, cfg_east_data}),
+    .in_done   (),
+    .out_valid (cfg_router3_valid),
+    .out_data  ({cfg_router3_addr, cfg_router3_data}),
+    .out_done  (1'b0)
   );
 
   // Fabric register slices
@@ -881,7 +1088,7 @@ module noc_segment
     .noc_rst_n       (noc_rst_n),
     .fab_clk         (fab_clk),
     .fab_rst_n       (fab_rst_n),
-    .seg_id          (seg_id),
+    .seg_id          (seg_id_router0),
     .router_id       (2'd0),
     .outer_rx_valid  (west_router_valid),
     .outer_rx_flit   (west_stage_to_r0_flit),
@@ -936,9 +1143,9 @@ module noc_segment
     .fab_rlast       (slice0_rlast),
     .fab_rvalid      (slice0_rvalid),
     .fab_rready      (slice0_rready),
-    .cfg_valid       (cfg_valid[0]),
-    .cfg_addr        (cfg_addr),
-    .cfg_data        (cfg_data),
+    .cfg_valid       (cfg_router0_valid),
+    .cfg_addr        (cfg_router0_addr),
+    .cfg_data        (cfg_router0_data),
     .scan_en         (scan_en),
     .scan_in         (scan_in[0 * ROUTER_SCAN_CHAINS +: ROUTER_SCAN_CHAINS]),
     .scan_out        (scan_out[0 * ROUTER_SCAN_CHAINS +: ROUTER_SCAN_CHAINS])
@@ -949,7 +1156,7 @@ module noc_segment
     .noc_rst_n       (noc_rst_n),
     .fab_clk         (fab_clk),
     .fab_rst_n       (fab_rst_n),
-    .seg_id          (seg_id),
+    .seg_id          (seg_id_router1),
     .router_id       (2'd1),
     .outer_rx_valid  (r0_to_r1_valid),
     .outer_rx_flit   (r0_to_r1_flit),
@@ -1004,9 +1211,9 @@ module noc_segment
     .fab_rlast       (slice1_rlast),
     .fab_rvalid      (slice1_rvalid),
     .fab_rready      (slice1_rready),
-    .cfg_valid       (cfg_valid[1]),
-    .cfg_addr        (cfg_addr),
-    .cfg_data        (cfg_data),
+    .cfg_valid       (cfg_west_valid[1]),
+    .cfg_addr        (cfg_west_addr),
+    .cfg_data        (cfg_west_data),
     .scan_en         (scan_en),
     .scan_in         (scan_in[1 * ROUTER_SCAN_CHAINS +: ROUTER_SCAN_CHAINS]),
     .scan_out        (scan_out[1 * ROUTER_SCAN_CHAINS +: ROUTER_SCAN_CHAINS])
@@ -1017,7 +1224,7 @@ module noc_segment
     .noc_rst_n       (noc_rst_n),
     .fab_clk         (fab_clk),
     .fab_rst_n       (fab_rst_n),
-    .seg_id          (seg_id),
+    .seg_id          (seg_id_router2),
     .router_id       (2'd2),
     .outer_rx_valid  (r3_to_r2_valid),
     .outer_rx_flit   (r3_to_r2_flit),
@@ -1072,9 +1279,9 @@ module noc_segment
     .fab_rlast       (slice2_rlast),
     .fab_rvalid      (slice2_rvalid),
     .fab_rready      (slice2_rready),
-    .cfg_valid       (cfg_valid[2]),
-    .cfg_addr        (cfg_addr),
-    .cfg_data        (cfg_data),
+    .cfg_valid       (cfg_east_valid[0]),
+    .cfg_addr        (cfg_east_addr),
+    .cfg_data        (cfg_east_data),
     .scan_en         (scan_en),
     .scan_in         (scan_in[2 * ROUTER_SCAN_CHAINS +: ROUTER_SCAN_CHAINS]),
     .scan_out        (scan_out[2 * ROUTER_SCAN_CHAINS +: ROUTER_SCAN_CHAINS])
@@ -1085,7 +1292,7 @@ module noc_segment
     .noc_rst_n       (noc_rst_n),
     .fab_clk         (fab_clk),
     .fab_rst_n       (fab_rst_n),
-    .seg_id          (seg_id),
+    .seg_id          (seg_id_router3),
     .router_id       (2'd3),
     .outer_rx_valid  (east_router_valid),
     .outer_rx_flit   (east_stage_to_r3_flit),
@@ -1140,9 +1347,9 @@ module noc_segment
     .fab_rlast       (slice3_rlast),
     .fab_rvalid      (slice3_rvalid),
     .fab_rready      (slice3_rready),
-    .cfg_valid       (cfg_valid[3]),
-    .cfg_addr        (cfg_addr),
-    .cfg_data        (cfg_data),
+    .cfg_valid       (cfg_router3_valid),
+    .cfg_addr        (cfg_router3_addr),
+    .cfg_data        (cfg_router3_data),
     .scan_en         (scan_en),
     .scan_in         (scan_in[3 * ROUTER_SCAN_CHAINS +: ROUTER_SCAN_CHAINS]),
     .scan_out        (scan_out[3 * ROUTER_SCAN_CHAINS +: ROUTER_SCAN_CHAINS])
@@ -1154,7 +1361,7 @@ module noc_segment
     .noc_rst_n       (noc_rst_n),
     .mc_clk          (mc_clk),
     .mc_rst_n        (mc_rst_n),
-    .seg_id          (seg_id),
+    .seg_id          (seg_id_mem),
     .rtr0_rx_valid   (mem_stage_to_mem0_valid),
     .rtr0_rx_flit    (mem_stage_to_mem0_flit),
     .rtr0_rx_credit  (mem_stage_to_mem0_credit),
