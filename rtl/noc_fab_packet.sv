@@ -87,22 +87,25 @@ module noc_fab_packet
 
   link_state_t link_state;
   logic        fab_was_down;
+  logic        link_rise;
+
+  assign link_rise = noc_rst_n && (link_state == LINK_DOWN) && fab_was_down && fab_ready && cleaned;
 
   always_ff @(posedge noc_clk) begin
-    if (!noc_rst_n) begin
+    if (!noc_rst_n)
       link_state <= LINK_DOWN;
-      fab_was_down <= 1'b0;
-    end else if (link_state == LINK_DOWN) begin
-      if (!fab_ready)
-        fab_was_down <= 1'b1;
-      if (fab_was_down && fab_ready && cleaned) begin
-        link_state <= LINK_UP;
-        fab_was_down <= 1'b0;
-      end
-    end else if (!fab_ready) begin
+    else if (link_rise)
+      link_state <= LINK_UP;
+    else if (!fab_ready)
       link_state <= LINK_DOWN;
-      fab_was_down <= 1'b1;
-    end
+  end
+
+  // The record that the fab side went down is kept through our own reset.
+  // After a short noc_rst_n the fab side may have gone down, reset its FIFO
+  // ends and come back to ready while we were still in reset, and a record
+  // cleared by the reset would then leave both sides waiting for each other.
+  always_ff @(posedge noc_clk) begin
+    fab_was_down <= !fab_ready || (fab_was_down && !link_rise);
   end
 
   assign noc_ready = (link_state == LINK_UP);
@@ -210,22 +213,20 @@ module noc_fab_packet
       send_active <= 1'b0;
     end else if (load) begin
       out_valid <= pop_network || send_active;
-      if (pop_network)
-        send_active <= head_write;
-      else if (send_active && (send_index == 2'd3))
-        send_active <= 1'b0;
+      send_active <= pop_network ? head_write : (send_active && (send_index != 2'd3));
     end
   end
 
+  logic send_next;
+
+  assign send_next = send_active && load;
+
   always_ff @(posedge noc_gclk) begin
+    out_flit <= pop_network ? head_flit : (send_next ? data_flit : out_flit);
+    send_index <= pop_network ? 2'd0 : (send_next ? send_index + 1'b1 : send_index);
     if (pop_network) begin
-      out_flit <= head_flit;
-      send_index <= 2'd0;
       send_slot <= head_slot;
       send_vc <= head_vc;
-    end else if (send_active && load) begin
-      out_flit <= data_flit;
-      send_index <= send_index + 1'b1;
     end
   end
 
@@ -259,6 +260,8 @@ module noc_fab_packet
   logic [SLOT_W-1:0]  complete_slot;
   logic [1:0]         complete_status;
   logic               timeout;
+  logic               timeout_hold;
+  logic [SLOT_W-1:0]  timeout_slot;
   logic               complete_hold;
   logic [SLOT_W-1:0]  complete_hold_slot;
   logic [1:0]         complete_hold_status;
@@ -266,10 +269,24 @@ module noc_fab_packet
   assign pop = pop_network || pop_local;
   assign oldest_slot = oldest_seq[SLOT_W-1:0];
 
+  // Tags are consecutive while the link is up, so sent_seq counts the pops, and
+  // only a head that finds the window empty is read for its tag. That tag is
+  // loaded as it stands and sent_catch adds the one in the next cycle, to keep
+  // the FIFO output out of an adder.
+  logic             sent_catch;
+  logic             window_empty;
+  logic [TAG_W-1:0] sent_plus_one;
+  logic [TAG_W-1:0] sent_plus_two;
+
+  assign window_empty = (oldest_seq == sent_seq) && !sent_catch;
+  assign sent_plus_one = sent_seq + 1'b1;
+  assign sent_plus_two = sent_seq + 2'd2;
+
   always_ff @(posedge noc_gclk) begin
     if (!noc_rst_n) begin
       pending <= '0;
       sent_seq <= '0;
+      sent_catch <= 1'b0;
       oldest_seq <= '0;
     end else begin
       if (pop_network)
@@ -279,12 +296,15 @@ module noc_fab_packet
       if (timeout)
         pending[oldest_slot] <= 1'b0;
 
-      if (pop) begin
-        sent_seq <= head_tag + 1'b1;
-        if (oldest_seq == sent_seq)
-          oldest_seq <= head_tag;
-      end else if ((oldest_seq != sent_seq) && !pending[oldest_slot]) begin
-        oldest_seq <= oldest_seq + 1'b1;
+      if (pop && window_empty) begin
+        sent_seq <= head_tag;
+        sent_catch <= 1'b1;
+        oldest_seq <= head_tag;
+      end else begin
+        sent_seq <= (pop && sent_catch) ? sent_plus_two : ((pop || sent_catch) ? sent_plus_one : sent_seq);
+        sent_catch <= 1'b0;
+        if (!pop && (oldest_seq != sent_seq) && !pending[oldest_slot])
+          oldest_seq <= oldest_seq + 1'b1;
       end
     end
   end
@@ -294,10 +314,19 @@ module noc_fab_packet
       stamp[head_slot] <= now;
   end
 
-  // Time-out of the oldest pending slot, in four steps for timing
+  // Time-out of the oldest pending slot, in five steps for timing
+  // The age is subtracted in two halves, low bits first, because a single
+  // 17-bit subtraction from the stamp table does not fit one cycle.
+  localparam int LOW_W = 9;
+
   logic               check_valid;
   logic [TAG_W-1:0]   check_seq;
   logic [STAMP_W-1:0] check_stamp;
+  logic               low_valid;
+  logic [TAG_W-1:0]   low_seq;
+  logic [LOW_W:0]     elapsed_low;
+  logic [STAMP_W-1:LOW_W] now_high;
+  logic [STAMP_W-1:LOW_W] stamp_high;
   logic               elapsed_valid;
   logic [TAG_W-1:0]   elapsed_seq;
   logic [STAMP_W-1:0] elapsed;
@@ -307,11 +336,13 @@ module noc_fab_packet
   always_ff @(posedge noc_gclk) begin
     if (!noc_rst_n) begin
       check_valid <= 1'b0;
+      low_valid <= 1'b0;
       elapsed_valid <= 1'b0;
       over <= 1'b0;
     end else begin
       check_valid <= (oldest_seq != sent_seq);
-      elapsed_valid <= check_valid;
+      low_valid <= check_valid;
+      elapsed_valid <= low_valid;
       over <= elapsed_valid && (fab_timeout != 16'd0) && (elapsed > {1'b0, fab_timeout});
     end
   end
@@ -319,8 +350,12 @@ module noc_fab_packet
   always_ff @(posedge noc_gclk) begin
     check_seq <= oldest_seq;
     check_stamp <= stamp[oldest_slot];
-    elapsed_seq <= check_seq;
-    elapsed <= now - check_stamp;
+    low_seq <= check_seq;
+    elapsed_low <= {1'b0, now[LOW_W-1:0]} - {1'b0, check_stamp[LOW_W-1:0]};
+    now_high <= now[STAMP_W-1:LOW_W];
+    stamp_high <= check_stamp[STAMP_W-1:LOW_W];
+    elapsed_seq <= low_seq;
+    elapsed <= {now_high - stamp_high - (STAMP_W-LOW_W)'(elapsed_low[LOW_W]), elapsed_low[LOW_W-1:0]};
     over_seq <= elapsed_seq;
   end
 
@@ -328,7 +363,7 @@ module noc_fab_packet
   // every tail, to avoid timing out a slot in the cycle that it completes.
   assign tail_in = rx_valid && rx_tail;
   assign timeout = over && (over_seq == oldest_seq) && pending[oldest_slot] && !tail_in && !complete_hold;
-  assign push_busy = complete_hold || over;
+  assign push_busy = tail_in || over;
 
   // Receiver stage
   logic [TAG_W-1:0]     flit_tag;
@@ -442,56 +477,79 @@ module noc_fab_packet
     end
   end
 
-  always_ff @(posedge noc_gclk) begin
-    if (!noc_rst_n) begin
-      vc_open <= '0;
-    end else if (rx_valid && rx_head) begin
-      vc_open[rx_index] <= head_ok && rx_read && !rx_tail;
-    end else if (data_open && rx_tail) begin
-      vc_open[rx_index] <= 1'b0;
+  logic [NUM_VCS-1:0] vc_head;
+  logic [NUM_VCS-1:0] vc_data;
+
+  always_comb begin
+    for (int vc = 0; vc < NUM_VCS; vc++) begin
+      vc_head[vc] = rx_valid && rx_head && (rx_index == VC_INDEX_W'(vc));
+      vc_data[vc] = data_open && (rx_index == VC_INDEX_W'(vc));
     end
   end
 
+  // Every field is reset, because open_slot and open_index reach the macro pins
   always_ff @(posedge noc_gclk) begin
-    if (rx_valid && rx_head) begin
-      vc_slot[rx_index] <= rx_slot;
-      vc_index[rx_index] <= 2'd0;
-      vc_status[rx_index] <= rx_status;
-    end else if (data_open) begin
-      vc_index[rx_index] <= open_index + 1'b1;
+    for (int vc = 0; vc < NUM_VCS; vc++) begin
+      if (!noc_rst_n) begin
+        vc_open[vc] <= 1'b0;
+        vc_slot[vc] <= '0;
+        vc_index[vc] <= 2'd0;
+        vc_status[vc] <= ST_OKAY;
+      end else begin
+        vc_open[vc] <= vc_head[vc] ? (head_ok && rx_read && !rx_tail) : (vc_open[vc] && !(vc_data[vc] && rx_tail));
+        vc_slot[vc] <= vc_head[vc] ? rx_slot : vc_slot[vc];
+        vc_index[vc] <= vc_head[vc] ? 2'd0 : (vc_data[vc] ? open_index + 1'b1 : vc_index[vc]);
+        vc_status[vc] <= vc_head[vc] ? rx_status : vc_status[vc];
+      end
     end
   end
 
   // Completions to the fab side
-  // A completion is registered before it enters the FIFO and is never held
-  // back there, because its flit has already gone. Time-outs and answers to
-  // local errors take the cycles between.
+  // Completions, time-outs and answers to local errors are all registered
+  // before they enter the FIFO, and at most one is registered a cycle. A
+  // completion is never held back, because its flit has already gone, so a
+  // time-out gives way to every tail and a local answer to every tail and to
+  // a time-out that may come.
+  logic              local_hold;
+  logic [SLOT_W-1:0] local_slot;
+  logic [1:0]        local_status;
+
   always_ff @(posedge noc_gclk) begin
-    if (!noc_rst_n)
+    if (!noc_rst_n) begin
       complete_hold <= 1'b0;
-    else
+      timeout_hold <= 1'b0;
+      local_hold <= 1'b0;
+    end else begin
       complete_hold <= complete;
+      timeout_hold <= timeout;
+      local_hold <= pop_local;
+    end
   end
 
   always_ff @(posedge noc_gclk) begin
     complete_hold_slot <= complete_slot;
     complete_hold_status <= complete_status;
+    timeout_slot <= oldest_slot;
+    local_slot <= head_slot;
+    local_status <= head_status;
   end
 
-  assign response_valid = running && (complete_hold || timeout || pop_local);
+  assign response_valid = running && (complete_hold || timeout_hold || local_hold);
   always_comb begin
     if (complete_hold)
       response_data = {complete_hold_slot, complete_hold_status};
-    else if (timeout)
-      response_data = {oldest_slot, ST_SLVERR};
+    else if (timeout_hold)
+      response_data = {timeout_slot, ST_SLVERR};
     else
-      response_data = {head_slot, head_status};
+      response_data = {local_slot, local_status};
   end
 
   // Idle detection
-  assign cleaned = (oldest_seq == sent_seq) && !send_active && !out_valid;
+  assign cleaned = (oldest_seq == sent_seq) && !sent_catch && !send_active && !out_valid && !complete_hold
+                   && !timeout_hold && !local_hold;
   assign busy = resp_valid || rx_valid || head_valid || send_active || out_valid
-                || complete_hold || (oldest_seq != sent_seq) || check_valid || elapsed_valid || over;
+                || complete_hold || timeout_hold || local_hold || sent_catch || (oldest_seq != sent_seq)
+                || check_valid || low_valid || elapsed_valid || over;
   assign clock_enable = busy || !noc_rst_n;
 
 endmodule

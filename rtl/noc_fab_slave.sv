@@ -1,8 +1,9 @@
 // Fabric side of the adapter. It splits AXI bursts into one packet per 64-byte
 // line and turns completed packets back into R beats and B responses. Each packet
 // holds a slot (the low tag bits, which also pick its macro entries) until the
-// master has taken its response. Slots go out in tag order, so when the noc side
-// goes down we answer the busy ones oldest first and keep each ID in order.
+// master has taken its response. Completions may arrive in any order, so we mark
+// each slot done and answer the slots in tag order, which keeps every ID and
+// every burst in order. While the noc side is down, busy slots are done with SLVERR.
 module noc_fab_slave
   import noc_pkg::*;
 (
@@ -138,7 +139,10 @@ module noc_fab_slave
   logic tag_load;
   logic map_clk;
 
+  logic map_start;
+
   assign map_load = map_loading && (map_acknowledge == map_request);
+  assign map_start = running && !map_loading && (!map_valid || map_dirty);
   assign tag_load = map_load && tag_lost && running;
 
   always_ff @(posedge fab_clk) begin
@@ -148,12 +152,8 @@ module noc_fab_slave
       map_valid <= 1'b0;
       tag_lost <= 1'b1;
     end else begin
-      if (map_load) begin
-        map_loading <= 1'b0;
-      end else if (running && !map_loading && (!map_valid || map_dirty)) begin
-        map_request <= !map_request;
-        map_loading <= 1'b1;
-      end
+      map_request <= map_request ^ map_start;
+      map_loading <= map_start || (map_loading && !map_load);
 
       if (!running)
         map_valid <= 1'b0;
@@ -202,15 +202,8 @@ module noc_fab_slave
       ar_next_valid <= 1'b0;
       aw_next_valid <= 1'b0;
     end else begin
-      if (fab_arvalid && fab_arready)
-        ar_next_valid <= 1'b1;
-      else if (ar_promote)
-        ar_next_valid <= 1'b0;
-
-      if (fab_awvalid && fab_awready)
-        aw_next_valid <= 1'b1;
-      else if (aw_promote)
-        aw_next_valid <= 1'b0;
+      ar_next_valid <= (fab_arvalid && fab_arready) || (ar_next_valid && !ar_promote);
+      aw_next_valid <= (fab_awvalid && fab_awready) || (aw_next_valid && !aw_promote);
     end
   end
 
@@ -272,13 +265,16 @@ module noc_fab_slave
   logic [TAG_W-1:0]  window;
   logic [SLOT_W-1:0] slot_next;
   logic              slot_free;
+  logic              slot_free_two;
   logic [SLOTS-1:0]  slot_busy;
   logic              head_room;
+  logic              stage_load;
 
   assign window = tag_next - tag_oldest;
   assign slot_next = tag_next[SLOT_W-1:0];
   assign slot_free = !window[SLOT_W];
-  assign head_room = head_ready || !running;
+  assign slot_free_two = !window[SLOT_W] && (window[SLOT_W-1:0] != {SLOT_W{1'b1}});
+  assign head_room = stage_load || !running;
 
   // Per-ID order tables
   logic [COUNT_W-1:0]  read_count [IDS];
@@ -306,7 +302,6 @@ module noc_fab_slave
   assign read_mask = ar_cur_half ? 2'b10 : (ar_cur_left > 9'd1 ? 2'b11 : 2'b01);
   assign read_beats = (read_mask == 2'b11) ? 2'd2 : 2'd1;
   assign read_last = (ar_cur_left == {7'd0, read_beats});
-  assign read_order_ok = (read_count[ar_cur_id] == '0) || (read_target[ar_cur_id] == ar_cur_target);
 
   // Write splitter
   logic                  aw_cur_valid;
@@ -321,73 +316,141 @@ module noc_fab_slave
   logic [31:0]           strobe_low;
   logic                  write_completes;
   logic                  write_order_ok;
+  logic                  write_order_held;
   logic                  write_turn;
   logic                  w_fire;
   logic                  write_push;
   logic [STRB_W-1:0]     write_strobe;
 
+  logic [LINE_ADDR_W-1:0] aw_line_step;
+  logic [8:0]            aw_left_step;
+  logic [LINE_ADDR_W-1:0] aw_next_line;
+  logic [8:0]            aw_next_left;
+
   assign aw_cur_target = {aw_cur_status != ST_OKAY, aw_cur_node};
+  assign aw_line_step = aw_cur_half ? aw_cur_line + 1'b1 : aw_cur_line;
+  assign aw_left_step = aw_cur_left - 9'd1;
+  assign aw_next_line = aw_next_addr[AXI_ADDR_W-1:6];
+  assign aw_next_left = {1'b0, aw_next_len} + 9'd1;
   assign write_completes = aw_cur_half || (aw_cur_left == 9'd1);
-  assign write_order_ok = write_open || (write_count[aw_cur_id] == '0) || (write_target[aw_cur_id] == aw_cur_target);
+  assign write_order_ok = write_open || write_order_held;
 
   // Allocation, one head a cycle
-  // A write packet holds slot_next from its first beat to its head, so reads
-  // wait while one is open. Otherwise reads and writes take turns. The turn is
-  // decided from registers alone, because WVALID arrives late in the cycle.
-  logic               write_able;
-  logic               write_head_valid;
-  logic [119:0]       write_head;
+  // Every choice below is made from registers, so that WVALID only qualifies
+  // the beat that was offered. A beat that starts a two-beat packet may go with
+  // a read, which then takes slot_next while the write takes the slot after it.
+  // Between the two beats of a packet no read goes, so that heads leave in tag
+  // order. A first beat also waits for head room, although it pushes nothing,
+  // so that reads and writes share the head FIFO evenly when it is full.
+  logic write_candidate;
+  logic write_first;
+  logic write_final;
+  logic write_able;
+  logic [SLOT_W-1:0] write_slot;
 
-  assign read_want = ar_cur_valid && read_order_ok && slot_free && head_room;
-  assign write_able = aw_cur_valid && write_order_ok && slot_free
-                      && (!write_completes || !write_head_valid || head_room);
-  assign read_fire = read_want && !write_open && !write_head_valid && (!write_turn || !write_able);
-  assign fab_wready = fab_rst_n && write_able && !read_fire;
-  assign w_fire = fab_wvalid && fab_wready;
+  assign write_candidate = aw_cur_valid && write_order_ok;
+  assign write_first = write_candidate && !write_open && !write_completes && head_room;
+  assign write_final = write_candidate && write_completes && (write_open || slot_free) && head_room;
+  assign read_want = ar_cur_valid && read_order_ok && slot_free && head_room && !write_open;
+  assign read_fire = read_want && !(write_turn && (write_final || (write_first && !slot_free_two)));
+
+  always_comb begin
+    if (read_fire)
+      write_able = write_first && slot_free_two;
+    else
+      write_able = write_final || (write_first && slot_free);
+  end
+
+  assign write_slot = slot_next + SLOT_W'(read_fire);
+  assign fab_wready = fab_rst_n && write_able;
+  assign w_fire = fab_wvalid && write_able;
   assign write_push = w_fire && write_completes;
 
   assign write_strobe = aw_cur_half ? {fab_wstrb, write_open ? strobe_low : 32'd0} : {32'd0, fab_wstrb};
 
-  // Write heads wait a cycle in a register, to keep WVALID off the FIFO's storage enables
+  // Head stage
+  // Heads wait a cycle in a register on their way to the FIFO, so that WVALID
+  // sets one valid bit and reaches none of the FIFO's storage enables. A read
+  // and a completing write beat never share a cycle, so the head is chosen by
+  // read_fire alone.
+  logic         stage_valid;
+  logic [119:0] stage_data;
+  logic [119:0] stage_next;
+
+  assign stage_load = !stage_valid || head_ready;
+  assign stage_next = read_fire ? {1'b0, ar_cur_status, ar_cur_node, tag_next, ar_cur_line, {STRB_W{1'b0}}}
+                      : {1'b1, aw_cur_status, aw_cur_node, tag_next, aw_cur_line, write_strobe};
+
   always_ff @(posedge fab_gclk) begin
-    if (!fab_rst_n)
-      write_head_valid <= 1'b0;
-    else if (write_push)
-      write_head_valid <= 1'b1;
-    else if (head_room)
-      write_head_valid <= 1'b0;
+    if (!fab_rst_n || !running)
+      stage_valid <= 1'b0;
+    else if (stage_load)
+      stage_valid <= read_fire || write_push;
   end
 
   always_ff @(posedge fab_gclk) begin
-    if (write_push)
-      write_head <= {1'b1, aw_cur_status, aw_cur_node, tag_next, aw_cur_line, write_strobe};
+    if (stage_load)
+      stage_data <= stage_next;
   end
 
-  assign head_valid = (read_fire || write_head_valid) && running;
-  assign head_data = write_head_valid ? write_head
-                     : {1'b0, ar_cur_status, ar_cur_node, tag_next, ar_cur_line, {STRB_W{1'b0}}};
+  assign head_valid = stage_valid && running;
+  assign head_data = stage_data;
 
   assign request_write = w_fire;
-  assign request_address = {slot_next, aw_cur_half};
+  assign request_address = {write_slot, aw_cur_half};
+
+  // Order checks
+  // The ID tables are looked at a cycle ahead and the result is registered, to
+  // keep them off WREADY. Between loads the check is taken again every cycle.
+  // A count only falls, or rises with a packet of the same target, so a check
+  // one cycle old can only hold a burst back. A burst that is loaded while the
+  // one before it sends a packet of the same ID is checked against that one.
+  logic [TARGET_W-1:0] lookup_target;
+  logic                read_order_now;
+  logic                write_order_now;
+  logic                read_order_new;
+  logic                write_order_new;
+
+  assign lookup_target = {lookup_status != ST_OKAY, lookup_node};
+  assign read_order_now = (read_count[ar_cur_id] == '0) || (read_target[ar_cur_id] == ar_cur_target);
+  assign write_order_now = (write_count[aw_cur_id] == '0) || (write_target[aw_cur_id] == aw_cur_target);
+  assign read_order_new = (read_fire && (ar_cur_id == ar_next_id)) ? (ar_cur_target == lookup_target)
+                          : ((read_count[ar_next_id] == '0) || (read_target[ar_next_id] == lookup_target));
+  assign write_order_new = (write_push && (aw_cur_id == aw_next_id)) ? (aw_cur_target == lookup_target)
+                           : ((write_count[aw_next_id] == '0) || (write_target[aw_next_id] == lookup_target));
+
+  always_ff @(posedge fab_gclk) begin
+    if (!fab_rst_n) begin
+      read_order_ok <= 1'b0;
+      write_order_held <= 1'b0;
+    end else begin
+      read_order_ok <= ar_promote ? read_order_new : read_order_now;
+      write_order_held <= aw_promote ? write_order_new : write_order_now;
+    end
+  end
 
   // Splitter state
   logic read_done;
-  logic write_done;
+  logic write_last_beat;
 
   assign read_done = read_fire && read_last;
-  assign write_done = w_fire && (aw_cur_left == 9'd1);
+  assign write_last_beat = aw_cur_valid && (aw_cur_left == 9'd1);
 
-  // The lookup is given to a channel whose splitter is free or on its last
-  // packet, chosen from registers alone so that the AXI inputs only decide
-  // whether the looked-up burst is loaded.
+  // The lookup is given to a channel whose splitter is free or finishing, chosen
+  // from registers alone so that the AXI inputs only decide whether the
+  // looked-up burst is loaded.
   logic ar_could;
   logic aw_could;
+  logic aw_load_idle;
+  logic aw_load_after;
 
-  assign ar_could = ar_next_valid && (!ar_cur_valid || read_last);
-  assign aw_could = aw_next_valid && (!aw_cur_valid || (aw_cur_left == 9'd1));
+  assign ar_could = ar_next_valid && (!ar_cur_valid || read_done);
+  assign aw_could = aw_next_valid && (!aw_cur_valid || (write_last_beat && write_able));
   assign lookup_write = aw_could && (!ar_could || lookup_turn_write);
-  assign ar_promote = ar_could && !lookup_write && (!ar_cur_valid || read_done);
-  assign aw_promote = lookup_write && (!aw_cur_valid || write_done);
+  assign ar_promote = ar_could && !lookup_write;
+  assign aw_load_idle = lookup_write && !aw_cur_valid;
+  assign aw_load_after = lookup_write && write_last_beat && write_able;
+  assign aw_promote = aw_load_idle || (fab_wvalid && aw_load_after);
 
   always_ff @(posedge fab_gclk) begin
     if (!fab_rst_n) begin
@@ -402,10 +465,7 @@ module noc_fab_slave
       else if (read_done)
         ar_cur_valid <= 1'b0;
 
-      if (aw_promote)
-        aw_cur_valid <= 1'b1;
-      else if (write_done)
-        aw_cur_valid <= 1'b0;
+      aw_cur_valid <= w_fire ? (aw_load_after || !write_last_beat) : (aw_load_idle || aw_cur_valid);
 
       if (w_fire)
         write_open <= !write_completes;
@@ -436,34 +496,42 @@ module noc_fab_slave
       ar_cur_left <= ar_cur_left - {7'd0, read_beats};
     end
 
-    if (aw_promote) begin
-      aw_cur_id <= aw_next_id;
-      aw_cur_status <= lookup_status;
-      aw_cur_node <= lookup_node;
-      aw_cur_line <= aw_next_addr[AXI_ADDR_W-1:6];
-      aw_cur_half <= aw_next_addr[5];
-      aw_cur_left <= {1'b0, aw_next_len} + 9'd1;
-    end else if (w_fire) begin
-      if (aw_cur_half)
-        aw_cur_line <= aw_cur_line + 1'b1;
-      aw_cur_half <= !aw_cur_half;
-      aw_cur_left <= aw_cur_left - 9'd1;
-    end
+    // WVALID comes last, as the select between the values for a taken beat and those for none
+    aw_cur_id <= (w_fire ? aw_load_after : aw_load_idle) ? aw_next_id : aw_cur_id;
+    aw_cur_status <= (w_fire ? aw_load_after : aw_load_idle) ? lookup_status : aw_cur_status;
+    aw_cur_node <= (w_fire ? aw_load_after : aw_load_idle) ? lookup_node : aw_cur_node;
+    aw_cur_line <= w_fire ? (aw_load_after ? aw_next_line : aw_line_step) : (aw_load_idle ? aw_next_line : aw_cur_line);
+    aw_cur_half <= w_fire ? (aw_load_after ? aw_next_addr[5] : !aw_cur_half) : (aw_load_idle ? aw_next_addr[5] : aw_cur_half);
+    aw_cur_left <= w_fire ? (aw_load_after ? aw_next_left : aw_left_step) : (aw_load_idle ? aw_next_left : aw_cur_left);
 
     if (w_fire && !write_completes)
       strobe_low <= fab_wstrb;
   end
 
   // Slot table
+  // A slot is done once its response status is known. Slots are answered in
+  // tag order, which keeps every ID in order even where a time-out answers a
+  // packet after its successors. While the noc side is down, every busy slot
+  // is done with SLVERR. The done bit is cleared as the slot is freed, so that
+  // allocation, and with it WVALID, does not reach it.
   logic                  allocate;
   logic [AXI_ID_W-1:0]   slot_id [SLOTS];
   logic [SLOTS-1:0]      slot_read;
   logic [1:0]            slot_mask [SLOTS];
   logic [SLOTS-1:0]      slot_last;
+  logic [SLOTS-1:0]      slot_done;
+  logic [1:0]            slot_status [SLOTS];
   logic                  free_slot;
   logic [SLOT_W-1:0]     cur_slot;
+  logic                  response_take;
+  logic [SLOT_W-1:0]     response_slot;
+  logic [1:0]            response_status;
 
   assign allocate = read_fire || write_push;
+  assign response_ready = running;
+  assign response_take = running && response_valid;
+  assign response_slot = response_data[6:2];
+  assign response_status = response_data[1:0];
 
   always_ff @(posedge fab_gclk) begin
     if (allocate) begin
@@ -474,48 +542,82 @@ module noc_fab_slave
     end
   end
 
+  logic [SLOTS-1:0] slot_freed;
+  logic [SLOTS-1:0] slot_lost;
+  logic [SLOTS-1:0] slot_answered;
+
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      slot_freed[slot] = free_slot && (cur_slot == SLOT_W'(slot));
+      slot_lost[slot] = !running && slot_busy[slot] && !slot_done[slot];
+      slot_answered[slot] = response_take && (response_slot == SLOT_W'(slot)) && slot_busy[slot];
+    end
+  end
+
+  always_ff @(posedge fab_gclk) begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (!fab_rst_n) begin
+        slot_done[slot] <= 1'b0;
+        slot_status[slot] <= ST_OKAY;
+      end else begin
+        slot_done[slot] <= !slot_freed[slot] && (slot_done[slot] || slot_lost[slot] || slot_answered[slot]);
+        slot_status[slot] <= slot_lost[slot] ? ST_SLVERR : (slot_answered[slot] ? response_status : slot_status[slot]);
+      end
+    end
+  end
+
+  // Answer pointer
+  logic [TAG_W-1:0]  answer_seq;
+  logic [SLOT_W-1:0] answer_slot;
+  logic              answer_ready;
+  logic              answer_take;
+  logic              cur_valid;
+  logic              cur_done;
+
+  // The sums are formed apart from their enables, which come late from
+  // WVALID and RREADY, so that no enable becomes a carry into an adder
+  logic [TAG_W-1:0] tag_step;
+  logic [TAG_W-1:0] answer_step;
+
+  assign tag_step = tag_next + 1'b1;
+  assign answer_step = answer_seq + 1'b1;
+  assign answer_slot = answer_seq[SLOT_W-1:0];
+  assign answer_ready = (answer_seq != tag_next) && slot_done[answer_slot];
+  assign answer_take = answer_ready && (!cur_valid || cur_done);
+
   always_ff @(posedge fab_gclk) begin
     if (!fab_rst_n) begin
       slot_busy <= '0;
       tag_next <= '0;
       tag_oldest <= '0;
+      answer_seq <= '0;
     end else if (tag_load) begin
       tag_next <= tag_snapshot;
       tag_oldest <= tag_snapshot;
+      answer_seq <= tag_snapshot;
     end else begin
-      if (allocate) begin
-        slot_busy[slot_next] <= 1'b1;
-        tag_next <= tag_next + 1'b1;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (allocate && (slot_next == SLOT_W'(slot)))
+          slot_busy[slot] <= 1'b1;
+        else if (free_slot && (cur_slot == SLOT_W'(slot)))
+          slot_busy[slot] <= 1'b0;
       end
-      if (free_slot)
-        slot_busy[cur_slot] <= 1'b0;
+
+      tag_next <= allocate ? tag_step : tag_next;
+
       if ((tag_oldest != tag_next) && !slot_busy[tag_oldest[SLOT_W-1:0]])
         tag_oldest <= tag_oldest + 1'b1;
+
+      answer_seq <= answer_take ? answer_step : answer_seq;
     end
   end
 
   // Response source
-  // While the noc side is up, completed slots come through the response FIFO.
-  // While it is down, we answer the oldest busy slot with SLVERR ourselves.
-  logic              cur_valid;
-  logic [1:0]        cur_status;
-  logic              cur_read;
-  logic [1:0]        cur_mask;
+  logic [1:0]          cur_status;
+  logic                cur_read;
+  logic [1:0]          cur_mask;
   logic [AXI_ID_W-1:0] cur_id;
-  logic              cur_last;
-  logic              cur_done;
-  logic              walk_valid;
-  logic              take_fifo;
-  logic              take_walk;
-  logic [SLOT_W-1:0] take_slot;
-  logic [1:0]        take_status;
-
-  assign walk_valid = !running && (tag_oldest != tag_next) && slot_busy[tag_oldest[SLOT_W-1:0]];
-  assign take_fifo = running && response_valid && (!cur_valid || cur_done);
-  assign take_walk = walk_valid && !cur_valid;
-  assign response_ready = take_fifo;
-  assign take_slot = running ? response_data[6:2] : tag_oldest[SLOT_W-1:0];
-  assign take_status = running ? response_data[1:0] : ST_SLVERR;
+  logic                cur_last;
 
   // R issue
   // The macro's read register serves as the R data register, because it holds while ren is low.
@@ -548,23 +650,22 @@ module noc_fab_slave
   assign free_slot = cur_done;
 
   always_ff @(posedge fab_gclk) begin
-    if (!fab_rst_n) begin
+    if (!fab_rst_n)
       cur_valid <= 1'b0;
-    end else if (take_fifo || take_walk) begin
+    else if (answer_take)
       cur_valid <= 1'b1;
-    end else if (cur_done) begin
+    else if (cur_done)
       cur_valid <= 1'b0;
-    end
   end
 
   always_ff @(posedge fab_gclk) begin
-    if (take_fifo || take_walk) begin
-      cur_slot <= take_slot;
-      cur_status <= take_status;
-      cur_read <= slot_read[take_slot];
-      cur_mask <= slot_mask[take_slot];
-      cur_id <= slot_id[take_slot];
-      cur_last <= slot_last[take_slot];
+    if (answer_take) begin
+      cur_slot <= answer_slot;
+      cur_status <= slot_status[answer_slot];
+      cur_read <= slot_read[answer_slot];
+      cur_mask <= slot_mask[answer_slot];
+      cur_id <= slot_id[answer_slot];
+      cur_last <= slot_last[answer_slot];
     end else if (r_issue) begin
       cur_mask[beat_half] <= 1'b0;
     end
@@ -635,15 +736,11 @@ module noc_fab_slave
         else if (read_down[id] && !read_up[id])
           read_count[id] <= read_count[id] - 1'b1;
 
-        if (write_up[id] && !write_down[id])
-          write_count[id] <= write_count[id] + 1'b1;
-        else if (write_down[id] && !write_up[id])
-          write_count[id] <= write_count[id] - 1'b1;
+        // WVALID picks between two counts worked out from registers
+        write_count[id] <= write_up[id] ? (write_down[id] ? write_count[id] : write_count[id] + 1'b1)
+                           : (write_down[id] ? write_count[id] - 1'b1 : write_count[id]);
 
-        if (write_answer[id] && b_issue)
-          b_merge[id] <= ST_OKAY;
-        else if (write_answer[id] && !cur_last)
-          b_merge[id] <= b_status;
+        b_merge[id] <= !write_answer[id] ? b_merge[id] : (b_issue ? ST_OKAY : (cur_last ? b_merge[id] : b_status));
       end
     end
   end
@@ -656,7 +753,7 @@ module noc_fab_slave
   end
 
   // Idle detection
-  assign flushed = !ar_next_valid && !aw_next_valid && !ar_cur_valid && !aw_cur_valid && !write_head_valid
+  assign flushed = !ar_next_valid && !aw_next_valid && !ar_cur_valid && !aw_cur_valid && !stage_valid
                    && (tag_oldest == tag_next) && !cur_valid && !r_out_valid && !b_out_valid;
 
   assign clock_enable = !fab_rst_n || fab_arvalid || fab_awvalid || fab_wvalid || !flushed
