@@ -84,15 +84,16 @@ def main():
         [f"vertical channel {len(row) - 1}", f"south channel {len(row) - 1}", f"south {row[-2]}",
          f"south channel {memory + 1}", f"south {row[memory]} east end"], True)
 
-    # Configuration bus under every partition, fed from the ingress in each edge channel
-    # to the bus register under the memory partition. An ingress request carries the
-    # address and data with a valid bit and a 3-bit target.
-    bus = [f"south {name}" for name in south_names[1:-1]]
-    run("configuration bus", configuration + len(row), bus, False)
-    middle = south_names.index(f"{row[memory]} middle")
+    # Configuration requests leave the ingress at the north end of each edge channel
+    # and run along the north channel to the arbiter beside the memory partition.
+    # Its bus comes down the channel east of the memory partition and runs under
+    # every partition. A request carries the address and data with a valid bit and
+    # a 3-bit target.
     request = configuration + 4
-    run("west ingress to the bus", request, [f"south {name}" for name in south_names[:middle + 1]], False)
-    run("east ingress to the bus", request, [f"south {name}" for name in south_names[middle:]], False)
+    run("west ingress to the arbiter", request, [f"north {name}" for name in names[:2 * memory + 2]], False)
+    run("east ingress to the arbiter", request, [f"north {name}" for name in names[2 * memory + 2:]], False)
+    bus = [f"south {name}" for name in south_names[1:-1]]
+    run("configuration bus", configuration + len(row), [f"vertical channel {memory + 1}"] + bus, False)
     run("segment strap", strap, bus, False)
 
     print(f"{'segment':32} {'wires':>6} {'tracks':>6}  groups")

@@ -1,6 +1,8 @@
 # Electrical repair and legal placement
 source flow/load.tcl
 
+source flow/fences.tcl
+
 # Port buffers, so that a partition's timing view sees a buffer at each pin and
 # not the long wire behind it (a macro drives some controller outputs directly)
 buffer_ports
@@ -8,12 +10,14 @@ buffer_ports
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
+join_fences
 detailed_placement
 
 # Legalizing moves repair buffers, most of all out of the top's narrow channels,
 # so slew and load are repaired once more from the legal places
 estimate_parasitics -placement
 repair_design
+join_fences
 detailed_placement
 optimize_mirroring
 check_supplies

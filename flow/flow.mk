@@ -22,6 +22,8 @@ flow_floorplan_inputs = flow/floorplan.py flow/flowcfg.py
 flow_macro_place_inputs = flow/macros.py flow/flowcfg.py
 flow_pin_place_inputs = flow/pins.py flow/flowcfg.py
 flow_scan_stitch_inputs = flow/scan_chains.py flow/flowcfg.py
+flow_global_place_inputs = flow/fences.tcl
+flow_detail_place_inputs = flow/fences.tcl
 
 # Partitions that the top places as abstracts
 flow_noc_segment_partitions = noc_router noc_mem
