@@ -51,8 +51,8 @@ SYNTH_PARAMETERS = $(if $(NUM_VCS),NUM_VCS=$(NUM_VCS))
 # reruns on new content and never on a new date alone.
 define content_stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; { sha256sum $(1); echo '$(2)'; } | sha256sum > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 # Synthesis
@@ -98,26 +98,46 @@ early-$(1): $$(if $$(EARLY_INPUT),,$(BUILD)/$(1)/synth/$(1).v)
 	  --out $(BUILD)/signoff-early/$(1) -j 4
 
 function-$(1):
-	signoff run signoff/$(1).toml --only lock,design,bench --out $(BUILD)/signoff-early/$(1)-function -j 4
+	signoff run signoff/$(1).toml --only $$(FUNCTION_CHECKS_$(1)) --out $(BUILD)/signoff-early/$(1)-function -j $$(FUNCTION_JOBS_$(1))
 endef
 $(foreach level,$(LEVELS),$(eval $(call early_rules,$(level))))
 
 # CI
-# Every step runs even after one fails, and the closing line counts them.
-TEST_STEPS := $(addprefix function-,$(LEVELS)) router-gpl eqcheck-router-gpl \
-  early-noc_router@EARLY_INPUT=$(BUILD)/noc_router/global_place.def early-noc_mem early-noc_segment check-floorplan
+# Mutants are drawn over every module of the segment, so they run once, at the top, where the bench
+# stands. The three lanes run side by side, each step in a lane after the one before, and every step
+# runs even after one fails. The closing line counts them. The second lane synthesizes the memory
+# partition and the top first, long before the third lane's floorplan check places them.
+FUNCTION_CHECKS_noc_router := lock,design,bench
+FUNCTION_CHECKS_noc_mem := lock,design,bench
+FUNCTION_CHECKS_noc_segment := lock,design,bench,mutants
+FUNCTION_JOBS_noc_router := 4
+FUNCTION_JOBS_noc_mem := 4
+FUNCTION_JOBS_noc_segment := 6
+
+TEST_LANE_1 := function-noc_segment
+TEST_LANE_2 := synth-noc_mem synth-noc_segment function-noc_router function-noc_mem early-noc_mem early-noc_segment
+TEST_LANE_3 := router-gpl eqcheck-router-gpl early-noc_router@EARLY_INPUT=$(BUILD)/noc_router/global_place.def \
+  check-floorplan
 
 test:
-	@passed=0; failed=0; failures=""; \
-	for step in $(TEST_STEPS); do \
-	  target=$${step%%@*}; setting=$$(echo "$$step" | sed -n 's/^[^@]*@//p'); \
-	  echo "=== $$target $$setting"; \
-	  if $(MAKE) --no-print-directory $$target $$setting; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); failures="$$failures $$target"; fi; \
+	@mkdir -p $(BUILD)/ci
+	@rm -f $(BUILD)/ci/lane*.result; \
+	for lane in 1 2 3; do \
+	  case $$lane in 1) steps="$(TEST_LANE_1)";; 2) steps="$(TEST_LANE_2)";; 3) steps="$(TEST_LANE_3)";; esac; \
+	  ( for step in $$steps; do \
+	      target=$${step%%@*}; setting=$$(echo "$$step" | sed -n 's/^[^@]*@//p'); \
+	      echo "=== $$target $$setting"; \
+	      if $(MAKE) --no-print-directory $$target $$setting; then echo "$$target passed" >> $(BUILD)/ci/lane$$lane.result; \
+	      else echo "$$target failed" >> $(BUILD)/ci/lane$$lane.result; fi; \
+	    done > $(BUILD)/ci/lane$$lane.log 2>&1 ) & \
 	done; \
-	if [ $$failed -gt 0 ]; then echo "failed:$$failures"; fi; \
+	wait; \
+	for lane in 1 2 3; do echo "##### lane $$lane"; cat $(BUILD)/ci/lane$$lane.log; done; \
+	cat $(BUILD)/ci/lane*.result; \
+	passed=$$(cat $(BUILD)/ci/lane*.result | grep -c ' passed$$'); \
+	failed=$$(cat $(BUILD)/ci/lane*.result | grep -c ' failed$$'); \
 	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	test $$failed -eq 0 && test $$passed -eq $(words $(TEST_LANE_1) $(TEST_LANE_2) $(TEST_LANE_3))
 
 # Whole sign-off, outside CI
 # The layout flow ends at detailed placement so far, so the whole runs will fail on the missing routed

@@ -37,8 +37,8 @@ FORCE:
 # changes, so a stage reruns on new content and never on a new date alone.
 define flow_stamp
 	@mkdir -p $(@D)
-	@sha256sum $(1) | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; sha256sum $(1) | sha256sum > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 # One rule set per level and stage
@@ -106,3 +106,15 @@ check-floorplan: $(addprefix check-floorplan-,$(FLOW_LEVELS))
 # Wires along the top's channel segments, from the partitions' abstracts
 channel-wires: $(FLOW_BUILD)/noc_router/noc_router.lef $(FLOW_BUILD)/noc_mem/noc_mem.lef
 	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) flow/channel_wires.py --settings flow/noc_segment.cfg --build $(FLOW_BUILD)
+
+# Pictures for the documents, drawn by OpenROAD from the placed DEFs
+PICTURE_RUN = QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_splash flow/picture.tcl
+
+.PHONY: pictures
+pictures: $(FLOW_BUILD)/noc_router/detail_place.odb $(FLOW_BUILD)/noc_segment/detail_place.odb
+	mkdir -p doc/images
+	WIDTH=640 DEF=$(FLOW_BUILD)/noc_router/detail_place.def PNG=doc/images/noc_router_placed.png \
+	  $(PICTURE_RUN) > $(FLOW_BUILD)/noc_router/picture.log 2>&1
+	WIDTH=1200 DEF=$(FLOW_BUILD)/noc_segment/detail_place.def PNG=doc/images/noc_segment_placed.png \
+	  PARTITION_LEFS="$(FLOW_BUILD)/noc_router/noc_router.lef $(FLOW_BUILD)/noc_mem/noc_mem.lef" \
+	  $(PICTURE_RUN) > $(FLOW_BUILD)/noc_segment/picture.log 2>&1

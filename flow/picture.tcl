@@ -1,5 +1,5 @@
 # Layout picture of one level from its DEF, for the documents
-# Runs in OpenROAD in batch mode: DEF, PNG, PLATFORM_DIR, and PARTITION_LEFS for the top
+# Runs in OpenROAD in batch mode: DEF, PNG, WIDTH (pixels), PLATFORM_DIR, and PARTITION_LEFS for the top
 
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -13,5 +13,5 @@ foreach lef [expr {[info exists ::env(PARTITION_LEFS)] ? $::env(PARTITION_LEFS) 
 read_def $::env(DEF)
 
 # Cells and macros only; power straps hide the placement at this size
-save_image -width 800 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PNG)
+save_image -width $::env(WIDTH) -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PNG)
 exit
