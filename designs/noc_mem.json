@@ -58,8 +58,14 @@
       "+test=ordering",
       "+test=remap",
       "+test=errors",
-      "+test=random"
-    ]
+      "+test=protocol",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
+    ],
+    "timescale": "1ns/1ps",
+    "seconds": 12,
+    "data": []
   },
   "spec": "doc/interface.rst",
   "model": [
