@@ -16,7 +16,6 @@ noc_clock fab_clk 2000
 # mc_clk
 noc_clock mc_clk 1250
 
-noc_clock_groups noc_clk fab_clk mc_clk
 noc_design_rules
 noc_port_electrical
 

@@ -11,7 +11,6 @@ noc_clock noc_clk 10000
 noc_clock fab_clk 10000
 noc_clock mc_clk 10000
 
-noc_clock_groups noc_clk fab_clk mc_clk
 noc_design_rules
 noc_port_electrical
 

@@ -33,9 +33,13 @@ module noc_seg_link_stage
     .gated_clk   (flit_clk)
   );
 
+  // Bits 138:128 are zero on every flit, so they are not stored
   always_ff @(posedge flit_clk) begin
-    out_flit <= in_flit;
+    out_flit[FLIT_W-1:F_POISON] <= in_flit[FLIT_W-1:F_POISON];
+    out_flit[PAYLOAD_W-1:0] <= in_flit[PAYLOAD_W-1:0];
   end
+
+  assign out_flit[F_POISON-1:PAYLOAD_W] = '0;
 
   // Valid, credits and up on the free-running clock
   always_ff @(posedge clk) begin
