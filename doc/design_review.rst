@@ -4,8 +4,7 @@ Design review
 The plan was reviewed against the requirements before any design work, in three
 independent readings: ordinary operation, limits, errors and mode changes, and
 the budgets. Each finding below has its failing case, the fix that the plan now
-carries, and the test or run that shows the fix. A test marked open has not yet
-passed.
+carries, and the test or run that shows the fix. A run named open has not been made yet.
 
 .. list-table::
    :header-rows: 1
@@ -24,34 +23,34 @@ passed.
      - serious
      - Room reserved per 64-byte packet as the burst is split: two data entries
        per read packet, one slot per write packet.
-     - bench ``dr1``
+     - bench ``ordering`` (same-ID reads with VC 1 congested through routers 2 to 0): passes (4 KB reads, RREADY and BREADY held low on one port): passes
    * - DR-2
      - With heads in the 256-bit macro entries a write packet took three entries
        and the crossing carried 0.75 flits per cycle, so router 1 reached 3.75.
      - serious
      - Heads, strobes and response IDs travel in narrow flop FIFOs beside the
        data macros.
-     - bench ``workload`` (``router_flits_per_cycle``)
+     - bench ``workload``: ``router_flits_per_cycle`` 3.998
    * - DR-3
      - Two memory links met in one 12 um channel corner, about 600 wires against
        about 437 tracks.
      - serious
      - Memory pins at the south end of the inner edge; R1 and R2 straight across,
        R0 and R3 into the memory partition from below at its ends.
-     - channel wire count; top global-route overflow
+     - channel wire count: every segment fits, busiest 348 of 437 tracks (run 004); global-route overflow open
    * - DR-4
      - Output-only arbitration let two outputs grant one input in one cycle and
        let two packets interleave on one output VC.
      - serious
      - Separable input-first allocator and output VC ownership from head to tail.
-     - bench ``contention``
+     - bench ``ordering`` (same-ID reads with VC 1 congested through routers 2 to 0): passes (two inputs on one output VC, one input with heads for two outputs): passes
    * - DR-5
      - A receiver in reset cannot refuse flits on a credit link, the sender's
        counters never recover, and a flit after the reset is taken as a head.
      - serious
      - ``up`` bit from each receiver, fence on ``up`` low, credit reload on ``up``
        high, poisoned tail for a cut packet.
-     - bench ``neighbour_reset``
+     - bench ``link_reset`` and ``protocol``: pass
    * - DR-6
      - A neighbour that stops returning credits backs traffic up to the edge, the
        fencing configuration packet waits behind it, and a fence at a packet
@@ -59,7 +58,7 @@ passed.
      - serious
      - Fences act at once with a poisoned tail; an output fences itself on ``up``
        low or after a configured credit time-out.
-     - bench ``fences``
+     - bench ``fences`` and ``protocol``: pass
    * - DR-7
      - After ``fab_rst_n`` a stale response reached a new read with the same ID;
        after ``noc_rst_n`` old read data for a reused tag reached a new read;
@@ -67,14 +66,14 @@ passed.
      - serious
      - The side that stays up keeps the outstanding state and cleans up, as the
        reset table of the interface specification gives.
-     - bench ``resets``
+     - bench ``resets`` and ``protocol``: pass
    * - DR-8
      - The address map read on ``fab_clk`` from ``noc_clk`` flops could be
        sampled half-written, and a ``fab_clk`` copy was lost at ``fab_rst_n``.
      - serious
      - ``noc_clk`` master copy, ``fab_clk`` shadow loaded by handshake between
        bursts and reloaded after a fabric reset.
-     - bench ``remap``
+     - bench ``remap``: passes
    * - DR-9
      - Partition inputs timed with one delay for min and max show no hold
        problem, so about 3,500 boundary bits would be padded in the top's
@@ -82,53 +81,53 @@ passed.
      - serious
      - Partition input ports carry a hold budget; boundary registers of
        neighbours held within about 30 ps.
-     - hold-buffer area at each level (first full pass)
+     - hold-buffer area at each level: open
    * - DR-10
      - Read as a ceiling, 52% utilization left the routed base and the ECO no
        room to grow.
      - serious
      - A floor on the routed database; outline fixed at freeze from the first
        full routed pass.
-     - utilization on the routed and ECO databases
+     - utilization on the routed and ECO databases: open (56.4% and 58.4% placed, run 005)
    * - DR-11
      - Configuration writes into gated registers were lost.
      - minor
      - Configuration registers on the free-running clock.
-     - bench ``config``
+     - bench ``config``: passes
    * - DR-12
      - The ingress's credits collided with router 0's on the same VC.
      - minor
      - Pending-credit counter at the ingress.
-     - bench ``config``
+     - bench ``config``: passes
    * - DR-13
      - Same-ID order depended on an open VC choice.
      - minor
      - VC from class and destination; DECERR counts as a destination.
-     - bench ``ordering``
+     - bench ``ordering`` (same-ID reads with VC 1 congested through routers 2 to 0): passes
    * - DR-14
      - The idle hop figure included the fabric input.
      - minor
      - Measured from link and memory inputs; fabric injection latency reported
        apart.
-     - bench ``workload`` (``idle_hop_cycles``)
+     - bench ``workload``: ``idle_hop_cycles`` 5.00, ``fabric_injection_cycles`` 15.2
    * - DR-15
      - The macro useful skew was sized at the slow corner.
      - minor
      - Sized at FF; remaining macro-input hold buffering counted against the cap;
        macros left out of the skew figure.
-     - hold-buffer count on macro inputs (first full pass)
+     - hold-buffer count on macro inputs: open
    * - DR-16
      - The memory partition had no clock gates; its free-running clock alone was
        about 8% of full load.
      - minor
      - Root gates per router port, merge path and ``mc_clk`` side.
-     - idle power (first full pass)
+     - idle power: open
    * - DR-17
      - 1.2 mW per macro differs from the kit's fake Liberty.
      - minor
      - The project reports its own IR figure at exactly 1.2 mW per macro beside
        the sign-off figure.
-     - IR drop at each partition (first full pass)
+     - IR drop at each partition: open
    * - not changed
      - The edge register's insertion delay (about 480 ps) seemed too long for a
        500 ps output budget.
@@ -136,4 +135,4 @@ passed.
      - Port budgets count from the mean register clock arrival, since the
        neighbouring segment launches with the same delay; only the edge
        register's distance from the mean counts.
-     - the top's port budgets in the sign-off timing report
+     - the top's port budgets: early sign-off passes; the sign-off timing report is open

@@ -110,8 +110,11 @@ trip is about seven cycles: the flit's output register, the receiver's input
 register, bypass and allocation, the credit's register at the receiver and the
 sender's counter update. At the segment edge, the edge pipeline adds one stage
 each way and the neighbour's own edge stages add two more, about eleven cycles.
-With four VCs each holds 16 flits, so every link can stream one VC at the full
-rate. With two VCs the margin doubles.
+The segment is built with two VCs, so each holds 32 flits and every link can
+stream one VC at the full rate with room to spare; with four VCs each would hold
+16, still enough. The memory partition holds its request flits in flops, so it
+gives each request VC 16 credits, which covers the round trip of the pipelined
+memory links of routers 0 and 3 and no more.
 
 Throughput
 ~~~~~~~~~~
@@ -183,6 +186,18 @@ this segment and writes them over the ``cfg_`` bus of the addressed partition. I
 returns their credits through a pending-credit counter, in cycles when the router
 behind it returns none for that VC, so configuration works from reset and reaches
 a partition whose links are fenced.
+
+The configuration path crosses the die, about 400 um from each edge to the
+middle, which is too far for one cycle. Each ingress therefore sends its write
+from a register through a stage half way to an arbiter mid-die, which takes west
+first and queues east writes, and the bus reaches routers 1 and 2 through one
+more stage and routers 0 and 3 through two. A queued east write still holds its
+flit's credit, so the queue has one entry for every credit that the east
+neighbour has on its request VC (32). The east ingress returns that credit only
+when a done pulse has come back from the arbiter by the same route. The
+``seg_id`` strap is registered at its pin, half way and beside each user, for
+the same reason. Configuration has no latency target, and these stages cost
+only a few cycles per write.
 
 Fences and fault containment
 ----------------------------
@@ -456,8 +471,8 @@ partition. The memory links of R1 and R2 cross their vertical channel straight
 into the memory partition. Those of R0 and R3 run in the south channel under
 their neighbour and enter the memory partition from below at its ends.
 
-A link is two channels of 150 wires (valid, 144 flit bits, four credits and
-``up``), 300 in all. A 12 um channel offers 250 tracks on M4 (48 nm pitch) and
+A link is two channels of 148 wires (valid, 144 flit bits, two credits and
+``up``), 296 in all, or 300 with four VCs. A 12 um channel offers 250 tracks on M4 (48 nm pitch) and
 187 on M6 (64 nm pitch), 437 together, so no run of a channel may carry more than
 one link. The channel wire count checks every channel segment of the floorplan
 against that.
@@ -479,8 +494,14 @@ larger than those figures give. A macro is 8.36 x 28 um (234 um2). The router's
 17 macros take 3,980 um2 and the memory partition's eight 1,870 um2.
 
 The first sizes, before synthesis, were a router of about 130 x 128 um, a memory
-partition of about 75 x 128 um and a die of about 670 x 152 um. The outline is
-fixed at RTL freeze from the first full routed pass.
+partition of about 75 x 128 um and a die of about 670 x 152 um. The flow now
+sizes each partition's core from its synthesized cell area, taps and macros at
+the utilization floor, with the height fixed at 128 um so the partitions stand
+in one row. From the placement of run 005 (34,626 router cells, 25,577 in the
+memory partition) that gives a router of 153.0 x 128.0 um, a memory partition of
+121.1 x 128.0 um and a die of 805.0 x 152.0 um. Placed utilization is then 56.4%
+and 58.4%, since placement adds buffers. The outline is fixed at RTL freeze from
+the first full routed pass.
 
 Power
 -----

@@ -1,0 +1,96 @@
+# NoC segment
+
+The hard network-on-chip segment of a large FPGA: four virtual-channel routers
+(one partition placed four times), a memory partition that merges them onto the
+256-bit user port of the hard DDR5 controller, and a thin top that carries the
+links between them. Eight segments stand along the device's I/O rows, joined by
+their west and east links. The block is built in ASAP7 and closes at 1.0 GHz at
+SS, 0.63 V, 100 C, with 76 register-file macros.
+
+![The segment after detailed placement](doc/images/noc_segment_placed.png)
+
+*The segment after detailed placement (run 005, drawn by `make pictures`):
+routers 0 and 1, the memory partition and the mirrored routers 2 and 3 in one
+row, with 12 um channels around them. doc/images/noc_router_placed.png shows
+the router partition's macros and cells.*
+
+**Not signed off.** The design is at its trial netlist: RTL, testbench and
+constraints are complete, and every level has been placed. Clock trees,
+routing, GDS and the whole sign-off run are the next work. Figures below come
+from commits 6a6dc40 (placement, run 005) and d3c01ae (bench and CI), and each
+names its run (runs/).
+
+## Targets
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| `noc_clk` 1.0 GHz, setup at SS with 5% OCV and 30 ps uncertainty | no worse than -50 ps at placement, 0 at sign-off | router +65.4 ps, memory partition +62.2 ps, top +87.8 ps at detailed placement, clocks ideal | 005 |
+| `fab_clk` 500 MHz, `mc_clk` 800 MHz | as above | router `fab_clk` +266.4 ps, memory partition `mc_clk` +232.5 ps, top +480.5 and +270.1 ps | 005 |
+| Router throughput | at least 3.96 flits per cycle | 3.998 | bench workload, d3c01ae |
+| Idle hop, link or memory input pin to output pin | at most 6 cycles | 5.00 | bench workload, d3c01ae |
+| Port budgets (links 500 ps, fabric 900 ps, memory 500 ps) and clock groups | the SDC's match the limits | early sign-off passes at every level | CI, d3c01ae |
+| Utilization on the routed database | router at least 52%, memory partition at least 54% | 52.0% and 54.0% at the floorplan, 56.4% and 58.4% placed; not routed yet | 005 |
+| Top channels | at most 12 um | 12.0 um; every channel segment fits its wires (busiest 348 of 437 tracks) | 004, 005 |
+| Routing layers | partitions M6, top M7 | set in the flow, held by the floorplan check | 005 |
+| SLVT share | at most 28% at every level | router 2.9%, memory partition 3.5%, top 0.8% (synthesis) | 005 |
+| Cells | router about 22,000, memory partition 18,000, top 13,000 | 34,626, 25,577 and 22,892 (synthesis); 186,000 for the segment | 001, 005 |
+| Macros | 76 | 76 | 005 |
+| Mutants | 26 of 30 caught, 14 of 20 in control logic | 22 of 30 in the last whole draw (bench of 02:10) | see below |
+| Hold at FF (5 ps, 10 ps after the ECO), skew (100 ps), transition (120 and 70 ps, 90 after the ECO), IR drop (3%), idle power (15%), hold buffers (10%) | | not measured: they need clock trees, routing and power analysis | |
+
+## Closed and open
+
+Closed in this state: the specification (doc/interface.rst) and the plan,
+two model-checked protocol models, the full RTL of every level at its real
+size with all 76 macros, the self-checking testbench and its reference model
+(twelve runs, all passing in Verilator and four-state in the simulator),
+constraints for both modes at every level, synthesis, and the layout flow
+through detailed placement at every level, within the placement timing target.
+The router netlist after global placement is proved equivalent to the RTL.
+
+Open:
+
+- Mutants: the last whole draw caught 22 of 30 (signoff/pending). Better tests
+  for the survivors are the next bench work.
+- Sizes: every level is over its planned cell count (router 57%, memory
+  partition 42%, top 76%). The causes are in runs/001: flop stages per VC,
+  16 credits per request VC in flops at the memory partition, and four full AXI
+  register slices and a 32-deep east configuration queue at the top. Nothing
+  was padded or cut.
+- The three memory-input macros of the router stand upright on its south edge,
+  not turned to face the logic, because the power grid could not reach a
+  turned macro's rails (runs/002).
+- Clock trees, routing, GDS, the whole sign-off run at every level, the
+  project's own sign-off scripts (flat timing and skew, utilization, SLVT,
+  hold buffers, idle power, IR at 1.2 mW per macro, shift and four-state
+  simulations), coverage in CI, RTL freeze and the outline: not started.
+- The ECO revision: not started.
+
+## Use
+
+The project needs the installed `signoff` command (sign-off), the tools that
+tools/README.rst names (synthesis, layout, simulation and equivalence), the
+ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator and, for the
+protocol models, the Debian package `rumur`.
+
+| Command | What it does |
+|---|---|
+| `make test` | the CI run: lock, design and bench at every level, the router through global placement and its equivalence with the RTL, early sign-off of every level, and the floorplan check |
+| `make synth-noc_router` (and the other levels) | synthesis at SS |
+| `make place-noc_segment` | every level through detailed placement, partitions first |
+| `make model` | the Murphi models of the link and tag protocols (outside CI) |
+| `make signoff` | every level from a clean checkout, then `signoff run` (outside CI) |
+
+`build/` may be a link to a scratch disk. Every stage saves its database there
+and reruns only when the content of its inputs changes.
+
+## Documents
+
+- doc/plan.rst: the plan, with partitioning, pipelines, clocking, constraints,
+  port budgets and floorplan
+- doc/interface.rst: ports, registers, packets and outcomes, enough to verify from
+- doc/integration.rst: notes for chip integration
+- doc/design_review.rst: the review findings and what covers each
+- doc/protocol_models.rst: the model-checked protocols and their rules
+- runs/: the run table and a record of each run that decided something
+- tools/README.rst: the tools, their versions and which step each runs
