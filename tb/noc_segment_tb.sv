@@ -760,6 +760,22 @@ module noc_segment_tb;
     repeat (40) @(posedge noc_clk);
   endtask
 
+  // Packets that the model does not expect, so any that arrives fails
+  function automatic void send_strays(int side, logic [5:0] dest, int count);
+    noc_packet stray;
+    noc_neighbour sender = side == SIDE_WEST ? west_agent : east_agent;
+    for (int n = 0; n < count; n++) begin
+      stray = new();
+      stray.opcode = OP_READ_REQ;
+      stray.dest = dest;
+      stray.src = {side == SIDE_WEST ? SEG_ID - 3'd1 : SEG_ID + 3'd1, 3'd7};
+      stray.tag = 13'h1e00 + 13'(n);
+      stray.vc = n % NUM_VCS;
+      if (stray.vc >= REQUEST_VCS) stray.opcode = OP_WRITE_ACK;
+      sender.send(stray);
+    end
+  endfunction
+
   task automatic configure_map(int side = SIDE_WEST);
     stim.map_all(side);
     wait_sent(2000);
@@ -963,6 +979,23 @@ module noc_segment_tb;
       void'(fab_agent[side == SIDE_WEST ? 0 : 3].read(4'd9, stim.address_of(side == SIDE_WEST ? REGION_WEST : REGION_EAST, 0, 7),
                                                       3));
       wait_quiet(12000, side == SIDE_WEST ? "west neighbour reset" : "east neighbour reset");
+
+      // Both VCs toward this neighbour used to their full depth, on counters reloaded when its
+      // up rose, with every buffer along the segment filled behind them
+      for (int v = 0; v < NUM_VCS; v++) agent.hold_credits[v] = 1;
+      for (int n = 0; n < 36; n++) begin
+        for (int v = 0; v < NUM_VCS; v++) void'(stim.neighbour_pass(1 - side, 1, v));
+      end
+      for (int i = 0; i < 3000 && (agent.occupancy[0] != VC_DEPTH || agent.occupancy[NUM_VCS - 1] != VC_DEPTH); i++)
+        @(posedge noc_clk);
+      repeat (200) @(posedge noc_clk);
+      for (int v = 0; v < NUM_VCS; v++) begin
+        if (agent.occupancy[v] != VC_DEPTH)
+          fail($sformatf("%s link VC %0d stopped at %0d flits, its depth is %0d", side == SIDE_WEST ? "west" : "east", v,
+                         agent.occupancy[v], VC_DEPTH));
+        agent.hold_credits[v] = 0;
+      end
+      wait_quiet(6000, side == SIDE_WEST ? "full depth toward the west" : "full depth toward the east");
     end
   endtask
 
@@ -1012,6 +1045,28 @@ module noc_segment_tb;
       void'(stim.neighbour_pass(SIDE_EAST, n % 2));
     end
     wait_quiet(6000, "outer port fence");
+
+    // Router 2's inner output, then router 1's outer output, fenced under a stream from the
+    // east. Strays sent once the fence holds must be dropped, and after the fence is lifted
+    // the cut packet's tail must not hold up the stream.
+    for (int router = 2; router > 0; router--) begin
+      for (int n = 0; n < 30; n++) void'(stim.neighbour_pass(SIDE_EAST, 1, n % NUM_VCS));
+      repeat (60) @(posedge noc_clk);
+      @(negedge noc_clk);
+      stim.config_write(SIDE_WEST, router, 12'h041, router == 2 ? 32'h2 : 32'h1);
+      model.pass_relax(SIDE_WEST);
+      east_agent.pass_optional = 1;
+      for (int n = 0; n < 30; n++) void'(stim.neighbour_pass(SIDE_EAST, 1, n % NUM_VCS));
+      east_agent.pass_optional = 0;
+      wait_sent(3000);
+      send_strays(SIDE_EAST, {SEG_ID - 3'd1, 3'd6}, 4);
+      wait_sent(2000);
+      repeat (100) @(posedge noc_clk);
+      stim.config_write(SIDE_WEST, router, 12'h041, 32'h0);
+      wait_sent(2000);
+      for (int n = 0; n < 20; n++) void'(stim.neighbour_pass(SIDE_EAST, n % 2));
+      wait_quiet(6000, router == 2 ? "router 2 inner fence" : "router 1 outer fence");
+    end
 
     // A fenced memory partition port and a fenced fabric port: their requests time out
     set_all_routers(SIDE_WEST, 12'h043, 32'd1);
@@ -1165,6 +1220,39 @@ module noc_segment_tb;
     wait_sent(1000);
     for (int n = 0; n < 4; n++) void'(fab_agent[1].read(4'(n), stim.address_of(REGION_WEST, 1, n), 1));
     wait_quiet(4000, "both edges in one cycle");
+
+    // Requests of the west half routed on to router 3's memory port, so that its inner input
+    // carries write data to the memory output
+    stim.config_write(SIDE_WEST, 0, 12'(MEM_NODE), 32'(PORT_INNER));
+    stim.config_write(SIDE_WEST, 1, 12'(MEM_NODE), 32'(PORT_INNER));
+    stim.config_write(SIDE_WEST, 2, 12'(MEM_NODE), 32'(PORT_OUTER));
+    wait_sent(1000);
+    for (int n = 0; n < 16; n++) begin
+      void'(stim.neighbour_memory(SIDE_WEST, 1, 140 + n, n % 4 == 3));
+      void'(fab_agent[n % 3].write(4'(n), stim.address_of(REGION_LOCAL, n % 3, 140 + n), 1));
+    end
+    wait_quiet(4000, "memory requests through router 3");
+    for (int n = 0; n < 16; n++) begin
+      void'(stim.neighbour_memory(SIDE_WEST, 0, 140 + n));
+      void'(fab_agent[n % 3].read(4'(n), stim.address_of(REGION_LOCAL, n % 3, 140 + n), 1));
+    end
+    wait_quiet(4000, "reads through router 3");
+
+    // Every route table entry of every router, set eastward and checked from the west edge,
+    // then set westward and checked from the east edge. Any entry that keeps its old port
+    // turns its packet off the path or into a loop.
+    for (int direction = 0; direction < 2; direction++) begin
+      for (int r = 0; r < 4; r++) begin
+        for (int n = 0; n < 64; n++)
+          stim.config_write(SIDE_WEST, r, 12'(n), 32'(direction == 0 ? noc_config::eastward(r) : noc_config::westward(r)));
+      end
+      wait_sent(4000);
+      for (int n = 0; n < 64; n++) begin
+        if (direction == 0) void'(west_agent.pass_through(6'(n), n % 2));
+        else void'(east_agent.pass_through(6'(n), n % 2));
+      end
+      wait_quiet(4000, direction == 0 ? "every route eastward" : "every route westward");
+    end
   endtask
 
   // Response room, contention and same-ID order
@@ -1198,10 +1286,19 @@ module noc_segment_tb;
     west_agent.response_delay_max = 150;
     for (int n = 0; n < 4; n++) begin
       longint reads_before = fab_agent[0].ar_count;
+      longint west_flits = west_agent.flits_sent;
+      mc_agent.watch_line = stim.line_of(REGION_LOCAL, 0, 720 + n);
+      mc_agent.watch_reads = 0;
       void'(fab_agent[0].read(4'd0, stim.address_of(REGION_WEST, 0, 720 + n), 1));
       void'(fab_agent[0].read(4'd0, stim.address_of(REGION_LOCAL, 0, 720 + n), 1));
       for (int i = 0; i < 100 && fab_agent[0].ar_count < reads_before + 2; i++) @(posedge fab_clk);
       void'(fab_agent[0].write(4'd0, stim.address_of(REGION_LOCAL, 0, 720 + n), 1));
+
+      // The local read must not leave before the remote read's response has even been sent
+      for (int i = 0; i < 2000 && mc_agent.watch_reads == 0; i++) @(posedge mc_clk);
+      if (mc_agent.watch_reads == 0) fail("held local read never reached the controller");
+      else if (west_agent.flits_sent == west_flits)
+        fail("fab0 sent a read to the memory while a read of its ID was outstanding at the west neighbour");
       wait_quiet(3000, "same-ID read held behind a remote read, then a write");
     end
     west_agent.response_delay_min = 4;
@@ -1240,6 +1337,18 @@ module noc_segment_tb;
     east_agent.record_arrivals = 0;
     check_round_robin(east_agent.arrival_src, {SEG_ID, 3'd1});
 
+    // Memory merge with all four router ports backed up by writes: router 0's port, fed by
+    // the west neighbour and fab0, must not wait behind a long run of the other three
+    mc_agent.command_log.delete();
+    mc_agent.record_commands = 1;
+    for (int n = 0; n < 12; n++) begin
+      void'(stim.neighbour_memory(SIDE_WEST, 1, 160 + n));
+      for (int p = 0; p < 4; p++) void'(fab_agent[p].write(4'(n), stim.address_of(REGION_LOCAL, p, 160 + n), 1));
+    end
+    wait_quiet(6000, "merge of four ports");
+    mc_agent.record_commands = 0;
+    check_merge(mc_agent.command_log);
+
     // Same-ID reads to one remote memory while VC 1 through routers 2 to 0 is congested
     west_agent.drain_percent[1] = 8;
     for (int n = 0; n < 40; n++) void'(east_agent.pass_through({SEG_ID - 3'd1, 3'd1}, 1, 1));
@@ -1250,6 +1359,36 @@ module noc_segment_tb;
     end
     wait_quiet(15000, "same-ID reads with a congested VC");
     west_agent.drain_percent[1] = 100;
+
+    // Router 1's outer output shared by its inner, fabric and memory inputs: router 0 sends
+    // its memory requests on to router 1, whose answers to the west leave by that output
+    stim.config_write(SIDE_WEST, 0, 12'(MEM_NODE), 32'(PORT_INNER));
+    wait_sent(1000);
+    for (int n = 0; n < 24; n++) begin
+      void'(east_agent.pass_through({SEG_ID - 3'd1, 3'(n % 8)}, n % 3 != 0));
+      void'(fab_agent[1].write(4'(n % 4), stim.address_of(REGION_WEST, 1, 200 + n), 1));
+      void'(stim.neighbour_memory(SIDE_WEST, n % 2, 200 + n));
+      void'(fab_agent[0].read(4'(n % 4), stim.address_of(REGION_LOCAL, 0, 200 + n), 1));
+    end
+    wait_quiet(8000, "three inputs to router 1's outer output");
+    stim.config_write(SIDE_WEST, 0, 12'(MEM_NODE), 32'(PORT_MEM));
+    wait_sent(1000);
+
+    // A write burst whose data stops at a line boundary, with the next AW waiting, must not
+    // hold up the reads of its port
+    fab_agent[2].w_stop_beat = 2;
+    void'(fab_agent[2].write(4'd1, stim.address_of(REGION_LOCAL, 2, 800), 7));
+    void'(fab_agent[2].write(4'd2, stim.address_of(REGION_LOCAL, 2, 804), 1));
+    begin
+      longint beats_before = fab_agent[2].r_beats;
+      repeat (100) @(posedge fab_clk);
+      for (int n = 0; n < 6; n++) void'(fab_agent[2].read(4'(4 + n), stim.address_of(REGION_LOCAL, 2, 820 + n), 1));
+      for (int i = 0; i < 1500 && fab_agent[2].r_beats < beats_before + 12; i++) @(posedge fab_clk);
+      if (fab_agent[2].r_beats < beats_before + 12)
+        fail($sformatf("fab2 returned %0d of 12 read beats while its write data waited", fab_agent[2].r_beats - beats_before));
+    end
+    fab_agent[2].w_stop_beat = -1;
+    wait_quiet(4000, "reads beside a waiting write");
   endtask
 
   // Longest run of packets from one input of router 1 while the other input still had packets
@@ -1270,6 +1409,22 @@ module noc_segment_tb;
       if (run > 4 && i < (run_fabric ? last_outer : last_fabric))
         fail($sformatf("router 1 sent %0d packets in a row from its %s input while the other waited", run,
                        run_fabric ? "fabric" : "outer"));
+    end
+  endfunction
+
+  // Longest run of controller commands from routers 1 to 3 while router 0's port still had
+  // commands to come. The owner field of the line address names the source.
+  function automatic void check_merge(logic [LINE_ADDR_W-1:0] lines[$]);
+    int last_port0 = -1;
+    int run = 0;
+    foreach (lines[i]) if (lines[i][17:15] == 3'd0 || lines[i][17:15] == 3'(SOURCE_WEST)) last_port0 = i;
+    foreach (lines[i]) begin
+      if (lines[i][17:15] == 3'd0 || lines[i][17:15] == 3'(SOURCE_WEST)) run = 0;
+      else run++;
+      if (run > 8 && i < last_port0) begin
+        fail($sformatf("memory merge took %0d commands from routers 1 to 3 while router 0's port waited", run));
+        break;
+      end
     end
   endfunction
 
@@ -1539,6 +1694,41 @@ module noc_segment_tb;
     for (int n = 0; n < 4; n++) void'(fab_agent[2].read(4'(n), stim.address_of(REGION_EAST, 2, 30 + n), 1));
     wait_quiet(4000, "time-out fence lifted by FENCE");
     stim.config_write(SIDE_WEST, 3, 12'h042, 32'd0);
+    wait_sent(1000);
+
+    // Credit time-outs toward the west while the west neighbour holds its VC 0 credits: on
+    // router 0 with the stall from its inner input, on router 1, and on router 0 again with
+    // the stall from packets that it turns back to the west. Strays sent after the time-out
+    // must be dropped, and a FENCE write must lift it.
+    for (int step = 0; step < 3; step++) begin
+      int router = step == 1 ? 1 : 0;
+      logic [5:0] turned = {SEG_ID + 3'd1, 3'd5};
+      stim.config_write(SIDE_WEST, router, 12'h042, 32'd1);
+      if (step == 2) stim.config_write(SIDE_WEST, 0, 12'(turned), 32'(PORT_OUTER));
+      wait_sent(1000);
+      west_agent.hold_credits[0] = 1;
+      for (int n = 0; n < 20; n++) begin
+        if (step == 2) void'(west_agent.pass_through(turned, 1));
+        else void'(stim.neighbour_pass(SIDE_EAST, 1));
+      end
+      model.pass_relax(SIDE_WEST);
+      for (int i = 0; i < 1000 && west_agent.occupancy[0] < VC_DEPTH; i++) @(posedge noc_clk);
+      repeat (100) @(posedge noc_clk);
+      send_strays(step == 2 ? SIDE_WEST : SIDE_EAST, step == 2 ? turned : {SEG_ID - 3'd1, 3'd6}, 3);
+      wait_sent(1000);
+      west_agent.hold_credits[0] = 0;
+      repeat (200) @(posedge noc_clk);
+      @(negedge noc_clk);
+      stim.config_write(SIDE_WEST, router, 12'h041, 32'h0);
+      stim.config_write(SIDE_WEST, router, 12'h042, 32'd0);
+      wait_sent(1000);
+      for (int n = 0; n < 6; n++) begin
+        if (step == 2) void'(west_agent.pass_through(turned, n % 2));
+        else void'(stim.neighbour_pass(SIDE_EAST, n % 2));
+      end
+      wait_quiet(4000, $sformatf("credit time-out on router %0d", router));
+    end
+    stim.config_write(SIDE_WEST, 0, 12'({SEG_ID + 3'd1, 3'd5}), 32'(PORT_INNER));
     wait_sent(1000);
 
     // Responses held in the east input while fab0 holds RREADY low, then a neighbour reset

@@ -476,6 +476,9 @@ package noc_tb_pkg;
     realtime last_ar_time;
     realtime now;
 
+    // WVALID stays low before this beat of the burst at the head of the W queue
+    int w_stop_beat = -1;
+
     axi_txn aw_queue[$];
     axi_txn w_queue[$];
     axi_txn ar_queue[$];
@@ -611,7 +614,9 @@ package noc_tb_pkg;
       end else if (wvalid) begin
         return;
       end
-      if (w_queue.size() > 0 && !(gap_percent > 0 && chance(gap_percent))) begin
+      if (w_queue.size() > 0 && w_beat == w_stop_beat) begin
+        wvalid = 1'b0;
+      end else if (w_queue.size() > 0 && !(gap_percent > 0 && chance(gap_percent))) begin
         wdata = w_queue[0].wdata[w_beat];
         wstrb = w_queue[0].wstrb[w_beat];
         wlast = w_beat == w_queue[0].beats - 1;
@@ -718,6 +723,12 @@ package noc_tb_pkg;
     int writes_since_reset;
     int beats_since_reset;
 
+    // Command log and a watched read line
+    bit record_commands;
+    logic [LINE_ADDR_W-1:0] command_log[$];
+    logic [LINE_ADDR_W-1:0] watch_line = '0;
+    longint watch_reads;
+
     function new();
       model = model_instance();
       rdata = '0;
@@ -752,6 +763,8 @@ package noc_tb_pkg;
         if (idle_forbidden) fail("controller port: command while the memory partition is in reset");
         if ($isunknown({cmd_write, cmd_addr, cmd_tag})) fail("controller port: command has unknown bits");
         commands.push_back('{cmd_write, cmd_addr, cmd_tag});
+        if (record_commands) command_log.push_back(cmd_addr);
+        if (!cmd_write && cmd_addr == watch_line) watch_reads++;
         if (trace) $display("%0t controller takes %s line %0h tag %0d", $time, cmd_write ? "write" : "read", cmd_addr, cmd_tag);
         if (cmd_write) begin
           write_commands++;
