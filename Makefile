@@ -106,7 +106,9 @@ $(foreach level,$(LEVELS),$(eval $(call early_rules,$(level))))
 # Mutants are drawn over every module of the segment, so they run once, at the top, where the bench
 # stands. The three lanes run side by side, each step in a lane after the one before, and every step
 # runs even after one fails. The closing line counts them. The second lane synthesizes the memory
-# partition and the top first, long before the third lane's floorplan check places them.
+# partition and the top first, long before the third lane's floorplan check places them. The top's
+# early run comes last in the third lane, so that it always reads the partitions' finished views:
+# with a view half written it judged some partition pins and not others.
 FUNCTION_CHECKS_noc_router := lock,design,bench
 FUNCTION_CHECKS_noc_mem := lock,design,bench
 FUNCTION_CHECKS_noc_segment := lock,design,bench,mutants
@@ -115,9 +117,9 @@ FUNCTION_JOBS_noc_mem := 4
 FUNCTION_JOBS_noc_segment := 6
 
 TEST_LANE_1 := function-noc_segment
-TEST_LANE_2 := synth-noc_mem synth-noc_segment function-noc_router function-noc_mem early-noc_mem early-noc_segment
+TEST_LANE_2 := synth-noc_mem synth-noc_segment function-noc_router function-noc_mem early-noc_mem
 TEST_LANE_3 := router-gpl eqcheck-router-gpl early-noc_router@EARLY_INPUT=$(BUILD)/noc_router/global_place.def \
-  check-floorplan
+  check-floorplan early-noc_segment
 
 test:
 	@mkdir -p $(BUILD)/ci

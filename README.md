@@ -35,7 +35,7 @@ names its run (runs/).
 | SLVT share | at most 28% at every level | router 2.9%, memory partition 3.5%, top 0.8% (synthesis) | 005 |
 | Cells | router about 22,000, memory partition 18,000, top 13,000 | 34,626, 25,577 and 22,892 (synthesis); 186,000 for the segment | 001, 005 |
 | Macros | 76 | 76 | 005 |
-| Mutants | 26 of 30 caught, 14 of 20 in control logic | 22 of 30 in the last whole draw (bench of 02:10) | see below |
+| Mutants | 26 of 30 caught, 14 of 20 in control logic | 27 of 30 and 20 of 20 | CI, @CI@ |
 | Hold at FF (5 ps, 10 ps after the ECO), skew (100 ps), transition (120 and 70 ps, 90 after the ECO), IR drop (3%), idle power (15%), hold buffers (10%) | | not measured: they need clock trees, routing and power analysis | |
 
 ## Closed and open
@@ -50,8 +50,6 @@ The router netlist after global placement is proved equivalent to the RTL.
 
 Open:
 
-- Mutants: the last whole draw caught 22 of 30 (signoff/pending). Better tests
-  for the survivors are the next bench work.
 - Sizes: every level is over its planned cell count (router 57%, memory
   partition 42%, top 76%). The causes are in runs/001: flop stages per VC,
   16 credits per request VC in flops at the memory partition, and four full AXI
@@ -66,6 +64,30 @@ Open:
   simulations), coverage in CI, RTL freeze and the outline: not started.
 - The ECO revision: not started.
 
+Known weaknesses, found by the bench's own probes or by reasoning:
+
+- Three mutants survive. A round-robin term at router 1's outer output matters
+  only for a route that turns a packet back out of the port it came in on,
+  which no minimal route does. A write-buffer clock-gate enable stuck at 1
+  changes power alone, but its proof did not finish in time. The response-VC
+  credit take of router 0's memory output is used only by a stray response that
+  the memory partition drops at once.
+- The bench measures the idle hop from link input to link output only. The
+  memory input's hop can't be told apart from the memory partition's latency at
+  the pins.
+- Controller commands carry no source, so the bench matches them to requests by
+  address and order; two sources' reads of one line swapped would pass.
+- During a remap the bench accepts either target for each line, not once per
+  burst. The credit time-out bound and the two-cycle fence latency are not
+  timed. Around one-sided resets an outstanding transaction may end OKAY or
+  SLVERR, and the bench accepts both. With two VCs, VC_ENABLE is written but
+  has no effect to check.
+- With FAB_TIMEOUT off, a response lost behind a fence holds its slot, so a
+  fabric port stalls after 31 more packets and a fabric reset's cleanup never
+  ends. The time-out must be set wherever fences are used.
+- The allocation and credit loop of the router closes with under 10 ps of
+  margin in synthesis; placement met it with ideal clocks (run 005).
+
 ## Use
 
 The project needs the installed `signoff` command (sign-off), the tools that
@@ -75,7 +97,7 @@ protocol models, the Debian package `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI run: lock, design and bench at every level, the router through global placement and its equivalence with the RTL, early sign-off of every level, and the floorplan check |
+| `make test` | the CI run: lock, design and bench at every level with mutants at the top, the router through global placement and its equivalence with the RTL, early sign-off of every level, and every level placed for the floorplan check |
 | `make synth-noc_router` (and the other levels) | synthesis at SS |
 | `make place-noc_segment` | every level through detailed placement, partitions first |
 | `make model` | the Murphi models of the link and tag protocols (outside CI) |
