@@ -21,8 +21,8 @@ include tools/tools.mk
 -include protocol/model.mk
 
 .PHONY: all test signoff FORCE \
-  $(addprefix synth-,$(LEVELS)) $(addprefix eqcheck-,$(LEVELS)) $(addprefix early-,$(LEVELS)) \
-  $(addprefix function-,$(LEVELS)) eqcheck-router-gpl
+  $(addprefix synth-,$(LEVELS)) $(addprefix equiv-,$(LEVELS)) $(addprefix early-,$(LEVELS)) \
+  $(addprefix function-,$(LEVELS)) equiv-router-gpl
 FORCE:
 
 all: $(addprefix synth-,$(LEVELS))
@@ -76,11 +76,11 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
 
 # Equivalence of each synthesized netlist with its RTL
-define eqcheck_rules
-eqcheck-$(1): $(BUILD)/$(1)/synth/$(1).v
-	$$(call equiv_command,$(1),$$<,$(BUILD)/synth/$(1)/eqcheck,$(clocks_$(1)),$(blackboxes_$(1)),$$(SYNTH_PARAMETERS),$(BUILD)/synth/$(1)/run/stages,$(call design_files,$(1)),$(resets_$(1)))
+define equiv_rules
+equiv-$(1): $(BUILD)/$(1)/synth/$(1).v
+	$$(call equiv_command,$(1),$$<,$(BUILD)/synth/$(1)/equiv,$(clocks_$(1)),$(blackboxes_$(1)),$$(SYNTH_PARAMETERS),$(BUILD)/synth/$(1)/run/stages,$(call design_files,$(1)),$(resets_$(1)))
 endef
-$(foreach level,$(LEVELS),$(eval $(call eqcheck_rules,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call equiv_rules,$(level))))
 
 # Equivalence of the router after global placement
 $(BUILD)/noc_router/global_place.v: $(BUILD)/noc_router/global_place.odb
@@ -88,8 +88,8 @@ $(BUILD)/noc_router/global_place.v: $(BUILD)/noc_router/global_place.odb
 	  $(PNR) $(PNR_FLAGS) tools/def_netlist.tcl > $(BUILD)/noc_router/global_place_netlist.log 2>&1 \
 	  || { tail -20 $(BUILD)/noc_router/global_place_netlist.log; rm -f $@; exit 1; }
 
-eqcheck-router-gpl: $(BUILD)/noc_router/global_place.v
-	$(call equiv_command,noc_router,$<,$(BUILD)/synth/noc_router/eqcheck-gpl,$(clocks_noc_router),,$(SYNTH_PARAMETERS),$(BUILD)/synth/noc_router/run/stages,$(call design_files,noc_router),$(resets_noc_router))
+equiv-router-gpl: $(BUILD)/noc_router/global_place.v
+	$(call equiv_command,noc_router,$<,$(BUILD)/synth/noc_router/equiv-gpl,$(clocks_noc_router),,$(SYNTH_PARAMETERS),$(BUILD)/synth/noc_router/run/stages,$(call design_files,noc_router),$(resets_noc_router))
 
 # Early sign-off: constraints against the limits, on the synthesized netlist unless EARLY_INPUT names a placed DEF
 define early_rules
@@ -118,7 +118,7 @@ FUNCTION_JOBS_noc_segment := 6
 
 TEST_LANE_1 := function-noc_segment
 TEST_LANE_2 := synth-noc_mem synth-noc_segment function-noc_router function-noc_mem early-noc_mem
-TEST_LANE_3 := router-gpl eqcheck-router-gpl early-noc_router@EARLY_INPUT=$(BUILD)/noc_router/global_place.def \
+TEST_LANE_3 := router-gpl equiv-router-gpl early-noc_router@EARLY_INPUT=$(BUILD)/noc_router/global_place.def \
   check-floorplan early-noc_segment
 
 test:

@@ -1,4 +1,4 @@
-# Settings and helpers shared by every level and mode (ps, fF)
+# Settings and procedures shared by every level and mode (ps, fF)
 
 source /opt/signoff/sdc.tcl
 

@@ -17,8 +17,8 @@ the router partition's macros and cells.*
 **Not signed off.** The design is at its trial netlist: RTL, testbench and
 constraints are complete, and every level has been placed. Clock trees,
 routing, GDS and the whole sign-off run are the next work. Figures below come
-from commits 6a6dc40 (placement, run 005) and d3c01ae (bench and CI), and each
-names its run (runs/).
+from commits 6a6dc40 (placement, run 005) and 27d26dd (bench, mutants,
+equivalence and early sign-off in CI), and each names its run (runs/).
 
 ## Targets
 
@@ -26,16 +26,16 @@ names its run (runs/).
 |---|---|---|---|
 | `noc_clk` 1.0 GHz, setup at SS with 5% OCV and 30 ps uncertainty | no worse than -50 ps at placement, 0 at sign-off | router +65.4 ps, memory partition +62.2 ps, top +87.8 ps at detailed placement, clocks ideal | 005 |
 | `fab_clk` 500 MHz, `mc_clk` 800 MHz | as above | router `fab_clk` +266.4 ps, memory partition `mc_clk` +232.5 ps, top +480.5 and +270.1 ps | 005 |
-| Router throughput | at least 3.96 flits per cycle | 3.998 | bench workload, d3c01ae |
-| Idle hop, link or memory input pin to output pin | at most 6 cycles | 5.00 | bench workload, d3c01ae |
-| Port budgets (links 500 ps, fabric 900 ps, memory 500 ps) and clock groups | the SDC's match the limits | early sign-off passes at every level | CI, d3c01ae |
+| Router throughput | at least 3.96 flits per cycle | 3.998 | bench workload, 27d26dd |
+| Idle hop, link or memory input pin to output pin | at most 6 cycles | 5.00 | bench workload, 27d26dd |
+| Port budgets: links 500 ps, fabric 900 ps, memory 500 ps | the SDC's match the limits | early sign-off passes at every level | CI, 27d26dd |
 | Utilization on the routed database | router at least 52%, memory partition at least 54% | 52.0% and 54.0% at the floorplan, 56.4% and 58.4% placed; not routed yet | 005 |
 | Top channels | at most 12 um | 12.0 um; every channel segment fits its wires (busiest 348 of 437 tracks) | 004, 005 |
 | Routing layers | partitions M6, top M7 | set in the flow, held by the floorplan check | 005 |
 | SLVT share | at most 28% at every level | router 2.9%, memory partition 3.5%, top 0.8% (synthesis) | 005 |
-| Cells | router about 22,000, memory partition 18,000, top 13,000 | 34,626, 25,577 and 22,892 (synthesis); 186,000 for the segment | 001, 005 |
+| Cells | router about 22,000, memory partition 18,000, top 13,000 | 34,626, 25,577 and 22,892 (synthesis); about 187,000 for the segment | 001, 005 |
 | Macros | 76 | 76 | 005 |
-| Mutants | 26 of 30 caught, 14 of 20 in control logic | 27 of 30 and 20 of 20 | CI, @CI@ |
+| Mutants | 26 of 30 caught, 14 of 20 in control logic | 27 of 30 and 20 of 20 | CI, 27d26dd |
 | Hold at FF (5 ps, 10 ps after the ECO), skew (100 ps), transition (120 and 70 ps, 90 after the ECO), IR drop (3%), idle power (15%), hold buffers (10%) | | not measured: they need clock trees, routing and power analysis | |
 
 ## Closed and open
