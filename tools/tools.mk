@@ -47,3 +47,6 @@ tools-check:
 	@$(PNR) -version | head -1
 	@$(SIM) --version | head -1
 	@$(EQUIV) --version | head -1
+
+# The layout flow's steps that need the layout tool's own commands
+PNR_HOOKS := tools/pnr_hooks.tcl
