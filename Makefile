@@ -121,6 +121,7 @@ TEST_LANE_2 := synth-noc_mem synth-noc_segment function-noc_router function-noc_
 TEST_LANE_3 := router-gpl equiv-router-gpl early-noc_router@EARLY_INPUT=$(BUILD)/noc_router/global_place.def \
   check-floorplan early-noc_segment
 
+test: export ABSTRACT_STAGE := detail_place
 test:
 	@mkdir -p $(BUILD)/ci
 	@rm -f $(BUILD)/ci/lane*.result; \
@@ -142,11 +143,14 @@ test:
 	test $$failed -eq 0 && test $$passed -eq $(words $(TEST_LANE_1) $(TEST_LANE_2) $(TEST_LANE_3))
 
 # Whole sign-off, outside CI
-# The layout flow ends at detailed placement so far, so the whole runs will fail on the missing routed
-# database and GDS until routing, the final views and the GDS merge are written.
-signoff: $(addprefix place-,$(LEVELS))
+# Every level is built to GDS first, then each is signed off whole, the partitions ahead of the top
+# whose check of its levels reads their reports. The project's own checks follow on the results.
+SIGNOFF_JOBS ?= 4
+signoff: $(addprefix layout-,$(LEVELS))
 	@status=0; \
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j 4 || status=1; \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) > $(BUILD)/signoff-$$level.log 2>&1 || status=1; \
+	  tail -3 $(BUILD)/signoff-$$level.log; \
 	done; \
+	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status

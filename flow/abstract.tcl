@@ -1,7 +1,11 @@
-# Placed abstract of a partition for the top: LEF, and the timing view of one corner
+# Routed abstract of a partition for the top: LEF, and the timing view of one corner
 source flow/load.tcl
 
-estimate_parasitics -placement
+if {$::env(ABSTRACT_STAGE) eq "finish"} {
+  extract_for_timing abstract_$corner
+} else {
+  estimate_parasitics -placement
+}
 set name [string tolower $corner]
 write_timing_model -library_name ${level}_$name $out/${level}_$name.lib
 if {$corner eq "SS"} {

@@ -1,7 +1,9 @@
 # Layout of each level, from the synthesized netlist to detailed placement
 
 FLOW_LEVELS := noc_router noc_mem noc_segment
-FLOW_STAGES := floorplan macro_place pin_place power_grid scan_swap global_place scan_stitch detail_place
+FLOW_STAGES := floorplan macro_place pin_place power_grid scan_swap global_place scan_stitch detail_place \
+  clock_tree global_route detail_route eco finish
+FLOW_TREE_STAGES := clock_tree global_route detail_route eco finish
 FLOW_BUILD ?= $(or $(BUILD),build)
 FLOW_THREADS ?= 4
 FLOW_CPUS ?=
@@ -24,6 +26,11 @@ flow_pin_place_inputs = flow/pins.py flow/flowcfg.py
 flow_scan_stitch_inputs = flow/scan_chains.py flow/flowcfg.py
 flow_global_place_inputs = flow/fences.tcl
 flow_detail_place_inputs = flow/fences.tcl
+flow_clock_tree_inputs = flow/fences.tcl
+flow_global_route_inputs = flow/fences.tcl
+flow_detail_route_inputs = $(PNR_HOOKS)
+flow_eco_inputs = flow/fences.tcl
+flow_finish_inputs = $(PNR_HOOKS)
 
 # Partitions that the top places as abstracts
 flow_noc_segment_partitions = noc_router noc_mem
@@ -51,10 +58,11 @@ $(FLOW_BUILD)/$(1)/$(2).odb: $(FLOW_BUILD)/$(1)/$(2).sum
 	LEVEL=$(1) STAGE=$(2) OUT=$(FLOW_BUILD)/$(1) BUILD=$(FLOW_BUILD) \
 	SETTINGS=flow/$(1).cfg NETLIST=$(call flow_netlist,$(1)) SDC=$(call flow_sdc,$(1)) \
 	INPUT_DB=$(FLOW_BUILD)/$(1)/$(4).odb PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(FLOW_THREADS) \
+	$(if $(filter $(2),$(FLOW_TREE_STAGES)),CORNERS="SS FF") PNR_HOOKS=$(PNR_HOOKS) \
 	PYTHON=$(PYTHON) PYTHONDONTWRITEBYTECODE=1 \
 	$$(FLOW_RUN) flow/$(2).tcl > $(FLOW_BUILD)/$(1)/$(2).log 2>&1 \
 	  || { tail -30 $(FLOW_BUILD)/$(1)/$(2).log; rm -f $$@; exit 1; }
-	@grep -h -E '^(floorplan|macros|pins|fences|scan|worst slack|tns|FLOW)' $(FLOW_BUILD)/$(1)/$(2).log || true
+	@grep -h -E '^(floorplan|macros|pins|fences|scan|clock|hold|route|worst slack|worst hold|tns|FLOW)' $(FLOW_BUILD)/$(1)/$(2).log || true
 endef
 
 # The first stage covers the netlist, and for the top the partitions' views
@@ -72,17 +80,20 @@ router-gpl: $(FLOW_BUILD)/noc_router/global_place.odb
 
 $(addprefix place-,$(FLOW_LEVELS)): place-%: $(FLOW_BUILD)/%/detail_place.odb
 
-# Placed abstracts of a partition: LEF, and a timing view per corner in a session of its own
+# Abstracts of a partition: LEF, and a timing view per corner in a session of its
+# own. They come from the finished layout; CI's early checks of the top take them
+# from detailed placement (ABSTRACT_STAGE=detail_place) to stay short.
 flow_corners := SS FF TT
+ABSTRACT_STAGE ?= finish
 define flow_abstract_rules
-$(FLOW_BUILD)/$(1)/abstract.sum: $(FLOW_BUILD)/$(1)/detail_place.sum FORCE
-	$$(call flow_stamp,$(FLOW_BUILD)/$(1)/detail_place.sum flow/abstract.tcl $(call flow_common,$(1)))
+$(FLOW_BUILD)/$(1)/abstract.sum: $(FLOW_BUILD)/$(1)/$(ABSTRACT_STAGE).sum FORCE
+	$$(call flow_stamp,$(FLOW_BUILD)/$(1)/$(ABSTRACT_STAGE).sum flow/abstract.tcl $(call flow_common,$(1)))
 
-$(FLOW_BUILD)/$(1)/$(1).lef: $(FLOW_BUILD)/$(1)/abstract.sum | $(FLOW_BUILD)/$(1)/detail_place.odb
+$(FLOW_BUILD)/$(1)/$(1).lef: $(FLOW_BUILD)/$(1)/abstract.sum | $(FLOW_BUILD)/$(1)/$(ABSTRACT_STAGE).odb
 	@test -n "$(PNR)" || { echo "PNR is not set: the tool include names the layout tool"; exit 1; }
 	for corner in $(flow_corners); do \
 	  LEVEL=$(1) STAGE=abstract CORNER=$$$$corner NOC_VIEWS=1 OUT=$(FLOW_BUILD)/$(1) BUILD=$(FLOW_BUILD) \
-	  SETTINGS=flow/$(1).cfg SDC=$(call flow_sdc,$(1)) INPUT_DB=$(FLOW_BUILD)/$(1)/detail_place.odb \
+	  SETTINGS=flow/$(1).cfg SDC=$(call flow_sdc,$(1)) INPUT_DB=$(FLOW_BUILD)/$(1)/$(ABSTRACT_STAGE).odb ABSTRACT_STAGE=$(ABSTRACT_STAGE) \
 	  PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(FLOW_THREADS) \
 	  $$(FLOW_RUN) flow/abstract.tcl > $(FLOW_BUILD)/$(1)/abstract_$$$$corner.log 2>&1 \
 	    || { tail -20 $(FLOW_BUILD)/$(1)/abstract_$$$$corner.log; rm -f $$@; exit 1; }; \
@@ -92,6 +103,23 @@ abstract-$(1): $(FLOW_BUILD)/$(1)/$(1).lef
 endef
 $(foreach level,noc_router noc_mem,$(eval $(call flow_abstract_rules,$(level))))
 $(FLOW_BUILD)/noc_segment/floorplan.odb: | $(FLOW_BUILD)/noc_router/noc_router.lef $(FLOW_BUILD)/noc_mem/noc_mem.lef
+
+# GDS: the routed DEF with the layouts of the kit's cells, and at the top those
+# of the partitions. The register file has no layout in the kit.
+flow_cell_gds = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+flow_cell_lef = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+define flow_gds_rules
+$(FLOW_BUILD)/$(1)/$(1).gds: $(FLOW_BUILD)/$(1)/finish.odb flow/stream.py $(foreach p,$(flow_$(1)_partitions),$(FLOW_BUILD)/$(p)/$(p).gds)
+	$(PYTHON) flow/stream.py --top $(1) --def $(FLOW_BUILD)/$(1)/finish.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(abspath $(flow_cell_lef) $(foreach p,$(flow_$(1)_partitions),$(FLOW_BUILD)/$(p)/$(p).lef)) \
+	  --gds $(flow_cell_gds) $(foreach p,$(flow_$(1)_partitions),$(FLOW_BUILD)/$(p)/$(p).gds) \
+	  --allow-empty 'fake.*' --out $$@ > $(FLOW_BUILD)/$(1)/stream.log 2>&1 || { tail -20 $(FLOW_BUILD)/$(1)/stream.log; rm -f $$@; exit 1; }
+
+layout-$(1): $(FLOW_BUILD)/$(1)/$(1).gds $(if $(filter $(1),noc_router noc_mem),$(FLOW_BUILD)/$(1)/$(1).lef)
+endef
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_gds_rules,$(level))))
+.PHONY: $(addprefix layout-,$(FLOW_LEVELS))
 
 # Placed design against the floorplan and scan targets
 define flow_check_rules

@@ -6,6 +6,17 @@ set platform $::env(PLATFORM_DIR)
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
 set_thread_count $::env(THREADS)
 
+# Stages from the clock tree on repair setup at the slow corner and hold at the
+# fast one in one session. Views are still written one corner a session.
+set stages_after_tree {global_route detail_route eco finish}
+set corners $corner
+if {[info exists ::env(CORNERS)]} {
+  set corners $::env(CORNERS)
+}
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
+
 # Settings
 set settings [dict create]
 set handle [open $::env(SETTINGS)]
@@ -32,14 +43,17 @@ if {$::env(STAGE) eq "floorplan"} {
 } else {
   read_db $::env(INPUT_DB)
 }
-foreach vt $vt_flavors {
-  foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}VT_${corner}_nldm_2*.lib*]] {
-    read_liberty $lib
+foreach lib_corner $corners {
+  set corner_option [expr {[llength $corners] > 1 ? [list -corner $lib_corner] : {}}]
+  foreach vt $vt_flavors {
+    foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}VT_${lib_corner}_nldm_2*.lib*]] {
+      read_liberty {*}$corner_option $lib
+    }
   }
-}
-read_liberty $platform/lib/NLDM/fakeregfile_64x64.lib
-foreach partition $partitions {
-  read_liberty $::env(BUILD)/$partition/${partition}_[string tolower $corner].lib
+  read_liberty {*}$corner_option $platform/lib/NLDM/fakeregfile_64x64.lib
+  foreach partition $partitions {
+    read_liberty {*}$corner_option $::env(BUILD)/$partition/${partition}_[string tolower $lib_corner].lib
+  }
 }
 
 if {$::env(STAGE) eq "floorplan"} {
@@ -47,7 +61,11 @@ if {$::env(STAGE) eq "floorplan"} {
   link_design $level
 }
 
-# Constraints: a command that matches nothing stops the run
+# Constraints: a command that matches nothing stops the run. Behind the tree,
+# port budgets count from the registers' mean clock arrival.
+if {$::env(STAGE) in $stages_after_tree || ($::env(STAGE) eq "abstract" && $::env(ABSTRACT_STAGE) eq "finish")} {
+  set ::clock_tree_built 1
+}
 tee -variable sdc_log [list read_sdc $::env(SDC)]
 set unmatched [regexp -all -line {^.*(not found|does nothing|matches nothing).*$} $sdc_log]
 if {$unmatched > 0} {
@@ -56,6 +74,24 @@ if {$unmatched > 0} {
 }
 source $platform/setRC.tcl
 set_dont_use [dict get $settings dont_use]
+# Delay cells serve hold repair alone, behind the tree
+if {[dict exists $settings hold_cells] && ($::env(STAGE) in $stages_after_tree || $::env(STAGE) eq "clock_tree")} {
+  unset_dont_use [dict get $settings hold_cells]
+}
+if {[info exists ::clock_tree_built]} {
+  set_propagated_clock [all_clocks]
+}
+
+# Hooks of the layout tool, where the tool include names a file of them
+proc flow_hook {name args} {
+  if {[info commands ::hook_$name] ne ""} {
+    ::hook_$name {*}$args
+  }
+}
+if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
+  source $::env(PNR_HOOKS)
+}
+flow_hook after_constraints
 
 # Partition outputs that are tied inside hold their value at the top
 foreach partition $partitions {
@@ -71,6 +107,35 @@ foreach partition $partitions {
       set_case_analysis $value [get_pins "[$inst getName]/[string map {[ \\[ ] \\]} $port]"]
     }
   }
+}
+
+# Extracted wires for timing, through a SPEF, which any timer reads
+proc extract_for_timing {name} {
+  global out platform
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $out/$name.spef
+  read_spef $out/$name.spef
+}
+
+# Cells that a step adds, by name, for the hold-buffer count
+proc cell_names {} {
+  lmap inst [[ord::get_db_block] getInsts] {$inst getName}
+}
+proc write_new_cells {before file} {
+  set known [dict create]
+  foreach name $before {
+    dict set known $name 1
+  }
+  set handle [open $file w]
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $known [$inst getName]]} {
+      puts $handle [$inst getName]
+      incr count
+    }
+  }
+  close $handle
+  return $count
 }
 
 proc write_stage {name} {
@@ -135,8 +200,13 @@ proc check_supplies {} {
 
 # Setup at the slow corner after placement
 proc report_placed_timing {name} {
-  global out
   estimate_parasitics -placement
+  report_stage_timing $name
+}
+
+# Setup and hold of each clock on the parasitics at hand
+proc report_stage_timing {name} {
+  global out
   set report $out/$name.timing.rpt
   report_worst_slack -max > $report
   report_tns >> $report
@@ -151,4 +221,11 @@ proc report_placed_timing {name} {
   report_checks -path_delay max -format end -group_path_count 50 >> $report
   report_worst_slack -max
   report_tns
+  if {[info exists ::clock_tree_built]} {
+    tee -variable hold_log -quiet {report_worst_slack -min}
+    puts "worst hold slack: [lindex $hold_log end]"
+    report_checks -path_delay min -group_path_count 10 -digits 1 >> $report
+    report_check_types -max_slew -max_capacitance -violators >> $report
+    report_clock_skew >> $report
+  }
 }

@@ -19,9 +19,9 @@ while {[llength $front] > 0} {
       }
       set inst [$iterm getInst]
       set master_name [[$inst getMaster] getName]
-      if {[regexp {^(BUF|INV|CKINV)} $master_name kind]} {
+      if {[regexp {^(BUF|HB|INV|CKINV)} $master_name kind]} {
         lappend repeaters $inst
-        lappend next_front [[$inst findITerm Y] getNet] [expr {$kind eq "BUF" ? $inverted : !$inverted}]
+        lappend next_front [[$inst findITerm Y] getNet] [expr {$kind in {BUF HB} ? $inverted : !$inverted}]
       } elseif {$inverted} {
         puts "FLOW-ERROR: [$inst getName] takes scan_en inverted"
         exit 1

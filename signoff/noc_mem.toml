@@ -4,6 +4,8 @@ design = "designs/noc_mem.json"
 
 [files]
 synth = "build/noc_mem/synth/noc_mem.v"
+def = "build/noc_mem/finish.def"
+gds = "build/noc_mem/noc_mem.gds"
 
 [[macro]]
 name = "fakeregfile_64x64"

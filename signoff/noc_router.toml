@@ -4,6 +4,8 @@ design = "designs/noc_router.json"
 
 [files]
 synth = "build/noc_router/synth/noc_router.v"
+def = "build/noc_router/finish.def"
+gds = "build/noc_router/noc_router.gds"
 
 [[macro]]
 name = "fakeregfile_64x64"

@@ -4,6 +4,8 @@ design = "designs/noc_segment.json"
 
 [files]
 synth = "build/noc_segment/synth/noc_segment.v"
+def = "build/noc_segment/finish.def"
+gds = "build/noc_segment/noc_segment.gds"
 
 [[macro]]
 name = "fakeregfile_64x64"

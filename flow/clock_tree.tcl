@@ -1,0 +1,76 @@
+# Clock trees, the macros' early taps, and timing repair behind the tree
+source flow/load.tcl
+
+source flow/fences.tcl
+set block [ord::get_db_block]
+
+# Tree
+# Clock wires are estimated on M5, which the tree mostly uses, in place of the
+# platform's clock value, which is over twice M5's resistance.
+set_wire_rc -clock -layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $clock_buffers \
+  -max_slew [dict get $settings clock_slew] -max_skew [dict get $settings clock_skew]
+
+# Early taps. The tree clocks each register-file pin with its registers, from a
+# leaf buffer close by. With macro_tap = ahead the pin moves to that buffer's
+# input, one stage ahead of its neighbours. In the router that made the macros
+# later, not earlier, because the branch net is long (run 006), so the
+# partitions keep their macros on the leaves.
+set tapped 0
+set macro_tap [dict get $settings macro_tap]
+foreach inst [expr {$macro_tap eq "ahead" ? [$block getInsts] : {}}] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_64x64"} {
+    continue
+  }
+  foreach pin_name {wclk rclk} {
+    set iterm [$inst findITerm $pin_name]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    $iterm disconnect
+    $iterm connect [[$driver findITerm A] getNet]
+    incr tapped
+  }
+}
+puts "clock: $tapped macro clock pins tapped one stage ahead of their registers ($macro_tap)"
+
+# Port budgets now count from the registers' mean clock arrival
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew -digits 1
+tee -variable hold_log -quiet {report_worst_slack -min}
+puts "clock: worst hold slack before repair [lindex $hold_log end]"
+set macro_inputs [get_pins -of_objects [get_cells -filter "ref_name == fakeregfile_64x64" *] -filter "direction == input"]
+report_checks -path_delay min -to $macro_inputs -group_path_count 5 -format full_clock_expanded -digits 1 > $out/clock_tree.macro_hold.rpt
+
+# Repair behind the tree, setup at the slow corner and hold at the fast one
+repair_design
+repair_timing -setup -setup_margin [dict get $settings setup_margin]
+set before [cell_names]
+repair_timing -hold -hold_margin [dict get $settings hold_margin] -max_buffer_percent 20 -warn_on_max_buffer_count
+puts "hold: [write_new_cells $before $out/clock_tree.hold_cells.txt] cells added"
+
+join_fences
+detailed_placement
+check_supplies
+tee -variable placement_log [list check_placement -verbose]
+if {[regexp -nocase {violation|overlap|error} $placement_log]} {
+  puts "FLOW-ERROR: placement is not legal"
+  exit 1
+}
+
+report_placed_timing clock_tree
+write_stage clock_tree

@@ -1,0 +1,59 @@
+# Hold and transition repair on the routed design, rerouting only what changed
+source flow/load.tcl
+
+source flow/fences.tcl
+set block [ord::get_db_block]
+set max_layer [dict get $settings max_layer]
+set_routing_layers -signal [dict get $settings min_layer]-$max_layer -clock M4-$max_layer
+extract_for_timing eco
+
+tee -variable hold_log -quiet {report_worst_slack -min}
+tee -variable slew_log -quiet {report_check_types -max_slew -max_capacitance -violators}
+set slew_misses [regexp -all -line {VIOLATED} $slew_log]
+puts "eco: hold slack [lindex $hold_log end] ps and $slew_misses slew or load misses before"
+
+# Cells and places before the edits
+set locations [dict create]
+foreach inst [$block getInsts] {
+  dict set locations [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+global_route -start_incremental
+set before [cell_names]
+repair_design
+repair_timing -hold -hold_margin [dict get $settings eco_hold_margin] -max_buffer_percent 20 -warn_on_max_buffer_count
+repair_timing -setup -setup_margin 0
+puts "hold: [write_new_cells $before $out/eco.hold_cells.txt] cells added"
+join_fences
+detailed_placement
+
+# Wires of every net at a new, moved or resized cell are taken up and routed again
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [$inst getLocation] [[$inst getMaster] getName]]
+  if {[dict exists $locations $name] && [dict get $locations $name] eq $now} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $touched] nets routed again"
+global_route -end_incremental
+detailed_route -output_drc $out/eco.drc.rpt \
+  -bottom_routing_layer [dict get $settings min_layer] -top_routing_layer $max_layer -verbose 1
+check_supplies
+
+extract_for_timing eco
+report_stage_timing eco
+write_stage eco

@@ -1,0 +1,21 @@
+# Fillers, final checks and the hand-off netlist
+source flow/load.tcl
+
+set fillers {}
+foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+  lappend fillers ${name}_ASAP7_75t_R
+}
+filler_placement $fillers
+check_supplies
+tee -variable placement_log [list check_placement -verbose]
+if {[regexp -nocase {violation|overlap|error} $placement_log]} {
+  puts "FLOW-ERROR: placement is not legal"
+  exit 1
+}
+
+flow_hook finish_checks $out
+
+extract_for_timing finish
+report_stage_timing finish
+write_stage finish
+write_verilog -remove_cells $fillers $out/$level.v
