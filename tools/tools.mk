@@ -27,6 +27,12 @@ PNR_FLAGS = -no_init -no_splash -exit -threads $(PNR_THREADS)
 SIM := poppy
 SIM_RUN = $(SIM) sim
 
+# Netlist simulation in four states from an unknown start. The kit's models are
+# run without their specify blocks, so every cell is a zero-delay function.
+SIM_THREADS ?= 3
+# $(call sim_netlist_command,TOP,FILE_LIST)
+sim_netlist_command = $(SIM_RUN) -nospecify --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) -f $(2) --top $(1)
+
 # Equivalence
 EQUIV := eqcheck
 EQUIV_THREADS ?= 4
