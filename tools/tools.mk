@@ -27,6 +27,9 @@ PNR_FLAGS = -no_init -no_splash -exit -threads $(PNR_THREADS)
 SIM := poppy
 SIM_RUN = $(SIM) sim
 
+# $(call sim_bench_command,FILE_LIST,TOP,CACHE) runs a testbench in four states, plusargs after it
+sim_bench_command = $(SIM_RUN) -f $(1) --top $(2) --timescale 1ns/1ps --threads 1 --cache $(3)
+
 # Equivalence
 EQUIV := eqcheck
 EQUIV_THREADS ?= 4
