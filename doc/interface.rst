@@ -51,6 +51,13 @@ its clock. While the logic behind a port is in reset, that port accepts no
 transfer: ready and valid outputs are low, and a link receiver drives its ``up``
 and credit outputs low.
 
+Every two-clock crossing restarts only after both of its sides have stopped using
+it, whatever the delay of its synchronizers, which may be two or three cycles of
+the receiving clock. The side that enters reset first tells the other side, its
+pointers are held until the other side has stopped reading and writing, and both
+sides then leave reset together. No entry written before a reset is read after it,
+and none is read twice.
+
 Link channels
 -------------
 
@@ -273,6 +280,15 @@ whose head arrives after the write (at the memory partition, for responses that
 start four or more cycles after it). A fence takes effect within two cycles after
 the write.
 
+A ``ROUTE`` entry, or a ``VC_ENABLE`` value that changes the VC that a source
+picks toward a destination, may change only while no packet is in flight to that
+destination and no transaction to it is outstanding, because packets on two paths
+or two VCs can pass each other. For example, a read that waits at router 0's
+memory port is overtaken by a later read with the same ID that goes through
+router 1, once router 0's route to the memory node is changed to its inner link.
+The address map needs no such rule, because the adapter holds a burst whose ID
+has transactions outstanding to another destination.
+
 .. list-table:: Router registers
    :header-rows: 1
 
@@ -365,8 +381,26 @@ Responses always drain. The adapter reserves room for every response before it
 sends the request, so a master that holds RREADY or BREADY low stalls only its
 own port, never the network.
 
-A packet that has no response after ``FAB_TIMEOUT`` is answered with SLVERR, and
-its late response is dropped.
+Each packet carries a tag that the adapter chooses and the destination returns
+unchanged, and the adapter matches a response to its packet by the tag alone. A
+tag is live from its request until its response arrives, and the adapter never
+issues a live tag again, so a response can only reach the packet that it answers.
+A packet that has no response after ``FAB_TIMEOUT`` is answered with SLVERR at
+once and its tag is retired. A retired tag stays live until its response arrives,
+which is then dropped, or until the drain time has passed since it was retired.
+Packets that are outstanding when either side of the adapter is reset are answered
+with SLVERR and retired in the same way, and the side that stays up keeps the
+retired tags.
+
+The drain time is 4,096 × ``FAB_TIMEOUT`` ``noc_clk`` cycles, or 4,096 cycles
+while ``FAB_TIMEOUT`` is 0. It is the longest time that a packet may stay in the
+network, and the integrator keeps every packet within it: a link toward a
+neighbour that can stop returning credits has its ``CREDIT_TIMEOUT`` set, and a
+reset of the controller side, during which the memory partition holds its
+requests, is shorter. A response that comes later than the drain time may reach a
+newer packet with the same tag. For example, with ``FAB_TIMEOUT`` 16, a read whose
+response is held 45,000 cycles keeps its tag out of use, and the 8,192nd packet
+after it gets another tag.
 
 A response packet that reaches a fabric port with a ``dest`` other than the
 port's own node, or a request packet that reaches it, is dropped.
@@ -475,6 +509,9 @@ command order. The controller returns two read data beats for each read tag, in
 order, and may return different tags in any order and interleaved. It never
 returns a tag that is not outstanding. Commands to one line complete in issue
 order, so a read issued after a write to that line returns the written data.
+The controller is reset by ``mc_rst_n`` with the memory partition's ``mc_clk``
+side. It drops every command that it holds, and returns no data after the reset
+for a command taken before it.
 
 Top
 ---
@@ -508,18 +545,25 @@ Resets of one domain
    * - ``noc_rst_n``
      - Each fabric port holds AWREADY and ARREADY low, takes and drops the W beats
        of bursts that it had accepted, and answers every outstanding transaction
-       with SLVERR. The memory partition's ``mc_clk`` side keeps every tag that the
-       controller still holds busy until its data returns, and drops the data. New
-       commands wait until the controller has returned everything that it held
-       from before the reset.
+       with SLVERR, retiring its tag. The memory partition's ``mc_clk`` side keeps
+       every tag that the controller still holds busy until its data returns, and
+       drops the data, and keeps every write slot whose command the controller has
+       taken in use until its data has been sent. The ``noc_clk`` side gives out
+       neither until the ``mc_clk`` side has released it. Commands that the
+       ``mc_clk`` side had not taken are dropped. New commands wait until the
+       controller has returned everything that it held from before the reset.
    * - ``fab_rst_n``
-     - Each router's fabric port acts as a fenced port until the responses to its
-       requests in flight have all arrived and been dropped. Both sides of its
-       crossing then restart together, and the ``fab_clk`` side reloads its copy of
-       the address map before it accepts a burst.
+     - Each router's fabric port acts as a fenced port until every request that it
+       had in flight has been answered, or has been retired for the drain time
+       (see Fabric port), so the port comes back within the drain time even when
+       a response is lost. Both sides of its crossing then restart together, and
+       the ``fab_clk`` side reloads its copy of the address map before it accepts
+       a burst.
    * - ``mc_rst_n``
-     - The memory partition answers its outstanding transactions with SLVERR and
-       holds new commands until the controller side is out of reset.
+     - The memory partition answers its outstanding transactions with SLVERR,
+       drops the commands that the ``mc_clk`` side had not taken, and holds new
+       commands until the controller side is out of reset. The controller is reset
+       with it, so a tag can be given out again at once.
    * - neighbour segment
      - A link output whose receiver's ``up`` falls fences itself, and reloads its
        credit counters to full when ``up`` rises. A link input whose neighbour is
@@ -546,7 +590,8 @@ Where requests meet
        master that needs the order waits for the write response before it reads
    * - configuration write under traffic
      - applies to packets whose head arrives after it; packets already routed
-       finish on their old route
+       finish on their old route. A route or VC change toward a destination with
+       anything outstanding is not allowed (see Configuration bus).
    * - fence under traffic
      - acts at once, with poisoned tails as above
    * - both edges write configuration in one cycle
