@@ -373,6 +373,11 @@ package noc_model_pkg;
     bit response_seen;
     logic [1:0] response_status = ST_OKAY;
 
+    // As a remote memory saw it: its tag, when it came, and the response that it owes
+    logic [12:0] wire_tag = '0;
+    longint wire_cycle = -1;
+    noc_packet wire_response;
+
     function string describe();
       return $sformatf("%s source %0d id %0d line %0h dest %0o issued %0t", write ? "write" : "read", source, axi_id,
                        line_address, dest, issue_time);
@@ -424,6 +429,7 @@ package noc_model_pkg;
     axi_txn writes[4][16][$];
     axi_txn completed[$];
     noc_request neighbour_requests[2][$];
+    noc_request remote_live[$];
     noc_packet pass_expected[2][$];
     bit pass_may_vanish[2][$];
     int mid_line_id[4];
@@ -455,7 +461,82 @@ package noc_model_pkg;
     // Configuration writes, applied when they are sent; remap_window lets bursts near a map
     // change take either map
     function void config_write(int part, logic [11:0] address, logic [31:0] data);
+      check_config_rule(part, address, data);
       cfg.write(part, address, data);
+    endfunction
+
+    // A route, or the VC that a source picks, may change only while nothing is outstanding
+    // to the destinations that it serves, because packets on two paths or VCs can pass
+    // each other
+    function void check_config_rule(int part, logic [11:0] address, logic [31:0] data);
+      int count;
+      logic [5:0] node;
+      if (part < 4 && address < 12'h040) begin
+        node = address[5:0];
+        if (cfg.route[part][node] == data[1:0]) return;
+        count = outstanding_to(node);
+        if (count > 0)
+          fail($sformatf("ROUTE[%0o] of router %0d changed with %0d packets or transactions outstanding to that node", node,
+                         part, count));
+      end else if (part <= 4 && address == 12'h040) begin
+        count = 0;
+        foreach (pending[i]) begin
+          if (pending[i].serialized || pending[i].abandoned) continue;
+          if (part < 4 && pending[i].source == part && pending[i].dest >= 0 &&
+              class_vc(0, 6'(pending[i].dest), cfg.vc_enable[part]) != class_vc(0, 6'(pending[i].dest), data[NUM_VCS-1:0]))
+            count++;
+          if (part == 4 && pending[i].dest == int'(MEM_NODE) &&
+              class_vc(1, pending[i].src_node, cfg.vc_enable[4]) != class_vc(1, pending[i].src_node, data[NUM_VCS-1:0]))
+            count++;
+        end
+        if (count > 0)
+          fail($sformatf("VC_ENABLE of part %0d changed the VC of %0d outstanding requests or responses", part, count));
+      end
+    endfunction
+
+    // Packets in flight to a node, and transactions whose requests or responses still travel to it
+    function int outstanding_to(logic [5:0] node);
+      int count = 0;
+      foreach (pending[i]) begin
+        if (!pending[i].serialized && !pending[i].abandoned &&
+            (pending[i].dest == int'(node) || pending[i].alternate_dest == int'(node)))
+          count++;
+      end
+      if (node[5:3] == SEG_ID && node[2:0] < 3'd4) count += port_outstanding(int'(node[2:0]));
+      for (int side = 0; side < 2; side++) begin
+        foreach (neighbour_requests[side][i]) begin
+          if (neighbour_requests[side][i].src_node == node && !neighbour_requests[side][i].may_vanish &&
+              !neighbour_requests[side][i].abandoned)
+            count++;
+        end
+        foreach (pass_expected[side][i]) begin
+          if (pass_expected[side][i].dest == node && !pass_may_vanish[side][i]) count++;
+        end
+      end
+      return count;
+    endfunction
+
+    // Drain time of a fabric port's retired tags, in noc_clk cycles
+    function longint drain_cycles(int router);
+      return 64'd4096 * longint'(cfg.fab_timeout[router] == 16'd0 ? 16'd1 : cfg.fab_timeout[router]);
+    endfunction
+
+    // A fabric port must not issue a tag again while a response with that tag may still
+    // come. The remote memory has not sent the response of a live entry, and the rule
+    // allows the tag again only once the drain time has passed since the request, at the
+    // earliest, because a tag is retired no sooner than its request.
+    function void check_tag_free(logic [5:0] src, logic [12:0] tag, longint cycle, int router);
+      noc_request old;
+      for (int i = remote_live.size() - 1; i >= 0; i--) begin
+        old = remote_live[i];
+        if (old.wire_response.flits_sent > 0 || cycle - old.wire_cycle >= drain_cycles(router)) begin
+          remote_live.delete(i);
+        end else if (old.src_node == src && old.wire_tag == tag) begin
+          fail($sformatf("node %0o sent tag %0h again %0d cycles after a request whose response is still due (%s)", src, tag,
+                         cycle - old.wire_cycle, old.describe()));
+          remote_live.delete(i);
+        end
+      end
     endfunction
 
     function void open_remap_window();
@@ -944,7 +1025,7 @@ package noc_model_pkg;
     endfunction
 
     // A neighbour memory took a request; returns its response packet, or null
-    function noc_packet remote_request(int side, noc_packet p, bit poison_response);
+    function noc_packet remote_request(int side, noc_packet p, bit poison_response, longint cycle = -1);
       noc_request r;
       noc_packet response;
       bit write = p.opcode == OP_WRITE_REQ;
@@ -954,6 +1035,7 @@ package noc_model_pkg;
         fail($sformatf("request from an unexpected source: %s", p.describe()));
         return null;
       end
+      if (cycle >= 0) check_tag_free(p.src, p.tag, cycle, router);
       if (p.dest[2:0] != LOCAL_MEM) fail($sformatf("request to a remote node that is not a memory: %s", p.describe()));
       if (p.vc != class_vc(0, p.dest, cfg.vc_enable[router]) && !remap_window)
         fail($sformatf("request on VC %0d, expected %0d: %s", p.vc, class_vc(0, p.dest, cfg.vc_enable[router]), p.describe()));
@@ -998,6 +1080,12 @@ package noc_model_pkg;
       end
       r.answered = 1;
       response.build();
+      if (cycle >= 0) begin
+        r.wire_tag = p.tag;
+        r.wire_cycle = cycle;
+        r.wire_response = response;
+        remote_live.push_back(r);
+      end
       return response;
     endfunction
 

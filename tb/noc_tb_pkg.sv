@@ -274,7 +274,7 @@ package noc_tb_pkg;
           fail($sformatf("side %0d: unknown data byte %0d in %s", side, b, p.describe()));
       end
       if (node_side(p.dest) == side && p.src[5:3] == SEG_ID && !is_response(p.opcode) && p.opcode != OP_CONFIG) begin
-        response = model.remote_request(side, p, poison_percent > 0 && chance(poison_percent));
+        response = model.remote_request(side, p, poison_percent > 0 && chance(poison_percent), cycle);
         if (response == null) return;
         if (withhold_responses) withheld.push_back(response);
         else owe(response);
