@@ -19,6 +19,7 @@ export FLOW_HOME
 include tools/tools.mk
 -include flow/flow.mk
 -include protocol/model.mk
+include tb/review.mk
 
 .PHONY: all test signoff FORCE \
   $(addprefix synth-,$(LEVELS)) $(addprefix equiv-,$(LEVELS)) $(addprefix early-,$(LEVELS)) \

@@ -589,7 +589,7 @@ module noc_segment_tb;
       "errors": test_errors();
       "random": test_random();
       "protocol": test_protocol();
-      default: fail($sformatf("unknown test %s", test_name));
+      default: run_review_test(test_name);
     endcase
     finish_run();
   end
@@ -1776,5 +1776,7 @@ module noc_segment_tb;
     mc_agent.release_withheld();
     wait_quiet(6000, "noc_rst_n with every tag held");
   endtask
+
+`include "tb/noc_review_tests.svh"
 
 endmodule

@@ -1,0 +1,368 @@
+// Directed tests of the design review's cases, included in the segment testbench
+
+  task automatic run_review_test(string name);
+    case (name)
+      "fence_tail": test_fence_tail();
+      "crossing_reset": test_crossing_reset();
+      "slot_reuse": test_slot_reuse();
+      "late_response": test_late_response();
+      "reset_drain": test_reset_drain();
+      "route_change": test_route_change();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  // Helpers
+  task automatic hold_mc_reset();
+    @(negedge mc_clk) mc_rst_n = 1'b0;
+    $display("%0t: mc_rst_n low", $time);
+    model.mc_reset();
+  endtask
+
+  task automatic release_mc_reset();
+    @(negedge mc_clk) mc_rst_n = 1'b1;
+    $display("%0t: mc_rst_n high", $time);
+  endtask
+
+  task automatic wait_done(axi_txn t, int max_cycles, string what);
+    for (int i = 0; i < max_cycles && !t.done; i++) @(posedge noc_clk);
+    if (!t.done) fail($sformatf("%s: no response in %0d cycles, %s", what, max_cycles, t.describe()));
+  endtask
+
+  task automatic wait_port_idle(int port, int max_cycles, output int cycles);
+    for (cycles = 0; cycles < max_cycles && (model.port_outstanding(port) != 0 || fab_agent[port].queued() != 0); cycles++)
+      @(posedge noc_clk);
+  endtask
+
+  // A neighbour's request still waits for its response
+  function automatic bit neighbour_waiting(int side, noc_packet p);
+    foreach (model.neighbour_requests[side][i]) begin
+      if (model.neighbour_requests[side][i].src_node == p.src && model.neighbour_requests[side][i].tag == p.tag) return 1;
+    end
+    return 0;
+  endfunction
+
+  // The west neighbour answers this request before anything else it owes
+  function automatic void answer_first(noc_packet response);
+    west_agent.owed.push_front(response);
+    west_agent.owed_due.push_front(west_agent.cycle);
+  endfunction
+
+  // Fences cut a packet that a live receiver holds open
+  //
+  // Router 0 sends the west neighbour's memory requests over its inner link to router 1.
+  // With mc_rst_n low the memory partition takes no head, so its port to router 1 (16
+  // flits) and router 1's inner input (32) fill, and router 0 runs out of credits after
+  // the second flit of the eleventh request. Router 0's output is then fenced by its
+  // credit time-out (step 0) or by FENCE (steps 1 and 2). Router 1 holds its memory output
+  // VC 0 for the cut write until router 0 sends the poisoned tail, so fab1's requests to
+  // the memory show whether it did, while router 0 still drops everything toward router 1.
+  task automatic test_fence_tail();
+    noc_packet victim;
+    int line = 400;
+    int cycles;
+    longint cut_before;
+    reset_all();
+    configure_map();
+    stim.config_write(SIDE_EAST, 0, 12'(MEM_NODE), 32'(PORT_INNER));
+    wait_sent(1000);
+
+    for (int step = 0; step < 3; step++) begin
+      stim.config_write(SIDE_EAST, 0, 12'h042, step == 0 ? 32'd1 : 32'd0);
+      wait_sent(1000);
+
+      hold_mc_reset();
+      for (int n = 0; n < 9; n++) void'(stim.neighbour_memory(SIDE_WEST, 1, line++));
+      void'(stim.neighbour_memory(SIDE_WEST, 0, line++));
+      victim = stim.neighbour_memory(SIDE_WEST, 1, line++);
+      wait_sent(2000);
+      repeat (150) @(posedge noc_clk);
+      if (step > 0) begin
+        stim.config_write(SIDE_EAST, 0, 12'h041, 32'h2);
+        wait_sent(1000);
+        repeat (50) @(posedge noc_clk);
+      end
+
+      // FENCE closes the inner input too, so in step 1 the answers to the west are dropped
+      if (step == 1) model.relax_neighbour(SIDE_WEST);
+
+      // Step 2 lifts the fence while the tail is still owed, and sends a request behind it
+      if (step == 2) begin
+        stim.config_write(SIDE_EAST, 0, 12'h041, 32'h0);
+        wait_sent(1000);
+        void'(stim.neighbour_memory(SIDE_WEST, 0, line++));
+        wait_sent(1000);
+      end
+      $display("%0t: step %0d, write of line %0h cut at router 0", $time, step, victim.line_address);
+      model.neighbour_cut(SIDE_WEST, victim);
+      release_mc_reset();
+
+      for (int n = 0; n < 3; n++) begin
+        void'(fab_agent[1].write(4'(n), stim.address_of(REGION_LOCAL, 1, line + n), 1));
+        void'(fab_agent[1].read(4'(n + 4), stim.address_of(REGION_LOCAL, 1, line + 8 + n), 1));
+      end
+      line += 16;
+      wait_port_idle(1, 4000, cycles);
+      if (cycles >= 4000) begin
+        fail($sformatf("step %0d: fab1's requests to the memory still wait %0d cycles after mc_rst_n, while router 0 drops toward router 1",
+                       step, cycles));
+        stim.report_state();
+      end else begin
+        $display("%0t: step %0d, fab1's requests done %0d cycles after mc_rst_n", $time, step, cycles);
+      end
+
+      // The cut write is answered with SLVERR once its poisoned tail reaches the memory,
+      // except in step 1, where the fenced inner input drops the answer
+      if (step != 1) begin
+        for (int i = 0; i < 2000 && neighbour_waiting(SIDE_WEST, victim); i++) @(posedge noc_clk);
+        if (neighbour_waiting(SIDE_WEST, victim)) fail($sformatf("step %0d: the cut write was never answered", step));
+      end
+
+      // Lifted fence, requests from the west over the inner link again
+      stim.config_write(SIDE_EAST, 0, 12'h041, 32'h0);
+      wait_sent(1000);
+      for (int n = 0; n < 4; n++) void'(stim.neighbour_memory(SIDE_WEST, n % 2, line++));
+      wait_quiet(6000, $sformatf("fence step %0d", step));
+    end
+    stim.config_write(SIDE_EAST, 0, 12'h042, 32'd0);
+    stim.config_write(SIDE_EAST, 0, 12'(MEM_NODE), 32'(PORT_MEM));
+    wait_sent(1000);
+
+    // Router 3's outer output fenced and lifted while a packet from the west trickles
+    // through it. The east neighbour must see the packet closed by a poisoned tail, then
+    // no flit of it, and the packets after it whole.
+    cut_before = model.pass_cut;
+    west_agent.gap_percent = 90;
+    for (int n = 0; n < 3; n++) void'(west_agent.pass_through({SEG_ID + 3'd1, 3'd2}, 1, 0));
+    model.pass_relax(SIDE_EAST);
+    for (int i = 0; i < 3000 && east_agent.assembling[0] == null; i++) @(posedge noc_clk);
+    if (east_agent.assembling[0] == null) fail("no packet open at the east edge");
+    stim.config_write(SIDE_EAST, 3, 12'h041, 32'h1);
+    for (int i = 0; i < 300 && east_agent.assembling[0] != null; i++) @(posedge noc_clk);
+    stim.config_write(SIDE_EAST, 3, 12'h041, 32'h0);
+    for (int n = 0; n < 4; n++) void'(west_agent.pass_through({SEG_ID + 3'd1, 3'd2}, 1, 0));
+    wait_sent(4000);
+    west_agent.gap_percent = 0;
+    wait_quiet(6000, "fence lifted inside a packet");
+    if (model.pass_cut == cut_before) fail("the fence at router 3 cut no packet, so the case was not reached");
+  endtask
+
+  // Reset of one side of the command crossing
+  //
+  // Five commands, one at a time, leave both pointers of the command crossing at 5, with
+  // the second command (a write of line X) in the entry under them. The read after each
+  // reset is the first command of the next five. noc_rst_n then pulses
+  // at each of the five phases of noc_clk against mc_clk. The controller must not see
+  // that entry again. With the bench's synchronizer model and +sync_late=alive_sync, each
+  // reset of the memory partition reaches the other side one cycle late, and at some
+  // phases after the jump of the write pointer.
+  task automatic test_crossing_reset();
+    logic [39:0] line_x;
+    reset_all();
+    for (int phase = 0; phase < 5; phase++) begin
+      line_x = stim.address_of(REGION_LOCAL, 0, 600 + 8 * phase);
+      if (phase == 0) wait_done(fab_agent[0].read(4'd1, stim.address_of(REGION_LOCAL, 0, 601), 1), 2000, "command 0");
+      wait_done(fab_agent[0].write(4'd2, line_x, 1), 2000, "command 1");
+      wait_done(fab_agent[0].read(4'd1, stim.address_of(REGION_LOCAL, 0, 602 + 8 * phase), 1), 2000, "command 2");
+      wait_done(fab_agent[0].write(4'd2, line_x, 1), 2000, "command 3");
+      wait_done(fab_agent[0].read(4'd1, stim.address_of(REGION_LOCAL, 0, 603 + 8 * phase), 1), 2000, "command 4");
+      wait_quiet(2000, "five commands");
+      do @(negedge noc_clk); while (longint'($realtime / noc_period) % 5 != phase);
+      pulse_noc_reset(20);
+      wait_done(fab_agent[0].read(4'd1, line_x, 1), 2000, "read after the reset");
+      wait_quiet(6000, $sformatf("noc_rst_n at phase %0d", phase));
+    end
+
+    // mc_rst_n alone at each of the four phases of mc_clk, after completions have moved the
+    // pointers of the two completion crossings, which the noc_clk side reads every cycle
+    for (int phase = 0; phase < 4; phase++) begin
+      line_x = stim.address_of(REGION_LOCAL, 0, 660 + 8 * phase);
+      wait_done(fab_agent[0].read(4'd1, stim.address_of(REGION_LOCAL, 0, 661 + 8 * phase), 1), 2000, "read before mc_rst_n");
+      wait_done(fab_agent[0].write(4'd2, line_x, 1), 2000, "write before mc_rst_n");
+      wait_done(fab_agent[0].read(4'd1, stim.address_of(REGION_LOCAL, 0, 662 + 8 * phase), 1), 2000, "read before mc_rst_n");
+      wait_quiet(2000, "completions");
+      do @(negedge mc_clk); while (longint'(($realtime - 0.17) / 1.25) % 4 != phase);
+      pulse_mc_reset(12);
+      wait_done(fab_agent[0].read(4'd1, line_x, 1), 2000, "read after mc_rst_n");
+      wait_quiet(6000, $sformatf("mc_rst_n at phase %0d", phase));
+    end
+  endtask
+
+  // Write slots and read tags that the controller still holds across a reset
+  task automatic test_slot_reuse();
+    axi_txn held_write;
+    longint commands;
+    logic [39:0] line_a = stim.address_of(REGION_LOCAL, 0, 700);
+    reset_all();
+
+    // W1's command is with the controller, which takes no write data. noc_rst_n pulses, and
+    // new writes fill slots while W1's data still waits in slot 0.
+    mc_agent.wready_percent = 0;
+    commands = mc_agent.write_commands;
+    held_write = fab_agent[0].write(4'd1, line_a, 1);
+    for (int i = 0; i < 2000 && mc_agent.write_commands == commands; i++) @(posedge noc_clk);
+    if (mc_agent.write_commands == commands) fail("the write's command never reached the controller");
+    repeat (50) @(posedge noc_clk);
+    pulse_noc_reset(20);
+    repeat (20) @(posedge noc_clk);
+    for (int n = 0; n < 4; n++) void'(fab_agent[1].write(4'(n), stim.address_of(REGION_LOCAL, 1, 710 + n), 1));
+    repeat (400) @(posedge noc_clk);
+    mc_agent.wready_percent = 100;
+    wait_quiet(6000, "writes after noc_rst_n with a write's data held");
+    void'(fab_agent[0].read(4'd1, line_a, 1));
+    wait_quiet(3000, "read of the held write's line");
+
+    // mc_rst_n while the controller holds read tags 0 to 5. The controller is reset with it,
+    // so the new reads that take those tags must get their own data.
+    mc_agent.withhold_all = 1;
+    for (int n = 0; n < 6; n++) void'(fab_agent[2].read(4'(n), stim.address_of(REGION_LOCAL, 2, 720 + n), 1));
+    for (int i = 0; i < 2000 && mc_agent.withheld_count() < 6; i++) @(posedge noc_clk);
+    if (mc_agent.withheld_count() < 6) fail($sformatf("the controller holds %0d of 6 reads", mc_agent.withheld_count()));
+    pulse_mc_reset(12);
+    mc_agent.withhold_all = 0;
+    for (int n = 0; n < 6; n++) void'(fab_agent[3].read(4'(n), stim.address_of(REGION_LOCAL, 3, 730 + n), 1));
+    wait_quiet(6000, "reads that take the tags again after mc_rst_n");
+  endtask
+
+  // Late and lost responses
+  task automatic test_late_response();
+    axi_txn first;
+    noc_packet response;
+    logic [12:0] first_tag;
+    reset_all();
+    configure_map();
+    set_all_routers(SIDE_EAST, 12'h043, 32'd1);
+
+    // A's response is lost at router 0's fenced outer port. A read of B with the same ID
+    // must get B's data.
+    west_agent.withhold_responses = 1;
+    first = fab_agent[0].read(4'd3, stim.address_of(REGION_WEST, 0, 40), 1);
+    first.timeout_expected = 1;
+    for (int i = 0; i < 1000 && west_agent.withheld.size() == 0; i++) @(posedge noc_clk);
+    west_agent.withhold_responses = 0;
+    stim.config_write(SIDE_EAST, 0, 12'h041, 32'h1);
+    wait_sent(1000);
+    repeat (20) @(posedge noc_clk);
+    west_agent.release_withheld();
+    wait_sent(1000);
+    repeat (50) @(posedge noc_clk);
+    stim.config_write(SIDE_EAST, 0, 12'h041, 32'h0);
+    wait_sent(1000);
+    wait_done(first, 2000, "read whose response was lost");
+    void'(fab_agent[0].read(4'd3, stim.address_of(REGION_WEST, 0, 41), 1));
+    wait_quiet(4000, "same ID after a response lost at a fence");
+
+    // noc_rst_n while A's response is held. Its late response must not reach the next read
+    // of that ID after the reset.
+    west_agent.withhold_responses = 1;
+    first = fab_agent[0].read(4'd6, stim.address_of(REGION_WEST, 0, 60), 1);
+    first.timeout_expected = 1;
+    for (int i = 0; i < 1000 && west_agent.withheld.size() == 0; i++) @(posedge noc_clk);
+    west_agent.withhold_responses = 0;
+    pulse_noc_reset(20);
+    repeat (100) @(posedge noc_clk);
+    configure_map();
+    set_all_routers(SIDE_EAST, 12'h043, 32'd1);
+    void'(fab_agent[0].read(4'd6, stim.address_of(REGION_WEST, 0, 61), 1));
+    for (int i = 0; i < 1000 && west_agent.owed.size() == 0; i++) @(posedge noc_clk);
+    response = west_agent.withheld.pop_front();
+    answer_first(response);
+    wait_quiet(4000, "late response after noc_rst_n");
+
+    // A's response is late and the port's tags come round to A's again: A's tag is retired
+    // until its response comes or the drain time (16 time-outs) has passed, so B must get
+    // another tag, and A's late response must not reach B.
+    set_all_routers(SIDE_EAST, 12'h043, 32'd16);
+    west_agent.withhold_responses = 1;
+    first = fab_agent[0].read(4'd5, stim.address_of(REGION_WEST, 0, 50), 1);
+    first.timeout_expected = 1;
+    for (int i = 0; i < 1000 && west_agent.withheld.size() == 0; i++) @(posedge noc_clk);
+    west_agent.withhold_responses = 0;
+    first_tag = west_agent.withheld[0].tag;
+    $display("%0t: response to tag %0h held at the west neighbour", $time, first_tag);
+
+    // 8,191 packets more from fab0, 64 lines a burst
+    for (int n = 0; n < 128; n++)
+      void'(fab_agent[0].read(4'(n % 3), stim.address_of(REGION_LOCAL, 0, 64 * n), n < 127 ? 127 : 125));
+    wait_quiet(60000, "8,191 reads");
+    west_agent.response_delay_min = 300;
+    west_agent.response_delay_max = 300;
+    void'(fab_agent[0].read(4'd5, stim.address_of(REGION_WEST, 0, 51), 1));
+    for (int i = 0; i < 1000 && west_agent.owed.size() == 0; i++) @(posedge noc_clk);
+    $display("%0t: B reached the west neighbour with tag %0h, A's late response follows at once", $time,
+             west_agent.owed.size() > 0 ? west_agent.owed[0].tag : 13'h0);
+    response = west_agent.withheld.pop_front();
+    answer_first(response);
+    wait_quiet(4000, "B after A's late response");
+    west_agent.response_delay_min = 4;
+    west_agent.response_delay_max = 30;
+  endtask
+
+  // fab_rst_n while a request's response is lost, with FAB_TIMEOUT off. The port must come
+  // back once the drain time (4,096 cycles) has passed.
+  task automatic test_reset_drain();
+    axi_txn lost;
+    axi_txn after;
+    int cycles;
+    reset_all();
+    configure_map();
+    west_agent.withhold_responses = 1;
+    lost = fab_agent[0].read(4'd4, stim.address_of(REGION_WEST, 0, 70), 1);
+    for (int i = 0; i < 1000 && west_agent.withheld.size() == 0; i++) @(posedge noc_clk);
+    west_agent.withheld.delete();
+    west_agent.withhold_responses = 0;
+    pulse_fab_reset(16);
+    after = fab_agent[0].read(4'd5, stim.address_of(REGION_LOCAL, 0, 71), 1);
+    for (cycles = 0; cycles < 4096 + 2000 && !after.done; cycles++) @(posedge noc_clk);
+    if (!after.done) begin
+      fail($sformatf("fab0 took no burst for %0d cycles after fab_rst_n, held by a request whose response was lost", cycles));
+      stim.report_state();
+    end else begin
+      $display("%0t: fab0 answered a read %0d cycles after fab_rst_n", $time, cycles);
+    end
+    void'(fab_agent[1].read(4'd5, stim.address_of(REGION_LOCAL, 1, 72), 1));
+    wait_quiet(4000, "after fab_rst_n with a lost response");
+  endtask
+
+  // Route change toward a destination
+  //
+  // Within the rule, the route to the memory changes only when nothing is outstanding to it.
+  // With +unsafe, the review's case: fab0's read A and write W1 wait at router 0's memory
+  // port while the controller takes no command, the route to the memory is changed to the
+  // inner link, and read B and write W2 with the same ID reach the memory through router 1
+  // first. The model must report the change as breaking the rule.
+  task automatic test_route_change();
+    axi_txn t;
+    logic [39:0] line_a = stim.address_of(REGION_LOCAL, 0, 760);
+    logic [39:0] line_b = stim.address_of(REGION_LOCAL, 0, 761);
+    reset_all();
+    configure_map();
+
+    t = fab_agent[0].write(4'd3, line_a, 1);
+    wait_done(t, 2000, "first write");
+    stim.config_write(SIDE_EAST, 0, 12'(MEM_NODE), 32'(PORT_INNER));
+    wait_sent(1000);
+    void'(fab_agent[0].write(4'd3, line_a, 1));
+    void'(fab_agent[0].read(4'd3, line_b, 1));
+    void'(fab_agent[1].write(4'd3, line_b, 1));
+    wait_quiet(3000, "after a route change with nothing outstanding");
+    void'(fab_agent[0].read(4'd3, line_a, 1));
+    wait_quiet(3000, "read after the route change");
+    stim.config_write(SIDE_EAST, 0, 12'(MEM_NODE), 32'(PORT_MEM));
+    wait_sent(1000);
+    if (!$test$plusargs("unsafe")) return;
+
+    mc_agent.ready_percent = 0;
+    for (int n = 0; n < 8; n++) void'(stim.neighbour_memory(SIDE_WEST, 0, 770 + n));
+    repeat (200) @(posedge noc_clk);
+    void'(fab_agent[0].read(4'd3, line_a, 1));
+    void'(fab_agent[0].write(4'd3, line_b, 1));
+    repeat (100) @(posedge noc_clk);
+    stim.config_write(SIDE_EAST, 0, 12'(MEM_NODE), 32'(PORT_INNER));
+    wait_sent(1000);
+    void'(fab_agent[0].read(4'd3, line_b, 1));
+    void'(fab_agent[0].write(4'd3, line_b, 1));
+    repeat (200) @(posedge noc_clk);
+    mc_agent.ready_percent = 100;
+    wait_quiet(4000, "route changed with requests outstanding");
+  endtask

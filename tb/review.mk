@@ -1,0 +1,97 @@
+# Review runs: directed tests of the design review's cases, outside CI
+#
+# make function-review runs every one of them and fails while any fails, listed misses
+# included. make function-review-bad shows each of the bench's review checks failing on
+# its bad input. REVIEW_SIMULATOR=verilator runs them as the sign-off bench does, in two
+# states; the default is the four-state simulator of tools/tools.mk.
+
+REVIEW_BUILD = $(BUILD)/review
+REVIEW_THREADS ?= 3
+REVIEW_SIMULATOR ?= four-state
+
+# Each run is a file list and its plusargs. plain is the segment testbench with every
+# two-clock FIFO checked; jitter adds the testbench's synchronizer model in place of
+# rtl/noc_sync.sv, so that a synchronizer can take one cycle more.
+review_fence_tail := plain +test=fence_tail
+review_crossing_equal := plain +test=crossing_reset
+review_crossing_late := jitter +test=crossing_reset +sync_late=alive_sync
+review_resets_jitter := jitter +test=resets +sync_jitter=50
+review_slot_reuse := plain +test=slot_reuse
+review_late_response := plain +test=late_response +watchdog_ns=150000
+review_reset_drain := plain +test=reset_drain
+review_route_change := plain +test=route_change
+
+# Runs that pass, and runs that fail on the RTL as it stands (the README's known misses)
+REVIEW_PASSING := fence_tail crossing_equal resets_jitter slot_reuse route_change
+REVIEW_MISSES := crossing_late late_response reset_drain
+
+.PHONY: function-review function-review-bad $(addprefix review-,$(REVIEW_PASSING) $(REVIEW_MISSES))
+
+review_sources := $(shell cat tb/bench.f) tb/noc_review_tests.svh tb/noc_cdc_fifo_check.sv tb/noc_sync_jitter.sv
+
+$(REVIEW_BUILD)/plain.f: tb/bench.f tb/review.mk
+	@mkdir -p $(@D)
+	{ cat tb/bench.f; echo tb/noc_cdc_fifo_check.sv; } > $@
+
+$(REVIEW_BUILD)/jitter.f: $(REVIEW_BUILD)/plain.f
+	sed 's#^rtl/noc_sync.sv$$#tb/noc_sync_jitter.sv#' $< > $@
+	grep -q '^tb/noc_sync_jitter.sv$$' $@
+
+# Two-state builds, as the sign-off bench builds the testbench
+$(REVIEW_BUILD)/verilator-%/noc_segment_tb: $(REVIEW_BUILD)/%.f $(review_sources)
+	@mkdir -p $(@D)
+	verilator --binary --timing -j $(REVIEW_THREADS) --top-module noc_segment_tb --timescale 1ns/1ps \
+	  -Wno-fatal -Wno-lint -Wno-style -f $< -Mdir $(@D) -o noc_segment_tb > $(@D)/build.log 2>&1 \
+	  || { tail -20 $(@D)/build.log; exit 1; }
+
+# $(call review_command,LIST,PLUSARGS)
+review_command_four-state = $(call sim_bench_command,$(REVIEW_BUILD)/$(1).f,noc_segment_tb,$(REVIEW_BUILD)/cache-$(1)) $(2)
+review_command_verilator = $(REVIEW_BUILD)/verilator-$(1)/noc_segment_tb $(2)
+review_command = $(review_command_$(REVIEW_SIMULATOR))
+
+review_inputs_four-state = $(REVIEW_BUILD)/$(1).f
+review_inputs_verilator = $(REVIEW_BUILD)/verilator-$(1)/noc_segment_tb
+
+# A run passes when it prints BENCH PASS and no BENCH FAIL and exits with 0. The
+# simulator's own report may follow the verdict.
+define review_rule
+review-$(1): $(call review_inputs_$(REVIEW_SIMULATOR),$(firstword $(review_$(1))))
+	@mkdir -p $(REVIEW_BUILD)/$(REVIEW_SIMULATOR)
+	@log=$(REVIEW_BUILD)/$(REVIEW_SIMULATOR)/$(1).log; \
+	$(call review_command,$(firstword $(review_$(1))),$(wordlist 2,20,$(review_$(1))) +period_ns=1.0) > $$$$log 2>&1; \
+	status=$$$$?; \
+	if [ $$$$status -eq 0 ] && grep -q '^BENCH PASS$$$$' $$$$log && ! grep -q '^BENCH FAIL' $$$$log; then \
+	  echo "review $(1): passed"; \
+	else \
+	  echo "review $(1): failed$(if $(filter $(1),$(REVIEW_MISSES)), (listed miss)), $$$$log"; \
+	  grep -m 6 '^ERROR' $$$$log | sed 's/^/  /'; \
+	  exit 1; \
+	fi
+endef
+$(foreach run,$(REVIEW_PASSING) $(REVIEW_MISSES),$(eval $(call review_rule,$(run))))
+
+function-review:
+	@failed=0; \
+	for run in $(REVIEW_PASSING) $(REVIEW_MISSES); do \
+	  $(MAKE) --no-print-directory review-$$run || failed=$$((failed + 1)); \
+	done; \
+	echo "$$failed of $(words $(REVIEW_PASSING) $(REVIEW_MISSES)) review runs failed"; \
+	test $$failed -eq 0
+
+# Bad inputs: each must fail, with the message of the check that it is kept for
+define review_bad
+	@mkdir -p $(REVIEW_BUILD)/bad
+	@log=$(REVIEW_BUILD)/bad/$(1).log; \
+	$(2) > $$log 2>&1; \
+	if grep -q '^BENCH FAIL' $$log && grep -q '$(3)' $$log; then \
+	  echo "bad input $(1): failed as it must"; \
+	else \
+	  echo "bad input $(1): not caught, $$log"; exit 1; \
+	fi
+endef
+
+function-review-bad: $(REVIEW_BUILD)/plain.f
+	$(call review_bad,route_change_unsafe,$(call review_command_four-state,plain,$$(cat tests/cases/route_change_unsafe/plusargs) +period_ns=1.0),changed with)
+	$(call review_bad,cdc_fifo_split_reset,$(call sim_bench_command,tests/cases/cdc_fifo_split_reset/files.f,noc_cdc_fifo_split_reset_tb,$(REVIEW_BUILD)/cache-fifo),holds no entry written)
+	$(call review_bad,model_rules_route,$(call sim_bench_command,tests/cases/model_rules/files.f,noc_model_rules_tb,$(REVIEW_BUILD)/cache-model),changed with)
+	$(call review_bad,model_rules_tag,$(call sim_bench_command,tests/cases/model_rules/files.f,noc_model_rules_tb,$(REVIEW_BUILD)/cache-model),sent tag)
