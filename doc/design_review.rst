@@ -3,8 +3,12 @@ Design review
 
 The plan was reviewed against the requirements before any design work, in three
 independent readings: ordinary operation, limits, errors and mode changes, and
-the budgets. Each finding below has its failing case, the fix that the plan now
-carries, and the test or run that shows the fix. A run named open has not been made yet.
+the budgets. A second review worked five cases of fences, one-sided resets and
+reconfiguration through the plan, which gave DR-18 to DR-21 and the last row.
+Each finding below has its failing case, the fix that the plan now carries, and
+the test or run that shows the fix. A run named open has not been made yet. The
+review runs are made by ``make function-review``, outside CI, and those that
+fail on the RTL as it stands are listed in the README.
 
 .. list-table::
    :header-rows: 1
@@ -128,6 +132,52 @@ carries, and the test or run that shows the fix. A run named open has not been m
      - The project reports its own IR figure at exactly 1.2 mW per macro beside
        the sign-off figure.
      - IR drop at each partition: open
+   * - DR-18
+     - Resetting one side of the memory partition's command crossing moved its
+       write pointer from 5 to 0 while the ``mc_clk`` side still read it. The
+       reset reached that side through a synchronizer of its own, and when that
+       one settled a cycle later than the pointer's, the ``mc_clk`` side read
+       entry 5 again and repeated a write from an earlier lap. Equal synchronizer
+       delays in simulation hid it.
+     - serious
+     - Every crossing restarts by handshake: the side in reset first stops the
+       other, its pointers are held until the other side has stopped, and both
+       leave reset together, as the fabric adapter's crossings already do.
+     - review run ``crossing_late``, with the bench's synchronizer model one cycle
+       late on the memory partition's reset synchronizers: fails at two of five
+       ``noc_rst_n`` phases (open in the RTL). ``crossing_equal`` passes.
+   * - DR-19
+     - The plan kept the controller's tags busy across ``noc_rst_n`` but not its
+       write slots, so a new write could fill a slot whose data the controller had
+       not taken yet. After ``mc_rst_n`` a tag was given out again at once, which
+       is safe only if the controller forgets what it held.
+     - serious
+     - A write slot whose command the controller has taken stays in use until its
+       data has gone. The controller is reset by ``mc_rst_n`` with the memory
+       partition and returns nothing from before the reset.
+     - review run ``slot_reuse``: passes (the RTL already held the slots)
+   * - DR-20
+     - A read that timed out could still be answered late. Its tag came round
+       again after 8,192 packets and the late response was taken for the newer
+       read. After ``fab_rst_n`` the port waited for every response in flight, so
+       one lost at a fence kept it fenced for good while ``FAB_TIMEOUT`` was off.
+     - serious
+     - Responses are matched by tag alone. A tag cut by a time-out or a reset is
+       retired until its response comes or the drain time (16 time-outs, 4,096
+       cycles when off) has passed, and ``fab_rst_n`` recovery ends by the same
+       rule.
+     - review runs ``late_response`` and ``reset_drain``: fail (open in the RTL)
+   * - DR-21
+     - A route changed at a packet boundary let a read or write sent after the
+       change overtake an earlier one with the same ID that still waited on the
+       old path, because the memory partition keeps order only within each
+       router port.
+     - serious
+     - A route, or the VC that a source picks, toward a destination may change
+       only while nothing is outstanding to it, and the reference model reports a
+       change that breaks the rule.
+     - review run ``route_change``: passes. With ``+unsafe`` the model reports the
+       change and both overtakes (a bad input of ``make function-review-bad``).
    * - not changed
      - The edge register's insertion delay (about 480 ps) seemed too long for a
        500 ps output budget.
@@ -136,3 +186,14 @@ carries, and the test or run that shows the fix. A run named open has not been m
        neighbouring segment launches with the same delay; only the edge
        register's distance from the mean counts.
      - the top's port budgets: early sign-off passes; the sign-off timing report is open
+   * - not changed
+     - A fenced output that dropped the rest of a packet left its live receiver
+       holding an output VC for a packet that never ended.
+     - none
+     - The plan already poisons the tail of every packet that a fence cuts, and
+       the interface specification has a fenced output send that tail to a live
+       receiver once a credit returns, and drop the cut packet up to its tail after
+       the fence lifts.
+     - review run ``fence_tail`` (a time-out fence, FENCE held, FENCE lifted before
+       the tail could go, and FENCE lifted inside a packet at the east edge):
+       passes

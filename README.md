@@ -88,6 +88,16 @@ Known weaknesses, found by the bench's own probes or by reasoning:
 - The allocation and credit loop of the router closes with under 10 ps of
   margin in synthesis; placement met it with ideal clocks (run 005).
 
+Known misses: review runs that fail on the RTL as it stands (design review, DR-18
+and DR-20). `make function-review` runs them with the passing review runs, and CI
+does not run them yet.
+
+| Run | What fails | Where in the RTL |
+|---|---|---|
+| `crossing_late` | with one synchronizer a cycle late, `noc_rst_n` alone lets the controller side read a command of an earlier lap again and repeat a write | `rtl/noc_mem.sv`: each end of `u_cmd_fifo` and of the two completion FIFOs is reset by its own side (`noc_link_up`, `mc_link_up`), with no handshake |
+| `late_response` | after 8,192 packets a late response's tag is issued again, and the newer read gets its data | `rtl/noc_fab_slave.sv` `tag_next` counts on past tags that timed out; `rtl/noc_fab_packet.sv` accepts any tag inside `oldest_seq` to `sent_seq` |
+| `reset_drain` | after `fab_rst_n` with one response lost and `FAB_TIMEOUT` off, the port never takes a burst again | `rtl/noc_fab_packet.sv`: `link_rise` waits for `cleaned`, which needs every `pending` slot answered |
+
 ## Use
 
 The project needs the installed `signoff` command (sign-off), the tools that
@@ -101,6 +111,8 @@ protocol models, the Debian package `rumur`.
 | `make synth-noc_router` (and the other levels) | synthesis at SS |
 | `make place-noc_segment` | every level through detailed placement, partitions first |
 | `make model` | the Murphi models of the link and tag protocols (outside CI) |
+| `make function-review` | the review runs of tb/review.mk in the four-state simulator, or with `REVIEW_SIMULATOR=verilator` (outside CI); fails while a known miss fails |
+| `make function-review-bad` | each check that the review runs added, on its bad input in tests/cases/, where it must fail |
 | `make signoff` | every level from a clean checkout, then `signoff run` (outside CI) |
 
 `build/` may be a link to a scratch disk. Every stage saves its database there
