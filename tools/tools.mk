@@ -33,6 +33,9 @@ SIM_THREADS ?= 3
 # $(call sim_netlist_command,TOP,FILE_LIST)
 sim_netlist_command = $(SIM_RUN) -nospecify --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) -f $(2) --top $(1)
 
+# $(call sim_bench_command,FILE_LIST,TOP,CACHE) runs a testbench in four states, plusargs after it
+sim_bench_command = $(SIM_RUN) -f $(1) --top $(2) --timescale 1ns/1ps --threads 1 --cache $(3)
+
 # Equivalence
 EQUIV := eqcheck
 EQUIV_THREADS ?= 4
