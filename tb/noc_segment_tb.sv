@@ -580,13 +580,28 @@ module noc_segment_tb;
     $display("test %s, seed %0d, noc_clk period %0.3f ns", test_name, seed, noc_period);
     case (test_name)
       "workload": test_workload();
-      "resets": test_resets();
+      "resets": begin
+        test_resets();
+        resets_corners();
+      end
       "link_reset": test_link_reset();
-      "fences": test_fences();
-      "config": test_config();
-      "ordering": test_ordering();
+      "fences": begin
+        test_fences();
+        fences_corners();
+      end
+      "config": begin
+        test_config();
+        config_corners();
+      end
+      "ordering": begin
+        test_ordering();
+        ordering_corners();
+      end
       "remap": test_remap();
-      "errors": test_errors();
+      "errors": begin
+        test_errors();
+        errors_corners();
+      end
       "random": test_random();
       "protocol": test_protocol();
       default: fail($sformatf("unknown test %s", test_name));
@@ -1238,13 +1253,15 @@ module noc_segment_tb;
     end
     wait_quiet(4000, "reads through router 3");
 
-    // Every route table entry of every router, set eastward and checked from the west edge,
-    // then set westward and checked from the east edge. Any entry that keeps its old port
-    // turns its packet off the path or into a loop.
+    // Every route table entry of every router, set eastward from the west edge and checked from
+    // the west edge, then set westward from the east edge, through its write queue, and checked
+    // from the east edge. Any entry that keeps its old port turns its packet off the path or into
+    // a loop.
     for (int direction = 0; direction < 2; direction++) begin
       for (int r = 0; r < 4; r++) begin
         for (int n = 0; n < 64; n++)
-          stim.config_write(SIDE_WEST, r, 12'(n), 32'(direction == 0 ? noc_config::eastward(r) : noc_config::westward(r)));
+          stim.config_write(direction == 0 ? SIDE_WEST : SIDE_EAST, r, 12'(n),
+                            32'(direction == 0 ? noc_config::eastward(r) : noc_config::westward(r)));
       end
       wait_sent(4000);
       for (int n = 0; n < 64; n++) begin
@@ -1776,5 +1793,7 @@ module noc_segment_tb;
     mc_agent.release_withheld();
     wait_quiet(6000, "noc_rst_n with every tag held");
   endtask
+
+  `include "tb/noc_segment_tb_corners.svh"
 
 endmodule

@@ -37,6 +37,7 @@ package noc_tb_pkg;
     longint flits_sent;
     longint flits_received;
     longint packets_received;
+    longint packets_poisoned;
     realtime last_head_sent_time;
     realtime last_head_arrival_time;
     realtime now;
@@ -267,6 +268,7 @@ package noc_tb_pkg;
       noc_packet response;
       if (trace) $display("%0t side %0d received %s%s", $time, side, p.describe(), p.poisoned ? " poisoned" : "");
       packets_received++;
+      if (p.poisoned) packets_poisoned++;
       last_head_arrival_time = now;
       if (record_arrivals) arrival_src.push_back(p.src);
       for (int b = 0; b < 64; b++) begin
