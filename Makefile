@@ -104,14 +104,15 @@ $(foreach level,$(LEVELS),$(eval $(call early_rules,$(level))))
 
 # CI
 # Mutants are drawn over every module of the segment, so they run once, at the top, where the bench
-# stands. The three lanes run side by side, each step in a lane after the one before, and every step
-# runs even after one fails. The closing line counts them. The second lane synthesizes the memory
-# partition and the top first, long before the third lane's floorplan check places them. The top's
-# early run comes last in the third lane, so that it always reads the partitions' finished views:
-# with a view half written it judged some partition pins and not others.
-FUNCTION_CHECKS_noc_router := lock,design,bench
-FUNCTION_CHECKS_noc_mem := lock,design,bench
-FUNCTION_CHECKS_noc_segment := lock,design,bench,mutants
+# stands. Coverage runs at every level, over that level's own files. The three lanes run side by
+# side, each step in a lane after the one before, and every step runs even after one fails. The
+# closing line counts them. The second lane synthesizes the memory partition and the top first, long
+# before the third lane's floorplan check places them. The top's early run comes last in the third
+# lane, so that it always reads the partitions' finished views: with a view half written it judged
+# some partition pins and not others.
+FUNCTION_CHECKS_noc_router := lock,design,bench,coverage
+FUNCTION_CHECKS_noc_mem := lock,design,bench,coverage
+FUNCTION_CHECKS_noc_segment := lock,design,bench,coverage,mutants
 FUNCTION_JOBS_noc_router := 4
 FUNCTION_JOBS_noc_mem := 4
 FUNCTION_JOBS_noc_segment := 6

@@ -17,8 +17,9 @@ the router partition's macros and cells.*
 **Not signed off.** The design is at its trial netlist: RTL, testbench and
 constraints are complete, and every level has been placed. Clock trees,
 routing, GDS and the whole sign-off run are the next work. Figures below come
-from commits 6a6dc40 (placement, run 005) and 27d26dd (bench, mutants,
-equivalence and early sign-off in CI), and each names its run (runs/).
+from commits 6a6dc40 (placement, run 005), 27d26dd (bench, mutants,
+equivalence and early sign-off in CI) and 9c23e14 (coverage), and each names
+its run (runs/).
 
 ## Targets
 
@@ -36,6 +37,7 @@ equivalence and early sign-off in CI), and each names its run (runs/).
 | Cells | router about 22,000, memory partition 18,000, top 13,000 | 34,626, 25,577 and 22,892 (synthesis); about 187,000 for the segment | 001, 005 |
 | Macros | 76 | 76 | 005 |
 | Mutants | 26 of 30 caught, 14 of 20 in control logic | 27 of 30 and 20 of 20 | CI, 27d26dd |
+| Coverage over all bench runs | 90% of lines and of branches at every level | segment 99.7% and 99.6%, router 99.8% and 99.6%, memory partition 99.5% and 99.6% | coverage check, 9c23e14 |
 | Hold at FF (5 ps, 10 ps after the ECO), skew (100 ps), transition (120 and 70 ps, 90 after the ECO), IR drop (3%), idle power (15%), hold buffers (10%) | | not measured: they need clock trees, routing and power analysis | |
 
 ## Closed and open
@@ -61,7 +63,7 @@ Open:
 - Clock trees, routing, GDS, the whole sign-off run at every level, the
   project's own sign-off scripts (flat timing and skew, utilization, SLVT,
   hold buffers, idle power, IR at 1.2 mW per macro, shift and four-state
-  simulations), coverage in CI, RTL freeze and the outline: not started.
+  simulations), RTL freeze and the outline: not started.
 - The ECO revision: not started.
 
 Known weaknesses, found by the bench's own probes or by reasoning:
@@ -80,8 +82,22 @@ Known weaknesses, found by the bench's own probes or by reasoning:
 - During a remap the bench accepts either target for each line, not once per
   burst. The credit time-out bound and the two-cycle fence latency are not
   timed. Around one-sided resets an outstanding transaction may end OKAY or
-  SLVERR, and the bench accepts both. With two VCs, VC_ENABLE is written but
-  has no effect to check.
+  SLVERR, and the bench accepts both, so a write that the memory partition
+  was collecting at `mc_rst_n` is not checked for its status. With two VCs,
+  VC_ENABLE is written but has no effect to check.
+- A fence inside a packet is placed by trying successive cycles of a stream.
+  At the memory port the bench sees the poisoned tail arrive, but at a fabric
+  port no pin shows where the fence fell, and a fault planted in the fabric
+  input's front register after a poisoned tail was not caught. In the BREADY
+  case every line ends OKAY, so a merged error status held behind a waiting B
+  is not checked.
+- Three coverage points are not reached, and no exclusion is set for them.
+  The fabric side's down state with the network side still ready needs a
+  `fab_rst_n` shorter than the 8 cycles that the specification requires. The
+  memory partition's flush on a router's `up` falling needs a router reset
+  apart from the memory partition, but both take `noc_rst_n`. The fabric
+  input register's hold branch needs a clock edge while its gate's enable is
+  low, which only scan shift gives.
 - With FAB_TIMEOUT off, a response lost behind a fence holds its slot, so a
   fabric port stalls after 31 more packets and a fabric reset's cleanup never
   ends. The time-out must be set wherever fences are used.
@@ -97,7 +113,7 @@ protocol models, the Debian package `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI run: lock, design and bench at every level with mutants at the top, the router through global placement and its equivalence with the RTL, early sign-off of every level, and every level placed for the floorplan check |
+| `make test` | the CI run: lock, design, bench and coverage at every level with mutants at the top, the router through global placement and its equivalence with the RTL, early sign-off of every level, and every level placed for the floorplan check |
 | `make synth-noc_router` (and the other levels) | synthesis at SS |
 | `make place-noc_segment` | every level through detailed placement, partitions first |
 | `make model` | the Murphi models of the link and tag protocols (outside CI) |
@@ -105,6 +121,28 @@ protocol models, the Debian package `rumur`.
 
 `build/` may be a link to a scratch disk. Every stage saves its database there
 and reruns only when the content of its inputs changes.
+
+## Testbench
+
+The testbench (tb/) drives the segment from two neighbour segments, four AXI
+masters and a DDR controller model, and checks every response, command and
+pass-through packet against the reference model (model/). The sign-off command
+allows twelve runs, so the directed corner cases in
+tb/noc_segment_tb_corners.svh run at the end of the run that shares their
+subject.
+
+| Run | What it drives |
+|---|---|
+| `workload` | the idle hop both ways, fabric injection latency, and four conflict-free streams through router 1 for the throughput figure |
+| `resets` | each reset alone in mid-traffic with accesses in the first cycle after, two resets close together, `mc_rst_n` while a write is collected, and the shortest `fab_rst_n` |
+| `link_reset` | a neighbour reset in mid-packet on each edge, traffic in the first cycle after, and the full VC depth after the credit reload |
+| `fences` | fences on link, fabric and memory ports under streams, the credit time-out, fences inside fabric write and memory response packets, and a memory port fenced over a full buffer with its credits compared before and after |
+| `config` | writes from reset with the clock gates off and inside a stream, region order, both edges in one cycle, every route entry, and east writes queued across a neighbour reset |
+| `ordering` | 4 KB bursts, same-ID order, RREADY and BREADY held low, round robin at a contended output and at the memory merge, a congested VC, and BREADY held behind multi-line writes |
+| `remap` | an address map change under traffic, then a fabric reset |
+| `errors` | DECERR and unsupported bursts, controller errors, poisoned, stray, cut and malformed packets, FAB_TIMEOUT, and stray acknowledgements ahead of DECERR answers |
+| `protocol` | the counterexamples of the two protocol models |
+| `random`, seeds 1 to 3 | mixed traffic from every source, and a controller tag withheld past FAB_TIMEOUT |
 
 ## Documents
 
