@@ -4,7 +4,7 @@
 # again and extracted, and undone where it lost
 proc hook_routed_repair {settings platform} {
   repair_routed_timing -rounds 3 \
-    -setup_margin [dict get $settings setup_margin] -hold_margin [dict get $settings hold_margin] \
+    -setup_margin [dict get $settings setup_margin] -hold_margin [dict get $settings routed_hold_margin] \
     -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
   set faults [finish_route]
   puts "route: $faults markers left after repair"
