@@ -20,6 +20,8 @@ include tools/tools.mk
 -include flow/flow.mk
 -include protocol/model.mk
 include tb/review.mk
+include checks/scan.mk
+include checks/flat.mk
 
 .PHONY: all test signoff FORCE \
   $(addprefix synth-,$(LEVELS)) $(addprefix equiv-,$(LEVELS)) $(addprefix early-,$(LEVELS)) \
@@ -143,6 +145,11 @@ test:
 	failed=$$(cat $(BUILD)/ci/lane*.result | grep -c ' failed$$'); \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0 && test $$passed -eq $(words $(TEST_LANE_1) $(TEST_LANE_2) $(TEST_LANE_3))
+
+# The project's own checks on the finished levels, and each check on its bad input
+.PHONY: checks checks-selftest
+checks: checks-scan check-flat
+checks-selftest: checks-scan-selftest checks-flat-selftest
 
 # Whole sign-off, outside CI
 # Every level is built to GDS first, then each is signed off whole, the partitions ahead of the top

@@ -53,8 +53,10 @@ estimate_parasitics -placement
 report_clock_skew -digits 1
 tee -variable hold_log -quiet {report_worst_slack -min}
 puts "clock: worst hold slack before repair [lindex $hold_log end]"
-set macro_inputs [get_pins -of_objects [get_cells -filter "ref_name == fakeregfile_64x64" *] -filter "direction == input"]
-report_checks -path_delay min -to $macro_inputs -group_path_count 5 -format full_clock_expanded -digits 1 > $out/clock_tree.macro_hold.rpt
+set macro_inputs [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == fakeregfile_64x64" *] -filter "direction == input"]
+if {[llength $macro_inputs] > 0} {
+  report_checks -path_delay min -to $macro_inputs -group_path_count 5 -format full_clock_expanded -digits 1 > $out/clock_tree.macro_hold.rpt
+}
 
 # Repair behind the tree, setup at the slow corner and hold at the fast one
 repair_design

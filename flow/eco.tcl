@@ -8,9 +8,21 @@ set_routing_layers -signal [dict get $settings min_layer]-$max_layer -clock M4-$
 extract_for_timing eco
 
 tee -variable hold_log -quiet {report_worst_slack -min}
+tee -variable setup_log -quiet {report_worst_slack -max}
 tee -variable slew_log -quiet {report_check_types -max_slew -max_capacitance -violators}
 set slew_misses [regexp -all -line {VIOLATED} $slew_log]
-puts "eco: hold slack [lindex $hold_log end] ps and $slew_misses slew or load misses before"
+set hold_slack [lindex $hold_log end]
+set setup_slack [lindex $setup_log end]
+puts "eco: setup slack $setup_slack ps, hold slack $hold_slack ps and $slew_misses slew or load misses before"
+
+# A clean design is written as it stands, so that the ECO adds nothing it doesn't need
+if {$hold_slack >= 0 && $setup_slack >= 0 && $slew_misses == 0} {
+  close [open $out/eco.hold_cells.txt w]
+  puts "eco: nothing to repair"
+  report_stage_timing eco
+  write_stage eco
+  exit 0
+}
 
 # Cells and places before the edits
 set locations [dict create]

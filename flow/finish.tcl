@@ -1,9 +1,12 @@
 # Fillers, final checks and the hand-off netlist
 source flow/load.tcl
 
+# Rows take the implant of the cells beside them, so each flavor has its fillers
 set fillers {}
-foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-  lappend fillers ${name}_ASAP7_75t_R
+foreach vt {R L SL} {
+  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${name}_ASAP7_75t_$vt
+  }
 }
 filler_placement $fillers
 check_supplies

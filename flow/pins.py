@@ -85,13 +85,28 @@ def router_pins(edges, ports, core, macros):
     edges.put(link(ports, "inner", "tx", "rx"), "E", core[3], downward=True)
     edges.put(link(ports, "mem", "tx", "rx"), "E", core[1])
 
-    # Fabric port over the crossing macros, with its clock and reset in the middle
-    fabric = [name for name in ports_with(ports, "fab_") if name not in ("fab_clk", "fab_rst_n")]
-    middle = len(fabric) // 2
-    fabric = fabric[:middle] + ["fab_clk", "fab_rst_n"] + fabric[middle:]
+    # Write data goes straight into the request macros, so each pair's slice of
+    # fab_wdata and fab_wstrb stands over the pair's pin channel. In port order
+    # all of it stood over one channel, and global routing overflowed there.
     crossing = [macro for macro in macros if macro["group"] == "fabric"]
+    request = sorted((macro for macro in crossing if "req_data" in macro["name"]),
+                     key=lambda macro: float(macro["x"]))
+    wdata = ports_with(ports, "fab_wdata")
+    wstrb = ports_with(ports, "fab_wstrb")
+    pairs = [request[index:index + 2] for index in range(0, len(request), 2)]
+    for number, pair in enumerate(pairs):
+        share = slice(number * len(wdata) // len(pairs), (number + 1) * len(wdata) // len(pairs))
+        strobes = slice(number * len(wstrb) // len(pairs), (number + 1) * len(wstrb) // len(pairs))
+        channel = (float(pair[0]["x"]) + float(pair[0]["width"]) + float(pair[-1]["x"])) / 2
+        edges.put_near(wdata[share] + wstrb[strobes], "N", channel)
+
+    # The rest of the fabric port over the middle of the macro row, clock and reset first
+    rest = [name for name in ports_with(ports, "fab_") if name not in wdata + wstrb + ["fab_clk", "fab_rst_n"]]
     centre = (min(float(m["x"]) for m in crossing) + max(float(m["x"]) + float(m["width"]) for m in crossing)) / 2
-    edges.put(fabric, "N", centre - edges.span(fabric, "N") / 2)
+    edges.put_near(["fab_clk", "fab_rst_n"], "N", centre)
+    middle = len(rest) // 2
+    edges.put_near(rest[:middle], "N", centre - edges.span(rest[:middle], "N") / 2 - 1.0)
+    edges.put_near(rest[middle:], "N", centre + edges.span(rest[middle:], "N") / 2 + 1.0)
 
     # South edge: clock in the middle, configuration, straps and scan west of the memory buffers
     edges.put(["noc_clk", "noc_rst_n"], "S", (die[0] + die[2]) / 2)

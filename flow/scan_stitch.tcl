@@ -165,8 +165,9 @@ close $handle
 set top_level [lindex [lindex $rows 0] 1]
 foreach row $rows {
   lassign $row name level x y loads
+  # A net named as its driver breaks netlist readers, so the net takes a suffix
   set buffer [odb::dbInst_create $block $tree_master $name]
-  [$buffer findITerm Y] connect [odb::dbNet_create $block $name]
+  [$buffer findITerm Y] connect [odb::dbNet_create $block ${name}_out]
   $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
   $buffer setPlacementStatus PLACED
   if {$level == $top_level} {
@@ -175,7 +176,7 @@ foreach row $rows {
 }
 foreach row $rows {
   lassign $row name level x y loads
-  set net [$block findNet $name]
+  set net [$block findNet ${name}_out]
   foreach load [split $loads " "] {
     set inst [$block findInst $load]
     if {$level == 0} {
