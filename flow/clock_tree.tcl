@@ -9,8 +9,12 @@ set block [ord::get_db_block]
 # platform's clock value, which is over twice M5's resistance.
 set_wire_rc -clock -layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set tree_options {}
+if {[dict exists $settings clock_buffer_distance]} {
+  lappend tree_options -distance_between_buffers [dict get $settings clock_buffer_distance]
+}
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $clock_buffers \
-  -max_slew [dict get $settings clock_slew] -max_skew [dict get $settings clock_skew]
+  -max_slew [dict get $settings clock_slew] -max_skew [dict get $settings clock_skew] {*}$tree_options
 
 # Early taps. The tree clocks each register-file pin with its registers, from a
 # leaf buffer close by. With macro_tap = ahead the pin moves to that buffer's

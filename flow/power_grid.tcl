@@ -17,22 +17,24 @@ define_pdn_grid -name core -pins [dict get $settings supply_pin_layer]
 add_pdn_stripe -grid core -layer M1 -width $rail -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail -followpins
 add_pdn_stripe -grid core -layer M5 -width [dict get $settings strap_width_m5] -pitch $pitch -offset [expr {$pitch / 2}]
-add_pdn_stripe -grid core -layer M6 -width [dict get $settings strap_width_m6] -pitch $pitch -offset [expr {$pitch / 2}]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M6}
 
 if {[dict exists $settings partitions]} {
-  # Top: M7 straps over the partitions join their M6 supply pins. Vias between
-  # M6 and M7 keep a cut pitch of 0.34 by 0.08 um, because pdngen's default
-  # arrays break the kit's V6 spacing.
+  # Top: M7 straps over the partitions join their M6 supply pins. Vias up to M7
+  # keep a cut pitch of 0.34 by 0.08 um, because pdngen's default arrays break
+  # the kit's V6 spacing. The channels have no M6 straps: ending at a partition's
+  # edge, they met its M6 signal pins at the same height and shorted them.
   set top_pitch [dict get $settings top_strap_pitch]
   add_pdn_stripe -grid core -layer M7 -width [dict get $settings strap_width_m7] -pitch $top_pitch -offset [expr {$top_pitch / 2}]
-  add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+  add_pdn_connect -grid core -layers {M5 M7} -cut_pitch {0.34 0.08}
   define_pdn_grid -macro -default -name partitions -grid_over_boundary
   add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
 } else {
-  # Partition: M5 stripes across the macros' M4 rails, supply pins on M6
+  # Partition: M6 straps carry the supply pins, and M5 stripes cross the
+  # macros' M4 rails
+  add_pdn_stripe -grid core -layer M6 -width [dict get $settings strap_width_m6] -pitch $pitch -offset [expr {$pitch / 2}]
+  add_pdn_connect -grid core -layers {M5 M6}
   set macro_pitch [dict get $settings macro_strap_pitch]
   define_pdn_grid -macro -default -name macros -halo {0.5 0.5} -grid_over_boundary
   add_pdn_stripe -grid macros -layer M5 -width [dict get $settings strap_width_m5] -pitch $macro_pitch -offset [expr {$macro_pitch / 2}]
