@@ -95,14 +95,10 @@ module noc_mem
   assign scan_out = '0;
 
   // Resets
-  // Each side of a crossing is held in reset while the other side is, so both
-  // sides of every two-clock FIFO restart together.
   logic noc_reset_n;
   logic mc_reset_n;
   logic mc_alive;
   logic noc_alive;
-  logic noc_link_up;
-  logic mc_link_up;
 
   noc_reset_sync u_noc_reset_sync (
     .clk       (noc_clk),
@@ -128,13 +124,94 @@ module noc_mem
     .q   (noc_alive)
   );
 
+  // Crossing restart
+  // Each side takes its ends of the three two-clock FIFOs round RUN, STOP, CLEAR
+  // and READY, and moves on only when it sees the other side at its own step or
+  // one ahead. So a side zeroes its pointers only after the other side has
+  // stopped, and neither runs again before both have zeroed them. The states are
+  // gray coded and each is held for at least four cycles, more than two cycles of
+  // the slower clock, so a synchronized copy never shows a state that the side
+  // was not in. Only with both resets asserted are the states forced, which gives
+  // them a value at power-on.
+  typedef enum logic [1:0] {
+    CROSS_RUN   = 2'b00,
+    CROSS_STOP  = 2'b01,
+    CROSS_CLEAR = 2'b11,
+    CROSS_READY = 2'b10
+  } cross_state_t;
+
+  function automatic cross_state_t cross_next(cross_state_t own, cross_state_t other, logic reset_n);
+    case (own)
+      CROSS_RUN:   return (!reset_n || other == CROSS_STOP) ? CROSS_STOP : CROSS_RUN;
+      CROSS_STOP:  return (other == CROSS_STOP || other == CROSS_CLEAR) ? CROSS_CLEAR : CROSS_STOP;
+      CROSS_CLEAR: return (reset_n && (other == CROSS_CLEAR || other == CROSS_READY)) ? CROSS_READY : CROSS_CLEAR;
+      default:     return (other != CROSS_CLEAR) ? CROSS_RUN : CROSS_READY;
+    endcase
+  endfunction
+
+  cross_state_t noc_cross;
+  cross_state_t mc_cross;
+  cross_state_t noc_cross_next;
+  cross_state_t mc_cross_next;
+  logic [1:0]   noc_cross_mc;
+  logic [1:0]   mc_cross_noc;
+  logic [1:0]   noc_dwell;
+  logic [1:0]   mc_dwell;
+  logic         noc_link_up;
+  logic         mc_link_up;
+  logic         noc_clear_n;
+  logic         mc_clear_n;
+
+  for (genvar bit_index = 0; bit_index < 2; bit_index++) begin : g_cross_sync
+    noc_sync u_mc_state_sync (
+      .clk (noc_clk),
+      .d   (mc_cross[bit_index]),
+      .q   (mc_cross_noc[bit_index])
+    );
+    noc_sync u_noc_state_sync (
+      .clk (mc_clk),
+      .d   (noc_cross[bit_index]),
+      .q   (noc_cross_mc[bit_index])
+    );
+  end
+
+  assign noc_cross_next = cross_next(noc_cross, cross_state_t'(mc_cross_noc), noc_reset_n);
+  assign mc_cross_next = cross_next(mc_cross, cross_state_t'(noc_cross_mc), mc_reset_n);
+
   always_ff @(posedge noc_clk) begin
-    noc_link_up <= noc_reset_n && mc_alive;
+    if (!noc_reset_n && !mc_alive) begin
+      noc_cross <= CROSS_STOP;
+      noc_dwell <= 2'd0;
+    end else if (noc_dwell != 2'd3) begin
+      noc_dwell <= noc_dwell + 1'b1;
+    end else if (noc_cross_next != noc_cross) begin
+      noc_cross <= noc_cross_next;
+      noc_dwell <= 2'd0;
+    end
   end
 
   always_ff @(posedge mc_clk) begin
-    mc_link_up <= mc_reset_n && noc_alive;
+    if (!mc_reset_n && !noc_alive) begin
+      mc_cross <= CROSS_STOP;
+      mc_dwell <= 2'd0;
+    end else if (mc_dwell != 2'd3) begin
+      mc_dwell <= mc_dwell + 1'b1;
+    end else if (mc_cross_next != mc_cross) begin
+      mc_cross <= mc_cross_next;
+      mc_dwell <= 2'd0;
+    end
   end
+
+  always_ff @(posedge noc_clk) begin
+    noc_link_up <= noc_reset_n && (noc_cross == CROSS_RUN);
+  end
+
+  always_ff @(posedge mc_clk) begin
+    mc_link_up <= mc_reset_n && (mc_cross == CROSS_RUN);
+  end
+
+  assign noc_clear_n = (noc_cross != CROSS_CLEAR);
+  assign mc_clear_n = (mc_cross != CROSS_CLEAR);
 
   // Configuration registers
   // The bus is registered first, because its inputs arrive late in the cycle.
@@ -463,45 +540,63 @@ module noc_mem
   );
 
   // Crossings
+  // Pointers are zeroed only in CLEAR. In the other steps a side that is not up
+  // neither pushes nor pops, and its pointers hold.
+  logic                  cmd_push;
+  logic                  cmd_room;
+  logic                  cmd_valid_fifo;
   logic                  cmd_valid_mc;
   logic [103:0]          cmd_data_mc;
   logic                  cmd_pop_mc;
+  logic                  read_done_push;
+  logic                  read_done_valid_fifo;
   logic                  read_done_valid_mc;
   logic [5:0]            read_done_data_mc;
+  logic                  write_done_push;
+  logic                  write_done_valid_fifo;
   logic                  write_done_valid_mc;
   logic [MC_TAG_W-1:0]   write_done_slot_mc;
+
+  assign cmd_push = cmd_valid && noc_link_up;
+  assign cmd_ready = cmd_room && noc_link_up;
+  assign cmd_valid_mc = cmd_valid_fifo && mc_link_up;
 
   noc_cdc_fifo #(
     .WIDTH  (104),
     .ADDR_W (2)
   ) u_cmd_fifo (
     .wclk    (noc_clk),
-    .wrst_n  (noc_link_up),
-    .w_valid (cmd_valid),
+    .wrst_n  (noc_clear_n),
+    .w_valid (cmd_push),
     .w_data  (cmd_data),
-    .w_ready (cmd_ready),
+    .w_ready (cmd_room),
     .rclk    (mc_clk),
-    .rrst_n  (mc_link_up),
-    .r_valid (cmd_valid_mc),
+    .rrst_n  (mc_clear_n),
+    .r_valid (cmd_valid_fifo),
     .r_data  (cmd_data_mc),
     .r_ready (cmd_pop_mc)
   );
 
   // The noc_clk side takes every completion at once, so these never fill
+  assign read_done_push = read_done_valid_mc && mc_link_up;
+  assign write_done_push = write_done_valid_mc && mc_link_up;
+  assign read_done_valid_noc = read_done_valid_fifo && noc_link_up;
+  assign write_done_valid_noc = write_done_valid_fifo && noc_link_up;
+
   noc_cdc_fifo #(
     .WIDTH  (6),
     .ADDR_W (3)
   ) u_read_done_fifo (
     .wclk    (mc_clk),
-    .wrst_n  (mc_link_up),
-    .w_valid (read_done_valid_mc),
+    .wrst_n  (mc_clear_n),
+    .w_valid (read_done_push),
     .w_data  (read_done_data_mc),
     .w_ready (),
     .rclk    (noc_clk),
-    .rrst_n  (noc_link_up),
-    .r_valid (read_done_valid_noc),
+    .rrst_n  (noc_clear_n),
+    .r_valid (read_done_valid_fifo),
     .r_data  (read_done_data_noc),
-    .r_ready (1'b1)
+    .r_ready (noc_link_up)
   );
 
   noc_cdc_fifo #(
@@ -509,15 +604,15 @@ module noc_mem
     .ADDR_W (3)
   ) u_write_done_fifo (
     .wclk    (mc_clk),
-    .wrst_n  (mc_link_up),
-    .w_valid (write_done_valid_mc),
+    .wrst_n  (mc_clear_n),
+    .w_valid (write_done_push),
     .w_data  (write_done_slot_mc),
     .w_ready (),
     .rclk    (noc_clk),
-    .rrst_n  (noc_link_up),
-    .r_valid (write_done_valid_noc),
+    .rrst_n  (noc_clear_n),
+    .r_valid (write_done_valid_fifo),
     .r_data  (write_done_slot_noc),
-    .r_ready (1'b1)
+    .r_ready (noc_link_up)
   );
 
   // Completions are registered before they reach the transaction table
