@@ -67,7 +67,7 @@ module noc_fab_adapter
 );
 
   localparam int HEAD_W = 120;
-  localparam int DONE_W = 7;
+  localparam int DONE_W = 8;
   localparam int MAP_W = 8 * 63;
 
   logic fab_gclk;
@@ -84,6 +84,8 @@ module noc_fab_adapter
   logic map_acknowledge_fab;
   logic map_dirty;
   logic map_dirty_fab;
+  logic drain_tick;
+  logic drain_tick_fab;
 
   noc_sync u_noc_ready_sync (
     .clk (fab_clk),
@@ -113,6 +115,12 @@ module noc_fab_adapter
     .clk (fab_clk),
     .d   (map_dirty),
     .q   (map_dirty_fab)
+  );
+
+  noc_sync u_drain_tick_sync (
+    .clk (fab_clk),
+    .d   (drain_tick),
+    .q   (drain_tick_fab)
   );
 
   // Map snapshot, held still by the handshake
@@ -319,6 +327,7 @@ module noc_fab_adapter
     .fab_rready       (fab_rready),
     .noc_ready        (noc_ready_fab),
     .fab_ready        (fab_ready),
+    .drain_tick       (drain_tick_fab),
     .map_snapshot     (map_snapshot),
     .tag_snapshot     (tag_snapshot),
     .map_request      (map_request),
@@ -362,6 +371,7 @@ module noc_fab_adapter
     .busy                (busy),
     .fab_ready           (fab_ready_noc),
     .noc_ready           (noc_ready),
+    .drain_tick          (drain_tick),
     .map_request         (map_request_noc),
     .map_acknowledge     (map_acknowledge),
     .map_dirty           (map_dirty),

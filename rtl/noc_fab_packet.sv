@@ -1,7 +1,8 @@
 // Noc side of the adapter. It sends the fab side's heads as request packets and
 // stores each response flit at once in the response macros, at the slot named by
 // its tag, so its credit goes straight back. A slot is pending from its head to
-// its response, and the oldest pending slot is timed against FAB_TIMEOUT.
+// its response, and the oldest pending slot is timed against FAB_TIMEOUT. A tag
+// cut by a time-out or by a fab side reset is retired for the drain time.
 module noc_fab_packet
   import noc_pkg::*;
 #(
@@ -35,6 +36,7 @@ module noc_fab_packet
   // Link state, synchronized from the fab side
   input  logic                   fab_ready,
   output logic                   noc_ready,
+  output logic                   drain_tick,
 
   // Address map and tag handshake
   input  logic                   map_request,
@@ -50,7 +52,7 @@ module noc_fab_packet
 
   // Completed slots to the fab side
   output logic                   response_valid,
-  output logic [6:0]             response_data,
+  output logic [7:0]             response_data,
 
   // Macro ports
   output logic                   request_read,
@@ -88,8 +90,11 @@ module noc_fab_packet
   link_state_t link_state;
   logic        fab_was_down;
   logic        link_rise;
+  logic        link_fall;
+  logic        retire_live;
 
-  assign link_rise = noc_rst_n && (link_state == LINK_DOWN) && fab_was_down && fab_ready && cleaned;
+  assign link_rise = noc_rst_n && (link_state == LINK_DOWN) && fab_was_down && fab_ready && cleaned && !retire_live;
+  assign link_fall = (link_state == LINK_UP) && !fab_ready;
 
   always_ff @(posedge noc_clk) begin
     if (!noc_rst_n)
@@ -269,18 +274,17 @@ module noc_fab_packet
   assign pop = pop_network || pop_local;
   assign oldest_slot = oldest_seq[SLOT_W-1:0];
 
-  // Tags are consecutive while the link is up, so sent_seq counts the pops, and
-  // only a head that finds the window empty is read for its tag. That tag is
-  // loaded as it stands and sent_catch adds the one in the next cycle, to keep
-  // the FIFO output out of an adder.
+  // The fab side skips retired tags, so tags are not always consecutive. Every
+  // head's tag is loaded as it stands and sent_catch adds the one in the next
+  // cycle, to keep the FIFO output out of an adder. A skipped tag inside the
+  // window has no pending slot, and oldest_seq passes over it.
   logic             sent_catch;
   logic             window_empty;
   logic [TAG_W-1:0] sent_plus_one;
-  logic [TAG_W-1:0] sent_plus_two;
+  logic             drain_clear;
 
   assign window_empty = (oldest_seq == sent_seq) && !sent_catch;
   assign sent_plus_one = sent_seq + 1'b1;
-  assign sent_plus_two = sent_seq + 2'd2;
 
   always_ff @(posedge noc_gclk) begin
     if (!noc_rst_n) begin
@@ -288,6 +292,9 @@ module noc_fab_packet
       sent_seq <= '0;
       sent_catch <= 1'b0;
       oldest_seq <= '0;
+    end else if (drain_clear) begin
+      pending <= '0;
+      oldest_seq <= sent_seq;
     end else begin
       if (pop_network)
         pending[head_slot] <= 1'b1;
@@ -296,14 +303,15 @@ module noc_fab_packet
       if (timeout)
         pending[oldest_slot] <= 1'b0;
 
-      if (pop && window_empty) begin
+      if (pop) begin
         sent_seq <= head_tag;
         sent_catch <= 1'b1;
-        oldest_seq <= head_tag;
+        if (window_empty)
+          oldest_seq <= head_tag;
       end else begin
-        sent_seq <= (pop && sent_catch) ? sent_plus_two : ((pop || sent_catch) ? sent_plus_one : sent_seq);
+        sent_seq <= sent_catch ? sent_plus_one : sent_seq;
         sent_catch <= 1'b0;
-        if (!pop && (oldest_seq != sent_seq) && !pending[oldest_slot])
+        if ((oldest_seq != sent_seq) && !pending[oldest_slot])
           oldest_seq <= oldest_seq + 1'b1;
       end
     end
@@ -362,8 +370,67 @@ module noc_fab_packet
   // A completion can only come with a tail flit, so the time-out gives way to
   // every tail, to avoid timing out a slot in the cycle that it completes.
   assign tail_in = rx_valid && rx_tail;
-  assign timeout = over && (over_seq == oldest_seq) && pending[oldest_slot] && !tail_in && !complete_hold;
+  // While the fab side is down its packets are already retired, so nothing times out.
+  assign timeout = over && (over_seq == oldest_seq) && pending[oldest_slot] && !tail_in && !complete_hold && running;
   assign push_busy = tail_in || over;
+
+  // Drain time of retired tags
+  // A drain step is FAB_TIMEOUT units of 256 cycles, or one unit while the
+  // time-out is off, and the drain time is 16 steps. The count starts at 17 on
+  // each time-out and when the fab side goes down, so it never ends early. Once
+  // it ends with the fab side down, the slots still pending are given up.
+  logic [15:0] step_units;
+  logic [15:0] step_count;
+  logic        step;
+  logic [4:0]  drain_steps;
+  logic        drain_over;
+  logic [2:0]  tick_steps;
+
+  assign step_units = (fab_timeout == 16'd0) ? 16'd1 : fab_timeout;
+  assign drain_over = (drain_steps == 5'd0);
+  assign drain_clear = (link_state == LINK_DOWN) && drain_over && (oldest_seq != sent_seq);
+
+  always_ff @(posedge noc_gclk) begin
+    if (!noc_rst_n) begin
+      step_count <= 16'd1;
+      step <= 1'b0;
+    end else if (prescale == 8'hff) begin
+      step_count <= (step_count >= step_units) ? 16'd1 : step_count + 1'b1;
+      step <= (step_count >= step_units);
+    end else begin
+      step <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge noc_gclk) begin
+    if (!noc_rst_n) begin
+      drain_steps <= 5'd0;
+      retire_live <= 1'b0;
+    end else begin
+      if (timeout || link_fall)
+        drain_steps <= 5'd17;
+      else if (step && !drain_over)
+        drain_steps <= drain_steps - 1'b1;
+
+      if (timeout)
+        retire_live <= 1'b1;
+      else if (drain_over)
+        retire_live <= 1'b0;
+    end
+  end
+
+  // The fab side ages its own records of retired tags by this level, which
+  // changes every eight steps, half the drain time.
+  always_ff @(posedge noc_gclk) begin
+    if (!noc_rst_n) begin
+      tick_steps <= 3'd0;
+      drain_tick <= 1'b0;
+    end else if (step) begin
+      tick_steps <= tick_steps + 1'b1;
+      if (tick_steps == 3'd7)
+        drain_tick <= !drain_tick;
+    end
+  end
 
   // Receiver stage
   logic [TAG_W-1:0]     flit_tag;
@@ -537,11 +604,11 @@ module noc_fab_packet
   assign response_valid = running && (complete_hold || timeout_hold || local_hold);
   always_comb begin
     if (complete_hold)
-      response_data = {complete_hold_slot, complete_hold_status};
+      response_data = {complete_hold_slot, 1'b0, complete_hold_status};
     else if (timeout_hold)
-      response_data = {timeout_slot, ST_SLVERR};
+      response_data = {timeout_slot, 1'b1, ST_SLVERR};
     else
-      response_data = {local_slot, local_status};
+      response_data = {local_slot, 1'b0, local_status};
   end
 
   // Idle detection
@@ -549,7 +616,7 @@ module noc_fab_packet
                    && !timeout_hold && !local_hold;
   assign busy = resp_valid || rx_valid || head_valid || send_active || out_valid
                 || complete_hold || timeout_hold || local_hold || sent_catch || (oldest_seq != sent_seq)
-                || check_valid || low_valid || elapsed_valid || over;
+                || check_valid || low_valid || elapsed_valid || over || !drain_over;
   assign clock_enable = busy || !noc_rst_n;
 
 endmodule

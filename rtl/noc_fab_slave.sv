@@ -4,6 +4,8 @@
 // master has taken its response. Completions may arrive in any order, so we mark
 // each slot done and answer the slots in tag order, which keeps every ID and
 // every burst in order. While the noc side is down, busy slots are done with SLVERR.
+// A tag cut by a time-out or by the noc side going down is retired, and the tag
+// counter skips it until the drain time has passed.
 module noc_fab_slave
   import noc_pkg::*;
 (
@@ -44,6 +46,7 @@ module noc_fab_slave
   // Link state, synchronized from the noc side
   input  logic                   noc_ready,
   output logic                   fab_ready,
+  input  logic                   drain_tick,
 
   // Address map and tag handshake
   input  logic [8*63-1:0]        map_snapshot,
@@ -59,7 +62,7 @@ module noc_fab_slave
 
   // Completed slots from the noc side
   input  logic                   response_valid,
-  input  logic [6:0]             response_data,
+  input  logic [7:0]             response_data,
   output logic                   response_ready,
 
   // Macro ports
@@ -270,10 +273,16 @@ module noc_fab_slave
   logic              head_room;
   logic              stage_load;
 
+  // A slot is not taken while its tag is retired, and the tag counter steps over it
+  logic              next_retired;
+  logic              after_retired;
+  logic              tag_skip;
+
   assign window = tag_next - tag_oldest;
   assign slot_next = tag_next[SLOT_W-1:0];
-  assign slot_free = !window[SLOT_W];
-  assign slot_free_two = !window[SLOT_W] && (window[SLOT_W-1:0] != {SLOT_W{1'b1}});
+  assign slot_free = !window[SLOT_W] && !next_retired;
+  assign slot_free_two = slot_free && (window[SLOT_W-1:0] != {SLOT_W{1'b1}}) && !after_retired;
+  assign tag_skip = !window[SLOT_W] && next_retired && !write_open;
   assign head_room = stage_load || !running;
 
   // Per-ID order tables
@@ -527,10 +536,13 @@ module noc_fab_slave
   logic [SLOT_W-1:0]     response_slot;
   logic [1:0]            response_status;
 
+  logic                  response_retire;
+
   assign allocate = read_fire || write_push;
   assign response_ready = running;
   assign response_take = running && response_valid;
-  assign response_slot = response_data[6:2];
+  assign response_slot = response_data[7:3];
+  assign response_retire = response_data[2];
   assign response_status = response_data[1:0];
 
   always_ff @(posedge fab_gclk) begin
@@ -571,6 +583,7 @@ module noc_fab_slave
   logic [SLOT_W-1:0] answer_slot;
   logic              answer_ready;
   logic              answer_take;
+  logic              answer_skip;
   logic              cur_valid;
   logic              cur_done;
 
@@ -584,6 +597,9 @@ module noc_fab_slave
   assign answer_slot = answer_seq[SLOT_W-1:0];
   assign answer_ready = (answer_seq != tag_next) && slot_done[answer_slot];
   assign answer_take = answer_ready && (!cur_valid || cur_done);
+
+  // A skipped tag never had its slot, and the answer pointer steps over it
+  assign answer_skip = (answer_seq != tag_next) && !slot_busy[answer_slot];
 
   always_ff @(posedge fab_gclk) begin
     if (!fab_rst_n) begin
@@ -603,14 +619,80 @@ module noc_fab_slave
           slot_busy[slot] <= 1'b0;
       end
 
-      tag_next <= allocate ? tag_step : tag_next;
+      tag_next <= (allocate || tag_skip) ? tag_step : tag_next;
 
       if ((tag_oldest != tag_next) && !slot_busy[tag_oldest[SLOT_W-1:0]])
         tag_oldest <= tag_oldest + 1'b1;
 
-      answer_seq <= answer_take ? answer_step : answer_seq;
+      answer_seq <= (answer_take || answer_skip) ? answer_step : answer_seq;
     end
   end
+
+  // Retired tags
+  // Each slot keeps the high bits of its last retired tag and counts drain ticks,
+  // so the tag stays out of use for one to one and a half drain times. A second
+  // retirement on a slot while the first is still counted takes the whole slot
+  // out of use for that time, because only one tag is kept. Ticks are taken only
+  // while the link is up. A noc_clk reset clears the tick level, and the extra
+  // stages make sure that we see the link go down before we see that change.
+  localparam int HIGH_W = TAG_W - SLOT_W;
+
+  logic [1:0]        retire_left [SLOTS];
+  logic [HIGH_W-1:0] retire_high [SLOTS];
+  logic [SLOTS-1:0]  retire_wide;
+  logic [SLOTS-1:0]  retire_set;
+  logic [HIGH_W-1:0] slot_high [SLOTS];
+  logic [HIGH_W-1:0] oldest_high_step;
+  logic [SLOT_W-1:0] slot_after;
+  logic              drain_tick_late;
+  logic              drain_tick_later;
+  logic              drain_tick_seen;
+  logic              drain_step;
+
+  always_ff @(posedge fab_clk) begin
+    drain_tick_late <= drain_tick;
+    drain_tick_later <= drain_tick_late;
+    drain_tick_seen <= drain_tick_later;
+  end
+
+  assign drain_step = (drain_tick_later != drain_tick_seen) && running;
+
+  // A busy slot below the oldest tag's slot holds a tag of the next round
+  assign oldest_high_step = tag_oldest[TAG_W-1:SLOT_W] + 1'b1;
+
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      slot_high[slot] = (SLOT_W'(slot) < tag_oldest[SLOT_W-1:0]) ? oldest_high_step : tag_oldest[TAG_W-1:SLOT_W];
+      retire_set[slot] = slot_lost[slot] || (slot_answered[slot] && response_retire);
+    end
+  end
+
+  always_ff @(posedge fab_gclk) begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (!fab_rst_n) begin
+        retire_left[slot] <= 2'd0;
+        retire_wide[slot] <= 1'b0;
+      end else if (retire_set[slot]) begin
+        retire_left[slot] <= 2'd3;
+        retire_wide[slot] <= (retire_left[slot] != 2'd0) && (retire_wide[slot] || (retire_high[slot] != slot_high[slot]));
+      end else if (drain_step && (retire_left[slot] != 2'd0)) begin
+        retire_left[slot] <= retire_left[slot] - 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge fab_gclk) begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (retire_set[slot])
+        retire_high[slot] <= slot_high[slot];
+    end
+  end
+
+  assign slot_after = slot_next + 1'b1;
+  assign next_retired = (retire_left[slot_next] != 2'd0)
+                        && (retire_wide[slot_next] || (retire_high[slot_next] == tag_next[TAG_W-1:SLOT_W]));
+  assign after_retired = (retire_left[slot_after] != 2'd0)
+                         && (retire_wide[slot_after] || (retire_high[slot_after] == tag_step[TAG_W-1:SLOT_W]));
 
   // Response source
   logic [1:0]          cur_status;
@@ -757,6 +839,6 @@ module noc_fab_slave
                    && (tag_oldest == tag_next) && !cur_valid && !r_out_valid && !b_out_valid;
 
   assign clock_enable = !fab_rst_n || fab_arvalid || fab_awvalid || fab_wvalid || !flushed
-                        || response_valid || map_loading;
+                        || response_valid || map_loading || drain_step;
 
 endmodule
