@@ -629,25 +629,42 @@ module noc_fab_slave
   end
 
   // Retired tags
-  // Each slot keeps the high bits of its last retired tag and counts drain ticks,
-  // so the tag stays out of use for one to one and a half drain times. A second
+  // Each slot keeps the low four round bits of its last retired tag and counts
+  // drain ticks, so it gives up every sixteenth of its rounds, the retired tag's
+  // among them, for one to one and a half drain times. Four bits cost a slot no
+  // more than one round in sixteen after a reset cuts every slot. A second
   // retirement on a slot while the first is still counted takes the whole slot
-  // out of use for that time, because only one tag is kept. Ticks are taken only
-  // while the link is up. A noc_clk reset clears the tick level, and the extra
-  // stages make sure that we see the link go down before we see that change.
-  localparam int HIGH_W = TAG_W - SLOT_W;
+  // out of use, because only one tag is kept.
+  localparam int ROUND_W = 4;
 
-  logic [1:0]        retire_left [SLOTS];
-  logic [HIGH_W-1:0] retire_high [SLOTS];
-  logic [SLOTS-1:0]  retire_wide;
-  logic [SLOTS-1:0]  retire_set;
-  logic [HIGH_W-1:0] slot_high [SLOTS];
-  logic [HIGH_W-1:0] oldest_high_step;
-  logic [SLOT_W-1:0] slot_after;
-  logic              drain_tick_late;
-  logic              drain_tick_later;
-  logic              drain_tick_seen;
-  logic              drain_step;
+  logic [1:0]         retire_left [SLOTS];
+  logic [ROUND_W-1:0] retire_round [SLOTS];
+  logic [SLOTS-1:0]   retire_wide;
+  logic [SLOTS-1:0]   retire_set;
+  logic [ROUND_W-1:0] slot_round [SLOTS];
+  logic [ROUND_W-1:0] oldest_round;
+  logic [ROUND_W-1:0] oldest_round_step;
+  logic [SLOTS-1:0]   below_oldest;
+
+  // A busy slot below the oldest tag's slot holds a tag of the next round
+  assign oldest_round = tag_oldest[SLOT_W +: ROUND_W];
+  assign oldest_round_step = oldest_round + 1'b1;
+  assign below_oldest = ~({SLOTS{1'b1}} << tag_oldest[SLOT_W-1:0]);
+
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      slot_round[slot] = below_oldest[slot] ? oldest_round_step : oldest_round;
+      retire_set[slot] = slot_lost[slot] || (slot_answered[slot] && response_retire);
+    end
+  end
+
+  // Ticks are taken only while the link is up. A noc_clk reset clears the tick
+  // level, and the extra stages make sure that we see the link go down before
+  // we see that change.
+  logic drain_tick_late;
+  logic drain_tick_later;
+  logic drain_tick_seen;
+  logic drain_step;
 
   always_ff @(posedge fab_clk) begin
     drain_tick_late <= drain_tick;
@@ -657,16 +674,6 @@ module noc_fab_slave
 
   assign drain_step = (drain_tick_later != drain_tick_seen) && running;
 
-  // A busy slot below the oldest tag's slot holds a tag of the next round
-  assign oldest_high_step = tag_oldest[TAG_W-1:SLOT_W] + 1'b1;
-
-  always_comb begin
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      slot_high[slot] = (SLOT_W'(slot) < tag_oldest[SLOT_W-1:0]) ? oldest_high_step : tag_oldest[TAG_W-1:SLOT_W];
-      retire_set[slot] = slot_lost[slot] || (slot_answered[slot] && response_retire);
-    end
-  end
-
   always_ff @(posedge fab_gclk) begin
     for (int slot = 0; slot < SLOTS; slot++) begin
       if (!fab_rst_n) begin
@@ -674,7 +681,7 @@ module noc_fab_slave
         retire_wide[slot] <= 1'b0;
       end else if (retire_set[slot]) begin
         retire_left[slot] <= 2'd3;
-        retire_wide[slot] <= (retire_left[slot] != 2'd0) && (retire_wide[slot] || (retire_high[slot] != slot_high[slot]));
+        retire_wide[slot] <= (retire_left[slot] != 2'd0);
       end else if (drain_step && (retire_left[slot] != 2'd0)) begin
         retire_left[slot] <= retire_left[slot] - 1'b1;
       end
@@ -684,15 +691,38 @@ module noc_fab_slave
   always_ff @(posedge fab_gclk) begin
     for (int slot = 0; slot < SLOTS; slot++) begin
       if (retire_set[slot])
-        retire_high[slot] <= slot_high[slot];
+        retire_round[slot] <= slot_round[slot];
+    end
+  end
+
+  // Blocked slots, for the tags that tag_next will give them
+  // The flags are a cycle old. That is safe, because the tag that a slot ahead
+  // of tag_next will get does not change as tag_next moves on, retirements only
+  // touch busy slots, and an expired record only blocks a slot a cycle longer.
+  logic [ROUND_W-1:0] next_round;
+  logic [ROUND_W-1:0] next_round_step;
+  logic [SLOTS-1:0]   slot_blocked;
+  logic [SLOTS-1:0]   below_next;
+  logic [SLOT_W-1:0]  slot_after;
+
+  assign next_round = tag_next[SLOT_W +: ROUND_W];
+  assign next_round_step = next_round + 1'b1;
+  assign below_next = ~({SLOTS{1'b1}} << slot_next);
+
+  always_ff @(posedge fab_gclk) begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (!fab_rst_n)
+        slot_blocked[slot] <= 1'b0;
+      else
+        slot_blocked[slot] <= (retire_left[slot] != 2'd0)
+                              && (retire_wide[slot] || (retire_round[slot]
+                                  == (below_next[slot] ? next_round_step : next_round)));
     end
   end
 
   assign slot_after = slot_next + 1'b1;
-  assign next_retired = (retire_left[slot_next] != 2'd0)
-                        && (retire_wide[slot_next] || (retire_high[slot_next] == tag_next[TAG_W-1:SLOT_W]));
-  assign after_retired = (retire_left[slot_after] != 2'd0)
-                         && (retire_wide[slot_after] || (retire_high[slot_after] == tag_step[TAG_W-1:SLOT_W]));
+  assign next_retired = slot_blocked[slot_next];
+  assign after_retired = slot_blocked[slot_after];
 
   // Response source
   logic [1:0]          cur_status;
