@@ -557,7 +557,10 @@ module noc_mem
   logic                  write_done_valid_mc;
   logic [MC_TAG_W-1:0]   write_done_slot_mc;
 
-  assign cmd_push = cmd_valid && noc_link_up;
+  // A write's last data flit reaches its macro a cycle after the command is
+  // pushed, and a reset in between cancels it, so nothing is pushed in the first
+  // cycle of a reset, while noc_link_up is still high.
+  assign cmd_push = cmd_valid && noc_link_up && noc_reset_n;
   assign cmd_ready = cmd_room && noc_link_up;
   assign cmd_valid_mc = cmd_valid_fifo && mc_link_up;
 
