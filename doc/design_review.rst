@@ -7,8 +7,8 @@ the budgets. A second review worked five cases of fences, one-sided resets and
 reconfiguration through the plan, which gave DR-18 to DR-21 and the last row.
 Each finding below has its failing case, the fix that the plan now carries, and
 the test or run that shows the fix. A run named open has not been made yet. The
-review runs are made by ``make function-review``, outside CI, and those that
-fail on the RTL as it stands are listed in the README.
+review runs are made by ``make function-review``, outside CI, in the four-state
+simulator and in Verilator.
 
 .. list-table::
    :header-rows: 1
@@ -142,10 +142,12 @@ fail on the RTL as it stands are listed in the README.
      - serious
      - Every crossing restarts by handshake: the side in reset first stops the
        other, its pointers are held until the other side has stopped, and both
-       leave reset together, as the fabric adapter's crossings already do.
-     - review run ``crossing_late``, with the bench's synchronizer model one cycle
-       late on the memory partition's reset synchronizers: fails at two of five
-       ``noc_rst_n`` phases (open in the RTL). ``crossing_equal`` passes.
+       leave reset together, as the fabric adapter's crossings already do. Fixed
+       in the memory partition by a four-state restart (run, stop, clear, ready)
+       on each side of its command and completion FIFOs, which zeroes a side's
+       pointers only after the other side has stopped.
+     - review runs ``crossing_late``, ``crossing_equal`` and ``resets_jitter``:
+       pass
    * - DR-19
      - The plan kept the controller's tags busy across ``noc_rst_n`` but not its
        write slots, so a new write could fill a slot whose data the controller had
@@ -165,8 +167,11 @@ fail on the RTL as it stands are listed in the README.
      - Responses are matched by tag alone. A tag cut by a time-out or a reset is
        retired until its response comes or the drain time (16 time-outs, 4,096
        cycles when off) has passed, and ``fab_rst_n`` recovery ends by the same
-       rule.
-     - review runs ``late_response`` and ``reset_drain``: fail (open in the RTL)
+       rule. Fixed in the adapter: the fabric side keeps the round bits of each
+       slot's last retired tag for the drain time and its tag counter steps over
+       that tag, and after ``fab_rst_n`` the ``noc_clk`` side gives up pending
+       slots once the drain time has passed.
+     - review runs ``late_response`` and ``reset_drain``: pass
    * - DR-21
      - A route changed at a packet boundary let a read or write sent after the
        change overtake an earlier one with the same ID that still waited on the

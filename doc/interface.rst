@@ -556,7 +556,9 @@ Resets of one domain
      - Each router's fabric port acts as a fenced port until every request that it
        had in flight has been answered, or has been retired for the drain time
        (see Fabric port), so the port comes back within the drain time even when
-       a response is lost. Both sides of its crossing then restart together, and
+       a response is lost. A tag that a time-out retired less than the drain time
+       before the reset counts as in flight. Both sides of its crossing then
+       restart together, and
        the ``fab_clk`` side reloads its copy of the address map before it accepts
        a burst.
    * - ``mc_rst_n``

@@ -157,6 +157,27 @@ the split simply waits for room. The master copy of the address map is a
 ``noc_clk`` register, and the ``fab_clk`` side uses a shadow copy loaded through
 a request and acknowledge handshake between bursts.
 
+Each packet's tag is a 13-bit count, and its low five bits name the slot that
+holds the packet's data and state on both sides. A tag cut by a time-out or a
+reset stays retired for the drain time, because its response may still come
+after the count has gone round all 8,192 values. We keep that record where the
+tags are chosen. Each slot on the ``fab_clk`` side holds the low four round bits
+(tag bits 8 to 5) of its last retired tag and a count of drain ticks, which the
+``noc_clk`` side sends every half drain time. While the count runs, the tag
+counter steps over that slot in every sixteenth round, which costs one cycle per
+skipped tag. So a reset that cuts all 32 slots costs the port one round in
+sixteen for up to one and a half drain times, and a second retirement on a slot
+whose count still runs takes the whole slot out of use for that long. A skipped
+tag has no slot and no pending state, so a late response to it is dropped like
+any other stray response.
+
+After ``fab_rst_n`` the ``fab_clk`` side has lost its records, so the ``noc_clk``
+side keeps the port fenced until every slot that was pending has been answered
+or the drain time has passed since the reset, and until the drain time has
+passed since its last time-out. The drain time is counted in steps of
+``FAB_TIMEOUT`` units of 256 cycles, and the count starts at 17 steps, so it
+never ends before 16 steps, the drain time, have passed.
+
 Memory partition
 ----------------
 
@@ -171,6 +192,18 @@ receives its responses in the order its requests were accepted.
 Thirty-two tags cover the controller's bandwidth over its read latency. At
 25.6 GB/s a 64-byte line takes 2.5 ns, so 32 lines in flight cover 80 ns of
 latency, which is about the loaded read latency of a DDR5 subchannel.
+
+The command FIFO and the two completion FIFOs restart by handshake when either
+side is reset. Each side steps through four states, run, stop, clear and ready,
+and moves on only when it sees the other side at its own state or one ahead.
+For example, after ``noc_rst_n`` the ``noc_clk`` side stops and holds its
+pointers, the ``mc_clk`` side sees that and stops taking commands, and only then
+does the ``noc_clk`` side zero its pointers. Both sides zero theirs before
+either runs again, so no command is read twice and none from before the reset is
+read after it, whatever the synchronizer delays. The states are gray coded and
+each lasts at least four cycles, longer than two cycles of the slower clock, so a
+synchronized copy never shows a state that a side was not in. With both resets
+asserted, as at power-on, both sides are forced to the stop state.
 
 Top
 ---

@@ -22,8 +22,8 @@ review_reset_drain := plain +test=reset_drain
 review_route_change := plain +test=route_change
 
 # Runs that pass, and runs that fail on the RTL as it stands (the README's known misses)
-REVIEW_PASSING := fence_tail crossing_equal resets_jitter slot_reuse route_change
-REVIEW_MISSES := crossing_late late_response reset_drain
+REVIEW_PASSING := fence_tail crossing_equal crossing_late resets_jitter slot_reuse late_response reset_drain route_change
+REVIEW_MISSES :=
 
 .PHONY: function-review function-review-bad $(addprefix review-,$(REVIEW_PASSING) $(REVIEW_MISSES))
 

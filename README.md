@@ -33,9 +33,9 @@ equivalence and early sign-off in CI), and each names its run (runs/).
 | Top channels | at most 12 um | 12.0 um; every channel segment fits its wires (busiest 348 of 437 tracks) | 004, 005 |
 | Routing layers | partitions M6, top M7 | set in the flow, held by the floorplan check | 005 |
 | SLVT share | at most 28% at every level | router 2.9%, memory partition 3.5%, top 0.8% (synthesis) | 005 |
-| Cells | router about 22,000, memory partition 18,000, top 13,000 | 34,626, 25,577 and 22,892 (synthesis); about 187,000 for the segment | 001, 005 |
+| Cells | router about 22,000, memory partition 18,000, top 13,000 | 37,075, 24,908 and 22,892 (synthesis); about 196,000 for the segment | 001, 005, d24c0fa |
 | Macros | 76 | 76 | 005 |
-| Mutants | 26 of 30 caught, 14 of 20 in control logic | 27 of 30 and 20 of 20 | CI, 27d26dd |
+| Mutants | 26 of 30 caught, 14 of 20 in control logic | 26 of 30 and 20 of 20 | d24c0fa |
 | Hold at FF (5 ps, 10 ps after the ECO), skew (100 ps), transition (120 and 70 ps, 90 after the ECO), IR drop (3%), idle power (15%), hold buffers (10%) | | not measured: they need clock trees, routing and power analysis | |
 
 ## Closed and open
@@ -50,11 +50,15 @@ The router netlist after global placement is proved equivalent to the RTL.
 
 Open:
 
-- Sizes: every level is over its planned cell count (router 57%, memory
-  partition 42%, top 76%). The causes are in runs/001: flop stages per VC,
+- Sizes: every level is over its planned cell count (router 69%, memory
+  partition 38%, top 76%). The causes are in runs/001: flop stages per VC,
   16 credits per request VC in flops at the memory partition, and four full AXI
   register slices and a 32-deep east configuration queue at the top. Nothing
-  was padded or cut.
+  was padded or cut. The retired-tag records of the fabric adapter (design
+  review DR-20) add about 1,640 cells to each router, which now synthesizes to
+  37,075 cells against 34,626 before, and its synthesis estimate misses
+  `noc_clk` by 12 ps on the allocation loop. The memory partition's crossing
+  restart (DR-18) came out at 24,908 cells against 25,577.
 - The three memory-input macros of the router stand upright on its south edge,
   not turned to face the logic, because the power grid could not reach a
   turned macro's rails (runs/002).
@@ -66,12 +70,14 @@ Open:
 
 Known weaknesses, found by the bench's own probes or by reasoning:
 
-- Three mutants survive. A round-robin term at router 1's outer output matters
+- Four mutants survive. A round-robin term at router 1's outer output matters
   only for a route that turns a packet back out of the port it came in on,
   which no minimal route does. A write-buffer clock-gate enable stuck at 1
   changes power alone, but its proof did not finish in time. The response-VC
   credit take of router 0's memory output is used only by a stray response that
-  the memory partition drops at once.
+  the memory partition drops at once. The reset value of a fabric port's drain
+  step counter only moves its first drain step within one step, which no run
+  can tell.
 - The bench measures the idle hop from link input to link output only. The
   memory input's hop can't be told apart from the memory partition's latency at
   the pins.
@@ -83,20 +89,17 @@ Known weaknesses, found by the bench's own probes or by reasoning:
   SLVERR, and the bench accepts both. With two VCs, VC_ENABLE is written but
   has no effect to check.
 - With FAB_TIMEOUT off, a response lost behind a fence holds its slot, so a
-  fabric port stalls after 31 more packets and a fabric reset's cleanup never
-  ends. The time-out must be set wherever fences are used.
+  fabric port stalls after 31 more packets, until a fabric reset gives the slot
+  up one drain time later. The time-out must be set wherever fences are used.
+- A fabric slot keeps only one retired tag. A second time-out on a slot within
+  the drain time takes the whole slot out of use for up to one and a half drain
+  times, so a master that keeps sending to a lost destination slows its own
+  port. After `fab_rst_n` the port also stays fenced for the drain time after
+  the last time-out, and a `noc_rst_n` followed within the drain time by a
+  `fab_rst_n` loses the fabric side's records of the tags that the first reset
+  cut.
 - The allocation and credit loop of the router closes with under 10 ps of
   margin in synthesis; placement met it with ideal clocks (run 005).
-
-Known misses: review runs that fail on the RTL as it stands (design review, DR-18
-and DR-20). `make function-review` runs them with the passing review runs, and CI
-does not run them yet.
-
-| Run | What fails | Where in the RTL |
-|---|---|---|
-| `crossing_late` | with one synchronizer a cycle late, `noc_rst_n` alone lets the controller side read a command of an earlier lap again and repeat a write | `rtl/noc_mem.sv`: each end of `u_cmd_fifo` and of the two completion FIFOs is reset by its own side (`noc_link_up`, `mc_link_up`), with no handshake |
-| `late_response` | after 8,192 packets a late response's tag is issued again, and the newer read gets its data | `rtl/noc_fab_slave.sv` `tag_next` counts on past tags that timed out; `rtl/noc_fab_packet.sv` accepts any tag inside `oldest_seq` to `sent_seq` |
-| `reset_drain` | after `fab_rst_n` with one response lost and `FAB_TIMEOUT` off, the port never takes a burst again | `rtl/noc_fab_packet.sv`: `link_rise` waits for `cleaned`, which needs every `pending` slot answered |
 
 ## Use
 
@@ -111,7 +114,7 @@ protocol models, the Debian package `rumur`.
 | `make synth-noc_router` (and the other levels) | synthesis at SS |
 | `make place-noc_segment` | every level through detailed placement, partitions first |
 | `make model` | the Murphi models of the link and tag protocols (outside CI) |
-| `make function-review` | the review runs of tb/review.mk in the four-state simulator, or with `REVIEW_SIMULATOR=verilator` (outside CI); fails while a known miss fails |
+| `make function-review` | the review runs of tb/review.mk in the four-state simulator, or with `REVIEW_SIMULATOR=verilator` (outside CI); fails when any run fails |
 | `make function-review-bad` | each check that the review runs added, on its bad input in tests/cases/, where it must fail |
 | `make signoff` | every level from a clean checkout, then `signoff run` (outside CI) |
 
