@@ -21,14 +21,18 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
 if {[dict exists $settings partitions]} {
-  # Top: M7 straps over the partitions join their M6 supply pins. Vias up to M7
-  # keep a cut pitch of 0.34 by 0.08 um, because pdngen's default arrays break
-  # the kit's V6 spacing. The channels have no M6 straps: ending at a partition's
-  # edge, they met its M6 signal pins at the same height and shorted them.
+  # Top: M6 straps in the channels, and M7 straps over the partitions that join
+  # their M6 supply pins. Vias up to M7 keep a cut pitch of 0.34 by 0.08 um,
+  # because pdngen's default arrays break the kit's V6 spacing. The channel
+  # straps stop a halo short of each partition: ending at its edge, they met
+  # its M6 signal pins at the same height and shorted them.
   set top_pitch [dict get $settings top_strap_pitch]
+  set halo [dict get $settings partition_grid_halo]
+  add_pdn_stripe -grid core -layer M6 -width [dict get $settings strap_width_m6] -pitch $pitch -offset [expr {$pitch / 2}]
   add_pdn_stripe -grid core -layer M7 -width [dict get $settings strap_width_m7] -pitch $top_pitch -offset [expr {$top_pitch / 2}]
-  add_pdn_connect -grid core -layers {M5 M7} -cut_pitch {0.34 0.08}
-  define_pdn_grid -macro -default -name partitions -grid_over_boundary
+  add_pdn_connect -grid core -layers {M5 M6}
+  add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+  define_pdn_grid -macro -default -name partitions -halo [list $halo $halo] -grid_over_boundary
   add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
 } else {
   # Partition: M6 straps carry the supply pins, and M5 stripes cross the
