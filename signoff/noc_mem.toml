@@ -49,3 +49,19 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Ports that the netlist leaves unread by design
+[[allow]]
+what = "unread_input"
+names = ["rtr0_rx_flit[128]", "rtr0_rx_flit[129]", "rtr0_rx_flit[130]", "rtr0_rx_flit[131]", "rtr0_rx_flit[132]", "rtr0_rx_flit[133]", "rtr0_rx_flit[134]", "rtr0_rx_flit[135]", "rtr0_rx_flit[136]", "rtr0_rx_flit[137]", "rtr0_rx_flit[138]", "rtr1_rx_flit[128]", "rtr1_rx_flit[129]", "rtr1_rx_flit[130]", "rtr1_rx_flit[131]", "rtr1_rx_flit[132]", "rtr1_rx_flit[133]", "rtr1_rx_flit[134]", "rtr1_rx_flit[135]", "rtr1_rx_flit[136]", "rtr1_rx_flit[137]", "rtr1_rx_flit[138]", "rtr2_rx_flit[128]", "rtr2_rx_flit[129]", "rtr2_rx_flit[130]", "rtr2_rx_flit[131]", "rtr2_rx_flit[132]", "rtr2_rx_flit[133]", "rtr2_rx_flit[134]", "rtr2_rx_flit[135]", "rtr2_rx_flit[136]", "rtr2_rx_flit[137]", "rtr2_rx_flit[138]", "rtr3_rx_flit[128]", "rtr3_rx_flit[129]", "rtr3_rx_flit[130]", "rtr3_rx_flit[131]", "rtr3_rx_flit[132]", "rtr3_rx_flit[133]", "rtr3_rx_flit[134]", "rtr3_rx_flit[135]", "rtr3_rx_flit[136]", "rtr3_rx_flit[137]", "rtr3_rx_flit[138]"]
+reason = "reserved flit bits 138:128 carry nothing, so no register stores them"
+
+[[allow]]
+what = "unread_input"
+names = ["rtr0_tx_credit[0]", "rtr1_tx_credit[0]", "rtr2_tx_credit[0]", "rtr3_tx_credit[0]"]
+reason = "the memory partition sends responses on VC 1 alone, so credits of VC 0 come back unused"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_data[4]", "cfg_data[5]", "cfg_data[6]", "cfg_data[7]", "cfg_data[8]", "cfg_data[9]", "cfg_data[10]", "cfg_data[11]", "cfg_data[12]", "cfg_data[13]", "cfg_data[14]", "cfg_data[15]", "cfg_data[16]", "cfg_data[17]", "cfg_data[18]", "cfg_data[19]", "cfg_data[20]", "cfg_data[21]", "cfg_data[22]", "cfg_data[23]", "cfg_data[24]", "cfg_data[25]", "cfg_data[26]", "cfg_data[27]", "cfg_data[28]", "cfg_data[29]", "cfg_data[30]", "cfg_data[31]"]
+reason = "the memory partition's configuration words fill four data bits"
