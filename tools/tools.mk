@@ -26,6 +26,12 @@ PNR_FLAGS = -no_init -no_splash -exit -threads $(PNR_THREADS)
 # Simulation
 SIM := poppy
 SIM_RUN = $(SIM) sim
+SIM_THREADS ?= 2
+
+# Activity (SAIF) of a bench run between the two FIGURE lines WINDOW_from_ns and WINDOW_to_ns
+# $(call sim_activity_command,FILES,TOP,PLUSARGS,WINDOW,SCOPE,OUT)
+sim_activity_command = python3 tools/sim_activity.py --files $(1) --top $(2) --plusargs "$(3)" --window $(4) \
+  --scope $(5) --out $(6) --threads $(SIM_THREADS)
 
 # Equivalence
 EQUIV := eqcheck
