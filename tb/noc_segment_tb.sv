@@ -589,6 +589,7 @@ module noc_segment_tb;
       "errors": test_errors();
       "random": test_random();
       "protocol": test_protocol();
+      "idle": test_idle();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
@@ -866,6 +867,8 @@ module noc_segment_tb;
     read_beats = fab_agent[1].r_beats;
     ack_lines = fab_agent[1].b_lines;
     repeat (2000) @(posedge noc_clk);
+    $display("FIGURE workload_from_ns %0.3f", window_start);
+    $display("FIGURE workload_to_ns %0.3f", $realtime);
     window_cycles = ($realtime - window_start) / noc_period;
     inner_rate = real'(east_agent.flits_received - east_flits) / window_cycles;
     outer_rate = real'(west_agent.flits_received - west_flits) / window_cycles;
@@ -1776,5 +1779,8 @@ module noc_segment_tb;
     mc_agent.release_withheld();
     wait_quiet(6000, "noc_rst_n with every tag held");
   endtask
+
+  // Included by its path from the repository root, where every run of the bench is built
+`include "tb/noc_segment_idle.svh"
 
 endmodule
