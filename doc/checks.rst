@@ -1,0 +1,241 @@
+Layout checks
+=============
+
+The sign-off command judges timing, the power grid's connections, its own IR
+figure and the decks, but several targets of the specification are not among its
+checks. Scripts in ``checks/`` measure them on the routed layout of every level.
+Each prints one line per level with the figure, the limit and PASS or FAIL, for
+example::
+
+  noc_router   utilization             56.32 %   limit >= 52 %      PASS
+
+and writes the details to ``build/checks/<level>/<check>.txt``. A check exits
+non-zero when a figure misses its limit and also when it cannot run, because an
+input is missing, a file cannot be read or a tool stops. It then prints FAIL with
+the reason in place of a figure. The limits stand in ``checks/targets.toml``, except
+the IR drop limit, which is each level's ``ir_drop_pct`` in its sign-off limits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Levels
+     - Limit
+     - Inputs
+   * - Utilization
+     - router, memory partition
+     - at least 52% and 54%
+     - routed DEF
+   * - Channel width
+     - top
+     - at most 12 um
+     - routed DEF, partition LEFs
+   * - SLVT share
+     - every level
+     - at most 28% of cells
+     - routed DEF
+   * - Hold cell area
+     - every level
+     - under 10% of cell area
+     - routed DEF, hold cell list of each stage
+   * - Idle power
+     - every level
+     - at most 15% of full load
+     - routed DEF, parasitics, bench runs
+   * - IR drop at 1.2 mW per macro
+     - every level
+     - at most 1.5% on each supply net
+     - routed DEF, parasitics, bench workload
+
+What is counted
+---------------
+
+Utilization is the area of the standard cells, taps included, plus the macros,
+over the core area, as the plan defines it. Fill and decap cells (the kit's
+``CORE SPACER`` class) are left out. The core is the bounding box of the rows,
+which is how the layout tool sizes it. Note that this is not the common
+definition, which leaves the macros out of both sides.
+
+A channel of the top is the gap between two neighbouring partitions, or between a
+partition and the die edge. The partitions are taken west to east, and the check
+measures the west and east end channels, each gap between neighbours, and the
+north and south channels of every partition. The widest must not exceed 12 um. A
+top whose partitions do not stand in one row fails, since its channels are not
+defined.
+
+The SLVT share is counted in cells, since the specification states it in cells.
+Only standard cells with a logic function count, so fill, decap, taps and macros
+are left out. At the top only its own cells count, because each partition is
+checked at its own level. The report also gives the share of the area.
+
+Hold cell area is the area of the cells that hold repair inserted, read from the
+lists that the clock tree, global route and detailed route stages write
+(``<stage>.hold_cells.txt``, one instance a line), over the area of the logic
+cells as above. The ECO adds its own stage with ``CHECKS_HOLD_STAGES``. Every
+name in a list must be in the layout, otherwise the lists and the layout are not of
+one run and the check fails.
+
+Idle power
+----------
+
+Full load is the steady window of the bench's workload run, in which router 1
+passes four flits per cycle. The bench prints the window's ends as ``FIGURE
+workload_from_ns`` and ``FIGURE workload_to_ns``. Idle is the bench run
+``+test=idle``, which configures the segment as the workload does and then leaves
+it without traffic for 2,000 ``noc_clk`` cycles with every clock running.
+
+The simulator records the switching activity of the whole segment at RTL over each
+window (``tools/sim_activity.py``), and ``checks/activity_map.py`` carries it onto
+the netlist of each level, as follows:
+
+* Synthesis keeps every register under its RTL name, so a flop named
+  ``u_alloc.busy_q[3]$_SDFFE_PP0P_`` takes the activity of bit 3 of ``busy_q`` in
+  ``u_alloc``. The kit's flops have only an inverted output, so its duty cycle is
+  inverted.
+* Each clock gate's ``GCLK`` takes the activity of the same pin in the RTL, where
+  the kit's gate is instantiated, and the clock tree behind it takes that
+  activity from the power tool, so the registers behind a closed gate see no clock.
+* The outputs of the register files, and at the top those of the partitions, take
+  the activity of their RTL instance's outputs.
+* Input ports take the RTL port's activity. The clocks are left to the
+  constraints, and scan ports, which only the netlist has, are held at 0.
+
+At least 95% of the register outputs and every clock gate must find their RTL
+signal, or the check fails. The power tool (OpenROAD's ``report_power``, at the
+sign-off's typical corner with the extracted ``TT`` parasitics) propagates the
+activity through the logic between these pins. Standard-cell power is the total
+less the macros.
+
+The router's figure is router 1, the one that the workload loads fully. Routers
+0, 2 and 3 carry only transit traffic in that run, so their idle share says little
+and is only reported. The top's figure is that of the whole segment: the top's own
+cells and the standard cells of the four routers and the memory partition, each
+with its own activity.
+
+IR drop
+-------
+
+The check runs OpenROAD's ``analyze_power_grid`` on ``VDD`` (0.7 V, as the typical
+libraries give) and on ``VSS``, fed over the block's supply pins, as the sign-off
+command feeds it. A file of feed points can be given with ``CHECKS_VSRC_<level>``.
+Layer resistances are the platform's (``setRC.tcl``), since the kit's technology
+LEF has none. Standard cells draw their power at the workload's full-load
+activity, of router 1 at the router level.
+
+Every register file draws exactly 1.2 mW. ``set_pdnsim_inst_power`` gives an
+instance's power to the grid analysis in place of the one that the timing engine
+computes from the macro's Liberty view (about 2.7 mW at 1 GHz for the kit's
+register file). The check compares the total power that the analysis reports with
+the standard cells' power plus 1.2 mW for each macro, and fails if they differ by
+more than 0.2%, so a change in how the command treats the given power is caught.
+At the top, each partition instance draws its standard cells' full-load power from
+its idle power results plus 1.2 mW for each of its register files (17 for a
+router, 8 for the memory partition). The sign-off figure, which takes the Liberty
+power, is reported beside it when the sign-off report exists.
+
+Running the checks
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - What it does
+   * - ``make checks-layout``
+     - every check at every level
+   * - ``make check-utilization`` (and ``check-slvt``, ``check-hold-area``,
+       ``check-idle-power``, ``check-ir-drop``)
+     - one check at every level
+   * - ``make check-ir-drop-noc_mem`` (and the other levels)
+     - one check at one level
+   * - ``make checks-layout-selftest``
+     - each check on its bad input, which it must fail
+
+By default the checks read ``build/<level>/finish.def``, the parasitics that the
+sign-off run extracted (``build/signoff/<level>/parasitics/TT.spef``) and the
+partitions' LEF and Liberty views in ``build/``. Before routing,
+``CHECKS_LAYOUT=detail_place CHECKS_PARASITICS=placement`` checks the placed DEFs
+with parasitics estimated from placement. The hold cell check cannot run then,
+because there are no lists before the clock tree. All checks at all levels take
+about 40 minutes on two threads, most of it in the power analyses.
+
+Bad inputs
+----------
+
+``tests/cases/layout_checks/`` holds an input that each check must fail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Figure
+   * - Utilization
+     - ``noc_router_sparse.def``, a small core nearly empty
+     - 6.4%
+   * - Channel width
+     - ``noc_segment_wide.def`` with ``partitions.lef``, a 14 um gap
+     - 14 um
+   * - SLVT share
+     - ``noc_router_slvt.def``, three SLVT cells of five
+     - 60%
+   * - Hold cell area
+     - ``hold/``, three listed buffers beside two flops
+     - 23%
+   * - Idle power
+     - ``tiny.v`` placed by ``make_layout.tcl``, a counter that keeps counting
+       when idle (``rtl_idle.saif``)
+     - 100%
+   * - IR drop
+     - the same block, whose register file reaches the supply only through the M2
+       rails
+     - 54%
+
+``make checks-layout-selftest`` fails when a check passes its bad input, or fails
+it for want of an input instead of by its figure.
+
+Results before routing
+----------------------
+
+The checks have run on the placed layouts of run 005 only, with parasitics
+estimated from placement and no clock tree, so these are not sign-off figures. The
+idle shares will rise once the clock trees exist, because the ungated part of each
+tree runs in both windows. The hold cell check could not run, since no stage before
+the clock tree writes a list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``noc_router``
+     - ``noc_mem``
+     - ``noc_segment``
+   * - Utilization or channel width
+     - 56.32%, pass
+     - 58.36%, pass
+     - 12.10 um, fail
+   * - SLVT share
+     - 0.02%, pass
+     - 0.12%, pass
+     - 0.00%, pass
+   * - Hold cell area
+     - not run
+     - not run
+     - not run
+   * - Idle power
+     - 14.23% (router 1), pass
+     - 19.69%, fail
+     - 23.50%, fail
+   * - IR drop at 1.2 mW per macro
+     - 1.96%, fail
+     - 1.89%, fail
+     - 2.99%, fail
+
+Every register, clock gate and macro output of each level found its RTL signal.
+The top's south channels are 12.096 um and the gap between routers 0 and 1 is
+12.042 um, because the partitions stand on the placement grid and not exactly
+12 um apart. At idle every clock gate is closed. The memory partition then draws
+1.19 mW of its 6.05 mW, 1.12 mW of it in registers, and 905 of its flops are on the
+free-running clocks. The top's own cells draw 2.60 mW of 6.13 mW, 2.59 mW of it in
+registers, with 2,055 flops on the free-running clocks. Routers 0, 2 and 3, which
+the workload does not load fully, idle at about 26% of their workload power.
