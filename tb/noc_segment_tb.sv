@@ -604,6 +604,7 @@ module noc_segment_tb;
       end
       "random": test_random();
       "protocol": test_protocol();
+      "idle": test_idle();
       default: run_review_test(test_name);
     endcase
     finish_run();
@@ -881,6 +882,8 @@ module noc_segment_tb;
     read_beats = fab_agent[1].r_beats;
     ack_lines = fab_agent[1].b_lines;
     repeat (2000) @(posedge noc_clk);
+    $display("FIGURE workload_from_ns %0.3f", window_start);
+    $display("FIGURE workload_to_ns %0.3f", $realtime);
     window_cycles = ($realtime - window_start) / noc_period;
     inner_rate = real'(east_agent.flits_received - east_flits) / window_cycles;
     outer_rate = real'(west_agent.flits_received - west_flits) / window_cycles;
@@ -1796,5 +1799,7 @@ module noc_segment_tb;
 
   `include "tb/noc_segment_tb_corners.svh"
 `include "tb/noc_review_tests.svh"
+  // Included by its path from the repository root, where every run of the bench is built
+`include "tb/noc_segment_idle.svh"
 
 endmodule
