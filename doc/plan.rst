@@ -287,11 +287,13 @@ detection stay on the free-running clock. The skew budget of 100 ps over every
 ``noc_clk`` register of the flat design covers the insertion delay of these
 gates.
 
-Macro clock pins are tapped ahead of the register leaves by a planned useful
-skew, sized at the fast corner against the macro's 50 ps hold and the 10% derate
-of its typical-only view. An early tap of 40 ps at SS is only about 22 ps at FF,
-so the remaining hold buffering on macro inputs is counted against the
-hold-buffer limit.
+Macro clock pins were planned to be tapped ahead of the register leaves by a
+useful skew sized at the fast corner against the macro's 50 ps hold. Built in
+the router, the tap one tree stage up landed on a long branch net and clocked the
+macro 33 ps later than its registers, not earlier (run 006). The register files
+therefore stay on the leaves that the tree builder gives them, clocked with
+their registers, and hold at their inputs is repaired with the kit's delay
+cells. That buffering is counted against the hold-buffer limit.
 
 Modes
 -----
@@ -527,14 +529,38 @@ larger than those figures give. A macro is 8.36 x 28 um (234 um2). The router's
 17 macros take 3,980 um2 and the memory partition's eight 1,870 um2.
 
 The first sizes, before synthesis, were a router of about 130 x 128 um, a memory
-partition of about 75 x 128 um and a die of about 670 x 152 um. The flow now
-sizes each partition's core from its synthesized cell area, taps and macros at
-the utilization floor, with the height fixed at 128 um so the partitions stand
-in one row. From the placement of run 005 (34,626 router cells, 25,577 in the
-memory partition) that gives a router of 153.0 x 128.0 um, a memory partition of
-121.1 x 128.0 um and a die of 805.0 x 152.0 um. Placed utilization is then 56.4%
-and 58.4%, since placement adds buffers. The outline is fixed at RTL freeze from
-the first full routed pass.
+partition of about 75 x 128 um and a die of about 670 x 152 um. The flow sizes
+each partition's core from its synthesized cell area, taps and macros at the
+utilization floor (0.52 and 0.54), with the height fixed at 128 um so that the
+partitions stand in one row, and adds the core margin around it. The top's die is
+then the five partitions' widths plus six 12 um channels by the partitions'
+height plus the north and south channels.
+
+The outline is fixed at RTL freeze from the first full routed pass (run 007):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Core (um)
+     - Routed utilization
+   * - ``noc_router``
+     - 157.5 x 128.0
+     - 155.3 x 125.5
+     - 58.1%
+   * - ``noc_mem``
+     - 120.6 x 128.0
+     - 118.4 x 125.5
+     - 62.3%
+   * - ``noc_segment``
+     - 822.4 x 152.0
+     - 822.4 x 152.0
+     - channels of 12 um
+
+The routed utilization lies above both floors because the tree, hold repair and
+port buffers add cells after the floorplan is sized. A later netlist keeps these
+outlines, and the ECO grows inside them.
 
 Power
 -----

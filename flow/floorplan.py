@@ -67,6 +67,14 @@ def main():
         taps = rows_count * (math.ceil(core_width / tap_distance) + 2) * 1.2
         core_width = (cell_area + taps * tap_area + macro_area) / utilization / core_height
     core_width = flowcfg.snap_down(core_width, flowcfg.SITE_WIDTH)
+
+    # A fixed outline, once frozen, holds against a larger netlist
+    if "core_width" in settings:
+        fixed = flowcfg.number(settings, "core_width")
+        if fixed < core_width:
+            print(f"floorplan: the netlist asks for a core {core_width:.3f} um wide, the fixed outline gives {fixed:.3f}")
+        core_width = fixed
+        taps = rows_count * (math.ceil(core_width / tap_distance) + 2) * 1.2
     die_width = round(core_width + 2 * margin, 3)
     placed_area = cell_area + taps * tap_area + macro_area
 
