@@ -351,6 +351,8 @@ Each router has an AXI4 slave port with 256-bit data and 4-bit IDs on
 Bursts must be INCR with ``AxSIZE`` 5 (32 bytes). A burst of another type or size
 is answered with SLVERR for every beat (write beats are accepted and dropped). The
 low five address bits are ignored, and the strobes select the bytes written.
+``WLAST`` is not read, because a write burst ends after the number of beats that
+``AWLEN`` gives.
 Bursts must not cross a 4 KB boundary, as AXI requires.
 
 The address map has eight regions. The first enabled region for which

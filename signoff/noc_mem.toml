@@ -65,3 +65,24 @@ reason = "the memory partition sends responses on VC 1 alone, so credits of VC 0
 what = "unread_input"
 names = ["cfg_data[4]", "cfg_data[5]", "cfg_data[6]", "cfg_data[7]", "cfg_data[8]", "cfg_data[9]", "cfg_data[10]", "cfg_data[11]", "cfg_data[12]", "cfg_data[13]", "cfg_data[14]", "cfg_data[15]", "cfg_data[16]", "cfg_data[17]", "cfg_data[18]", "cfg_data[19]", "cfg_data[20]", "cfg_data[21]", "cfg_data[22]", "cfg_data[23]", "cfg_data[24]", "cfg_data[25]", "cfg_data[26]", "cfg_data[27]", "cfg_data[28]", "cfg_data[29]", "cfg_data[30]", "cfg_data[31]"]
 reason = "the memory partition's configuration words fill four data bits"
+
+# Clock-domain crossings between noc_clk and mc_clk, and the asynchronous pins
+[[crossing]]
+scheme = "synchroniser"
+from = ["mc_cross", "noc_cross", "u_cmd_fifo.rptr_gray", "u_cmd_fifo.wptr_gray", "u_mc.read_held", "u_mc.write_held", "u_read_done_fifo.rptr_gray", "u_read_done_fifo.wptr_gray", "u_write_done_fifo.rptr_gray", "u_write_done_fifo.wptr_gray"]
+reason = "Gray pointers of the three two-clock FIFOs, the restart handshake states of each side and the controller's held-slot flags, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["noc_rst_n", "mc_rst_n", "u_mc_reset_sync.u_sync.q", "u_noc_reset_sync.u_sync.q"]
+reason = "each reset is asserted asynchronously and released through its own two-flop synchronizer, and each side's synchronized reset reaches the other side only through a synchronizer, to stop both sides at power-on"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cmd_fifo.storage", "u_write_done_fifo.storage", "u_read_done_fifo.storage"]
+reason = "FIFO words, read only at entries that the synchronized write pointer has passed"
+
+[[crossing]]
+scheme = "static"
+from = ["seg_id"]
+reason = "strap tied on the device, constant while the segment runs"
