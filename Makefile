@@ -22,6 +22,7 @@ include tools/tools.mk
 include tb/review.mk
 include checks/scan.mk
 include checks/flat.mk
+include checks/layout.mk
 
 .PHONY: all test signoff FORCE \
   $(addprefix synth-,$(LEVELS)) $(addprefix equiv-,$(LEVELS)) $(addprefix early-,$(LEVELS)) \
@@ -148,8 +149,8 @@ test:
 
 # The project's own checks on the finished levels, and each check on its bad input
 .PHONY: checks checks-selftest
-checks: checks-scan check-flat
-checks-selftest: checks-scan-selftest checks-flat-selftest
+checks: checks-scan check-flat checks-layout
+checks-selftest: checks-scan-selftest checks-flat-selftest checks-layout-selftest
 
 # Whole sign-off, outside CI
 # Every level is built to GDS first, then each is signed off whole, the partitions ahead of the top

@@ -13,7 +13,7 @@ CHECKS_THREADS ?= 2
 # with parasitics estimated from placement. The ECO adds its stage to the hold lists.
 CHECKS_LAYOUT ?= finish
 CHECKS_PARASITICS ?= extracted
-CHECKS_HOLD_STAGES ?= clock_tree global_route detail_route
+CHECKS_HOLD_STAGES ?= clock_tree global_route detail_route eco
 
 # Power and IR drop at the sign-off's power corner, its typical one, whose libraries
 # give VDD 0.7 V. CHECKS_VSRC_<level> may name a file of feed points for the grid.
