@@ -54,6 +54,10 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# The layout tool's own evening-out of the tree, where a level asks for it
+flow_hook balance_tree $settings
+estimate_parasitics -placement
 report_clock_skew -digits 1
 tee -variable hold_log -quiet {report_worst_slack -min}
 puts "clock: worst hold slack before repair [lindex $hold_log end]"
