@@ -103,18 +103,22 @@ module noc_fab_slave
 
   link_state_t link_state;
   logic        noc_was_down;
+  logic        fab_ready_q;
 
   always_ff @(posedge fab_clk) begin
     if (!fab_rst_n) begin
       link_state <= LINK_DOWN;
       noc_was_down <= 1'b0;
+      fab_ready_q <= 1'b0;
     end else begin
       case (link_state)
         LINK_DOWN: begin
           if (!noc_ready)
             noc_was_down <= 1'b1;
-          if ((noc_was_down || !noc_ready) && flushed)
+          if ((noc_was_down || !noc_ready) && flushed) begin
             link_state <= LINK_READY;
+            fab_ready_q <= 1'b1;
+          end
         end
         LINK_READY: begin
           noc_was_down <= 1'b0;
@@ -125,6 +129,7 @@ module noc_fab_slave
           if (!noc_ready) begin
             link_state <= LINK_DOWN;
             noc_was_down <= 1'b1;
+            fab_ready_q <= 1'b0;
           end
         end
       endcase
@@ -132,7 +137,9 @@ module noc_fab_slave
   end
 
   assign running = (link_state == LINK_UP) && noc_ready;
-  assign fab_ready = (link_state != LINK_DOWN);
+  // fab_ready crosses to noc_clk, so it comes straight from a register: a decode
+  // of the two state bits could glitch into the synchronizer
+  assign fab_ready = fab_ready_q;
 
   // Shadow address map
   logic map_loading;
