@@ -20,11 +20,3 @@ proc hook_finish_checks {out} {
   }
 }
 
-# Evening out a built tree by rounds, each kept only where the clock gains. The
-# top's tree reaches registers at the die's ends far later than those near the
-# pin, and the stock builder leaves that.
-proc hook_balance_tree {settings} {
-  if {[dict exists $settings tree_balance_skew]} {
-    repair_clock_tree -max_skew [dict get $settings tree_balance_skew] -rounds 4
-  }
-}
