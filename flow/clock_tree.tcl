@@ -13,8 +13,57 @@ set tree_options {}
 if {[dict exists $settings clock_buffer_distance]} {
   lappend tree_options -distance_between_buffers [dict get $settings clock_buffer_distance]
 }
+if {[dict exists $settings clock_cluster_diameter]} {
+  lappend tree_options -sink_clustering_max_diameter [dict get $settings clock_cluster_diameter]
+}
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $clock_buffers \
   -max_slew [dict get $settings clock_slew] -max_skew [dict get $settings clock_skew] {*}$tree_options
+
+# Tree buffers whose loads all lie in one fence join it, in the middle of their
+# loads. The tree builder's own legalizing keeps them out of the fences, which
+# left the leaf buffer of the top's east ingress 86 um from its registers and
+# their clock slew at 190 ps.
+set joined 0
+foreach inst [$block getInsts] {
+  if {[$inst getGroup] ne "NULL" || ![string match clkbuf* [$inst getName]]} {
+    continue
+  }
+  set groups [dict create]
+  set loose 0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set group [[$iterm getInst] getGroup]
+    if {$group eq "NULL"} {
+      incr loose
+    } else {
+      dict set groups [$group getName] $group
+    }
+  }
+  if {$loose == 0 && [dict size $groups] == 1} {
+    [lindex [dict values $groups] 0] addInst $inst
+    incr joined
+
+    # Back to the middle of its loads, for detailed placement to legalize
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+      }
+    }
+    $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  }
+}
+if {$joined > 0} {
+  detailed_placement
+  puts "clock: $joined tree buffers joined the fences of their registers"
+}
 
 # Early taps. The tree clocks each register-file pin with its registers, from a
 # leaf buffer close by. With macro_tap = ahead the pin moves to that buffer's
@@ -53,10 +102,6 @@ puts "clock: $tapped macro clock pins tapped one stage ahead of their registers 
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
-# The layout tool's own evening-out of the tree, where a level asks for it
-flow_hook balance_tree $settings
 estimate_parasitics -placement
 report_clock_skew -digits 1
 tee -variable hold_log -quiet {report_worst_slack -min}

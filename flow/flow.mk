@@ -139,10 +139,12 @@ channel-wires: $(FLOW_BUILD)/noc_router/noc_router.lef $(FLOW_BUILD)/noc_mem/noc
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_splash flow/picture.tcl
 
 .PHONY: pictures
-pictures: $(FLOW_BUILD)/noc_router/detail_place.odb $(FLOW_BUILD)/noc_segment/detail_place.odb
+pictures: $(FLOW_BUILD)/noc_router/finish.odb $(FLOW_BUILD)/noc_mem/finish.odb $(FLOW_BUILD)/noc_segment/finish.odb
 	mkdir -p doc/images
-	WIDTH=640 DEF=$(FLOW_BUILD)/noc_router/detail_place.def PNG=doc/images/noc_router_placed.png \
+	WIDTH=640 DEF=$(FLOW_BUILD)/noc_router/finish.def PNG=doc/images/noc_router_routed.png \
 	  $(PICTURE_RUN) > $(FLOW_BUILD)/noc_router/picture.log 2>&1
-	WIDTH=1200 DEF=$(FLOW_BUILD)/noc_segment/detail_place.def PNG=doc/images/noc_segment_placed.png \
+	WIDTH=520 DEF=$(FLOW_BUILD)/noc_mem/finish.def PNG=doc/images/noc_mem_routed.png \
+	  $(PICTURE_RUN) > $(FLOW_BUILD)/noc_mem/picture.log 2>&1
+	WIDTH=1200 DEF=$(FLOW_BUILD)/noc_segment/finish.def PNG=doc/images/noc_segment_routed.png \
 	  PARTITION_LEFS="$(FLOW_BUILD)/noc_router/noc_router.lef $(FLOW_BUILD)/noc_mem/noc_mem.lef" \
 	  $(PICTURE_RUN) > $(FLOW_BUILD)/noc_segment/picture.log 2>&1
