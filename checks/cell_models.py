@@ -29,6 +29,13 @@ def main():
 
     text = "\n".join(path.read_text() for path in sources)
 
+    # Taps, fillers and decaps stand in the final netlists as empty modules
+    physical = kit / "empty.v"
+    if not physical.exists():
+        sys.exit(f"cell models: no {physical}")
+    for name in re.findall(r"^module\s+(\w+)_ASAP7_75t_R\s*;", physical.read_text(), re.M):
+        text += f"\n`timescale 1ns/10ps\n`celldefine\nmodule {name}_ASAP7_75t_R;\nendmodule\n`endcelldefine\n"
+
     # Each module with its leading compiler directives
     pieces = re.split(r"(?=^`timescale[^\n]*\n`celldefine\nmodule )", text, flags=re.M)
     modules = []

@@ -40,24 +40,30 @@ def main():
         if cell_area <= 0.0:
             raise lf.CheckError("no standard cells")
 
-        # A name that the layout no longer holds means the lists and the layout are not of one run
+        # Later repair may take out a few hold cells again, but a list of which
+        # most names are gone belongs to another run than the layout
         seen = set()
         hold_area = 0.0
         for path in args.list:
             names = read_list(path)
             stage_area = 0.0
+            removed = 0
             for name in names:
                 if name in seen:
                     continue
                 seen.add(name)
                 component = components.get(name)
                 if component is None:
-                    raise lf.CheckError(f"{name} from {path} is not in the layout")
+                    removed += 1
+                    continue
                 if lf.kind(component["master"], masters) != "logic":
                     raise lf.CheckError(f"{name} from {path} is a {lf.kind(component['master'], masters)} cell")
                 stage_area += lf.area(component["master"], masters)
+            if names and removed > len(names) / 2:
+                raise lf.CheckError(f"{removed} of {len(names)} cells of {path} are not in the layout")
             hold_area += stage_area
-            lines.append(f"{os.path.basename(path)}: {len(names)} cells, {stage_area:.2f} um2")
+            lines.append(f"{os.path.basename(path)}: {len(names)} cells, {removed} taken out again by later repair, "
+                         f"{stage_area:.2f} um2")
         share = 100.0 * hold_area / cell_area
         passed = share < limit
         line = lf.verdict(args.level, "hold cell area", share, "%", f"< {limit:g} %", passed)
