@@ -15,6 +15,7 @@ REVIEW_SIMULATOR ?= four-state
 review_fence_tail := plain +test=fence_tail
 review_crossing_equal := plain +test=crossing_reset
 review_crossing_late := jitter +test=crossing_reset +sync_late=alive_sync
+review_crossing_state_late := jitter +test=crossing_reset +sync_late=state_sync
 review_resets_jitter := jitter +test=resets +sync_jitter=50
 review_slot_reuse := plain +test=slot_reuse
 review_late_response := plain +test=late_response +watchdog_ns=150000
@@ -22,7 +23,7 @@ review_reset_drain := plain +test=reset_drain
 review_route_change := plain +test=route_change
 
 # Runs that pass, and runs that fail on the RTL as it stands (the README's known misses)
-REVIEW_PASSING := fence_tail crossing_equal crossing_late resets_jitter slot_reuse late_response reset_drain route_change
+REVIEW_PASSING := fence_tail crossing_equal crossing_late crossing_state_late resets_jitter slot_reuse late_response reset_drain route_change
 REVIEW_MISSES :=
 
 .PHONY: function-review function-review-bad $(addprefix review-,$(REVIEW_PASSING) $(REVIEW_MISSES))
