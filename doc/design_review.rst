@@ -41,7 +41,7 @@ simulator and in Verilator.
      - serious
      - Memory pins at the south end of the inner edge; R1 and R2 straight across,
        R0 and R3 into the memory partition from below at its ends.
-     - channel wire count: every segment fits, busiest 348 of 437 tracks (run 004); global-route overflow open
+     - channel wire count: every segment fits, busiest 348 of 437 tracks (run 004); global route of the top (run 007): four gcell edges over the adjusted capacity and none over the real one, after the route adjustments of run 006
    * - DR-4
      - Output-only arbitration let two outputs grant one input in one cycle and
        let two packets interleave on one output VC.
@@ -85,14 +85,14 @@ simulator and in Verilator.
      - serious
      - Partition input ports carry a hold budget; boundary registers of
        neighbours held within about 30 ps.
-     - hold-buffer area at each level: open
+     - hold-cell area (run 007): router 4.1% and memory partition 3.6% of cell area, under 10%. The top's 12.2% misses: its tree reaches the registers at the die's ends up to about 300 ps after the partitions' pins, and 6,000 of its 10,500 hold cells follow its own input ports
    * - DR-10
      - Read as a ceiling, 52% utilization left the routed base and the ECO no
        room to grow.
      - serious
      - A floor on the routed database; outline fixed at freeze from the first
        full routed pass.
-     - utilization on the routed and ECO databases: open (56.4% and 58.4% placed, run 005)
+     - utilization on the routed database (run 007): router 58.1%, memory partition 62.3%; outline fixed there
    * - DR-11
      - Configuration writes into gated registers were lost.
      - minor
@@ -119,7 +119,7 @@ simulator and in Verilator.
      - minor
      - Sized at FF; remaining macro-input hold buffering counted against the cap;
        macros left out of the skew figure.
-     - hold-buffer count on macro inputs: open
+     - hold cells on macro inputs (run 007): the planned early tap clocked the macros later, not earlier, and was dropped (run 006); with the macros on their leaves, 19 hold cells stand directly ahead of 13 of the router's 2,414 macro inputs and none in the memory partition
    * - DR-16
      - The memory partition had no clock gates; its free-running clock alone was
        about 8% of full load.

@@ -2,8 +2,9 @@ Runs
 ====
 
 One row for each run that decided something. Slack is the worst ``noc_clk``
-setup slack at the SS corner, clocks ideal until a clock tree is built; hold,
-overflow and DRC need routing and were not measured yet.
+setup slack at the SS corner, with ideal clocks until a clock tree is built.
+Hold is the worst hold slack at the FF corner, overflow the global route's and
+DRC the markers left after detailed routing, for the runs that reached them.
 
 .. list-table::
    :header-rows: 1
@@ -117,3 +118,62 @@ overflow and DRC need routing and were not measured yet.
      -
      - 22,892 own cells, die 805.0 x 152.0 um
 
+   * - 006
+     - ``noc_router``
+     - finish
+     - +13.6
+     - 0
+     - +13.5
+     - 1,196 nets over 803 tracks at the fabric edge, then none
+     - 0
+     - 34,626 cells at synthesis; fabric pins moved over their macros
+   * - 006
+     - ``noc_mem``
+     - finish
+     - +11.9
+     - 0
+     - +11.3
+     - none
+     - 0
+     - 25,577 cells at synthesis
+   * - 006
+     - ``noc_segment``
+     - global route
+     - +9.4
+     - 0
+     - +11.7
+     - 1,286 nets over 998 tracks, then four gcell edges over the adjusted capacity
+     - 16 (M6 straps at router 2's pins), then not routed
+     - 
+   * - 007
+     - ``noc_router``
+     - sign-off
+     - +12.4
+     - 0
+     - +10.6
+     - 5 gcell edges over the adjusted capacity, none over the real one
+     - 0
+     - 50,895 cells, die 157.5 x 128.0 um, 58.1% routed
+   * - 007
+     - ``noc_mem``
+     - sign-off
+     - +16.4
+     - 0
+     - +8.7
+     - 41 gcell edges over the adjusted capacity, none over the real one
+     - 0
+     - 37,804 cells, die 120.6 x 128.0 um, 62.3% routed
+   * - 007
+     - ``noc_segment``
+     - sign-off
+     - +16.1
+     - 0
+     - +11.0
+     - four gcell edges over the adjusted capacity
+     - 0
+     - 47,961 own cells, die 822.4 x 152.0 um
+
+From run 006 on, slack and hold are the flow's own figures after the stage
+reached, with propagated clocks on its extraction. Run 007 is the first full pass;
+RTL is frozen from it (commit af29e28), and an RTL change from there needs a
+reason from a report, a review or a failing test.

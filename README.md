@@ -7,67 +7,72 @@ links between them. Eight segments stand along the device's I/O rows, joined by
 their west and east links. The block is built in ASAP7 and closes at 1.0 GHz at
 SS, 0.63 V, 100 C, with 76 register-file macros.
 
-![The segment after detailed placement](doc/images/noc_segment_placed.png)
+![The segment after routing](doc/images/noc_segment_routed.png)
 
-*The segment after detailed placement (run 005, drawn by `make pictures`):
-routers 0 and 1, the memory partition and the mirrored routers 2 and 3 in one
-row, with 12 um channels around them. doc/images/noc_router_placed.png shows
-the router partition's macros and cells.*
+*The segment after routing (run 007, drawn by `make pictures`): routers 0 and
+1, the memory partition and the mirrored routers 2 and 3 in one row, with the
+top's logic and wires in the 12 um channels around them.
+doc/images/noc_router_routed.png and doc/images/noc_mem_routed.png show the
+partitions.*
 
-**Not signed off.** The design is at its trial netlist: RTL, testbench and
-constraints are complete, and every level has been placed. Clock trees,
-routing, GDS and the whole sign-off run are the next work. Figures below come
-from commits 6a6dc40 (placement, run 005), 27d26dd (bench, mutants,
-equivalence and early sign-off in CI) and 9c23e14 (coverage), and each names
-its run (runs/).
+**Not signed off.** Every level has been taken from RTL to GDS and through a
+whole `signoff run` (run 007); the sign-off command's misses stand in
+signoff/pending, one row each. RTL is frozen at commit af29e28: from there an RTL
+change needs a reason from a report, a review or a failing test. Figures below
+come from run 007 (partitions built at 86ae834, the top at bbb4eed, which
+differ from af29e28 only in layout scripts), from CI and from the commits that
+each row names.
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| `noc_clk` 1.0 GHz, setup at SS with 5% OCV and 30 ps uncertainty | no worse than -50 ps at placement, 0 at sign-off | router +65.4 ps, memory partition +62.2 ps, top +87.8 ps at detailed placement, clocks ideal | 005 |
-| `fab_clk` 500 MHz, `mc_clk` 800 MHz | as above | router `fab_clk` +266.4 ps, memory partition `mc_clk` +232.5 ps, top +480.5 and +270.1 ps | 005 |
-| Router throughput | at least 3.96 flits per cycle | 3.998 | bench workload, 27d26dd |
-| Idle hop, link or memory input pin to output pin | at most 6 cycles | 5.00 | bench workload, 27d26dd |
-| Port budgets: links 500 ps, fabric 900 ps, memory 500 ps | the SDC's match the limits | early sign-off passes at every level | CI, 27d26dd |
-| Utilization on the routed database | router at least 52%, memory partition at least 54% | 52.0% and 54.0% at the floorplan, 56.4% and 58.4% placed; not routed yet | 005 |
-| Top channels | at most 12 um | 12.0 um; every channel segment fits its wires (busiest 348 of 437 tracks) | 004, 005 |
-| Routing layers | partitions M6, top M7 | set in the flow, held by the floorplan check | 005 |
-| SLVT share | at most 28% at every level | router 2.9%, memory partition 3.5%, top 0.8% (synthesis) | 005 |
-| Cells | router about 22,000, memory partition 18,000, top 13,000 | 37,075, 24,908 and 22,892 (synthesis); about 196,000 for the segment | 001, 005, d24c0fa |
-| Macros | 76 | 76 | 005 |
+| `noc_clk` 1.0 GHz, setup at SS with 5% OCV and 30 ps uncertainty | no negative slack at sign-off | router, memory partition: every mode and corner met at sign-off; top: see signoff/pending. The flow's own figures: router +12.4 ps, memory partition +16.4 ps, top +16.1 ps | 007 |
+| `fab_clk` 500 MHz, `mc_clk` 800 MHz | as above | router `fab_clk` +254 ps, memory partition `mc_clk` +103 ps, top +587 and +43 ps (flow) | 007 |
+| Hold at FF, 5 ps uncertainty | no negative slack | router +10.6 ps, memory partition +8.7 ps, top +11.0 ps (flow); sign-off as for setup | 007 |
+| Router throughput | at least 3.96 flits per cycle | 3.998 | bench workload, af29e28 |
+| Idle hop, link or memory input pin to output pin | at most 6 cycles | 5.00 | bench workload, af29e28 |
+| Utilization on the routed database | router at least 52%, memory partition at least 54% | 58.1% and 62.3% | utilization check, 007 |
+| Top channels | at most 12 um | 11.90 to 12.10 um: the south channels are 12.10 um, a miss (pending) | utilization check, 007 |
+| Routing layers | partitions M6, top M7 | as set; no marker after detailed routing at any level | 007 |
+| SLVT share | at most 28% at every level | 0.00%, 0.03% and 0.00% of cells | SLVT check, 007 |
+| Hold-cell area | under 10% of cell area | router 4.1%, memory partition 3.6%, top 12.2% (a miss) | hold check, 007 |
+| Flat `noc_clk` skew over every register | 100 ps | see below | flat skew check, 007 |
+| Cells | router about 22,000, memory partition 18,000, top 13,000 | 37,075, 24,908 and 22,725 at synthesis; 50,895, 37,804 and 47,961 routed | 001, 007 |
+| Macros | 76 | 76 | 007 |
 | Mutants | 26 of 30 caught, 14 of 20 in control logic | 26 of 30 and 20 of 20 | d24c0fa |
 | Coverage over all bench runs | 90% of lines and of branches at every level | segment 99.7% and 99.6%, router 99.8% and 99.6%, memory partition 99.5% and 99.6% | coverage check, 9c23e14 |
-| Hold at FF (5 ps, 10 ps after the ECO), skew (100 ps), transition (120 and 70 ps, 90 after the ECO), IR drop (3%), idle power (15%), hold buffers (10%) | | not measured: they need clock trees, routing and power analysis | |
+| Scan | every chain shifts, at most 1,000 flops a chain | 13, 26 and 88 chains pass (longest 857, 538 and 903 flops) | scan shift simulation, 007 |
+| Reset | no control output unknown after reset | 14, 14 and 28 control outputs known | four-state reset simulation, 007 |
 
 ## Closed and open
 
 Closed in this state: the specification (doc/interface.rst) and the plan,
 two model-checked protocol models, the full RTL of every level at its real
 size with all 76 macros, the self-checking testbench and its reference model
-(twelve runs, all passing in Verilator and four-state in the simulator),
-constraints for both modes at every level, synthesis, and the layout flow
-through detailed placement at every level, within the placement timing target.
-The router netlist after global placement is proved equivalent to the RTL.
+(twelve runs, all passing in Verilator and four-state in the simulator, with
+coverage in CI), constraints for both modes at every level, and the layout flow
+from synthesis through scan, the clock trees, routing, the ECO stage and the
+finish to a GDS at every level, with the partitions' LEF and a Liberty view for
+each corner written one corner a session. The partitions' outlines are fixed
+(doc/plan.rst, Sizes). The second review's five cases are settled: two were
+fixed in the RTL (crossing restart, retired tags), three held.
 
 Open:
 
-- Sizes: every level is over its planned cell count (router 69%, memory
-  partition 38%, top 76%). The causes are in runs/001: flop stages per VC,
-  16 credits per request VC in flops at the memory partition, and four full AXI
-  register slices and a 32-deep east configuration queue at the top. Nothing
-  was padded or cut. The retired-tag records of the fabric adapter (design
-  review DR-20) add about 1,640 cells to each router, which now synthesizes to
-  37,075 cells against 34,626 before, and its synthesis estimate misses
-  `noc_clk` by 12 ps on the allocation loop. The memory partition's crossing
-  restart (DR-18) came out at 24,908 cells against 25,577.
+- Every miss of the whole sign-off runs, one row each in signoff/pending, with
+  its figure and cause.
+- The top's clock tree: its registers at the die's ends are clocked up to
+  about 300 ps after those near the pin, which drives the top's hold cells to
+  12.2% and the flat skew over the 100 ps target (run 007).
+- The top's south channels measure 12.10 um, because the placer moves each
+  partition 0.096 um up onto its pin tracks.
+- Sizes: every level is over its planned cell count (runs/001). The retired-tag
+  records (design review DR-20) add about 1,640 cells to each router.
 - The three memory-input macros of the router stand upright on its south edge,
   not turned to face the logic, because the power grid could not reach a
-  turned macro's rails (runs/002).
-- Clock trees, routing, GDS, the whole sign-off run at every level, the
-  project's own sign-off scripts (flat timing and skew, utilization, SLVT,
-  hold buffers, idle power, IR at 1.2 mW per macro, shift and four-state
-  simulations), RTL freeze and the outline: not started.
+  turned macro's rails (runs/002). The planned early clock tap of the macros
+  was dropped, because it clocked them later (run 006).
 - The ECO revision: not started.
 
 Known weaknesses, found by the bench's own probes or by reasoning:
@@ -114,8 +119,15 @@ Known weaknesses, found by the bench's own probes or by reasoning:
   the last time-out, and a `noc_rst_n` followed within the drain time by a
   `fab_rst_n` loses the fabric side's records of the tags that the first reset
   cut.
-- The allocation and credit loop of the router closes with under 10 ps of
-  margin in synthesis; placement met it with ideal clocks (run 005).
+- The allocation and credit loop of the router misses its synthesis estimate
+  by 12 ps since the retired-tag records were added; the routed router meets it
+  with 12.4 ps to spare (run 007).
+- The planned early clock tap of the register files is not built (run 006), so
+  their input hold is met with delay cells alone.
+- The top's structure check counts the reserved flit bits as tied and unread
+  ports, listed with that reason; its crossing check takes the partitions'
+  reset pins on trust, since each partition's own run checks what lies behind
+  them.
 
 ## Use
 
@@ -129,10 +141,14 @@ protocol models, the Debian package `rumur`.
 | `make test` | the CI run: lock, design, bench and coverage at every level with mutants at the top, the router through global placement and its equivalence with the RTL, early sign-off of every level, and every level placed for the floorplan check |
 | `make synth-noc_router` (and the other levels) | synthesis at SS |
 | `make place-noc_segment` | every level through detailed placement, partitions first |
+| `make layout-noc_segment` (and the other levels) | every level through the clock tree, routing, the ECO stage and the finish to its GDS, with each partition's LEF and a Liberty view for each corner |
+| `make checks` | the project's own checks on the finished levels: scan shift and reset simulations, flat timing and `noc_clk` skew across the hierarchy, utilization and channels, SLVT share, hold-cell area, idle power and IR drop at 1.2 mW per macro (doc/checks.rst, doc/checks_flat.rst, doc/checks_scan.rst) |
+| `make checks-selftest` | each of those checks on its bad input in tests/cases/, where it must fail |
 | `make model` | the Murphi models of the link and tag protocols (outside CI) |
 | `make function-review` | the review runs of tb/review.mk in the four-state simulator, or with `REVIEW_SIMULATOR=verilator` (outside CI); fails when any run fails |
 | `make function-review-bad` | each check that the review runs added, on its bad input in tests/cases/, where it must fail |
-| `make signoff` | every level from a clean checkout, then `signoff run` (outside CI) |
+| `make signoff` | every level from a clean checkout to GDS, a whole `signoff run` of each, partitions first, then `make checks` (outside CI, about two and a half hours on 15 cores) |
+| `make pictures` | the layout pictures in doc/images from the finished levels |
 
 `build/` may be a link to a scratch disk. Every stage saves its database there
 and reruns only when the content of its inputs changes.
@@ -167,5 +183,8 @@ subject.
 - doc/integration.rst: notes for chip integration
 - doc/design_review.rst: the review findings and what covers each
 - doc/protocol_models.rst: the model-checked protocols and their rules
+- doc/checks.rst, doc/checks_flat.rst and doc/checks_scan.rst: the project's
+  own checks, what each measures and how it was seen to fail
+- signoff/pending: the sign-off command's misses, one row each
 - runs/: the run table and a record of each run that decided something
 - tools/README.rst: the tools, their versions and which step each runs
