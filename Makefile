@@ -162,5 +162,5 @@ signoff: $(addprefix layout-,$(LEVELS))
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) > $(BUILD)/signoff-$$level.log 2>&1 || status=1; \
 	  tail -3 $(BUILD)/signoff-$$level.log; \
 	done; \
-	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory -k checks || status=1; \
 	exit $$status

@@ -163,8 +163,16 @@ foreach {line name} [regexp -inline -all -line {^\s+(\S+/\S+)$} $annotation] {
     lappend bare $name
   }
 }
-if {$excused + [llength $bare] != $unannotated_count} {
-  flat_error "parsed [expr {$excused + [llength $bare]}] of $unannotated_count unannotated drivers"
+# The report lists at most 1,000 drivers. Past that the rest go unchecked, which
+# fails the check unless FLAT_UNCHECKED_DRIVERS_OK=1 asks for figures anyway.
+set parsed [expr {$excused + [llength $bare]}]
+if {$parsed != $unannotated_count} {
+  if {$parsed == 1000 && $unannotated_count > 1000 && [info exists ::env(FLAT_UNCHECKED_DRIVERS_OK)]
+      && $::env(FLAT_UNCHECKED_DRIVERS_OK)} {
+    puts "FLAT-WARNING: the annotation report lists 1000 of $unannotated_count unannotated drivers; [expr {$unannotated_count - 1000}] were not checked"
+  } else {
+    flat_error "parsed $parsed of $unannotated_count unannotated drivers"
+  }
 }
 if {[llength $bare]} {
   flat_error "[llength $bare] driven nets have no parasitics, first [lindex $bare 0]"
