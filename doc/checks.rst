@@ -194,6 +194,54 @@ Bad inputs
 ``make checks-layout-selftest`` fails when a check passes its bad input, or fails
 it for want of an input instead of by its figure.
 
+Results on the routed layouts
+-----------------------------
+
+Run 007 is the first run on routed layouts, with the parasitics that the
+sign-off command extracted and the activity of the workload's steady window and
+of the idle run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``noc_router``
+     - ``noc_mem``
+     - ``noc_segment``
+   * - Utilization or channel width
+     - 58.09%, pass
+     - 62.25%, pass
+     - 12.10 um, fail
+   * - SLVT share
+     - 0.00%, pass
+     - 0.03%, pass
+     - 0.00%, pass
+   * - Hold cell area
+     - 4.08%, pass
+     - 3.62%, pass
+     - 12.17%, fail
+   * - Idle power
+     - 14.13% (router 1), pass
+     - 22.55%, fail
+     - 25.23% (whole segment), fail
+   * - IR drop at 1.2 mW per macro
+     - 1.93%, fail (sign-off: 1.63%)
+     - 2.26%, fail (sign-off: 1.36%)
+     - 3.24%, fail
+
+The top's south channels are 12.096 um, because the placer moves each partition
+0.096 um up onto its pin tracks. Its hold cells were added against the tree builder's
+estimate of the top's tree (239 to 555 ps), which routing did not bear out.
+The memory partition's workload power is only 8.78 mW, since the workload streams
+through router 1 and loads the memory partition lightly, and at idle it still
+draws 1.98 mW, 1.13 mW of it in registers on the free-running clocks and 0.78 mW
+in the clock tree. The whole segment idles at 25.2% of its workload power,
+with the top's own cells at 55% (2,055 flops on the free-running clocks) and
+routers 0, 2 and 3, which the workload does not load fully, at about 27%. The
+router's drop is at its west edge, where the grid of M5
+and M6 straps at 10.8 um is too sparse for the outer link macros; the sign-off
+command read 1.63% there at its own workload power.
+
 Results before routing
 ----------------------
 

@@ -157,6 +157,45 @@ All ten fail as they must. The self-test takes about 40 s. A SPEF that names a
 net that the netlist lacks was also seen to fail, but it has no case here,
 because no SPEF is kept in the repository.
 
+Results on run 007
+------------------
+
+Run 007 gives the first final netlists and extracted parasitics of every level,
+from the sign-off command's whole runs. The annotation report lists 1,000 of the
+1,022 drivers without parasitics and the check stops on that, so its figures
+were taken with ``FLAT_UNCHECKED_DRIVERS_OK=1`` and 22 drivers unchecked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Result
+   * - func, SS setup
+     - WNS -36.96 ps, TNS -86.85 ps, 6 endpoints
+     - fail
+   * - func, FF hold
+     - WNS +9.13 ps
+     - pass
+   * - shift, SS setup
+     - WNS +5,213 ps
+     - pass
+   * - shift, FF hold
+     - WNS +9.13 ps
+     - pass
+   * - ``noc_clk`` skew, SS
+     - 74.7 ps over 44,081 registers (451.3 to 526.0 ps)
+     - pass
+   * - ``noc_clk`` skew, FF
+     - 40.3 ps (266.1 to 306.4 ps)
+     - pass
+
+The six setup misses run from ``mc_wdata_ready`` to the memory partition's
+write-buffer read enables: the top put an input buffer and two delay cells
+(156 ps) in front of the partition's pin, which neither the top's 500 ps port
+budget nor the partition's 570 ps allows for. The 56 register-file clock pins lie
+between 477.6 and 491.7 ps at SS, against the registers' mean of 486.8 ps.
+
 Results on run 005
 ------------------
 

@@ -92,7 +92,13 @@ stops early is a failure.
 Results
 -------
 
-The stitched layouts of run 005 were checked, with netlists written from their
+On the final netlists of run 007 both simulations pass at every level: the
+router's 13 chains (700 to 857 flops), the memory partition's 26 (403 to 538)
+and the segment's 88 with the partitions linked in (403 to 903, 60,586 flops),
+and 14, 14 and 28 control outputs known for 400 ``noc_clk`` cycles after reset.
+The final netlists keep their taps, which the models give as empty modules.
+
+Before that, the stitched layouts of run 005 were checked, with netlists written from their
 detailed placement. Both simulations pass at every level. Times are those of
 each level's make target on three threads, tracing and simulation included.
 ``make checks-scan`` took 61 s for all six, and writing the three netlists 4 s.

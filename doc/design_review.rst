@@ -85,7 +85,7 @@ simulator and in Verilator.
      - serious
      - Partition input ports carry a hold budget; boundary registers of
        neighbours held within about 30 ps.
-     - hold-cell area (run 007): router 4.1% and memory partition 3.6% of cell area, under 10%. The top's 12.2% misses: its tree reaches the registers at the die's ends up to about 300 ps after the partitions' pins, and 6,000 of its 10,500 hold cells follow its own input ports
+     - hold-cell area (run 007): router 4.1% and memory partition 3.6% of cell area, under 10%. The top's 12.2% misses: hold repair at its tree stage padded against the tree builder's estimate of 239 to 555 ps, where the routed tree spreads the segment's registers over 75 ps (flat check), and 6,000 of its 10,528 hold cells follow its own input ports
    * - DR-10
      - Read as a ceiling, 52% utilization left the routed base and the ECO no
        room to grow.

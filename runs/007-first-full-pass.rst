@@ -71,11 +71,78 @@ Clock trees
      - 239 to 555, partitions' pins included
      - 126
 
-The partitions' trees are balanced to about 9 ps at the tree builder's estimate. The top's is not: the
-registers at the die's ends are clocked up to about 300 ps after those near the
-pin, and the top's hold cells follow from it (6,000 of the 10,528 stand behind its
-own input ports, whose hold budget counts from the mean arrival). Two fixes were
-tried on the top and not kept (run 006). What was kept keeps the leaf buffers
-inside the fences of their registers, which took the register clock slew at the
-east ingress from 190 to under 70 ps and the spread by the timer from 195 to
-126 ps.
+The partitions' trees are balanced to about 9 ps at the tree builder's estimate.
+The top's looked far worse at that stage, with latencies from 239 to 555 ps, and
+hold repair at the tree added 5,528 cells against that estimate, 6,000 of the
+10,528 hold cells in all following the top's own input ports. On the routed and
+extracted design the flat check finds every ``noc_clk`` register of the segment
+within 74.7 ps at SS (451.3 to 526.0 ps) and 40.3 ps at FF, the top's own
+registers within 75 ps, and the register files' clock pins within a few ps of the
+registers' mean. So the tree stage's estimate, not the tree, drove the top's
+hold cells. What was kept of the top's tree fixes keeps the leaf buffers inside
+the fences of their registers, which took the clock slew at the east ingress from
+190 to under 70 ps.
+
+Flat timing across the hierarchy
+--------------------------------
+
+.. code-block:: text
+
+   flat timing func SS setup: WNS -36.96 ps, TNS -86.85 ps, 6 failing endpoints
+   flat timing func FF hold: WNS 9.13 ps, TNS 0.00 ps, 0 failing endpoints
+   flat timing shift SS setup: WNS 5213.04 ps
+   flat timing shift FF hold: WNS 9.13 ps
+   flat skew noc_clk SS: spread 74.7 ps over 44081 registers
+   flat skew noc_clk FF: spread 40.3 ps over 44081 registers
+
+The six setup misses all start at ``mc_wdata_ready`` and end at the memory
+partition's write-buffer read enables. The top's input buffer and two delay cells
+(156 ps) stand in front of the partition's pin, so the 500 ps port budget of the
+top and the partition's own 570 ps for ``mc_`` inputs do not add up once hold
+cells land in the top's channel. The annotation report lists 1,000 of the 1,022
+drivers without parasitics, so 22 went unchecked in this run (the check was run
+with ``FLAT_UNCHECKED_DRIVERS_OK=1``, and fails without it).
+
+Sign-off
+--------
+
+Each level was signed off whole, one at a time (excerpts in runs/excerpts/).
+The pending rows were written after the runs that found their misses, so the
+partitions' verdicts read FAIL where they would read OPEN with the rows in place,
+and the top's check of its levels fails for that reason.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Passed
+     - Missed
+     - Time
+   * - ``noc_router``
+     - FAIL
+     - 25
+     - ir (VDD drop 1.63% against 1.5%), mutants (19 of 30 in its own draw)
+     - 54 min
+   * - ``noc_mem``
+     - FAIL
+     - 25
+     - mutants (23 of 30), sdc (the two ``mc_clk`` scan chains' ports carry
+       0.57 ns against 0.6 ns)
+     - 41 min
+   * - ``noc_segment``
+     - TOP_VERDICT
+     - TOP_PASSED
+     - TOP_MISSED
+     - TOP_TIME
+
+Timing passes at both partitions in every mode at every corner (36 items each),
+as do the clock checks (16 items), LVS, DRC, the gate simulations from three
+random starts and from all ones (24 items), equivalence with the synthesized
+netlist and with the RTL, and the crossings. The partitions' own mutant draws
+differ from the segment's, which the bench catches at 26 of 30, and their
+survivors sit in paths that the twelve runs reach but whose results no check
+compares closely enough; they get better tests next.
+
+The project's own checks on these layouts are in doc/checks.rst,
+doc/checks_flat.rst and doc/checks_scan.rst.

@@ -1,4 +1,22 @@
 name,figure,value
+noc_mem,bench_fabric_injection_cycles,15.2
+noc_mem,bench_idle_hop_cycles,5
+noc_mem,bench_router_flits_per_cycle,3.998
+noc_mem,bench_workload_from_ns,1483.5
+noc_mem,bench_workload_to_ns,3483.5
+noc_mem,cell_area_um2,7303.21
+noc_mem,core_area_um2,14867.9
+noc_mem,die_area_um2,15434.5
+noc_mem,excepted_endpoints,2204
+noc_mem,exceptions,20
+noc_mem,hold_slack_ns,0.00846
+noc_mem,max_delays_ns,12.25
+noc_mem,period_ns,1
+noc_mem,power_mw,28.9333
+noc_mem,setup_slack_ns,0.021608
+noc_mem,synth_cells,24908
+noc_mem,timed_endpoints,58120
+noc_mem,wire_length_um,327060
 noc_router,bench_fabric_injection_cycles,15.2
 noc_router,bench_idle_hop_cycles,5
 noc_router,bench_router_flits_per_cycle,3.998

@@ -37,7 +37,10 @@ each row names.
 | Routing layers | partitions M6, top M7 | as set; no marker after detailed routing at any level | 007 |
 | SLVT share | at most 28% at every level | 0.00%, 0.03% and 0.00% of cells | SLVT check, 007 |
 | Hold-cell area | under 10% of cell area | router 4.1%, memory partition 3.6%, top 12.2% (a miss) | hold check, 007 |
-| Flat `noc_clk` skew over every register | 100 ps | see below | flat skew check, 007 |
+| Flat `noc_clk` skew over every register | 100 ps | 74.7 ps at SS and 40.3 ps at FF over 44,081 registers; the 56 register-file clock pins within 2 ps of the registers' mean | flat skew check, 007 |
+| Flat timing of the whole segment, SS setup and FF hold, both modes | no negative slack | setup -37.0 ps at 6 endpoints (`mc_wdata_ready` to the memory partition's write buffers, behind the top's hold cells), hold +9.1 ps; shift mode met | flat timing check, 007 |
+| Idle against full-load standard-cell power | at most 15% | router 14.1% (router 1), memory partition 22.6%, segment 25.2% | idle power check, 007 |
+| IR drop | 1.5% at each level | sign-off: router 1.63% (a miss), memory partition 1.36%, top TOP_SO_IR; at exactly 1.2 mW per macro: 1.93%, 2.26% and 3.24% | sign-off and IR check, 007 |
 | Cells | router about 22,000, memory partition 18,000, top 13,000 | 37,075, 24,908 and 22,725 at synthesis; 50,895, 37,804 and 47,961 routed | 001, 007 |
 | Macros | 76 | 76 | 007 |
 | Mutants | 26 of 30 caught, 14 of 20 in control logic | 26 of 30 and 20 of 20 | d24c0fa |
@@ -62,9 +65,12 @@ Open:
 
 - Every miss of the whole sign-off runs, one row each in signoff/pending, with
   its figure and cause.
-- The top's clock tree: its registers at the die's ends are clocked up to
-  about 300 ps after those near the pin, which drives the top's hold cells to
-  12.2% and the flat skew over the 100 ps target (run 007).
+- The top's hold cells: 12.2% of its cell area, against 10%. The tree stage
+  repaired hold against the tree builder's estimate of the top's tree, which
+  spread its registers over 239 to 555 ps, while the routed tree spreads them
+  over 451 to 526 ps (flat, SS). The 5,528 hold cells of that stage have not yet
+  been checked against the routed tree, which an ECO that takes out cells with
+  hold to spare would do.
 - The top's south channels measure 12.10 um, because the placer moves each
   partition 0.096 um up onto its pin tracks.
 - Sizes: every level is over its planned cell count (runs/001). The retired-tag
