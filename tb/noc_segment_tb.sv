@@ -607,6 +607,7 @@ module noc_segment_tb;
       "idle": test_idle();
       default: run_review_test(test_name);
     endcase
+    run_memory_cases(test_name);
     finish_run();
   end
 
@@ -1798,6 +1799,7 @@ module noc_segment_tb;
   endtask
 
   `include "tb/noc_segment_tb_corners.svh"
+  `include "tb/noc_segment_tb_mem_cases.svh"
 `include "tb/noc_review_tests.svh"
   // Included by its path from the repository root, where every run of the bench is built
 `include "tb/noc_segment_idle.svh"
