@@ -85,6 +85,21 @@ Known weaknesses, found by the bench's own probes or by reasoning:
   the memory partition drops at once. The reset value of a fabric port's drain
   step counter only moves its first drain step within one step, which no run
   can tell.
+- In the memory partition's own draw, one mutant of 30 and four of 20 in control
+  logic survive, and none shows at the segment's pins. Two change only how long
+  the crossing restart takes, which the specification leaves open: the
+  `mc_clk` side leaving its clear step on the other side's stop instead of its
+  clear, and a dwell of one cycle instead of three. The dwell guards against a
+  synchronizer that resolves the two state bits in different cycles, which the
+  simulator's synchronizers never do. The extra credit that the receiver from
+  router 3 returns after a reset reaches the router while the receiver's `up`
+  is still low, so the router ignores it, and the receiver sees no flush
+  outside reset because the router and the partition both take `noc_rst_n`.
+  For the same reason the receiver from router 1 flushing for as long as the
+  router's `up` is low, instead of once, acts only while both start up, when
+  nothing can arrive. The write buffer's term in the merge's busy flag is
+  covered by the transaction table's, which is high whenever a write line is
+  stored.
 - The bench measures the idle hop from link input to link output only. The
   memory input's hop can't be told apart from the memory partition's latency at
   the pins.
@@ -159,19 +174,20 @@ The testbench (tb/) drives the segment from two neighbour segments, four AXI
 masters and a DDR controller model, and checks every response, command and
 pass-through packet against the reference model (model/). The sign-off command
 allows twelve runs, so the directed corner cases in
-tb/noc_segment_tb_corners.svh run at the end of the run that shares their
+tb/noc_segment_tb_corners.svh and the memory partition's cases in
+tb/noc_segment_tb_mem_cases.svh run at the end of the run that shares their
 subject.
 
 | Run | What it drives |
 |---|---|
 | `workload` | the idle hop both ways, fabric injection latency, and four conflict-free streams through router 1 for the throughput figure |
-| `resets` | each reset alone in mid-traffic with accesses in the first cycle after, two resets close together, `mc_rst_n` while a write is collected, and the shortest `fab_rst_n` |
-| `link_reset` | a neighbour reset in mid-packet on each edge, traffic in the first cycle after, and the full VC depth after the credit reload |
+| `resets` | each reset alone in mid-traffic with accesses in the first cycle after, two resets close together, `mc_rst_n` while a write is collected, the shortest `fab_rst_n`, and a write whose data the controller has not taken across `noc_rst_n`, which must hold back new commands |
+| `link_reset` | a neighbour reset in mid-packet on each edge, traffic in the first cycle after, the full VC depth after the credit reload, and the memory port to router 0 fenced over requests, over responses before they start and inside responses, with its credits checked both ways |
 | `fences` | fences on link, fabric and memory ports under streams, the credit time-out, fences inside fabric write and memory response packets, and a memory port fenced over a full buffer with its credits compared before and after |
 | `config` | writes from reset with the clock gates off and inside a stream, region order, both edges in one cycle, every route entry, and east writes queued across a neighbour reset |
 | `ordering` | 4 KB bursts, same-ID order, RREADY and BREADY held low, round robin at a contended output and at the memory merge, a congested VC, and BREADY held behind multi-line writes |
-| `remap` | an address map change under traffic, then a fabric reset |
-| `errors` | DECERR and unsupported bursts, controller errors, poisoned, stray, cut and malformed packets, FAB_TIMEOUT, and stray acknowledgements ahead of DECERR answers |
+| `remap` | an address map change under traffic, then a fabric reset, and 32 reads outstanding at the controller twice |
+| `errors` | DECERR and unsupported bursts, controller errors, poisoned, stray, cut and malformed packets, FAB_TIMEOUT, stray acknowledgements ahead of DECERR answers, and responses cut at the memory port to router 1 with router 3's response credits compared before and after |
 | `protocol` | the counterexamples of the two protocol models |
 | `random`, seeds 1 to 3 | mixed traffic from every source, and a controller tag withheld past FAB_TIMEOUT |
 
