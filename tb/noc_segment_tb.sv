@@ -596,6 +596,7 @@ module noc_segment_tb;
       "ordering": begin
         test_ordering();
         ordering_corners();
+        hold_corners();
       end
       "remap": test_remap();
       "errors": begin
@@ -1798,6 +1799,7 @@ module noc_segment_tb;
   endtask
 
   `include "tb/noc_segment_tb_corners.svh"
+  `include "tb/noc_segment_tb_holds.svh"
 `include "tb/noc_review_tests.svh"
   // Included by its path from the repository root, where every run of the bench is built
 `include "tb/noc_segment_idle.svh"
