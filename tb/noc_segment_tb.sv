@@ -604,7 +604,10 @@ module noc_segment_tb;
         errors_corners();
       end
       "random": test_random();
-      "protocol": test_protocol();
+      "protocol": begin
+        test_protocol();
+        channel_corners();
+      end
       "idle": test_idle();
       default: run_review_test(test_name);
     endcase

@@ -36,9 +36,11 @@
     end
     west_agent.response_delay_min = 4;
     west_agent.response_delay_max = 30;
+  endtask
 
-    // Reads go on while a write burst's data is withheld, because the read and write channels
-    // are ordered apart. One read runs first, so that the write meets the port just after a read.
+  // Reads go on while a write burst's data is withheld, because the read and write channels
+  // are ordered apart. One read runs first, so that the write meets the port just after a read.
+  task automatic channel_corners();
     fab_agent[1].w_stop_beat = 0;
     for (int n = 0; n < 3; n++) begin
       longint beats_before = fab_agent[1].r_beats;
