@@ -172,6 +172,15 @@ DRC the markers left after detailed routing, for the runs that reached them.
      - four gcell edges over the adjusted capacity
      - 0
      - 47,961 own cells, die 822.4 x 152.0 um
+   * - 008
+     - ``noc_router``
+     - mutants, bench and coverage on RTL
+     -
+     -
+     -
+     -
+     -
+     - 22 of 30 mutants caught (19 before), 17 of 20 in control logic
 
 From run 006 on, slack and hold are the flow's own figures after the stage
 reached, with propagated clocks on its extraction. Run 007 is the first full pass;
