@@ -596,6 +596,7 @@ module noc_segment_tb;
       "ordering": begin
         test_ordering();
         ordering_corners();
+        hold_corners();
       end
       "remap": test_remap();
       "errors": begin
@@ -603,7 +604,10 @@ module noc_segment_tb;
         errors_corners();
       end
       "random": test_random();
-      "protocol": test_protocol();
+      "protocol": begin
+        test_protocol();
+        channel_corners();
+      end
       "idle": test_idle();
       default: run_review_test(test_name);
     endcase
@@ -1800,6 +1804,7 @@ module noc_segment_tb;
 
   `include "tb/noc_segment_tb_corners.svh"
   `include "tb/noc_segment_tb_mem_cases.svh"
+  `include "tb/noc_segment_tb_holds.svh"
 `include "tb/noc_review_tests.svh"
   // Included by its path from the repository root, where every run of the bench is built
 `include "tb/noc_segment_idle.svh"
