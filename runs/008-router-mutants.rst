@@ -112,3 +112,10 @@ What was not run
 
 Only the function checks were run (mutants, design, bench and coverage), not the
 gate-level simulation of the new checks or a whole sign-off.
+
+The memory partition's own draw was taken through the same steps at the same
+time: the bench caught 23 of 30 at run 007 and catches 29 of 30 with the cases of
+tb/noc_segment_tb_mem_cases.svh (16 of 20 in control logic, unchanged). Its five
+survivors left restart the crossing a few ns sooner or later, send a credit that
+a router ignores while its ``up`` is low, or keep a clock gate open, none of which
+the specification defines at the pins.
