@@ -125,13 +125,13 @@ simulator and in Verilator.
        about 8% of full load.
      - minor
      - Root gates per router port, merge path and ``mc_clk`` side.
-     - idle power: open
+     - idle power (run 007): router 14.1% passes; memory partition 22.6% and segment 25.2% miss, with the memory partition's free-running registers and tree at 1.9 mW and its workload power only 8.8 mW
    * - DR-17
      - 1.2 mW per macro differs from the kit's fake Liberty.
      - minor
      - The project reports its own IR figure at exactly 1.2 mW per macro beside
        the sign-off figure.
-     - IR drop at each partition: open
+     - IR drop at exactly 1.2 mW per macro (run 007): router 1.93%, memory partition 2.26%, segment 3.24%, against 1.5%; the sign-off figures beside them are 1.63%, 1.36% and 5.50%
    * - DR-18
      - Resetting one side of the memory partition's command crossing moved its
        write pointer from 5 to 0 while the ``mc_clk`` side still read it. The

@@ -16,8 +16,11 @@ doc/images/noc_router_routed.png and doc/images/noc_mem_routed.png show the
 partitions.*
 
 **Not signed off.** Every level has been taken from RTL to GDS and through a
-whole `signoff run` (run 007); the sign-off command's misses stand in
-signoff/pending, one row each. RTL is frozen at commit af29e28: from there an RTL
+whole `signoff run` (run 007). The router and the memory partition each pass 25
+checks and miss two; the top's verdict and misses are in runs/007. Every miss
+stands in signoff/pending, one row each, written after the run that found it,
+so the three verdicts read FAIL where they would read OPEN with the rows in
+place. RTL is frozen at commit af29e28: from there an RTL
 change needs a reason from a report, a review or a failing test. Figures below
 come from run 007 (partitions built at 86ae834, the top at bbb4eed, which
 differ from af29e28 only in layout scripts), from CI and from the commits that
@@ -40,7 +43,7 @@ each row names.
 | Flat `noc_clk` skew over every register | 100 ps | 74.7 ps at SS and 40.3 ps at FF over 44,081 registers; the 56 register-file clock pins within 2 ps of the registers' mean | flat skew check, 007 |
 | Flat timing of the whole segment, SS setup and FF hold, both modes | no negative slack | setup -37.0 ps at 6 endpoints (`mc_wdata_ready` to the memory partition's write buffers, behind the top's hold cells), hold +9.1 ps; shift mode met | flat timing check, 007 |
 | Idle against full-load standard-cell power | at most 15% | router 14.1% (router 1), memory partition 22.6%, segment 25.2% | idle power check, 007 |
-| IR drop | 1.5% at each level | sign-off: router 1.63% (a miss), memory partition 1.36%, top TOP_SO_IR; at exactly 1.2 mW per macro: 1.93%, 2.26% and 3.24% | sign-off and IR check, 007 |
+| IR drop | 1.5% at each level | sign-off: router 1.63% (a miss), memory partition 1.36%, top 5.50% (a miss: fed only at its edge pins); at exactly 1.2 mW per macro: 1.93%, 2.26% and 3.24% | sign-off and IR check, 007 |
 | Cells | router about 22,000, memory partition 18,000, top 13,000 | 37,075, 24,908 and 22,725 at synthesis; 50,895, 37,804 and 47,961 routed | 001, 007 |
 | Macros | 76 | 76 | 007 |
 | Mutants | 26 of 30 caught, 14 of 20 in control logic | 26 of 30 and 20 of 20 | d24c0fa |
@@ -71,6 +74,23 @@ Open:
   over 451 to 526 ps (flat, SS). The 5,528 hold cells of that stage have not yet
   been checked against the routed tree, which an ECO that takes out cells with
   hold to spare would do.
+- Flat setup misses by 37 ps at six endpoints, from `mc_wdata_ready` through
+  the top's input buffer and two of its hold cells (156 ps) into the memory
+  partition's write buffers. The port budgets of the two levels leave no room
+  for hold cells in the top's channel.
+- IR drop: the sign-off command feeds the top only at its 76 edge pins and reads
+  5.5%; the plan's feed points over the M7 straps are not in the configuration
+  yet. At exactly 1.2 mW per macro the project's own figure misses at every
+  level (1.93%, 2.26% and 3.24%), and the router misses at sign-off too (1.63%),
+  at its west edge.
+- Idle power: the memory partition idles at 22.6% and the segment at 25.2% of
+  the workload's power, against 15%. The workload loads the memory partition
+  lightly (8.8 mW), and its free-running registers and tree draw 1.9 mW at idle.
+- One top-level net breaks the 120 ps slew limit at sign-off (222 ps at SS), and
+  the port `fab0_wvalid` has no buffer.
+- The partitions' own mutant draws: the router's bench catches 22 of 30 (at
+  least 26), with the eight survivors left judged unobservable at the pins
+  (runs/008); the memory partition's catches 29 of 30 since run 007.
 - The top's south channels measure 12.10 um, because the placer moves each
   partition 0.096 um up onto its pin tracks.
 - Sizes: every level is over its planned cell count (runs/001). The retired-tag
