@@ -107,6 +107,9 @@ Sign-off
 --------
 
 Each level was signed off whole, one at a time (excerpts in runs/excerpts/).
+The top's run was stopped in its DRC, which checks the merged GDS in 266 windows
+at about eight windows every five minutes and would have needed over three
+hours; every other check of the top had reported.
 The pending rows were written after the runs that found their misses, so the
 partitions' verdicts read FAIL where they would read OPEN with the rows in place,
 and the top's check of its levels fails for that reason.
@@ -131,10 +134,12 @@ and the top's check of its levels fails for that reason.
        0.57 ns against 0.6 ns)
      - 41 min
    * - ``noc_segment``
-     - TOP_VERDICT
-     - TOP_PASSED
-     - TOP_MISSED
-     - TOP_TIME
+     - stopped in drc
+     - 24
+     - electrical (one net's slew, one port without a buffer), ir (5.50% and
+       5.13%, fed only at the edge pins), drc (25,225 markers in the 29 of 266
+       windows checked); levels, goals and record not reached
+     - 58 min, stopped
 
 Timing passes at both partitions in every mode at every corner (36 items each),
 as do the clock checks (16 items), LVS, DRC, the gate simulations from three

@@ -17,7 +17,8 @@ partitions.*
 
 **Not signed off.** Every level has been taken from RTL to GDS and through a
 whole `signoff run` (run 007). The router and the memory partition each pass 25
-checks and miss two; the top's verdict and misses are in runs/007. Every miss
+checks and miss two; the top passes 24, misses three and was stopped in its
+DRC (runs/007). Every miss
 stands in signoff/pending, one row each, written after the run that found it,
 so the three verdicts read FAIL where they would read OPEN with the rows in
 place. RTL is frozen at commit af29e28: from there an RTL
@@ -86,6 +87,9 @@ Open:
 - Idle power: the memory partition idles at 22.6% and the segment at 25.2% of
   the workload's power, against 15%. The workload loads the memory partition
   lightly (8.8 mW), and its free-running registers and tree draw 1.9 mW at idle.
+- The top's DRC: its whole run was stopped in the DRC after 58 minutes, with 29
+  of 266 windows checked and 25,225 markers in them (most V5.M6.AUX.2, the via
+  between M5 and M6), while both partitions' decks are clean. Not yet diagnosed.
 - One top-level net breaks the 120 ps slew limit at sign-off (222 ps at SS), and
   the port `fab0_wvalid` has no buffer.
 - The partitions' own mutant draws: the router's bench catches 22 of 30 (at
