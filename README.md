@@ -24,7 +24,8 @@ so the three verdicts read FAIL where they would read OPEN with the rows in
 place. RTL is frozen at commit af29e28: from there an RTL
 change needs a reason from a report, a review or a failing test. Figures below
 come from run 007 (partitions built at 86ae834, the top at bbb4eed, which
-differ from af29e28 only in layout scripts), from CI and from the commits that
+differ from af29e28 only in layout scripts), from CI (`make test`, 11 of 11
+steps in 15.4 minutes on a clean clone of 8a6d39e) and from the commits that
 each row names.
 
 ## Targets
@@ -192,7 +193,7 @@ protocol models, the Debian package `rumur`.
 | `make model` | the Murphi models of the link and tag protocols (outside CI) |
 | `make function-review` | the review runs of tb/review.mk in the four-state simulator, or with `REVIEW_SIMULATOR=verilator` (outside CI); fails when any run fails |
 | `make function-review-bad` | each check that the review runs added, on its bad input in tests/cases/, where it must fail |
-| `make signoff` | every level from a clean checkout to GDS, a whole `signoff run` of each, partitions first, then `make checks` (outside CI, about two and a half hours on 15 cores) |
+| `make signoff` | every level from a clean checkout to GDS, a whole `signoff run` of each, partitions first, then `make checks` (outside CI; the three runs took 54, 41 and over 60 minutes, and the top's DRC alone would take over three hours) |
 | `make pictures` | the layout pictures in doc/images from the finished levels |
 
 `build/` may be a link to a scratch disk. Every stage saves its database there
