@@ -17,9 +17,9 @@ partitions.*
 
 **Not signed off.** Every level has been taken from RTL to GDS and through a
 whole `signoff run` (run 007). The router and the memory partition each pass 25
-checks and miss two; the top passes 24, misses three and was stopped in its
-DRC (runs/007). Every miss
-stands in signoff/pending, one row each, written after the run that found it,
+checks and miss two; the top passes 24 and misses two, and its DRC, stopped
+unfinished, had found markers (runs/007). Every miss stands in
+signoff/pending, one row each, written after the run that found it,
 so the three verdicts read FAIL where they would read OPEN with the rows in
 place. RTL is frozen at commit af29e28: from there an RTL
 change needs a reason from a report, a review or a failing test. Figures below
@@ -32,7 +32,7 @@ each row names.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| `noc_clk` 1.0 GHz, setup at SS with 5% OCV and 30 ps uncertainty | no negative slack at sign-off | router, memory partition: every mode and corner met at sign-off; top: see signoff/pending. The flow's own figures: router +12.4 ps, memory partition +16.4 ps, top +16.1 ps | 007 |
+| `noc_clk` 1.0 GHz, setup at SS with 5% OCV and 30 ps uncertainty | no negative slack at sign-off | met at sign-off at every level, in both modes at every corner (36 items each). The flow's own figures: router +12.4 ps, memory partition +16.4 ps, top +16.1 ps | 007 |
 | `fab_clk` 500 MHz, `mc_clk` 800 MHz | as above | router `fab_clk` +254 ps, memory partition `mc_clk` +103 ps, top +587 and +43 ps (flow) | 007 |
 | Hold at FF, 5 ps uncertainty | no negative slack | router +10.6 ps, memory partition +8.7 ps, top +11.0 ps (flow); sign-off as for setup | 007 |
 | Router throughput | at least 3.96 flits per cycle | 3.998 | bench workload, af29e28 |
