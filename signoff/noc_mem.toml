@@ -21,9 +21,11 @@ sdc = ["constraints/noc_mem.func.sdc"]
 name = "shift"
 sdc = ["constraints/noc_mem.shift.sdc"]
 
-# Port budgets derived from the top's (NoC segment plan, section Constraints and port budgets)
+# Port budgets derived from the top's (NoC segment plan, section Constraints and port budgets).
+# The two mc_clk scan chains' ports run on mc_clk and cross the same south channel
+# as the controller port, so they carry its budget (scan_in and scan_out 24 and 25).
 [[timing.port]]
-name = ["mc_*"]
+name = ["mc_*", "scan_in[24]", "scan_in[25]", "scan_out[24]", "scan_out[25]"]
 modes = ["func"]
 input_ns = [-0.05, 0.57]
 output_ns = [0.0, 0.57]
