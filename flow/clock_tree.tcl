@@ -115,7 +115,7 @@ if {[llength $macro_inputs] > 0} {
 repair_design
 repair_timing -setup -setup_margin [dict get $settings setup_margin]
 set before [cell_names]
-repair_timing -hold -hold_margin [dict get $settings hold_margin] -max_buffer_percent 20 -warn_on_max_buffer_count
+repair_hold -hold_margin [dict get $settings hold_margin] -max_buffer_percent 20 -warn_on_max_buffer_count
 puts "hold: [write_new_cells $before $out/clock_tree.hold_cells.txt] cells added"
 
 join_fences

@@ -12,7 +12,9 @@ detailed_route -output_drc $out/detail_route.drc.rpt \
 # setup and hold together, so its delay cells count as hold cells and the rest
 # are listed apart.
 set before [cell_names]
+hold_cells_free 1
 flow_hook routed_repair $settings $platform
+hold_cells_free 0
 puts "route: [write_new_cells $before $out/detail_route.repair_cells.txt] cells added by repair"
 set handle [open $out/detail_route.hold_cells.txt w]
 set delay_cells 0

@@ -33,7 +33,7 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 set before [cell_names]
 repair_design
-repair_timing -hold -hold_margin [dict get $settings eco_hold_margin] -max_buffer_percent 20 -warn_on_max_buffer_count
+repair_hold -hold_margin [dict get $settings eco_hold_margin] -max_buffer_percent 20 -warn_on_max_buffer_count
 repair_timing -setup -setup_margin 0
 puts "hold: [write_new_cells $before $out/eco.hold_cells.txt] cells added"
 join_fences

@@ -18,7 +18,12 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin [dict get $settings setup_margin]
 set before [cell_names]
-repair_timing -hold -hold_margin [dict get $settings hold_margin] -max_buffer_percent 20 -warn_on_max_buffer_count
+# The hold margin here may differ from the tree stage's: at the top the routing
+# estimate read hold tighter than extraction did (route_hold_margin; "none" leaves hold to the routed stages)
+set route_hold_margin [expr {[dict exists $settings route_hold_margin] ? [dict get $settings route_hold_margin] : [dict get $settings hold_margin]}]
+if {$route_hold_margin ne "none"} {
+  repair_hold -hold_margin $route_hold_margin -max_buffer_percent 20 -warn_on_max_buffer_count
+}
 puts "hold: [write_new_cells $before $out/global_route.hold_cells.txt] cells added"
 join_fences
 detailed_placement

@@ -75,7 +75,25 @@ if {$unmatched > 0} {
 source $platform/setRC.tcl
 set_dont_use [dict get $settings dont_use]
 # Delay cells serve hold repair alone, behind the tree
-if {[dict exists $settings hold_cells] && ($::env(STAGE) in $stages_after_tree || $::env(STAGE) eq "clock_tree")} {
+# With hold_cells_apart they are free only while hold is repaired: the slew and
+# setup repairs otherwise take a weak delay cell for a buffer on a long wire.
+set hold_cells_apart [expr {[dict exists $settings hold_cells_apart] && [dict get $settings hold_cells_apart]}]
+proc hold_cells_free {free} {
+  global settings hold_cells_apart
+  if {$hold_cells_apart} {
+    if {$free} {
+      unset_dont_use [dict get $settings hold_cells]
+    } else {
+      set_dont_use [dict get $settings hold_cells]
+    }
+  }
+}
+proc repair_hold {args} {
+  hold_cells_free 1
+  repair_timing -hold {*}$args
+  hold_cells_free 0
+}
+if {[dict exists $settings hold_cells] && ($::env(STAGE) in $stages_after_tree || $::env(STAGE) eq "clock_tree") && !$hold_cells_apart} {
   unset_dont_use [dict get $settings hold_cells]
 }
 if {[info exists ::clock_tree_built]} {
