@@ -17,7 +17,10 @@ flow_netlist = $(FLOW_BUILD)/$(1)/synth/$(1).v
 
 # Functional constraints with scan_en left free, as synthesis hands them on
 flow_sdc = $(FLOW_BUILD)/$(1)/synth/synth.sdc
-flow_common = flow/load.tcl flow/$(1).cfg $(call flow_sdc,$(1)) constraints/noc_common.sdc constraints/$(1).func.sdc
+flow_common = flow/load.tcl flow/$(1).cfg $(call flow_sdc,$(1)) constraints/noc_common.sdc constraints/$(1).func.sdc \
+  $(flow_$(1)_constraints)
+# Constraint files that only the top's functional constraints read
+flow_noc_segment_constraints = constraints/noc_views.sdc
 
 # Python and data read by each stage beside its Tcl script
 flow_floorplan_inputs = flow/floorplan.py flow/flowcfg.py
@@ -148,3 +151,4 @@ pictures: $(FLOW_BUILD)/noc_router/finish.odb $(FLOW_BUILD)/noc_mem/finish.odb $
 	WIDTH=1200 DEF=$(FLOW_BUILD)/noc_segment/finish.def PNG=doc/images/noc_segment_routed.png \
 	  PARTITION_LEFS="$(FLOW_BUILD)/noc_router/noc_router.lef $(FLOW_BUILD)/noc_mem/noc_mem.lef" \
 	  $(PICTURE_RUN) > $(FLOW_BUILD)/noc_segment/picture.log 2>&1
+
