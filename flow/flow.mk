@@ -152,3 +152,13 @@ pictures: $(FLOW_BUILD)/noc_router/finish.odb $(FLOW_BUILD)/noc_mem/finish.odb $
 	  PARTITION_LEFS="$(FLOW_BUILD)/noc_router/noc_router.lef $(FLOW_BUILD)/noc_mem/noc_mem.lef" \
 	  $(PICTURE_RUN) > $(FLOW_BUILD)/noc_segment/picture.log 2>&1
 
+# Feed points of the top's grid for the sign-off drop analysis: the device's grid
+# above the segment has a VDD and a VSS strap side by side every 38 um, joined to
+# each M7 strap of their net where they cross it (NoC segment plan, Clock and
+# power structure). Written into the top's sign-off configuration.
+IR_ROWS_VDD ?= 17.1 55.1 93.1 131.1
+IR_ROWS_VSS ?= 20.9 58.9 96.9 134.9
+.PHONY: ir-sources
+ir-sources: $(FLOW_BUILD)/noc_segment/finish.odb
+	$(PYTHON) flow/ir_sources.py --def $(FLOW_BUILD)/noc_segment/finish.def \
+	  --rows-VDD $(IR_ROWS_VDD) --rows-VSS $(IR_ROWS_VSS) --config signoff/noc_segment.toml
