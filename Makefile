@@ -63,7 +63,7 @@ endef
 define synth_rules
 $(BUILD)/synth/$(1)/inputs.sum: FORCE
 	$$(call content_stamp,$(call design_files,$(1)) constraints/noc_common.sdc constraints/$(1).func.sdc \
-	  $$(flow_$(1)_constraints) designs/$(1).json tools/synth.tcl tools/tools.mk,$$(SYNTH_PARAMETERS))
+	  designs/$(1).json tools/synth.tcl tools/tools.mk,$$(SYNTH_PARAMETERS))
 
 $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/synth/$(1)/inputs.sum
 	rm -rf $(BUILD)/synth/$(1)/run

@@ -1,7 +1,6 @@
 # noc_segment top, functional mode
 
 source constraints/noc_common.sdc
-source constraints/noc_views.sdc
 
 # Scan ports run through the four routers, noc_mem and the top's own chains in that order
 set scan [noc_scan_ports $router_scan $router_scan $router_scan $router_scan $mem_scan $top_scan]
@@ -28,10 +27,9 @@ noc_budget noc_clk [dict get $scan noc_clk] 500 0 500 0
 noc_budget fab_clk {fab0_* fab1_* fab2_* fab3_*} 900 0 900 0
 noc_budget fab_clk [dict get $scan fab_clk] 900 0 900 0
 
-# Controller port. All mc_clk registers lie in noc_mem, so in the layout flow the
-# budgets count from its views (constraints/noc_views.sdc)
-noc_view_budget mc_clk {mc_*} 500 0 500 0
-noc_view_budget mc_clk [dict get $scan mc_clk] 500 0 500 0
+# Controller port
+noc_budget mc_clk {mc_*} 500 0 500 0
+noc_budget mc_clk [dict get $scan mc_clk] 500 0 500 0
 
 # Straps
 noc_bounded_input {seg_id*} noc_clk

@@ -17,10 +17,7 @@ flow_netlist = $(FLOW_BUILD)/$(1)/synth/$(1).v
 
 # Functional constraints with scan_en left free, as synthesis hands them on
 flow_sdc = $(FLOW_BUILD)/$(1)/synth/synth.sdc
-flow_common = flow/load.tcl flow/$(1).cfg $(call flow_sdc,$(1)) constraints/noc_common.sdc constraints/$(1).func.sdc \
-  $(flow_$(1)_constraints)
-# Constraint files that only the top's functional constraints read
-flow_noc_segment_constraints = constraints/noc_views.sdc
+flow_common = flow/load.tcl flow/$(1).cfg $(call flow_sdc,$(1)) constraints/noc_common.sdc constraints/$(1).func.sdc
 
 # Python and data read by each stage beside its Tcl script
 flow_floorplan_inputs = flow/floorplan.py flow/flowcfg.py
