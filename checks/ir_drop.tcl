@@ -99,7 +99,8 @@ set worst 0.0
 foreach {net volts} [list VDD $supply VSS 0.0] {
   psm::clear_solvers
   set_pdnsim_net_voltage -net $net -voltage $volts
-  tee -variable grid_log [list analyze_power_grid -net $net {*}$sources]
+  # A file name with NET in it names one file for each net
+  tee -variable grid_log [list analyze_power_grid -net $net {*}[string map [list NET $net] $sources]]
   if {![regexp {Total power\s*:\s*(\d)\.(\d+)e([+-]\d+) W} $grid_log -> whole fraction exponent]
       || ![regexp {Worstcase IR drop\s*:\s*(\S+) V} $grid_log -> drop_v]} {
     give_up "unread result of analyze_power_grid on $net"

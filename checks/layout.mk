@@ -16,7 +16,11 @@ CHECKS_PARASITICS ?= extracted
 CHECKS_HOLD_STAGES ?= clock_tree global_route detail_route eco
 
 # Power and IR drop at the sign-off's power corner, its typical one, whose libraries
-# give VDD 0.7 V. CHECKS_VSRC_<level> may name a file of feed points for the grid.
+# give VDD 0.7 V. CHECKS_VSRC_<level> may name a file of feed points for the grid, with
+# NET in its name for one file per net. The top is fed where sign-off feeds it.
+CHECKS_VSRC_noc_segment ?= $(CHECKS_BUILD)/checks/noc_segment/feed_NET.vsrc
+checks_vsrc_noc_segment = $(CHECKS_PYTHON) flow/ir_sources.py --def $(call checks_def,noc_segment) \
+  --rows-VDD $(IR_ROWS_VDD) --rows-VSS $(IR_ROWS_VSS) --vsrc $(CHECKS_VSRC_noc_segment) --volts $(CHECKS_SUPPLY_V)
 CHECKS_CORNER ?= TT
 CHECKS_SUPPLY_V ?= 0.7
 checks_corner_lib := $(shell echo $(CHECKS_CORNER) | tr A-Z a-z)
@@ -145,6 +149,7 @@ check-idle-power-$(1):
 check-ir-drop-$(1):
 	@$$(MAKE) --no-print-directory $(call checks_ir_inputs,$(1)) || rm -f $(call checks_ir_inputs,$(1))
 	@mkdir -p $(CHECKS_BUILD)/checks/$(1) $(call checks_work,$(1)); rm -f $(CHECKS_BUILD)/checks/$(1)/ir_drop.txt
+	@$(if $(checks_vsrc_$(1)),$(checks_vsrc_$(1)) > $(call checks_work,$(1))/feed.log 2>&1 || true)
 	@limit=$$$$($(CHECKS_PYTHON) checks/toml_value.py signoff/$(1).limits.toml limits ir_drop_pct); \
 	macro=$$$$($(CHECKS_PYTHON) checks/toml_value.py checks/targets.toml $(1) macro_mw); \
 	$(call checks_design_env,$(1)) LEVEL=$(1) IR_LIMIT_PCT="$$$$limit" MACRO_MW="$$$$macro" SUPPLY_V=$(CHECKS_SUPPLY_V) \

@@ -41,22 +41,29 @@ def main():
     parser.add_argument("--rows-VDD", dest="rows_VDD", nargs="+", type=float, required=True)
     parser.add_argument("--rows-VSS", dest="rows_VSS", nargs="+", type=float, required=True)
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--config", required=True, help="sign-off configuration to write the table into")
+    parser.add_argument("--config", help="sign-off configuration to write the table into")
+    parser.add_argument("--vsrc", help="also write the points as the drop analysis's source files, NET in the name")
+    parser.add_argument("--volts", type=float, default=0.7, help="VDD in the source files")
+    parser.add_argument("--size", type=float, default=0.544, help="side of each feed point in the source files, um")
     args = parser.parse_args()
 
     text = open(args.def_file).read()
     lines = [BEGIN, "[power]"]
     for net in ("VDD", "VSS"):
         rows = getattr(args, f"rows_{net}")
-        points = []
-        for x, (low, high) in sorted(stripes(text, net, "M7").items()):
-            points += [f'["M7", {x:.3f}, {y:.3f}]' for y in rows if low < y < high]
-        if not points:
+        places = [(x, y) for x, (low, high) in sorted(stripes(text, net, "M7").items()) for y in rows if low < y < high]
+        if not places:
             sys.exit(f"ir_sources: no M7 stripe of {net} reaches the feed rows")
-        lines.append(f"sources.{net} = [" + ", ".join(points) + "]")
-        print(f"ir_sources: {len(points)} feed points on {net}")
+        lines.append(f"sources.{net} = [" + ", ".join(f'["M7", {x:.3f}, {y:.3f}]' for x, y in places) + "]")
+        if args.vsrc:
+            volts = args.volts if net == "VDD" else 0.0
+            with open(args.vsrc.replace("NET", net), "w") as handle:
+                handle.writelines(f"{x:.3f}, {y:.3f}, {args.size:.3f}, {volts}\n" for x, y in places)
+        print(f"ir_sources: {len(places)} feed points on {net}")
     lines.append(END)
 
+    if not args.config:
+        return 0
     config = open(args.config).read()
     if BEGIN in config:
         head, rest = config.split(BEGIN, 1)
