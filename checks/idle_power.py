@@ -9,7 +9,7 @@ import sys
 import layout_files as lf
 
 
-def read_results(path):
+def read_results(path, full_run):
     if not os.path.isfile(path):
         raise lf.CheckError(f"no power results {path}")
     with open(path) as handle:
@@ -17,12 +17,13 @@ def read_results(path):
     results = {}
     for row in rows:
         instance, _, run = row["activity"].rpartition(".")
-        if run not in ("full", "idle") or not instance:
+        if run not in ("full", "fullload", "idle") or not instance:
             raise lf.CheckError(f"unread activity name {row['activity']} in {path}")
         results.setdefault(instance, {})[run] = float(row["standard_cells_w"])
     for instance, runs in results.items():
-        if set(runs) != {"full", "idle"}:
+        if not {full_run, "idle"} <= set(runs):
             raise lf.CheckError(f"{path} lacks a run of {instance}")
+        runs["full"] = runs[full_run]
     return results
 
 
@@ -32,17 +33,20 @@ def main():
     parser.add_argument("--results", action="append", required=True, help="power results (TSV) of a level")
     parser.add_argument("--judge", required=True,
                         help="the instance whose ratio is judged, or 'all' for the sum over every result")
+    parser.add_argument("--full-run", default="full", choices=("full", "fullload"),
+                        help="the run that stands for full load: the workload's window (full) or the full-load run's")
     parser.add_argument("--targets", default="checks/targets.toml")
     parser.add_argument("--build", default="build")
     args = parser.parse_args()
 
-    lines = ["full load: the workload's steady window; idle: the idle run, clocks running and no traffic"]
+    windows = {"full": "the workload's steady window", "fullload": "the full-load run's steady window"}
+    lines = [f"full load: {windows[args.full_run]}; idle: the idle run, clocks running and no traffic"]
     try:
         limit = lf.target(lf.load_targets(args.targets), args.level, "idle_power_max_pct")
         instances = {}
         for path in args.results:
             lines.append(f"results: {path}")
-            for instance, runs in read_results(path).items():
+            for instance, runs in read_results(path, args.full_run).items():
                 instances[instance] = runs
                 lines.append(f"{instance}: full {runs['full'] * 1e3:.3f} mW, idle {runs['idle'] * 1e3:.3f} mW "
                              f"({100.0 * runs['idle'] / runs['full']:.2f}%)")

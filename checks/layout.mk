@@ -58,12 +58,15 @@ check-hold-area-$(1):
 endef
 $(foreach level,$(CHECKS_LEVELS),$(eval $(call checks_layout_rules,$(level))))
 
-# Activity of the testbench at RTL: the workload's steady window is the full load, and
-# the idle run has the clocks running and no traffic
+# Activity of the testbench at RTL. The workload's steady window loads router 1 fully
+# (run "full"); the full-load run's window loads every router and the controller port
+# (run "fullload"); the idle run has the clocks running and no traffic. The router's
+# idle share is taken against the first, the memory partition's and the segment's
+# against the second, in which routers 0, 2 and 3 carry their memory traffic too.
 CHECKS_ACTIVITY := $(CHECKS_BUILD)/checks/activity
 checks_bench_files := tb/bench.f $(shell cat tb/bench.f 2>/dev/null) tb/noc_segment_idle.svh
 
-$(CHECKS_ACTIVITY)/workload.saif $(CHECKS_ACTIVITY)/idle.saif: $(CHECKS_ACTIVITY)/%.saif: $(checks_bench_files) \
+$(CHECKS_ACTIVITY)/workload.saif $(CHECKS_ACTIVITY)/fullload.saif $(CHECKS_ACTIVITY)/idle.saif: $(CHECKS_ACTIVITY)/%.saif: $(checks_bench_files) \
   tools/sim_activity.py
 	@mkdir -p $(@D)
 	$(call sim_activity_command,tb/bench.f,noc_segment_tb,+test=$*,$*,noc_segment_tb.dut,$@) || { rm -f $@; exit 1; }
@@ -79,6 +82,9 @@ checks_judge_noc_segment := all
 checks_loaded_noc_router := u_router1
 checks_loaded_noc_mem := u_mem
 checks_loaded_noc_segment := top
+checks_full_run_noc_router := full
+checks_full_run_noc_mem := fullload
+checks_full_run_noc_segment := fullload
 checks_scope = noc_segment_tb.dut$(if $(filter top,$(1)),,.$(1))
 
 # The layout's files are made by the flow, so they are never prerequisites here, which
@@ -105,19 +111,20 @@ $(call checks_work,$(1))/$(2).$(3).saif: $(CHECKS_ACTIVITY)/$(4).saif $(call che
 endef
 $(foreach level,$(CHECKS_LEVELS),$(foreach inst,$(checks_instances_$(level)),\
   $(eval $(call checks_map_rules,$(level),$(inst),full,workload))\
+  $(eval $(call checks_map_rules,$(level),$(inst),fullload,fullload))\
   $(eval $(call checks_map_rules,$(level),$(inst),idle,idle))))
 
 checks_design_env = PLATFORM_DIR=$(CHECKS_PLATFORM) CORNER=$(CHECKS_CORNER) DEF=$(call checks_def,$(1)) \
   SDC=constraints/$(1).func.sdc SPEF="$(call checks_spef,$(1))" PARTITION_LEFS="$(call checks_lefs,$(1))" \
   PARTITION_LIBS="$(call checks_libs,$(1))" THREADS=$(CHECKS_THREADS)
-checks_activities = $(foreach inst,$(checks_instances_$(1)),$(foreach run,full idle,$(call checks_work,$(1))/$(inst).$(run).saif))
+checks_activities = $(foreach inst,$(checks_instances_$(1)),$(foreach run,full fullload idle,$(call checks_work,$(1))/$(inst).$(run).saif))
 
 # Standard-cell power of each instance of a level, for both runs
 define checks_power_rules
 $(call checks_work,$(1))/power.tsv: $(call checks_activities,$(1)) $(call checks_work,$(1))/layout.sum \
   checks/power.tcl checks/open_design.tcl constraints/$(1).func.sdc constraints/noc_common.sdc
 	$(call checks_design_env,$(1)) RESULTS=$$@ \
-	  ACTIVITIES="$(foreach inst,$(checks_instances_$(1)),$(foreach run,full idle,$(inst).$(run) $(call checks_work,$(1))/$(inst).$(run).saif))" \
+	  ACTIVITIES="$(foreach inst,$(checks_instances_$(1)),$(foreach run,full fullload idle,$(inst).$(run) $(call checks_work,$(1))/$(inst).$(run).saif))" \
 	  $(CHECKS_OPENROAD) -no_init -no_splash -exit -threads $(CHECKS_THREADS) checks/power.tcl > $(call checks_work,$(1))/power.log 2>&1 \
 	  || { tail -5 $(call checks_work,$(1))/power.log; rm -f $$@; exit 1; }
 endef
@@ -144,7 +151,7 @@ define checks_power_check_rules
 check-idle-power-$(1):
 	@$$(MAKE) --no-print-directory $(checks_results_$(1)) || rm -f $(checks_results_$(1))
 	@$(CHECKS_PYTHON) checks/idle_power.py --level $(1) $(foreach file,$(checks_results_$(1)),--results $(file)) \
-	  --judge $(checks_judge_$(1)) --build $(CHECKS_BUILD)
+	  --judge $(checks_judge_$(1)) --full-run $(checks_full_run_$(1)) --build $(CHECKS_BUILD)
 
 check-ir-drop-$(1):
 	@$$(MAKE) --no-print-directory $(call checks_ir_inputs,$(1)) || rm -f $(call checks_ir_inputs,$(1))

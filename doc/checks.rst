@@ -78,11 +78,19 @@ one run and the check fails.
 Idle power
 ----------
 
-Full load is the steady window of the bench's workload run, in which router 1
-passes four flits per cycle. The bench prints the window's ends as ``FIGURE
-workload_from_ns`` and ``FIGURE workload_to_ns``. Idle is the bench run
-``+test=idle``, which configures the segment as the workload does and then leaves
-it without traffic for 2,000 ``noc_clk`` cycles with every clock running.
+The router's full load is the steady window of the bench's workload run, in
+which router 1 passes four flits per cycle. The bench prints the window's ends as
+``FIGURE workload_from_ns`` and ``FIGURE workload_to_ns``. That window loads
+only router 1 fully: routers 0, 2 and 3 carry the two transit streams alone, and
+the memory partition serves router 1 alone. The memory partition's and the
+segment's full load is therefore the steady window of the bench run
+``+test=fullload`` (``FIGURE fullload_from_ns`` and ``fullload_to_ns``), in which
+every router carries both transit streams and its fabric port's reads and writes
+to the segment's memory, so that the memory partition merges all four and its
+controller port runs at its limit. Idle is the bench run ``+test=idle``, which
+configures the segment as the workload does and then leaves it without traffic
+for 2,000 ``noc_clk`` cycles with every clock running. Neither the full-load run
+nor the idle run is one of the sign-off's bench runs.
 
 The simulator records the switching activity of the whole segment at RTL over each
 window (``tools/sim_activity.py``), and ``checks/activity_map.py`` carries it onto
@@ -108,9 +116,12 @@ less the macros.
 
 The router's figure is router 1, the one that the workload loads fully. Routers
 0, 2 and 3 carry only transit traffic in that run, so their idle share says little
-and is only reported. The top's figure is that of the whole segment: the top's own
-cells and the standard cells of the four routers and the memory partition, each
-with its own activity.
+and is only reported. The memory partition's figure is taken against the
+full-load run. The top's figure is that of the whole segment against the
+full-load run: the top's own cells and the standard cells of the four routers and
+the memory partition, each with its own activity. In the full-load run each
+router draws less than router 1 does in the workload (21.4 against 26.4 mW in
+run 009), because the four share the controller port.
 
 IR drop
 -------

@@ -609,6 +609,7 @@ module noc_segment_tb;
         channel_corners();
       end
       "idle": test_idle();
+      "fullload": test_fullload();
       default: run_review_test(test_name);
     endcase
     run_memory_cases(test_name);
