@@ -22,16 +22,16 @@ noc_router,bench_idle_hop_cycles,5
 noc_router,bench_router_flits_per_cycle,3.998
 noc_router,bench_workload_from_ns,1483.5
 noc_router,bench_workload_to_ns,3483.5
-noc_router,cell_area_um2,7210.55
+noc_router,cell_area_um2,7218.72
 noc_router,core_area_um2,19498.4
 noc_router,die_area_um2,20155.4
 noc_router,excepted_endpoints,10612
 noc_router,exceptions,20
-noc_router,hold_slack_ns,0.005126
+noc_router,hold_slack_ns,0.013369
 noc_router,max_delays_ns,13
 noc_router,period_ns,1
-noc_router,power_mw,72.8043
-noc_router,setup_slack_ns,0.012198
+noc_router,power_mw,72.8311
+noc_router,setup_slack_ns,0.012711
 noc_router,synth_cells,36899
 noc_router,timed_endpoints,42004
-noc_router,wire_length_um,320598
+noc_router,wire_length_um,321180
