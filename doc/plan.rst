@@ -533,10 +533,16 @@ partition of about 75 x 128 um and a die of about 670 x 152 um. The flow sizes
 each partition's core from its synthesized cell area, taps and macros at the
 utilization floor (0.52 and 0.54), with the height fixed at 128 um so that the
 partitions stand in one row, and adds the core margin around it. The top's die is
-then the five partitions' widths plus six 12 um channels by the partitions'
-height plus the north and south channels.
+then the five partitions' widths plus six channels by the partitions' height
+plus the north and south channels. The channels are planned at 11.9 um, not 12:
+the placer moves each partition onto its pins' tracks, by up to 0.048 um in x and
+0.192 um in y, and at 12.0 um the south channels came out at 12.10 um (run 007).
+At 11.9 um every channel measures 11.86 to 11.93 um (run 009).
 
-The outline is fixed at RTL freeze from the first full routed pass (run 007):
+The outline is fixed at RTL freeze from the first full routed pass (run 007).
+The top's die was made 0.6 um narrower and 0.2 um lower once after that, to
+bring its channels within 12 um (run 009); the partitions' outlines are
+unchanged:
 
 .. list-table::
    :header-rows: 1
@@ -554,9 +560,9 @@ The outline is fixed at RTL freeze from the first full routed pass (run 007):
      - 118.4 x 125.5
      - 62.3%
    * - ``noc_segment``
-     - 822.4 x 152.0
-     - 822.4 x 152.0
-     - channels of 12 um
+     - 821.838 x 151.800
+     - 821.838 x 151.740
+     - channels of 11.86 to 11.93 um
 
 The routed utilization lies above both floors because the tree, hold repair and
 port buffers add cells after the floorplan is sized. A later netlist keeps these
@@ -566,10 +572,16 @@ Power
 -----
 
 Partitions use M1 to M6, with followpin rails, M5 and M6 straps and supply pins
-on M6. The top uses up to M7, with M7 straps that join the partitions' M6 pins.
-Static IR drop is held to 1.5% at each level, so that the two levels add to no
-more than the 3% limit. The top's grid is fed at points on its M7 straps that
-stand for the device grid above it. The requirements count 1.2 mW per macro,
+on M6, 7.2 um apart in the router (10.8 um left 1.63% of drop at its west edge,
+run 007) and 10.8 um in the memory partition. The top uses up to M7, with M7
+straps that join the partitions' M6 pins. Static IR drop is held to 1.5% at each
+level, so that the two levels add to no more than the 3% limit. The top's grid is
+fed at points on its M7 straps that stand for the device grid above it: a VDD
+and a VSS strap of the device's grid lie side by side every 38 um across the
+segment (VDD at 17.1, 55.1, 93.1 and 131.1 um, VSS 3.8 um above each), and each
+joins every M7 strap of its net where it crosses it, 304 points a net.
+``make ir-sources`` writes them from the routed DEF into the top's sign-off
+configuration, and the project's own IR check reads the same points. The requirements count 1.2 mW per macro,
 while the kit's fake Liberty gives a macro's clock pins about 2.7 mW each at
 1 GHz, so the project's own IR figure with exactly 1.2 mW per macro is reported
 beside the sign-off one.
