@@ -9,7 +9,7 @@ import sys
 import layout_files as lf
 
 
-def read_results(path, full_run):
+def read_results(path, full_run="full"):
     if not os.path.isfile(path):
         raise lf.CheckError(f"no power results {path}")
     with open(path) as handle:
