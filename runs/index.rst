@@ -181,6 +181,33 @@ DRC the markers left after detailed routing, for the runs that reached them.
      -
      -
      - 22 of 30 mutants caught (19 before), 17 of 20 in control logic
+   * - 009
+     - ``noc_router``
+     - sign-off (OPEN)
+     - +10.8
+     - 0
+     - +13.6
+     - 5 gcell edges over the adjusted capacity, none over the real one
+     - 0
+     - 50,668 cells, die 157.5 x 128.0 um, 57.9% routed; straps 7.2 um apart
+   * - 009
+     - ``noc_mem``
+     - sign-off (PASS)
+     - +16.4
+     - 0
+     - +8.7
+     - 41 gcell edges over the adjusted capacity, none over the real one
+     - 0
+     - 37,804 cells, die 120.6 x 128.0 um, 62.3% routed
+   * - 009
+     - ``noc_segment``
+     - sign-off (OPEN)
+     - +36.3
+     - 0
+     - +11.4
+     - 125 gcell edges over the adjusted capacity, none over the real one
+     - 0
+     - 45,464 own cells, die 821.8 x 151.8 um, hold cells 9.2%; variants of the hold repair in runs/009
 
 From run 006 on, slack and hold are the flow's own figures after the stage
 reached, with propagated clocks on its extraction. Run 007 is the first full pass;
