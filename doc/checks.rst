@@ -128,7 +128,13 @@ IR drop
 
 The check runs OpenROAD's ``analyze_power_grid`` on ``VDD`` (0.7 V, as the typical
 libraries give) and on ``VSS``, fed over the block's supply pins, as the sign-off
-command feeds it. A file of feed points can be given with ``CHECKS_VSRC_<level>``.
+command feeds a partition. A file of feed points can be given with
+``CHECKS_VSRC_<level>`` (``NET`` in its name for a file a net). The top is fed at
+the points where the device's grid crosses its M7 straps, written from the routed
+DEF by ``flow/ir_sources.py``, the same points that its sign-off configuration
+gives. The analysis draws each partition instance's current at the middle of
+each of its supply pins, as the sign-off's does, so at the top both figures
+rest on that model (runs/009).
 Layer resistances are the platform's (``setRC.tcl``), since the kit's technology
 LEF has none. Standard cells draw their power at the workload's full-load
 activity, of router 1 at the router level.

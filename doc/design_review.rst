@@ -41,7 +41,7 @@ simulator and in Verilator.
      - serious
      - Memory pins at the south end of the inner edge; R1 and R2 straight across,
        R0 and R3 into the memory partition from below at its ends.
-     - channel wire count: every segment fits, busiest 348 of 437 tracks (run 004); global route of the top (run 007): four gcell edges over the adjusted capacity and none over the real one, after the route adjustments of run 006
+     - channel wire count: every segment fits, busiest 348 of 437 tracks (run 004); global route of the top (run 007): four gcell edges over the adjusted capacity and none over the real one, after the route adjustments of run 006; run 009, with 11.9 um channels: 125 over the adjusted capacity, none over the real one, and no marker after detailed routing
    * - DR-4
      - Output-only arbitration let two outputs grant one input in one cycle and
        let two packets interleave on one output VC.
@@ -85,14 +85,14 @@ simulator and in Verilator.
      - serious
      - Partition input ports carry a hold budget; boundary registers of
        neighbours held within about 30 ps.
-     - hold-cell area (run 007): router 4.1% and memory partition 3.6% of cell area, under 10%. The top's 12.2% misses: hold repair at its tree stage padded against the tree builder's estimate of 239 to 555 ps, where the routed tree spreads the segment's registers over 75 ps (flat check), and 6,000 of its 10,528 hold cells follow its own input ports
+     - hold-cell area (run 009): router 4.0%, memory partition 3.6% and top 9.2% of cell area, under 10%. The top's 12.2% of run 007 came mostly from global routing's repair on an estimate that read the fabric and link inputs far tighter than extraction; the top now leaves hold to the tree stage and the routed stages (runs/009)
    * - DR-10
      - Read as a ceiling, 52% utilization left the routed base and the ECO no
        room to grow.
      - serious
      - A floor on the routed database; outline fixed at freeze from the first
        full routed pass.
-     - utilization on the routed database (run 007): router 58.1%, memory partition 62.3%; outline fixed there
+     - utilization on the routed database (run 007): router 58.1%, memory partition 62.3%; outline fixed there. Run 009: 57.9% and 62.3%
    * - DR-11
      - Configuration writes into gated registers were lost.
      - minor
@@ -125,13 +125,13 @@ simulator and in Verilator.
        about 8% of full load.
      - minor
      - Root gates per router port, merge path and ``mc_clk`` side.
-     - idle power (run 007): router 14.1% passes; memory partition 22.6% and segment 25.2% miss, with the memory partition's free-running registers and tree at 1.9 mW and its workload power only 8.8 mW
+     - idle power (run 009): router 14.1% against the workload, which loads router 1 fully; memory partition 12.6% against the full-load run (every router streaming, the controller port at its limit), passes; segment 19.4% against the full-load run, a miss, with the top's own cells at 4.7 of 9.6 mW idle. Run 007 took the workload for every level, which loads the memory partition lightly (22.6%)
    * - DR-17
      - 1.2 mW per macro differs from the kit's fake Liberty.
      - minor
      - The project reports its own IR figure at exactly 1.2 mW per macro beside
        the sign-off figure.
-     - IR drop at exactly 1.2 mW per macro (run 007): router 1.93%, memory partition 2.26%, segment 3.24%, against 1.5%; the sign-off figures beside them are 1.63%, 1.36% and 5.50%
+     - IR drop at exactly 1.2 mW per macro (run 009): router 0.99% (straps 7.2 um apart), memory partition 2.26%, segment 3.99%, against 1.5%; the sign-off figures beside them are 0.74%, 1.36% and 6.16%, the top's mostly from how the analysis draws the partitions' current (runs/009)
    * - DR-18
      - Resetting one side of the memory partition's command crossing moved its
        write pointer from 5 to 0 while the ``mc_clk`` side still read it. The

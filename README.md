@@ -9,49 +9,53 @@ SS, 0.63 V, 100 C, with 76 register-file macros.
 
 ![The segment after routing](doc/images/noc_segment_routed.png)
 
-*The segment after routing (run 007, drawn by `make pictures`): routers 0 and
+*The segment after routing (run 009, drawn by flow/picture.tcl as `make pictures` runs it): routers 0 and
 1, the memory partition and the mirrored routers 2 and 3 in one row, with the
-top's logic and wires in the 12 um channels around them.
+top's logic and wires in the 11.9 um channels around them.
 doc/images/noc_router_routed.png and doc/images/noc_mem_routed.png show the
 partitions.*
 
 **Not signed off.** Every level has been taken from RTL to GDS and through a
-whole `signoff run` (run 007). The router and the memory partition each pass 25
-checks and miss two; the top passes 24 and misses two, and its DRC, stopped
-unfinished, had found markers (runs/007). Every miss stands in
-signoff/pending, one row each, written after the run that found it,
-so the three verdicts read FAIL where they would read OPEN with the rows in
-place. RTL is frozen at commit af29e28: from there an RTL
-change needs a reason from a report, a review or a failing test. Figures below
-come from run 007 (partitions built at 86ae834, the top at bbb4eed, which
-differ from af29e28 only in layout scripts), from CI (`make test`, 11 of 11
-steps in 15.4 minutes on a clean clone of 8a6d39e) and from the commits that
-each row names.
+whole `signoff run` (run 009). The memory partition is signed off
+(SIGNOFF PASS, 27 checks). The router's run is OPEN on its own mutant draw
+alone (26 checks pass). The top's run passes 26 checks, its DRC on all 266 of its
+windows included; its drop (6.2%, how the analysis draws the partitions'
+current is the main part) and its check of the levels (the router is OPEN) are
+pending, and one of its 24 gate-level runs fails (random seed 1 on the routed
+netlist, not yet diagnosed). Every miss stands in signoff/pending, one row each.
+RTL is frozen at commit af29e28: from there an RTL change needs a reason from a
+report, a review or a failing test. Figures below come from run 009: the
+partitions signed off at 1d3d7d2, the top at 48db7aa and again at 3fe107d
+with its gate-level row in place (SIGNOFF OPEN), and the project's own checks at
+3fe107d (the top's IR check at 601149a, after a fix of its power reader).
+CI: `make test`, 11 of 11 steps in 10.4 minutes on a clean clone of 601149a;
+later commits change only documents and records.
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| `noc_clk` 1.0 GHz, setup at SS with 5% OCV and 30 ps uncertainty | no negative slack at sign-off | met at sign-off at every level, in both modes at every corner (36 items each). The flow's own figures: router +12.4 ps, memory partition +16.4 ps, top +16.1 ps | 007 |
-| `fab_clk` 500 MHz, `mc_clk` 800 MHz | as above | router `fab_clk` +254 ps, memory partition `mc_clk` +103 ps, top +587 and +43 ps (flow) | 007 |
-| Hold at FF, 5 ps uncertainty | no negative slack | router +10.6 ps, memory partition +8.7 ps, top +11.0 ps (flow); sign-off as for setup | 007 |
+| `noc_clk` 1.0 GHz, setup at SS with 5% OCV and 30 ps uncertainty | no negative slack at sign-off | met at sign-off at every level, in both modes at every corner (36 items each): router +12.7 ps, memory partition +21.6 ps, top +36.5 ps | 009 |
+| `fab_clk` 500 MHz, `mc_clk` 800 MHz | as above | met at sign-off; flow figures: router `fab_clk` +152 ps, memory partition `mc_clk` +103 ps, top +395 and +36 ps | 009 |
+| Hold at FF, 5 ps uncertainty | no negative slack | router +13.4 ps, memory partition +8.5 ps, top +11.0 ps at sign-off | 009 |
 | Router throughput | at least 3.96 flits per cycle | 3.998 | bench workload, af29e28 |
 | Idle hop, link or memory input pin to output pin | at most 6 cycles | 5.00 | bench workload, af29e28 |
-| Utilization on the routed database | router at least 52%, memory partition at least 54% | 58.1% and 62.3% | utilization check, 007 |
-| Top channels | at most 12 um | 11.90 to 12.10 um: the south channels are 12.10 um, a miss (pending) | utilization check, 007 |
-| Routing layers | partitions M6, top M7 | as set; no marker after detailed routing at any level | 007 |
-| SLVT share | at most 28% at every level | 0.00%, 0.03% and 0.00% of cells | SLVT check, 007 |
-| Hold-cell area | under 10% of cell area | router 4.1%, memory partition 3.6%, top 12.2% (a miss) | hold check, 007 |
-| Flat `noc_clk` skew over every register | 100 ps | 74.7 ps at SS and 40.3 ps at FF over 44,081 registers; the 56 register-file clock pins within 2 ps of the registers' mean | flat skew check, 007 |
-| Flat timing of the whole segment, SS setup and FF hold, both modes | no negative slack | setup -37.0 ps at 6 endpoints (`mc_wdata_ready` to the memory partition's write buffers, behind the top's hold cells), hold +9.1 ps; shift mode met | flat timing check, 007 |
-| Idle against full-load standard-cell power | at most 15% | router 14.1% (router 1), memory partition 22.6%, segment 25.2% | idle power check, 007 |
-| IR drop | 1.5% at each level | sign-off: router 1.63% (a miss), memory partition 1.36%, top 5.50% (a miss: fed only at its edge pins); at exactly 1.2 mW per macro: 1.93%, 2.26% and 3.24% | sign-off and IR check, 007 |
-| Cells | router about 22,000, memory partition 18,000, top 13,000 | 37,075, 24,908 and 22,725 at synthesis; 50,895, 37,804 and 47,961 routed | 001, 007 |
-| Macros | 76 | 76 | 007 |
-| Mutants | 26 of 30 caught, 14 of 20 in control logic | 26 of 30 and 20 of 20 | d24c0fa |
+| Utilization on the routed database | router at least 52%, memory partition at least 54% | 57.9% and 62.3% | utilization check, 009 |
+| Top channels | at most 12 um | 11.86 to 11.93 um (planned at 11.9 um) | utilization check, 009 |
+| Routing layers | partitions M6, top M7 | as set; no marker after detailed routing at any level | 009 |
+| SLVT share | at most 28% at every level | 0.00%, 0.03% and 0.00% of cells | SLVT check, 009 |
+| Hold-cell area | under 10% of cell area | router 4.0%, memory partition 3.6%, top 9.2% | hold check, 009 |
+| Flat `noc_clk` skew over every register | 100 ps | 82.3 ps at SS and 39.6 ps at FF over 44,081 registers; the 56 register-file clock pins' mean within 2.3 ps of the registers' | flat skew check, 009 |
+| Flat timing of the whole segment, SS setup and FF hold, both modes | no negative slack | setup -20.6 ps at 2 endpoints (`mc_wdata_ready` to the memory partition's write buffers, behind the top's hold cells), a miss; hold +9.1 ps; shift mode met. 22 of the 1,022 drivers without parasitics lie past the annotation report's 1,000 lines and were not checked | flat timing check, 009 |
+| Idle against full-load standard-cell power | at most 15% | router 14.1% (router 1, workload), memory partition 12.6% and segment 19.4% (full-load run), a miss: the top's own cells idle at 4.7 of 9.6 mW, most of it in its clock tree | idle power check, 009 |
+| IR drop | 1.5% at each level | sign-off: router 0.74%, memory partition 1.36%, top 6.16% (VDD) and 6.26% (VSS), a miss; at exactly 1.2 mW per macro: router 0.99%, memory partition 2.26% (a miss), top 3.99% (a miss; the partitions drawn as at sign-off) | sign-off and IR check, 009 |
+| Cells | router about 22,000, memory partition 18,000, top 13,000 | 36,899, 24,908 and 22,725 at synthesis; 50,668, 37,804 and 45,464 routed | 001, 009 |
+| Macros | 76 | 76 | 009 |
+| Mutants | 26 of 30 caught, 14 of 20 in control logic | segment 26 of 30 and 20 of 20; router's own draw 22 of 30 (a miss), memory partition's 29 of 30 | 009 |
 | Coverage over all bench runs | 90% of lines and of branches at every level | segment 99.7% and 99.6%, router 99.8% and 99.6%, memory partition 99.5% and 99.6% | coverage check, 9c23e14 |
-| Scan | every chain shifts, at most 1,000 flops a chain | 13, 26 and 88 chains pass (longest 857, 538 and 903 flops) | scan shift simulation, 007 |
-| Reset | no control output unknown after reset | 14, 14 and 28 control outputs known | four-state reset simulation, 007 |
+| Gate-level runs | every bench run on the synthesized and the routed netlist | router and memory partition 24 of 24; top 23 of 24 (random seed 1 on the routed netlist, a miss) | 009 |
+| Scan | every chain shifts, at most 1,000 flops a chain | 13, 26 and 88 chains pass (longest 857, 538 and 903 flops) | scan shift simulation, 009 |
+| Reset | no control output unknown after reset | 14, 14 and 28 control outputs known | four-state reset simulation, 009 |
 
 ## Closed and open
 
@@ -62,42 +66,52 @@ size with all 76 macros, the self-checking testbench and its reference model
 coverage in CI), constraints for both modes at every level, and the layout flow
 from synthesis through scan, the clock trees, routing, the ECO stage and the
 finish to a GDS at every level, with the partitions' LEF and a Liberty view for
-each corner written one corner a session. The partitions' outlines are fixed
+each corner written one corner a session. Every level has a whole sign-off
+report (run 009), and the project's own checks ran on it. The outlines are fixed
 (doc/plan.rst, Sizes). The second review's five cases are settled: two were
 fixed in the RTL (crossing restart, retired tags), three held.
+
+Closed in run 009: the router's drop (M5 and M6 straps 7.2 um apart), the
+memory partition's scan-port budget, the top's channels, hold-cell area, slew
+and port buffer, its DRC (all 266 windows), the feed points of its grid, and the
+memory partition's and segment's idle power against a real full load.
 
 Open:
 
 - Every miss of the whole sign-off runs, one row each in signoff/pending, with
   its figure and cause.
-- The top's hold cells: 12.2% of its cell area, against 10%. The tree stage
-  repaired hold against the tree builder's estimate of the top's tree, which
-  spread its registers over 239 to 555 ps, while the routed tree spreads them
-  over 451 to 526 ps (flat, SS). The 5,528 hold cells of that stage have not yet
-  been checked against the routed tree, which an ECO that takes out cells with
-  hold to spare would do.
-- Flat setup misses by 37 ps at six endpoints, from `mc_wdata_ready` through
-  the top's input buffer and two of its hold cells (156 ps) into the memory
-  partition's write buffers. The port budgets of the two levels leave no room
-  for hold cells in the top's channel.
-- IR drop: the sign-off command feeds the top only at its 76 edge pins and reads
-  5.5%; the plan's feed points over the M7 straps are not in the configuration
-  yet. At exactly 1.2 mW per macro the project's own figure misses at every
-  level (1.93%, 2.26% and 3.24%), and the router misses at sign-off too (1.63%),
-  at its west edge.
-- Idle power: the memory partition idles at 22.6% and the segment at 25.2% of
-  the workload's power, against 15%. The workload loads the memory partition
-  lightly (8.8 mW), and its free-running registers and tree draw 1.9 mW at idle.
-- The top's DRC: its whole run was stopped in the DRC after 58 minutes, with 29
-  of 266 windows checked and 25,225 markers in them (most V5.M6.AUX.2, the via
-  between M5 and M6), while both partitions' decks are clean. Not yet diagnosed.
-- One top-level net breaks the 120 ps slew limit at sign-off (222 ps at SS), and
-  the port `fab0_wvalid` has no buffer.
-- The partitions' own mutant draws: the router's bench catches 22 of 30 (at
-  least 26), with the eight survivors left judged unobservable at the pins
-  (runs/008); the memory partition's catches 29 of 30 since run 007.
-- The top's south channels measure 12.10 um, because the placer moves each
-  partition 0.096 um up onto its pin tracks.
+- The top's drop at sign-off, 6.16% and 6.26% against 1.5%. Feeding the grid at
+  the plan's 304 points a net instead of its 76 edge pins did not lower it: the
+  analysis draws each partition's current at the middle of each of its M6 supply
+  pins, so one V6 stack beside that point carries most of a pin's current
+  (13.8 mA through six cuts at router 2, about 19 mV), while the partitions'
+  own grids, which spread it over every crossing, are not in the top's
+  analysis. Two attempts (edge pins, feed points) have missed; the next would
+  give each partition's supply pins a shape at every crossing of the top's
+  straps. The project's own figure draws the partitions the same way.
+- One gate-level run of the top fails: random seed 1 on the routed netlist,
+  where the controller sees the second line of a two-line read first. The same
+  netlist passes in the four-state simulator, which draws the RTL's traffic; in
+  the sign-off's simulator each design draws its own traffic from one seed, and a
+  sweep of the RTL's random run there fails at bench seeds 166 and 167 too (a
+  response status). The cause is taken to lie in the RTL or the bench under rare
+  traffic, and is not yet diagnosed (runs/009).
+- Flat setup misses by 20.6 ps at two endpoints, from `mc_wdata_ready` through
+  the top's input buffer and two hold cells into the memory partition's write
+  buffers. The top has no `mc_clk` register, so sign-off, which times it with
+  the partitions' views, counts its `mc_` budgets from the clock and asks for
+  those hold cells, while flat timing counts from the memory partition's
+  registers, 186 ps later (runs/009).
+- The router's own mutant draw: 22 of 30 (at least 26), with the eight
+  survivors judged unobservable at the pins (runs/008); so the top's check of
+  its levels is open too.
+- The memory partition's drop at exactly 1.2 mW per macro, 2.26% (its grid is
+  still 10.8 um apart; sign-off reads 1.36%).
+- The segment's idle power, 19.4% of its full load against 15%. Each router
+  idles at 17.4% of what it draws in the full-load run, where the four share the
+  controller port (router 1 alone at full rate idles at 14.1%), and the top's own
+  cells idle at 4.7 of 9.6 mW, most of it in the clock tree that spans the die
+  ahead of its clock gates.
 - Sizes: every level is over its planned cell count (runs/001). The retired-tag
   records (design review DR-20) add about 1,640 cells to each router.
 - The three memory-input macros of the router stand upright on its south edge,
@@ -166,8 +180,16 @@ Known weaknesses, found by the bench's own probes or by reasoning:
   `fab_rst_n` loses the fabric side's records of the tags that the first reset
   cut.
 - The allocation and credit loop of the router misses its synthesis estimate
-  by 12 ps since the retired-tag records were added; the routed router meets it
-  with 12.4 ps to spare (run 007).
+  by 13 ps since the retired-tag records were added; the routed router meets it
+  with 10.8 ps to spare (run 009).
+- A sweep of the bench's random run over bench seeds 2 to 200 on the RTL, in the
+  sign-off's simulator, fails at seeds 166 and 167 (a read response's status
+  OKAY where the model expects SLVERR, and the reverse). The sign-off uses seeds
+  1 to 3, which pass on the RTL. Not yet diagnosed; it may share its cause with
+  the top's gate-level miss.
+- The flat timing check reads which drivers lack parasitics from an annotation
+  report that lists 1,000 of them; at the segment there are 1,022, so 22 go
+  unchecked, and the check runs only with FLAT_UNCHECKED_DRIVERS_OK=1.
 - The planned early clock tap of the register files is not built (run 006), so
   their input hold is met with delay cells alone.
 - The top's structure check counts the reserved flit bits as tied and unread
@@ -193,8 +215,9 @@ protocol models, the Debian package `rumur`.
 | `make model` | the Murphi models of the link and tag protocols (outside CI) |
 | `make function-review` | the review runs of tb/review.mk in the four-state simulator, or with `REVIEW_SIMULATOR=verilator` (outside CI); fails when any run fails |
 | `make function-review-bad` | each check that the review runs added, on its bad input in tests/cases/, where it must fail |
-| `make signoff` | every level from a clean checkout to GDS, a whole `signoff run` of each, partitions first, then `make checks` (outside CI; the three runs took 54, 41 and over 60 minutes, and the top's DRC alone would take over three hours) |
+| `make signoff` | every level from a clean checkout to GDS, a whole `signoff run` of each, partitions first, then `make checks` (outside CI; `SIGNOFF_JOBS` sets the command's jobs: in run 009 the router took 35 minutes with 4, the memory partition 17 with 8 and the top 52 with 12, 49 of them in its DRC) |
 | `make pictures` | the layout pictures in doc/images from the finished levels |
+| `make ir-sources` | the top's feed points, from its routed DEF, into its sign-off configuration |
 
 `build/` may be a link to a scratch disk. Every stage saves its database there
 and reruns only when the content of its inputs changes.
@@ -221,6 +244,11 @@ subject.
 | `errors` | DECERR and unsupported bursts, controller errors, poisoned, stray, cut and malformed packets, FAB_TIMEOUT, stray acknowledgements ahead of DECERR answers, and responses cut at the memory port to router 1 with router 3's response credits compared before and after |
 | `protocol` | the counterexamples of the two protocol models |
 | `random`, seeds 1 to 3 | mixed traffic from every source, and a controller tag withheld past FAB_TIMEOUT |
+
+Two more runs serve the idle-power check and are not among the sign-off's:
+`idle` (configured, clocks running, no traffic) and `fullload` (both transit
+streams through every router and every fabric port's reads and writes to the
+segment's memory, with the controller port at its limit).
 
 ## Documents
 
