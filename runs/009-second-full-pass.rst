@@ -3,12 +3,15 @@ Run 009: second full pass, and the top's closure work
 
 Every level was rebuilt from the committed files in an empty build folder, then
 changed where run 007 had left a miss, and signed off whole, the partitions
-first. The RTL is the one frozen at af29e28. The router and the memory partition
-were signed off at 1d3d7d2, the top at 48db7aa and again, with the row of its
-gate-level miss in place, at 3fe107d; the commits between them touch only the
-top's sign-off configuration and pending rows, the documents, the project's own
-checks and a bench run that the sign-off does not use (the full-load run of the
-idle-power check).
+first. The RTL is the one frozen at af29e28. The router was signed off at c632f56,
+the memory partition at 1d3d7d2, the top at 48db7aa and again, with the row of its
+gate-level miss in place, at 3fe107d. The commits between the router's run and the
+top's change the top's flow and constraints (below), the memory partition's
+sign-off configuration, the pending rows, the documents, the project's own checks
+and a bench run that the sign-off does not use (the full-load run of the
+idle-power check). Of what the partitions' runs read, only the bench changed,
+by that run alone, and both partitions' layouts, rebuilt at 3fe107d, came out
+byte for byte equal (Reproducibility, below).
 
 Layout
 ------

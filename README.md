@@ -25,7 +25,7 @@ pending, and one of its 24 gate-level runs fails (random seed 1 on the routed
 netlist, not yet diagnosed). Every miss stands in signoff/pending, one row each.
 RTL is frozen at commit af29e28: from there an RTL change needs a reason from a
 report, a review or a failing test. Figures below come from run 009: the
-partitions signed off at 1d3d7d2, the top at 48db7aa and again at 3fe107d
+router signed off at c632f56, the memory partition at 1d3d7d2, the top at 48db7aa and again at 3fe107d
 with its gate-level row in place (SIGNOFF OPEN), and the project's own checks at
 3fe107d (the top's IR check at 601149a, after a fix of its power reader).
 CI: `make test`, 11 of 11 steps in 10.4 minutes on a clean clone of 601149a;
