@@ -207,8 +207,8 @@ from one seed: the RTL, the synthesized and the routed netlist drain the first
 round after 1,668, 1,638 and 1,670 cycles, and the top of run 009's first build
 after 1,662 and passes. A sweep of the RTL's random run over bench seeds 2 to 200
 in that simulator fails at seeds 166 and 167 (a response status OKAY against
-SLVERR, at different lines), and the routed netlist over seeds 1 to 24 fails at
-seed 1 alone. The cause is taken to lie in the RTL or the bench under rare
+SLVERR, at different lines), and the routed netlist over seeds 1 to 84 fails at
+seed 1 alone: a rare failure at both, at about the same rate. The cause is taken to lie in the RTL or the bench under rare
 traffic; it is not yet diagnosed, and the run stands as a listed miss. The top
 was run whole again with that row in place and ended OPEN, with the same 26
 checks passing. A first attempt at that second run was stopped after its

@@ -93,9 +93,10 @@ Open:
   where the controller sees the second line of a two-line read first. The same
   netlist passes in the four-state simulator, which draws the RTL's traffic; in
   the sign-off's simulator each design draws its own traffic from one seed, and a
-  sweep of the RTL's random run there fails at bench seeds 166 and 167 too (a
-  response status). The cause is taken to lie in the RTL or the bench under rare
-  traffic, and is not yet diagnosed (runs/009).
+  sweep of the RTL's random run there fails at bench seeds 166 and 167 of 2 to
+  200 too (a response status), while the routed netlist fails at seed 1 alone of
+  1 to 84. The cause is taken to lie in the RTL or the bench under rare traffic,
+  and is not yet diagnosed (runs/009).
 - Flat setup misses by 20.6 ps at two endpoints, from `mc_wdata_ready` through
   the top's input buffer and two hold cells into the memory partition's write
   buffers. The top has no `mc_clk` register, so sign-off, which times it with
