@@ -31,3 +31,9 @@ ir_drop_pct = 1.5              # half of the 3% shared with the top
 top_layer = "M6"
 top_supply_layer = "M6"
 
+
+# Outline fixed at RTL freeze: die 157.464 x 128.000 um
+[[goal]]
+figure = "die_area_um2"
+min = 20150
+max = 20160

@@ -70,3 +70,9 @@ min = 3.96
 [[goal]]
 figure = "bench_idle_hop_cycles"
 max = 6
+
+# Outline fixed at RTL freeze: die 821.838 x 151.800 um
+[[goal]]
+figure = "die_area_um2"
+min = 124750
+max = 124760
