@@ -572,19 +572,63 @@ Power
 -----
 
 Partitions use M1 to M6, with followpin rails, M5 and M6 straps and supply pins
-on M6, 7.2 um apart in the router (10.8 um left 1.63% of drop at its west edge,
-run 007) and 10.8 um in the memory partition. The top uses up to M7, with M7
-straps that join the partitions' M6 pins. Static IR drop is held to 1.5% at each
-level, so that the two levels add to no more than the 3% limit. The top's grid is
-fed at points on its M7 straps that stand for the device grid above it: a VDD
-and a VSS strap of the device's grid lie side by side every 38 um across the
-segment (VDD at 17.1, 55.1, 93.1 and 131.1 um, VSS 3.8 um above each), and each
-joins every M7 strap of its net where it crosses it, 304 points a net.
-``make ir-sources`` writes them from the routed DEF into the top's sign-off
-configuration, and the project's own IR check reads the same points. The requirements count 1.2 mW per macro,
-while the kit's fake Liberty gives a macro's clock pins about 2.7 mW each at
-1 GHz, so the project's own IR figure with exactly 1.2 mW per macro is reported
-beside the sign-off one.
+on M6. The straps are 7.2 um apart in both partitions: at 10.8 um the router
+read 1.63% of drop at its west edge (run 007) and the memory partition 2.26% at
+exactly 1.2 mW per macro (run 009). The top uses up to M7, with M7 straps over
+the whole die that join the partitions' M6 pins, and M5 and M6 straps in the
+channels. Static IR drop is held to 1.5% at each level, so that the two levels
+add to no more than the 3% limit.
+
+The top's grid is fed at points on its M7 straps that stand for the device grid
+above it: a VDD and a VSS strap of the device's grid lie side by side every 38 um
+across the segment (VDD at 17.1, 55.1, 93.1 and 131.1 um, VSS 3.8 um above
+each), and each joins every M7 strap of its net where it crosses it, 304 points a
+net. ``make ir-sources`` writes them from the routed DEF into the top's sign-off
+configuration, and the project's own IR check reads the same points.
+
+The M7 straps are sized from the segment's current. Run 009 drew 329 mW, about
+0.52 A at 0.63 V, over 821.8 x 151.8 um, or 4.2 uA per um2 on average. A strap
+of one net every 10.8 um collects a strip 10.8 um wide, 45 uA for each um of its
+length. Between two feed rows 38 um apart, a strap of width ``w`` drops most at
+mid-span, ``i L^2 R / 8w``, and above the last row, 20.7 um from the die's north
+edge, ``i L^2 R / 2w``, with 0.40 ohm a square on M7. We give M7 1.0% of the
+1.5% (7 mV at 0.7 V) and leave the rest to the V6 stacks, the channels' M5 and M6
+straps and the rails:
+
+.. list-table::
+   :header-rows: 1
+
+   * - M7 strap
+     - Mid-span drop
+     - North end drop
+   * - 0.544 um every 10.8 um (chosen)
+     - 6.0 mV (0.86%)
+     - 7.1 mV (1.0%)
+   * - 0.544 um every 21.6 um
+     - 12.0 mV
+     - 14.2 mV
+   * - 1.088 um every 10.8 um
+     - 3.0 mV
+     - 3.6 mV
+
+The estimate takes the current as even. The north end holds only the last
+8.8 um of the partitions and the north channel, so it draws less than that, and
+0.544 um (17 M7 tracks) is kept.
+
+The drop analysis draws a partition's current at the middle of each shape of its
+supply pins. With one shape for each M6 strap, the top's via stack nearest the
+middle carried most of a strap's current (13.8 mA through six V6 cuts at
+router 2 in run 009, where the top read 6.2%). Each supply pin of a partition's
+abstract is therefore cut into tiles about 5.4 um long (flow/pin_tiles.py), so
+that the current enters the top's grid along the whole strap, as it does through
+the partition's own grid. No tile edge lies under a top strap that joins the pin
+in any of the partition's placed copies. Cells at the ends of the die sat up
+to 10.5 um of rail from a strap of one net, so a pair of M5 straps stands 1.8 um
+inside each end.
+
+The requirements count 1.2 mW per macro, while the kit's fake Liberty gives a
+macro's clock pins about 2.7 mW each at 1 GHz, so the project's own IR figure
+with exactly 1.2 mW per macro is reported beside the sign-off one.
 
 Verification
 ------------

@@ -85,9 +85,11 @@ $(addprefix place-,$(FLOW_LEVELS)): place-%: $(FLOW_BUILD)/%/detail_place.odb
 # from detailed placement (ABSTRACT_STAGE=detail_place) to stay short.
 flow_corners := SS FF TT
 ABSTRACT_STAGE ?= finish
+# Supply pins are cut into tiles clear of the top's straps over each copy
+flow_tile_inputs = flow/pin_tiles.py flow/flowcfg.py flow/noc_segment.cfg flow/noc_router.cfg flow/noc_mem.cfg
 define flow_abstract_rules
 $(FLOW_BUILD)/$(1)/abstract.sum: $(FLOW_BUILD)/$(1)/$(ABSTRACT_STAGE).sum FORCE
-	$$(call flow_stamp,$(FLOW_BUILD)/$(1)/$(ABSTRACT_STAGE).sum flow/abstract.tcl $(call flow_common,$(1)))
+	$$(call flow_stamp,$(FLOW_BUILD)/$(1)/$(ABSTRACT_STAGE).sum flow/abstract.tcl $(call flow_common,$(1)) $(flow_tile_inputs))
 
 $(FLOW_BUILD)/$(1)/$(1).lef: $(FLOW_BUILD)/$(1)/abstract.sum | $(FLOW_BUILD)/$(1)/$(ABSTRACT_STAGE).odb
 	@test -n "$(PNR)" || { echo "PNR is not set: the tool include names the layout tool"; exit 1; }
@@ -98,6 +100,8 @@ $(FLOW_BUILD)/$(1)/$(1).lef: $(FLOW_BUILD)/$(1)/abstract.sum | $(FLOW_BUILD)/$(1
 	  $$(FLOW_RUN) flow/abstract.tcl > $(FLOW_BUILD)/$(1)/abstract_$$$$corner.log 2>&1 \
 	    || { tail -20 $(FLOW_BUILD)/$(1)/abstract_$$$$corner.log; rm -f $$@; exit 1; }; \
 	done
+	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) flow/pin_tiles.py --lef $$@ --level $(1) --top-settings flow/noc_segment.cfg \
+	  --settings $(foreach p,noc_router noc_mem,$(p)=flow/$(p).cfg) || { rm -f $$@; exit 1; }
 
 abstract-$(1): $(FLOW_BUILD)/$(1)/$(1).lef
 endef

@@ -32,6 +32,16 @@ if {[dict exists $settings partitions]} {
   add_pdn_stripe -grid core -layer M7 -width [dict get $settings strap_width_m7] -pitch $top_pitch -offset [expr {$top_pitch / 2}]
   add_pdn_connect -grid core -layers {M5 M6}
   add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+  # A pair of M5 straps by each end of the die. Cells in the west channel sat
+  # up to 10.5 um of rail from a VDD strap, and in the east 6.4 um from a VSS
+  # one, and read the segment's worst drop
+  set edge [dict get $settings edge_strap_offset]
+  set core_width [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] dx]]
+  foreach {offset first} [list $edge POWER [expr {$core_width - $edge - 0.6}] GROUND] {
+    add_pdn_stripe -grid core -layer M5 -width [dict get $settings strap_width_m5] -pitch 1.2 -offset $offset \
+      -number_of_straps 1 -starts_with $first
+  }
   define_pdn_grid -macro -default -name partitions -halo [list $halo $halo] -grid_over_boundary
   add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
 } else {
