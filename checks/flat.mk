@@ -112,7 +112,7 @@ checks-flat-selftest:
 	  $(PYTHON) checks/flat_judge.py skew --reports $(FLAT_CASES)/skew_no_arrival \
 	  --summary $(FLAT_SELFTEST)/skew_no_arrival.txt --corners SS --clock noc_clk --limit 100) \
 	$(call flat_expect_failure,unmatched_sdc,constraints match nothing,\
-	  FLAT_UNCHECKED_DRIVERS_OK=1 $(flat_recurse) check-flat-timing $(flat_one_session) FLAT_CLOCKS=ideal \
+	  $(flat_recurse) check-flat-timing $(flat_one_session) FLAT_CLOCKS=ideal \
 	  FLAT_TOP_SDC_DIR=$(FLAT_CASES)/unmatched_sdc FLAT_REPORTS=$(FLAT_SELFTEST)/unmatched_sdc) \
 	$(call flat_expect_failure,unlinked_partition,instances have no timing view|not linked|link of noc_segment is incomplete,\
 	  $(flat_recurse) check-flat-timing $(flat_one_session) FLAT_NETLIST_noc_mem= \
@@ -127,6 +127,6 @@ checks-flat-selftest:
 	  $(flat_recurse) check-flat-timing $(flat_one_session) FLAT_LIB_DIR=$(FLAT_CASES) \
 	  FLAT_REPORTS=$(FLAT_SELFTEST)/corner_not_loaded) \
 	$(call flat_expect_failure,skew_ideal_clocks,skew needs propagated clocks,\
-	  FLAT_UNCHECKED_DRIVERS_OK=1 $(flat_recurse) check-flat-skew $(flat_one_session) FLAT_CLOCKS=ideal \
+	  $(flat_recurse) check-flat-skew $(flat_one_session) FLAT_CLOCKS=ideal \
 	  FLAT_REPORTS=$(FLAT_SELFTEST)/skew_ideal_clocks) \
 	exit $$status

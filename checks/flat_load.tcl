@@ -139,7 +139,9 @@ foreach partition $::env(PARTITIONS) {
 # Drivers without parasitics
 # Tie cells and outputs that drive nothing (unused macro read data, adder
 # carries) have no wire to extract, so only other drivers count.
-tee -variable annotation -quiet [list report_parasitic_annotation -report_unannotated]
+# The annotation report names at most 1,000 drivers, so every leaf output pin and
+# input port is asked in turn, and the drivers found must match the report's count.
+tee -variable annotation -quiet [list report_parasitic_annotation]
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated_count]
     || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial_count]} {
   flat_error "no parasitic annotation summary"
@@ -147,37 +149,39 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated_count]
 if {$partial_count > 0} {
   flat_error "$partial_count drivers are partly annotated"
 }
+set scene [sta::cmd_scene]
+set drivers [get_pins -hierarchical -quiet -filter "direction == output" *]
+foreach port [get_ports -quiet -filter "direction == input" *] {
+  lappend drivers [sta::get_port_pin $port]
+}
+set read 0
 set bare {}
 set excused 0
-foreach {line name} [regexp -inline -all -line {^\s+(\S+/\S+)$} $annotation] {
-  set pin [get_pins -quiet $name]
-  if {[llength $pin] != 1} {
-    flat_error "unannotated driver $name is not found"
+foreach pin $drivers {
+  if {[get_property $pin is_hierarchical]} {
+    continue
   }
-  set master [get_property [get_cells -of_objects $pin] ref_name]
+  incr read
+  if {[sta::parasitics_annotated $pin $scene]} {
+    continue
+  }
   set net [get_nets -quiet -of_objects $pin]
   set loads [expr {[llength $net] ? [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] : 0}]
+  set cell [get_cells -quiet -of_objects $pin]
+  set master [expr {[llength $cell] ? [get_property $cell ref_name] : ""}]
   if {[string match TIE* $master] || $loads == 0} {
     incr excused
   } else {
-    lappend bare $name
+    lappend bare [get_full_name $pin]
   }
 }
-# The report lists at most 1,000 drivers. Past that the rest go unchecked, which
-# fails the check unless FLAT_UNCHECKED_DRIVERS_OK=1 asks for figures anyway.
-set parsed [expr {$excused + [llength $bare]}]
-if {$parsed != $unannotated_count} {
-  if {$parsed == 1000 && $unannotated_count > 1000 && [info exists ::env(FLAT_UNCHECKED_DRIVERS_OK)]
-      && $::env(FLAT_UNCHECKED_DRIVERS_OK)} {
-    puts "FLAT-WARNING: the annotation report lists 1000 of $unannotated_count unannotated drivers; [expr {$unannotated_count - 1000}] were not checked"
-  } else {
-    flat_error "parsed $parsed of $unannotated_count unannotated drivers"
-  }
+if {$excused + [llength $bare] != $unannotated_count} {
+  flat_error "found [expr {$excused + [llength $bare]}] unannotated drivers among $read, the report counts $unannotated_count"
 }
 if {[llength $bare]} {
   flat_error "[llength $bare] driven nets have no parasitics, first [lindex $bare 0]"
 }
-puts "parasitics: $excused tie or unloaded drivers without a wire, none other"
+puts "parasitics: $excused tie or unloaded drivers without a wire among $read, none other"
 
 # Constraints: a line that matches nothing or fails stops the check
 set ::env(SCAN_EN_FREE) 0

@@ -234,3 +234,26 @@ checks-layout-selftest: $(CHECKS_SELFTEST)/tiny.full.saif $(CHECKS_SELFTEST)/tin
 	rm -f $(CHECKS_SELFTEST)/ir_drop.txt; \
 	$(call checks_expect_fail,IR drop,$(checks_tiny_ir)); \
 	exit $$status
+
+# Margin for the ECO revision, a report and no check: nets over its slew limit at SS,
+# and hold endpoints at FF with less slack than the hold uncertainty it adds
+ECO_SLEW_LIMIT_PS := 90
+ECO_HOLD_ADDED_PS := 5
+define checks_eco_margin_rules
+eco-margin-$(1):
+	@mkdir -p $(CHECKS_BUILD)/checks/$(1)
+	@status=0; for mode in func shift; do for side in slew hold; do \
+	  corner=$$$$(test $$$$side = slew && echo SS || echo FF); \
+	  $(MAKE) --no-print-directory eco-margin-one-$(1) CHECKS_CORNER=$$$$corner ECO_MODE=$$$$mode ECO_SIDE=$$$$side || status=1; \
+	done; done; exit $$$$status
+
+eco-margin-one-$(1):
+	@$(call checks_design_env,$(1)) SDC=constraints/$(1).$(ECO_MODE).sdc MODE=$(ECO_MODE) SIDE=$(ECO_SIDE) \
+	  SLEW_LIMIT_PS=$(ECO_SLEW_LIMIT_PS) HOLD_ADDED_PS=$(ECO_HOLD_ADDED_PS) \
+	  REPORT=$(CHECKS_BUILD)/checks/$(1)/eco_margin_$(ECO_MODE)_$(ECO_SIDE).txt \
+	  $(CHECKS_OPENROAD) -no_init -no_splash -exit -threads $(CHECKS_THREADS) checks/eco_margin.tcl \
+	  > $(CHECKS_BUILD)/checks/$(1)/eco_margin_$(ECO_MODE)_$(ECO_SIDE).log 2>&1 \
+	  && grep -h '^eco margin' $(CHECKS_BUILD)/checks/$(1)/eco_margin_$(ECO_MODE)_$(ECO_SIDE).log \
+	  || { tail -5 $(CHECKS_BUILD)/checks/$(1)/eco_margin_$(ECO_MODE)_$(ECO_SIDE).log; exit 1; }
+endef
+$(foreach level,$(CHECKS_LEVELS),$(eval $(call checks_eco_margin_rules,$(level))))

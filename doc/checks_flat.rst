@@ -31,7 +31,9 @@ A session stops with ``FLAT-ERROR`` before any timing when:
 - a SPEF names another design, or the reader warns about a net or pin that the
   netlist lacks
 - a driven net has no parasitics (tie cells and outputs that drive nothing are
-  excused, because they have no wire)
+  excused, because they have no wire). The annotation report names at most 1,000
+  drivers, so every leaf output and input port is asked in turn, and the count
+  found must equal the report's own.
 - a constraint matches nothing
 
 The judge (``checks/flat_judge.py``) then reports that mode and corner as not
