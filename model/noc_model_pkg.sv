@@ -1358,6 +1358,265 @@ package noc_model_pkg;
     endfunction
   endclass
 
+  // A packet that the router must pass from one of its inputs to one of its outputs
+  class noc_router_expect;
+    noc_packet packet;
+    int input_port;
+    bit optional;
+    int cut_at = -1;
+    longint head_cycle;
+    int received;
+  endclass
+
+  // The router at its own pins. A packet leaves by the output that the route table gives
+  // for its destination, on its own VC, and packets from one input and VC to one output
+  // keep their order. Requests of the fabric port are handed to the scoreboard's remote
+  // memory, whose responses the bench sends back.
+  class noc_router_model;
+    int router;
+    logic [5:0] own_node;
+    noc_model top;
+    noc_router_expect expected[4][NUM_VCS][$];
+    noc_router_expect receiving[4][NUM_VCS];
+    noc_packet fabric_request[4][NUM_VCS];
+    noc_packet responses[$];
+    bit input_blocked[4];
+    bit output_blocked[4];
+    int poison_response_percent;
+
+    // Figures
+    int packets_passed;
+    int packets_cut;
+    int packets_lost;
+    int fabric_requests;
+    longint last_latency = -1;
+    longint max_latency;
+
+    function new(int router);
+      this.router = router;
+      own_node = {SEG_ID, 3'(router)};
+      top = model_instance();
+    endfunction
+
+    // Configuration packets pass between the two links and are never routed by the table
+    function int output_of(int input_port, noc_packet p);
+      if (p.opcode == OP_CONFIG) begin
+        if (input_port == int'(PORT_OUTER)) return int'(PORT_INNER);
+        if (input_port == int'(PORT_INNER)) return int'(PORT_OUTER);
+        return -1;
+      end
+      return int'(top.cfg.route[router][p.dest]);
+    endfunction
+
+    // The head of a packet enters an input
+    function void send(int input_port, noc_packet p, longint cycle, int cut_at = -1);
+      noc_router_expect e;
+      int out_port = output_of(input_port, p);
+      if (out_port < 0 || out_port == int'(PORT_FAB)) return;
+      e = new();
+      e.packet = p;
+      e.input_port = input_port;
+      e.cut_at = cut_at;
+      e.head_cycle = cycle;
+      e.optional = input_blocked[input_port] || output_blocked[out_port];
+      expected[out_port][p.vc].push_back(e);
+    endfunction
+
+    // Packets that a fence, a reset or a time-out may drop or cut
+    function void relax_input(int input_port);
+      for (int o = 0; o < 4; o++) begin
+        for (int v = 0; v < NUM_VCS; v++) begin
+          foreach (expected[o][v][i]) if (expected[o][v][i].input_port == input_port) expected[o][v][i].optional = 1;
+          if (receiving[o][v] != null && receiving[o][v].input_port == input_port) receiving[o][v].optional = 1;
+        end
+      end
+    endfunction
+
+    function void relax_output(int out_port);
+      for (int v = 0; v < NUM_VCS; v++) begin
+        foreach (expected[out_port][v][i]) expected[out_port][v][i].optional = 1;
+        if (receiving[out_port][v] != null) receiving[out_port][v].optional = 1;
+      end
+    endfunction
+
+    function void relax_all();
+      for (int p = 0; p < 4; p++) relax_output(p);
+    endfunction
+
+    // The sender stopped a packet part way: its input closes it with a poisoned tail
+    function void cut_packet(int input_port, noc_packet p);
+      for (int o = 0; o < 4; o++) begin
+        for (int v = 0; v < NUM_VCS; v++) begin
+          foreach (expected[o][v][i]) if (expected[o][v][i].packet == p) expected[o][v][i].optional = 1;
+          if (receiving[o][v] != null && receiving[o][v].packet == p) receiving[o][v].optional = 1;
+        end
+      end
+    endfunction
+
+    // The receiver behind an output went down and forgot what it held
+    function void forget_output(int out_port);
+      for (int v = 0; v < NUM_VCS; v++) begin
+        if (receiving[out_port][v] != null) packets_lost++;
+        receiving[out_port][v] = null;
+        fabric_request[out_port][v] = null;
+      end
+    endfunction
+
+    // A flit at an output pin
+    function void arrive(int out_port, flit_t flit, longint cycle);
+      int v = int'(flit[F_VC_HI:F_VC_LO]);
+      noc_router_expect e;
+      noc_packet p;
+      int index = -1;
+      check_count++;
+      if ($isunknown(flit[FLIT_W-1:PAYLOAD_W]) || (flit[F_HEAD] && $isunknown(flit)))
+        fail($sformatf("output %0d: flit with unknown control or header bits: %h", out_port, flit));
+      if (flit[138:128] != '0) fail($sformatf("output %0d: reserved flit bits set: %h", out_port, flit));
+      if (flit[F_POISON] && (!flit[F_TAIL] || flit[F_HEAD])) fail($sformatf("output %0d: poison off a tail: %h", out_port, flit));
+      if (v >= NUM_VCS) begin
+        fail($sformatf("output %0d: flit on VC %0d", out_port, v));
+        return;
+      end
+
+      if (flit[F_HEAD]) begin
+        if (receiving[out_port][v] != null || fabric_request[out_port][v] != null) begin
+          fail($sformatf("output %0d: head on VC %0d inside an open packet", out_port, v));
+          receiving[out_port][v] = null;
+          fabric_request[out_port][v] = null;
+        end
+        foreach (expected[out_port][v][i]) begin
+          if (expected[out_port][v][i].packet.flits[0] === flit) begin
+            index = i;
+            break;
+          end
+        end
+        if (index >= 0) begin
+          e = expected[out_port][v][index];
+          for (int i = index - 1; i >= 0; i--) begin
+            if (expected[out_port][v][i].input_port != e.input_port) continue;
+            if (!expected[out_port][v][i].optional)
+              fail($sformatf("output %0d: %s from input %0d overtook %s", out_port, e.packet.describe(), e.input_port,
+                             expected[out_port][v][i].packet.describe()));
+            packets_lost++;
+            expected[out_port][v].delete(i);
+            index--;
+          end
+          expected[out_port][v].delete(index);
+          last_latency = cycle - e.head_cycle;
+          if (last_latency > max_latency) max_latency = last_latency;
+          e.received = 1;
+          receiving[out_port][v] = e;
+          if (flit[F_TAIL]) finish(out_port, v, 0);
+          return;
+        end
+        p = new();
+        p.parse_head(flit);
+        if (p.src == own_node && (p.opcode == OP_READ_REQ || p.opcode == OP_WRITE_REQ)) begin
+          p.flits.push_back(flit);
+          fabric_request[out_port][v] = p;
+          if (flit[F_TAIL]) finish_request(out_port, v, cycle);
+          return;
+        end
+        fail($sformatf("output %0d: packet that no input sent there: %s", out_port, p.describe()));
+        return;
+      end
+
+      if (receiving[out_port][v] != null) begin
+        e = receiving[out_port][v];
+        if (flit[F_POISON]) begin
+          if (!e.optional && e.cut_at != e.received)
+            fail($sformatf("output %0d: %s cut after %0d flits", out_port, e.packet.describe(), e.received));
+          if (flit !== poison_flit(v)) fail($sformatf("output %0d: poisoned tail is not bare: %h", out_port, flit));
+          finish(out_port, v, 1);
+          return;
+        end
+        if (e.cut_at == e.received) fail($sformatf("output %0d: %s not closed at its cut", out_port, e.packet.describe()));
+        if (e.received >= e.packet.flits.size() || flit !== e.packet.flits[e.received]) begin
+          fail($sformatf("output %0d: flit %0d of %s differs: %h", out_port, e.received, e.packet.describe(), flit));
+          receiving[out_port][v] = null;
+          return;
+        end
+        e.received++;
+        if (flit[F_TAIL]) finish(out_port, v, 0);
+        return;
+      end
+
+      if (fabric_request[out_port][v] != null) begin
+        p = fabric_request[out_port][v];
+        p.flits.push_back(flit);
+        if (flit[F_POISON]) p.poisoned = 1;
+        else if (flit[F_TAIL] != (p.flits.size() == 5))
+          fail($sformatf("output %0d: tail bit %0d on flit %0d of %s", out_port, flit[F_TAIL], p.flits.size() - 1, p.describe()));
+        if (flit[F_TAIL]) finish_request(out_port, v, cycle);
+        return;
+      end
+
+      fail($sformatf("output %0d: data flit on VC %0d with no open packet: %h", out_port, v, flit));
+    endfunction
+
+    function void finish(int out_port, int v, bit poisoned);
+      noc_router_expect e = receiving[out_port][v];
+      receiving[out_port][v] = null;
+      if (poisoned) packets_cut++;
+      else packets_passed++;
+      if (!poisoned && e.cut_at >= 0) fail($sformatf("output %0d: %s should have been cut", out_port, e.packet.describe()));
+    endfunction
+
+    // A request of the fabric port, answered by the remote memory behind its destination
+    function void finish_request(int out_port, int v, longint cycle);
+      noc_packet p = fabric_request[out_port][v];
+      noc_packet response;
+      fabric_request[out_port][v] = null;
+      fabric_requests++;
+      p.parse_data();
+      if (out_port != int'(top.cfg.route[router][p.dest]) && !top.remap_window)
+        fail($sformatf("output %0d: fabric request leaves by the wrong port, route gives %0d: %s", out_port,
+                       top.cfg.route[router][p.dest], p.describe()));
+      response = top.remote_request(0, p, poison_response_percent > 0 && chance(poison_response_percent), cycle);
+      if (response != null) responses.push_back(response);
+    endfunction
+
+    // What must still arrive
+    function int owed();
+      int count = 0;
+      for (int o = 0; o < 4; o++) begin
+        for (int v = 0; v < NUM_VCS; v++) begin
+          foreach (expected[o][v][i]) if (!expected[o][v][i].optional) count++;
+          if (receiving[o][v] != null) count++;
+        end
+      end
+      return count;
+    endfunction
+
+    function void forget_optional();
+      for (int o = 0; o < 4; o++) begin
+        for (int v = 0; v < NUM_VCS; v++) begin
+          for (int i = expected[o][v].size() - 1; i >= 0; i--) begin
+            if (expected[o][v][i].optional) begin
+              expected[o][v].delete(i);
+              packets_lost++;
+            end
+          end
+        end
+      end
+    endfunction
+
+    function void report_owed(string what);
+      for (int o = 0; o < 4; o++) begin
+        for (int v = 0; v < NUM_VCS; v++) begin
+          foreach (expected[o][v][i]) begin
+            if (!expected[o][v][i].optional)
+              fail($sformatf("%s: output %0d never sent %s from input %0d", what, o, expected[o][v][i].packet.describe(),
+                             expected[o][v][i].input_port));
+          end
+          if (receiving[o][v] != null)
+            fail($sformatf("%s: output %0d left %s open after %0d flits", what, o, receiving[o][v].packet.describe(),
+                           receiving[o][v].received));
+        end
+      end
+    endfunction
+  endclass
+
   noc_model shared_model;
 
   // Benches keep their own handle to the one scoreboard
