@@ -36,35 +36,31 @@
     }
   ],
   "bench": {
-    "top": "noc_segment_tb",
+    "top": "noc_router_tb",
     "files": [
-      "rtl/noc_mem*.sv",
-      "rtl/noc_seg*.sv",
       "model/noc_model_pkg.sv",
       "tb/noc_tb_pkg.sv",
-      "tb/noc_link_agent.sv",
+      "tb/noc_router_tb_pkg.sv",
       "tb/noc_axi_master.sv",
-      "tb/noc_mc_model.sv",
-      "tb/noc_segment_tb.sv"
+      "tb/noc_router_tb.sv"
     ],
     "inc": [],
-    "instance": "dut.u_router1",
     "plusargs": [
+      "+test=routes +router=2",
       "+test=workload",
-      "+test=resets",
-      "+test=link_reset",
+      "+test=link_down",
       "+test=fences",
-      "+test=config",
+      "+test=fabric",
       "+test=ordering",
+      "+test=timeouts",
+      "+test=fab_reset",
+      "+test=noc_reset +router=3",
       "+test=remap",
-      "+test=errors",
-      "+test=protocol",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=random +seed=1 +router=0",
+      "+test=random +seed=2 +router=3"
     ],
     "timescale": "1ns/1ps",
-    "seconds": 12,
+    "seconds": 6,
     "data": []
   },
   "spec": "doc/interface.rst",
