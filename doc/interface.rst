@@ -237,6 +237,9 @@ A router has four inputs and four outputs: outer, inner, fabric and memory. Each
 output VC belongs to one packet from its head to its tail, so packets never
 interleave on a VC. Each output grants one input a cycle by round robin, and each
 input offers one VC a cycle. An input may switch to the same port it came from.
+The link inputs and the memory input take packets of either class on every VC and
+send each where the route table says. A packet from the memory input leaves by the
+memory output when the table sends its destination there.
 
 Latency and throughput:
 
@@ -264,7 +267,9 @@ Each port can be fenced by the ``FENCE`` register. A fence takes effect at once.
   that packet up to its tail, even after the fence is lifted or ``up`` rises.
 * A fenced output whose receiver is still up closes the packet that it had
   started with a poisoned tail as soon as it has a credit for it, and sends no
-  new head before that.
+  new head before that. The fabric output's receiver is the adapter, which is up
+  whenever the router is, so a response cut there is answered with SLVERR at once,
+  on either VC and whatever ``FAB_TIMEOUT`` holds.
 * A link output fences itself while its receiver's ``up`` is low, and when a flit
   has waited for a credit longer than ``CREDIT_TIMEOUT``. A time-out fence holds
   until ``FENCE`` is written or the receiver's ``up`` falls and rises again.
@@ -405,7 +410,9 @@ response is held 45,000 cycles keeps its tag out of use, and the 8,192nd packet
 after it gets another tag.
 
 A response packet that reaches a fabric port with a ``dest`` other than the
-port's own node, or a request packet that reaches it, is dropped.
+port's own node, or a request packet that reaches it, is dropped. A response to
+the port's own node is taken on whichever VC it arrives, request VCs included, and
+matched by its tag.
 
 Memory partition
 ----------------
@@ -557,8 +564,10 @@ Resets of one domain
    * - ``fab_rst_n``
      - Each router's fabric port acts as a fenced port until every request that it
        had in flight has been answered, or has been retired for the drain time
-       (see Fabric port), so the port comes back within the drain time even when
-       a response is lost. A tag that a time-out retired less than the drain time
+       (see Fabric port). When a response is lost, the port stays fenced for the
+       drain time after the reset and comes back within one and a half drain
+       times, because retired tags are counted down in steps of half the drain
+       time. A tag that a time-out retired less than the drain time
        before the reset counts as in flight. Both sides of its crossing then
        restart together, and
        the ``fab_clk`` side reloads its copy of the address map before it accepts
