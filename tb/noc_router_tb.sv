@@ -947,9 +947,10 @@ module noc_router_tb;
       bit write = n >= 16;
       flits_before = outer_link.flits_sent;
       requests_before = mem_link.flits_received;
+      // One-beat writes too, whose single beat opens and closes the packet
       if (write) begin
-        void'(fab_agent.write(4'(n % 16), address_of(REGION_WEST, 40 + n), 1));
-        void'(fab_agent.write(4'(n % 16), address_of(REGION_LOCAL, 40 + n), 1));
+        void'(fab_agent.write(4'(n % 16), address_of(REGION_WEST, 40 + n), n % 2));
+        void'(fab_agent.write(4'(n % 16), address_of(REGION_LOCAL, 40 + n), n % 2));
       end else begin
         void'(fab_agent.read(4'(n % 16), address_of(REGION_WEST, 40 + n), 1));
         void'(fab_agent.read(4'(n % 16), address_of(REGION_LOCAL, 40 + n), 1));
