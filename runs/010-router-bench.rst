@@ -135,17 +135,17 @@ Survivors of run 008
      - caught (fences): the read whose response was cut on VC 0 never completes
    * - 7, the fabric port's clock enable held on
      - survives. It changes a link's ``flit`` only while ``valid`` is low, and the
-       router with no mutant also changes it there whenever the switch is clocked,
-       so no statement about those bits would hold for the design.
+       output stage, as we read it, loads those bits whenever the switch is
+       clocked, so no statement about them would hold for the design either.
    * - 8, ``rx_read`` loaded in every cycle
      - survives. The register is read only in the cycle after a valid flit.
    * - 15, the address map snapshot's clock gate held open
      - survives. A map write between the snapshot and the copy is seen a few
        cycles early, and no rule at the pins bounds how late a map write may act.
    * - 20, ``retire_left`` steps below zero at each drain tick
-     - survives. The port returned inside the window above and no burst waited
-       longer than the runs allow. The specification gives no throughput for the
-       port after a retirement.
+     - survives, with no run failing. Its effect would be a slower port after
+       drain ticks, and the specification gives no throughput for the port after
+       a retirement.
 
 Mutant 19, which the segment bench catches, survived the first version of the
 router bench, whose held writes were all two beats long. One-beat writes were
@@ -155,8 +155,8 @@ survive, as they did with the segment bench.
 A check seen to fail
 --------------------
 
-With the model's configuration rule changed to send packets from the outer input
-back to the outer output, the routes run fails at once::
+With the model changed to expect configuration packets from the outer input at the
+outer output, the routes run fails at once::
 
     ERROR 3147000: output 1: packet that no input sent there: op 4 vc 0 dest 75 ...
 
@@ -167,8 +167,7 @@ at the west memory`` for mutant 19.
 Not run
 -------
 
-Only the bench, coverage and mutant checks were run, at 9d70f17's parent for the
-bench and at the commit before it for the mutants. The gate-level runs of the new
+Only the bench, coverage and mutant checks were run, in one run at c2a13bc. The gate-level runs of the new
 bench (``gatesim``) and a whole sign-off of the router were not run, so the
 router's whole run of run 009 still stands as the last one. The four-flit figure
 with the fabric port streaming was not measured at the router's pins, only three
