@@ -696,10 +696,13 @@ package noc_model_pkg;
           foreach (mc_tag_owner[tag]) begin
             if (mc_tag_owner[tag] == r) mc_tag_owner[tag] = other;
           end
-          // The other request's own command may have been this one, so it need not come again
+          // The other request's own command may have been this one, so it need not come again.
+          // It goes back at its own place in issue order, not at this one's, or the order
+          // check would take this one's later requests as ahead of it.
           other.may_vanish = 1;
-          foreach (pending[k]) begin
-            if (pending[k] == r) pending[k] = other;
+          if (index_of(r) >= 0) begin
+            pending.delete(index_of(r));
+            requeue(other);
           end
           return;
         end
@@ -924,7 +927,6 @@ package noc_model_pkg;
     // this one's: give the blocking request that command, and put the other back
     function bit swap_twin(noc_request blocker);
       noc_request twin;
-      int position;
       if (blocker == null) return 0;
       for (int n = served_log.size() - 1; n >= 0; n--) begin
         twin = served_log[n];
@@ -942,17 +944,22 @@ package noc_model_pkg;
         foreach (answered_pool[i]) if (answered_pool[i] == twin) answered_pool[i] = blocker;
         served_log[n] = blocker;
         pending.delete(index_of(blocker));
-        position = pending.size();
-        foreach (pending[i]) begin
-          if (pending[i].issue_number > twin.issue_number) begin
-            position = i;
-            break;
-          end
-        end
-        pending.insert(position, twin);
+        requeue(twin);
         return 1;
       end
       return 0;
+    endfunction
+
+    // Put a request back into the pending list at its place in issue order
+    function void requeue(noc_request r);
+      int position = pending.size();
+      foreach (pending[i]) begin
+        if (pending[i].issue_number > r.issue_number) begin
+          position = i;
+          break;
+        end
+      end
+      pending.insert(position, r);
     endfunction
 
     function bit same_write(noc_request r, line_t data, line_strobe_t strobe);

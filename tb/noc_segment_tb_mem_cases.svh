@@ -6,6 +6,7 @@
       "link_reset": memory_credit_cases();
       "remap": memory_tag_cases();
       "errors": memory_cut_cases();
+      "ordering": memory_twin_cases();
       default: ;
     endcase
   endtask
@@ -24,6 +25,21 @@
       mc_agent.release_withheld();
       wait_quiet(4000, "32 reads outstanding at the controller");
     end
+  endtask
+
+  // Two reads from the west neighbour, lines L and L+1, wait at the neighbour while fab0
+  // reads line L. The fabric read's command reaches the controller first and is answered
+  // before the neighbour sends, so the neighbour's two commands must still be taken in order.
+  task automatic memory_twin_cases();
+    axi_txn t;
+    logic [33:0] line = stim.line_of(REGION_LOCAL, 0, 1600);
+    west_agent.gap_percent = 100;
+    for (int n = 0; n < 2; n++) void'(west_agent.memory_request(0, line + 34'(n), '0, '0, 0));
+    t = fab_agent[0].read(4'd5, stim.address_of(REGION_LOCAL, 0, 1600), 1);
+    for (int i = 0; i < 2000 && !t.done; i++) @(posedge noc_clk);
+    if (!t.done) fail("fab0: no answer to a read of a line that the west neighbour holds a read of");
+    west_agent.gap_percent = 0;
+    wait_quiet(3000, "neighbour reads behind a fabric read of their line");
   endtask
 
   // A write whose command the controller took before noc_rst_n and whose data it has not taken
