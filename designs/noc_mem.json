@@ -61,7 +61,9 @@
       "+test=protocol",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=random +seed=3",
+      "+test=random +seed=166",
+      "+test=random +seed=167"
     ],
     "timescale": "1ns/1ps",
     "seconds": 12,

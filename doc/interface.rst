@@ -581,9 +581,13 @@ Where requests meet
 
    * - Case
      - Outcome
-   * - reads and writes to one line from different routers
-     - ordered by acceptance at the memory partition's merge; which goes first is
-       free, and every read returns the data of the writes accepted before it
+   * - reads and writes to one line from different sources (fabric ports of
+       different routers, a fabric port and a neighbour segment, or the two
+       neighbour segments)
+     - ordered by acceptance at the memory partition's merge, and which goes first
+       is free. Every read returns the data of the writes accepted before it. Each
+       response carries the status of its own command, so a controller error on
+       one of two reads of a line reaches only the source whose read it was.
    * - two writes, or two reads, to one line from one fabric port, same ID
      - in issue order, responses too
    * - two writes, or two reads, to one line from one fabric port, different IDs

@@ -709,6 +709,33 @@ package noc_model_pkg;
       end
     endfunction
 
+    // Two sources' commands to one line reach the controller in either order, and only a
+    // controller error tells them apart. Where the status seen is the other request's, the
+    // two requests take each other's command.
+    function void swap_answer(noc_request r, logic [1:0] status);
+      noc_request other;
+      logic [1:0] held_status;
+      line_t held_data;
+      if (!r.answered || r.poisoned || r.dest != int'(MEM_NODE)) return;
+      foreach (answered_pool[i]) begin
+        other = answered_pool[i];
+        if (other == r || !other.answered || other.response_seen || other.poisoned || other.source == r.source ||
+            other.write != r.write || other.line_address != r.line_address || other.dest != r.dest ||
+            other.status != status) continue;
+        held_status = other.status;
+        held_data = other.rdata;
+        other.status = r.status;
+        other.rdata = r.rdata;
+        r.status = held_status;
+        r.rdata = held_data;
+        foreach (mc_tag_owner[tag]) begin
+          if (mc_tag_owner[tag] == r) mc_tag_owner[tag] = other;
+          else if (mc_tag_owner[tag] == other) mc_tag_owner[tag] = r;
+        end
+        return;
+      end
+    endfunction
+
     // Status of one line as the fabric port reports it
     function void check_line_status(int port, noc_request r, logic [1:0] resp, axi_txn t, string where);
       if (r.response_seen) begin
@@ -717,6 +744,7 @@ package noc_model_pkg;
         return;
       end
       rebind(r);
+      if (r.answered && resp != r.status && !(resp == ST_SLVERR && (r.may_fail || t.relaxed))) swap_answer(r, resp);
       r.response_seen = 1;
       r.response_status = resp;
       responses_checked++;
@@ -850,6 +878,7 @@ package noc_model_pkg;
       if (r.poisoned) begin
         if (p.status != ST_SLVERR) fail($sformatf("poisoned request answered %s: %s", status_name(p.status), p.describe()));
       end else if (r.answered) begin
+        if (p.status != r.status && !(r.may_fail && p.status == ST_SLVERR)) swap_answer(r, p.status);
         if (p.status != r.status && !(r.may_fail && p.status == ST_SLVERR))
           fail($sformatf("response status %s, expected %s: %s", status_name(p.status), status_name(r.status), p.describe()));
         if (!r.write && p.status == ST_OKAY && p.data !== r.rdata)
