@@ -672,7 +672,7 @@ package noc_model_pkg;
       answered_pool.push_back(r);
     endfunction
 
-    function void rebind(noc_request r);
+    function void rebind(noc_request r, bit without_command);
       noc_request other;
       bit served;
       logic [1:0] status;
@@ -696,10 +696,12 @@ package noc_model_pkg;
           foreach (mc_tag_owner[tag]) begin
             if (mc_tag_owner[tag] == r) mc_tag_owner[tag] = other;
           end
-          // The other request's own command may have been this one, so it need not come again.
-          // It goes back at its own place in issue order, not at this one's, or the order
-          // check would take this one's later requests as ahead of it.
-          other.may_vanish = 1;
+          // A failed answer may have come without a command, and then the command was the
+          // other request's own and will not come again. Any other answer had its own command,
+          // so the other request's is still to come. It goes back at its own place in issue
+          // order, not at this one's, or the order check would take this one's later requests
+          // as ahead of it.
+          if (without_command) other.may_vanish = 1;
           if (index_of(r) >= 0) begin
             pending.delete(index_of(r));
             requeue(other);
@@ -743,7 +745,7 @@ package noc_model_pkg;
           fail($sformatf("fab%0d %s: line status changed within a packet, %s", port, where, t.describe()));
         return;
       end
-      rebind(r);
+      rebind(r, resp == ST_SLVERR && (r.may_fail || t.relaxed));
       if (r.answered && resp != r.status && !(resp == ST_SLVERR && (r.may_fail || t.relaxed))) swap_answer(r, resp);
       r.response_seen = 1;
       r.response_status = resp;
@@ -777,7 +779,7 @@ package noc_model_pkg;
         worst = ST_OKAY;
         flexible = t.relaxed;
         foreach (t.lines[k]) begin
-          rebind(t.lines[k]);
+          rebind(t.lines[k], resp == ST_SLVERR && (t.lines[k].may_fail || t.relaxed));
           if (t.lines[k].answered) begin
             if (t.lines[k].status > worst) worst = t.lines[k].status;
             if (t.lines[k].may_fail) flexible = 1;
@@ -865,7 +867,7 @@ package noc_model_pkg;
       for (int i = 0; i < neighbour_requests[side].size(); i++) if (neighbour_requests[side][i] == r) index = i;
       neighbour_requests[side].delete(index);
       if (r.abandoned) return;
-      rebind(r);
+      rebind(r, (p.poisoned || p.status == ST_SLVERR) && r.may_fail);
       r.response_seen = 1;
       responses_checked++;
       if (p.poisoned) begin
@@ -968,7 +970,8 @@ package noc_model_pkg;
         blocker.rdata = twin.rdata;
         twin.serialized = 0;
         twin.answered = 0;
-        twin.may_vanish = 1;
+        // The twin's own command is still to come, unless its response has been seen
+        if (twin.response_seen) twin.may_vanish = 1;
         foreach (mc_tag_owner[tag]) if (mc_tag_owner[tag] == twin) mc_tag_owner[tag] = blocker;
         foreach (answered_pool[i]) if (answered_pool[i] == twin) answered_pool[i] = blocker;
         served_log[n] = blocker;
