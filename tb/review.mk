@@ -96,3 +96,53 @@ function-review-bad: $(REVIEW_BUILD)/plain.f
 	$(call review_bad,cdc_fifo_split_reset,$(call sim_bench_command,tests/cases/cdc_fifo_split_reset/files.f,noc_cdc_fifo_split_reset_tb,$(REVIEW_BUILD)/cache-fifo),holds no entry written)
 	$(call review_bad,model_rules_route,$(call sim_bench_command,tests/cases/model_rules/files.f,noc_model_rules_tb,$(REVIEW_BUILD)/cache-model),changed with)
 	$(call review_bad,model_rules_tag,$(call sim_bench_command,tests/cases/model_rules/files.f,noc_model_rules_tb,$(REVIEW_BUILD)/cache-model),sent tag)
+
+# Random sweep: the random test over many seeds in the two-state build, one seed a run and
+# RANDOM_JOBS runs at a time on the cores RANDOM_CPUS. The summary lists each failing seed
+# with its first error, and the target fails while any seed fails. A run that times out
+# fails too.
+RANDOM_FIRST ?= 1
+RANDOM_LAST ?= 1000
+RANDOM_JOBS ?= 4
+RANDOM_CPUS ?= 0-3
+RANDOM_TIMEOUT ?= 300
+RANDOM_BUILD = $(REVIEW_BUILD)/random
+
+.PHONY: random-sweep bench-four-state
+
+random-sweep: $(REVIEW_BUILD)/verilator-plain/noc_segment_tb
+	@rm -rf $(RANDOM_BUILD)
+	@mkdir -p $(RANDOM_BUILD)
+	@seq $(RANDOM_FIRST) $(RANDOM_LAST) | taskset -c $(RANDOM_CPUS) xargs -P $(RANDOM_JOBS) -I{} sh -c '\
+	  log=$(RANDOM_BUILD)/seed{}.log; \
+	  timeout $(RANDOM_TIMEOUT) $< +test=random +seed={} +period_ns=1.0 > $$log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ] && grep -q "^BENCH PASS" $$log && ! grep -q "^BENCH FAIL" $$log; then \
+	    echo "seed {} passed"; \
+	  else \
+	    echo "seed {} failed, exit $$status, $$(grep -m 1 "^ERROR" $$log)"; \
+	  fi' | sort -k 2 -n > $(RANDOM_BUILD)/summary.txt
+	@grep ' failed' $(RANDOM_BUILD)/summary.txt || true
+	@echo "$$(grep -c ' failed' $(RANDOM_BUILD)/summary.txt) of $$(wc -l < $(RANDOM_BUILD)/summary.txt) seeds failed, seeds $(RANDOM_FIRST) to $(RANDOM_LAST)"
+	@test $$(wc -l < $(RANDOM_BUILD)/summary.txt) -eq $$(($(RANDOM_LAST) - $(RANDOM_FIRST) + 1))
+	@! grep -q ' failed' $(RANDOM_BUILD)/summary.txt
+
+# The bench's runs, as the design file lists them, in the four-state simulator
+bench-four-state: $(REVIEW_BUILD)/plain.f
+	@mkdir -p $(REVIEW_BUILD)/bench
+	@python3 -c 'import json; print("\n".join(json.load(open("designs/noc_segment.json"))["bench"]["plusargs"]))' \
+	  > $(REVIEW_BUILD)/bench/runs.txt
+	@failed=0; total=0; \
+	while read -r args; do \
+	  total=$$((total + 1)); \
+	  log=$(REVIEW_BUILD)/bench/$$(echo $$args | tr -d '+' | tr ' =' '_-').log; \
+	  $(call review_command_four-state,plain,$$args +period_ns=1.0) > $$log 2>&1 < /dev/null; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ] && grep -q '^BENCH PASS$$' $$log && ! grep -q '^BENCH FAIL' $$log; then \
+	    echo "bench $$args: passed"; \
+	  else \
+	    echo "bench $$args: failed, $$log"; grep -m 6 '^ERROR' $$log | sed 's/^/  /'; failed=$$((failed + 1)); \
+	  fi; \
+	done < $(REVIEW_BUILD)/bench/runs.txt; \
+	echo "$$failed of $$total bench runs failed in four states"; \
+	test $$total -gt 0 && test $$failed -eq 0
