@@ -1,0 +1,156 @@
+Run 010: random-test failures traced to the reference model
+============================================================
+
+Run 009 left three failures of the segment's random run in the two-state
+simulator: seed 1 on the routed netlist, and seeds 166 and 167 on the RTL. All
+three came from the reference model's guess of which request a controller command
+belongs to. The controller port carries no source, so when two sources read one
+line the model binds the first command to the earliest pending request and
+corrects that binding once the responses show it. In each case the design had
+served the commands in an order that the interface specification allows and had
+answered each source with its own command's result. The RTL was not changed.
+
+A review sweep of 1,000 seeds then showed the same weakness twice more, and one
+failure that we did not diagnose (seed 598, below).
+
+How we looked
+-------------
+
+The two-state simulator cannot build this testbench with tracing (an internal
+error at elaboration, and a crash with its localization pass turned off), so no
+waveform was dumped. We read the window around each failure from monitors
+that print, each cycle, the memory partition's transaction allocations (number,
+``src``, tag, line), its read completions with their error bit, and every AR and
+R handshake at the four fabric ports, next to the bench's own trace (``+trace``).
+On the routed netlist only the pins could be watched, because the flattened
+netlist keeps no internal names. The monitors were a local copy of the testbench
+and are not committed.
+
+Seed 1 on the routed netlist
+----------------------------
+
+The report's line::
+
+    ERROR 2888000: controller read:  read source 2 id 4 line 38060 dest 34 issued 2007000 overtook  read source 2 id 4 line 38061 dest 34 issued 2007000 of its source
+
+Fab2 issued a five-line read (lines 38060 to 38064) at 2,007 ns, and fab0 a read
+of lines 3805f and 38060 at 2,435 ns. Fab0's command for line 38060 reached the
+controller first (tag 5, 2,746 ns), and fab2's only at 2,881 ns. The model bound
+the first command to fab2's older request. When fab0's response came back (2,851 ns)
+the model moved the answer to fab0's request, as it should, but put fab2's request
+back into its pending list at fab0's place, behind fab2's own read of line 38061.
+Fab2's real command for line 38060 (tag 3) then looked as if it had
+overtaken line 38061. The design is right. The specification states that requests
+from one port to one destination arrive in issue order, and they did.
+
+The model now puts a request back at its own place in issue order (``requeue``).
+The ordering run ends with a directed case of the same shape: the west neighbour
+holds two reads, of lines L and L+1, while fab0 reads line L and gets its answer,
+and the neighbour then sends its reads.
+
+Seeds 166 and 167 on the RTL
+----------------------------
+
+The report's lines at seed 167::
+
+    ERROR 459000: response status SLVERR, expected OKAY: op 2 vc 1 dest 23 src 34 tag 47 line 38039
+    ERROR 459000: fab3 beat 15: status OKAY, expected SLVERR, port 3  read id 3 addr e00c7c len 18
+
+The west neighbour (node 23) and fab3 both read line 38039. The memory partition
+allocated transaction 23 to fab3's request (``src`` 33) at 338 ns and 0 to the
+neighbour's (``src`` 23) at 368 ns, and the controller failed tag 0. Fab3 got OKAY
+and the neighbour SLVERR, which is right. The model had bound tag 23 to the
+neighbour's request because it was issued first, and nothing corrected a binding
+where both requests had been answered. Seed 166 is the same case on line 38013
+(transaction 13 from fab3, failed, bound by the model to the neighbour).
+
+Which of two sources' commands to one line goes first is free. The specification
+said so for different routers, and now says it for any two sources (fabric ports,
+or a fabric port and a neighbour, or the two neighbours), and adds that each
+response carries its own command's status. The model lets two such requests swap
+their answers when the status seen is the other one's (``swap_answer``). Seeds
+166 and 167 are now bench runs at every level.
+
+Seeds 369 and 414 of the sweep
+------------------------------
+
+The report's line at seed 369::
+
+    ERROR 2126000: controller read of line 38018 (tag 22) matches no request
+
+Fab1's long read and two reads of the east neighbour (nodes 41 and 42) all
+covered line 38018. Fab1's command came first and the model bound it to the
+neighbour's request from node 42. When fab1's command for the next line arrived
+(1,807 ns), the model moved that command to fab1 and marked node 42's request as
+one that may never arrive.
+Node 42's own command (tag 19) was then bound to node 41's request instead, node
+42's request was dropped as lost when a later request from node 42 arrived, and
+node 41's command (tag 22) found nothing. The mark is now set only where the
+command may really not come: a failed answer that may have been given without a
+command, or a request whose response has already been seen. Seed 414 is the same
+case on line 38036, between reads of the west neighbour (node 21) and the east
+neighbour (node 43).
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Before
+     - After
+   * - routed netlist, random seed 1, two states (the netlist of run 009, in our own build)
+     - fails at 2,888 ns (line above)
+     - passes, as do seeds 2 and 3
+   * - RTL, random seed 166, two states
+     - fails at 4,742 ns
+     - passes
+   * - RTL, random seed 167, two states
+     - fails at 459 ns
+     - passes
+   * - RTL, ordering run with the directed case, two states
+     - fails at 18,668 ns, ``line 640 ... overtook ... line 641``
+     - passes
+   * - the same, four states
+     - fails at 18,732 ns, the same line
+     - passes
+   * - RTL, random seeds 1 to 1,000, two states (``make random-sweep``)
+     - 3 fail (369, 414, 598), with the first two changes in place
+     - 1 fails (598)
+   * - RTL, the bench's 14 runs, four states (``make bench-four-state``)
+     - not run
+     - 14 pass
+   * - sign-off ``--only bench``
+     - 12 runs pass (run 009)
+     - 14 runs pass, 19 of 19 items, 44 s
+
+The sweep takes 4 min 50 s on four pinned cores. The four-state review runs
+(``make function-review``, 9 runs) and the bad inputs of the review checks
+(``make function-review-bad``) pass with the new model as well. Seeds 166 and 167
+pass in the four-state simulator with the old model too, because that simulator
+draws different traffic.
+
+What failed or went unchecked
+-----------------------------
+
+- Seed 598 of the sweep still fails, a miss::
+
+      ERROR 9361000: fab3 BRESP SLVERR, expected OKAY, port 3 write id 10 addr 1000600875 len 7
+
+  It falls in the last phase of the random run, where ``FAB_TIMEOUT`` is 2 (a
+  time-out after 512 to 1,024 cycles) while the other ports carry on. The five
+  packets of this write to the west neighbour's memory left the segment between
+  9,099 and 9,326 ns and each was acknowledged within 31 ns, yet BRESP came back
+  SLVERR at 9,361 ns. We did not find out when the adapter's time-out for these
+  packets started, so it is not decided whether the design, the model or the bench
+  is wrong.
+- When two requests swap answers, the model does not check each source's order
+  again with the swapped commands. Two reads of one line from two sources at once
+  are rare, but an order fault that falls on exactly such a pair could pass.
+- The sign-off's gate-level check was not run. The routed netlist of run 009 was
+  rebuilt in our own folder and run with the new model at random seeds 1 to 3 only,
+  so the directed case and seeds 166 and 167 have not been run on a netlist, and
+  the synthesized netlist was not run at all.
+- The old model was not swept over 1,000 seeds, so the "before" sweep figure is
+  the one with the first two changes already in place.
