@@ -672,7 +672,7 @@ package noc_model_pkg;
       answered_pool.push_back(r);
     endfunction
 
-    function void rebind(noc_request r);
+    function void rebind(noc_request r, bit without_command);
       noc_request other;
       bit served;
       logic [1:0] status;
@@ -696,13 +696,45 @@ package noc_model_pkg;
           foreach (mc_tag_owner[tag]) begin
             if (mc_tag_owner[tag] == r) mc_tag_owner[tag] = other;
           end
-          // The other request's own command may have been this one, so it need not come again
-          other.may_vanish = 1;
-          foreach (pending[k]) begin
-            if (pending[k] == r) pending[k] = other;
+          // A failed answer may have come without a command, and then the command was the
+          // other request's own and will not come again. Any other answer had its own command,
+          // so the other request's is still to come. It goes back at its own place in issue
+          // order, not at this one's, or the order check would take this one's later requests
+          // as ahead of it.
+          if (without_command) other.may_vanish = 1;
+          if (index_of(r) >= 0) begin
+            pending.delete(index_of(r));
+            requeue(other);
           end
           return;
         end
+      end
+    endfunction
+
+    // Two sources' commands to one line reach the controller in either order, and only a
+    // controller error tells them apart. Where the status seen is the other request's, the
+    // two requests take each other's command.
+    function void swap_answer(noc_request r, logic [1:0] status);
+      noc_request other;
+      logic [1:0] held_status;
+      line_t held_data;
+      if (!r.answered || r.poisoned || r.dest != int'(MEM_NODE)) return;
+      foreach (answered_pool[i]) begin
+        other = answered_pool[i];
+        if (other == r || !other.answered || other.response_seen || other.poisoned || other.source == r.source ||
+            other.write != r.write || other.line_address != r.line_address || other.dest != r.dest ||
+            other.status != status) continue;
+        held_status = other.status;
+        held_data = other.rdata;
+        other.status = r.status;
+        other.rdata = r.rdata;
+        r.status = held_status;
+        r.rdata = held_data;
+        foreach (mc_tag_owner[tag]) begin
+          if (mc_tag_owner[tag] == r) mc_tag_owner[tag] = other;
+          else if (mc_tag_owner[tag] == other) mc_tag_owner[tag] = r;
+        end
+        return;
       end
     endfunction
 
@@ -713,7 +745,8 @@ package noc_model_pkg;
           fail($sformatf("fab%0d %s: line status changed within a packet, %s", port, where, t.describe()));
         return;
       end
-      rebind(r);
+      rebind(r, resp == ST_SLVERR && (r.may_fail || t.relaxed));
+      if (r.answered && resp != r.status && !(resp == ST_SLVERR && (r.may_fail || t.relaxed))) swap_answer(r, resp);
       r.response_seen = 1;
       r.response_status = resp;
       responses_checked++;
@@ -746,7 +779,7 @@ package noc_model_pkg;
         worst = ST_OKAY;
         flexible = t.relaxed;
         foreach (t.lines[k]) begin
-          rebind(t.lines[k]);
+          rebind(t.lines[k], resp == ST_SLVERR && (t.lines[k].may_fail || t.relaxed));
           if (t.lines[k].answered) begin
             if (t.lines[k].status > worst) worst = t.lines[k].status;
             if (t.lines[k].may_fail) flexible = 1;
@@ -834,7 +867,7 @@ package noc_model_pkg;
       for (int i = 0; i < neighbour_requests[side].size(); i++) if (neighbour_requests[side][i] == r) index = i;
       neighbour_requests[side].delete(index);
       if (r.abandoned) return;
-      rebind(r);
+      rebind(r, (p.poisoned || p.status == ST_SLVERR) && r.may_fail);
       r.response_seen = 1;
       responses_checked++;
       if (p.poisoned) begin
@@ -847,6 +880,7 @@ package noc_model_pkg;
       if (r.poisoned) begin
         if (p.status != ST_SLVERR) fail($sformatf("poisoned request answered %s: %s", status_name(p.status), p.describe()));
       end else if (r.answered) begin
+        if (p.status != r.status && !(r.may_fail && p.status == ST_SLVERR)) swap_answer(r, p.status);
         if (p.status != r.status && !(r.may_fail && p.status == ST_SLVERR))
           fail($sformatf("response status %s, expected %s: %s", status_name(p.status), status_name(r.status), p.describe()));
         if (!r.write && p.status == ST_OKAY && p.data !== r.rdata)
@@ -924,7 +958,6 @@ package noc_model_pkg;
     // this one's: give the blocking request that command, and put the other back
     function bit swap_twin(noc_request blocker);
       noc_request twin;
-      int position;
       if (blocker == null) return 0;
       for (int n = served_log.size() - 1; n >= 0; n--) begin
         twin = served_log[n];
@@ -937,22 +970,28 @@ package noc_model_pkg;
         blocker.rdata = twin.rdata;
         twin.serialized = 0;
         twin.answered = 0;
-        twin.may_vanish = 1;
+        // The twin's own command is still to come, unless its response has been seen
+        if (twin.response_seen) twin.may_vanish = 1;
         foreach (mc_tag_owner[tag]) if (mc_tag_owner[tag] == twin) mc_tag_owner[tag] = blocker;
         foreach (answered_pool[i]) if (answered_pool[i] == twin) answered_pool[i] = blocker;
         served_log[n] = blocker;
         pending.delete(index_of(blocker));
-        position = pending.size();
-        foreach (pending[i]) begin
-          if (pending[i].issue_number > twin.issue_number) begin
-            position = i;
-            break;
-          end
-        end
-        pending.insert(position, twin);
+        requeue(twin);
         return 1;
       end
       return 0;
+    endfunction
+
+    // Put a request back into the pending list at its place in issue order
+    function void requeue(noc_request r);
+      int position = pending.size();
+      foreach (pending[i]) begin
+        if (pending[i].issue_number > r.issue_number) begin
+          position = i;
+          break;
+        end
+      end
+      pending.insert(position, r);
     endfunction
 
     function bit same_write(noc_request r, line_t data, line_strobe_t strobe);
