@@ -49,6 +49,44 @@ if {[dict exists $settings partitions]} {
   # macros' M4 rails
   add_pdn_stripe -grid core -layer M6 -width [dict get $settings strap_width_m6] -pitch $pitch -offset [expr {$pitch / 2}]
   add_pdn_connect -grid core -layers {M5 M6}
+
+  # A macro turned to R270 has its M4 rails north to south, along the M5
+  # stripes, and no layer under the M6 straps crosses them. Its grid lays an M5
+  # stripe on each rail, at the rails' own pitch from the LEF, which the M6
+  # straps then join. An M6 grid over the macro would cut the core's M5 and M6
+  # off around it and leave it an island.
+  set turned_cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [$inst getOrient] eq "R270"} {
+      lappend turned_cells [[$inst getMaster] getName]
+    }
+  }
+  foreach cell [lsort -unique $turned_cells] {
+    set master [[ord::get_db] findMaster $cell]
+    set rails [dict create]
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] in {POWER GROUND}} {
+        set edges {}
+        foreach mpin [$mterm getMPins] {
+          foreach box [$mpin getGeometry] {
+            lappend edges [$box yMin] [$box yMax]
+          }
+        }
+        dict set rails [$mterm getSigType] [lsort -integer $edges]
+      }
+    }
+    lassign [dict get $rails GROUND] ground_low ground_high ground_next
+    lassign [dict get $rails POWER] power_low
+    set width [dict get $settings turned_rail_strap_width]
+    set first [ord::dbu_to_microns [expr {($ground_low + $ground_high) / 2}]]
+    define_pdn_grid -macro -cells $cell -orient R270 -name turned_$cell -halo {0.5 0.5} -grid_over_boundary
+    add_pdn_stripe -grid turned_$cell -layer M5 -width $width -starts_with GROUND \
+      -pitch [ord::dbu_to_microns [expr {$ground_next - $ground_low}]] -offset $first \
+      -spacing [expr {[ord::dbu_to_microns [expr {$power_low - $ground_low}]] - $width}]
+    add_pdn_connect -grid turned_$cell -layers {M4 M5}
+    add_pdn_connect -grid turned_$cell -layers {M5 M6}
+  }
+
   set macro_pitch [dict get $settings macro_strap_pitch]
   define_pdn_grid -macro -default -name macros -halo {0.5 0.5} -grid_over_boundary
   add_pdn_stripe -grid macros -layer M5 -width [dict get $settings strap_width_m5] -pitch $macro_pitch -offset [expr {$macro_pitch / 2}]
