@@ -8,7 +8,8 @@ import flowcfg
 
 # The register file has all its pins on its west edge; this is the side that
 # edge faces in each orientation, and every macro is turned to face the logic
-PIN_SIDE = {"R0": "W", "MY": "E", "R180": "E", "MX": "W"}
+PIN_SIDE = {"R0": "W", "MY": "E", "R180": "E", "MX": "W",
+            "R90": "S", "MXR90": "S", "R270": "N", "MYR90": "N"}
 
 
 def snap_x(value, core):
@@ -17,6 +18,23 @@ def snap_x(value, core):
 
 def snap_y(value, core):
     return round(core[1] + flowcfg.snap_down(value - core[1], flowcfg.ROW_HEIGHT), 3)
+
+
+# Centre of the register file's first pin above its south edge, and of every
+# pin in from its west edge, as the LEF draws them
+FIRST_PIN = 0.108
+PIN_DEPTH = 0.012
+
+
+def turned_origin(x, y, width):
+    """Origin at or left of x and at or above y that puts the pins of a macro
+    turned to R270, in a row along its north edge, on the M5 and M4 tracks."""
+    offset, pitch = flowcfg.TRACKS["M5"]
+    x = offset + flowcfg.snap_down(x + FIRST_PIN - offset, pitch) - FIRST_PIN
+    offset, pitch = flowcfg.TRACKS["M4"]
+    row = width - PIN_DEPTH
+    y = offset + flowcfg.snap_up(y + row - offset, pitch) - row
+    return round(x, 3), round(y, 3)
 
 
 def link_span(settings, ports, prefix):
@@ -113,13 +131,27 @@ def router_plan(settings, core, macros, ports):
     if bottom < core[1] + mem_span + room:
         sys.exit(f"inner column ends at {bottom:.2f} um, over the memory pins")
 
-    # Memory input buffers on the south edge: a facing pair, and one facing the memory pins
-    x = core[2] - mem_span - room - 3 * width - pin_room - gap
-    if x < core[0] + width + room:
-        sys.exit("memory buffers run into the outer column")
-    offsets = (0.0, width + pin_room, 2 * width + pin_room + gap)
-    for macro, offset, orient in zip(groups["mem"], offsets, ("MY", "R0", "MY")):
-        plan.append((macro["name"], snap_x(x + offset, core), snap_y(core[1], core), orient, "mem"))
+    # Memory input buffers on the south edge, west of the memory pins
+    right = core[2] - mem_span - room
+    if settings["mem_macros_turned"] == "1":
+        # Lying along the edge in a row, pins to the north, laid from the east.
+        # Their pins are off the rows' grid, so the origin is put on the tracks.
+        row = []
+        x = right + gap
+        for macro in reversed(groups["mem"]):
+            x, y = turned_origin(x - gap - height, core[1], width)
+            row.insert(0, (macro["name"], x, y, "R270", "mem"))
+        if x < core[0] + width + room:
+            sys.exit("memory buffers run into the outer column")
+        plan.extend(row)
+    else:
+        # Upright: a facing pair, and one facing the memory pins
+        x = right - 3 * width - pin_room - gap
+        if x < core[0] + width + room:
+            sys.exit("memory buffers run into the outer column")
+        offsets = (0.0, width + pin_room, 2 * width + pin_room + gap)
+        for macro, offset, orient in zip(groups["mem"], offsets, ("MY", "R0", "MY")):
+            plan.append((macro["name"], snap_x(x + offset, core), snap_y(core[1], core), orient, "mem"))
 
     # Crossing macros: facing pairs on the north edge, written from the fabric side first
     crossing = sorted(groups["fabric"], key=lambda macro: (macro["write_clock"] != "fab_clk",
