@@ -516,8 +516,13 @@ Inside a router the macros sit with the port they serve: three along the outer
 edge, three along the inner edge, three along the south edge for the memory
 input, and the eight crossing macros along the north edge next to the fabric
 pins. The crossbar and allocators take the centre. A macro's pins are all on one
-edge, so each macro is flipped to face the logic, with room for the pin escape
-and the hold buffers.
+edge, so each macro is flipped, not turned, to face the logic, with room for the
+pin escape and the hold buffers. The memory input's three stand upright west of
+the memory pins, as a facing pair with a 12 um pin channel and a third that faces
+the memory pins. Turned a quarter to face the logic, a macro would have its M4
+pins 96 nm apart on one horizontal track, where the kit's minimum metal area
+leaves neighbouring pins too close, and detailed routing does not close
+(run 010).
 
 Sizes
 ~~~~~
