@@ -327,8 +327,8 @@ has transactions outstanding to another destination.
      - ``FAB_TIMEOUT``
      - 15:0
      - 0 (off)
-     - a fabric request with no response after between ``256N`` and ``256N + 512``
-       ``noc_clk`` cycles is answered with SLVERR
+     - a fabric packet with no response between ``256N`` and ``256N + 512``
+       ``noc_clk`` cycles after the adapter sends its head is answered with SLVERR
    * - 0x080 + 4r
      - ``MAP_BASE[r]``
      - 27:0
@@ -398,6 +398,20 @@ which is then dropped, or until the drain time has passed since it was retired.
 Packets that are outstanding when either side of the adapter is reset are answered
 with SLVERR and retired in the same way, and the side that stays up keeps the
 retired tags.
+
+Each packet is timed on its own, from the cycle in which the adapter sends its
+head to the router, and nothing restarts the count. A read packet's head is sent
+after the AR handshake, and a write packet's after the W beat that completes its
+line, so the AW handshake starts no time-out and a master that holds W beats back
+only delays it. The time that the packet and its response spend in the network
+counts in full, waits for link credits in this segment or a neighbour included.
+Under congestion a packet can therefore time out although its response comes back
+soon after the request leaves the segment. The response is then dropped, and a
+write's BRESP is SLVERR even though every acknowledgement that the destination
+sent was OKAY. For example, with ``FAB_TIMEOUT`` 2, a write packet that waits 530
+cycles in the routers before it leaves the segment and is acknowledged 27 cycles
+after that is answered with SLVERR. The burst's other packets keep their own
+status.
 
 The drain time is 4,096 × ``FAB_TIMEOUT`` ``noc_clk`` cycles, or 4,096 cycles
 while ``FAB_TIMEOUT`` is 0. It is the longest time that a packet may stay in the
