@@ -362,6 +362,8 @@ package noc_model_pkg;
     logic [12:0] tag = '0;
     longint issue_number;
     longint issue_time;
+    longint ready_time;
+    logic [15:0] shortest_timeout;
     bit serialized;
     bit answered;
     logic [1:0] status = ST_OKAY;
@@ -438,6 +440,7 @@ package noc_model_pkg;
     int responses_checked;
     int pass_delivered;
     int pass_cut;
+    real noc_period = 1.0;
     bit trace;
 
     function new();
@@ -463,6 +466,7 @@ package noc_model_pkg;
     function void config_write(int part, logic [11:0] address, logic [31:0] data);
       check_config_rule(part, address, data);
       cfg.write(part, address, data);
+      if (part < 4 && address == 12'h043) shorten_timeout(part, data[15:0]);
     endfunction
 
     // A route, or the VC that a source picks, may change only while nothing is outstanding
@@ -596,6 +600,8 @@ package noc_model_pkg;
             r.wstrobe = '0;
             r.issue_number = issue_number++;
             r.issue_time = now;
+            r.ready_time = now;
+            r.shortest_timeout = cfg.fab_timeout[t.port];
             t.lines.push_back(r);
           end
           r = t.lines[$];
@@ -618,6 +624,35 @@ package noc_model_pkg;
       end
       if (t.write) writes[t.port][t.id].push_back(t);
       else reads[t.port][t.id].push_back(t);
+    endfunction
+
+    // A write line's head can leave the adapter once the beat that completes the line is in
+    function void axi_wbeat(axi_txn t, int beat, longint now);
+      if (beat < t.beat_line.size()) t.lines[t.beat_line[beat]].ready_time = now;
+    endfunction
+
+    // Fabric time-out
+    // A packet is timed from the cycle in which its head leaves the adapter, which is no
+    // earlier than its line's ready time, and the time-out fires more than 256 N cycles
+    // later. A line may therefore report SLVERR only once that long has passed since it was
+    // ready. The value taken is the shortest one written while the line was outstanding.
+    function void shorten_timeout(int port, logic [15:0] value);
+      for (int id = 0; id < 16; id++) begin
+        for (int k = 0; k < reads[port][id].size(); k++) shorten_lines(reads[port][id][k], value);
+        for (int k = 0; k < writes[port][id].size(); k++) shorten_lines(writes[port][id][k], value);
+      end
+    endfunction
+
+    function void shorten_lines(axi_txn t, logic [15:0] value);
+      foreach (t.lines[k]) begin
+        if (value != '0 && (t.lines[k].shortest_timeout == '0 || value < t.lines[k].shortest_timeout))
+          t.lines[k].shortest_timeout = value;
+      end
+    endfunction
+
+    function bit may_time_out(noc_request r, longint now);
+      if (r.shortest_timeout == '0) return 0;
+      return real'(now - r.ready_time) >= (256.0 * real'(r.shortest_timeout) - 1.0) * noc_period;
     endfunction
 
     function logic [1:0] fixed_status(axi_txn t);
@@ -646,7 +681,7 @@ package noc_model_pkg;
         mid_line_id[port] = -1;
       end else begin
         r = t.lines[t.beat_line[i]];
-        check_line_status(port, r, resp, t, $sformatf("beat %0d", i));
+        check_line_status(port, r, resp, t, $sformatf("beat %0d", i), now);
         if (resp == ST_OKAY && r.answered && data !== r.rdata[256*t.beat_half[i] +: 256])
           fail($sformatf("fab%0d RDATA beat %0d differs, %s: got %h expected %h", port, i, t.describe(), data,
                          r.rdata[256*t.beat_half[i] +: 256]));
@@ -739,24 +774,25 @@ package noc_model_pkg;
     endfunction
 
     // Status of one line as the fabric port reports it
-    function void check_line_status(int port, noc_request r, logic [1:0] resp, axi_txn t, string where);
+    function void check_line_status(int port, noc_request r, logic [1:0] resp, axi_txn t, string where, longint now);
+      bit lenient = r.may_fail || t.relaxed || may_time_out(r, now);
       if (r.response_seen) begin
         if (resp != r.response_status)
           fail($sformatf("fab%0d %s: line status changed within a packet, %s", port, where, t.describe()));
         return;
       end
-      rebind(r, resp == ST_SLVERR && (r.may_fail || t.relaxed));
-      if (r.answered && resp != r.status && !(resp == ST_SLVERR && (r.may_fail || t.relaxed))) swap_answer(r, resp);
+      rebind(r, resp == ST_SLVERR && lenient);
+      if (r.answered && resp != r.status && !(resp == ST_SLVERR && lenient)) swap_answer(r, resp);
       r.response_seen = 1;
       r.response_status = resp;
       responses_checked++;
       if (r.answered) begin
         if (resp == r.status) return;
-        if (resp == ST_SLVERR && (r.may_fail || t.relaxed)) return;
+        if (resp == ST_SLVERR && lenient) return;
         fail($sformatf("fab%0d %s: status %s, expected %s, %s", port, where, status_name(resp), status_name(r.status),
                        t.describe()));
       end else begin
-        if (resp == ST_SLVERR && (r.may_fail || t.relaxed)) return;
+        if (resp == ST_SLVERR && lenient) return;
         fail($sformatf("fab%0d %s: status %s before the memory answered %s", port, where, status_name(resp), r.describe()));
       end
     endfunction
@@ -765,6 +801,7 @@ package noc_model_pkg;
       axi_txn t;
       logic [1:0] worst;
       bit flexible;
+      bit lenient;
       check_count++;
       if (writes[port][id].size() == 0) begin
         fail($sformatf("fab%0d B id %0d with no write outstanding (resp %s)", port, id, status_name(resp)));
@@ -779,11 +816,12 @@ package noc_model_pkg;
         worst = ST_OKAY;
         flexible = t.relaxed;
         foreach (t.lines[k]) begin
-          rebind(t.lines[k], resp == ST_SLVERR && (t.lines[k].may_fail || t.relaxed));
+          lenient = t.lines[k].may_fail || may_time_out(t.lines[k], now);
+          rebind(t.lines[k], resp == ST_SLVERR && (lenient || t.relaxed));
           if (t.lines[k].answered) begin
             if (t.lines[k].status > worst) worst = t.lines[k].status;
-            if (t.lines[k].may_fail) flexible = 1;
-          end else if (t.lines[k].may_fail) begin
+            if (lenient) flexible = 1;
+          end else if (lenient) begin
             flexible = 1;
           end else begin
             fail($sformatf("fab%0d B before the memory took line %0h, %s", port, t.lines[k].line_address, t.describe()));

@@ -571,6 +571,8 @@ module noc_segment_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     random_seed(seed);
+    void'($value$plusargs("period_ns=%f", noc_period));
+    model.noc_period = noc_period;
     if ($test$plusargs("trace")) begin
       west_agent.trace = 1;
       east_agent.trace = 1;

@@ -607,6 +607,7 @@ package noc_tb_pkg;
     // Write beats follow their AW, in order
     function void write_data_step(logic wready);
       if (wvalid && wready === 1'b1) begin
+        model.axi_wbeat(w_queue[0], w_beat, longint'(now));
         w_beat++;
         if (w_beat == w_queue[0].beats) begin
           w_queue[0].w_done = 1;

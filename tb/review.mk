@@ -96,6 +96,7 @@ function-review-bad: $(REVIEW_BUILD)/plain.f
 	$(call review_bad,cdc_fifo_split_reset,$(call sim_bench_command,tests/cases/cdc_fifo_split_reset/files.f,noc_cdc_fifo_split_reset_tb,$(REVIEW_BUILD)/cache-fifo),holds no entry written)
 	$(call review_bad,model_rules_route,$(call sim_bench_command,tests/cases/model_rules/files.f,noc_model_rules_tb,$(REVIEW_BUILD)/cache-model),changed with)
 	$(call review_bad,model_rules_tag,$(call sim_bench_command,tests/cases/model_rules/files.f,noc_model_rules_tb,$(REVIEW_BUILD)/cache-model),sent tag)
+	$(call review_bad,model_rules_timeout,$(call sim_bench_command,tests/cases/model_rules/files.f,noc_model_rules_tb,$(REVIEW_BUILD)/cache-model),fab1 BRESP SLVERR)
 
 # Random sweep: the random test over many seeds in the two-state build, one seed a run and
 # RANDOM_JOBS runs at a time on the cores RANDOM_CPUS. The summary lists each failing seed
