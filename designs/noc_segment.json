@@ -72,7 +72,8 @@
       "+test=random +seed=2",
       "+test=random +seed=3",
       "+test=random +seed=166",
-      "+test=random +seed=167"
+      "+test=random +seed=167",
+      "+test=random +seed=598"
     ],
     "timescale": "1ns/1ps",
     "seconds": 12,
