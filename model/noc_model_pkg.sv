@@ -438,6 +438,7 @@ package noc_model_pkg;
     longint issue_number;
     int unserialized_okay_allowed;
     int responses_checked;
+    int late_slverr_allowed;
     int pass_delivered;
     int pass_cut;
     real noc_period = 1.0;
@@ -775,7 +776,8 @@ package noc_model_pkg;
 
     // Status of one line as the fabric port reports it
     function void check_line_status(int port, noc_request r, logic [1:0] resp, axi_txn t, string where, longint now);
-      bit lenient = r.may_fail || t.relaxed || may_time_out(r, now);
+      bit late = may_time_out(r, now);
+      bit lenient = r.may_fail || t.relaxed || late;
       if (r.response_seen) begin
         if (resp != r.response_status)
           fail($sformatf("fab%0d %s: line status changed within a packet, %s", port, where, t.describe()));
@@ -786,6 +788,8 @@ package noc_model_pkg;
       r.response_seen = 1;
       r.response_status = resp;
       responses_checked++;
+      if (resp == ST_SLVERR && late && !r.may_fail && !t.relaxed && !(r.answered && r.status == ST_SLVERR))
+        late_slverr_allowed++;
       if (r.answered) begin
         if (resp == r.status) return;
         if (resp == ST_SLVERR && lenient) return;
@@ -801,6 +805,7 @@ package noc_model_pkg;
       axi_txn t;
       logic [1:0] worst;
       bit flexible;
+      bit late;
       bit lenient;
       check_count++;
       if (writes[port][id].size() == 0) begin
@@ -815,20 +820,22 @@ package noc_model_pkg;
       end else begin
         worst = ST_OKAY;
         flexible = t.relaxed;
+        late = 0;
         foreach (t.lines[k]) begin
           lenient = t.lines[k].may_fail || may_time_out(t.lines[k], now);
           rebind(t.lines[k], resp == ST_SLVERR && (lenient || t.relaxed));
+          if (t.lines[k].may_fail) flexible = 1;
+          else if (lenient) late = 1;
           if (t.lines[k].answered) begin
             if (t.lines[k].status > worst) worst = t.lines[k].status;
-            if (lenient) flexible = 1;
-          end else if (lenient) begin
-            flexible = 1;
-          end else begin
+          end else if (!lenient) begin
             fail($sformatf("fab%0d B before the memory took line %0h, %s", port, t.lines[k].line_address, t.describe()));
           end
         end
-        if (!(resp == worst || (flexible && resp == ST_SLVERR && worst != ST_DECERR)))
+        if (!(resp == worst || ((flexible || late) && resp == ST_SLVERR && worst != ST_DECERR)))
           fail($sformatf("fab%0d BRESP %s, expected %s, %s", port, status_name(resp), status_name(worst), t.describe()));
+        else if (resp != worst && !flexible)
+          late_slverr_allowed++;
         foreach (t.lines[k]) t.lines[k].response_seen = 1;
         responses_checked++;
       end

@@ -638,6 +638,7 @@ module noc_segment_tb;
   task automatic finish_run();
     $display("%0d checks, %0d responses checked, %0d pass-through packets, %0d cut", checks(), model.responses_checked,
              model.pass_delivered, model.pass_cut);
+    $display("%0d SLVERR answers allowed as fabric time-outs", model.late_slverr_allowed);
     if (errors() == 0) begin
       $display("BENCH PASS");
     end else begin
