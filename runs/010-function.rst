@@ -11,7 +11,7 @@ served the commands in an order that the interface specification allows and had
 answered each source with its own command's result. The RTL was not changed.
 
 A review sweep of 1,000 seeds then showed the same weakness twice more, and one
-failure that we did not diagnose (seed 598, below).
+failure of another kind (seed 598, diagnosed in the last section).
 
 How we looked
 -------------
@@ -134,17 +134,8 @@ draws different traffic.
 What failed or went unchecked
 -----------------------------
 
-- Seed 598 of the sweep still fails, a miss::
-
-      ERROR 9361000: fab3 BRESP SLVERR, expected OKAY, port 3 write id 10 addr 1000600875 len 7
-
-  It falls in the last phase of the random run, where ``FAB_TIMEOUT`` is 2 (a
-  time-out after 512 to 1,024 cycles) while the other ports carry on. The five
-  packets of this write to the west neighbour's memory left the segment between
-  9,099 and 9,326 ns and each was acknowledged within 31 ns, yet BRESP came back
-  SLVERR at 9,361 ns. We did not find out when the adapter's time-out for these
-  packets started, so it is not decided whether the design, the model or the bench
-  is wrong.
+- Seed 598 of the sweep still failed at this point. It is diagnosed and fixed in
+  the next section.
 - When two requests swap answers, the model does not check each source's order
   again with the swapped commands. Two reads of one line from two sources at once
   are rare, but an order fault that falls on exactly such a pair could pass.
@@ -154,3 +145,129 @@ What failed or went unchecked
   the synthesized netlist was not run at all.
 - The old model was not swept over 1,000 seeds, so the "before" sweep figure is
   the one with the first two changes already in place.
+
+Seed 598: a fabric time-out under congestion
+--------------------------------------------
+
+The report's line::
+
+    ERROR 9361000: fab3 BRESP SLVERR, expected OKAY, port 3 write id 10 addr 1000600875 len 7
+
+The failure falls in the last phase of the random run, where ``FAB_TIMEOUT`` is 2
+while the other ports carry on. The write's five packets left the segment at the
+west edge between 9,099 and 9,326 ns, and the west neighbour acknowledged each
+with OKAY within 31 ns, yet BRESP was SLVERR.
+
+We watched router 3's adapter with the same kind of uncommitted monitors as
+above: every head that its network side sent (tag, time stamp), every completion
+and time-out, every completed slot that reached its fabric side, and the AXI
+handshakes of fab3. The adapter stamps a packet when it sends the head to the
+router and times the oldest pending packet against that stamp. Nothing else
+starts or restarts the count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tag
+     - Head sent (ns)
+     - Left the segment (ns)
+     - Acknowledgement sent (ns)
+     - Adapter
+   * - 191
+     - 8,769
+     - 9,099
+     - 9,129
+     - OKAY at 9,152
+   * - 192
+     - 8,774
+     - 9,263
+     - 9,274
+     - OKAY at 9,297
+   * - 193
+     - 8,779
+     - 9,296
+     - 9,308
+     - OKAY at 9,331
+   * - 194
+     - 8,784
+     - 9,314
+     - 9,341
+     - time-out at 9,338
+   * - 195
+     - 8,789
+     - 9,326
+     - 9,342
+     - time-out at 9,344
+
+The AW handshake was at 8,733 ns and the W beats that completed the five lines
+came between 8,761 and 8,781 ns, so the master did not hold the data back. Each
+head went to the router within 9 ns of its last beat. The packets then spent 330
+to 537 cycles inside the segment before they reached the west edge. We did not
+trace in which buffer they waited. Tags 194 and 195 timed out 554 and 555 cycles
+after their heads were sent (stamp 27, time base 30, in units of 256 cycles), which
+is inside the 512 to 1,024 cycles that the register allows. Their
+acknowledgements arrived after that and were dropped, and BRESP carried the
+SLVERR of the time-outs at 9,361 ns.
+
+The design did what it was built to do, and the specification allowed it, but it
+did not say when the time-out starts or that time spent in the network counts.
+The interface specification now states both (fabric port, tags and time-out). A
+packet is timed on its own from the cycle in which the adapter sends its head,
+which comes after the AR handshake or after the W beat that completes its line,
+and congestion can time out a packet whose response comes soon after the request
+leaves the segment. The RTL was not changed.
+
+The model expected the destination's status for every line. It now keeps, for
+each line, the time at which its head could first leave the adapter (the AR
+handshake, or the completing W beat, which the bench reports to it) and the
+shortest nonzero ``FAB_TIMEOUT`` written while the line is outstanding. It accepts
+SLVERR for a line only once 256 × ``FAB_TIMEOUT`` cycles have passed since that
+time, because the time-out cannot fire sooner. The bench prints how many statuses
+only this rule allowed. The model's rules bench has a new bad input: a write
+answered with SLVERR 196 cycles after its line was ready with ``FAB_TIMEOUT`` 1,
+which fails with ``fab1 BRESP SLVERR, expected OKAY``, next to one at 296 cycles,
+which is accepted. Seed 598 is now a bench run of the segment and of the memory
+partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Before
+     - After
+   * - RTL, random seed 598, two states
+     - fails at 9,361 ns (line above)
+     - passes, one SLVERR allowed as a time-out
+   * - RTL, random seeds 1 to 1,000, two states (``make random-sweep``)
+     - 1 fails (598)
+     - 0 fail, 3 min 57 s; the rule allowed one status in all 1,000 seeds (seed 598)
+   * - RTL, the bench's 15 runs, four states (``make bench-four-state``)
+     - 14 pass (without seed 598)
+     - 15 pass
+   * - model rules bench, bad inputs (``make function-review-bad``)
+     - 4 fail as they must
+     - 5 fail as they must, the new one included
+   * - sign-off ``--only bench``, segment
+     - 14 runs pass, 19 of 19 items
+     - 15 runs pass, 20 of 20 items, 46 s
+
+The sweep was run twice after the fix, once before and once after the count was
+added, with 0 failures both times. The nine four-state review runs
+(``make function-review``) pass with the new model, and the memory partition's
+sign-off ``--only bench``, which now includes seed 598, passes 19 of 19 items in
+45 s.
+
+The following went unchecked or stays weak:
+
+- The rule is a lower bound only. The model accepts SLVERR for any line that has
+  waited long enough, without knowing whether its response had already reached the
+  adapter, and it does not demand SLVERR from a packet whose response came later
+  than the register's upper bound. An adapter that answers SLVERR for a slow packet
+  that was in fact answered in time would pass. In the runs that set
+  ``FAB_TIMEOUT`` to 1 (``errors``, ``protocol``) this covers every line slower than
+  256 cycles.
+- The four-state simulator draws different traffic, and its run of seed 598 used
+  the rule for no status, so the case was seen in two states only. It was not run
+  on a netlist.
+- A clock period other than 1 ns was not run with the rule.
+- Where the packets waited between router 3 and the west edge was not traced.
