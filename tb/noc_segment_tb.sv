@@ -571,6 +571,8 @@ module noc_segment_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     random_seed(seed);
+    void'($value$plusargs("period_ns=%f", noc_period));
+    model.noc_period = noc_period;
     if ($test$plusargs("trace")) begin
       west_agent.trace = 1;
       east_agent.trace = 1;
@@ -636,6 +638,7 @@ module noc_segment_tb;
   task automatic finish_run();
     $display("%0d checks, %0d responses checked, %0d pass-through packets, %0d cut", checks(), model.responses_checked,
              model.pass_delivered, model.pass_cut);
+    $display("%0d SLVERR answers allowed as fabric time-outs", model.late_slverr_allowed);
     if (errors() == 0) begin
       $display("BENCH PASS");
     end else begin
