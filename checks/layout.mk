@@ -234,3 +234,31 @@ checks-layout-selftest: $(CHECKS_SELFTEST)/tiny.full.saif $(CHECKS_SELFTEST)/tin
 	rm -f $(CHECKS_SELFTEST)/ir_drop.txt; \
 	$(call checks_expect_fail,IR drop,$(checks_tiny_ir)); \
 	exit $$status
+
+# Power of every cell of the loaded instance of each level, and the table that breaks
+# it down by clock and by part: the tree, the registers and the logic, each ahead of
+# or behind the clock gates, and leakage
+POWER_TABLE ?= $(CHECKS_BUILD)/checks/power_breakdown.rst
+checks_breakdown_runs := idle fullload full
+
+define checks_breakdown_rules
+$(call checks_work,$(1))/cells/power.tsv: $(foreach run,$(checks_breakdown_runs),$(call checks_work,$(1))/$(checks_loaded_$(1)).$(run).saif) \
+  $(call checks_work,$(1))/layout.sum checks/power_cells.tcl checks/open_design.tcl constraints/$(1).func.sdc constraints/noc_common.sdc
+	@mkdir -p $$(@D)
+	$(call checks_design_env,$(1)) RESULTS=$$@ CELLS=$$(@D)/cells.tsv PORTS=$$(@D)/ports.tsv \
+	  ACTIVITIES="$(foreach run,$(checks_breakdown_runs),$(checks_loaded_$(1)).$(run) $(call checks_work,$(1))/$(checks_loaded_$(1)).$(run).saif)" \
+	  $(CHECKS_OPENROAD) -no_init -no_splash -exit -threads $(CHECKS_THREADS) checks/power_cells.tcl > $$(@D)/power.log 2>&1 \
+	  || { tail -5 $$(@D)/power.log; rm -f $$@; exit 1; }
+endef
+$(foreach level,$(CHECKS_LEVELS),$(eval $(call checks_breakdown_rules,$(level))))
+
+.PHONY: power-breakdown
+POWER_LEVELS ?= $(CHECKS_LEVELS)
+POWER_LAYOUTS ?= the layouts in $(CHECKS_BUILD)
+power-breakdown: $(foreach level,$(POWER_LEVELS),$(call checks_work,$(level))/cells/power.tsv) checks/power_breakdown.py
+	$(CHECKS_PYTHON) checks/power_breakdown.py $(foreach level,$(POWER_LEVELS),\
+	  --level $(level):$(call checks_work,$(level))/cells:$(checks_loaded_$(level))) \
+	  --run idle:Idle --run fullload:'Full load' --run full:Workload --clock noc_clk --clock fab_clk --clock mc_clk \
+	  --registers 12 $(if $(filter noc_segment,$(POWER_LEVELS)),$(call checks_inputs,noc_segment),--platform $(CHECKS_PLATFORM)) \
+	  --source "the power of each cell of $(POWER_LAYOUTS) ($(CHECKS_LAYOUT) stage, $(CHECKS_PARASITICS) parasitics, $(CHECKS_CORNER))" \
+	  --out $(POWER_TABLE)

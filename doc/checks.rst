@@ -123,6 +123,27 @@ the memory partition, each with its own activity. In the full-load run each
 router draws less than router 1 does in the workload (21.4 against 26.4 mW in
 run 009), because the four share the controller port.
 
+Power breakdown
+---------------
+
+The idle check gives one figure a level. To see where that power goes, ``make
+power-breakdown`` splits the standard-cell power of the loaded instance of each
+level (router 1, the memory partition and the top's own cells) by clock and by
+part, for the idle, full-load and workload runs. ``checks/power_cells.tcl`` reads
+the same layouts, parasitics and activity as the idle check, and writes the power
+of every cell with the nets on its pins. ``checks/power_breakdown.py`` then traces
+each clock pin back through the tree to its clock port and notes whether a clock
+gate stands on the way, so that the tree and the registers come out ahead of and
+behind the gates. A logic cell takes the clocks of the registers that launch into
+it, or, where none does, of those that capture from it. The script also lists the
+RTL registers on free-running clocks that draw most at idle.
+
+The parts must add up to the power tool's own total and to its sequential,
+combinational, clock and macro groups within 0.1%, or the script fails without a
+table. A power file with the idle rows of one submodule removed fails this way.
+The table is written to ``build/checks/power_breakdown.rst``, or to ``POWER_TABLE``,
+and ``POWER_LEVELS`` picks the levels.
+
 IR drop
 -------
 
@@ -167,6 +188,8 @@ Running the checks
      - one check at one level
    * - ``make checks-layout-selftest``
      - each check on its bad input, which it must fail
+   * - ``make power-breakdown``
+     - the idle and full-load power of each level by clock and part
 
 By default the checks read ``build/<level>/finish.def``, the parasitics that the
 sign-off run extracted (``build/signoff/<level>/parasitics/TT.spef``) and the
