@@ -1,4 +1,4 @@
-// Router configuration registers, written over the cfg_ bus on the free-running clock.
+// Router configuration registers, written over the cfg_ bus.
 // The route table resets to minimal routes for the seg_id and router_id straps.
 module noc_router_config
   import noc_pkg::*;
@@ -8,6 +8,7 @@ module noc_router_config
 (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
 
   input  logic [SEG_W-1:0]        seg_id,
   input  logic [1:0]              router_id,
@@ -82,6 +83,19 @@ module noc_router_config
   logic       map_region_write;
   logic [2:0] region;
 
+  // Register clock
+  // The registers below change only in reset and on a write, so their clock is gated
+  // by the registered write strobe. The gate is their own and no port's idle gate,
+  // so a write is never lost while the ports sleep.
+  logic register_clk;
+
+  noc_clock_gate u_register_gate (
+    .clk         (clk),
+    .enable      (write_q || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (register_clk)
+  );
+
   assign route_write = write_q && (addr_q[CFG_ADDR_W-1:6] == '0);
   assign map_region_write = write_q && (addr_q[CFG_ADDR_W-1:5] == 'h4) && (addr_q[1:0] != 2'd3);
   assign region = addr_q[4:2];
@@ -89,7 +103,7 @@ module noc_router_config
   // Route table
   logic [63:0][1:0] route_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge register_clk) begin
     for (int n = 0; n < 64; n++) begin
       if (!rst_n) begin
         route_q[n] <= reset_route(NODE_W'(n), seg_id, router_id);
@@ -107,7 +121,7 @@ module noc_router_config
   logic [15:0]        credit_timeout_q;
   logic [15:0]        fab_timeout_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge register_clk) begin
     if (!rst_n) begin
       vc_enable_q <= '1;
       credit_timeout_q <= '0;
@@ -154,7 +168,7 @@ module noc_router_config
   logic [7:0]             map_enable_q;
   logic                   map_written_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge register_clk) begin
     for (int r = 0; r < 8; r++) begin
       if (!rst_n) begin
         map_base_q[r] <= '0;

@@ -13,6 +13,7 @@ module noc_router_input
   input  logic                            clk,
   input  logic                            gated_clk,
   input  logic                            rst_n,
+  input  logic                            scan_en,
 
   input  logic                            rx_valid,
   input  logic [FLIT_W-1:0]               rx_flit,
@@ -46,9 +47,11 @@ module noc_router_input
   localparam int E_PORT = 4;
   localparam int UP_DELAY = 16;
 
-  // Input register on the free-running clock, so a flit is taken with every gate off.
-  // The destination is split into two one-hot halves on the way in, which shortens
-  // the route lookup behind the register.
+  // Input register, so a flit is taken with every port gate off. Its data bits are
+  // clocked only in a cycle that brings a flit, through a gate opened by rx_valid at
+  // the pin, since every use of them is qualified by in_valid_q. The destination is
+  // split into two one-hot halves on the way in, which shortens the route lookup
+  // behind the register.
   logic                           in_valid_q;
   logic [VC_ID_W+3+PAYLOAD_W-1:0] in_flit_q;
   logic [7:0]                     dest_high_q;
@@ -79,7 +82,16 @@ module noc_router_input
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic flit_clk;
+
+  noc_clock_gate u_flit_gate (
+    .clk         (clk),
+    .enable      (rx_valid),
+    .test_enable (scan_en),
+    .gated_clk   (flit_clk)
+  );
+
+  always_ff @(posedge flit_clk) begin
     in_flit_q <= {rx_flit[F_VC_HI:F_POISON], rx_flit[PAYLOAD_W-1:0]};
     dest_high_q <= 8'(1) << rx_flit[H_DEST_HI -: 3];
     dest_low_q <= 8'(1) << rx_flit[H_DEST_LO +: 3];
