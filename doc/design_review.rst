@@ -96,8 +96,9 @@ simulator and in Verilator.
    * - DR-11
      - Configuration writes into gated registers were lost.
      - minor
-     - Configuration registers on the free-running clock.
-     - bench ``config``: passes
+     - Configuration registers on the free-running clock. Since run 010 the
+       router's have a gate of their own, which the write itself opens.
+     - bench ``config``: passes, also at run 010
    * - DR-12
      - The ingress's credits collided with router 0's on the same VC.
      - minor

@@ -274,8 +274,7 @@ Configuration bus
 
 Each partition takes register writes on ``cfg_valid``, ``cfg_addr[11:0]`` and
 ``cfg_data[31:0]`` (``noc_clk``). A write takes one cycle and is never refused.
-Configuration registers are on the free-running clock and work with every clock
-gate off. A route table, VC enable or address map change takes effect for packets
+Configuration registers take every write with every idle clock gate off. A route table, VC enable or address map change takes effect for packets
 whose head arrives after the write (at the memory partition, for responses that
 start four or more cycles after it). A fence takes effect within two cycles after
 the write.

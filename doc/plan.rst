@@ -282,10 +282,13 @@ partition's own insertion delay. Inside each router there is a root clock gate
 for each port and one for the switch. The memory partition has one for each
 router port, one for the merge and response path and one on its ``mc_clk`` side.
 Their enables come from one-cycle idle detection (valid in, buffered flits,
-credits owed). Synchronizers, credit returns, configuration registers and idle
-detection stay on the free-running clock. The skew budget of 100 ps over every
-``noc_clk`` register of the flat design covers the insertion delay of these
-gates.
+credits owed). Synchronizers, credit returns, the configuration bus and idle
+detection stay on the free-running clock. In the router, the configuration
+registers and the data bits of the link and memory input registers have gates of
+their own, opened by a write and by a flit at the pin, so that neither is clocked
+at idle and neither waits for idle detection (run 010). The skew budget of
+100 ps over every ``noc_clk`` register of the flat design covers the insertion
+delay of these gates.
 
 Macro clock pins were planned to be tapped ahead of the register leaves by a
 useful skew sized at the fast corner against the macro's 50 ps hold. Built in
