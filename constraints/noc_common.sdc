@@ -140,4 +140,4 @@ proc noc_scan_ports {args} {
 # The stitching gives each chain the clock that these lists give its port.
 set router_scan {noc_clk 10 fab_clk 3}
 set mem_scan {noc_clk 24 mc_clk 2}
-set top_scan {noc_clk 4 fab_clk 6}
+set top_scan {noc_clk 4 fab_clk 6 mc_clk 1}

@@ -28,6 +28,10 @@ noc_budget fab_clk {fab0_* fab1_* fab2_* fab3_*} 900 0 900 0
 noc_budget fab_clk [dict get $scan fab_clk] 900 0 900 0
 
 # Controller port
+# The top's own mc_clk slice registers the command and read data pins, so these
+# budgets count from its registers in the flow, in sign-off and in flat timing
+# alike. Without it the top had no mc_clk register, and its views counted from the
+# bare clock where flat timing counted from the memory partition's registers.
 noc_budget mc_clk {mc_*} 500 0 500 0
 noc_budget mc_clk [dict get $scan mc_clk] 500 0 500 0
 

@@ -93,7 +93,7 @@ package noc_pkg;
   // Scan chains with their own ports, one clock domain each
   localparam int ROUTER_SCAN_CHAINS = 13;
   localparam int MEM_SCAN_CHAINS = 26;
-  localparam int TOP_SCAN_CHAINS = 10;
+  localparam int TOP_SCAN_CHAINS = 11;
   localparam int SEGMENT_SCAN_CHAINS = 4 * ROUTER_SCAN_CHAINS + MEM_SCAN_CHAINS + TOP_SCAN_CHAINS;
 
 endpackage

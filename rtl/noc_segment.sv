@@ -199,6 +199,14 @@ module noc_segment
     .rst_n     (fab_reset_n)
   );
 
+  logic mc_reset_n;
+
+  noc_reset_sync u_mc_reset_sync (
+    .clk       (mc_clk),
+    .rst_n_pin (mc_rst_n),
+    .rst_n     (mc_reset_n)
+  );
+
   // The edge channels lie up to 460 um from the noc_rst_n pin, too far for one
   // synchronized reset to reach their flops in a cycle, so the link stages and
   // ingress of each edge have their own synchronizer in the edge channel. Edge
@@ -368,6 +376,23 @@ module noc_segment
   logic                  cfg_router3_valid;
   logic [CFG_ADDR_W-1:0] cfg_router3_addr;
   logic [CFG_DATA_W-1:0] cfg_router3_data;
+
+  // Controller port between the memory partition and its slice
+  logic                   mem_cmd_valid;
+  logic                   mem_cmd_ready;
+  logic                   mem_cmd_write;
+  logic [LINE_ADDR_W-1:0] mem_cmd_addr;
+  logic [MC_TAG_W-1:0]    mem_cmd_tag;
+  logic                   mem_wdata_valid;
+  logic                   mem_wdata_ready;
+  logic [MC_DATA_W-1:0]   mem_wdata;
+  logic [MC_STRB_W-1:0]   mem_wdata_strb;
+  logic                   mem_wdata_last;
+  logic                   mem_rdata_valid;
+  logic [MC_DATA_W-1:0]   mem_rdata;
+  logic [MC_TAG_W-1:0]    mem_rdata_tag;
+  logic                   mem_rdata_last;
+  logic                   mem_rdata_err;
 
   // Fabric slices to routers
   logic [AXI_ID_W-1:0]   slice0_awid;
@@ -1076,6 +1101,43 @@ module noc_segment
     .router_rready   (slice3_rready)
   );
 
+  // Controller port slice
+  noc_seg_mc_slice u_mc_slice (
+    .clk             (mc_clk),
+    .rst_n           (mc_reset_n),
+    .scan_en         (scan_en),
+    .mem_cmd_valid   (mem_cmd_valid),
+    .mem_cmd_ready   (mem_cmd_ready),
+    .mem_cmd_write   (mem_cmd_write),
+    .mem_cmd_addr    (mem_cmd_addr),
+    .mem_cmd_tag     (mem_cmd_tag),
+    .mem_wdata_valid (mem_wdata_valid),
+    .mem_wdata_ready (mem_wdata_ready),
+    .mem_wdata       (mem_wdata),
+    .mem_wdata_strb  (mem_wdata_strb),
+    .mem_wdata_last  (mem_wdata_last),
+    .mem_rdata_valid (mem_rdata_valid),
+    .mem_rdata       (mem_rdata),
+    .mem_rdata_tag   (mem_rdata_tag),
+    .mem_rdata_last  (mem_rdata_last),
+    .mem_rdata_err   (mem_rdata_err),
+    .mc_cmd_valid    (mc_cmd_valid),
+    .mc_cmd_ready    (mc_cmd_ready),
+    .mc_cmd_write    (mc_cmd_write),
+    .mc_cmd_addr     (mc_cmd_addr),
+    .mc_cmd_tag      (mc_cmd_tag),
+    .mc_wdata_valid  (mc_wdata_valid),
+    .mc_wdata_ready  (mc_wdata_ready),
+    .mc_wdata        (mc_wdata),
+    .mc_wdata_strb   (mc_wdata_strb),
+    .mc_wdata_last   (mc_wdata_last),
+    .mc_rdata_valid  (mc_rdata_valid),
+    .mc_rdata        (mc_rdata),
+    .mc_rdata_tag    (mc_rdata_tag),
+    .mc_rdata_last   (mc_rdata_last),
+    .mc_rdata_err    (mc_rdata_err)
+  );
+
   // Scan: the top's own chains are stitched in layout
   localparam int MEM_SCAN_LO = 4 * ROUTER_SCAN_CHAINS;
   localparam int TOP_SCAN_LO = MEM_SCAN_LO + MEM_SCAN_CHAINS;
@@ -1394,21 +1456,21 @@ module noc_segment
     .rtr3_tx_flit    (mem3_to_mem_stage_flit),
     .rtr3_tx_credit  (mem3_to_mem_stage_credit),
     .rtr3_tx_up      (mem3_to_mem_stage_up),
-    .mc_cmd_valid    (mc_cmd_valid),
-    .mc_cmd_ready    (mc_cmd_ready),
-    .mc_cmd_write    (mc_cmd_write),
-    .mc_cmd_addr     (mc_cmd_addr),
-    .mc_cmd_tag      (mc_cmd_tag),
-    .mc_wdata_valid  (mc_wdata_valid),
-    .mc_wdata_ready  (mc_wdata_ready),
-    .mc_wdata        (mc_wdata),
-    .mc_wdata_strb   (mc_wdata_strb),
-    .mc_wdata_last   (mc_wdata_last),
-    .mc_rdata_valid  (mc_rdata_valid),
-    .mc_rdata        (mc_rdata),
-    .mc_rdata_tag    (mc_rdata_tag),
-    .mc_rdata_last   (mc_rdata_last),
-    .mc_rdata_err    (mc_rdata_err),
+    .mc_cmd_valid    (mem_cmd_valid),
+    .mc_cmd_ready    (mem_cmd_ready),
+    .mc_cmd_write    (mem_cmd_write),
+    .mc_cmd_addr     (mem_cmd_addr),
+    .mc_cmd_tag      (mem_cmd_tag),
+    .mc_wdata_valid  (mem_wdata_valid),
+    .mc_wdata_ready  (mem_wdata_ready),
+    .mc_wdata        (mem_wdata),
+    .mc_wdata_strb   (mem_wdata_strb),
+    .mc_wdata_last   (mem_wdata_last),
+    .mc_rdata_valid  (mem_rdata_valid),
+    .mc_rdata        (mem_rdata),
+    .mc_rdata_tag    (mem_rdata_tag),
+    .mc_rdata_last   (mem_rdata_last),
+    .mc_rdata_err    (mem_rdata_err),
     .cfg_valid       (cfg_valid[4]),
     .cfg_addr        (cfg_addr),
     .cfg_data        (cfg_data),

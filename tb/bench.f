@@ -29,6 +29,7 @@ rtl/noc_mem.sv
 rtl/noc_seg_link_stage.sv
 rtl/noc_seg_axi_channel.sv
 rtl/noc_seg_axi_slice.sv
+rtl/noc_seg_mc_slice.sv
 rtl/noc_seg_cfg_bus.sv
 rtl/noc_seg_cfg_stage.sv
 rtl/noc_seg_strap_stage.sv
