@@ -3,9 +3,9 @@ Scan shift and reset simulations
 
 Every register of the segment is an ASAP7 scan flop (``SDFH``), swapped in after
 the floorplan and stitched by location after global placement, one clock domain
-to a chain. A router has 13 chains, the memory partition 26 and the top 10 of its
+to a chain. A router has 13 chains, the memory partition 26 and the top 11 of its
 own. The top brings every partition chain out on its own pair of ports, so
-``noc_segment`` has 88 ``scan_in`` and ``scan_out`` bits. The scan flop has only
+``noc_segment`` has 89 ``scan_in`` and ``scan_out`` bits. The scan flop has only
 an inverted output, and the repair steps after the stitch may put buffers and
 inverters on a scan net, so the polarity at ``scan_out`` must be counted stage by
 stage.

@@ -41,7 +41,7 @@ Clocks and resets
    * - ``mc_clk``
      - 1.25 ns
      - ``mc_rst_n``
-     - controller side of the memory partition
+     - controller side of the memory partition, the top's controller port slice
 
 The clocks are asynchronous to each other. Each reset is active low and may be
 asserted at any time. It is synchronized by two flops in every partition that
@@ -515,6 +515,9 @@ The controller is reset by ``mc_rst_n`` with the memory partition's ``mc_clk``
 side. It drops every command that it holds, and returns no data after the reset
 for a command taken before it.
 
+At the segment's pins the port passes through the top's controller port slice
+(see Top), which adds one ``mc_clk`` cycle to commands and one to read data.
+
 Top
 ---
 
@@ -526,6 +529,48 @@ The top adds fixed pipeline stages, all on ``noc_clk``:
 
 The fabric ports ``fab0_`` to ``fab3_`` reach routers 0 to 3 through full AXI
 register slices on ``fab_clk``.
+
+Controller port slice
+~~~~~~~~~~~~~~~~~~~~~
+
+The ``mc_`` port reaches the memory partition through a slice on ``mc_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Stage
+     - Holds
+     - Added latency
+   * - command
+     - full slice, ``mc_cmd_ready`` registered
+     - 2 commands
+     - 1 cycle
+   * - write data
+     - none, shown only after its command
+     - nothing
+     - none
+   * - read data
+     - one register
+     - 1 beat
+     - 1 cycle
+
+Commands and read beats each still pass one a cycle, and a read's round trip
+through the controller port is two ``mc_clk`` cycles longer than at the memory
+partition's pins. Write data goes from the memory partition to the pins
+unregistered, so a beat is taken by the partition in the same cycle as by the
+controller, and the acknowledgement of a write still means that the controller
+has both beats. The memory partition sends a line's data once the slice has
+taken its command, so the slice shows a beat on ``mc_wdata_valid`` only while a
+write command that the controller has taken still lacks its data, and drives
+``mc_wdata_ready`` to the partition only then. The controller therefore always
+sees a write's command before its data.
+
+The slice is reset by ``mc_rst_n`` through its own synchronizer, two or three
+``mc_clk`` cycles after the pin, and drops the commands and the read beat that
+it holds, as the controller drops the commands that it holds. While it is in
+reset ``mc_cmd_valid`` and ``mc_wdata_valid`` are low and read beats are
+ignored.
 
 The configuration ingress at each edge takes every configuration packet whose
 ``dest`` segment is ``seg_id`` and writes its register on the ``cfg_`` bus of the
@@ -566,8 +611,9 @@ Resets of one domain
    * - ``mc_rst_n``
      - The memory partition answers its outstanding transactions with SLVERR,
        drops the commands that the ``mc_clk`` side had not taken, and holds new
-       commands until the controller side is out of reset. The controller is reset
-       with it, so a tag can be given out again at once.
+       commands until the controller side is out of reset. The controller and the
+       top's controller port slice are reset with it, so a tag can be given out
+       again at once.
    * - neighbour segment
      - A link output whose receiver's ``up`` falls fences itself, and reloads its
        credit counters to full when ``up`` rises. A link input whose neighbour is

@@ -210,8 +210,8 @@ Top
 
 The top's own logic is the edge link pipeline on the west and east links, one
 stage on each of the long memory links of routers 0 and 3, a full AXI register
-slice on each fabric port, the configuration ingress at each edge and the clock
-gates for its own flops.
+slice on each fabric port, a register slice on the controller port, the
+configuration ingress at each edge and the clock gates for its own flops.
 
 Configuration packets travel on request VCs and pass straight from one link to
 the other in every router. The ingress at each edge takes those addressed to
@@ -270,7 +270,7 @@ Clocks and resets
    * - ``mc_clk``
      - 1.25 ns
      - south edge, middle
-     - controller side of the memory partition
+     - controller side of the memory partition, controller port slice
 
 The three clocks are asynchronous to one another. Each reset is synchronized by
 two flops in every partition that uses it and then used synchronously. Every flop
@@ -419,10 +419,26 @@ repeaters at SS, which the first routed top has to confirm. At ``fab_clk`` the
 router's fabric port faces the top's register slice directly above it and gets
 1100 ps.
 
-The memory partition's controller port has no register in the top. Its data
-crosses the south channel through buffers only, so its budget is the top's 500 ps
-plus an estimated 40 ps of channel buffers and 30 ps of skew between the two levels'
-mean ``mc_clk`` arrivals, 570 ps.
+The memory partition's controller port was planned with no register in the top,
+its data crossing the south channel through buffers only, so its budget is the
+top's 500 ps plus an estimated 40 ps of channel buffers and 30 ps of skew between
+the two levels' mean ``mc_clk`` arrivals, 570 ps. The partition was hardened with
+that budget. Without an ``mc_clk`` register of its own, though, the top's views
+counted the ``mc_`` budgets from the bare clock, 186 ps ahead of the partition's
+registers from which flat timing counted them, and asked for hold padding at the
+pins in the top's channel, where design review finding DR-9 allows none (run 009).
+
+The top therefore registers commands and read data in its own ``mc_clk`` slice,
+and its ``mc_`` budgets, still 500 ps, count from the slice's registers at both
+levels. Write data still crosses the channel through buffers only, because the
+partition acknowledges a write once both beats are taken at its pins, and a
+register stage would take a line that an ``mc_rst_n`` could then drop after its
+acknowledgement. For write data the 570 ps derived above therefore still holds.
+Commands and read data cross an ordinary registered boundary between the
+partition and the slice, where the partition's 570 ps leaves the top 570 ps for
+the slice's clock-to-output delay or setup and the wire. Like every boundary,
+the slice's registers must be clocked within about 30 ps of the partition's
+``mc_clk`` registers.
 
 The input minimum is a hold budget (design review finding DR-9). Neighbouring
 boundary registers are held within about 30 ps of each other, and on-chip
@@ -479,11 +495,13 @@ most 1,000 flops. The split below comes from the first synthesis of each level.
      - 12,867 ``noc_clk``, 786 ``mc_clk``
      - 24 ``noc_clk``, then 2 ``mc_clk``
    * - top, its own flops
-     - 2,900 ``noc_clk``, 5,418 ``fab_clk``
-     - 4 ``noc_clk``, then 6 ``fab_clk``
+     - 2,900 ``noc_clk``, 5,418 ``fab_clk``, 351 ``mc_clk``
+     - 4 ``noc_clk``, then 6 ``fab_clk``, then 1 ``mc_clk``
 
-Earlier builds with four VCs had 8,632 ``noc_clk`` flops in the router and
-21,402 in the memory partition, which the same chains still cover. The top's
+The top's ``mc_clk`` chain came with the controller port slice, whose 351 flops
+are counted from its own synthesis (run 010). Earlier builds with four VCs had
+8,632 ``noc_clk`` flops in the router and 21,402 in the memory partition, which
+the same chains still cover. The top's
 scan ports run through the four routers, the memory partition and the top's own
 chains in that order. The constraints stop with an error when these lists and the
 design's scan ports disagree.
