@@ -122,7 +122,8 @@ FUNCTION_JOBS_noc_mem := 4
 FUNCTION_JOBS_noc_segment := 6
 
 TEST_LANE_1 := function-noc_segment
-TEST_LANE_2 := synth-noc_mem synth-noc_segment function-noc_router function-noc_mem early-noc_mem
+TEST_LANE_2 := synth-noc_mem synth-noc_segment function-noc_router function-noc_mem early-noc_mem \
+  function-regress@REVIEW_SIMULATOR=verilator
 TEST_LANE_3 := router-gpl equiv-router-gpl early-noc_router@EARLY_INPUT=$(BUILD)/noc_router/global_place.def \
   check-floorplan early-noc_segment
 

@@ -70,10 +70,7 @@
       "+test=protocol",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3",
-      "+test=random +seed=166",
-      "+test=random +seed=167",
-      "+test=random +seed=598"
+      "+test=random +seed=3"
     ],
     "timescale": "1ns/1ps",
     "seconds": 12,

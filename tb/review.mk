@@ -22,6 +22,13 @@ review_late_response := plain +test=late_response +watchdog_ns=150000
 review_reset_drain := plain +test=reset_drain
 review_route_change := plain +test=route_change
 
+# Seeds at which the random run once failed, each kept as a run of its own, since the
+# sign-off's bench takes at most 12 runs (runs/010)
+review_random_166 := plain +test=random +seed=166
+review_random_167 := plain +test=random +seed=167
+review_random_598 := plain +test=random +seed=598
+REGRESSION_RUNS := random_166 random_167 random_598
+
 # Runs that pass, and runs that fail on the RTL as it stands (the README's known misses)
 REVIEW_PASSING := fence_tail crossing_equal crossing_late crossing_state_late resets_jitter slot_reuse late_response reset_drain route_change
 REVIEW_MISSES :=
@@ -70,7 +77,16 @@ review-$(1): $(call review_inputs_$(REVIEW_SIMULATOR),$(firstword $(review_$(1))
 	  exit 1; \
 	fi
 endef
-$(foreach run,$(REVIEW_PASSING) $(REVIEW_MISSES),$(eval $(call review_rule,$(run))))
+$(foreach run,$(REVIEW_PASSING) $(REVIEW_MISSES) $(REGRESSION_RUNS),$(eval $(call review_rule,$(run))))
+
+.PHONY: function-regress $(addprefix review-,$(REGRESSION_RUNS))
+function-regress:
+	@failed=0; \
+	for run in $(REGRESSION_RUNS); do \
+	  $(MAKE) --no-print-directory review-$$run || failed=$$((failed + 1)); \
+	done; \
+	echo "$$failed of $(words $(REGRESSION_RUNS)) regression runs failed"; \
+	test $$failed -eq 0
 
 function-review:
 	@failed=0; \
