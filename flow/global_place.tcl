@@ -74,60 +74,6 @@ if {[dict exists $settings half_way_stages]} {
 
 join_fences
 
-# Root clock gates of the top stand beside their clock's pin, so that the trunks
-# run behind them and stop while their groups idle. Each is fixed a few rows in
-# from the edge, the gates of one pin side by side, clear of the taps.
-if {[dict exists $settings root_gates]} {
-  set gap [ord::microns_to_dbu 2.0]
-  set placed_at {}
-  foreach inst [cells_named [dict get $settings root_gates]] {
-    if {![string match ICG* [[$inst getMaster] getName]]} {
-      continue
-    }
-    set bterms [[[$inst findITerm CLK] getNet] getBTerms]
-    if {[llength $bterms] != 1} {
-      puts "FLOW-ERROR: root gate [$inst getName] is not driven from a clock pin"
-      exit 1
-    }
-    set port [lindex $bterms 0]
-    set pin [$port getBBox]
-    set count [llength [lsearch -all $placed_at [$port getName]]]
-    lappend placed_at [$port getName]
-    set want_x [expr {([$pin xMin] + [$pin xMax]) / 2 + ($count % 2 ? 1 : -1) * (($count + 1) / 2) * $gap}]
-    set south [expr {[$pin yMin] < ([$die yMin] + [$die yMax]) / 2}]
-
-    # Fifth row from the pin's edge
-    set rows [lsort -integer -index 0 [lmap row [$block getRows] {list [[$row getBBox] yMin] $row}]]
-    set row [lindex $rows [expr {$south ? 4 : [llength $rows] - 5}] 1]
-    set box [$row getBBox]
-    set site [$row getSpacing]
-    set width [[$inst getMaster] getWidth]
-    set x [expr {[$box xMin] + (($want_x - [$box xMin]) / $site) * $site}]
-
-    # Step past any fixed cell in the way
-    set blocked 1
-    while {$blocked} {
-      set blocked 0
-      foreach other [$block getInsts] {
-        if {$other eq $inst || ![$other isFixed]} {
-          continue
-        }
-        set other_box [$other getBBox]
-        if {[$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]
-            && [$other_box xMin] < $x + $width && [$other_box xMax] > $x} {
-          set x [expr {[$box xMin] + (([$other_box xMax] - [$box xMin] + $site - 1) / $site) * $site}]
-          set blocked 1
-        }
-      }
-    }
-    $inst setOrient [$row getOrient]
-    $inst setOrigin $x [$box yMin]
-    $inst setPlacementStatus FIXED
-    puts [format "root gate %s at %.3f %.3f um beside %s" [$inst getName] [ord::dbu_to_microns $x] \
-      [ord::dbu_to_microns [$box yMin]] [$port getName]]
-  }
-}
-
 global_placement -timing_driven -density [dict get $settings place_density]
 check_supplies
 
