@@ -290,47 +290,6 @@ at idle and neither waits for idle detection (run 010). The skew budget of
 100 ps over every ``noc_clk`` register of the flat design covers the insertion
 delay of these gates.
 
-The top gates its own registers at the roots of its trees in the same way. Each
-clock pin feeds, besides the partitions' clock pins and the top's reset
-synchronizers, only root gates, which are placed beside the pin so that every
-trunk across the die runs behind one of them:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Root gate
-     - Clock
-     - Registers behind it
-   * - ``u_root_gate_west``, ``u_root_gate_east``
-     - ``noc_clk``
-     - the edge's two link stages and its configuration ingress
-   * - ``u_root_gate_mem_link``
-     - ``noc_clk``
-     - the memory link stages of routers 0 and 3
-   * - ``u_root_gate_cfg``
-     - ``noc_clk``
-     - the configuration hops, arbiter and bus stages, and the strap stages
-   * - ``u_root_gate_fab0`` to ``u_root_gate_fab3``
-     - ``fab_clk``
-     - one fabric register slice each
-   * - ``u_root_gate_mc``
-     - ``mc_clk``
-     - the controller port slice
-
-Every stage gives a term that is high in any cycle in which one of its registers
-may change: a flit or beat at its input, a valid or skid entry held, a credit
-coming back or still owed, ``up`` differing from its copy, a strap stage
-differing from its input, or its reset. A gate's enable is the OR of its
-stages' terms, so it closes in the first cycle in which none of them can change,
-and the valid, credit and ``up`` registers stop with the data. The local gates
-of the wide data registers stay behind the root gates, because they still stop
-those registers in cycles that move only a credit or a valid. The
-``noc_clk`` and ``mc_clk`` gates stand at the middle of the south edge and the
-``fab_clk`` gates at the middle of the north edge. An enable that starts at a
-link pin therefore crosses half the die, about 410 um, to its gate, and has to
-settle before the gate's own, early clock edge. Synthesis gives these paths
-about 190 ps of slack before any wire.
-
 Macro clock pins were planned to be tapped ahead of the register leaves by a
 useful skew sized at the fast corner against the macro's 50 ps hold. Built in
 the router, the tap one tree stage up landed on a long branch net and clocked the
