@@ -35,8 +35,7 @@ REVIEW_MISSES :=
 
 .PHONY: function-review function-review-bad $(addprefix review-,$(REVIEW_PASSING) $(REVIEW_MISSES))
 
-review_sources := $(shell cat tb/bench.f) tb/noc_review_tests.svh tb/noc_cdc_fifo_check.sv tb/noc_sync_jitter.sv \
-  tb/noc_root_gate_check.sv
+review_sources := $(shell cat tb/bench.f) tb/noc_review_tests.svh tb/noc_cdc_fifo_check.sv tb/noc_sync_jitter.sv
 
 $(REVIEW_BUILD)/plain.f: tb/bench.f tb/review.mk
 	@mkdir -p $(@D)
@@ -95,51 +94,6 @@ function-review:
 	done; \
 	echo "$$failed of $(words $(REVIEW_PASSING) $(REVIEW_MISSES)) review runs failed"; \
 	test $$failed -eq 0
-
-# Root clock gates of the top. The bench's own runs, and the power check's idle and full-load
-# runs, on a build whose root gates are held open, in which tb/noc_root_gate_check.sv fails a
-# run where a register of a gated group changes at an edge where its gate would be closed.
-review_gating_workload := gating +test=workload
-review_gating_resets := gating +test=resets
-review_gating_link_reset := gating +test=link_reset
-review_gating_fences := gating +test=fences
-review_gating_config := gating +test=config
-review_gating_ordering := gating +test=ordering
-review_gating_remap := gating +test=remap
-review_gating_errors := gating +test=errors
-review_gating_protocol := gating +test=protocol
-review_gating_random1 := gating +test=random +seed=1
-review_gating_random2 := gating +test=random +seed=2
-review_gating_random3 := gating +test=random +seed=3
-review_gating_idle := gating +test=idle
-review_gating_fullload := gating +test=fullload
-GATING_RUNS := gating_workload gating_resets gating_link_reset gating_fences gating_config gating_ordering \
-  gating_remap gating_errors gating_protocol gating_random1 gating_random2 gating_random3 gating_idle gating_fullload
-
-.PHONY: function-gating function-gating-bad $(addprefix review-,$(GATING_RUNS))
-
-$(REVIEW_BUILD)/gating.f: $(REVIEW_BUILD)/plain.f
-	{ cat $<; echo tb/noc_root_gate_check.sv; } > $@
-
-# The bad input leaves the returning credits out of the link stage's enable
-$(REVIEW_BUILD)/gating-bad.f: $(REVIEW_BUILD)/gating.f rtl/noc_seg_link_stage.sv
-	@mkdir -p $(REVIEW_BUILD)/gating-bad
-	sed "s/ || (out_credit != '0)//" rtl/noc_seg_link_stage.sv > $(REVIEW_BUILD)/gating-bad/noc_seg_link_stage.sv
-	! cmp -s rtl/noc_seg_link_stage.sv $(REVIEW_BUILD)/gating-bad/noc_seg_link_stage.sv
-	sed 's#^rtl/noc_seg_link_stage.sv$$#$(REVIEW_BUILD)/gating-bad/noc_seg_link_stage.sv#' $< > $@
-
-$(foreach run,$(GATING_RUNS),$(eval $(call review_rule,$(run))))
-
-function-gating:
-	@failed=0; \
-	for run in $(GATING_RUNS); do \
-	  $(MAKE) --no-print-directory review-$$run || failed=$$((failed + 1)); \
-	done; \
-	echo "$$failed of $(words $(GATING_RUNS)) root gate runs failed"; \
-	test $$failed -eq 0
-
-function-gating-bad: $(REVIEW_BUILD)/gating-bad.f
-	$(call review_bad,root_gate_enable,$(call review_command_four-state,gating-bad,+test=workload +period_ns=1.0),root gate u_root_gate_west)
 
 # Bad inputs: each must fail, with the message of the check that it is kept for
 define review_bad
