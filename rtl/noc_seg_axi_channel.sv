@@ -17,10 +17,7 @@ module noc_seg_axi_channel #(
 
   output logic             out_valid,
   input  logic             out_ready,
-  output logic [WIDTH-1:0] out_data,
-
-  // A register may change this cycle
-  output logic             active
+  output logic [WIDTH-1:0] out_data
 );
 
   logic             skid_valid;
@@ -36,7 +33,6 @@ module noc_seg_axi_channel #(
   assign out_free = out_ready || !out_valid;
   assign main_load = out_free && (skid_valid || in_fire);
   assign skid_load = in_fire && !out_free;
-  assign active = !rst_n || in_valid || out_valid || skid_valid;
 
   // Valid bits
   always_ff @(posedge clk) begin

@@ -66,10 +66,7 @@ module noc_seg_axi_slice
   input  logic [1:0]            router_rresp,
   input  logic                  router_rlast,
   input  logic                  router_rvalid,
-  output logic                  router_rready,
-
-  // A register may change this cycle
-  output logic                  active
+  output logic                  router_rready
 );
 
   localparam int AW_W = AXI_ID_W + AXI_ADDR_W + 8 + 3 + 2;
@@ -77,8 +74,6 @@ module noc_seg_axi_slice
   localparam int B_W = AXI_ID_W + 2;
   localparam int AR_W = AW_W;
   localparam int R_W = AXI_ID_W + AXI_DATA_W + 2 + 1;
-
-  logic [4:0] channel_active;
 
   // Write address
   noc_seg_axi_channel #(.WIDTH(AW_W)) u_aw (
@@ -90,8 +85,7 @@ module noc_seg_axi_slice
     .in_data   ({fabric_awid, fabric_awaddr, fabric_awlen, fabric_awsize, fabric_awburst}),
     .out_valid (router_awvalid),
     .out_ready (router_awready),
-    .out_data  ({router_awid, router_awaddr, router_awlen, router_awsize, router_awburst}),
-    .active    (channel_active[0])
+    .out_data  ({router_awid, router_awaddr, router_awlen, router_awsize, router_awburst})
   );
 
   // Write data
@@ -104,8 +98,7 @@ module noc_seg_axi_slice
     .in_data   ({fabric_wdata, fabric_wstrb, fabric_wlast}),
     .out_valid (router_wvalid),
     .out_ready (router_wready),
-    .out_data  ({router_wdata, router_wstrb, router_wlast}),
-    .active    (channel_active[1])
+    .out_data  ({router_wdata, router_wstrb, router_wlast})
   );
 
   // Write response
@@ -118,8 +111,7 @@ module noc_seg_axi_slice
     .in_data   ({router_bid, router_bresp}),
     .out_valid (fabric_bvalid),
     .out_ready (fabric_bready),
-    .out_data  ({fabric_bid, fabric_bresp}),
-    .active    (channel_active[2])
+    .out_data  ({fabric_bid, fabric_bresp})
   );
 
   // Read address
@@ -132,8 +124,7 @@ module noc_seg_axi_slice
     .in_data   ({fabric_arid, fabric_araddr, fabric_arlen, fabric_arsize, fabric_arburst}),
     .out_valid (router_arvalid),
     .out_ready (router_arready),
-    .out_data  ({router_arid, router_araddr, router_arlen, router_arsize, router_arburst}),
-    .active    (channel_active[3])
+    .out_data  ({router_arid, router_araddr, router_arlen, router_arsize, router_arburst})
   );
 
   // Read data
@@ -146,10 +137,7 @@ module noc_seg_axi_slice
     .in_data   ({router_rid, router_rdata, router_rresp, router_rlast}),
     .out_valid (fabric_rvalid),
     .out_ready (fabric_rready),
-    .out_data  ({fabric_rid, fabric_rdata, fabric_rresp, fabric_rlast}),
-    .active    (channel_active[4])
+    .out_data  ({fabric_rid, fabric_rdata, fabric_rresp, fabric_rlast})
   );
-
-  assign active = channel_active != '0;
 
 endmodule

@@ -11,7 +11,6 @@ module noc_seg_cfg_bus
 (
   input  logic                  clk,
   input  logic                  rst_n,
-  input  logic                  scan_en,
 
   // West requests
   input  logic                  west_valid,
@@ -29,10 +28,7 @@ module noc_seg_cfg_bus
   // Partitions: routers 0 to 3, then the memory partition
   output logic [4:0]            cfg_valid,
   output logic [CFG_ADDR_W-1:0] cfg_addr,
-  output logic [CFG_DATA_W-1:0] cfg_data,
-
-  // A register may change this cycle
-  output logic                  active
+  output logic [CFG_DATA_W-1:0] cfg_data
 );
 
   localparam int REQUEST_W = LOCAL_W + CFG_ADDR_W + CFG_DATA_W;
@@ -113,21 +109,9 @@ module noc_seg_cfg_bus
     end
   end
 
-  // The bus data is read only with a valid, so it loads only with one
-  logic bus_clk;
-
-  noc_clock_gate u_bus_gate (
-    .clk         (clk),
-    .enable      (west_held || east_take),
-    .test_enable (scan_en),
-    .gated_clk   (bus_clk)
-  );
-
-  always_ff @(posedge bus_clk) begin
+  always_ff @(posedge clk) begin
     cfg_addr <= addr;
     cfg_data <= data;
   end
-
-  assign active = !rst_n || west_valid || west_held || east_valid || (count != '0) || (cfg_valid != '0) || east_done;
 
 endmodule

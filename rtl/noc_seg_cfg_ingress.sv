@@ -39,10 +39,7 @@ module noc_seg_cfg_ingress
 
   // One pulse for each request that the arbiter has taken, oldest first. Only an
   // ingress that can lose arbitration reads it.
-  input  logic                  request_done,
-
-  // A register may change this cycle
-  output logic                  active
+  input  logic                  request_done
 );
 
   localparam int LINK_DEPTH = 64 / NUM_VCS;
@@ -109,7 +106,6 @@ module noc_seg_cfg_ingress
   logic [VC_ID_W-1:0] head_vc;
   logic               head_owes;
   logic               pop;
-  logic               owes_active;
 
   if (!CAN_WAIT) begin : g_hold
 
@@ -128,7 +124,6 @@ module noc_seg_cfg_ingress
     assign pop = request_valid;
     assign head_vc = hold_vc;
     assign head_owes = hold_owes;
-    assign owes_active = hold_owes != neighbour_up;
 
   end else begin : g_queue
 
@@ -172,7 +167,6 @@ module noc_seg_cfg_ingress
     end
 
     assign head_owes = (stale == '0);
-    assign owes_active = request_done || done || (!neighbour_up && (stale != count));
 
     // The VC of every write sent and not yet done, oldest first. With one
     // request VC every write is on VC 0.
@@ -218,7 +212,6 @@ module noc_seg_cfg_ingress
   // Owed credits are counted a cycle late, which keeps the flit decode and the
   // write bookkeeping out of the counter's path.
   logic [PENDING_W-1:0] pending [NUM_VCS];
-  logic [NUM_VCS-1:0]   credit_active;
 
   for (genvar vc = 0; vc < NUM_VCS; vc++) begin : g_pending
 
@@ -247,11 +240,7 @@ module noc_seg_cfg_ingress
     end
 
     assign link_credit[vc] = router_credit[vc] || (pending[vc] != '0);
-    assign credit_active[vc] = owed_drop || owed_write || (pending[vc] != '0);
 
   end
-
-  assign active = !rst_n || in_valid || request_valid || (seg_id != local_seg_id) || owes_active
-                  || (credit_active != '0);
 
 endmodule

@@ -7,7 +7,6 @@ module noc_seg_cfg_stage #(
 (
   input  logic               clk,
   input  logic               rst_n,
-  input  logic               scan_en,
 
   // From the sender
   input  logic [VALID_W-1:0] in_valid,
@@ -17,10 +16,7 @@ module noc_seg_cfg_stage #(
   // To the receiver
   output logic [VALID_W-1:0] out_valid,
   output logic [DATA_W-1:0]  out_data,
-  input  logic               out_done,
-
-  // A register may change this cycle
-  output logic               active
+  input  logic               out_done
 );
 
   always_ff @(posedge clk) begin
@@ -31,17 +27,8 @@ module noc_seg_cfg_stage #(
     end
   end
 
-  // The data is read only with a valid, so it loads only with one
-  logic data_clk;
-
-  noc_clock_gate u_data_gate (
-    .clk         (clk),
-    .enable      (in_valid != '0),
-    .test_enable (scan_en),
-    .gated_clk   (data_clk)
-  );
-
-  always_ff @(posedge data_clk) begin
+  // The data is read only with a valid, so it loads every cycle
+  always_ff @(posedge clk) begin
     out_data <= in_data;
   end
 
@@ -55,12 +42,9 @@ module noc_seg_cfg_stage #(
       end
     end
 
-    assign active = !rst_n || (in_valid != '0) || (out_valid != '0) || out_done || in_done;
-
   end else begin : g_no_done
 
     assign in_done = 1'b0;
-    assign active = !rst_n || (in_valid != '0) || (out_valid != '0);
 
   end
 

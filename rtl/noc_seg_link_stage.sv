@@ -19,10 +19,7 @@ module noc_seg_link_stage
   output logic               out_valid,
   output logic [FLIT_W-1:0]  out_flit,
   input  logic [NUM_VCS-1:0] out_credit,
-  input  logic               out_up,
-
-  // A register may change this cycle
-  output logic               active
+  input  logic               out_up
 );
 
   // The gate opens only in cycles that bring a flit. It is the register's
@@ -44,7 +41,7 @@ module noc_seg_link_stage
 
   assign out_flit[F_POISON-1:PAYLOAD_W] = '0;
 
-  // Valid, credits and up
+  // Valid, credits and up on the free-running clock
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
@@ -56,7 +53,5 @@ module noc_seg_link_stage
       in_up <= out_up;
     end
   end
-
-  assign active = !rst_n || in_valid || out_valid || (out_credit != '0) || (in_credit != '0) || (out_up != in_up);
 
 endmodule

@@ -42,15 +42,10 @@ module noc_seg_mc_slice
   input  logic [MC_DATA_W-1:0]   mc_rdata,
   input  logic [MC_TAG_W-1:0]    mc_rdata_tag,
   input  logic                   mc_rdata_last,
-  input  logic                   mc_rdata_err,
-
-  // A register may change this cycle
-  output logic                   active
+  input  logic                   mc_rdata_err
 );
 
   localparam int CMD_W = 1 + LINE_ADDR_W + MC_TAG_W;
-
-  logic cmd_active;
 
   // Commands
   noc_seg_axi_channel #(.WIDTH(CMD_W)) u_cmd (
@@ -62,8 +57,7 @@ module noc_seg_mc_slice
     .in_data   ({mem_cmd_write, mem_cmd_addr, mem_cmd_tag}),
     .out_valid (mc_cmd_valid),
     .out_ready (mc_cmd_ready),
-    .out_data  ({mc_cmd_write, mc_cmd_addr, mc_cmd_tag}),
-    .active    (cmd_active)
+    .out_data  ({mc_cmd_write, mc_cmd_addr, mc_cmd_tag})
   );
 
   // Write data
@@ -121,7 +115,5 @@ module noc_seg_mc_slice
       mem_rdata_valid <= mc_rdata_valid;
     end
   end
-
-  assign active = cmd_active || mc_wdata_valid || mc_rdata_valid || mem_rdata_valid;
 
 endmodule

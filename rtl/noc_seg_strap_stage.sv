@@ -5,14 +5,11 @@ module noc_seg_strap_stage #(
 (
   input  logic             clk,
   input  logic [WIDTH-1:0] in_strap,
-  output logic [WIDTH-1:0] out_strap,
-  output logic             active
+  output logic [WIDTH-1:0] out_strap
 );
 
   always_ff @(posedge clk) begin
     out_strap <= in_strap;
   end
-
-  assign active = in_strap != out_strap;
 
 endmodule

@@ -226,153 +226,6 @@ module noc_segment
     .rst_n     (east_reset_n)
   );
 
-  // Root clock gates
-  // Every register of the top but the reset synchronizers sits behind one of these
-  // gates, whose enable is high in any cycle in which a register of its group may
-  // change. The gates are placed at the clock pins, so that the trunks behind them
-  // stop in the first cycle without traffic.
-  logic west_clk;
-  logic west_active;
-  logic east_clk;
-  logic east_active;
-  logic mem_link_clk;
-  logic mem_link_active;
-  logic cfg_clk;
-  logic cfg_active;
-  logic fab0_clk;
-  logic fab0_active;
-  logic fab1_clk;
-  logic fab1_active;
-  logic fab2_clk;
-  logic fab2_active;
-  logic fab3_clk;
-  logic fab3_active;
-  logic mc_slice_clk;
-  logic mc_active;
-
-  logic west_rx_stage_active;
-  logic west_tx_stage_active;
-  logic west_ingress_active;
-  logic east_rx_stage_active;
-  logic east_tx_stage_active;
-  logic east_ingress_active;
-  logic mem0_req_stage_active;
-  logic mem0_rsp_stage_active;
-  logic mem3_req_stage_active;
-  logic mem3_rsp_stage_active;
-  logic cfg_west_hop_active;
-  logic cfg_east_hop_active;
-  logic cfg_bus_active;
-  logic cfg_bus_west_active;
-  logic cfg_bus_router0_active;
-  logic cfg_bus_east_active;
-  logic cfg_bus_router3_active;
-  logic seg_id_pin_active;
-  logic seg_id_west_active;
-  logic seg_id_east_active;
-  logic seg_id_router0_active;
-  logic seg_id_router1_active;
-  logic seg_id_router2_active;
-  logic seg_id_router3_active;
-  logic seg_id_mem_active;
-  logic fab_slice0_active;
-  logic fab_slice1_active;
-  logic fab_slice2_active;
-  logic fab_slice3_active;
-  logic mc_slice_active;
-
-  // West edge: link stages and configuration ingress
-  assign west_active = west_rx_stage_active || west_tx_stage_active || west_ingress_active;
-
-  noc_clock_gate u_root_gate_west (
-    .clk         (noc_clk),
-    .enable      (west_active),
-    .test_enable (scan_en),
-    .gated_clk   (west_clk)
-  );
-
-  // East edge: link stages and configuration ingress
-  assign east_active = east_rx_stage_active || east_tx_stage_active || east_ingress_active;
-
-  noc_clock_gate u_root_gate_east (
-    .clk         (noc_clk),
-    .enable      (east_active),
-    .test_enable (scan_en),
-    .gated_clk   (east_clk)
-  );
-
-  // Memory links of routers 0 and 3
-  assign mem_link_active = mem0_req_stage_active || mem0_rsp_stage_active || mem3_req_stage_active
-                        || mem3_rsp_stage_active;
-
-  noc_clock_gate u_root_gate_mem_link (
-    .clk         (noc_clk),
-    .enable      (mem_link_active),
-    .test_enable (scan_en),
-    .gated_clk   (mem_link_clk)
-  );
-
-  // Configuration path and strap
-  assign cfg_active = cfg_west_hop_active || cfg_east_hop_active || cfg_bus_active
-                   || cfg_bus_west_active || cfg_bus_router0_active || cfg_bus_east_active
-                   || cfg_bus_router3_active || seg_id_pin_active || seg_id_west_active
-                   || seg_id_east_active || seg_id_router0_active || seg_id_router1_active
-                   || seg_id_router2_active || seg_id_router3_active || seg_id_mem_active;
-
-  noc_clock_gate u_root_gate_cfg (
-    .clk         (noc_clk),
-    .enable      (cfg_active),
-    .test_enable (scan_en),
-    .gated_clk   (cfg_clk)
-  );
-
-  // Fabric register slices, one gate for each port
-  assign fab0_active = fab_slice0_active;
-
-  noc_clock_gate u_root_gate_fab0 (
-    .clk         (fab_clk),
-    .enable      (fab0_active),
-    .test_enable (scan_en),
-    .gated_clk   (fab0_clk)
-  );
-
-  assign fab1_active = fab_slice1_active;
-
-  noc_clock_gate u_root_gate_fab1 (
-    .clk         (fab_clk),
-    .enable      (fab1_active),
-    .test_enable (scan_en),
-    .gated_clk   (fab1_clk)
-  );
-
-  assign fab2_active = fab_slice2_active;
-
-  noc_clock_gate u_root_gate_fab2 (
-    .clk         (fab_clk),
-    .enable      (fab2_active),
-    .test_enable (scan_en),
-    .gated_clk   (fab2_clk)
-  );
-
-  assign fab3_active = fab_slice3_active;
-
-  noc_clock_gate u_root_gate_fab3 (
-    .clk         (fab_clk),
-    .enable      (fab3_active),
-    .test_enable (scan_en),
-    .gated_clk   (fab3_clk)
-  );
-
-  // Controller port slice
-  assign mc_active = mc_slice_active;
-
-  noc_clock_gate u_root_gate_mc (
-    .clk         (mc_clk),
-    .enable      (mc_active),
-    .test_enable (scan_en),
-    .gated_clk   (mc_slice_clk)
-  );
-
   // Link channels, named by sender and receiver
   logic                  west_stage_to_r0_valid;
   logic [FLIT_W-1:0]     west_stage_to_r0_flit;
@@ -664,7 +517,7 @@ module noc_segment
 
   // West edge
   noc_seg_link_stage #(.NUM_VCS(NUM_VCS)) u_west_rx_stage (
-    .clk             (west_clk),
+    .clk             (noc_clk),
     .rst_n           (west_reset_n),
     .scan_en         (scan_en),
     .in_valid        (west_rx_valid),
@@ -674,12 +527,11 @@ module noc_segment
     .out_valid       (west_stage_to_r0_valid),
     .out_flit        (west_stage_to_r0_flit),
     .out_credit      (west_stage_to_r0_credit),
-    .out_up          (west_stage_to_r0_up),
-    .active          (west_rx_stage_active)
+    .out_up          (west_stage_to_r0_up)
   );
 
   noc_seg_link_stage #(.NUM_VCS(NUM_VCS)) u_west_tx_stage (
-    .clk             (west_clk),
+    .clk             (noc_clk),
     .rst_n           (west_reset_n),
     .scan_en         (scan_en),
     .in_valid        (r0_to_west_stage_valid),
@@ -689,13 +541,12 @@ module noc_segment
     .out_valid       (west_tx_valid),
     .out_flit        (west_tx_flit),
     .out_credit      (west_tx_credit),
-    .out_up          (west_tx_up),
-    .active          (west_tx_stage_active)
+    .out_up          (west_tx_up)
   );
 
   // East edge
   noc_seg_link_stage #(.NUM_VCS(NUM_VCS)) u_east_rx_stage (
-    .clk             (east_clk),
+    .clk             (noc_clk),
     .rst_n           (east_reset_n),
     .scan_en         (scan_en),
     .in_valid        (east_rx_valid),
@@ -705,12 +556,11 @@ module noc_segment
     .out_valid       (east_stage_to_r3_valid),
     .out_flit        (east_stage_to_r3_flit),
     .out_credit      (east_stage_to_r3_credit),
-    .out_up          (east_stage_to_r3_up),
-    .active          (east_rx_stage_active)
+    .out_up          (east_stage_to_r3_up)
   );
 
   noc_seg_link_stage #(.NUM_VCS(NUM_VCS)) u_east_tx_stage (
-    .clk             (east_clk),
+    .clk             (noc_clk),
     .rst_n           (east_reset_n),
     .scan_en         (scan_en),
     .in_valid        (r3_to_east_stage_valid),
@@ -720,13 +570,12 @@ module noc_segment
     .out_valid       (east_tx_valid),
     .out_flit        (east_tx_flit),
     .out_credit      (east_tx_credit),
-    .out_up          (east_tx_up),
-    .active          (east_tx_stage_active)
+    .out_up          (east_tx_up)
   );
 
   // Memory links of routers 0 and 3
   noc_seg_link_stage #(.NUM_VCS(NUM_VCS)) u_mem0_req_stage (
-    .clk             (mem_link_clk),
+    .clk             (noc_clk),
     .rst_n           (noc_reset_n),
     .scan_en         (scan_en),
     .in_valid        (r0_to_mem_stage_valid),
@@ -736,12 +585,11 @@ module noc_segment
     .out_valid       (mem_stage_to_mem0_valid),
     .out_flit        (mem_stage_to_mem0_flit),
     .out_credit      (mem_stage_to_mem0_credit),
-    .out_up          (mem_stage_to_mem0_up),
-    .active          (mem0_req_stage_active)
+    .out_up          (mem_stage_to_mem0_up)
   );
 
   noc_seg_link_stage #(.NUM_VCS(NUM_VCS)) u_mem0_rsp_stage (
-    .clk             (mem_link_clk),
+    .clk             (noc_clk),
     .rst_n           (noc_reset_n),
     .scan_en         (scan_en),
     .in_valid        (mem0_to_mem_stage_valid),
@@ -751,12 +599,11 @@ module noc_segment
     .out_valid       (mem_stage_to_r0_valid),
     .out_flit        (mem_stage_to_r0_flit),
     .out_credit      (mem_stage_to_r0_credit),
-    .out_up          (mem_stage_to_r0_up),
-    .active          (mem0_rsp_stage_active)
+    .out_up          (mem_stage_to_r0_up)
   );
 
   noc_seg_link_stage #(.NUM_VCS(NUM_VCS)) u_mem3_req_stage (
-    .clk             (mem_link_clk),
+    .clk             (noc_clk),
     .rst_n           (noc_reset_n),
     .scan_en         (scan_en),
     .in_valid        (r3_to_mem_stage_valid),
@@ -766,12 +613,11 @@ module noc_segment
     .out_valid       (mem_stage_to_mem3_valid),
     .out_flit        (mem_stage_to_mem3_flit),
     .out_credit      (mem_stage_to_mem3_credit),
-    .out_up          (mem_stage_to_mem3_up),
-    .active          (mem3_req_stage_active)
+    .out_up          (mem_stage_to_mem3_up)
   );
 
   noc_seg_link_stage #(.NUM_VCS(NUM_VCS)) u_mem3_rsp_stage (
-    .clk             (mem_link_clk),
+    .clk             (noc_clk),
     .rst_n           (noc_reset_n),
     .scan_en         (scan_en),
     .in_valid        (mem3_to_mem_stage_valid),
@@ -781,8 +627,7 @@ module noc_segment
     .out_valid       (mem_stage_to_r3_valid),
     .out_flit        (mem_stage_to_r3_flit),
     .out_credit      (mem_stage_to_r3_credit),
-    .out_up          (mem_stage_to_r3_up),
-    .active          (mem3_rsp_stage_active)
+    .out_up          (mem_stage_to_r3_up)
   );
 
   // Segment strap
@@ -790,59 +635,51 @@ module noc_segment
   // pin, again half way to each end and once more beside each user. It is static,
   // and the stages fill while reset is asserted.
   noc_seg_strap_stage #(.WIDTH(SEG_W)) u_seg_id_pin (
-    .clk       (cfg_clk),
+    .clk       (noc_clk),
     .in_strap  (seg_id),
-    .out_strap (seg_id_centre),
-    .active    (seg_id_pin_active)
+    .out_strap (seg_id_centre)
   );
 
   noc_seg_strap_stage #(.WIDTH(SEG_W)) u_seg_id_west (
-    .clk       (cfg_clk),
+    .clk       (noc_clk),
     .in_strap  (seg_id_centre),
-    .out_strap (seg_id_west),
-    .active    (seg_id_west_active)
+    .out_strap (seg_id_west)
   );
 
   noc_seg_strap_stage #(.WIDTH(SEG_W)) u_seg_id_east (
-    .clk       (cfg_clk),
+    .clk       (noc_clk),
     .in_strap  (seg_id_centre),
-    .out_strap (seg_id_east),
-    .active    (seg_id_east_active)
+    .out_strap (seg_id_east)
   );
 
   noc_seg_strap_stage #(.WIDTH(SEG_W)) u_seg_id_router0 (
-    .clk       (cfg_clk),
+    .clk       (noc_clk),
     .in_strap  (seg_id_west),
-    .out_strap (seg_id_router0),
-    .active    (seg_id_router0_active)
+    .out_strap (seg_id_router0)
   );
 
   noc_seg_strap_stage #(.WIDTH(SEG_W)) u_seg_id_router1 (
-    .clk       (cfg_clk),
+    .clk       (noc_clk),
     .in_strap  (seg_id_west),
-    .out_strap (seg_id_router1),
-    .active    (seg_id_router1_active)
+    .out_strap (seg_id_router1)
   );
 
   noc_seg_strap_stage #(.WIDTH(SEG_W)) u_seg_id_router2 (
-    .clk       (cfg_clk),
+    .clk       (noc_clk),
     .in_strap  (seg_id_east),
-    .out_strap (seg_id_router2),
-    .active    (seg_id_router2_active)
+    .out_strap (seg_id_router2)
   );
 
   noc_seg_strap_stage #(.WIDTH(SEG_W)) u_seg_id_router3 (
-    .clk       (cfg_clk),
+    .clk       (noc_clk),
     .in_strap  (seg_id_east),
-    .out_strap (seg_id_router3),
-    .active    (seg_id_router3_active)
+    .out_strap (seg_id_router3)
   );
 
   noc_seg_strap_stage #(.WIDTH(SEG_W)) u_seg_id_mem (
-    .clk       (cfg_clk),
+    .clk       (noc_clk),
     .in_strap  (seg_id_centre),
-    .out_strap (seg_id_mem),
-    .active    (seg_id_mem_active)
+    .out_strap (seg_id_mem)
   );
 
   // Configuration ingress
@@ -855,7 +692,7 @@ module noc_segment
     .NUM_VCS  (NUM_VCS),
     .CAN_WAIT (1'b0)
   ) u_west_ingress (
-    .clk             (west_clk),
+    .clk             (noc_clk),
     .rst_n           (west_reset_n),
     .scan_en         (scan_en),
     .seg_id          (seg_id_west),
@@ -869,8 +706,7 @@ module noc_segment
     .request_target  (west_request_target),
     .request_addr    (west_request_addr),
     .request_data    (west_request_data),
-    .request_done    (1'b0),
-    .active          (west_ingress_active)
+    .request_done    (1'b0)
   );
 
   noc_seg_cfg_ingress #(
@@ -878,7 +714,7 @@ module noc_segment
     .CAN_WAIT    (1'b1),
     .QUEUE_DEPTH (CFG_EAST_DEPTH)
   ) u_east_ingress (
-    .clk             (east_clk),
+    .clk             (noc_clk),
     .rst_n           (east_reset_n),
     .scan_en         (scan_en),
     .seg_id          (seg_id_east),
@@ -892,8 +728,7 @@ module noc_segment
     .request_target  (east_request_target),
     .request_addr    (east_request_addr),
     .request_data    (east_request_data),
-    .request_done    (east_request_done),
-    .active          (east_ingress_active)
+    .request_done    (east_request_done)
   );
 
   // Requests to the arbiter
@@ -904,16 +739,14 @@ module noc_segment
     .VALID_W (1),
     .DATA_W  (LOCAL_W + CFG_ADDR_W + CFG_DATA_W)
   ) u_cfg_west_hop (
-    .clk       (cfg_clk),
+    .clk       (noc_clk),
     .rst_n     (noc_reset_n),
-    .scan_en   (scan_en),
     .in_valid  (west_request_valid),
     .in_data   ({west_request_target, west_request_addr, west_request_data}),
     .in_done   (),
     .out_valid (west_hop_valid),
     .out_data  ({west_hop_target, west_hop_addr, west_hop_data}),
-    .out_done  (1'b0),
-    .active    (cfg_west_hop_active)
+    .out_done  (1'b0)
   );
 
   noc_seg_cfg_stage #(
@@ -921,25 +754,22 @@ module noc_segment
     .DATA_W      (LOCAL_W + CFG_ADDR_W + CFG_DATA_W),
     .RETURN_DONE (1'b1)
   ) u_cfg_east_hop (
-    .clk       (cfg_clk),
+    .clk       (noc_clk),
     .rst_n     (noc_reset_n),
-    .scan_en   (scan_en),
     .in_valid  (east_request_valid),
     .in_data   ({east_request_target, east_request_addr, east_request_data}),
     .in_done   (east_request_done),
     .out_valid (east_hop_valid),
     .out_data  ({east_hop_target, east_hop_addr, east_hop_data}),
-    .out_done  (east_hop_done),
-    .active    (cfg_east_hop_active)
+    .out_done  (east_hop_done)
   );
 
   // Arbiter
   noc_seg_cfg_bus #(
     .EAST_DEPTH (CFG_EAST_DEPTH)
   ) u_cfg_bus (
-    .clk          (cfg_clk),
+    .clk          (noc_clk),
     .rst_n        (noc_reset_n),
-    .scan_en      (scan_en),
     .west_valid   (west_hop_valid),
     .west_target  (west_hop_target),
     .west_addr    (west_hop_addr),
@@ -951,8 +781,7 @@ module noc_segment
     .east_done    (east_hop_done),
     .cfg_valid    (cfg_valid),
     .cfg_addr     (cfg_addr),
-    .cfg_data     (cfg_data),
-    .active       (cfg_bus_active)
+    .cfg_data     (cfg_data)
   );
 
   // Bus stages
@@ -963,69 +792,61 @@ module noc_segment
     .VALID_W (2),
     .DATA_W  (CFG_ADDR_W + CFG_DATA_W)
   ) u_cfg_bus_west (
-    .clk       (cfg_clk),
+    .clk       (noc_clk),
     .rst_n     (noc_reset_n),
-    .scan_en   (scan_en),
     .in_valid  (cfg_valid[1:0]),
     .in_data   ({cfg_addr, cfg_data}),
     .in_done   (),
     .out_valid (cfg_west_valid),
     .out_data  ({cfg_west_addr, cfg_west_data}),
-    .out_done  (1'b0),
-    .active    (cfg_bus_west_active)
+    .out_done  (1'b0)
   );
 
   noc_seg_cfg_stage #(
     .VALID_W (1),
     .DATA_W  (CFG_ADDR_W + CFG_DATA_W)
   ) u_cfg_bus_router0 (
-    .clk       (cfg_clk),
+    .clk       (noc_clk),
     .rst_n     (noc_reset_n),
-    .scan_en   (scan_en),
     .in_valid  (cfg_west_valid[0]),
     .in_data   ({cfg_west_addr, cfg_west_data}),
     .in_done   (),
     .out_valid (cfg_router0_valid),
     .out_data  ({cfg_router0_addr, cfg_router0_data}),
-    .out_done  (1'b0),
-    .active    (cfg_bus_router0_active)
+    .out_done  (1'b0)
   );
 
   noc_seg_cfg_stage #(
     .VALID_W (2),
     .DATA_W  (CFG_ADDR_W + CFG_DATA_W)
   ) u_cfg_bus_east (
-    .clk       (cfg_clk),
+    .clk       (noc_clk),
     .rst_n     (noc_reset_n),
-    .scan_en   (scan_en),
     .in_valid  (cfg_valid[3:2]),
     .in_data   ({cfg_addr, cfg_data}),
     .in_done   (),
     .out_valid (cfg_east_valid),
     .out_data  ({cfg_east_addr, cfg_east_data}),
-    .out_done  (1'b0),
-    .active    (cfg_bus_east_active)
+    .out_done  (1'b0)
   );
 
   noc_seg_cfg_stage #(
     .VALID_W (1),
     .DATA_W  (CFG_ADDR_W + CFG_DATA_W)
   ) u_cfg_bus_router3 (
-    .clk       (cfg_clk),
+    .clk       (noc_clk),
     .rst_n     (noc_reset_n),
-    .scan_en   (scan_en),
     .in_valid  (cfg_east_valid[1]),
     .in_data   ({cfg_east_addr, cfg_east_data}),
     .in_done   (),
     .out_valid (cfg_router3_valid),
     .out_data  ({cfg_router3_addr, cfg_router3_data}),
-    .out_done  (1'b0),
-    .active    (cfg_bus_router3_active)
+    .out_done  (1'b0)
   );
 
   // Fabric register slices
   noc_seg_axi_slice u_fab_slice0 (
-    .clk             (fab0_clk),
+    .clk             (fab_clk),
     .rst_n           (fab_reset_n),
     .scan_en         (scan_en),
     .fabric_awid     (fab0_awid),
@@ -1085,12 +906,11 @@ module noc_segment
     .router_rresp    (slice0_rresp),
     .router_rlast    (slice0_rlast),
     .router_rvalid   (slice0_rvalid),
-    .router_rready   (slice0_rready),
-    .active          (fab_slice0_active)
+    .router_rready   (slice0_rready)
   );
 
   noc_seg_axi_slice u_fab_slice1 (
-    .clk             (fab1_clk),
+    .clk             (fab_clk),
     .rst_n           (fab_reset_n),
     .scan_en         (scan_en),
     .fabric_awid     (fab1_awid),
@@ -1150,12 +970,11 @@ module noc_segment
     .router_rresp    (slice1_rresp),
     .router_rlast    (slice1_rlast),
     .router_rvalid   (slice1_rvalid),
-    .router_rready   (slice1_rready),
-    .active          (fab_slice1_active)
+    .router_rready   (slice1_rready)
   );
 
   noc_seg_axi_slice u_fab_slice2 (
-    .clk             (fab2_clk),
+    .clk             (fab_clk),
     .rst_n           (fab_reset_n),
     .scan_en         (scan_en),
     .fabric_awid     (fab2_awid),
@@ -1215,12 +1034,11 @@ module noc_segment
     .router_rresp    (slice2_rresp),
     .router_rlast    (slice2_rlast),
     .router_rvalid   (slice2_rvalid),
-    .router_rready   (slice2_rready),
-    .active          (fab_slice2_active)
+    .router_rready   (slice2_rready)
   );
 
   noc_seg_axi_slice u_fab_slice3 (
-    .clk             (fab3_clk),
+    .clk             (fab_clk),
     .rst_n           (fab_reset_n),
     .scan_en         (scan_en),
     .fabric_awid     (fab3_awid),
@@ -1280,13 +1098,12 @@ module noc_segment
     .router_rresp    (slice3_rresp),
     .router_rlast    (slice3_rlast),
     .router_rvalid   (slice3_rvalid),
-    .router_rready   (slice3_rready),
-    .active          (fab_slice3_active)
+    .router_rready   (slice3_rready)
   );
 
   // Controller port slice
   noc_seg_mc_slice u_mc_slice (
-    .clk             (mc_slice_clk),
+    .clk             (mc_clk),
     .rst_n           (mc_reset_n),
     .scan_en         (scan_en),
     .mem_cmd_valid   (mem_cmd_valid),
@@ -1318,8 +1135,7 @@ module noc_segment
     .mc_rdata        (mc_rdata),
     .mc_rdata_tag    (mc_rdata_tag),
     .mc_rdata_last   (mc_rdata_last),
-    .mc_rdata_err    (mc_rdata_err),
-    .active          (mc_slice_active)
+    .mc_rdata_err    (mc_rdata_err)
   );
 
   // Scan: the top's own chains are stitched in layout
