@@ -22,23 +22,52 @@ Partitioning
    * - Level
      - Module
      - Instances
-     - Planned cells
+     - First estimate
+     - Synthesized
+     - Routed
      - Macros
    * - Router partition
      - ``noc_router``
      - ``u_router0`` to ``u_router3``
      - 22,000
+     - 36,968
+     - 50,428
      - 17
    * - Memory partition
      - ``noc_mem``
      - ``u_mem``
      - 18,000
+     - 24,908
+     - 37,725
      - 8
    * - Top
      - ``noc_segment``
      -
      - 13,000 of its own
+     - 23,515 of its own
+     - 45,442 of its own
      -
+   * - Segment
+     -
+     -
+     - 119,000
+     - 196,295
+     - 284,879
+     - 76
+
+Counts are standard cells with ``NUM_VCS`` = 2, without taps, fill and macros
+(run 010). The first estimate counted the RTL's registers and a gate budget for
+each, and left out four things. The registers themselves came out larger: every
+VC of a router holds its next two flits in flops, the fabric adapter's crossing
+FIFOs and the memory partition's request credits are flops, the retired-tag
+records (design review DR-20) add about 1,640 cells to each router, and each of
+the top's four AXI register slices holds 1,344 data flops (runs/001). Every ASAP7
+flop has only an inverted output, so most registers bring an inverter. Scan
+turns every flop into a scan flop and adds an enable tree. The layout then adds
+36% to a router, 51% to the memory partition and 93% to the top: repair buffers on long wires (6,794 in a router, 10,189
+in the top, whose channels run 822 um), hold cells (3,953, 3,973 and 6,232),
+port buffers and the clock trees. Nothing was padded or cut to meet the
+estimate, and the outlines were sized from the synthesized area.
 
 The router is hardened once and placed four times, with routers 2 and 3 mirrored
 about the vertical axis so that every router's inner side and memory pins face

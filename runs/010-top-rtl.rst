@@ -232,3 +232,29 @@ What was not checked
   failures is diagnosed.
 * The idle figures above are estimates from run 009's layout, not a run of the
   idle check.
+
+The root gates in the layout, and why they were taken out
+---------------------------------------------------------
+
+The top was then laid out with the gates fixed beside their clock pins (the
+``noc_clk`` and ``mc_clk`` gates at x 395 to 401 um on the south edge, the
+``fab_clk`` gates at x 408 to 414 um on the north edge). At global routing the
+``noc_clk`` group missed setup by 539 ps::
+
+   clock network delay (propagated)   606.6
+   input external delay               500.0   east_rx_valid (in)
+   ...
+   u_root_gate_east.u_icg/ENA          1574.0  data arrival time
+   u_root_gate_east.u_icg/CLK          1122.3  (clock at the gate)
+   slack (VIOLATED)                    -538.7
+
+The trunk behind each gate now carried the clock across the die, so the top's
+registers saw it 607 ps after the pin, while the gate itself saw it at 122 ps.
+Port budgets count from the registers' mean arrival, so an enable from a link
+pin reaches its root gate about one insertion delay too late, and no wire or
+repair can recover that at 1 GHz. The ``fab_clk`` and ``mc_clk`` groups met
+timing (+275 and +100 ps), but they hold little of the idle power. The root
+gates, their placement in the flow and their check were therefore taken out
+again (ef5f32a), and the top keeps run 009's local gates with the new
+controller port slice. The segment's idle share is measured on that layout in
+runs/010-closure.rst.
