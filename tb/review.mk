@@ -114,35 +114,46 @@ function-review-bad: $(REVIEW_BUILD)/plain.f
 	$(call review_bad,model_rules_tag,$(call sim_bench_command,tests/cases/model_rules/files.f,noc_model_rules_tb,$(REVIEW_BUILD)/cache-model),sent tag)
 	$(call review_bad,model_rules_timeout,$(call sim_bench_command,tests/cases/model_rules/files.f,noc_model_rules_tb,$(REVIEW_BUILD)/cache-model),fab1 BRESP SLVERR)
 
-# Random sweep: the random test over many seeds in the two-state build, one seed a run and
+# Random sweep: one test over many seeds in the two-state build, one seed a run and
 # RANDOM_JOBS runs at a time on the cores RANDOM_CPUS. The summary lists each failing seed
 # with its first error, and the target fails while any seed fails. A run that times out
-# fails too.
+# fails too. random-sweep runs the random test and resets-sweep the resets test.
 RANDOM_FIRST ?= 1
 RANDOM_LAST ?= 1000
 RANDOM_JOBS ?= 4
 RANDOM_CPUS ?= 0-3
 RANDOM_TIMEOUT ?= 300
 RANDOM_BUILD = $(REVIEW_BUILD)/random
+RESETS_FIRST ?= 1
+RESETS_LAST ?= 200
+RESETS_BUILD = $(REVIEW_BUILD)/resets
 
-.PHONY: random-sweep bench-four-state
-
-random-sweep: $(REVIEW_BUILD)/verilator-plain/noc_segment_tb
-	@rm -rf $(RANDOM_BUILD)
-	@mkdir -p $(RANDOM_BUILD)
-	@seq $(RANDOM_FIRST) $(RANDOM_LAST) | taskset -c $(RANDOM_CPUS) xargs -P $(RANDOM_JOBS) -I{} sh -c '\
-	  log=$(RANDOM_BUILD)/seed{}.log; \
-	  timeout $(RANDOM_TIMEOUT) $< +test=random +seed={} +period_ns=1.0 > $$log 2>&1; \
+# $(call seed_sweep,TEST,FIRST,LAST,FOLDER)
+define seed_sweep
+	@rm -rf $(4)
+	@mkdir -p $(4)
+	@seq $(2) $(3) | taskset -c $(RANDOM_CPUS) xargs -P $(RANDOM_JOBS) -I{} sh -c '\
+	  log=$(4)/seed{}.log; \
+	  timeout $(RANDOM_TIMEOUT) $< +test=$(1) +seed={} +period_ns=1.0 > $$log 2>&1; \
 	  status=$$?; \
 	  if [ $$status -eq 0 ] && grep -q "^BENCH PASS" $$log && ! grep -q "^BENCH FAIL" $$log; then \
 	    echo "seed {} passed"; \
 	  else \
 	    echo "seed {} failed, exit $$status, $$(grep -m 1 "^ERROR" $$log)"; \
-	  fi' | sort -k 2 -n > $(RANDOM_BUILD)/summary.txt
-	@grep ' failed' $(RANDOM_BUILD)/summary.txt || true
-	@echo "$$(grep -c ' failed' $(RANDOM_BUILD)/summary.txt) of $$(wc -l < $(RANDOM_BUILD)/summary.txt) seeds failed, seeds $(RANDOM_FIRST) to $(RANDOM_LAST)"
-	@test $$(wc -l < $(RANDOM_BUILD)/summary.txt) -eq $$(($(RANDOM_LAST) - $(RANDOM_FIRST) + 1))
-	@! grep -q ' failed' $(RANDOM_BUILD)/summary.txt
+	  fi' | sort -k 2 -n > $(4)/summary.txt
+	@grep ' failed' $(4)/summary.txt || true
+	@echo "$$(grep -c ' failed' $(4)/summary.txt) of $$(wc -l < $(4)/summary.txt) seeds failed, test $(1), seeds $(2) to $(3)"
+	@test $$(wc -l < $(4)/summary.txt) -eq $$(($(3) - $(2) + 1))
+	@! grep -q ' failed' $(4)/summary.txt
+endef
+
+.PHONY: random-sweep resets-sweep bench-four-state
+
+random-sweep: $(REVIEW_BUILD)/verilator-plain/noc_segment_tb
+	$(call seed_sweep,random,$(RANDOM_FIRST),$(RANDOM_LAST),$(RANDOM_BUILD))
+
+resets-sweep: $(REVIEW_BUILD)/verilator-plain/noc_segment_tb
+	$(call seed_sweep,resets,$(RESETS_FIRST),$(RESETS_LAST),$(RESETS_BUILD))
 
 # The bench's runs, as the design file lists them, in the four-state simulator
 bench-four-state: $(REVIEW_BUILD)/plain.f
