@@ -535,6 +535,14 @@ The controller is reset by ``mc_rst_n`` with the memory partition's ``mc_clk``
 side. It drops every command that it holds, and returns no data after the reset
 for a command taken before it.
 
+The port has no write response, so a write acknowledgement means only that the
+controller has taken the command and both beats. The specification left open
+what happens to a write taken just before ``mc_rst_n``. It may be acknowledged
+OKAY, because both beats were taken, and still be dropped unwritten by the
+controller's reset, in which case the line keeps its old data. SLVERR is also
+correct for it. A source that needs the data to survive a controller reset must
+read the line back.
+
 At the segment's pins the port passes through the top's controller port slice
 (see Top), which adds one ``mc_clk`` cycle to commands and one to read data.
 

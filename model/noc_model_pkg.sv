@@ -372,6 +372,7 @@ package noc_model_pkg;
     bit may_fail;
     bit may_vanish;
     bit abandoned;
+    bit lost_after_ack;
     bit response_seen;
     logic [1:0] response_status = ST_OKAY;
 
@@ -699,11 +700,14 @@ package noc_model_pkg;
     endfunction
 
     // The controller port does not say which source a command came from. When requests of
-    // different sources meet on one line, the one answered may be taken as the other.
+    // different sources meet on one line, the one answered may be taken as the other. An
+    // answer whose request was already given a failed response stays in the pool, because
+    // a twin that a fabric slice held across a reset may still claim the command.
     function void note_answered(noc_request r);
       if (r.dest != int'(MEM_NODE)) return;
       for (int i = answered_pool.size() - 1; i >= 0; i--) begin
-        if (answered_pool[i].response_seen) answered_pool.delete(i);
+        if (answered_pool[i].response_seen &&
+            !(answered_pool[i].may_fail && answered_pool[i].response_status != ST_OKAY)) answered_pool.delete(i);
       end
       answered_pool.push_back(r);
     endfunction
@@ -930,7 +934,7 @@ package noc_model_pkg;
           fail($sformatf("response status %s, expected %s: %s", status_name(p.status), status_name(r.status), p.describe()));
         if (!r.write && p.status == ST_OKAY && p.data !== r.rdata)
           fail($sformatf("response data differs: %s", p.describe()));
-      end else if (!(r.may_fail && p.status == ST_SLVERR)) begin
+      end else if (!(r.may_fail && p.status == ST_SLVERR) && !(r.lost_after_ack && p.status == ST_OKAY)) begin
         fail($sformatf("response %s before the controller answered: %s", status_name(p.status), p.describe()));
       end
       if (p.opcode == OP_READ_RESP && p.status != ST_OKAY && p.data !== '0)
@@ -942,7 +946,9 @@ package noc_model_pkg;
                                        int src_node, string where);
       int chosen = -1;
       int fallback = -1;
+      int untwinned = -1;
       noc_request r;
+      noc_request passed[$];
 
       // Requests that must arrive are preferred to those that a reset or fence may have lost
       for (int pass = 0; pass < 2 && chosen < 0; pass++) begin
@@ -954,13 +960,15 @@ package noc_model_pkg;
           if (write && !same_write(r, data, strobe)) continue;
           if (pass == 0 && r.may_vanish) continue;
           if (!order_ok(i, node)) begin
-            if (fallback < 0) fallback = i;
+            if (fallback < 0 && blockers_twinned(i, node)) fallback = i;
+            if (untwinned < 0) untwinned = i;
             continue;
           end
           chosen = i;
           break;
         end
       end
+      if (fallback < 0) fallback = untwinned;
       if (chosen < 0 && fallback >= 0) begin
         r = pending[fallback];
         while (!order_ok(index_of(r), node)) begin
@@ -971,11 +979,22 @@ package noc_model_pkg;
           fail($sformatf("%s: %s overtook %s of its source", where, r.describe(), first_blocker(chosen, node).describe()));
       end
       if (chosen < 0) return null;
+
+      // An older request of the stream for the same line, which a reset may have lost, can
+      // instead have been held in a fabric slice across the reset and sent late. Its command
+      // comes first then, so it takes this one. Should it have been lost after all, swap_twin
+      // gives the command back when the newer request blocks its stream.
+      chosen = older_twin(chosen, node);
       r = pending[chosen];
       pending.delete(chosen);
-      // Earlier requests of the stream that may vanish are taken as lost
+
+      // Earlier requests of the stream that may vanish are taken as lost, unless another
+      // source's request for the same line was given a command that may have been theirs
       for (int i = chosen - 1; i >= 0; i--) begin
-        if (same_stream(pending[i], r, node) && pending[i].may_vanish) pending.delete(i);
+        if (same_stream(pending[i], r, node) && pending[i].may_vanish) passed.push_back(pending[i]);
+      end
+      foreach (passed[k]) begin
+        if (!swap_twin(passed[k])) pending.delete(index_of(passed[k]));
       end
       r.serialized = 1;
       r.dest = node;
@@ -992,11 +1011,40 @@ package noc_model_pkg;
       return -1;
     endfunction
 
+    function int older_twin(int index, int node);
+      noc_request r = pending[index];
+      for (int i = 0; i < index; i++) begin
+        if (same_stream(pending[i], r, node) && pending[i].may_vanish && pending[i].line_address == r.line_address &&
+            (!r.write || same_write(pending[i], r.wdata, r.wstrobe))) return i;
+      end
+      return index;
+    endfunction
+
+    function bit blockers_twinned(int index, int node);
+      for (int i = 0; i < index; i++) begin
+        if (same_stream(pending[i], pending[index], node) && !pending[i].may_vanish && !has_twin(pending[i])) return 0;
+      end
+      return 1;
+    endfunction
+
     function noc_request first_blocker(int index, int node);
       for (int i = 0; i < index; i++) begin
         if (same_stream(pending[i], pending[index], node) && !pending[i].may_vanish) return pending[i];
       end
       return null;
+    endfunction
+
+    // A twin of the same source is an older request that a reset may have lost
+    function bit is_twin(noc_request twin, noc_request blocker);
+      if (twin.source == blocker.source && !(twin.may_vanish && twin.issue_number < blocker.issue_number)) return 0;
+      if (twin.write != blocker.write || twin.line_address != blocker.line_address ||
+          twin.dest != blocker.dest || (twin.response_seen && twin.write)) return 0;
+      return !twin.write || same_write(twin, blocker.wdata, blocker.wstrobe);
+    endfunction
+
+    function bit has_twin(noc_request blocker);
+      foreach (served_log[n]) if (is_twin(served_log[n], blocker)) return 1;
+      return 0;
     endfunction
 
     // A command earlier taken for another source's request on the same line may have been
@@ -1006,9 +1054,7 @@ package noc_model_pkg;
       if (blocker == null) return 0;
       for (int n = served_log.size() - 1; n >= 0; n--) begin
         twin = served_log[n];
-        if (twin.source == blocker.source || twin.write != blocker.write || twin.line_address != blocker.line_address ||
-            twin.dest != blocker.dest || (twin.response_seen && twin.write)) continue;
-        if (twin.write && !same_write(twin, blocker.wdata, blocker.wstrobe)) continue;
+        if (!is_twin(twin, blocker)) continue;
         blocker.serialized = 1;
         blocker.answered = twin.answered;
         blocker.status = twin.status;
@@ -1284,11 +1330,14 @@ package noc_model_pkg;
       relax_fabric(1);
     endfunction
 
+    // A write whose command and both beats the controller had taken is acknowledged OKAY, yet
+    // the controller's reset drops it unwritten
     function void mc_reset();
       foreach (pending[i]) begin
         if (pending[i].dest == int'(MEM_NODE)) begin
           pending[i].may_fail = 1;
           pending[i].may_vanish = 1;
+          if (pending[i].write) pending[i].lost_after_ack = 1;
         end
       end
       for (int p = 0; p < 4; p++) begin

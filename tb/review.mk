@@ -27,11 +27,19 @@ review_route_change := plain +test=route_change
 review_random_166 := plain +test=random +seed=166
 review_random_167 := plain +test=random +seed=167
 review_random_598 := plain +test=random +seed=598
-REGRESSION_RUNS := random_166 random_167 random_598
+
+# Seeds at which the resets test failed on the model's matching of controller commands
+review_resets_10 := plain +test=resets +seed=10
+review_resets_28 := plain +test=resets +seed=28
+review_resets_35 := plain +test=resets +seed=35
+review_resets_65 := plain +test=resets +seed=65
+review_resets_149 := plain +test=resets +seed=149
+review_resets_162 := plain +test=resets +seed=162
+REGRESSION_RUNS := random_166 random_167 random_598 resets_10 resets_28 resets_35 resets_65 resets_149
 
 # Runs that pass, and runs that fail on the RTL as it stands (the README's known misses)
 REVIEW_PASSING := fence_tail crossing_equal crossing_late crossing_state_late resets_jitter slot_reuse late_response reset_drain route_change
-REVIEW_MISSES :=
+REVIEW_MISSES := resets_162
 
 .PHONY: function-review function-review-bad $(addprefix review-,$(REVIEW_PASSING) $(REVIEW_MISSES))
 
