@@ -271,3 +271,106 @@ The following went unchecked or stays weak:
   on a netlist.
 - A clock period other than 1 ns was not run with the rule.
 - Where the packets waited between router 3 and the west edge was not traced.
+
+The resets test at other seeds
+------------------------------
+
+The sign-off bench runs ``+test=resets`` at seed 1 only, where it passes. A sweep
+of seeds 1 to 200 in the two-state simulator (``make resets-sweep``, added for
+this) failed at 27 seeds with four kinds of first error:
+
+.. code-block:: text
+
+    seed 10 failed, exit 1, ERROR 665000: fab1 beat 0: status OKAY before the memory answered  read source 1 id 1 line 8145 dest 34 issued 347000
+    seed 28 failed, exit 1, ERROR 2988000: response OKAY before the controller answered: op 3 vc 1 dest 23 src 34 tag bb line 204b1
+    seed 35 failed, exit 1, ERROR 2736000: controller read of line 1816f (tag 2) matches no request
+    seed 149 failed, exit 1, ERROR 397000: controller read:  read source 0 id 3 line 38015 dest 34 issued 219000 overtook  read source 0 id 12 line d3 dest 34 issued 217000 of its source
+
+Status OKAY before the memory answered came at seeds 10, 13, 21, 39, 73, 81, 92,
+94, 96, 104, 107, 116, 121, 145, 162 and 176, the link response at 28, 124, 134
+and 175, the unmatched controller read at 35, 65, 70, 103, 142 and 144, and the
+overtaking read at 149. We read each window with the bench's ``+trace`` and a
+local copy of the model that also printed every request issued, every binding
+that it moved and every request that it dropped as lost. That copy is not
+committed. Five causes were found. Four lie in the model's guess of which request
+a controller command belongs to, and one is a point that the interface
+specification had left open. The RTL was not changed.
+
+Held bursts and the answered pool (seed 10). A fabric port's register slice can
+hold a read burst across ``noc_rst_n`` and pass it to the adapter afterwards.
+Fab1's read ID 9 of lines 8145 to 8148 was answered SLVERR by the reset, and its
+twin, ID 1 for the same lines, came out of the slice after it and was served. The
+model gave the four commands to ID 9, the older request, which is fine, because
+``rebind`` moves an answer when the response shows whose it was. But the pool of
+answers that ``rebind`` searches dropped every request whose response had been
+seen, ID 9's SLVERR included, so the move could no longer be made. The pool now
+keeps an answer whose request may fail and got a failed response.
+
+A write taken just before ``mc_rst_n`` (seed 28). The controller took the west
+neighbour's write of line 204b1 and both its beats, and ``mc_rst_n`` fell before it
+was written. The memory partition acknowledged it OKAY, as the specification says
+it does once the controller has taken the command and both beats, while the
+controller's reset dropped it. The specification did not say that such a write
+can be lost after an OKAY. The Controller port section now says so, and the model
+lets a memory write that was pending at ``mc_rst_n`` be acknowledged OKAY without
+a write to its line. The fabric path already allowed it.
+
+A newer twin preferred (seed 35). Fab3's reads ID 9 (lines 38190 to 38193) and
+ID 3 (1816f, 18170) sat in the slice through ``mc_rst_n`` and ``noc_rst_n``, and a
+new ID 9 read of lines 38191 to 38194 followed. The model prefers requests that
+must arrive, so it gave the old burst's commands to the new one and then dropped
+the earlier requests of fab3's read stream as lost, ID 3 among them. Its commands
+then matched nothing. A command now goes to the oldest request of the stream for
+that line, and ``swap_twin`` may move it to a newer request of the same source
+when an older one that may vanish blocks the stream.
+
+Only the first blocked candidate tried (seed 149, no reset involved). Fab0 and
+fab2 both read lines 38014 and 38015, and the east neighbour read 38014. The model
+gave fab2's command for 38014 to the neighbour, so fab2's command for 38015 looked
+out of order. Only the first blocked candidate (fab0's) was tried for a swap, and
+its blocker had no twin. The model now tries the first blocked candidate whose
+blockers all have twins.
+
+Lost requests with a served twin (seed 65, found after the first three fixes).
+Fab2's read of 38016 and the east neighbour's read of the same line were both
+pending at ``mc_rst_n``. The first command went to the neighbour, and the next
+command of fab2's stream then dropped fab2's request as lost. A request of the
+stream that would be dropped now takes its twin's command when another source's
+request for the line was served, and the twin goes back to pending.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Before
+     - After
+   * - ``+test=resets``, seeds 1 to 200, two states (``make resets-sweep``)
+     - 27 fail
+     - 1 fails (162), 1 min 31 s with the build
+   * - ``+test=random``, seeds 1 to 1,000, two states (``make random-sweep``)
+     - not run
+     - 0 fail, 3 min 13 s
+   * - the five new regression runs, two states
+     - each fails with its line above (the old model's build, run by hand with the
+       same plusargs)
+     - pass
+   * - ``make function-regress REVIEW_SIMULATOR=verilator``
+     - not run
+     - 8 of 8 pass
+   * - sign-off ``--only bench``, segment
+     - not run
+     - 17 of 17 items pass, 43 s
+
+The following went unchecked or stays open:
+
+- Seed 162 still fails, with ``controller read of line 19e (tag 11) matches no
+  request`` at 2,387 ns, 38 ns after a 12-cycle ``mc_rst_n``. It was not
+  diagnosed, so we cannot say whether the model or the design is at fault. It is
+  kept as a listed miss (``resets_162`` in ``REVIEW_MISSES``).
+- The new bindings are guesses like the old ones. They pick the binding that the
+  trace showed in these cases, and a wrong binding that still yields consistent
+  statuses and data would pass unseen.
+- Every seed above was run on the RTL in two states only. Neither the four-state
+  simulator nor a netlist ran them, and ``make function-review`` and
+  ``make bench-four-state`` were not rerun with the new model.
+- The sign-off bench still runs the resets test at seed 1 only.
