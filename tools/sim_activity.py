@@ -44,9 +44,10 @@ def main():
     # Whole run first: it must pass, and it tells where the window lies
     whole_log = base + ".whole.log"
     code = simulate(args, plusargs, whole_log, [])
+    # The simulator's own summary of its warnings may follow the verdict
     with open(whole_log) as handle:
-        lines = [line.strip() for line in handle if line.strip()]
-    if code != 0 or not lines or lines[-1] != "BENCH PASS":
+        lines = [line.strip() for line in handle if line.strip() and not line.startswith("poppy: warning:")]
+    if code != 0 or not lines or lines[-1] != "BENCH PASS" or any(line.startswith("BENCH FAIL") for line in lines):
         sys.exit(f"sim_activity.py: the run {args.plusargs} did not pass (exit {code}), see {whole_log}")
     start = figure(whole_log, f"{args.window}_from_ns")
     end = figure(whole_log, f"{args.window}_to_ns")
