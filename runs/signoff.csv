@@ -1,40 +1,37 @@
 name,figure,value
 noc_mem,bench_fabric_injection_cycles,15.2
 noc_mem,bench_idle_hop_cycles,5
-noc_mem,bench_router_flits_per_cycle,3.998
+noc_mem,bench_router_flits_per_cycle,3.999
 noc_mem,bench_workload_from_ns,1483.5
 noc_mem,bench_workload_to_ns,3483.5
-noc_mem,cell_area_um2,7303.21
+noc_mem,cell_area_um2,7286.7
 noc_mem,core_area_um2,14867.9
 noc_mem,die_area_um2,15434.5
 noc_mem,excepted_endpoints,2204
 noc_mem,exceptions,20
-noc_mem,hold_slack_ns,0.00846
+noc_mem,hold_slack_ns,0.008396
 noc_mem,max_delays_ns,12.25
 noc_mem,period_ns,1
-noc_mem,power_mw,28.9333
-noc_mem,setup_slack_ns,0.021608
+noc_mem,power_mw,28.8975
+noc_mem,setup_slack_ns,0.023802
 noc_mem,synth_cells,24908
 noc_mem,timed_endpoints,58120
-noc_mem,wire_length_um,327060
-noc_router,bench_fabric_injection_cycles,15.2
-noc_router,bench_idle_hop_cycles,5
-noc_router,bench_router_flits_per_cycle,3.998
-noc_router,bench_workload_from_ns,1483.5
-noc_router,bench_workload_to_ns,3483.5
-noc_router,cell_area_um2,7218.72
+noc_mem,wire_length_um,325930
+noc_router,bench_cycles,2313
+noc_router,bench_router_link_flits_per_cycle,3
+noc_router,cell_area_um2,7224.35
 noc_router,core_area_um2,19498.4
 noc_router,die_area_um2,20155.4
 noc_router,excepted_endpoints,10612
 noc_router,exceptions,20
-noc_router,hold_slack_ns,0.013369
+noc_router,hold_slack_ns,0.005017
 noc_router,max_delays_ns,13
 noc_router,period_ns,1
-noc_router,power_mw,72.8311
-noc_router,setup_slack_ns,0.012711
-noc_router,synth_cells,36899
-noc_router,timed_endpoints,42004
-noc_router,wire_length_um,321180
+noc_router,power_mw,59.9723
+noc_router,setup_slack_ns,0.017866
+noc_router,synth_cells,36968
+noc_router,timed_endpoints,42012
+noc_router,wire_length_um,320481
 noc_segment,bench_fabric_injection_cycles,15.2
 noc_segment,bench_idle_hop_cycles,5
 noc_segment,bench_router_flits_per_cycle,3.998
