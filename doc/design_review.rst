@@ -85,7 +85,7 @@ simulator and in Verilator.
      - serious
      - Partition input ports carry a hold budget; boundary registers of
        neighbours held within about 30 ps.
-     - hold-cell area (run 009): router 4.0%, memory partition 3.6% and top 9.2% of cell area, under 10%. The top's 12.2% of run 007 came mostly from global routing's repair on an estimate that read the fabric and link inputs far tighter than extraction; the top now leaves hold to the tree stage and the routed stages (runs/009)
+     - hold-cell area (run 010): router 3.92%, memory partition 3.49% and top 8.16% of cell area, under 10%. The top now has ``mc_clk`` registers of its own at the controller port, so its budgets there count from them and the hold that the memory partition's clock decides is padded inside that partition (runs/010-closure); the top's 12.2% of run 007 came mostly from global routing's repair on an estimate (runs/009)
    * - DR-10
      - Read as a ceiling, 52% utilization left the routed base and the ECO no
        room to grow.
@@ -126,13 +126,13 @@ simulator and in Verilator.
        about 8% of full load.
      - minor
      - Root gates per router port, merge path and ``mc_clk`` side.
-     - idle power (run 009): router 14.1% against the workload, which loads router 1 fully; memory partition 12.6% against the full-load run (every router streaming, the controller port at its limit), passes; segment 19.4% against the full-load run, a miss, with the top's own cells at 4.7 of 9.6 mW idle. Run 007 took the workload for every level, which loads the memory partition lightly (22.6%)
+     - idle power (run 010): router 7.21% against the workload, memory partition 12.22% and segment 13.26% against the full-load run, all under 15%, once the router's configuration and link input registers got gates of their own (runs/010-idle-power). Root gates for the top were tried and taken out, since their enables could not be timed (runs/010-top-rtl). Run 009 read 14.1%, 12.6% and 19.4%
    * - DR-17
      - 1.2 mW per macro differs from the kit's fake Liberty.
      - minor
      - The project reports its own IR figure at exactly 1.2 mW per macro beside
        the sign-off figure.
-     - IR drop at exactly 1.2 mW per macro (run 009): router 0.99% (straps 7.2 um apart), memory partition 2.26%, segment 3.99%, against 1.5%; the sign-off figures beside them are 0.74%, 1.36% and 6.16%, the top's mostly from how the analysis draws the partitions' current (runs/009)
+     - IR drop at exactly 1.2 mW per macro (run 010): router 1.12%, memory partition 0.89% (straps 7.2 um apart), segment 1.30%, against 1.5%; at sign-off 0.57%, 0.50% and 1.07% / 1.17%, with the partitions' supply pins cut into tiles so that the analysis spreads their current as their own grids do (runs/010-closure). Run 009 read 3.99% and 6.16% at the top
    * - DR-18
      - Resetting one side of the memory partition's command crossing moved its
        write pointer from 5 to 0 while the ``mc_clk`` side still read it. The

@@ -208,6 +208,60 @@ DRC the markers left after detailed routing, for the runs that reached them.
      - 125 gcell edges over the adjusted capacity, none over the real one
      - 0
      - 45,464 own cells, die 821.8 x 151.8 um, hold cells 9.2%; variants of the hold repair in runs/009
+   * - 010
+     - ``noc_router``
+     - sign-off (PASS)
+     - +12.2
+     - 0
+     - +9.8
+     - 12 gcell edges over the adjusted capacity, none over the real one
+     - 0
+     - 50,428 cells, 57.95% routed; own bench 27 of 30 mutants; gated configuration and input registers, idle 7.21% (runs/010-router-bench, runs/010-idle-power)
+   * - 010
+     - ``noc_mem``
+     - sign-off (PASS)
+     - +21.7
+     - 0
+     - +8.8
+     - 99 gcell edges over the adjusted capacity, none over the real one
+     - 0
+     - 37,725 cells, 62.14% routed; straps 7.2 um apart, own drop 0.89%
+   * - 010
+     - ``noc_segment``
+     - sign-off (TOP_INDEX)
+     - +14.2
+     - 0
+     - +14.4
+     - 1 gcell edge over the adjusted capacity
+     - 0
+     - 45,442 own cells, hold cells 8.16%; tiled partition pins and edge straps, drop 1.07%/1.17%; ``mc_clk`` slice, flat setup +28.7 ps (runs/010-closure)
+   * - 010
+     - function
+     - RTL, review sweeps
+     -
+     -
+     -
+     -
+     -
+     - model faults behind seeds 1 (routed), 166, 167, 598 and five resets seeds; random sweep 0 of 1,000 fail, resets sweep 1 of 200 (runs/010-function)
+   * - 010
+     - ``noc_router`` floorplan
+     - detailed route
+     -
+     -
+     -
+     - 7 / 9 gcell edges (upright / turned)
+     - 0 / 543
+     - memory-input macros upright against turned, which left markers at their pins; upright kept (runs/010-router-macros)
+   * - 010
+     - ``noc_segment`` root gates
+     - global route
+     - -538.7
+     - -1.44
+     - -0.02
+     -
+     -
+     - root clock gates at the clock pins; enables late by one insertion delay, taken out (runs/010-top-rtl)
 
 From run 006 on, slack and hold are the flow's own figures after the stage
 reached, with propagated clocks on its extraction. Run 007 is the first full pass;

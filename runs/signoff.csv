@@ -34,19 +34,19 @@ noc_router,timed_endpoints,42012
 noc_router,wire_length_um,320481
 noc_segment,bench_fabric_injection_cycles,15.2
 noc_segment,bench_idle_hop_cycles,5
-noc_segment,bench_router_flits_per_cycle,3.998
+noc_segment,bench_router_flits_per_cycle,3.999
 noc_segment,bench_workload_from_ns,1483.5
 noc_segment,bench_workload_to_ns,3483.5
-noc_segment,cell_area_um2,6258.03
+noc_segment,cell_area_um2,6348.41
 noc_segment,core_area_um2,124482
 noc_segment,die_area_um2,124755
-noc_segment,excepted_endpoints,68
+noc_segment,excepted_endpoints,72
 noc_segment,exceptions,18
-noc_segment,hold_slack_ns,0.011014
+noc_segment,hold_slack_ns,0.01226
 noc_segment,max_delays_ns,14.25
 noc_segment,period_ns,1
-noc_segment,power_mw,329.059
-noc_segment,setup_slack_ns,0.036489
-noc_segment,synth_cells,22725
-noc_segment,timed_endpoints,46700
-noc_segment,wire_length_um,500486
+noc_segment,power_mw,277.796
+noc_segment,setup_slack_ns,0.011333
+noc_segment,synth_cells,23515
+noc_segment,timed_endpoints,48112
+noc_segment,wire_length_um,497473
