@@ -123,6 +123,12 @@ checks-flat-selftest:
 	$(call flat_expect_failure,swapped_parasitics,describes noc_router$(comma) not noc_mem,\
 	  $(flat_recurse) check-flat-timing $(flat_one_session) FLAT_PARASITICS_noc_mem=$(FLAT_PARASITICS_noc_router) \
 	  FLAT_REPORTS=$(FLAT_SELFTEST)/swapped_parasitics) \
+	mkdir -p $(FLAT_SELFTEST)/bare_driver; \
+	$(PYTHON) $(FLAT_CASES)/drop_net.py $(FLAT_PARASITICS_noc_mem)/SS.spef $(FLAT_SELFTEST)/bare_driver/SS.spef \
+	  > $(FLAT_SELFTEST)/bare_driver.spef.log || status=1; \
+	$(call flat_expect_failure,bare_driver,driven nets have no parasitics,\
+	  $(flat_recurse) check-flat-timing $(flat_one_session) FLAT_PARASITICS_noc_mem=$(FLAT_SELFTEST)/bare_driver \
+	  FLAT_REPORTS=$(FLAT_SELFTEST)/bare_driver) \
 	$(call flat_expect_failure,corner_not_loaded,corner SS not loaded,\
 	  $(flat_recurse) check-flat-timing $(flat_one_session) FLAT_LIB_DIR=$(FLAT_CASES) \
 	  FLAT_REPORTS=$(FLAT_SELFTEST)/corner_not_loaded) \

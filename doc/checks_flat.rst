@@ -148,6 +148,10 @@ holds.
    * - ``swapped_parasitics``
      - the router's SPEF given for the memory partition
      - describes ``noc_router``, not ``noc_mem``
+   * - ``bare_driver``
+     - the memory partition's SPEF without one driven and loaded net
+       (``tests/cases/flat/drop_net.py`` writes it from the real one)
+     - driven nets have no parasitics
    * - ``corner_not_loaded``
      - a library folder without the SS libraries
      - corner SS not loaded
@@ -155,7 +159,7 @@ holds.
      - skew with ideal clocks
      - skew needs propagated clocks
 
-All ten fail as they must. The self-test takes about 40 s. A SPEF that names a
+All eleven fail as they must (run 010). The self-test takes about three minutes, most of it in the one session that loads the whole segment for ``bare_driver``. A SPEF that names a
 net that the netlist lacks was also seen to fail, but it has no case here,
 because no SPEF is kept in the repository.
 

@@ -254,10 +254,10 @@ What was not run
   committed files.
 - The top's setup slack at sign-off fell from +36.5 ps to +11.3 ps; the path
   was not read for this record.
-- ``make checks-selftest`` was not rerun after the flat check's change to read
-  every driver; the new code was seen to fail on run 009's data before the
-  count matched (a null pi model left drivers listed twice), but no bad input
-  case was added for it.
+- Of the self-tests, only the flat checks' were rerun (``make
+  checks-flat-selftest``, eleven cases, each failing as it must, with a new
+  case ``bare_driver`` for the driver count); the scan and layout checks'
+  self-tests were not rerun in this run.
 - The model's ``foreach`` over a selected row draws a warning from the
   four-state simulator; its reading in both simulators was not compared.
 - One seed of the resets run (162) fails in the two-state simulator and is a
