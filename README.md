@@ -9,188 +9,145 @@ SS, 0.63 V, 100 C, with 76 register-file macros.
 
 ![The segment after routing](doc/images/noc_segment_routed.png)
 
-*The segment after routing (run 009, drawn by flow/picture.tcl as `make pictures` runs it): routers 0 and
+*The segment after routing (run 010, drawn by flow/picture.tcl as `make pictures` runs it): routers 0 and
 1, the memory partition and the mirrored routers 2 and 3 in one row, with the
 top's logic and wires in the 11.9 um channels around them.
 doc/images/noc_router_routed.png and doc/images/noc_mem_routed.png show the
 partitions.*
 
-**Not signed off.** Every level has been taken from RTL to GDS and through a
-whole `signoff run` (run 009). The memory partition is signed off
-(SIGNOFF PASS, 27 checks). The router's run is OPEN on its own mutant draw
-alone (26 checks pass). The top's run passes 26 checks, its DRC on all 266 of its
-windows included; its drop (6.2%, how the analysis draws the partitions'
-current is the main part) and its check of the levels (the router is OPEN) are
-pending, and one of its 24 gate-level runs fails (random seed 1 on the routed
-netlist, not yet diagnosed). Every miss stands in signoff/pending, one row each.
-RTL is frozen at commit af29e28: from there an RTL change needs a reason from a
-report, a review or a failing test. Figures below come from run 009: the
-router signed off at c632f56, the memory partition at 1d3d7d2, the top at 48db7aa and again at 3fe107d
-with its gate-level row in place (SIGNOFF OPEN), and the project's own checks at
-3fe107d (the top's IR check at 601149a, after a fix of its power reader).
-CI: `make test`, 11 of 11 steps in 10.4 minutes on a clean clone of 601149a;
-later commits change only documents and records.
+**Signed off.** Every level was rebuilt from synthesis in an empty build folder
+and signed off whole by `signoff run` in run 010: the router (SIGNOFF PASS, 28
+checks) and the memory partition (SIGNOFF PASS, 28 checks) at commit 2cf0ed4, the
+top (SIGNOFF PASS, 29 checks, its DRC on all 266 windows and its check of the levels included) at commit 316bfe5, whose changes since 2cf0ed4 are the pending
+list, records and pictures. The project's own checks (`make checks`, at
+316bfe5) all pass on those layouts, and signoff/pending is empty. These runs were made level by level
+from one build folder as the work went on, not by one `make signoff` from a
+clean checkout; the command's figures below come from them. RTL changes since
+the freeze at af29e28 each name their report: the router's gated configuration
+and input registers (the idle-power check) and the top's controller port slice
+(the flat timing check). CI: `make test`, 12 of 12 steps in 7.6 minutes on a clean clone of cce64bb; later commits change only documents and records.
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| `noc_clk` 1.0 GHz, setup at SS with 5% OCV and 30 ps uncertainty | no negative slack at sign-off | met at sign-off at every level, in both modes at every corner (36 items each): router +12.7 ps, memory partition +21.6 ps, top +36.5 ps | 009 |
-| `fab_clk` 500 MHz, `mc_clk` 800 MHz | as above | met at sign-off; flow figures: router `fab_clk` +152 ps, memory partition `mc_clk` +103 ps, top +395 and +36 ps | 009 |
-| Hold at FF, 5 ps uncertainty | no negative slack | router +13.4 ps, memory partition +8.5 ps, top +11.0 ps at sign-off | 009 |
-| Router throughput | at least 3.96 flits per cycle | 3.998 | bench workload, af29e28 |
-| Idle hop, link or memory input pin to output pin | at most 6 cycles | 5.00 | bench workload, af29e28 |
-| Utilization on the routed database | router at least 52%, memory partition at least 54% | 57.9% and 62.3% | utilization check, 009 |
-| Top channels | at most 12 um | 11.86 to 11.93 um (planned at 11.9 um) | utilization check, 009 |
-| Routing layers | partitions M6, top M7 | as set; no marker after detailed routing at any level | 009 |
-| SLVT share | at most 28% at every level | 0.00%, 0.03% and 0.00% of cells | SLVT check, 009 |
-| Hold-cell area | under 10% of cell area | router 4.0%, memory partition 3.6%, top 9.2% | hold check, 009 |
-| Flat `noc_clk` skew over every register | 100 ps | 82.3 ps at SS and 39.6 ps at FF over 44,081 registers; the 56 register-file clock pins' mean within 2.3 ps of the registers' | flat skew check, 009 |
-| Flat timing of the whole segment, SS setup and FF hold, both modes | no negative slack | setup -20.6 ps at 2 endpoints (`mc_wdata_ready` to the memory partition's write buffers, behind the top's hold cells), a miss; hold +9.1 ps; shift mode met. 22 of the 1,022 drivers without parasitics lie past the annotation report's 1,000 lines and were not checked | flat timing check, 009 |
-| Idle against full-load standard-cell power | at most 15% | router 14.1% (router 1, workload), memory partition 12.6% and segment 19.4% (full-load run), a miss: the top's own cells idle at 4.7 of 9.6 mW, most of it in its clock tree | idle power check, 009 |
-| IR drop | 1.5% at each level | sign-off: router 0.74%, memory partition 1.36%, top 6.16% (VDD) and 6.26% (VSS), a miss; at exactly 1.2 mW per macro: router 0.99%, memory partition 2.26% (a miss), top 3.99% (a miss; the partitions drawn as at sign-off) | sign-off and IR check, 009 |
-| Cells | router about 22,000, memory partition 18,000, top 13,000 | 36,899, 24,908 and 22,725 at synthesis; 50,668, 37,804 and 45,464 routed | 001, 009 |
-| Macros | 76 | 76 | 009 |
-| Mutants | 26 of 30 caught, 14 of 20 in control logic | segment 26 of 30 and 20 of 20; router's own draw 22 of 30 (a miss), memory partition's 29 of 30 | 009 |
-| Coverage over all bench runs | 90% of lines and of branches at every level | segment 99.7% and 99.6%, router 99.8% and 99.6%, memory partition 99.5% and 99.6% | coverage check, 9c23e14 |
-| Gate-level runs | every bench run on the synthesized and the routed netlist | router and memory partition 24 of 24; top 23 of 24 (random seed 1 on the routed netlist, a miss) | 009 |
-| Scan | every chain shifts, at most 1,000 flops a chain | 13, 26 and 88 chains pass (longest 857, 538 and 903 flops) | scan shift simulation, 009 |
-| Reset | no control output unknown after reset | 14, 14 and 28 control outputs known | four-state reset simulation, 009 |
+| `noc_clk` 1.0 GHz, setup at SS with 5% OCV and 30 ps uncertainty | no negative slack at sign-off | met at sign-off at every level, in both modes at every corner (36 items each): router +17.9 ps, memory partition +23.8 ps, top +11.3 ps | 010 |
+| `fab_clk` 500 MHz, `mc_clk` 800 MHz | as above | met at sign-off; flow figures: router `fab_clk` +118 ps, memory partition `mc_clk` +105 ps, top +578 and +111 ps | 010 |
+| Hold at FF, 5 ps uncertainty | no negative slack | router +5.0 ps, memory partition +8.4 ps, top +12.3 ps at sign-off | 010 |
+| Router throughput | at least 3.96 flits per cycle | 3.999 | segment bench workload, 010 |
+| Idle hop, link or memory input pin to output pin | at most 6 cycles | 5.00 | segment bench workload, 010 |
+| Utilization on the routed database | router at least 52%, memory partition at least 54% | 57.95% and 62.14% | utilization check, 010 |
+| Top channels | at most 12 um | 11.93 um at most (planned at 11.9 um) | utilization check, 010 |
+| Outline | router 157.464 x 128.000, memory partition 120.582 x 128.000, segment 821.838 x 151.800 um | as fixed at RTL freeze (sign-off goal `die_area_um2`) | 010 |
+| Routing layers | partitions M6, top M7 | as set; no marker after detailed routing at any level | 010 |
+| SLVT share | at most 28% at every level | 0.01%, 0.02% and 0.00% of cells | SLVT check, 010 |
+| Hold-cell area | under 10% of cell area | router 3.92%, memory partition 3.49%, top 8.16% | hold check, 010 |
+| Flat `noc_clk` skew over every register | 100 ps | 74.1 ps at SS and 36.4 ps at FF over 44,081 registers; the 56 register-file clock pins' mean within 3 ps of the registers' | flat skew check, 010 |
+| Flat timing of the whole segment, SS setup and FF hold, both modes | no negative slack | setup +28.7 ps, hold +9.2 ps; every one of 293,704 drivers' parasitics read | flat timing check, 010 |
+| Idle against full-load standard-cell power | at most 15% | router 7.21% (router 1, workload), memory partition 12.22% and segment 13.26% (full-load run); the top's own cells idle at 4.9 of 10.1 mW | idle power check, 010 |
+| IR drop | 1.5% at each level | sign-off: router 0.57%, memory partition 0.50%, top 1.07% (VDD) and 1.17% (VSS); at exactly 1.2 mW per macro: router 1.12%, memory partition 0.89%, top 1.30% | sign-off and IR check, 010 |
+| Cells | first estimate: router 22,000, memory partition 18,000, top 13,000, segment 119,000 | 36,968, 24,908 and 23,515 at synthesis; 50,428, 37,725 and 45,442 routed; the segment as placed 284,879 against 119,000 (doc/plan.rst, Partitioning, gives what the estimate left out) | 010 |
+| Macros | 76 | 76 | 010 |
+| Mutants | 26 of 30 caught, 14 of 20 in control logic | segment 26 of 30 and 20 of 20; router's own draw 27 of 30 and 18 of 20; memory partition's 28 of 30 and 16 of 20 | 010 |
+| Coverage over all bench runs | 90% of lines and of branches at every level | segment 99.4% and 99.2%, router 99.8% and 99.0%, memory partition 99.2% and 99.2% | 010 |
+| Gate-level runs | every bench run on the synthesized and the routed netlist | 24 of 24 at every level | 010 |
+| Scan | every chain shifts, at most 1,000 flops a chain | 13, 26 and 89 chains pass (longest 857, 538 and 903 flops) | scan shift simulation, 010 |
+| Reset | no control output unknown after reset | 14, 14 and 28 control outputs known | four-state reset simulation, 010 |
+
+The router's bench is its own (tb/noc_router_tb.sv), at its pins; the memory
+partition and the top are judged by the segment testbench.
 
 ## Closed and open
 
 Closed in this state: the specification (doc/interface.rst) and the plan,
 two model-checked protocol models, the full RTL of every level at its real
-size with all 76 macros, the self-checking testbench and its reference model
-(twelve runs, all passing in Verilator and four-state in the simulator, with
-coverage in CI), constraints for both modes at every level, and the layout flow
-from synthesis through scan, the clock trees, routing, the ECO stage and the
-finish to a GDS at every level, with the partitions' LEF and a Liberty view for
-each corner written one corner a session. Every level has a whole sign-off
-report (run 009), and the project's own checks ran on it. The outlines are fixed
-(doc/plan.rst, Sizes). The second review's five cases are settled: two were
-fixed in the RTL (crossing restart, retired tags), three held.
+size with all 76 macros, the self-checking testbenches and the reference model,
+constraints for both modes at every level, and the layout flow from synthesis
+through scan, the clock trees, routing, the ECO stage and the finish to a GDS
+at every level, with the partitions' LEF and a Liberty view for each corner
+written one corner a session. Every level is signed off (run 010), and every
+own check passes. The outlines are fixed and are sign-off goals.
 
-Closed in run 009: the router's drop (M5 and M6 straps 7.2 um apart), the
-memory partition's scan-port budget, the top's channels, hold-cell area, slew
-and port buffer, its DRC (all 266 windows), the feed points of its grid, and the
-memory partition's and segment's idle power against a real full load.
+Closed in run 010 (runs/010-closure.rst and the records it names), by class:
+
+- Function: the top's gate-level miss and the random run's failures at seeds
+  166, 167 and 598 were the reference model's; the model and the
+  specification were mended, and a 1,000-seed review sweep of the random run
+  passes. Each failing seed stays a regression run in CI (`make
+  function-regress`), with five seeds of the resets run.
+- Router mutants: a bench of the router's own catches 27 of 30 (was 22).
+- Power grid and drop: partition supply pins cut into tiles, M5 straps at both
+  ends of the die, the memory partition's straps at 7.2 um; the top's drop at
+  sign-off fell from 6.2% to 1.2%.
+- Timing across the hierarchy: a top `mc_clk` slice on the controller port's
+  commands and read data; flat timing passes (+28.7 ps, was -20.6 ps) and reads
+  every driver.
+- Idle power: the router's configuration and input registers are gated; the
+  segment idles at 13.26% (was 19.4%). The top's root clock gates were built
+  and taken out again, since their enables could not be timed (-539 ps).
+- Floorplan: turned memory-input macros were given a grid that reaches them and
+  compared with upright ones; turned ones left 543 markers at their pins, so
+  the upright floorplan stays (runs/010-router-macros.rst).
+- Sizes: the planned cell counts are corrected to the measured ones, with
+  what the estimate left out (doc/plan.rst, Partitioning).
 
 Open:
 
-- Every miss of the whole sign-off runs, one row each in signoff/pending, with
-  its figure and cause.
-- The top's drop at sign-off, 6.16% and 6.26% against 1.5%. Feeding the grid at
-  the plan's 304 points a net instead of its 76 edge pins did not lower it: the
-  analysis draws each partition's current at the middle of each of its M6 supply
-  pins, so one V6 stack beside that point carries most of a pin's current
-  (13.8 mA through six cuts at router 2, about 19 mV), while the partitions'
-  own grids, which spread it over every crossing, are not in the top's
-  analysis. Two attempts (edge pins, feed points) have missed; the next would
-  give each partition's supply pins a shape at every crossing of the top's
-  straps. The project's own figure draws the partitions the same way.
-- One gate-level run of the top fails: random seed 1 on the routed netlist,
-  where the controller sees the second line of a two-line read first. The same
-  netlist passes in the four-state simulator, which draws the RTL's traffic; in
-  the sign-off's simulator each design draws its own traffic from one seed, and a
-  sweep of the RTL's random run there fails at bench seeds 166 and 167 of 2 to
-  200 too (a response status), while the routed netlist fails at seed 1 alone of
-  1 to 84. The cause is taken to lie in the RTL or the bench under rare traffic,
-  and is not yet diagnosed (runs/009).
-- Flat setup misses by 20.6 ps at two endpoints, from `mc_wdata_ready` through
-  the top's input buffer and two hold cells into the memory partition's write
-  buffers. The top has no `mc_clk` register, so sign-off, which times it with
-  the partitions' views, counts its `mc_` budgets from the clock and asks for
-  those hold cells, while flat timing counts from the memory partition's
-  registers, 186 ps later (runs/009).
-- The router's own mutant draw: 22 of 30 (at least 26), with the eight
-  survivors judged unobservable at the pins (runs/008); so the top's check of
-  its levels is open too.
-- The memory partition's drop at exactly 1.2 mW per macro, 2.26% (its grid is
-  still 10.8 um apart; sign-off reads 1.36%).
-- The segment's idle power, 19.4% of its full load against 15%. Each router
-  idles at 17.4% of what it draws in the full-load run, where the four share the
-  controller port (router 1 alone at full rate idles at 14.1%), and the top's own
-  cells idle at 4.7 of 9.6 mW, most of it in the clock tree that spans the die
-  ahead of its clock gates.
-- Sizes: every level is over its planned cell count (runs/001). The retired-tag
-  records (design review DR-20) add about 1,640 cells to each router.
-- The three memory-input macros of the router stand upright on its south edge,
-  not turned to face the logic, because the power grid could not reach a
-  turned macro's rails (runs/002). The planned early clock tap of the macros
-  was dropped, because it clocked them later (run 006).
-- The ECO revision: not started.
+- The automotive ECO revision is not started. Its
+  margin on this base: nets over 90 ps of slew at SS, router 13, memory
+  partition 2, top 8; hold endpoints under 5 ps at FF, router 1 (shift mode),
+  none elsewhere (`make eco-margin-LEVEL`, runs/010-closure.rst).
+- One seed of the resets run (162 of 1 to 200, in the sign-off's simulator)
+  fails and is not diagnosed; it is a listed miss of the review runs.
+- The router's three memory-input macros stand upright, and the planned early
+  clock tap of the macros is not built (run 006).
+- The top's own cells still idle at about half their full-load power.
 
 Known weaknesses, found by the bench's own probes or by reasoning:
 
-- Four mutants survive. A round-robin term at router 1's outer output matters
-  only for a route that turns a packet back out of the port it came in on,
-  which no minimal route does. A write-buffer clock-gate enable stuck at 1
-  changes power alone, but its proof did not finish in time. The response-VC
-  credit take of router 0's memory output is used only by a stray response that
-  the memory partition drops at once. The reset value of a fabric port's drain
-  step counter only moves its first drain step within one step, which no run
-  can tell.
-- In the memory partition's own draw, one mutant of 30 and four of 20 in control
-  logic survive, and none shows at the segment's pins. Two change only how long
-  the crossing restart takes, which the specification leaves open: the
-  `mc_clk` side leaving its clear step on the other side's stop instead of its
-  clear, and a dwell of one cycle instead of three. The dwell guards against a
-  synchronizer that resolves the two state bits in different cycles, which the
-  simulator's synchronizers never do. The extra credit that the receiver from
-  router 3 returns after a reset reaches the router while the receiver's `up`
-  is still low, so the router ignores it, and the receiver sees no flush
-  outside reset because the router and the partition both take `noc_rst_n`.
-  For the same reason the receiver from router 1 flushing for as long as the
-  router's `up` is low, instead of once, acts only while both start up, when
-  nothing can arrive. The write buffer's term in the merge's busy flag is
-  covered by the transaction table's, which is high whenever a write line is
-  stored.
+- Four mutants survive in the segment's draw: a round-robin term at router 1's
+  outer output that matters only for a route that turns a packet back out of
+  the port it came in on, a bit of a fabric port's drain step counter at reset,
+  a write-buffer clock-gate enable stuck at 1, which changes power alone, and
+  the response-VC credit take of router 0's memory output, used only by a stray
+  response that the memory partition drops.
+- The router's own draw leaves three: the fabric port's clock enable held on
+  (it changes `flit` only while `valid` is low), `rx_read` loaded every cycle
+  (read only after a valid flit), and the retired-tag counter wrapping, which
+  would only lower throughput after drain ticks; the specification sets none of
+  these at the pins.
+- In the memory partition's own draw, two of 30 and four of 20 in control logic
+  survive; each changes only how long a crossing restart takes, a credit that a
+  router ignores while its `up` is low, or a busy flag that another term
+  covers, none of which shows at the segment's pins.
+- The reference model matches controller commands to requests by line and
+  order, with rules that let two sources' requests for one line swap their
+  answers; a wrong binding that keeps statuses and data consistent would pass.
+  Its fabric time-out rule is a lower bound only: an adapter that answers a slow
+  packet with SLVERR too early could pass once 256 x `FAB_TIMEOUT` cycles have
+  gone by.
+- The model iterates over a selected row with `foreach (list[side][i])` in a
+  few places, which the four-state simulator warns about; whether both
+  simulators read it alike was not checked.
+- Write data passes straight through the top's controller port slice, so the
+  path from `mc_wdata_ready` into the memory partition stays combinational and
+  is timed against the partition's input budget.
 - The bench measures the idle hop from link input to link output only. The
-  memory input's hop can't be told apart from the memory partition's latency at
-  the pins.
-- Controller commands carry no source, so the bench matches them to requests by
-  address and order; two sources' reads of one line swapped would pass.
+  router's own bench measured 3.00 flits per cycle with three links; the
+  throughput figure comes from the segment bench.
 - During a remap the bench accepts either target for each line, not once per
   burst. The credit time-out bound and the two-cycle fence latency are not
   timed. Around one-sided resets an outstanding transaction may end OKAY or
-  SLVERR, and the bench accepts both, so a write that the memory partition
-  was collecting at `mc_rst_n` is not checked for its status. With two VCs,
-  VC_ENABLE is written but has no effect to check.
+  SLVERR, and the bench accepts both; a write that the controller took whole
+  just before `mc_rst_n` may be acknowledged OKAY and lost with the
+  controller's reset, as the specification now says.
 - A fence inside a packet is placed by trying successive cycles of a stream.
-  At the memory port the bench sees the poisoned tail arrive, but at a fabric
-  port no pin shows where the fence fell, and a fault planted in the fabric
-  input's front register after a poisoned tail was not caught. In the BREADY
-  case every line ends OKAY, so a merged error status held behind a waiting B
-  is not checked.
-- Three coverage points are not reached, and no exclusion is set for them.
-  The fabric side's down state with the network side still ready needs a
-  `fab_rst_n` shorter than the 8 cycles that the specification requires. The
-  memory partition's flush on a router's `up` falling needs a router reset
-  apart from the memory partition, but both take `noc_rst_n`. The fabric
-  input register's hold branch needs a clock edge while its gate's enable is
-  low, which only scan shift gives.
+  At a fabric port no pin shows where the fence fell.
 - With FAB_TIMEOUT off, a response lost behind a fence holds its slot, so a
   fabric port stalls after 31 more packets, until a fabric reset gives the slot
-  up one drain time later. The time-out must be set wherever fences are used.
-- A fabric slot keeps only one retired tag. A second time-out on a slot within
-  the drain time takes the whole slot out of use for up to one and a half drain
-  times, so a master that keeps sending to a lost destination slows its own
-  port. After `fab_rst_n` the port also stays fenced for the drain time after
-  the last time-out, and a `noc_rst_n` followed within the drain time by a
-  `fab_rst_n` loses the fabric side's records of the tags that the first reset
-  cut.
-- The allocation and credit loop of the router misses its synthesis estimate
-  by 13 ps since the retired-tag records were added; the routed router meets it
-  with 10.8 ps to spare (run 009).
-- A sweep of the bench's random run over bench seeds 2 to 200 on the RTL, in the
-  sign-off's simulator, fails at seeds 166 and 167 (a read response's status
-  OKAY where the model expects SLVERR, and the reverse). The sign-off uses seeds
-  1 to 3, which pass on the RTL. Not yet diagnosed; it may share its cause with
-  the top's gate-level miss.
-- The flat timing check reads which drivers lack parasitics from an annotation
-  report that lists 1,000 of them; at the segment there are 1,022, so 22 go
-  unchecked, and the check runs only with FLAT_UNCHECKED_DRIVERS_OK=1.
+  up one drain time later. A fabric slot keeps only one retired tag, so a
+  second time-out within the drain time takes the slot out of use for up to
+  one and a half drain times.
 - The planned early clock tap of the register files is not built (run 006), so
   their input hold is met with delay cells alone.
 - The top's structure check counts the reserved flit bits as tied and unread
@@ -216,16 +173,26 @@ protocol models, the Debian package `rumur`.
 | `make model` | the Murphi models of the link and tag protocols (outside CI) |
 | `make function-review` | the review runs of tb/review.mk in the four-state simulator, or with `REVIEW_SIMULATOR=verilator` (outside CI); fails when any run fails |
 | `make function-review-bad` | each check that the review runs added, on its bad input in tests/cases/, where it must fail |
-| `make signoff` | every level from a clean checkout to GDS, a whole `signoff run` of each, partitions first, then `make checks` (outside CI; `SIGNOFF_JOBS` sets the command's jobs: in run 009 the router took 35 minutes with 4, the memory partition 17 with 8 and the top 52 with 12, 49 of them in its DRC) |
+| `make function-regress` | the seeds at which the random and resets runs once failed, each a run of its own (in CI, in the sign-off's simulator) |
+| `make random-sweep`, `make resets-sweep` | the random run over seeds 1 to 1,000 and the resets run over seeds 1 to 200 in the sign-off's simulator (outside CI) |
+| `make eco-margin-noc_router` (and the other levels) | the nets over 90 ps of slew at SS and the hold endpoints under 5 ps at FF on the signed-off layout, the margin for the ECO revision |
+| `make power-breakdown` | idle and full-load power of each level by clock and by part, as a table |
+| `make signoff` | every level from a clean checkout to GDS, a whole `signoff run` of each, partitions first, then `make checks` (outside CI; `SIGNOFF_JOBS` sets the command's jobs: in run 010 the router took 22 minutes with 6, the memory partition 23 with 8 and the top 48 with 12, most of them in its DRC) |
 | `make pictures` | the layout pictures in doc/images from the finished levels |
 | `make ir-sources` | the top's feed points, from its routed DEF, into its sign-off configuration |
 
 `build/` may be a link to a scratch disk. Every stage saves its database there
 and reruns only when the content of its inputs changes.
 
-## Testbench
+## Testbenches
 
-The testbench (tb/) drives the segment from two neighbour segments, four AXI
+The router's own bench (tb/noc_router_tb.sv) drives its outer, inner, memory
+and fabric ports and its configuration bus against the reference model's
+router model: every route value, every VC of every input, neighbour resets
+apart from the router's, fences, fabric resets and address-map changes
+(runs/010-router-bench.rst).
+
+The segment testbench (tb/) drives the segment from two neighbour segments, four AXI
 masters and a DDR controller model, and checks every response, command and
 pass-through packet against the reference model (model/). The sign-off command
 allows twelve runs, so the directed corner cases in
