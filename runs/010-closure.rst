@@ -171,6 +171,42 @@ own, and it idles at 1.83 mW. The top's root gates could not be timed
      - 19.4%
      - 13.26%
 
+Sizes
+-----
+
+Every level stays over the first estimate, and the plan now gives the measured
+counts beside it (doc/plan.rst, Partitioning). Nothing was padded or cut.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - First estimate
+     - Synthesized
+     - Routed
+   * - ``noc_router``
+     - 22,000
+     - 36,968
+     - 50,428
+   * - ``noc_mem``
+     - 18,000
+     - 24,908
+     - 37,725
+   * - ``noc_segment``, own cells
+     - 13,000
+     - 23,515
+     - 45,442
+   * - segment as placed
+     - 119,000
+     - 196,295
+     - 284,879
+
+Routed counts leave out taps, fill and macros. Of the router's 13,460 cells
+added in layout, 6,794 are repair buffers, 3,953 hold cells, 976 port buffers
+and 424 clock buffers; of the top's 21,927, 10,189 repair buffers on its long
+channel wires, 6,232 hold cells, 3,971 port buffers and 808 clock buffers. The
+counts come from the finished DEFs of this run, by instance name and master.
+
 Margin for the ECO revision
 ---------------------------
 
