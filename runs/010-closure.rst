@@ -281,6 +281,14 @@ signoff/pending is empty. ``make checks`` then passed every own check on the
 same layouts (scan shift and reset at every level, flat timing and skew,
 utilization and channels, SLVT, hold-cell area, idle power and drop).
 
+Reproducibility
+---------------
+
+A clean clone of cce64bb, with an empty build folder and other thread counts
+(six for the partitions side by side, eight for the top), rebuilt every level:
+each finished DEF (less its header), both partitions' LEFs and their Liberty
+views came out byte for byte equal to the signed-off ones.
+
 What was not run
 ----------------
 
