@@ -20,9 +20,12 @@ and signed off whole by `signoff run` in run 010: the router (SIGNOFF PASS, 28
 checks) and the memory partition (SIGNOFF PASS, 28 checks) at commit 2cf0ed4, the
 top (SIGNOFF PASS, 29 checks, its DRC on all 266 windows and its check of the levels included) at commit 316bfe5, whose changes since 2cf0ed4 are the pending
 list, records and pictures. The project's own checks (`make checks`, at
-316bfe5) all pass on those layouts, and signoff/pending is empty. These runs were made level by level
-from one build folder as the work went on, not by one `make signoff` from a
-clean checkout; the command's figures below come from them. RTL changes since
+316bfe5) all pass on those layouts, and signoff/pending is empty. Those runs were made level by level
+from one build folder as the work went on. One `make signoff` from a clean
+clone of cce64bb (`SIGNOFF_JOBS=13`) then rebuilt every level, byte for byte
+equal to those layouts, and gave SIGNOFF PASS at all three (29, 29 and 30 checks, the
+record check now comparing each level's figures with runs/signoff.csv). The
+command's figures below come from the level-by-level runs. RTL changes since
 the freeze at af29e28 each name their report: the router's gated configuration
 and input registers (the idle-power check) and the top's controller port slice
 (the flat timing check). CI: `make test`, 12 of 12 steps in 7.6 minutes on a clean clone of cce64bb; later commits change only documents and records.
