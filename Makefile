@@ -18,6 +18,7 @@ export FLOW_HOME
 
 include tools/tools.mk
 -include flow/flow.mk
+-include eco/eco.mk
 -include protocol/model.mk
 include tb/review.mk
 include checks/scan.mk
@@ -154,14 +155,28 @@ checks: checks-scan check-flat checks-layout
 checks-selftest: checks-scan-selftest checks-flat-selftest checks-layout-selftest
 
 # Whole sign-off, outside CI
-# Every level is built to GDS first, then each is signed off whole, the partitions ahead of the top
-# whose check of its levels reads their reports. The project's own checks follow on the results.
+# Both revisions of every level are built to GDS first: the base, and the automotive revision
+# by ECO on a copy of the routed base. Each level is then signed off whole, one run at a time,
+# the partitions ahead of the top whose check of its levels reads their reports. The ECO
+# netlists' equivalence and the project's own checks of both revisions follow on the results.
 SIGNOFF_JOBS ?= 4
-signoff: $(addprefix layout-,$(LEVELS))
+SIGNOFF_RUNS := noc_router noc_mem noc_router-eco noc_mem-eco noc_segment noc_segment-eco
+# The equivalence proofs run beside the sign-off runs, and the base's own checks beside the
+# last run, which is the automotive top's
+signoff: $(addprefix layout-,$(LEVELS)) $(addprefix layout-eco-,$(LEVELS))
 	@status=0; \
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) > $(BUILD)/signoff-$$level.log 2>&1 || status=1; \
-	  tail -3 $(BUILD)/signoff-$$level.log; \
+	( for level in $(LEVELS); do \
+	    $(MAKE) --no-print-directory equiv-eco-$$level > $(BUILD)/eco/equiv-$$level.log 2>&1 \
+	      && echo "equiv-eco-$$level passed" || { echo "equiv-eco-$$level failed"; tail -5 $(BUILD)/eco/equiv-$$level.log; }; \
+	  done > $(BUILD)/eco/equiv.log ) & equiv=$$!; \
+	for name in $(SIGNOFF_RUNS); do \
+	  if [ $$name = noc_segment-eco ]; then \
+	    $(MAKE) --no-print-directory -k checks > $(BUILD)/checks.log 2>&1 & checks=$$!; \
+	  fi; \
+	  signoff run signoff/$$name.toml -j $(SIGNOFF_JOBS) > $(BUILD)/signoff-$$name.log 2>&1 || status=1; \
+	  tail -3 $(BUILD)/signoff-$$name.log; \
 	done; \
-	$(MAKE) --no-print-directory -k checks || status=1; \
+	wait $$equiv; cat $(BUILD)/eco/equiv.log; grep -q failed $(BUILD)/eco/equiv.log && status=1; \
+	wait $$checks || status=1; cat $(BUILD)/checks.log; \
+	$(MAKE) --no-print-directory -k checks-eco || status=1; \
 	exit $$status

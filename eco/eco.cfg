@@ -1,0 +1,15 @@
+
+# Automotive revision (ECO)
+# Hold is repaired to 5 ps over the revision's 10 ps uncertainty, because the
+# shift mode's port budgets count from a mean clock arrival up to 2 ps earlier
+# than the functional mode's, which the ECO times. Slew is repaired with 5% in
+# hand against the 90 ps limit, since sign-off extracts the wires afresh.
+eco_hold_margin = 5
+eco_slew_margin = 5
+# The two smaller delay cells only: HB3 and HB4 add over 100 ps at the slow
+# corner, which the ports' hold paths with a 600 ps budget can't spare
+hold_cells = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R
+# A clock whose worst setup slack falls within this of its base figure gets cells
+# swapped on its late paths, since sign-off's own extraction can read a few
+# tenths of a picosecond apart
+eco_setup_margin = 0.5
