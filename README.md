@@ -226,7 +226,7 @@ segment's memory, with the controller port at its limit).
 - doc/plan.rst: the plan, with partitioning, pipelines, clocking, constraints,
   port budgets and floorplan
 - doc/interface.rst: ports, registers, packets and outcomes, enough to verify from
-- doc/integration.rst: notes for chip integration
+- doc/integration.rst: notes for chip integration: hand-off views, placement, pins and budgets, clocks, resets, straps, scan and supplies
 - doc/design_review.rst: the review findings and what covers each
 - doc/protocol_models.rst: the model-checked protocols and their rules
 - doc/checks.rst, doc/checks_flat.rst and doc/checks_scan.rst: the project's
