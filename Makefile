@@ -18,6 +18,7 @@ export FLOW_HOME
 
 include tools/tools.mk
 -include flow/flow.mk
+-include handoff/handoff.mk
 -include protocol/model.mk
 include tb/review.mk
 include checks/scan.mk
