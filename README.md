@@ -181,6 +181,7 @@ protocol models, the Debian package `rumur`.
 | `make eco-margin-noc_router` (and the other levels) | the nets over 90 ps of slew at SS and the hold endpoints under 5 ps at FF on the signed-off layout, the margin for the ECO revision |
 | `make power-breakdown` | idle and full-load power of each level by clock and by part, as a table |
 | `make signoff` | every level from a clean checkout to GDS, a whole `signoff run` of each, partitions first, then `make checks` (outside CI; `SIGNOFF_JOBS` sets the command's jobs: in run 010 the router took 22 minutes with 6, the memory partition 23 with 8 and the top 48 with 12, most of them in its DRC) |
+| `make handoff` | the hand-off views of both revisions (GDS, LEF, Liberty, netlist, SPEF and SDC of every level) in build/handoff, with their manifest (doc/integration.rst) |
 | `make pictures` | the layout pictures in doc/images from the finished levels |
 | `make ir-sources` | the top's feed points, from its routed DEF, into its sign-off configuration |
 
