@@ -136,5 +136,7 @@ The sessions run in parallel under ``make -j``. On run 010's finished build,
 ``make -j4 handoff PNR_THREADS=1`` took 50 s for the base revision alone and
 84 s for both, from an empty hand-off folder.
 
-The ECO revision's hand-off has so far run only on the base revision's files in
-place of the ECO's, so its views of a real ECO result are untried.
+The ECO revision's views were written from the ECO stage's results on run 010
+that were already there, since ``HANDOFF_ECO_TARGETS`` is still empty (43 s with
+the same settings). The top's LEF came out identical to the base revision's, as
+the frozen outline and pins require.
