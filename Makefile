@@ -19,6 +19,8 @@ export FLOW_HOME
 include tools/tools.mk
 -include flow/flow.mk
 -include eco/eco.mk
+HANDOFF_ECO_TARGETS = $(addprefix layout-eco-,$(LEVELS))
+-include handoff/handoff.mk
 -include protocol/model.mk
 include tb/review.mk
 include checks/scan.mk

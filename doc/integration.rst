@@ -67,6 +67,16 @@ The register file has only a typical timing view, which the constraints derate
 by 10% at every corner. Every SS and FF figure that passes through a register
 file, in these views and in the tables below, is therefore an estimate.
 
+Each SDC is resolved, so it needs none of the project's files. The clocks are
+propagated, each port budget refers to a register clock pin at the mean clock
+arrival (``-reference_pin``), and times are in ps and capacitances in fF. Read
+back into a new session on run 010's top, the functional SDC gave the same worst
+setup slack (16.66 ps) and hold slack (37.99 ps) at SS as the project's own
+constraints. The shift SDC and the partitions' SDC were not read back. A missing
+input stops the hand-off, as do a view that does not read as its kind, a view
+without its record, a stray file in a view folder and SPEF files of one level
+that differ. A run that fails leaves no manifest.
+
 The sign-off command times the top with the partitions' Liberty views and does
 not compare a view with its layout. We time the whole segment flat from every
 level's netlist and parasitics instead. In run 010 that passed in both modes,
