@@ -60,7 +60,7 @@ layout-eco-$(1): $(ECO_BUILD)/$(1)/$(1).gds $(if $(filter $(1),noc_router noc_me
 
 # Equivalence of the ECO's netlist with the RTL
 equiv-eco-$(1): $(ECO_BUILD)/$(1)/finish.odb
-	$$(call equiv_command,$(1),$(ECO_BUILD)/$(1)/$(1).v,$(ECO_BUILD)/$(1)/equiv,$(clocks_$(1)),$(blackboxes_$(1)),$$(SYNTH_PARAMETERS),$(BUILD)/synth/$(1)/run/stages,$(call design_files,$(1)),$(resets_$(1)))
+	$$(call equiv_command,$(1),$(ECO_BUILD)/$(1)/$(1).v,$(ECO_BUILD)/$(1)/equiv,$$(clocks_$(1)),$$(blackboxes_$(1)),$$(SYNTH_PARAMETERS),$(BUILD)/synth/$(1)/run/stages,$$(call design_files,$(1)),$$(resets_$(1)))
 endef
 $(foreach level,$(ECO_LEVELS),$(eval $(call eco_rules,$(level))))
 
