@@ -23,7 +23,7 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="partition LEFs (the top)")
     parser.add_argument("--platform", required=True, help="the kit's platform folder")
     parser.add_argument("--targets", default="checks/targets.toml")
-    parser.add_argument("--build", default="build")
+    parser.add_argument("--reports", default="build/checks", help="folder of the reports, one folder a level")
     args = parser.parse_args()
 
     lines = [f"inputs: {args.def_path} " + " ".join(args.list),
@@ -72,7 +72,7 @@ def main():
         line = lf.verdict(args.level, "hold cell area", None, "", "", False, f"could not run: {error}")
         passed = False
     print(line)
-    report = lf.write_report(args.build, args.level, "hold_area", [line] + lines)
+    report = lf.write_report(args.reports, args.level, "hold_area", [line] + lines)
     print(f"{'':12} report {report}")
     sys.exit(0 if passed else 1)
 

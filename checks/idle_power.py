@@ -36,7 +36,7 @@ def main():
     parser.add_argument("--full-run", default="full", choices=("full", "fullload"),
                         help="the run that stands for full load: the workload's window (full) or the full-load run's")
     parser.add_argument("--targets", default="checks/targets.toml")
-    parser.add_argument("--build", default="build")
+    parser.add_argument("--reports", default="build/checks", help="folder of the reports, one folder a level")
     args = parser.parse_args()
 
     windows = {"full": "the workload's steady window", "fullload": "the full-load run's steady window"}
@@ -68,7 +68,7 @@ def main():
         line = lf.verdict(args.level, "idle power", None, "", "", False, f"could not run: {error}")
         passed = False
     print(line)
-    report = lf.write_report(args.build, args.level, "idle_power", [line] + lines)
+    report = lf.write_report(args.reports, args.level, "idle_power", [line] + lines)
     print(f"{'':12} report {report}")
     sys.exit(0 if passed else 1)
 

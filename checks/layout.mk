@@ -15,22 +15,36 @@ CHECKS_LAYOUT ?= finish
 CHECKS_PARASITICS ?= extracted
 CHECKS_HOLD_STAGES ?= clock_tree global_route detail_route eco
 
+# Another revision of the layout (the ECO's) is checked with these pointed at its files:
+# the folder of each level's DEF and partition views, the suffix of its sign-off run's
+# name, its constraints, more hold lists beside its DEF, and a folder of its own reports.
+# The hold lists of CHECKS_HOLD_STAGES are always the base's, in CHECKS_BUILD.
+CHECKS_LAYOUT_BUILD ?= $(CHECKS_BUILD)
+CHECKS_SIGNOFF_SUFFIX ?=
+CHECKS_SDC_DIR ?= constraints
+CHECKS_ADDED_HOLD_LISTS ?=
+CHECKS_REPORTS ?= $(CHECKS_BUILD)/checks
+
 # Power and IR drop at the sign-off's power corner, its typical one, whose libraries
 # give VDD 0.7 V. CHECKS_VSRC_<level> may name a file of feed points for the grid, with
 # NET in its name for one file per net. The top is fed where sign-off feeds it.
-CHECKS_VSRC_noc_segment ?= $(CHECKS_BUILD)/checks/noc_segment/feed_NET.vsrc
+CHECKS_VSRC_noc_segment ?= $(CHECKS_REPORTS)/noc_segment/feed_NET.vsrc
 checks_vsrc_noc_segment = $(CHECKS_PYTHON) flow/ir_sources.py --def $(call checks_def,noc_segment) \
   --rows-VDD $(IR_ROWS_VDD) --rows-VSS $(IR_ROWS_VSS) --vsrc $(CHECKS_VSRC_noc_segment) --volts $(CHECKS_SUPPLY_V)
 CHECKS_CORNER ?= TT
 CHECKS_SUPPLY_V ?= 0.7
 checks_corner_lib := $(shell echo $(CHECKS_CORNER) | tr A-Z a-z)
 
-checks_def = $(CHECKS_BUILD)/$(1)/$(CHECKS_LAYOUT).def
+checks_def = $(CHECKS_LAYOUT_BUILD)/$(1)/$(CHECKS_LAYOUT).def
 checks_partitions_noc_segment := noc_router noc_mem
-checks_lefs = $(foreach p,$(checks_partitions_$(1)),$(CHECKS_BUILD)/$(p)/$(p).lef)
-checks_libs = $(foreach p,$(checks_partitions_$(1)),$(CHECKS_BUILD)/$(p)/$(p)_$(checks_corner_lib).lib)
-checks_spef = $(if $(filter extracted,$(CHECKS_PARASITICS)),$(CHECKS_BUILD)/signoff/$(1)/parasitics/$(CHECKS_CORNER).spef)
-checks_work = $(CHECKS_BUILD)/checks/$(CHECKS_LAYOUT)-$(CHECKS_PARASITICS)/$(1)
+checks_lefs = $(foreach p,$(checks_partitions_$(1)),$(CHECKS_LAYOUT_BUILD)/$(p)/$(p).lef)
+checks_libs = $(foreach p,$(checks_partitions_$(1)),$(CHECKS_LAYOUT_BUILD)/$(p)/$(p)_$(checks_corner_lib).lib)
+checks_signoff = $(CHECKS_BUILD)/signoff/$(1)$(CHECKS_SIGNOFF_SUFFIX)
+checks_spef = $(if $(filter extracted,$(CHECKS_PARASITICS)),$(call checks_signoff,$(1))/parasitics/$(CHECKS_CORNER).spef)
+checks_sdc = $(CHECKS_SDC_DIR)/$(1).func.sdc
+checks_hold_lists = $(foreach stage,$(CHECKS_HOLD_STAGES),$(CHECKS_BUILD)/$(1)/$(stage).hold_cells.txt) \
+  $(foreach list,$(CHECKS_ADDED_HOLD_LISTS),$(CHECKS_LAYOUT_BUILD)/$(1)/$(list))
+checks_work = $(CHECKS_REPORTS)/$(CHECKS_LAYOUT)-$(CHECKS_PARASITICS)/$(1)
 checks_inputs = --platform $(CHECKS_PLATFORM) $(foreach lef,$(call checks_lefs,$(1)),--lef $(lef))
 
 # A check whose inputs could not be made still prints its line
@@ -46,15 +60,15 @@ FORCE:
 define checks_layout_rules
 check-utilization-$(1):
 	@$(CHECKS_PYTHON) checks/utilization.py --level $(1) --def $(call checks_def,$(1)) $(call checks_inputs,$(1)) \
-	  --build $(CHECKS_BUILD)
+	  --reports $(CHECKS_REPORTS)
 
 check-slvt-$(1):
 	@$(CHECKS_PYTHON) checks/slvt_share.py --level $(1) --def $(call checks_def,$(1)) $(call checks_inputs,$(1)) \
-	  --build $(CHECKS_BUILD)
+	  --reports $(CHECKS_REPORTS)
 
 check-hold-area-$(1):
 	@$(CHECKS_PYTHON) checks/hold_area.py --level $(1) --def $(call checks_def,$(1)) $(call checks_inputs,$(1)) \
-	  $(foreach stage,$(CHECKS_HOLD_STAGES),--list $(CHECKS_BUILD)/$(1)/$(stage).hold_cells.txt) --build $(CHECKS_BUILD)
+	  $(foreach list,$(call checks_hold_lists,$(1)),--list $(list)) --reports $(CHECKS_REPORTS)
 endef
 $(foreach level,$(CHECKS_LEVELS),$(eval $(call checks_layout_rules,$(level))))
 
@@ -115,14 +129,14 @@ $(foreach level,$(CHECKS_LEVELS),$(foreach inst,$(checks_instances_$(level)),\
   $(eval $(call checks_map_rules,$(level),$(inst),idle,idle))))
 
 checks_design_env = PLATFORM_DIR=$(CHECKS_PLATFORM) CORNER=$(CHECKS_CORNER) DEF=$(call checks_def,$(1)) \
-  SDC=constraints/$(1).func.sdc SPEF="$(call checks_spef,$(1))" PARTITION_LEFS="$(call checks_lefs,$(1))" \
+  SDC=$(call checks_sdc,$(1)) SPEF="$(call checks_spef,$(1))" PARTITION_LEFS="$(call checks_lefs,$(1))" \
   PARTITION_LIBS="$(call checks_libs,$(1))" THREADS=$(CHECKS_THREADS)
 checks_activities = $(foreach inst,$(checks_instances_$(1)),$(foreach run,full fullload idle,$(call checks_work,$(1))/$(inst).$(run).saif))
 
 # Standard-cell power of each instance of a level, for both runs
 define checks_power_rules
 $(call checks_work,$(1))/power.tsv: $(call checks_activities,$(1)) $(call checks_work,$(1))/layout.sum \
-  checks/power.tcl checks/open_design.tcl constraints/$(1).func.sdc constraints/noc_common.sdc
+  checks/power.tcl checks/open_design.tcl $(call checks_sdc,$(1)) constraints/$(1).func.sdc constraints/noc_common.sdc
 	$(call checks_design_env,$(1)) RESULTS=$$@ \
 	  ACTIVITIES="$(foreach inst,$(checks_instances_$(1)),$(foreach run,full fullload idle,$(inst).$(run) $(call checks_work,$(1))/$(inst).$(run).saif))" \
 	  $(CHECKS_OPENROAD) -no_init -no_splash -exit -threads $(CHECKS_THREADS) checks/power.tcl > $(call checks_work,$(1))/power.log 2>&1 \
@@ -151,23 +165,23 @@ define checks_power_check_rules
 check-idle-power-$(1):
 	@$$(MAKE) --no-print-directory $(checks_results_$(1)) || rm -f $(checks_results_$(1))
 	@$(CHECKS_PYTHON) checks/idle_power.py --level $(1) $(foreach file,$(checks_results_$(1)),--results $(file)) \
-	  --judge $(checks_judge_$(1)) --full-run $(checks_full_run_$(1)) --build $(CHECKS_BUILD)
+	  --judge $(checks_judge_$(1)) --full-run $(checks_full_run_$(1)) --reports $(CHECKS_REPORTS)
 
 check-ir-drop-$(1):
 	@$$(MAKE) --no-print-directory $(call checks_ir_inputs,$(1)) || rm -f $(call checks_ir_inputs,$(1))
-	@mkdir -p $(CHECKS_BUILD)/checks/$(1) $(call checks_work,$(1)); rm -f $(CHECKS_BUILD)/checks/$(1)/ir_drop.txt
+	@mkdir -p $(CHECKS_REPORTS)/$(1) $(call checks_work,$(1)); rm -f $(CHECKS_REPORTS)/$(1)/ir_drop.txt
 	@$(if $(checks_vsrc_$(1)),$(checks_vsrc_$(1)) > $(call checks_work,$(1))/feed.log 2>&1 || true)
 	@limit=$$$$($(CHECKS_PYTHON) checks/toml_value.py signoff/$(1).limits.toml limits ir_drop_pct); \
 	macro=$$$$($(CHECKS_PYTHON) checks/toml_value.py checks/targets.toml $(1) macro_mw); \
 	$(call checks_design_env,$(1)) LEVEL=$(1) IR_LIMIT_PCT="$$$$limit" MACRO_MW="$$$$macro" SUPPLY_V=$(CHECKS_SUPPLY_V) \
 	  ACTIVITY=$(call checks_work,$(1))/$(checks_loaded_$(1)).full.saif \
 	  MACRO_POWER="$(if $(checks_partitions_$(1)),$(call checks_work,$(1))/macro_power.txt)" VSRC="$(CHECKS_VSRC_$(1))" \
-	  REPORT=$(CHECKS_BUILD)/checks/$(1)/ir_drop.txt SIGNOFF_REPORT=$(CHECKS_BUILD)/signoff/$(1)/report.json \
+	  REPORT=$(CHECKS_REPORTS)/$(1)/ir_drop.txt SIGNOFF_REPORT=$(call checks_signoff,$(1))/report.json \
 	  $(CHECKS_OPENROAD) -no_init -no_splash -exit -threads $(CHECKS_THREADS) checks/ir_drop.tcl \
 	  > $(call checks_work,$(1))/ir_drop.log 2>&1; status=$$$$?; \
-	if [ -f $(CHECKS_BUILD)/checks/$(1)/ir_drop.txt ]; then head -1 $(CHECKS_BUILD)/checks/$(1)/ir_drop.txt; \
+	if [ -f $(CHECKS_REPORTS)/$(1)/ir_drop.txt ]; then head -1 $(CHECKS_REPORTS)/$(1)/ir_drop.txt; \
 	else $(call checks_fail_line,$(1),IR drop,see $(call checks_work,$(1))/ir_drop.log); fi; \
-	test $$$$status -eq 0 -a -f $(CHECKS_BUILD)/checks/$(1)/ir_drop.txt
+	test $$$$status -eq 0 -a -f $(CHECKS_REPORTS)/$(1)/ir_drop.txt
 endef
 $(foreach level,$(CHECKS_LEVELS),$(eval $(call checks_power_check_rules,$(level))))
 
@@ -216,21 +230,21 @@ $(CHECKS_SELFTEST)/tiny.%.saif: $(CHECKS_CASES)/rtl_%.saif $(CHECKS_SELFTEST)/ti
 checks-layout-selftest: $(CHECKS_SELFTEST)/tiny.full.saif $(CHECKS_SELFTEST)/tiny.idle.saif
 	@status=0; \
 	$(call checks_expect_fail,utilization,$(CHECKS_PYTHON) checks/utilization.py --level noc_router \
-	  --def $(CHECKS_CASES)/noc_router_sparse.def $(call checks_inputs,noc_router) --build $(CHECKS_SELFTEST)); \
+	  --def $(CHECKS_CASES)/noc_router_sparse.def $(call checks_inputs,noc_router) --reports $(CHECKS_SELFTEST)/checks); \
 	$(call checks_expect_fail,channel width,$(CHECKS_PYTHON) checks/utilization.py --level noc_segment \
 	  --def $(CHECKS_CASES)/noc_segment_wide.def --platform $(CHECKS_PLATFORM) --lef $(CHECKS_CASES)/partitions.lef \
-	  --build $(CHECKS_SELFTEST)); \
+	  --reports $(CHECKS_SELFTEST)/checks); \
 	$(call checks_expect_fail,SLVT share,$(CHECKS_PYTHON) checks/slvt_share.py --level noc_router \
-	  --def $(CHECKS_CASES)/noc_router_slvt.def $(call checks_inputs,noc_router) --build $(CHECKS_SELFTEST)); \
+	  --def $(CHECKS_CASES)/noc_router_slvt.def $(call checks_inputs,noc_router) --reports $(CHECKS_SELFTEST)/checks); \
 	$(call checks_expect_fail,hold cell area,$(CHECKS_PYTHON) checks/hold_area.py --level noc_router \
 	  --def $(CHECKS_CASES)/hold/noc_router.def $(call checks_inputs,noc_router) \
-	  $(foreach list,$(sort $(wildcard $(CHECKS_CASES)/hold/*.hold_cells.txt)),--list $(list)) --build $(CHECKS_SELFTEST)); \
+	  $(foreach list,$(sort $(wildcard $(CHECKS_CASES)/hold/*.hold_cells.txt)),--list $(list)) --reports $(CHECKS_SELFTEST)/checks); \
 	$(checks_tiny_env) RESULTS=$(CHECKS_SELFTEST)/power.tsv \
 	  ACTIVITIES="tiny.full $(CHECKS_SELFTEST)/tiny.full.saif tiny.idle $(CHECKS_SELFTEST)/tiny.idle.saif" \
 	  $(CHECKS_OPENROAD) -no_init -no_splash -exit -threads $(CHECKS_THREADS) checks/power.tcl \
 	  > $(CHECKS_SELFTEST)/power.log 2>&1 || rm -f $(CHECKS_SELFTEST)/power.tsv; \
 	$(call checks_expect_fail,idle power,$(CHECKS_PYTHON) checks/idle_power.py --level noc_router \
-	  --results $(CHECKS_SELFTEST)/power.tsv --judge tiny --build $(CHECKS_SELFTEST)); \
+	  --results $(CHECKS_SELFTEST)/power.tsv --judge tiny --reports $(CHECKS_SELFTEST)/checks); \
 	rm -f $(CHECKS_SELFTEST)/ir_drop.txt; \
 	$(call checks_expect_fail,IR drop,$(checks_tiny_ir)); \
 	exit $$status

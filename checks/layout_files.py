@@ -198,8 +198,8 @@ def verdict(level, name, figure, unit, limit_text, passed, detail=""):
     return line
 
 
-def write_report(build, level, check, lines):
-    folder = os.path.join(build, "checks", level)
+def write_report(reports, level, check, lines):
+    folder = os.path.join(reports, level)
     os.makedirs(folder, exist_ok=True)
     path = os.path.join(folder, f"{check}.txt")
     with open(path, "w") as handle:
