@@ -5,14 +5,17 @@ FLAT_PARTITIONS := noc_router noc_mem
 FLAT_INSTANCES_noc_router := u_router0 u_router1 u_router2 u_router3
 FLAT_INSTANCES_noc_mem := u_mem
 
-# Final netlist and extracted parasitics (<CORNER>.spef) of each level, as its whole sign-off run leaves them
+# Final netlist and extracted parasitics (<CORNER>.spef) of each level, as its whole sign-off run leaves them.
+# A run named <level>$(FLAT_NAME_SUFFIX) stands for another revision (-eco for the ECO's).
 FLAT_SOURCE ?= $(BUILD)/signoff
+FLAT_NAME_SUFFIX ?=
 FLAT_DATA ?= final netlists and extracted parasitics in $(FLAT_SOURCE)
 $(foreach level,$(FLAT_TOP) $(FLAT_PARTITIONS),\
-  $(eval FLAT_NETLIST_$(level) ?= $$(FLAT_SOURCE)/$(level)/layout/final.v)\
-  $(eval FLAT_PARASITICS_$(level) ?= $$(FLAT_SOURCE)/$(level)/parasitics))
+  $(eval FLAT_NETLIST_$(level) ?= $$(FLAT_SOURCE)/$(level)$$(FLAT_NAME_SUFFIX)/layout/final.v)\
+  $(eval FLAT_PARASITICS_$(level) ?= $$(FLAT_SOURCE)/$(level)$$(FLAT_NAME_SUFFIX)/parasitics))
 FLAT_NETLISTS = $(foreach level,$(FLAT_PARTITIONS) $(FLAT_TOP),$(FLAT_NETLIST_$(level)))
 FLAT_TOP_SDC_DIR ?= constraints
+FLAT_PARTITION_SDC_DIR ?= constraints
 FLAT_LIB_DIR ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
 FLAT_REPORTS ?= $(BUILD)/checks/flat
 FLAT_THREADS ?= $(PNR_THREADS)
@@ -42,7 +45,7 @@ flat_session = CORNER=$(3) MODE=$(2) SIDES="$(4)" REPORTS=$(FLAT_REPORTS) CLOCKS
   SDC=$(FLAT_TOP_SDC_DIR)/$(FLAT_TOP).$(2).sdc TOP_SPEF=$(FLAT_PARASITICS_$(FLAT_TOP))/$(3).spef \
   PARTITIONS="$(FLAT_PARTITIONS)" $(foreach partition,$(FLAT_PARTITIONS),\
     INSTANCES_$(partition)="$(FLAT_INSTANCES_$(partition))" SPEF_$(partition)=$(FLAT_PARASITICS_$(partition))/$(3).spef \
-    SDC_$(partition)=constraints/$(partition).$(2).sdc) \
+    SDC_$(partition)=$(FLAT_PARTITION_SDC_DIR)/$(partition).$(2).sdc) \
   PHYSICAL_CELLS="$(FLAT_PHYSICAL_CELLS)" MACROS="$(FLAT_MACROS)" CLOCK_GATES="$(FLAT_CLOCK_GATES)" \
   CLOCK=$(FLAT_SKEW_CLOCK) $(PNR) $(PNR_FLAGS) checks/$(1).tcl
 

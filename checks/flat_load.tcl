@@ -203,14 +203,27 @@ if {$unmatched > 0} {
 # bounds. Flat, the crossings inside the partitions would be timed as
 # synchronous paths, so we take the clock groups and crossing bounds from each
 # partition's file of the same mode.
+# A file that sources another by a plain path (as the ECO's files source the
+# base's) is read with it, so its crossings are found there.
+proc sdc_text {path {seen {}}} {
+  if {![file readable $path]} {
+    flat_error "missing file $path"
+  }
+  set handle [open $path]
+  set text [read $handle]
+  close $handle
+  lappend seen [file normalize $path]
+  foreach {line sourced} [regexp -all -inline -line {^[ \t]*source[ \t]+([^ \t\[\]$;]+)[ \t]*$} $text] {
+    if {[file normalize $sourced] ni $seen} {
+      append text \n [sdc_text $sourced $seen]
+    }
+  }
+  return $text
+}
+
 foreach partition $::env(PARTITIONS) {
   set partition_sdc $::env(SDC_$partition)
-  if {![file readable $partition_sdc]} {
-    flat_error "missing file $partition_sdc"
-  }
-  set handle [open $partition_sdc]
-  set crossings [regexp -all -inline -line {^[ \t]*noc_(?:clock_groups|crossing)[ \t].*$} [read $handle]]
-  close $handle
+  set crossings [regexp -all -inline -line {^[ \t]*noc_(?:clock_groups|crossing)[ \t].*$} [sdc_text $partition_sdc]]
   if {![llength $crossings]} {
     flat_error "$partition_sdc has no clock groups or crossings"
   }
