@@ -23,6 +23,7 @@ include tb/review.mk
 include checks/scan.mk
 include checks/flat.mk
 include checks/layout.mk
+include checks/eco.mk
 
 .PHONY: all test signoff FORCE \
   $(addprefix synth-,$(LEVELS)) $(addprefix equiv-,$(LEVELS)) $(addprefix early-,$(LEVELS)) \

@@ -1,0 +1,133 @@
+# The project's own checks of the ECO revision against the routed base it was made from
+
+ECO_BUILD ?= $(CHECKS_BUILD)/eco
+ECO_SDC_DIR ?= eco/constraints
+ECO_REPORTS ?= $(CHECKS_BUILD)/checks/eco
+ECO_SETUP_MODES := func shift
+ECO_SETUP_CORNER := SS
+ECO_NAMES := moves setup slvt hold-area idle-power ir-drop
+
+# The layout checks and the flat check, pointed at the ECO's files. The base's hold
+# lists still count, since their cells stay in the layout, and the ECO adds its own.
+eco_layout_variables = CHECKS_LAYOUT=finish CHECKS_PARASITICS=extracted CHECKS_LAYOUT_BUILD=$(ECO_BUILD) \
+  CHECKS_SIGNOFF_SUFFIX=-eco CHECKS_SDC_DIR=$(ECO_SDC_DIR) CHECKS_ADDED_HOLD_LISTS=eco.hold_cells.txt \
+  CHECKS_REPORTS=$(ECO_REPORTS)
+eco_flat_variables = FLAT_NAME_SUFFIX=-eco FLAT_TOP_SDC_DIR=$(ECO_SDC_DIR) FLAT_PARTITION_SDC_DIR=$(ECO_SDC_DIR) \
+  FLAT_REPORTS=$(ECO_REPORTS)/flat \
+  FLAT_DATA="the ECO revision: final netlists and extracted parasitics of the -eco runs in $(FLAT_SOURCE)"
+
+# Base and ECO layouts of a level, by the name of its layout
+eco_folder_base = $(CHECKS_BUILD)
+eco_folder_eco = $(ECO_BUILD)
+eco_suffix_base :=
+eco_suffix_eco := -eco
+
+.PHONY: checks-eco checks-eco-selftest check-eco-flat \
+  $(foreach name,$(ECO_NAMES),$(addprefix check-eco-$(name)-,$(CHECKS_LEVELS)))
+
+# Cells moved and macros, against the start
+define eco_moves_rules
+check-eco-moves-$(1):
+	@$(CHECKS_PYTHON) checks/eco_moves.py --level $(1) --start $(CHECKS_BUILD)/$(1)/finish.def \
+	  --def $(ECO_BUILD)/$(1)/finish.def $(call checks_inputs,$(1)) --reports $(ECO_REPORTS)
+endef
+$(foreach level,$(CHECKS_LEVELS),$(eval $(call eco_moves_rules,$(level))))
+
+# $(call eco_setup_session,LEVEL,LAYOUT,MODE)
+eco_setup_session = PLATFORM_DIR=$(CHECKS_PLATFORM) CORNER=$(ECO_SETUP_CORNER) DEF=$(eco_folder_$(2))/$(1)/finish.def \
+  SDC=constraints/$(1).$(3).sdc SPEF=$(CHECKS_BUILD)/signoff/$(1)$(eco_suffix_$(2))/parasitics/$(ECO_SETUP_CORNER).spef \
+  PARTITION_LEFS="$(foreach p,$(checks_partitions_$(1)),$(eco_folder_$(2))/$(p)/$(p).lef)" \
+  PARTITION_LIBS="$(foreach p,$(checks_partitions_$(1)),$(eco_folder_$(2))/$(p)/$(p)_$(eco_corner_lib).lib)" \
+  THREADS=$(CHECKS_THREADS) MODE=$(3) LAYOUT=$(2) RESULTS=$(ECO_REPORTS)/$(1)/setup_$(2)_$(3).tsv \
+  $(CHECKS_OPENROAD) -no_init -no_splash -exit -threads $(CHECKS_THREADS) checks/eco_setup.tcl \
+  > $(ECO_REPORTS)/$(1)/setup_$(2)_$(3).log 2>&1 \
+  || { echo "$(1) $(2) $(3): $$(grep -h -m1 -E 'CHECK-ERROR|ERROR' $(ECO_REPORTS)/$(1)/setup_$(2)_$(3).log)"; \
+  rm -f $(ECO_REPORTS)/$(1)/setup_$(2)_$(3).tsv; };
+eco_corner_lib = $(shell echo $(ECO_SETUP_CORNER) | tr A-Z a-z)
+
+# SS setup of both layouts, timed alike, then judged; every session runs even after one fails
+define eco_setup_rules
+check-eco-setup-$(1):
+	@mkdir -p $(ECO_REPORTS)/$(1)
+	@rm -f $(ECO_REPORTS)/$(1)/setup*.tsv
+	@$$(foreach layout,base eco,$$(foreach mode,$$(ECO_SETUP_MODES),$$(call eco_setup_session,$(1),$$(layout),$$(mode)))) true
+	@cat $(ECO_REPORTS)/$(1)/setup_*_*.tsv 2> /dev/null > $(ECO_REPORTS)/$(1)/setup.tsv; true
+	@$(CHECKS_PYTHON) checks/eco_setup_judge.py --level $(1) --results $(ECO_REPORTS)/$(1)/setup.tsv \
+	  --modes "$(ECO_SETUP_MODES)" --reports $(ECO_REPORTS)
+endef
+$(foreach level,$(CHECKS_LEVELS),$(eval $(call eco_setup_rules,$(level))))
+
+# The base's checks on the ECO's files
+define eco_layout_rules
+check-eco-$(2)-$(1):
+	@$$(MAKE) --no-print-directory check-$(2)-$(1) $$(eco_layout_variables)
+endef
+$(foreach level,$(CHECKS_LEVELS),$(foreach name,slvt hold-area idle-power ir-drop,\
+  $(eval $(call eco_layout_rules,$(level),$(name)))))
+
+check-eco-flat:
+	@status=0; \
+	$(MAKE) --no-print-directory check-flat-timing $(eco_flat_variables) || status=1; \
+	$(MAKE) --no-print-directory check-flat-skew $(eco_flat_variables) || status=1; \
+	exit $$status
+
+checks-eco:
+	@status=0; for name in $(ECO_NAMES); do for level in $(CHECKS_LEVELS); do \
+	  $(MAKE) --no-print-directory check-eco-$$name-$$level || status=1; \
+	done; done; \
+	$(MAKE) --no-print-directory check-eco-flat || status=1; \
+	exit $$status
+
+# Bad inputs that each ECO check must fail on, each for its own stated reason. The base's
+# SLVT, hold cell and flat checks run on theirs with the ECO's variables, to show that
+# those variables reach them.
+ECO_CASES := tests/cases/eco
+ECO_SELFTEST := $(ECO_REPORTS)/selftest
+eco_selftest_layout := $(ECO_SELFTEST)/layout
+
+# $(call eco_expect_failure,CASE,PATTERN,COMMAND): the command must fail, and its output must name the reason
+eco_expect_failure = \
+  if $(3) > $(ECO_SELFTEST)/$(1).log 2>&1; then \
+    echo "$(1): passed, and must fail"; status=1; \
+  elif grep -q -E '$(2)' $(ECO_SELFTEST)/$(1).log; then \
+    echo "$(1): fails as it must: $$(grep -m1 -E '$(2)' $(ECO_SELFTEST)/$(1).log | sed 's/^ *//')"; \
+  else \
+    echo "$(1): failed without '$(2)', see $(ECO_SELFTEST)/$(1).log"; status=1; \
+  fi;
+
+checks-eco-selftest:
+	@rm -rf $(ECO_SELFTEST)
+	@mkdir -p $(ECO_SELFTEST) $(eco_selftest_layout)/noc_router $(ECO_SELFTEST)/base/noc_router
+	@ln -s $(CURDIR)/$(CHECKS_CASES)/noc_router_slvt.def $(eco_selftest_layout)/noc_router/finish.def
+	@ln -s $(CURDIR)/$(CHECKS_CASES)/hold/noc_router.def $(ECO_SELFTEST)/base/noc_router/finish.def
+	@cp $(ECO_CASES)/hold/clock_tree.hold_cells.txt $(ECO_SELFTEST)/base/noc_router/
+	@mkdir -p $(ECO_SELFTEST)/hold/noc_router
+	@ln -s $(CURDIR)/$(CHECKS_CASES)/hold/noc_router.def $(ECO_SELFTEST)/hold/noc_router/finish.def
+	@cp $(ECO_CASES)/hold/eco.hold_cells.txt $(ECO_SELFTEST)/hold/noc_router/
+	@status=0; \
+	$(call eco_expect_failure,moved_cells,ECO moved cells +9.09 % .* FAIL,\
+	  $(CHECKS_PYTHON) checks/eco_moves.py --level noc_router --start $(ECO_CASES)/start.def \
+	  --def $(ECO_CASES)/moved.def --platform $(CHECKS_PLATFORM) --reports $(ECO_SELFTEST)/moved_cells) \
+	$(call eco_expect_failure,macro_flipped,ECO macros +1.00 .* FAIL,\
+	  $(CHECKS_PYTHON) checks/eco_moves.py --level noc_router --start $(ECO_CASES)/start.def \
+	  --def $(ECO_CASES)/macro_flipped.def --platform $(CHECKS_PLATFORM) --reports $(ECO_SELFTEST)/macro_flipped) \
+	$(call eco_expect_failure,setup_worse,SS setup WNS func noc_clk +12.33 ps +limit >= 12.34 ps +FAIL,\
+	  $(CHECKS_PYTHON) checks/eco_setup_judge.py --level noc_router --results $(ECO_CASES)/setup_worse.tsv \
+	  --reports $(ECO_SELFTEST)/setup_worse) \
+	$(call eco_expect_failure,setup_cut,could not run: .* no complete eco session in shift mode,\
+	  $(CHECKS_PYTHON) checks/eco_setup_judge.py --level noc_router --results $(ECO_CASES)/setup_cut.tsv \
+	  --reports $(ECO_SELFTEST)/setup_cut) \
+	$(call eco_expect_failure,slvt_eco,SLVT share +60.00 % .* FAIL,\
+	  $(MAKE) --no-print-directory check-eco-slvt-noc_router ECO_BUILD=$(eco_selftest_layout) \
+	  ECO_REPORTS=$(ECO_SELFTEST)/slvt_eco) \
+	if $(MAKE) --no-print-directory check-hold-area-noc_router CHECKS_BUILD=$(ECO_SELFTEST)/base \
+	  CHECKS_HOLD_STAGES=clock_tree > $(ECO_SELFTEST)/hold_base.log 2>&1; then \
+	  echo "hold_base: passes without the ECO's list, as it must"; \
+	else echo "hold_base: fails without the ECO's list, see $(ECO_SELFTEST)/hold_base.log"; status=1; fi; \
+	$(call eco_expect_failure,hold_eco,hold cell area +15.3. % .* FAIL,\
+	  $(MAKE) --no-print-directory check-eco-hold-area-noc_router CHECKS_BUILD=$(ECO_SELFTEST)/base \
+	  CHECKS_HOLD_STAGES=clock_tree ECO_BUILD=$(ECO_SELFTEST)/hold ECO_REPORTS=$(ECO_SELFTEST)/hold_eco) \
+	$(call eco_expect_failure,flat_eco_crossings,$(ECO_CASES)/flat_sdc/noc_router.func.sdc has no clock groups or crossings,\
+	  $(MAKE) --no-print-directory check-flat-timing $(eco_flat_variables) $(flat_one_session) \
+	  FLAT_PARTITION_SDC_DIR=$(ECO_CASES)/flat_sdc FLAT_REPORTS=$(ECO_SELFTEST)/flat_eco_crossings) \
+	exit $$status
