@@ -234,6 +234,159 @@ Bad inputs
 ``make checks-layout-selftest`` fails when a check passes its bad input, or fails
 it for want of an input instead of by its figure.
 
+ECO revision
+------------
+
+The automotive revision is made by an ECO on each routed base database, and
+``make checks-eco`` checks it against the base it started from. Two checks are its
+own, and the base's checks of SLVT share, hold cell area, idle power, IR drop,
+flat timing and ``noc_clk`` skew run again on the ECO's files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Limit
+     - Inputs
+   * - Moved cells (``check-eco-moves-<level>``)
+     - at most 2% of the start's cells moved or removed
+     - base ``finish.def``, the ECO's ``finish.def``
+   * - Macros (the same target)
+     - none changed
+     - the same
+   * - SS setup (``check-eco-setup-<level>``)
+     - WNS and TNS of each mode and clock no worse than the base's
+     - both layouts with their SS parasitics
+   * - SLVT share, hold cell area, idle power, IR drop
+     - as for the base
+     - the ECO's DEF, parasitics and constraints
+   * - Flat timing and skew (``check-eco-flat``)
+     - as for the base
+     - every level's ECO netlist, parasitics and constraints
+
+A standard cell of the start counts as moved when its location or orientation
+differs in the ECO's layout, or when it is gone. Cells with a logic function and
+taps count, on both sides of the ratio. Fill and decap cells are taken out before
+the ECO and put back after it, so they are not counted. A resized cell that keeps
+its place is not a move, and cells that the ECO adds are only reported. Every
+register file and, at the top, every partition instance must keep its place,
+orientation and master, and none may be added or removed.
+
+The setup check times the base and the ECO layout in the same script
+(``checks/eco_setup.tcl``): the DEF, the kit's SS libraries, the partitions' SS
+views at the top, the sign-off run's ``SS.spef`` (of ``<level>`` and of
+``<level>-eco``) and the base's constraints of each mode, which the ECO does not
+change for setup. Each session writes the WNS and TNS of the whole layout and of
+each capturing clock into ``build/checks/eco/<level>/setup.tsv``. A clock's TNS
+counts each endpoint once, at its worst path to that clock.
+``checks/eco_setup_judge.py`` then compares the figures as printed, to 0.01 ps,
+and allows nothing beyond that, so an ECO that loses 0.01 ps of slack anywhere
+fails.
+
+The hold cell check adds the ECO's ``eco.hold_cells.txt`` to the base's lists,
+because the base's hold cells stay in the layout. The IR drop check gives every
+register file the 1.2 mW of ``macro_mw`` in ``checks/targets.toml``, as for the
+base. The flat check reads the ECO's constraints at every level. Those of a
+partition source the base's file, in which its crossing bounds stand, so the flat
+check follows a ``source`` line with a plain path when it collects them.
+
+The ECO's files are found by variables, whose defaults give the base's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - ECO value
+     - Meaning
+   * - ``ECO_BUILD``
+     - ``build/eco``
+     - folder of each level's ECO layout and partition views
+   * - ``ECO_SDC_DIR``
+     - ``eco/constraints``
+     - the ECO's constraints
+   * - ``ECO_REPORTS``
+     - ``build/checks/eco``
+     - reports, apart from the base's
+   * - ``CHECKS_LAYOUT_BUILD``
+     - ``$(ECO_BUILD)``
+     - layout checks: DEF and partition views
+   * - ``CHECKS_SIGNOFF_SUFFIX``
+     - ``-eco``
+     - layout checks: the sign-off run of ``<level>-eco`` and its parasitics
+   * - ``CHECKS_SDC_DIR``
+     - ``$(ECO_SDC_DIR)``
+     - layout checks: constraints of power and IR drop
+   * - ``CHECKS_ADDED_HOLD_LISTS``
+     - ``eco.hold_cells.txt``
+     - layout checks: lists beside the ECO's DEF, added to the base's
+   * - ``CHECKS_REPORTS``
+     - ``$(ECO_REPORTS)``
+     - layout checks: reports
+   * - ``FLAT_NAME_SUFFIX``
+     - ``-eco``
+     - flat check: netlists and parasitics of the ``<level>-eco`` runs
+   * - ``FLAT_TOP_SDC_DIR``, ``FLAT_PARTITION_SDC_DIR``
+     - ``$(ECO_SDC_DIR)``
+     - flat check: constraints of the top and of the partitions
+   * - ``FLAT_REPORTS``
+     - ``$(ECO_REPORTS)/flat``
+     - flat check: reports
+
+``make checks-eco-selftest`` runs each new check on its bad input in
+``tests/cases/eco/``. It also runs the base's SLVT and hold cell checks and one
+flat case through the ECO's targets, to show that the variables reach them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Result
+   * - Moved cells
+     - ``start.def`` against ``moved.def``, one of 11 cells moved
+     - 9.09%
+   * - Macros
+     - ``start.def`` against ``macro_flipped.def``, the register file flipped
+     - 1 changed
+   * - SS setup
+     - ``setup_worse.tsv``, ``noc_clk`` in the functional mode 0.01 ps worse
+     - 12.33 against 12.34 ps
+   * - SS setup
+     - ``setup_cut.tsv``, the last session without its closing line
+     - fails without a figure
+   * - SLVT share
+     - the base's ``noc_router_slvt.def`` as the ECO's layout
+     - 60%
+   * - Hold cell area
+     - ``hold/``, one listed buffer in the base (7.7%, passes) and one in the ECO
+     - 15.38%
+   * - Flat timing
+     - ``flat_sdc/``, ECO constraints of the router that do not source the base's
+     - fails: no crossings
+
+The idle power and IR drop checks have no bad input of their own with the ECO's
+variables. Their reports and logs in ``build/checks/eco/`` name the DEF,
+parasitics and activity that they read.
+
+No ECO layout exists yet, so ``make checks-eco`` has only run with run 010's base
+layouts standing in for the ECO's. The base's DEFs, views and sign-off outputs
+were linked in the ECO's places, ``eco.hold_cells.txt`` was empty, and the ECO's
+constraints were stand-ins that source the base's and add the 10 ps hold
+uncertainty and the 90 ps transition. Every check passed, with no cell moved, the
+17, 8 and 5 macro and block instances in place and every setup figure equal to
+itself. The other figures were the base's, apart from the flat hold slack, which
+fell from 9.16 to 4.16 ps with the larger hold uncertainty. That shows that the
+ECO's constraints were read. The run took 52 minutes on four threads: 22 in the
+twelve setup sessions, 17 in idle power, 8 in IR drop, 4 in the flat check and
+about 2 in the rest. ``make checks-eco-selftest`` took under a minute.
+
+In the functional mode the setup sessions give the sign-off's SS setup slack of
+run 010 to 0.01 ps at all three levels. In the shift mode they give more, by
+198 ps at the router, 40 ps at the memory partition and 0.56 ps at the top, where
+the worst paths start at input ports. We have not found the cause. Both layouts
+are timed alike, so the comparison still holds, but the shift figures are not
+the sign-off's.
+
 Results on the routed layouts
 -----------------------------
 

@@ -173,6 +173,8 @@ protocol models, the Debian package `rumur`.
 | `make layout-noc_segment` (and the other levels) | every level through the clock tree, routing, the ECO stage and the finish to its GDS, with each partition's LEF and a Liberty view for each corner |
 | `make checks` | the project's own checks on the finished levels: scan shift and reset simulations, flat timing and `noc_clk` skew across the hierarchy, utilization and channels, SLVT share, hold-cell area, idle power and IR drop at 1.2 mW per macro (doc/checks.rst, doc/checks_flat.rst, doc/checks_scan.rst) |
 | `make checks-selftest` | each of those checks on its bad input in tests/cases/, where it must fail |
+| `make checks-eco` | the ECO revision against its base: cells moved and macros, SS setup of each mode and clock, then SLVT share, hold-cell area, idle power, IR drop and the flat checks on the ECO's files (doc/checks.rst) |
+| `make checks-eco-selftest` | the ECO revision's checks on their bad inputs in tests/cases/eco/ |
 | `make model` | the Murphi models of the link and tag protocols (outside CI) |
 | `make function-review` | the review runs of tb/review.mk in the four-state simulator, or with `REVIEW_SIMULATOR=verilator` (outside CI); fails when any run fails |
 | `make function-review-bad` | each check that the review runs added, on its bad input in tests/cases/, where it must fail |
