@@ -155,7 +155,7 @@ test:
 # The project's own checks on the finished levels, and each check on its bad input
 .PHONY: checks checks-selftest
 checks: checks-scan check-flat checks-layout
-checks-selftest: checks-scan-selftest checks-flat-selftest checks-layout-selftest
+checks-selftest: checks-scan-selftest checks-flat-selftest checks-layout-selftest checks-eco-selftest
 
 # Whole sign-off, outside CI
 # Both revisions of every level are built to GDS first: the base, and the automotive revision
@@ -164,8 +164,10 @@ checks-selftest: checks-scan-selftest checks-flat-selftest checks-layout-selftes
 # netlists' equivalence and the project's own checks of both revisions follow on the results.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_RUNS := noc_router noc_mem noc_router-eco noc_mem-eco noc_segment noc_segment-eco
-# The equivalence proofs run beside the sign-off runs, and the base's own checks beside the
-# last run, which is the automotive top's
+# Levels with nothing open in signoff/pending run with the release bars
+SIGNOFF_RELEASE ?= $(filter-out $(shell cut -d: -f1 signoff/pending 2>/dev/null),$(SIGNOFF_RUNS))
+# The equivalence proofs run beside the sign-off runs. The base's own checks, and the automotive
+# partitions', run beside the last run, which is the automotive top's; its own checks follow it.
 signoff: $(addprefix layout-,$(LEVELS)) $(addprefix layout-eco-,$(LEVELS))
 	@status=0; \
 	( for level in $(LEVELS); do \
@@ -174,12 +176,15 @@ signoff: $(addprefix layout-,$(LEVELS)) $(addprefix layout-eco-,$(LEVELS))
 	  done > $(BUILD)/eco/equiv.log ) & equiv=$$!; \
 	for name in $(SIGNOFF_RUNS); do \
 	  if [ $$name = noc_segment-eco ]; then \
-	    $(MAKE) --no-print-directory -k checks > $(BUILD)/checks.log 2>&1 & checks=$$!; \
+	    ( status=0; $(MAKE) --no-print-directory -k checks || status=1; \
+	      $(MAKE) --no-print-directory -k checks-eco-noc_router checks-eco-noc_mem || status=1; \
+	      exit $$status ) > $(BUILD)/checks.log 2>&1 & checks=$$!; \
 	  fi; \
-	  signoff run signoff/$$name.toml -j $(SIGNOFF_JOBS) > $(BUILD)/signoff-$$name.log 2>&1 || status=1; \
+	  release=$$(echo " $(SIGNOFF_RELEASE) " | grep -q " $$name " && echo --release); \
+	  signoff run signoff/$$name.toml -j $(SIGNOFF_JOBS) $$release > $(BUILD)/signoff-$$name.log 2>&1 || status=1; \
 	  tail -3 $(BUILD)/signoff-$$name.log; \
 	done; \
 	wait $$equiv; cat $(BUILD)/eco/equiv.log; grep -q failed $(BUILD)/eco/equiv.log && status=1; \
 	wait $$checks || status=1; cat $(BUILD)/checks.log; \
-	$(MAKE) --no-print-directory -k checks-eco || status=1; \
+	$(MAKE) --no-print-directory -k checks-eco-noc_segment check-eco-flat || status=1; \
 	exit $$status

@@ -22,7 +22,7 @@ eco_folder_eco = $(ECO_BUILD)
 eco_suffix_base :=
 eco_suffix_eco := -eco
 
-.PHONY: checks-eco checks-eco-selftest check-eco-flat \
+.PHONY: checks-eco checks-eco-selftest check-eco-flat $(addprefix checks-eco-,$(CHECKS_LEVELS)) \
   $(foreach name,$(ECO_NAMES),$(addprefix check-eco-$(name)-,$(CHECKS_LEVELS)))
 
 # Cells moved and macros, against the start
@@ -72,11 +72,17 @@ check-eco-flat:
 	exit $$status
 
 checks-eco:
-	@status=0; for name in $(ECO_NAMES); do for level in $(CHECKS_LEVELS); do \
-	  $(MAKE) --no-print-directory check-eco-$$name-$$level || status=1; \
-	done; done; \
+	@status=0; for level in $(CHECKS_LEVELS); do \
+	  $(MAKE) --no-print-directory checks-eco-$$level || status=1; \
+	done; \
 	$(MAKE) --no-print-directory check-eco-flat || status=1; \
 	exit $$status
+
+# Every check of one level, so that a level's checks can start once its runs are done
+$(addprefix checks-eco-,$(CHECKS_LEVELS)): checks-eco-%:
+	@status=0; for name in $(ECO_NAMES); do \
+	  $(MAKE) --no-print-directory check-eco-$$name-$* || status=1; \
+	done; exit $$status
 
 # Bad inputs that each ECO check must fail on, each for its own stated reason. The base's
 # SLVT, hold cell and flat checks run on theirs with the ECO's variables, to show that

@@ -43,6 +43,23 @@ proc report_summary {when summary} {
   puts "eco: $when hold worst [lindex $hold_log end] ps, [regexp -all -line {VIOLATED} $slew_log] slew or load misses"
 }
 
+# Sign-off holds no partition output at its tied value, so the slew on the nets
+# behind those outputs counts there. The repairs see them the same way.
+foreach partition $partitions {
+  set handle [open $::env(BUILD)/$partition/$partition.constants.tsv]
+  set constants [lrange [split [string trim [read $handle]] \n] 1 end]
+  close $handle
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $partition} {
+      continue
+    }
+    foreach line $constants {
+      set port [lindex [split $line \t] 0]
+      unset_case_analysis [get_pins "[$inst getName]/[string map {[ \\[ ] \\]} $port]"]
+    }
+  }
+}
+
 # Fill comes out before the edits and goes back in the finish stage
 remove_fillers
 extract_both eco_start

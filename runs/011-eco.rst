@@ -1,0 +1,157 @@
+Run 011: the automotive revision by ECO
+=======================================
+
+The automotive derivative tightens two targets of the base: hold uncertainty goes
+from 5 to 10 ps on every clock in both modes, and signals must switch within 90 ps
+in place of 120 ps (clock pins stay at 70 ps). Everything else holds, and the
+clock tree, macros, pins and outline are frozen. We made it as a scripted stage,
+``eco/eco.tcl``, on a copy of each level's routed base (``finish.odb`` of run 010),
+partitions first. The base's own finish, stream and abstract steps then give the
+revision's fill, netlist, GDS and partition views, and the top's ECO reads the
+partitions' ECO views. ``make layout-eco-noc_segment`` runs the whole chain, and
+``make signoff`` builds and signs off both revisions.
+
+Margin of the base
+------------------
+
+Run 010's layouts, read with the revision's constraints (``make eco-margin-LEVEL``),
+had 13, 2 and 8 nets over 90 ps at SS (router, memory partition, top), and one
+hold endpoint under 5 ps at FF, the router's memory-input clock gate in shift
+mode. The ECO stage's own timing, with both corners' parasitics read from one
+extraction, gives the starting point below.
+
+The stage
+---------
+
+Fill is taken out first and put back by the finish step. The repairs then run on
+extracted wires, in this order: ``repair_design`` against the 90 ps limit with 5%
+in hand, hold repair to 5 ps over the new uncertainty, and setup repair, which
+found nothing to do. Every start cell that kept its master is locked while the
+new and resized cells are legalized, so only those move. The wires of every net
+at a changed cell are taken up and routed again, and nothing else is touched.
+
+Two things needed a second look in the first runs of the memory partition.
+
+- Hold repair took ``HB3`` and ``HB4`` delay cells onto input ports, whose hold
+  paths have a 600 ps setup budget. Each of those adds over 100 ps at SS, and the
+  worst ``noc_clk`` slack fell from +21.7 to +15.6 ps. The ECO now frees only
+  ``HB1`` and ``HB2``, and hold repair may spend setup slack only down to the
+  highest of the clocks' base worst slacks, so that no clock's worst slack falls
+  below its own base figure by the repair.
+- The rerouted wires' load still moved the worst paths by a few tenths of a
+  picosecond (``noc_clk`` +21.66 to +21.54 ps, ``mc_clk`` +105.47 to +105.16 ps),
+  also where no cell of the path changed: the capture clock of the worst path
+  arrived 0.1 ps earlier. A clock whose worst slack ends within 0.5 ps of its base
+  figure gets cells on its late paths swapped from the regular to the low
+  threshold voltage. The twins share footprint and pins, so nothing moves or is
+  routed again. A swap that leaves a hold path through the cell under 10 ps is
+  taken back, and delay cells may be swapped on that condition.
+
+The stage fails when a clock's worst or total setup slack ends below the base's.
+
+Results of the stage
+--------------------
+
+Flow figures of the stage's own timing (SS setup, FF hold at 10 ps uncertainty,
+extracted wires); the sign-off figures are below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells added (hold)
+     - Resized
+     - Moved
+     - Nets rerouted
+     - Swapped to LVT
+     - Slew misses before, after
+     - Hold worst before, after (ps)
+     - ``noc_clk`` worst before, after (ps)
+   * - ``noc_router``
+     - 642 (639)
+     - 35
+     - 7
+     - 1,350
+     - 13
+     - 26, 0
+     - +4.75, +8.38
+     - +12.17, +12.69
+   * - ``noc_mem``
+     - 958 (953)
+     - 22
+     - 1
+     - 1,955
+     - 14
+     - 12, 0
+     - +3.75, +3.52
+     - +21.66, +22.42
+   * - ``noc_segment``
+     - 1,398 (1,375)
+     - 87
+     - 0
+     - 2,945
+     - 2
+     - 19, 0
+     - +9.38, +9.04
+     - +13.10, +13.22
+
+Nearly all added cells are ``HB1xp67`` delay cells. The router's layout tool pads
+endpoints that meet hold narrowly whenever hold repair runs with a margin of zero
+or more, which is why the top, where no endpoint was under the margin, still got
+1,375 of them (1.15% of its cell area). The memory partition's hold worst stays at
++3.5 ps because hold repair stops where a path's setup slack would fall under the
+guard. The other clocks ended no worse than their base figures (router
+``fab_clk`` +118.4 to +164.0 ps, memory partition ``mc_clk`` +105.5 to +126.1 ps,
+top ``fab_clk`` +561.7 to +564.8 ps and ``mc_clk`` +151.8 ps). Detailed routing
+left no marker at any level, and the partitions' LEF files came out byte for byte
+equal to the base's.
+
+Equivalence and own checks
+--------------------------
+
+The ECO netlists of all three levels were proved equal to the RTL by the
+equivalence checker (``make equiv-eco-LEVEL``, scan enable held at 0, from reset).
+The own checks on these layouts, from ``make checks-eco-...`` with the partial
+sign-off runs below:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``noc_router``
+     - ``noc_mem``
+     - ``noc_segment``
+     - Limit
+   * - Cells moved
+     - 7 of 53,680 (0.01%)
+     - 1 of 40,437 (0.00%)
+     - 0 of 52,816
+     - 2%
+   * - Macros moved
+     - 0 of 17
+     - 0 of 8
+     - 0 of 5
+     - 0
+   * - SLVT share
+     - 0.01%
+     - 0.02%
+     - 0.00%
+     - 28%
+   * - Hold-cell area
+     - 4.41%
+     - 4.22%
+     - 9.31%
+     - under 10%
+
+Partial sign-off runs on these layouts
+--------------------------------------
+
+Before the release run we ran the revision's configurations with ``--only`` to
+try them and to record their main figures (``--record``) into runs/signoff.csv,
+which the record check of a whole run compares with. ``frozen``, ``slack``,
+``electrical``, ``drc``, ``lvs``, ``grid``, ``macros``, ``ir`` and ``gatesim``
+passed at both partitions. The top's power figure was recorded with the
+partitions' ``--only`` reports in place of whole ones, since a whole run of the
+partitions had not been made yet.
+
+.. include:: excerpts/011-eco-partial.txt
