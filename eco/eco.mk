@@ -80,3 +80,11 @@ endef
 $(foreach level,noc_router noc_mem,$(eval $(call eco_abstract_rules,$(level))))
 
 eco-all: $(addprefix layout-eco-,$(ECO_LEVELS))
+
+# Picture of the automotive top, drawn as the base's
+.PHONY: pictures-eco
+pictures-eco: $(ECO_BUILD)/noc_segment/finish.odb
+	mkdir -p doc/images
+	WIDTH=1200 DEF=$(ECO_BUILD)/noc_segment/finish.def PNG=doc/images/noc_segment_eco_routed.png \
+	  PARTITION_LEFS="$(ECO_BUILD)/noc_router/noc_router.lef $(ECO_BUILD)/noc_mem/noc_mem.lef" \
+	  $(PICTURE_RUN) > $(ECO_BUILD)/noc_segment/picture.log 2>&1

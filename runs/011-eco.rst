@@ -49,6 +49,18 @@ Two things needed a second look in the first runs of the memory partition.
 
 The stage fails when a clock's worst or total setup slack ends below the base's.
 
+A third came from the top's partial sign-off run. Its ``electrical`` check
+failed on 8 pins at SS, 90.7 to 103.8 ps, which the stage had counted as clean::
+
+  fail slew/func/SS: 8 pins over; worst load_slew24045/A 0.1038 ns (at most 0.09), load_slew24048/A 0.1022 ns (at most 0.09)
+
+They lie on buffer chains behind partition outputs that are tied inside the
+partition. The flow holds such outputs at their value by case analysis, so no
+transition reaches those nets, while sign-off reads only the SDC. The ECO stage
+now takes that case analysis off before its repairs, which then found 30 slew
+misses at the top where they had found 19, and mended them all. The partitions
+have no such outputs, and their results did not change.
+
 Results of the stage
 --------------------
 
@@ -86,17 +98,17 @@ extracted wires); the sign-off figures are below.
      - +3.75, +3.52
      - +21.66, +22.42
    * - ``noc_segment``
-     - 1,398 (1,375)
-     - 87
+     - 1,405 (1,375)
+     - 94
      - 0
-     - 2,945
+     - 2,966
      - 2
-     - 19, 0
+     - 30, 0
      - +9.38, +9.04
-     - +13.10, +13.22
+     - +13.10, +13.41
 
-Nearly all added cells are ``HB1xp67`` delay cells. The router's layout tool pads
-endpoints that meet hold narrowly whenever hold repair runs with a margin of zero
+Nearly all added cells are ``HB1xp67`` delay cells. The layout tool's hold repair
+pads endpoints that meet hold narrowly whenever hold repair runs with a margin of zero
 or more, which is why the top, where no endpoint was under the margin, still got
 1,375 of them (1.15% of its cell area). The memory partition's hold worst stays at
 +3.5 ps because hold repair stops where a path's setup slack would fall under the
