@@ -85,11 +85,24 @@ $(addprefix checks-eco-,$(CHECKS_LEVELS)): checks-eco-%:
 	done; exit $$status
 
 # Bad inputs that each ECO check must fail on, each for its own stated reason. The base's
-# SLVT, hold cell and flat checks run on theirs with the ECO's variables, to show that
-# those variables reach them.
+# SLVT, hold cell, idle power, IR drop and flat checks run on bad inputs with the ECO's
+# variables, to show that those variables reach them.
 ECO_CASES := tests/cases/eco
 ECO_SELFTEST := $(ECO_REPORTS)/selftest
 eco_selftest_layout := $(ECO_SELFTEST)/layout
+
+# The base's small block stands for the router's ECO layout in the power and IR drop
+# cases, with its activity under each router of the testbench and its parasitics as the
+# -eco run's. Its activity files are made here, so they are newer than the testbench and
+# never start a simulation.
+eco_selftest_power := $(ECO_SELFTEST)/power
+eco_power_case = CHECKS_BUILD=$(eco_selftest_power)/base ECO_BUILD=$(eco_selftest_power)/eco \
+  ECO_SDC_DIR=$(eco_selftest_power)/constraints ECO_REPORTS=$(ECO_SELFTEST)/$(1)
+eco_power_parasitics := $(eco_selftest_power)/base/signoff/noc_router$(eco_suffix_eco)/parasitics
+eco_power_activity := $(eco_selftest_power)/base/checks/activity
+
+# The router's clock tree wires at this many times their resistance, in the flat skew case
+ECO_SLOW_CLOCK_FACTOR := 20
 
 # $(call eco_expect_failure,CASE,PATTERN,COMMAND): the command must fail, and its output must name the reason
 eco_expect_failure = \
@@ -101,7 +114,7 @@ eco_expect_failure = \
     echo "$(1): failed without '$(2)', see $(ECO_SELFTEST)/$(1).log"; status=1; \
   fi;
 
-checks-eco-selftest:
+checks-eco-selftest: $(CHECKS_SELFTEST)/tiny.def
 	@rm -rf $(ECO_SELFTEST)
 	@mkdir -p $(ECO_SELFTEST) $(eco_selftest_layout)/noc_router $(ECO_SELFTEST)/base/noc_router
 	@ln -s $(CURDIR)/$(CHECKS_CASES)/noc_router_slvt.def $(eco_selftest_layout)/noc_router/finish.def
@@ -110,6 +123,21 @@ checks-eco-selftest:
 	@mkdir -p $(ECO_SELFTEST)/hold/noc_router
 	@ln -s $(CURDIR)/$(CHECKS_CASES)/hold/noc_router.def $(ECO_SELFTEST)/hold/noc_router/finish.def
 	@cp $(ECO_CASES)/hold/eco.hold_cells.txt $(ECO_SELFTEST)/hold/noc_router/
+	@mkdir -p $(eco_selftest_power)/eco/noc_router $(eco_selftest_power)/constraints $(eco_power_parasitics) \
+	  $(eco_power_activity)
+	@ln -s $(abspath $(CHECKS_SELFTEST)/tiny.def) $(eco_selftest_power)/eco/noc_router/finish.def
+	@ln -s $(CURDIR)/$(CHECKS_CASES)/tiny.sdc $(eco_selftest_power)/constraints/noc_router.func.sdc
+	@PLATFORM_DIR=$(CHECKS_PLATFORM) DEF=$(CHECKS_SELFTEST)/tiny.def OUT=$(eco_power_parasitics)/$(CHECKS_CORNER).spef \
+	  $(CHECKS_OPENROAD) -no_init -no_splash -exit $(ECO_CASES)/power/tiny_spef.tcl > $(eco_selftest_power)/spef.log 2>&1 \
+	  || { tail -5 $(eco_selftest_power)/spef.log; exit 1; }
+	@for run in workload:full fullload:full idle:idle; do \
+	  $(CHECKS_PYTHON) $(ECO_CASES)/power/router_saif.py $(CHECKS_CASES)/rtl_$${run#*:}.saif \
+	    $(eco_power_activity)/$${run%:*}.saif || exit 1; \
+	done
+	@mkdir -p $(ECO_SELFTEST)/slow_clock
+	@$(CHECKS_PYTHON) $(ECO_CASES)/flat_skew/slow_clock.py $(FLAT_SOURCE)/noc_router$(eco_suffix_eco)/parasitics/SS.spef \
+	  $(ECO_SELFTEST)/slow_clock/SS.spef $(ECO_SLOW_CLOCK_FACTOR) > $(ECO_SELFTEST)/slow_clock.log 2>&1 \
+	  || { cat $(ECO_SELFTEST)/slow_clock.log; exit 1; }
 	@status=0; \
 	$(call eco_expect_failure,moved_cells,ECO moved cells +9.09 % .* FAIL,\
 	  $(CHECKS_PYTHON) checks/eco_moves.py --level noc_router --start $(ECO_CASES)/start.def \
@@ -136,4 +164,11 @@ checks-eco-selftest:
 	$(call eco_expect_failure,flat_eco_crossings,$(ECO_CASES)/flat_sdc/noc_router.func.sdc has no clock groups or crossings,\
 	  $(MAKE) --no-print-directory check-flat-timing $(eco_flat_variables) $(flat_one_session) \
 	  FLAT_PARTITION_SDC_DIR=$(ECO_CASES)/flat_sdc FLAT_REPORTS=$(ECO_SELFTEST)/flat_eco_crossings) \
+	$(call eco_expect_failure,idle_power_eco,noc_router +idle power +100.00 % +limit <= 15 % +FAIL \(u_router1\),\
+	  $(MAKE) --no-print-directory check-eco-idle-power-noc_router $(call eco_power_case,idle_power_eco)) \
+	$(call eco_expect_failure,ir_drop_eco,noc_router +IR drop +54.00 % +limit <= 1.5 % +FAIL,\
+	  $(MAKE) --no-print-directory check-eco-ir-drop-noc_router $(call eco_power_case,ir_drop_eco)) \
+	$(call eco_expect_failure,flat_eco_skew,flat skew noc_clk SS: spread [0-9.]+ ps over [0-9]+ registers.*: FAIL,\
+	  $(MAKE) --no-print-directory check-flat-skew $(eco_flat_variables) $(flat_one_session) \
+	  FLAT_PARASITICS_noc_router=$(ECO_SELFTEST)/slow_clock FLAT_REPORTS=$(ECO_SELFTEST)/flat_eco_skew) \
 	exit $$status
