@@ -333,8 +333,9 @@ The ECO's files are found by variables, whose defaults give the base's:
      - flat check: reports
 
 ``make checks-eco-selftest`` runs each new check on its bad input in
-``tests/cases/eco/``. It also runs the base's SLVT and hold cell checks and one
-flat case through the ECO's targets, to show that the variables reach them.
+``tests/cases/eco/``. It also runs the base's SLVT, hold cell, idle power and IR
+drop checks and two flat cases through the ECO's targets and variables, to show
+that the variables reach them.
 
 .. list-table::
    :header-rows: 1
@@ -363,10 +364,43 @@ flat case through the ECO's targets, to show that the variables reach them.
    * - Flat timing
      - ``flat_sdc/``, ECO constraints of the router that do not source the base's
      - fails: no crossings
+   * - Idle power
+     - the base's small block as the router's ECO layout
+     - 100% (router 1)
+   * - IR drop
+     - the same block and its thin power grid
+     - 54%
+   * - Flat ``noc_clk`` skew
+     - the router's ``SS.spef`` of its ``-eco`` run, clock tree wires at 20 times
+       their resistance
+     - 557.3 ps spread
 
-The idle power and IR drop checks have no bad input of their own with the ECO's
-variables. Their reports and logs in ``build/checks/eco/`` name the DEF,
-parasitics and activity that they read.
+The idle power and IR drop cases run ``check-eco-idle-power-noc_router`` and
+``check-eco-ir-drop-noc_router`` on the small block of the base's own test
+(``tiny.def``). ``ECO_BUILD``, ``ECO_SDC_DIR`` and ``ECO_REPORTS`` point at
+folders in ``build/checks/eco/selftest/`` that link the block's DEF and
+constraints in the router's places. ``CHECKS_BUILD`` points at one that holds its
+parasitics, estimated from placement by ``tests/cases/eco/power/tiny_spef.tcl``,
+as ``signoff/noc_router-eco/parasitics/TT.spef``, and its RTL activity, copied
+under each of ``u_router0`` to ``u_router3`` by ``router_saif.py``. The block's
+counter runs on a free-running clock with no gate, so its idle power equals its
+full-load power, and its register file reaches the supply through a thin grid,
+which gives the 54% drop. The reports name the block's DEF, parasitics and
+activity and the missing sign-off report of ``noc_router-eco``, which shows that
+every one of these variables reached the scripts. The real checks' reports and
+logs in ``build/checks/eco/`` name their inputs in the same way.
+
+The flat skew case runs ``check-flat-skew`` with the ECO's variables at SS only.
+The top and the memory partition are the ``-eco`` runs' as they are, and
+``tests/cases/eco/flat_skew/slow_clock.py`` copies the router's parasitics with
+the resistance of every ``clknet_`` net scaled by ``ECO_SLOW_CLOCK_FACTOR``. With
+the ``-eco`` sign-off outputs of run 010, the routers' registers then see the
+clock between 694 and 988 ps, against 431 to 505 ps at the top. The case reads
+the real ``-eco`` runs, so it would also fail if the ECO's own skew were over the
+limit, and only the judge's table of registers by block tells the two apart. On
+those files ``make checks-eco-selftest`` took 2 minutes 34 seconds on up to three
+threads, of which the flat skew case took 46 seconds and the idle power and IR
+drop cases about 20 seconds each.
 
 No ECO layout exists yet, so ``make checks-eco`` has only run with run 010's base
 layouts standing in for the ECO's. The base's DEFs, views and sign-off outputs
