@@ -402,17 +402,12 @@ those files ``make checks-eco-selftest`` took 2 minutes 34 seconds on up to thre
 threads, of which the flat skew case took 46 seconds and the idle power and IR
 drop cases about 20 seconds each.
 
-No ECO layout exists yet, so ``make checks-eco`` has only run with run 010's base
-layouts standing in for the ECO's. The base's DEFs, views and sign-off outputs
-were linked in the ECO's places, ``eco.hold_cells.txt`` was empty, and the ECO's
-constraints were stand-ins that source the base's and add the 10 ps hold
-uncertainty and the 90 ps transition. Every check passed, with no cell moved, the
-17, 8 and 5 macro and block instances in place and every setup figure equal to
-itself. The other figures were the base's, apart from the flat hold slack, which
-fell from 9.16 to 4.16 ps with the larger hold uncertainty. That shows that the
-ECO's constraints were read. The run took 52 minutes on four threads: 22 in the
-twelve setup sessions, 17 in idle power, 8 in IR drop, 4 in the flat check and
-about 2 in the rest. ``make checks-eco-selftest`` took under a minute.
+``make checks-eco`` ran on the ECO's layouts in run 011, after the whole
+sign-off runs of both revisions (runs/011-eco.rst). Moved cells, macros, SLVT
+share, hold cell area, idle power, IR drop and the flat checks passed at every
+level. The setup check failed at all three: in the shift mode at the router
+(``noc_clk``, 0.26 ps) and the memory partition (``mc_clk``, 0.01 ps), and at the
+top in both modes (``noc_clk`` 1.24 and 1.15 ps, ``fab_clk`` 10.24 and 10.38 ps).
 
 In the functional mode the setup sessions give the sign-off's SS setup slack of
 run 010 to 0.01 ps at all three levels. In the shift mode they give more, by

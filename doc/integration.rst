@@ -261,13 +261,39 @@ group, in the ``func`` mode:
      - 269.3
      - 38.2
      - 94.6
-   * - automotive revision
-     - (automotive figures follow its sign-off run)
-     - (automotive figures follow its sign-off run)
-     - (automotive figures follow its sign-off run)
-     - (automotive figures follow its sign-off run)
+   * - automotive, ``west_``
+     - 84.6
+     - 263.7
+     - 37.3
+     - 56.6
+   * - automotive, ``east_``
+     - 88.8
+     - 257.6
+     - 22.2
+     - 53.1
+   * - automotive, ``fab0_`` to ``fab3_``
+     - 656.1
+     - 612.4
+     - 7.2
+     - 51.3
+   * - automotive, ``mc_cmd_``
+     - 431.9
+     - 527.2
+     - 12.2
+     - 48.3
+   * - automotive, ``mc_rdata``
+     - 502.3
+     -
+     - 11.2
+     -
+   * - automotive, ``mc_wdata``
+     - 154.2
+     - 269.2
+     - 33.2
+     - 89.6
 
-Figures are in ps. The input setup of ``mc_wdata`` is that of ``mc_wdata_ready``,
+Figures are in ps, the automotive ones from run 011 at 10 ps of hold uncertainty,
+which takes 5 ps off every hold figure. The input setup of ``mc_wdata`` is that of ``mc_wdata_ready``,
 which runs straight into the memory partition.
 
 Between two abutting segments, the link from one segment's east edge to the
@@ -340,14 +366,25 @@ mean at most.
      - 223.5 ps
      - 177.7 ps
      - 2.9 ps (311 registers)
-   * - automotive revision
-     - (automotive figures follow its sign-off run)
-     - (automotive figures follow its sign-off run)
-     - (automotive figures follow its sign-off run)
-     - (automotive figures follow its sign-off run)
+   * - automotive, ``noc_clk``
+     - 467.1 ps
+     - 344.7 ps
+     - 275.2 ps
+     -
+   * - automotive, ``fab_clk``
+     - 368.5 ps
+     - 275.6 ps
+     - 222.9 ps
+     -
+   * - automotive, ``mc_clk``
+     - 303.1 ps
+     - 223.5 ps
+     - 177.7 ps
+     -
 
-The ECO leaves the clock tree as it is, so these figures should carry over, but
-only the automotive sign-off run can confirm it.
+The ECO leaves the clock tree as it is. Its sign-off run (run 011) read the same
+mean arrivals to within 0.1 ps; the spread of the port registers was not
+measured again.
 
 Across the whole segment, ``noc_clk`` reaches all 44,081 registers within
 74.1 ps at SS and 36.4 ps at FF (flat skew check, run 010, each arrival taken
@@ -565,12 +602,22 @@ lies outside the 3%.
      - 1.5%
      - 0.50% / 0.40%
      - 0.89% / 0.73%
-   * - automotive revision
+   * - automotive ``noc_segment`` top
      - 1.5%
-     - (automotive figures follow its sign-off run)
-     - (automotive figures follow its sign-off run)
+     - 1.07% / 1.17%
+     - 1.30%
+   * - automotive ``noc_router``
+     - 1.5%
+     - 0.52% / 0.57%
+     - 1.12%
+   * - automotive ``noc_mem``
+     - 1.5%
+     - 0.50% / 0.40%
+     - 0.89%
 
-Figures are static drop in percent of 0.7 V at TT, from run 010. The sign-off
+Figures are static drop in percent of 0.7 V at TT, from run 010 for the base
+and run 011 for the automotive revision, whose own check gives the worse rail
+only. The sign-off
 figures rest on the sign-off command's own power, which takes the register
 file's from the kit's Liberty view (about 2.7 mW each at 1 GHz). The last column
 is our own IR check on the full-load activity, which gives each register file the
@@ -599,15 +646,17 @@ again at every level.
    * - Signal transition limit
      - 120 ps
      - 90 ps
-   * - Nets over 90 ps of transition at SS
-     - router 13, memory partition 2, top 8
-     - (automotive figures follow its sign-off run)
+   * - Pins over 90 ps of transition at SS
+     - router 13, memory partition 2, top 8 nets
+     - none in the partitions, 1 pin at the top (90.66 ps)
    * - Worst setup slack at SS
      - router +17.9 ps, memory partition +23.8 ps, top +11.3 ps
-     - (automotive figures follow its sign-off run)
+     - router +18.4 ps, memory partition +24.4 ps, top +10.1 ps
    * - Worst hold slack at FF
      - router +5.0 ps, memory partition +8.4 ps, top +12.3 ps
-     - (automotive figures follow its sign-off run)
+     - router +3.6 ps, memory partition +3.6 ps, top +7.2 ps
 
-Until its own sign-off run has passed at every level, the automotive views must
-not be taken in place of the base's.
+The automotive figures are run 011's. Its router and memory partition are signed
+off; its top is not, since it misses its setup goal and the transition limit at
+one pin (the closure note). Until the top's own run passes, the automotive
+top's views must not be taken in place of the base's.

@@ -167,3 +167,125 @@ partitions' ``--only`` reports in place of whole ones, since a whole run of the
 partitions had not been made yet.
 
 .. include:: excerpts/011-eco-partial.txt
+
+The top's setup against the base
+--------------------------------
+
+In the release run the automotive top failed two items, and it is not signed
+off. Its worst setup at SS in the functional mode is +10.09 ps against the
+base's +11.33 ps, below the goal by 1.24 ps, and one pin is over the 90 ps
+transition limit::
+
+  fail slew/func/SS: 1 pins over; worst load_slew23813/A 0.09066 ns (at most 0.09)
+
+The slew miss is the last of the eight pins of the partial run above. The
+stage's own timing reads it under the 85.5 ps that its 5% margin aims at, and
+sign-off's extraction puts it 0.66 ps over the limit. A wider margin at the top
+would take it.
+
+Its worst path runs from the top's ``scan_in[27]`` pin into router 2's
+``scan_in[1]``, three buffers at the top that are already of the low threshold
+voltage. The top's part of the path is the base's to the picosecond. What
+changed is the router's timing view, whose setup time at ``scan_in[1]`` rose by
+1.2 ps: the router's ECO rerouted the clock leaf of the register behind that pin,
+because the hold repair had nudged a register on the same leaf by one site
+(``u_output_outer.tx_data_q[0]``, 54 nm), and the leaf now reaches
+``tx_data_q[10]`` 1.16 ps earlier (223.88 against 222.72 ps at SS, sign-off's
+parasitics). The ECO stage's own timing of the top starts from the partitions'
+ECO views, so it counts that change into its base and does not see it as a
+loss.
+
+Two more repairs were tried on run 010's layouts before the release run had
+ended, and both were taken out again:
+
+- Every port path of a level kept to its base slack by low-threshold swaps.
+  That swapped 2,072 cells in the router and 5,698 at the top, halved the
+  router view's setup time at ``scan_in[1]`` (about 120 to 60 ps), and left
+  the top's worst ``mc_clk`` setup at +116.2 ps in the stage's own timing,
+  against +151.8 ps in the released ECO. It moved the problem and cost leakage.
+- Every register that the repairs nudged put back on its base site, with only
+  new and resized cells legalized around it. The router's finish step then
+  failed its placement check on an overlap (DPL-0033).
+
+A next attempt would keep clock sinks where they are during the repairs
+themselves, and time the top's ECO against the base with the base's partition
+views, so that a change in a partition's view shows as a loss at the top.
+
+Release run
+-----------
+
+One ``make -j3 signoff SIGNOFF_JOBS=14 FLOW_THREADS=5 ECO_THREADS=5`` from a
+clean clone of 6f70e02 rebuilt both revisions of every level in about eight
+minutes, the base's layouts byte for byte equal to run 010's and the ECO's equal
+to the ones above, and then signed off the six configurations one at a time.
+The base levels, whose pending rows are none, ran with ``--release``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+     - Minutes
+   * - ``noc_router``
+     - SIGNOFF PASS (release), 29 checks
+     - 29
+   * - ``noc_mem``
+     - SIGNOFF PASS (release), 29 checks
+     - 25
+   * - ``noc_router-eco``
+     - SIGNOFF PASS, 30 checks
+     - 23
+   * - ``noc_mem-eco``
+     - SIGNOFF PASS, 30 checks
+     - 18
+   * - ``noc_segment``
+     - SIGNOFF PASS (release), 30 checks
+     - 47
+   * - ``noc_segment-eco``
+     - SIGNOFF FAIL, 28 of 31 passed (electrical, goals, record)
+     - 56
+
+.. include:: excerpts/011-release-signoff.txt
+
+The equivalence checker proved the three ECO netlists equal to the RTL beside
+the runs. The own checks of both revisions followed (``make checks``,
+``make checks-eco``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Base (router, memory partition, top)
+     - Automotive (router, memory partition, top)
+   * - SLVT share
+     - 0.01%, 0.02%, 0.00%
+     - 0.01%, 0.02%, 0.00%
+   * - Hold-cell area
+     - 3.92%, 3.49%, 8.16%
+     - 4.41%, 4.22%, 9.31%
+   * - Idle power
+     - 7.21%, 12.22%, 13.26%
+     - 7.20%, 12.20%, 13.25%
+   * - IR drop at 1.2 mW per macro
+     - 1.12%, 0.89%, 1.30%
+     - 1.12%, 0.89%, 1.30%
+   * - Cells moved, macros moved
+     -
+     - 7, 1, 0 cells; no macro
+   * - Flat setup, hold (ps)
+     - +28.71, +9.16
+     - +28.18, +5.07
+   * - Flat ``noc_clk`` skew, SS and FF (ps)
+     - 74.1, 36.4
+     - 74.1, 36.3
+
+The base's figures, utilization, channels, scan shift and reset included, are
+run 010's. The ECO's own setup check fails where the sign-off goal does, and
+more finely: the functional mode passes for every clock of both partitions,
+while the shift mode's ``noc_clk`` at the router (-0.26 ps) and ``mc_clk`` at the
+memory partition (-0.01 ps) fall short, as do the top's ``noc_clk`` (-1.24 ps
+functional, -1.15 ps shift) and ``fab_clk`` (-10.24 and -10.38 ps, with over
+570 ps of slack left). In the partitions the port budgets count from the
+register nearest the mean clock arrival, and that register moved. At the top the
+cause is the partitions' views, as above. ``make -j4 handoff`` then wrote the
+views of both revisions (66 files) with their manifest.

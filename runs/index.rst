@@ -262,6 +262,33 @@ DRC the markers left after detailed routing, for the runs that reached them.
      -
      -
      - root clock gates at the clock pins; enables late by one insertion delay, taken out (runs/010-top-rtl)
+   * - 011
+     - ``noc_router`` automotive
+     - ECO, sign-off
+     - +12.7
+     - 0
+     - +8.4
+     -
+     - 0
+     - 642 cells added (639 hold), 7 moved, 13 swapped to LVT; hold cells 4.41% (runs/011-eco)
+   * - 011
+     - ``noc_mem`` automotive
+     - ECO, sign-off
+     - +22.4
+     - 0
+     - +3.5
+     -
+     - 0
+     - 958 cells added (953 hold), 1 moved, 14 swapped to LVT; hold cells 4.22% (runs/011-eco)
+   * - 011
+     - ``noc_segment`` automotive
+     - ECO, sign-off
+     - +13.4
+     - 0
+     - +9.0
+     -
+     - 0
+     - 1,405 cells added (1,375 hold), none moved, 2 swapped to LVT; hold cells 9.31%; sign-off FAIL, setup +10.1 ps against +11.3 ps and one pin at 90.66 ps (runs/011-eco)
 
 From run 006 on, slack and hold are the flow's own figures after the stage
 reached, with propagated clocks on its extraction. Run 007 is the first full pass;

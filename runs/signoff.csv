@@ -96,7 +96,7 @@ noc_segment-eco,exceptions,18
 noc_segment-eco,hold_slack_ns,0.007471
 noc_segment-eco,max_delays_ns,14.25
 noc_segment-eco,period_ns,1
-noc_segment-eco,power_mw,9.01331
+noc_segment-eco,power_mw,277.848
 noc_segment-eco,setup_slack_ns,0.010916
 noc_segment-eco,synth_cells,23515
 noc_segment-eco,timed_endpoints,48112
