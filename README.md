@@ -16,7 +16,7 @@ doc/images/noc_router_routed.png and doc/images/noc_mem_routed.png show the
 partitions, and doc/images/noc_segment_eco_routed.png the automotive top (run 011,
 `make pictures-eco`).*
 
-**Release 1.0 (6f70e02).** **The automotive revision's top is not signed off:** its run gave SIGNOFF FAIL, with its SS setup 1.24 ps under the base's (+10.09 against +11.33 ps), one pin 0.66 ps over the 90 ps transition limit, and a recorded power figure that was wrong (recorded again since). Every other run passes: the base revision's router, memory partition and top with the release bars (`--release`), and the automotive router and memory partition.
+**Release 1.0 (6f70e02, tagged `v1.0`).** **The automotive revision's top is not signed off:** its run gave SIGNOFF FAIL, with its SS setup 1.24 ps under the base's (+10.09 against +11.33 ps), one pin 0.66 ps over the 90 ps transition limit, and a recorded power figure that was wrong (recorded again since). Every other run passes: the base revision's router, memory partition and top with the release bars (`--release`), and the automotive router and memory partition.
 
 Both revisions of every level were built from synthesis and signed off whole by
 one `make signoff` from a clean clone of 6f70e02 (run 011,
@@ -27,7 +27,7 @@ stand in `tool:` rows of signoff/pending, each with the own check that holds it.
 The figures below come from that run, and doc/closure.rst is the closure note. RTL
 changes since the freeze at af29e28 each name their report: the router's gated
 configuration and input registers (the idle-power check) and the top's controller
-port slice (the flat timing check). CI: `make test`, 12 of 12 steps in 10.5 minutes on a clean clone of 3ab53bd, beside the release run; later commits change only documents, records and the pending list.
+port slice (the flat timing check). CI: `make test`, 12 of 12 steps in 10.5 minutes on a clean clone of 3ab53bd, beside the release run. Later commits add the self-test cases of three ECO checks and the picture target, and change documents, records and the pending list.
 
 ## Targets
 
