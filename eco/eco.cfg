@@ -6,6 +6,9 @@
 # hand against the 90 ps limit, since sign-off extracts the wires afresh.
 eco_hold_margin = 5
 eco_slew_margin = 5
+# The top's long channel nets read further from sign-off's extraction: in run 011
+# one pin that the ECO's own extraction put inside the 5% margin was at 90.66 ps
+eco_top_slew_margin = 10
 # The two smaller delay cells only: HB3 and HB4 add over 100 ps at the slow
 # corner, which the ports' hold paths with a 600 ps budget can't spare
 hold_cells = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R
@@ -13,3 +16,6 @@ hold_cells = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R
 # swapped on its late paths, since sign-off's own extraction can read a few
 # tenths of a picosecond apart
 eco_setup_margin = 0.5
+# Endpoints within this of their clock's worst setup slack in the base are each
+# held to their base slack, since sign-off's worst path may be any of them
+eco_setup_window = 3

@@ -26,7 +26,7 @@ eco_run = LEVEL=$(1) STAGE=$(2) OUT=$(ECO_BUILD)/$(1) BUILD=$(ECO_BUILD) SETTING
 define eco_rules
 # ECO on a copy of the routed base
 $(ECO_BUILD)/$(1)/eco.sum: $(FLOW_BUILD)/$(1)/finish.sum $(call eco_partition_views,$(1)) FORCE
-	$$(call flow_stamp,$(FLOW_BUILD)/$(1)/finish.sum $(call eco_partition_views,$(1)) eco/eco.tcl flow/fences.tcl $(eco_inputs) $(PNR_HOOKS))
+	$$(call flow_stamp,$(FLOW_BUILD)/$(1)/finish.sum $(call eco_partition_views,$(1)) eco/eco.tcl eco/targets.tcl flow/fences.tcl $(eco_inputs) $(PNR_HOOKS))
 
 $(ECO_BUILD)/$(1)/eco.odb: $(ECO_BUILD)/$(1)/eco.sum | $(FLOW_BUILD)/$(1)/finish.odb \
   $(foreach p,$(eco_partitions_$(1)),$(ECO_BUILD)/$(p)/$(p).lef)
@@ -35,7 +35,10 @@ $(ECO_BUILD)/$(1)/eco.odb: $(ECO_BUILD)/$(1)/eco.sum | $(FLOW_BUILD)/$(1)/finish
 	cp $(FLOW_BUILD)/$(1)/finish.def $(ECO_BUILD)/$(1)/start.def
 	cat flow/$(1).cfg eco/eco.cfg > $(call eco_settings,$(1))
 	printf 'set ::env(SCAN_EN_FREE) 1\nsource eco/constraints/$(1).func.sdc\n' > $(call eco_sdc,$(1))
-	$(call eco_run,$(1),eco,eco/eco.tcl,$(ECO_BUILD)/$(1)/start.odb,$(ECO_BUILD)/$(1)/eco.log,CORNERS="SS FF") \
+	$(call eco_run,$(1),eco,eco/targets.tcl,$(ECO_BUILD)/$(1)/start.odb,$(ECO_BUILD)/$(1)/targets.log,CORNERS="SS FF" BUILD=$(FLOW_BUILD)) \
+	  || { tail -30 $(ECO_BUILD)/$(1)/targets.log; rm -f $$@; exit 1; }
+	@grep -h -E '^targets' $(ECO_BUILD)/$(1)/targets.log || true
+	$(call eco_run,$(1),eco,eco/eco.tcl,$(ECO_BUILD)/$(1)/start.odb,$(ECO_BUILD)/$(1)/eco.log,CORNERS="SS FF" ECO_TARGETS=$(ECO_BUILD)/$(1)/eco.targets.tsv) \
 	  || { tail -30 $(ECO_BUILD)/$(1)/eco.log; rm -f $$@; exit 1; }
 	@grep -h -E '^(eco|hold|FLOW)' $(ECO_BUILD)/$(1)/eco.log || true
 
@@ -88,3 +91,13 @@ pictures-eco: $(ECO_BUILD)/noc_segment/finish.odb
 	WIDTH=1200 DEF=$(ECO_BUILD)/noc_segment/finish.def PNG=doc/images/noc_segment_eco_routed.png \
 	  PARTITION_LEFS="$(ECO_BUILD)/noc_router/noc_router.lef $(ECO_BUILD)/noc_mem/noc_mem.lef" \
 	  $(PICTURE_RUN) > $(ECO_BUILD)/noc_segment/picture.log 2>&1
+
+# The automotive sign-off configurations, generated from the base's whole runs and
+# the ECO's changes, and committed
+ECO_BASE_RUN ?= run 011
+.PHONY: eco-configs
+eco-configs: $(foreach level,$(ECO_LEVELS),$(ECO_BUILD)/$(level)/eco.odb)
+	for level in $(ECO_LEVELS); do \
+	  $(PYTHON) eco/signoff_configs.py --level $$level --base-report $(BUILD)/signoff/$$level/report.json \
+	    --run "$(ECO_BASE_RUN)" --changes $(ECO_BUILD)/$$level/eco.changes.tsv --out signoff/$$level-eco.toml || exit 1; \
+	done

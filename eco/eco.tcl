@@ -69,14 +69,44 @@ report_summary before $start_summary
 # Cells and places of the base
 set start [dict create]
 foreach inst [$block getInsts] {
-  dict set start [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName] [$inst getPlacementStatus]]
+  dict set start [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName] [$inst getPlacementStatus] [$inst isDoNotTouch]]
 }
 
 # Repairs
-# The tree's nets are left alone by the repairs, which skip clock nets. Slew is
-# repaired with a 5% margin to the 90 ps limit, since sign-off extracts afresh.
 global_route -start_incremental
-repair_design -slew_margin [dict get $settings eco_slew_margin] -cap_margin [dict get $settings eco_slew_margin]
+# The clock tree stays as built: its buffers and gates, the registers and the
+# macros on its nets are held in place through the repairs and keep their sizes,
+# so that no clock wire is routed again. The repairs' own legalization may still
+# shove other cells aside.
+proc on_clock_net {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+set clock_cells 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isSequential] || [on_clock_net $inst]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+    $inst setDoNotTouch 1
+    incr clock_cells
+  }
+}
+puts "eco: $clock_cells registers, macros and clock tree cells held"
+
+# Slew is repaired with a margin to the 90 ps limit, since sign-off extracts
+# afresh; the top's long channel nets take a wider one.
+set slew_margin [dict get $settings eco_slew_margin]
+if {[llength $partitions] > 0} {
+  set slew_margin [dict get $settings eco_top_slew_margin]
+}
+puts "eco: slew and load repaired with $slew_margin% in hand"
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 # Hold repair may spend setup slack only down to the best of the clocks' base
 # worst slacks, so that no clock's worst slack falls below its base figure
 set setup_guard 0.0
@@ -86,8 +116,21 @@ dict for {name figures} $start_summary {
   }
 }
 puts "eco: hold repair keeps setup slack above $setup_guard ps"
+# Hold repair runs only where some endpoint lies within the margin: the repair
+# also pads every narrowly met endpoint, which a level that already meets the
+# margin doesn't need.
 set before_hold [cell_names]
-repair_hold -hold_margin [dict get $settings eco_hold_margin] -setup_margin $setup_guard -max_buffer_percent 5
+tee -variable hold_log -quiet {report_worst_slack -min}
+set hold_worst [lindex $hold_log end]
+if {![string is double -strict $hold_worst]} {
+  puts "FLOW-ERROR: no worst hold slack in '$hold_log'"
+  exit 1
+}
+if {$hold_worst < [dict get $settings eco_hold_margin]} {
+  repair_hold -hold_margin [dict get $settings eco_hold_margin] -setup_margin $setup_guard -max_buffer_percent 5
+} else {
+  puts "eco: hold worst $hold_worst ps meets the [dict get $settings eco_hold_margin] ps margin, no hold repair"
+}
 puts "hold: [write_new_cells $before_hold $out/eco.hold_cells.txt] cells added"
 repair_timing -setup -setup_margin 0
 join_fences
@@ -107,8 +150,10 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $start $name]} {
     $inst setPlacementStatus [lindex [dict get $start $name] 3]
+    $inst setDoNotTouch [lindex [dict get $start $name] 4]
   }
 }
+
 
 # Changes against the base, and the nets that they touch
 set touched [dict create]
@@ -153,7 +198,13 @@ foreach name [dict keys $start] {
 close $changes
 puts "eco: [dict get $counts added] cells added, [dict get $counts resized] resized, [dict get $counts moved] moved, [dict get $counts removed] removed"
 
-# Wires of every touched net are taken up and routed again
+# Wires of every touched net are taken up and routed again; none is a clock net
+foreach net [dict values $touched] {
+  if {[$net getSigType] eq "CLOCK"} {
+    puts "FLOW-ERROR: the ECO touched clock net [$net getName]"
+    exit 1
+  }
+}
 foreach net [dict values $touched] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -175,9 +226,10 @@ report_summary after $end_summary
 # Setup lost to the new wires' load is won back by swapping cells on the late
 # paths from the regular to the low threshold voltage. The twins share their
 # footprint and pins, so nothing moves or is routed again. A swap that leaves a
-# hold path through the cell with little slack is taken back.
+# hold path through the cell with little slack is taken back. Clock tree cells
+# are never swapped.
 proc faster_twin {inst} {
-  if {[$inst isDoNotTouch]} {
+  if {[$inst isDoNotTouch] || [on_clock_net $inst]} {
     return ""
   }
   set master [[$inst getMaster] getName]
@@ -186,6 +238,16 @@ proc faster_twin {inst} {
   }
   set cells [get_lib_cells -quiet */$twin]
   return [expr {[llength $cells] ? [get_name [lindex $cells 0]] : ""}]
+}
+proc swap_faster {inst twin pin hold_floor} {
+  set master [[$inst getMaster] getName]
+  replace_cell [get_cells [$inst getName]] $twin
+  set hold_slack [get_property $pin slack_min]
+  if {$hold_slack ne "" && $hold_slack < $hold_floor} {
+    replace_cell [get_cells [$inst getName]] $master
+    return 0
+  }
+  return 1
 }
 proc recover_setup {clock target hold_floor} {
   set block [ord::get_db_block]
@@ -206,15 +268,10 @@ proc recover_setup {clock target hold_floor} {
         if {$inst eq "NULL" || [set twin [faster_twin $inst]] eq ""} {
           continue
         }
-        set master [[$inst getMaster] getName]
-        replace_cell [get_cells [$inst getName]] $twin
-        set hold_slack [get_property $pin slack_min]
-        if {$hold_slack ne "" && $hold_slack < $hold_floor} {
-          replace_cell [get_cells [$inst getName]] $master
-          continue
+        if {[swap_faster $inst $twin $pin $hold_floor]} {
+          lappend swapped [$inst getName]
+          incr changed
         }
-        lappend swapped [$inst getName]
-        incr changed
       }
     }
     if {$changed == 0} {
@@ -224,32 +281,149 @@ proc recover_setup {clock target hold_floor} {
   return $swapped
 }
 
-set lost 0
+# The latest path into one endpoint, by its full name
+proc endpoint_path {name} {
+  set target [get_pins -quiet $name]
+  if {[llength $target] == 0} {
+    set target [get_ports -quiet $name]
+  }
+  if {[llength $target] == 0} {
+    return ""
+  }
+  return [lindex [find_timing_paths -path_delay max -to $target] 0]
+}
+
+# One endpoint's slack is won back a cell at a time, the slowest stage first
+proc recover_endpoint {name target hold_floor} {
+  set block [ord::get_db_block]
+  set swapped {}
+  set tried [dict create]
+  for {set pass 0} {$pass < 12} {incr pass} {
+    set path [endpoint_path $name]
+    if {$path eq "" || [get_property $path slack] >= $target} {
+      break
+    }
+    set best ""
+    set best_delay -1.0
+    set previous ""
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      if {$previous ne "" && [get_property $pin direction] eq "output"} {
+        set inst [$block findInst [get_full_name [get_property $pin instance]]]
+        if {$inst ne "NULL" && ![dict exists $tried [$inst getName]] && [faster_twin $inst] ne ""
+            && $arrival - $previous > $best_delay} {
+          set best_delay [expr {$arrival - $previous}]
+          set best $inst
+          set best_pin $pin
+        }
+      }
+      set previous $arrival
+    }
+    if {$best eq ""} {
+      break
+    }
+    dict set tried [$best getName] 1
+    if {[swap_faster $best [faster_twin $best] $best_pin $hold_floor]} {
+      lappend swapped [$best getName]
+    }
+  }
+  return $swapped
+}
+
+# The base's figures: each clock's worst and total slack, and the endpoints near
+# the worst, as the targets session timed the base. Where a clock is missing
+# there, this session's start figures stand.
+set targets $start_summary
+set endpoint_targets {}
+if {[info exists ::env(ECO_TARGETS)]} {
+  set handle [open $::env(ECO_TARGETS)]
+  foreach line [lrange [split [string trim [read $handle]] \n] 1 end] {
+    lassign [split $line \t] kind clock name slack total
+    if {$kind eq "clock"} {
+      dict set targets $clock [list $slack $total]
+    } elseif {$kind eq "endpoint"} {
+      lappend endpoint_targets [list $clock $name $slack]
+    } else {
+      puts "FLOW-ERROR: unreadable line in $::env(ECO_TARGETS): $line"
+      exit 1
+    }
+  }
+  close $handle
+}
+dict for {name figures} $targets {
+  puts [format "eco: target %-8s setup worst %s ps, total %s ps" $name {*}$figures]
+}
+
+set hold_floor [expr {[dict get $settings eco_hold_margin] + 5.0}]
+set margin [dict get $settings eco_setup_margin]
 set swaps [open $out/eco.swapped.txt w]
-dict for {name figures} $start_summary {
+dict for {name figures} $targets {
   lassign $figures worst total
-  if {$worst eq "none"} {
+  if {$worst eq "none" || ![dict exists $end_summary $name]} {
     continue
   }
-  lassign [dict get $end_summary $name] new_worst new_total
-  if {$new_worst < $worst + [dict get $settings eco_setup_margin]} {
-    set swapped [recover_setup $name [expr {$worst + [dict get $settings eco_setup_margin]}] \
-      [expr {[dict get $settings eco_hold_margin] + 5.0}]]
+  set new_worst [lindex [dict get $end_summary $name] 0]
+  if {$new_worst < $worst + $margin} {
+    set swapped [recover_setup $name [expr {$worst + $margin}] $hold_floor]
     puts "eco: $name setup worst $new_worst ps against $worst ps, [llength $swapped] cells swapped to the low threshold"
     foreach cell $swapped {
       puts $swaps $cell
     }
   }
 }
+
+# No endpoint near a clock's worst is left later than in the base
+set short 0
+set unknown 0
+set endpoint_swaps 0
+foreach target $endpoint_targets {
+  lassign $target clock name slack
+  set path [endpoint_path $name]
+  if {$path eq ""} {
+    incr unknown
+    continue
+  }
+  if {[get_property $path slack] < $slack} {
+    set swapped [recover_endpoint $name [expr {$slack + $margin}] $hold_floor]
+    incr endpoint_swaps [llength $swapped]
+    foreach cell $swapped {
+      puts $swaps $cell
+    }
+    set path [endpoint_path $name]
+    if {[get_property $path slack] < $slack} {
+      incr short
+      puts [format "eco: endpoint %s of %s at %.2f ps against the base's %.2f ps" $name $clock [get_property $path slack] $slack]
+    }
+  }
+}
 close $swaps
+puts "eco: [llength $endpoint_targets] endpoints near their clock's worst checked, $endpoint_swaps cells swapped for them, $short still short of the base, $unknown not found"
+if {$unknown > 0} {
+  puts "FLOW-ERROR: $unknown endpoints of the targets are not in the design"
+  exit 1
+}
+
 set end_summary [timing_summary]
 report_summary final $end_summary
+set lost 0
 dict for {name figures} $start_summary {
   lassign $figures worst total
   lassign [dict get $end_summary $name] new_worst new_total
   if {$worst ne "none" && ($new_worst < $worst || $new_total < $total)} {
-    puts "eco: setup of $name is worse than the base's"
+    puts "eco: setup of $name is worse than at the start"
     incr lost
+  }
+}
+dict for {name figures} $targets {
+  lassign $figures worst total
+  if {![dict exists $end_summary $name]} {
+    continue
+  }
+  lassign [dict get $end_summary $name] new_worst new_total
+  if {$worst ne "none" && ($new_worst < $worst || $new_total < $total)} {
+    puts [format "eco: setup of %s is short of the base: worst %.2f ps against %.2f ps, total %.2f ps against %.2f ps" \
+      $name $new_worst $worst $new_total $total]
   }
 }
 report_stage_timing eco

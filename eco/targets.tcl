@@ -1,0 +1,36 @@
+# Setup targets of the automotive revision, from the routed base as the ECO times
+# it: each clock's worst and total slack, and every endpoint within a window of
+# the worst. The top is timed against the base's partition views, so that its
+# ECO sees what the partitions' ECOs cost the paths that cross into them.
+source flow/load.tcl
+
+set window [dict get $settings eco_setup_window]
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/eco_targets.spef
+foreach corner_name $corners {
+  read_spef -corner $corner_name $out/eco_targets.spef
+}
+
+set handle [open $out/eco.targets.tsv w]
+puts $handle "#kind\tclock\tname\tslack_ps\ttotal_ps"
+set endpoints 0
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set paths [find_timing_paths -path_delay max -path_group $name -group_path_count 1]
+  if {[llength $paths] == 0} {
+    continue
+  }
+  set worst [get_property [lindex $paths 0] slack]
+  set total 0.0
+  foreach path [find_timing_paths -path_delay max -path_group $name -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
+    set total [expr {$total + [get_property $path slack]}]
+  }
+  puts $handle "clock\t$name\t$name\t$worst\t$total"
+  foreach path [find_timing_paths -path_delay max -path_group $name -slack_max [expr {$worst + $window}] \
+      -group_path_count 100000 -endpoint_path_count 1] {
+    puts $handle "endpoint\t$name\t[get_full_name [get_property $path endpoint]]\t[get_property $path slack]\t"
+    incr endpoints
+  }
+}
+close $handle
+puts "targets: [llength [all_clocks]] clocks, $endpoints endpoints within $window ps of their clock's worst"
