@@ -17,5 +17,6 @@ hold_cells = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R
 # tenths of a picosecond apart
 eco_setup_margin = 0.5
 # Endpoints within this of their clock's worst setup slack in the base are each
-# held to their base slack, since sign-off's worst path may be any of them
+# brought to the margin above their base slack, since sign-off's worst path may
+# be any of them
 eco_setup_window = 3

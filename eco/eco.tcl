@@ -373,7 +373,10 @@ dict for {name figures} $targets {
   }
 }
 
-# No endpoint near a clock's worst is left later than in the base
+# No endpoint near a clock's worst is left later than in the base. Each is
+# brought to the margin above its base slack, since sign-off's extraction of the
+# clock wires beside rerouted nets can read a few hundredths of a picosecond
+# apart from this session's.
 set short 0
 set unknown 0
 set endpoint_swaps 0
@@ -384,7 +387,7 @@ foreach target $endpoint_targets {
     incr unknown
     continue
   }
-  if {[get_property $path slack] < $slack} {
+  if {[get_property $path slack] < $slack + $margin} {
     set swapped [recover_endpoint $name [expr {$slack + $margin}] $hold_floor]
     incr endpoint_swaps [llength $swapped]
     foreach cell $swapped {

@@ -22,19 +22,19 @@ noc_mem-eco,bench_idle_hop_cycles,5
 noc_mem-eco,bench_router_flits_per_cycle,3.999
 noc_mem-eco,bench_workload_from_ns,1483.5
 noc_mem-eco,bench_workload_to_ns,3483.5
-noc_mem-eco,cell_area_um2,7342.53
+noc_mem-eco,cell_area_um2,7342.56
 noc_mem-eco,core_area_um2,14867.9
 noc_mem-eco,die_area_um2,15434.5
 noc_mem-eco,excepted_endpoints,2204
 noc_mem-eco,exceptions,20
-noc_mem-eco,hold_slack_ns,0.00358
+noc_mem-eco,hold_slack_ns,0.004045
 noc_mem-eco,max_delays_ns,12.25
 noc_mem-eco,period_ns,1
 noc_mem-eco,power_mw,28.8997
-noc_mem-eco,setup_slack_ns,0.024445
+noc_mem-eco,setup_slack_ns,0.026875
 noc_mem-eco,synth_cells,24908
 noc_mem-eco,timed_endpoints,58120
-noc_mem-eco,wire_length_um,326420
+noc_mem-eco,wire_length_um,326552
 noc_router,bench_cycles,2313
 noc_router,bench_router_link_flits_per_cycle,3
 noc_router,cell_area_um2,7224.35
@@ -57,14 +57,14 @@ noc_router-eco,core_area_um2,19498.4
 noc_router-eco,die_area_um2,20155.4
 noc_router-eco,excepted_endpoints,10612
 noc_router-eco,exceptions,20
-noc_router-eco,hold_slack_ns,0.003554
+noc_router-eco,hold_slack_ns,0.003546
 noc_router-eco,max_delays_ns,13
 noc_router-eco,period_ns,1
-noc_router-eco,power_mw,59.9835
-noc_router-eco,setup_slack_ns,0.018362
+noc_router-eco,power_mw,59.9841
+noc_router-eco,setup_slack_ns,0.021056
 noc_router-eco,synth_cells,36968
 noc_router-eco,timed_endpoints,42012
-noc_router-eco,wire_length_um,320931
+noc_router-eco,wire_length_um,320961
 noc_segment,bench_fabric_injection_cycles,15.2
 noc_segment,bench_idle_hop_cycles,5
 noc_segment,bench_router_flits_per_cycle,3.999
@@ -88,16 +88,16 @@ noc_segment-eco,bench_idle_hop_cycles,5
 noc_segment-eco,bench_router_flits_per_cycle,3.999
 noc_segment-eco,bench_workload_from_ns,1483.5
 noc_segment-eco,bench_workload_to_ns,3483.5
-noc_segment-eco,cell_area_um2,6429.07
+noc_segment-eco,cell_area_um2,6351.16
 noc_segment-eco,core_area_um2,124482
 noc_segment-eco,die_area_um2,124755
 noc_segment-eco,excepted_endpoints,72
 noc_segment-eco,exceptions,18
-noc_segment-eco,hold_slack_ns,0.007471
+noc_segment-eco,hold_slack_ns,0.007238
 noc_segment-eco,max_delays_ns,14.25
 noc_segment-eco,period_ns,1
 noc_segment-eco,power_mw,277.848
-noc_segment-eco,setup_slack_ns,0.010916
+noc_segment-eco,setup_slack_ns,0.012026
 noc_segment-eco,synth_cells,23515
 noc_segment-eco,timed_endpoints,48112
-noc_segment-eco,wire_length_um,499607
+noc_segment-eco,wire_length_um,497607
