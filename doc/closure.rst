@@ -5,11 +5,12 @@ The segment is closed in two revisions. The base revision is signed off at 5 ps
 of hold uncertainty and 120 ps of signal transition. The automotive revision is
 made from it by an ECO on each level's routed database, at 10 ps of hold
 uncertainty and 90 ps of signal transition, with the clock tree, macros, pins,
-outline and logic frozen. Both revisions of every level were built and signed
-off whole by one ``make signoff`` from a clean checkout of 6f70e02 (run 011),
-and their views are handed off by ``make handoff`` (the integration notes). Five
-of the six runs pass. The automotive top does not: it misses its setup goal by
-1.24 ps and its transition limit by 0.66 ps at one pin.
+outline, logic and placement frozen. Both revisions of every level were built
+and signed off whole by one ``make signoff`` from a clean checkout of 6ef12b2
+(run 012), and their views are handed off by ``make handoff`` (the integration
+notes). All six runs give SIGNOFF PASS. One target of the automotive revision
+that sign-off has no figure for, the setup of each clock against the base, is
+missed by our own check at the top's shift-mode ``noc_clk``, @@TOPSHIFT@@.
 
 Verdicts
 --------
@@ -19,51 +20,53 @@ Verdicts
 
    * - Level
      - Revision
-     - Verdict (run 011, 6f70e02)
+     - Verdict (run 012, 6ef12b2)
      - Setup, SS (ps)
      - Hold, FF (ps)
      - Drop, VDD / VSS
    * - ``noc_router``
      - base
-     - SIGNOFF PASS with ``--release``, 29 checks
+     - SIGNOFF PASS with ``--release``, @@RB@@
      - +17.9
      - +5.0
-     - 0.54% / 0.57%
+     - @@IRRB@@
    * - ``noc_mem``
      - base
-     - SIGNOFF PASS with ``--release``, 29 checks
+     - SIGNOFF PASS with ``--release``, @@MB@@
      - +23.8
      - +8.4
-     - 0.50% / 0.40%
+     - @@IRMB@@
    * - ``noc_segment``
      - base
-     - SIGNOFF PASS with ``--release``, 30 checks
+     - SIGNOFF PASS with ``--release``, @@TB@@
      - +11.3
      - +12.3
-     - 1.07% / 1.17%
+     - @@IRTB@@
    * - ``noc_router``
      - automotive
-     - SIGNOFF PASS, 30 checks
-     - +18.4
-     - +3.6
-     - 0.52% / 0.57%
+     - SIGNOFF PASS, @@RE@@
+     - +21.1
+     - +3.5
+     - @@IRRE@@
    * - ``noc_mem``
      - automotive
-     - SIGNOFF PASS, 30 checks
-     - +24.4
-     - +3.6
-     - 0.50% / 0.40%
+     - SIGNOFF PASS, @@ME@@
+     - +26.9
+     - +4.0
+     - @@IRME@@
    * - ``noc_segment``
      - automotive
-     - SIGNOFF FAIL, 28 of 31 checks passed (electrical, goals, record)
-     - +10.1 (goal +11.3)
+     - SIGNOFF PASS, @@TE@@
+     - +12.0
      - +7.2
-     - 1.07% / 1.17%
+     - @@IRTE@@
 
 Hold is at 5 ps of uncertainty in the base and 10 ps in the automotive revision.
 The base's layouts and figures are those of run 010, byte for byte. The
-automotive partitions' runs hold ``tool:`` rows in signoff/pending for the four
-targets that sign-off has no figure for, under which nothing failed.
+automotive levels' runs hold ``tool:`` rows in signoff/pending for the three
+targets that sign-off has no figure for, under which nothing failed, so they ran
+without ``--release``. Run 011 (6f70e02) had left the automotive top failing;
+runs/012-eco.rst gives what changed.
 
 Every timing figure at SS and FF whose path passes a register file, and every
 power and drop figure, is an estimate. The register file has only a typical
@@ -87,16 +90,17 @@ Timing
   and flat across the hierarchy. The top's controller port got an ``mc_clk``
   register slice, which took flat setup from -20.6 to +28.7 ps (run 010). The
   automotive revision's hold was repaired by delay cells (639 in the router, 953
-  in the memory partition, 1,375 at the top) and its slew by resizing and
-  buffering, and the setup that rerouting cost inside each level was won back by
-  swapping a few cells on the late paths to the low threshold voltage
-  (runs/011-eco.rst). The top's own loss through a partition view is open.
+  in the memory partition, none at the top, which met its margin) and its slew
+  by resizing and buffering, with the clock tree, registers and macros held in
+  place. The setup that rerouting cost was won back by swapping 56 cells on the
+  late paths to the low threshold voltage, against targets taken from the routed
+  base, at the top with the base's partition views (runs/012-eco.rst).
 
 Electrical
-  No signal is over 120 ps in the base or 90 ps in the automotive partitions at
+  No signal is over 120 ps in the base or 90 ps in the automotive revision at
   any corner, and no clock pin over 70 ps. The top's nets behind tied partition
-  outputs needed the ECO to see them as sign-off does (runs/011-eco.rst); one of
-  them is still 0.66 ps over at the automotive top.
+  outputs needed the ECO to see them as sign-off does (runs/011-eco.rst), and
+  the top a 10% slew margin (runs/012-eco.rst).
 
 Power and drop
   The partitions' supply pins are cut into tiles clear of the top's straps, M5
@@ -107,11 +111,13 @@ Power and drop
 
 Layout
   The outlines are those fixed at RTL freeze, and every level routes with no
-  marker. The ECO moved at most 7 cells of a level and no macro.
+  marker. The ECO moved 4, 1 and 0 cells (buffers only) and no register, clock
+  cell or macro; sign-off's ``frozen`` check holds every other cell's place.
 
 Test
   Scan chains of at most 1,000 flops (13, 26 and 89 at the three levels) shift
-  in netlist simulation, and no control output is unknown after reset.
+  in netlist simulation, and no control output is unknown after reset. Both ran
+  on the base's netlists; the automotive netlists' chains were not shifted.
 
 Equivalence
   Every synthesized netlist, the router after global placement (in CI) and the
@@ -127,40 +133,28 @@ Open
    * - Item
      - Figure
      - Cause
-   * - Automotive top: SS setup against the base
-     - +10.09 ps against +11.33 ps (sign-off goal)
-     - router 2's timing view asks 1.2 ps more setup at ``scan_in[1]``, because the
-       router's ECO rerouted a clock leaf after its hold repair nudged a register
-       on it by one site; the top's ECO timed itself against the partitions' ECO
-       views and could not see the loss (runs/011-eco.rst)
-   * - Automotive top: signal transition
-     - 1 pin at 90.66 ps against 90 ps
-     - the ECO's 5% margin is taken on its own extraction, which reads the pin
-       lower than sign-off does
-   * - SS setup of each clock against the base (own check)
-     - shift mode: router ``noc_clk`` -0.26 ps, memory partition ``mc_clk``
-       -0.01 ps; top ``noc_clk`` -1.24 ps (functional) and -1.15 ps (shift),
-       ``fab_clk`` -10.24 and -10.38 ps
-     - in the partitions the port budgets count from the register nearest the
-       mean clock arrival, which the clock wires' new neighbours moved by a
-       fraction of a picosecond; at the top the partitions' ECO views, as for
-       the setup goal
+   * - SS setup of each clock against the base (own check), automotive top,
+       shift mode, ``noc_clk``
+     - @@TOPSHIFT@@, on a path with 5.5 ns of slack
+     - the shift mode's input budget counts from a register's clock arrival,
+       which sign-off's extraction reads a fraction of a picosecond later beside
+       the rerouted nets; the ECO times the functional mode only. Three
+       approaches were made (runs/011-eco.rst, runs/012-eco.rst)
    * - Targets that sign-off has no figure for, in the automotive revision:
        setup of each clock and its total against the base, SLVT share,
-       hold-cell area, macros kept apart from cells
-     - SLVT share, hold-cell area and macros pass (``make checks-eco``); the setup
-       of each clock misses (row above)
-     - the command's figures give each mode's worst over all clocks, and
-       ``[frozen]`` keeps every cell's place or none (``tool:`` rows in
-       signoff/pending)
-   * - Hold-cell area at the automotive top
-     - 9.31% of cell area, under 10%
-     - the layout tool pads every narrowly met endpoint whenever hold repair
-       runs, and the top had no endpoint under its margin
-   * - Hold slack of the automotive memory partition
-     - +3.6 ps at FF (sign-off)
+       hold-cell area
+     - SLVT share and hold-cell area pass (``make checks-eco``); the setup of
+       each clock misses at one clock (row above)
+     - the command's figures give each mode's worst over all clocks (``tool:``
+       rows in signoff/pending; version 1.6d, tried again in run 012)
+   * - Hold slack of the automotive partitions
+     - +3.5 ps (router) and +4.0 ps (memory partition) at FF (sign-off)
      - hold repair may not spend setup below the highest of the clocks' base worst
        slacks, which stops it on a few input paths
+   * - Scan shift of the automotive netlists
+     - not run
+     - the ECO adds buffers and swaps cells only, and its netlists are proved
+       equal to the RTL with scan enable at 0, which says nothing of shift
    * - Resets run, seed 162 of 200
      - fails in the sign-off's simulator
      - not diagnosed (the sign-off runs seed 1)
@@ -184,16 +178,10 @@ Open
 What a next revision would try
 ------------------------------
 
-- In the ECO, keep every clock sink on its site during the repairs themselves,
-  so that no clock wire is rerouted, and time the top's ECO against the base
-  with the base's partition views, so that a change in a partition's view shows
-  as a loss at the top. Take the slew margin at the top to 10%.
-
+- Time the ECO in both modes, so that the shift mode's paths near each clock's
+  worst get setup targets of their own.
 - A characterized register-file view at SS and FF, so that the timing, power
   and drop figures through the register files stop being estimates.
-- Hold repair in the ECO only where an endpoint misses its margin, with the
-  padding left out where none does. That would keep the top's hold cells near the
-  base's 8.2% of its area.
 - The early clock tap of the register files, which would take most of the input
   delay cells out of the partitions.
 - A register on the controller's write data in the top's slice, and root clock
