@@ -79,6 +79,21 @@ The stage's own timing, ps, at SS with both corners extracted:
      - 5 (3, 2)
      - 9.38
 
+Partition views
+---------------
+
+The partitions' timing views are written one corner a session, from an SDC
+without a driving cell on the clock port (``flow/abstract.tcl``, ``NOC_VIEWS``),
+for the base and the ECO alike. Read again for this run, the router's base views
+give ``outer_tx_flit[0]`` a clock-to-output of 535 and 588 ps at SS, 378 and
+402 ps at TT and 288 and 298 ps at FF (fall and rise, largest table entry), so
+the fast view does not carry the slow corner's delays. The largest table entries
+of the ECO's views differ from the base's by a few picoseconds at nearly every
+input constraint. That comes with the revision's 90 ps transition limit: a view
+written from the base's layout with the revision's SDC shows the same difference,
+and one written with only the hold uncertainty changed shows none. How the limit
+enters the tables was not looked into; sign-off times the top with these views.
+
 Partial sign-off runs
 ---------------------
 

@@ -289,6 +289,33 @@ DRC the markers left after detailed routing, for the runs that reached them.
      -
      - 0
      - 1,405 cells added (1,375 hold), none moved, 2 swapped to LVT; hold cells 9.31%; sign-off FAIL, setup +10.1 ps against +11.3 ps and one pin at 90.66 ps (runs/011-eco)
+   * - 012
+     - ``noc_router`` automotive
+     - ECO, sign-off
+     - +15.7
+     - 0
+     - +8.4
+     -
+     - 0
+     - 642 cells added (639 hold), 4 moved, 28 swapped to LVT; clock tree, registers and macros held; hold cells @@HAR@@ (runs/012-eco)
+   * - 012
+     - ``noc_mem`` automotive
+     - ECO, sign-off
+     - +24.5
+     - 0
+     - +3.6
+     -
+     - 0
+     - 958 cells added (953 hold), 1 moved, 23 swapped to LVT; hold cells @@HAM@@ (runs/012-eco)
+   * - 012
+     - ``noc_segment`` automotive
+     - ECO, sign-off
+     - +14.5
+     - 0
+     - +9.4
+     -
+     - 0
+     - 54 cells added (no hold repair, the margin met), none moved, 5 swapped to LVT against the base's partition views; hold cells @@HAT@@; sign-off PASS, setup +12.0 ps against +11.3 ps (runs/012-eco)
 
 From run 006 on, slack and hold are the flow's own figures after the stage
 reached, with propagated clocks on its extraction. Run 007 is the first full pass;
