@@ -157,7 +157,9 @@ Open
        equal to the RTL with scan enable at 0, which says nothing of shift
    * - Resets run, seed 162 of 200
      - fails in the sign-off's simulator
-     - not diagnosed (the sign-off runs seed 1)
+     - a fabric port's read of one ID reaches the controller after a later burst
+       of another ID across a controller reset; design or model not settled
+       (runs/010-function.rst; the sign-off runs seed 1)
    * - Idle power of the top's own cells
      - 4.9 of 10.1 mW (the segment as a whole passes at 13.26%)
      - the top's free-running link and slice registers

@@ -367,6 +367,18 @@ The following went unchecked or stays open:
   request`` at 2,387 ns, 38 ns after a 12-cycle ``mc_rst_n``. It was not
   diagnosed, so we cannot say whether the model or the design is at fault. It is
   kept as a listed miss (``resets_162`` in ``REVIEW_MISSES``).
+
+  Its trace was read again alongside run 012 (``+trace``, two-state build of the
+  review runs). Fabric port 0 issued a read burst with ID 14 (lines 19c to 19e)
+  at 2,251 ns and one with ID 1 (380e2 to 380e4) at 2,253 ns. The controller took
+  19c and 19d before the 12-cycle ``mc_rst_n`` at 2,348 ns, and then 380e2 at
+  2,380 ns ahead of 19e at 2,386 ns. The model holds a fabric port's reads to one
+  order across IDs, so when 380e2 took its command it counted 19e, which the reset
+  might have lost, as lost, and 19e's command then matched nothing. Either the
+  design lets a later burst of another ID overtake a line held across the
+  controller reset, or the model's order across IDs is stricter than AXI asks;
+  which one was not settled. A waveform of the memory partition was not made:
+  the simulator's tracing build of the bench stopped with an internal error.
 - The new bindings are guesses like the old ones. They pick the binding that the
   trace showed in these cases, and a wrong binding that still yields consistent
   statuses and data would pass unseen.

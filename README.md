@@ -33,7 +33,7 @@ runs/011-eco.rst, runs/012-eco.rst). The figures below come from run 012, and
 doc/closure.rst is the closure note. RTL changes since the freeze at af29e28 each
 name their report: the router's gated configuration and input registers (the
 idle-power check) and the top's controller port slice (the flat timing check).
-CI: `make test`, @@CI@@ on a clean clone of 6ef12b2, beside the release run.
+CI: `make test`, 12 of 12 steps in 8.3 minutes on a clean clone of 6ef12b2, beside the release run.
 Later commits change documents and records only.
 
 ## Targets
@@ -143,7 +143,10 @@ Open:
   setup of each clock (the command gives each mode's worst over all clocks), the
   SLVT share and the hold-cell area.
 - One seed of the resets run (162 of 1 to 200, in the sign-off's simulator)
-  fails and is not diagnosed; it is a listed miss of the review runs.
+  fails; it is a listed miss of the review runs. Its trace shows a fabric
+  port's read of one ID reaching the controller after a later burst of another
+  ID across a controller reset; whether the design or the model's ordering rule
+  is at fault is not settled (runs/010-function.rst).
 - The router's three memory-input macros stand upright, and the planned early
   clock tap of the macros is not built (run 006).
 - The top's own cells still idle at about half their full-load power.
