@@ -369,8 +369,8 @@ The following went unchecked or stays open:
   kept as a listed miss (``resets_162`` in ``REVIEW_MISSES``).
 
   Its trace was read again alongside run 012 (``+trace``, two-state build of the
-  review runs). Fabric port 0 issued a read burst with ID 14 (lines 19c to 19e)
-  at 2,251 ns and one with ID 1 (380e2 to 380e4) at 2,253 ns. The controller took
+  review runs). Fabric port 0 issued a read burst with ID 14 from line 19c at
+  2,251 ns and one with ID 1 from line 380e2 at 2,253 ns, both to the memory. The controller took
   19c and 19d before the 12-cycle ``mc_rst_n`` at 2,348 ns, and then 380e2 at
   2,380 ns ahead of 19e at 2,386 ns. The model holds a fabric port's reads to one
   order across IDs, so when 380e2 took its command it counted 19e, which the reset
