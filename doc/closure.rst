@@ -10,7 +10,7 @@ and signed off whole by one ``make signoff`` from a clean checkout of 6ef12b2
 (run 012), and their views are handed off by ``make handoff`` (the integration
 notes). All six runs give SIGNOFF PASS. One target of the automotive revision
 that sign-off has no figure for, the setup of each clock against the base, is
-missed by our own check at the top's shift-mode ``noc_clk``, @@TOPSHIFT@@.
+missed by our own check at the top's shift-mode ``noc_clk``, +5,511.12 ps against the base's +5,511.23 ps (-0.11 ps).
 
 Verdicts
 --------
@@ -26,40 +26,40 @@ Verdicts
      - Drop, VDD / VSS
    * - ``noc_router``
      - base
-     - SIGNOFF PASS with ``--release``, @@RB@@
+     - SIGNOFF PASS with ``--release``, 29 checks
      - +17.9
      - +5.0
-     - @@IRRB@@
+     - 0.54% / 0.57%
    * - ``noc_mem``
      - base
-     - SIGNOFF PASS with ``--release``, @@MB@@
+     - SIGNOFF PASS with ``--release``, 29 checks
      - +23.8
      - +8.4
-     - @@IRMB@@
+     - 0.50% / 0.40%
    * - ``noc_segment``
      - base
-     - SIGNOFF PASS with ``--release``, @@TB@@
+     - SIGNOFF PASS with ``--release``, 30 checks
      - +11.3
      - +12.3
-     - @@IRTB@@
+     - 1.07% / 1.17%
    * - ``noc_router``
      - automotive
-     - SIGNOFF PASS, @@RE@@
+     - SIGNOFF PASS, 30 checks
      - +21.1
      - +3.5
-     - @@IRRE@@
+     - 0.54% / 0.57%
    * - ``noc_mem``
      - automotive
-     - SIGNOFF PASS, @@ME@@
+     - SIGNOFF PASS, 30 checks
      - +26.9
      - +4.0
-     - @@IRME@@
+     - 0.50% / 0.40%
    * - ``noc_segment``
      - automotive
-     - SIGNOFF PASS, @@TE@@
+     - SIGNOFF PASS, 31 checks
      - +12.0
      - +7.2
-     - @@IRTE@@
+     - 1.07% / 1.17%
 
 Hold is at 5 ps of uncertainty in the base and 10 ps in the automotive revision.
 The base's layouts and figures are those of run 010, byte for byte. The
@@ -135,7 +135,7 @@ Open
      - Cause
    * - SS setup of each clock against the base (own check), automotive top,
        shift mode, ``noc_clk``
-     - @@TOPSHIFT@@, on a path with 5.5 ns of slack
+     - +5,511.12 ps against the base's +5,511.23 ps (-0.11 ps), on a path with 5.5 ns of slack
      - the shift mode's input budget counts from a register's clock arrival,
        which sign-off's extraction reads a fraction of a picosecond later beside
        the rerouted nets; the ECO times the functional mode only. Three

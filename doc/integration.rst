@@ -262,20 +262,20 @@ group, in the ``func`` mode:
      - 38.2
      - 94.6
    * - automotive, ``west_``
-     - 84.6
-     - 263.7
-     - 37.3
+     - 85.3
+     - 263.0
+     - 37.4
      - 56.6
    * - automotive, ``east_``
-     - 88.8
-     - 257.6
+     - 89.6
+     - 256.8
      - 22.2
      - 53.1
    * - automotive, ``fab0_`` to ``fab3_``
-     - 656.1
-     - 612.4
+     - 656.2
+     - 612.5
      - 7.2
-     - 51.3
+     - 51.4
    * - automotive, ``mc_cmd_``
      - 431.9
      - 527.2
@@ -292,7 +292,7 @@ group, in the ``func`` mode:
      - 33.2
      - 89.6
 
-Figures are in ps, the automotive ones from run 011 at 10 ps of hold uncertainty,
+Figures are in ps, the automotive ones from run 012 at 10 ps of hold uncertainty,
 which takes 5 ps off every hold figure. The input setup of ``mc_wdata`` is that of ``mc_wdata_ready``,
 which runs straight into the memory partition.
 
@@ -382,8 +382,8 @@ mean at most.
      - 177.7 ps
      -
 
-The ECO leaves the clock tree as it is. Its sign-off run (run 011) read the same
-mean arrivals to within 0.1 ps; the spread of the port registers was not
+The ECO leaves the clock tree as it is, with its registers held in place. Its
+sign-off run (run 012) read the same mean arrivals to within 0.1 ps; the spread of the port registers was not
 measured again.
 
 Across the whole segment, ``noc_clk`` reaches all 44,081 registers within
@@ -608,7 +608,7 @@ lies outside the 3%.
      - 1.30%
    * - automotive ``noc_router``
      - 1.5%
-     - 0.52% / 0.57%
+     - 0.54% / 0.57%
      - 1.12%
    * - automotive ``noc_mem``
      - 1.5%
@@ -616,7 +616,7 @@ lies outside the 3%.
      - 0.89%
 
 Figures are static drop in percent of 0.7 V at TT, from run 010 for the base
-and run 011 for the automotive revision, whose own check gives the worse rail
+and run 012 for the automotive revision, whose own check gives the worse rail
 only. The sign-off
 figures rest on the sign-off command's own power, which takes the register
 file's from the kit's Liberty view (about 2.7 mW each at 1 GHz). The last column
@@ -648,15 +648,13 @@ again at every level.
      - 90 ps
    * - Pins over 90 ps of transition at SS
      - router 13, memory partition 2, top 8 nets
-     - none in the partitions, 1 pin at the top (90.66 ps)
+     - none
    * - Worst setup slack at SS
      - router +17.9 ps, memory partition +23.8 ps, top +11.3 ps
-     - router +18.4 ps, memory partition +24.4 ps, top +10.1 ps
+     - router +21.1 ps, memory partition +26.9 ps, top +12.0 ps
    * - Worst hold slack at FF
      - router +5.0 ps, memory partition +8.4 ps, top +12.3 ps
-     - router +3.6 ps, memory partition +3.6 ps, top +7.2 ps
+     - router +3.5 ps, memory partition +4.0 ps, top +7.2 ps
 
-The automotive figures are run 011's. Its router and memory partition are signed
-off; its top is not, since it misses its setup goal and the transition limit at
-one pin (the closure note). Until the top's own run passes, the automotive
-top's views must not be taken in place of the base's.
+The automotive figures are run 012's, in which every level of both revisions is
+signed off (the closure note).

@@ -97,9 +97,107 @@ enters the tables was not looked into; sign-off times the top with these views.
 Partial sign-off runs
 ---------------------
 
-RESULTS_PARTIAL
+Before the release run, the revision's three configurations ran with
+``--only frozen,electrical,slack,goals,placement,routing,power --record`` on
+these layouts, built from the same scripts in a scratch checkout, to try them and
+to record their main figures into runs/signoff.csv. Every check passed; the top's
+goals check could not judge the two locked bench figures, which a partial run
+does not measure. Sign-off counts a partition's power into the top's only from a
+whole run of the partition, so the top's partial power run gave its own cells
+alone (9.01 mW); its recorded figure was put together from that and the
+partitions' recorded figures (4 x 59.98 + 28.90 + 9.01 = 277.85 mW), and the
+release run's record check compared it.
+
+.. include:: excerpts/012-eco-partial.txt
+
+Our own setup check of each clock then ran on the same layouts, with the
+partial runs' parasitics. It passed every clock of both modes at both
+partitions and the top's functional mode, and missed at the top's shift-mode
+``noc_clk`` by 0.11 ps (+5,511.12 against +5,511.23 ps), on the path from
+``scan_in[27]`` into router 2's ``scan_in[1]``. The top's cells on that path are
+the base's, of the low threshold voltage already, with the same delays to the
+tenth of a femtosecond. What moved is the clock: the input budget counts from
+a register's clock arrival, which read 0.19 ps later (498.10 against 498.29 ps),
+and router 2's clock pin 0.08 ps later. The ECO times the functional mode only,
+so no target covered it. It stays a listed miss of the own check.
 
 Release run
 -----------
 
-RESULTS_RELEASE
+One ``make -j3 signoff SIGNOFF_JOBS=14 FLOW_THREADS=5 ECO_THREADS=5`` from a
+clean clone of 6ef12b2 rebuilt both revisions of every level in eight minutes,
+the base's routed DEFs byte for byte run 010's and the ECO's equal to the ones
+above, and signed off the six configurations one at a time. The base levels,
+which have no pending rows, ran with ``--release``; the automotive levels, whose
+three ``tool:`` rows stay, without.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+     - Minutes
+   * - ``noc_router``
+     - SIGNOFF PASS (release), 29 checks
+     - 20
+   * - ``noc_mem``
+     - SIGNOFF PASS (release), 29 checks
+     - 21
+   * - ``noc_router-eco``
+     - SIGNOFF PASS, 30 checks
+     - 19
+   * - ``noc_mem-eco``
+     - SIGNOFF PASS, 30 checks
+     - 17
+   * - ``noc_segment``
+     - SIGNOFF PASS (release), 30 checks
+     - 50
+   * - ``noc_segment-eco``
+     - SIGNOFF PASS, 31 checks
+     - 52
+
+.. include:: excerpts/012-release-signoff.txt
+
+The automotive levels' setup at SS against the base, as sign-off gives it: the
+functional mode +21.06, +26.88 and +12.03 ps against +17.87, +23.80 and +11.33 ps,
+the shift mode +5,276, +5,451 and +5,404 ps against +5,231, +5,432 and +5,363 ps.
+Hold at FF is +3.5, +4.0 and +7.2 ps at 10 ps of uncertainty. No pin is over
+90 ps. The equivalence checker proved the three ECO netlists equal to the RTL
+beside the runs. The own checks of both revisions followed (``make checks``,
+``make checks-eco``), and ``make signoff`` ended with the one miss above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Base (router, memory partition, top)
+     - Automotive (router, memory partition, top)
+   * - SLVT share
+     - 0.01%, 0.02%, 0.00%
+     - 0.01%, 0.02%, 0.00%
+   * - Hold-cell area
+     - 3.92%, 3.49%, 8.16%
+     - 4.41%, 4.22%, 8.16%
+   * - Idle power
+     - 7.21%, 12.22%, 13.26%
+     - 7.20%, 12.20%, 13.25%
+   * - IR drop at 1.2 mW per macro
+     - 1.12%, 0.89%, 1.30%
+     - 1.12%, 0.89%, 1.30%
+   * - Cells moved, macros moved
+     -
+     - 4, 1, 0 cells; no macro
+   * - SS setup of each mode and clock against the base
+     -
+     - every clock passes but the top's shift-mode ``noc_clk``, -0.11 ps
+   * - Flat setup, hold (ps)
+     - +28.71, +9.16
+     - +29.09, +5.37
+   * - Flat ``noc_clk`` skew, SS and FF (ps)
+     - 74.1, 36.4
+     - 74.3, 36.4
+
+Utilization, channels, scan shift and reset of the base passed as in run 010.
+``make -j4 handoff`` then wrote the views of both revisions (66 files) with their manifest.
+CI (``make test``) passed 12 of 12 steps in 8.3 minutes on a clean clone of
+6ef12b2 beside the release run.

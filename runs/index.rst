@@ -297,7 +297,7 @@ DRC the markers left after detailed routing, for the runs that reached them.
      - +8.4
      -
      - 0
-     - 642 cells added (639 hold), 4 moved, 28 swapped to LVT; clock tree, registers and macros held; hold cells @@HAR@@ (runs/012-eco)
+     - 642 cells added (639 hold), 4 moved, 28 swapped to LVT; clock tree, registers and macros held; hold cells 4.41% (runs/012-eco)
    * - 012
      - ``noc_mem`` automotive
      - ECO, sign-off
@@ -306,7 +306,7 @@ DRC the markers left after detailed routing, for the runs that reached them.
      - +3.6
      -
      - 0
-     - 958 cells added (953 hold), 1 moved, 23 swapped to LVT; hold cells @@HAM@@ (runs/012-eco)
+     - 958 cells added (953 hold), 1 moved, 23 swapped to LVT; hold cells 4.22% (runs/012-eco)
    * - 012
      - ``noc_segment`` automotive
      - ECO, sign-off
@@ -315,7 +315,7 @@ DRC the markers left after detailed routing, for the runs that reached them.
      - +9.4
      -
      - 0
-     - 54 cells added (no hold repair, the margin met), none moved, 5 swapped to LVT against the base's partition views; hold cells @@HAT@@; sign-off PASS, setup +12.0 ps against +11.3 ps (runs/012-eco)
+     - 54 cells added (no hold repair, the margin met), none moved, 5 swapped to LVT against the base's partition views; hold cells 8.16% (the base's); sign-off PASS, setup +12.0 ps against +11.3 ps (runs/012-eco)
 
 From run 006 on, slack and hold are the flow's own figures after the stage
 reached, with propagated clocks on its extraction. Run 007 is the first full pass;

@@ -19,12 +19,14 @@ partitions, and doc/images/noc_segment_eco_routed.png the automotive top (run 01
 **Release 1.0 (6ef12b2, tagged `v1.0`).** Both revisions of every level are
 signed off. One `make signoff` from a clean clone of 6ef12b2 (run 012,
 `SIGNOFF_JOBS=14`) built both revisions of every level from synthesis and signed
-each off whole: base router @@RB@@, memory partition @@MB@@ and top @@TB@@,
-SIGNOFF PASS with `--release`; automotive router @@RE@@, memory partition @@ME@@
-and top @@TE@@, SIGNOFF PASS (runs/excerpts/012-release-signoff.txt). The automotive
+each off whole: base router 29 checks, memory partition 29 checks and top 30 checks,
+SIGNOFF PASS with `--release`; automotive router 30 checks, memory partition 30 checks
+and top 31 checks, SIGNOFF PASS (runs/excerpts/012-release-signoff.txt). The automotive
 levels keep `tool:` rows in signoff/pending for three targets that the command
 has no figure for, so they ran without `--release`; each such target rests on an
-own check. The tag `v1.0` was first set at 6f70e02, whose release run (run 011)
+own check. **One of those own checks misses:** the top's shift-mode `noc_clk`
+setup is 0.11 ps under the base's (+5,511.12 against +5,511.23 ps), so
+`make signoff` ends with that failure (Closed and open). The tag `v1.0` was first set at 6f70e02, whose release run (run 011)
 left the automotive top failing; that commit is now tagged `v1.0-rc1`.
 
 The base revision's routed DEFs are byte for byte those of run 010. The automotive
@@ -75,21 +77,21 @@ what it tightens or adds. Figures come from run 012.
 |---|---|---|---|
 | Hold at FF, 10 ps uncertainty, both modes | no negative slack | router +3.5 ps, memory partition +4.0 ps, top +7.2 ps at sign-off | sign-off `slack` |
 | Signal transition | 90 ps at every corner (clock pins 70 ps) | none over at any level | sign-off `electrical` |
-| Setup at SS, each mode | no worse than the base's | functional: router +21.1 ps (base +17.9), memory partition +26.9 ps (+23.8), top +12.0 ps (+11.3); shift: @@SHIFT@@ | sign-off goals `setup_slack_func_SS_ns`, `setup_slack_shift_SS_ns` |
-| Setup at SS, worst and total of each mode and clock | no worse than the base's | every clock of both modes at both partitions, and the top's functional mode (`noc_clk` +12.03 against +11.33 ps, `fab_clk` +583.70 against +583.62 ps); **missed** at the top's shift-mode `noc_clk`, @@TOPSHIFT@@; TNS 0 everywhere | own check `check-eco-setup` (`tool:` row) |
+| Setup at SS, each mode | no worse than the base's | functional: router +21.1 ps (base +17.9), memory partition +26.9 ps (+23.8), top +12.0 ps (+11.3); shift: router +5,276 ps (+5,231), memory partition +5,451 ps (+5,432), top +5,404 ps (+5,363) | sign-off goals `setup_slack_func_SS_ns`, `setup_slack_shift_SS_ns` |
+| Setup at SS, worst and total of each mode and clock | no worse than the base's | every clock of both modes at both partitions, and the top's functional mode (`noc_clk` +12.03 against +11.33 ps, `fab_clk` +583.70 against +583.62 ps); **missed** at the top's shift-mode `noc_clk`, +5,511.12 ps against the base's +5,511.23 ps (-0.11 ps); TNS 0 everywhere | own check `check-eco-setup` (`tool:` row) |
 | Frozen: clock tree, pins, outline, logic, ports, placement | unchanged against the routed base | unchanged at every level; placement excepts the buffers that the repairs nudged (4 in the router, 1 in the memory partition, none at the top) | sign-off `frozen` |
 | Cells moved | at most 2% of each level's cells | router 4, memory partition 1, top 0 (goals 1,008, 754 and 908); no register or clock cell | sign-off goal `cells_moved`, own check `check-eco-moves` |
 | Macros and partitions | none moved | none of 17, 8 and 5 | sign-off `frozen` placement, own check `check-eco-moves` |
-| SLVT share | at most 28% | @@SLVT@@ | own check (`tool:` row) |
-| Hold-cell area | under 10% of cell area | @@HOLDAREA@@ | own check (`tool:` row) |
-| Equivalence of the ECO netlists with the RTL | proved | @@EQUIV@@ | equivalence checker (`make equiv-eco-LEVEL`), sign-off `equiv` and `rtl` |
-| Flat timing and `noc_clk` skew across the ECO hierarchy | no negative slack, 100 ps | @@FLAT@@ | own checks |
-| Idle power | at most 15% | @@IDLE@@ | own check |
-| IR drop at exactly 1.2 mW per macro | 1.5% at each level | @@IR@@ | own check; sign-off `ir` @@SOIR@@ (VDD/VSS) |
+| SLVT share | at most 28% | 0.01%, 0.02% and 0.00% | own check (`tool:` row) |
+| Hold-cell area | under 10% of cell area | router 4.41%, memory partition 4.22%, top 8.16% (the base's, no hold cells added) | own check (`tool:` row) |
+| Equivalence of the ECO netlists with the RTL | proved | proved at every level | equivalence checker (`make equiv-eco-LEVEL`), sign-off `equiv` and `rtl` |
+| Flat timing and `noc_clk` skew across the ECO hierarchy | no negative slack, 100 ps | setup +29.1 ps, hold +5.4 ps; skew 74.3 ps at SS and 36.4 ps at FF | own checks |
+| Idle power | at most 15% | router 7.20%, memory partition 12.20%, segment 13.25% | own check |
+| IR drop at exactly 1.2 mW per macro | 1.5% at each level | router 1.12%, memory partition 0.89%, top 1.30% | own check; sign-off `ir` router 0.54%/0.57%, memory partition 0.50%/0.40%, top 1.07%/1.17% (VDD/VSS) |
 
-The ECO added 1,654 (642, 958 and 54) cells, almost all of them `HB1xp67` delay
-cells in the partitions, resized 107 and swapped 56 to the low threshold voltage
-(runs/012-eco.rst).
+The ECO added 1,654 (642, 958 and 54) cells: 1,594 delay cells (`HB1xp67`, two `HB2xp67`) in the
+partitions, and buffers for slew. It resized 107 and swapped 56 to the low
+threshold voltage (runs/012-eco.rst).
 
 ## Closed and open
 
@@ -129,7 +131,7 @@ Closed in runs 011 and 012 (runs/011-eco.rst, runs/012-eco.rst, doc/closure.rst)
 Open:
 
 - The own setup check of the automotive revision misses at one clock: the top's
-  shift-mode `noc_clk`, @@TOPSHIFT@@, on a path with 5.5 ns of slack. Its input
+  shift-mode `noc_clk`, +5,511.12 ps against the base's +5,511.23 ps (-0.11 ps), on a path with 5.5 ns of slack. Its input
   budget counts from a register's clock arrival, which sign-off's extraction
   reads later beside the rerouted nets, and the ECO times the functional mode
   only. Three approaches to the revision's setup were made (runs/011-eco.rst,
@@ -248,7 +250,7 @@ protocol models, the Debian package `rumur`.
 | `make random-sweep`, `make resets-sweep` | the random run over seeds 1 to 1,000 and the resets run over seeds 1 to 200 in the sign-off's simulator (outside CI) |
 | `make eco-margin-noc_router` (and the other levels) | the nets over 90 ps of slew at SS and the hold endpoints under 5 ps at FF on the signed-off layout, the margin for the ECO revision |
 | `make power-breakdown` | idle and full-load power of each level by clock and by part, as a table |
-| `make signoff` | both revisions of every level from a clean checkout to GDS, then a whole `signoff run` of each, one at a time, partitions first; levels with nothing open in signoff/pending run with `--release`. The ECO netlists' equivalence runs beside them, and `make checks` and `make checks-eco` on the results (outside CI; `SIGNOFF_JOBS` sets the command's jobs: in run 012 with 14, @@TIMES@@) |
+| `make signoff` | both revisions of every level from a clean checkout to GDS, then a whole `signoff run` of each, one at a time, partitions first; levels with nothing open in signoff/pending run with `--release`. The ECO netlists' equivalence runs beside them, and `make checks` and `make checks-eco` on the results (outside CI; `SIGNOFF_JOBS` sets the command's jobs: in run 012 with 14, the base router took 20 minutes, the memory partition 21, the automotive partitions 19 and 17, the base top 50 and the automotive top 52, after 8 minutes of layout) |
 | `make eco-configs` | the automotive sign-off configurations, from the base's whole runs and the ECO stage's changes (generated, committed) |
 | `make handoff` | the hand-off views of both revisions (GDS, LEF, Liberty, netlist, SPEF and SDC of every level) in build/handoff, with their manifest (doc/integration.rst) |
 | `make pictures` | the layout pictures in doc/images from the finished levels |
