@@ -44,6 +44,15 @@ Changes to the stage
   gave the top 1,375 delay cells in run 011 with no endpoint under its margin;
   the top now gets none. The top's slew margin is 10%, in place of 5%.
 
+The stage's three new guards were each seen to stop it on a bad input, run by
+hand on the router's base with the stage's own scripts: a line of the targets
+file that is neither a clock nor an endpoint (``FLOW-ERROR: unreadable line``),
+an endpoint that the design lacks (``FLOW-ERROR: 1 endpoints of the targets are
+not in the design``), and a copy of the stage with the registers and clock cells
+left free, which moved seven cells as run 011 had and stopped on the first
+clock net among the touched ones (``FLOW-ERROR: the ECO touched clock net
+clknet_leaf_30__10670_``). These runs are not part of a make target.
+
 The sign-off configurations now keep ``placement`` in ``[frozen]`` as well,
 excepting by name the cells that the repairs nudged (none at the top), so that
 sign-off holds the macros' and partitions' places, and the three
