@@ -37,8 +37,8 @@ Changes to the stage
   0.5 ps above its base slack, a cell at a time, the slowest stage first. A first
   try held each only to its base slack; sign-off then read the router's worst
   path 0.02 ps under the base (+17.843 against +17.866 ps), with the same cells
-  and delays on the data path, because the capture clock's wires read a few
-  hundredths of a femtofarad more beside the rerouted nets.
+  and delays on the data path, while the capture clock's nets read up to 0.01 fF
+  apart beside the rerouted nets.
 - Hold repair runs only where an endpoint lies within the 5 ps margin. The
   layout tool pads every narrowly met endpoint whenever hold repair runs, which
   gave the top 1,375 delay cells in run 011 with no endpoint under its margin;
