@@ -114,7 +114,7 @@ goals check could not judge the two locked bench figures, which a partial run
 does not measure. Sign-off counts a partition's power into the top's only from a
 whole run of the partition, so the top's partial power run gave its own cells
 alone (9.01 mW); its recorded figure was put together from that and the
-partitions' recorded figures (4 x 59.98 + 28.90 + 9.01 = 277.85 mW), and the
+partitions' recorded figures (4 x 59.984 + 28.900 + 9.011 = 277.847 mW), and the
 release run's record check compared it.
 
 .. include:: excerpts/012-eco-partial.txt
