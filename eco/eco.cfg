@@ -20,3 +20,8 @@ eco_setup_margin = 0.5
 # brought to the margin above their base slack, since sign-off's worst path may
 # be any of them
 eco_setup_window = 3
+# Modes whose endpoints may take super-low threshold twins where the low ones
+# leave them short. The top's shift-mode worst paths are port paths through
+# buffers that are low-threshold already, and its port budgets count from a
+# reference register whose clock the new wires beside the tree make later.
+eco_slvt_modes = shift

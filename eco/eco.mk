@@ -10,8 +10,9 @@ eco_partitions_noc_segment := noc_router noc_mem
 # layout steps read (scan_en left free, as synthesis hands the base's on)
 eco_settings = $(ECO_BUILD)/$(1)/settings.cfg
 eco_sdc = $(ECO_BUILD)/$(1)/eco.sdc
+eco_shift_sdc = $(ECO_BUILD)/$(1)/eco_shift.sdc
 eco_inputs = flow/load.tcl flow/$(1).cfg eco/eco.cfg eco/constraints/$(1).func.sdc constraints/$(1).func.sdc \
-  constraints/noc_common.sdc
+  eco/constraints/$(1).shift.sdc constraints/$(1).shift.sdc constraints/noc_common.sdc
 eco_partition_views = $(foreach p,$(eco_partitions_$(1)),$(ECO_BUILD)/$(p)/abstract.sum)
 
 # $(call eco_run,LEVEL,STAGE,SCRIPT,INPUT,LOG,EXTRA)
@@ -26,7 +27,7 @@ eco_run = LEVEL=$(1) STAGE=$(2) OUT=$(ECO_BUILD)/$(1) BUILD=$(ECO_BUILD) SETTING
 define eco_rules
 # ECO on a copy of the routed base
 $(ECO_BUILD)/$(1)/eco.sum: $(FLOW_BUILD)/$(1)/finish.sum $(call eco_partition_views,$(1)) FORCE
-	$$(call flow_stamp,$(FLOW_BUILD)/$(1)/finish.sum $(call eco_partition_views,$(1)) eco/eco.tcl eco/targets.tcl flow/fences.tcl $(eco_inputs) $(PNR_HOOKS))
+	$$(call flow_stamp,$(FLOW_BUILD)/$(1)/finish.sum $(call eco_partition_views,$(1)) eco/eco.tcl eco/shift.tcl eco/recover.tcl eco/targets.tcl flow/fences.tcl $(eco_inputs) $(PNR_HOOKS))
 
 $(ECO_BUILD)/$(1)/eco.odb: $(ECO_BUILD)/$(1)/eco.sum | $(FLOW_BUILD)/$(1)/finish.odb \
   $(foreach p,$(eco_partitions_$(1)),$(ECO_BUILD)/$(p)/$(p).lef)
@@ -41,6 +42,15 @@ $(ECO_BUILD)/$(1)/eco.odb: $(ECO_BUILD)/$(1)/eco.sum | $(FLOW_BUILD)/$(1)/finish
 	$(call eco_run,$(1),eco,eco/eco.tcl,$(ECO_BUILD)/$(1)/start.odb,$(ECO_BUILD)/$(1)/eco.log,CORNERS="SS FF" ECO_TARGETS=$(ECO_BUILD)/$(1)/eco.targets.tsv) \
 	  || { tail -30 $(ECO_BUILD)/$(1)/eco.log; rm -f $$@; exit 1; }
 	@grep -h -E '^(eco|hold|FLOW)' $(ECO_BUILD)/$(1)/eco.log || true
+# The shift mode, timed on the base for its targets and then on the repaired layout
+	printf 'set ::env(SCAN_EN_FREE) 0\nsource eco/constraints/$(1).shift.sdc\n' > $(call eco_shift_sdc,$(1))
+	$(call eco_run,$(1),eco,eco/targets.tcl,$(ECO_BUILD)/$(1)/start.odb,$(ECO_BUILD)/$(1)/targets_shift.log,CORNERS="SS FF" BUILD=$(FLOW_BUILD) \
+	  ECO_MODE=shift SDC=$(call eco_shift_sdc,$(1))) || { tail -30 $(ECO_BUILD)/$(1)/targets_shift.log; rm -f $$@; exit 1; }
+	@grep -h -E '^targets' $(ECO_BUILD)/$(1)/targets_shift.log || true
+	$(call eco_run,$(1),eco,eco/shift.tcl,$(ECO_BUILD)/$(1)/eco.odb,$(ECO_BUILD)/$(1)/shift.log,CORNERS="SS FF" \
+	  ECO_TARGETS=$(ECO_BUILD)/$(1)/eco.targets.shift.tsv SDC=$(call eco_shift_sdc,$(1))) \
+	  || { tail -30 $(ECO_BUILD)/$(1)/shift.log; rm -f $$@; exit 1; }
+	@grep -h -E '^(eco|FLOW)' $(ECO_BUILD)/$(1)/shift.log || true
 
 # Fill and the final netlist, by the base's finish step
 $(ECO_BUILD)/$(1)/finish.sum: $(ECO_BUILD)/$(1)/eco.sum FORCE

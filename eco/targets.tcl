@@ -3,6 +3,11 @@
 # the worst. The top is timed against the base's partition views, so that its
 # ECO sees what the partitions' ECOs cost the paths that cross into them.
 source flow/load.tcl
+source eco/recover.tcl
+
+# The mode's targets: the functional mode's for the repair session, the shift
+# mode's for the session that times the repaired layout in that mode
+set mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
 
 set window [dict get $settings eco_setup_window]
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
@@ -10,8 +15,15 @@ write_spef $out/eco_targets.spef
 foreach corner_name $corners {
   read_spef -corner $corner_name $out/eco_targets.spef
 }
+# In the shift mode the worst paths are ports' paths, so the shift-mode session
+# reads the partitions' outputs and the port budgets as sign-off does; the
+# functional targets are timed as the repair session times its layout
+if {$mode ne "func"} {
+  free_partition_constants
+  reread_constraints
+}
 
-set handle [open $out/eco.targets.tsv w]
+set handle [open $out/[expr {$mode eq "func" ? "eco.targets.tsv" : "eco.targets.$mode.tsv"}] w]
 puts $handle "#kind\tclock\tname\tslack_ps\ttotal_ps"
 set endpoints 0
 foreach clock [all_clocks] {
@@ -33,4 +45,4 @@ foreach clock [all_clocks] {
   }
 }
 close $handle
-puts "targets: [llength [all_clocks]] clocks, $endpoints endpoints within $window ps of their clock's worst"
+puts "targets: $mode mode, [llength [all_clocks]] clocks, $endpoints endpoints within $window ps of their clock's worst"
