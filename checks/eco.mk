@@ -5,7 +5,7 @@ ECO_SDC_DIR ?= eco/constraints
 ECO_REPORTS ?= $(CHECKS_BUILD)/checks/eco
 ECO_SETUP_MODES := func shift
 ECO_SETUP_CORNER := SS
-ECO_NAMES := moves setup slvt hold-area idle-power ir-drop
+ECO_NAMES := moves setup scan reset slvt hold-area idle-power ir-drop
 
 # The layout checks and the flat check, pointed at the ECO's files. The base's hold
 # lists still count, since their cells stay in the layout, and the ECO adds its own.
@@ -64,6 +64,19 @@ check-eco-$(2)-$(1):
 endef
 $(foreach level,$(CHECKS_LEVELS),$(foreach name,slvt hold-area idle-power ir-drop,\
   $(eval $(call eco_layout_rules,$(level),$(name)))))
+
+# Shift through every chain and reset, by the base's simulations on the ECO's netlists.
+# The ECO restitches nothing, so the base's stitch records stand; it adds hold and
+# slew cells on shift and reset paths.
+eco_scan_variables = NETLIST_noc_router=$(ECO_BUILD)/noc_router/noc_router.v NETLIST_noc_mem=$(ECO_BUILD)/noc_mem/noc_mem.v \
+  NETLIST_noc_segment=$(ECO_BUILD)/noc_segment/noc_segment.v SCAN_OUT=$(ECO_REPORTS)/scan
+define eco_scan_rules
+check-eco-scan-$(1):
+	@$$(MAKE) --no-print-directory checks-scan-shift-$(1) $$(eco_scan_variables)
+check-eco-reset-$(1):
+	@$$(MAKE) --no-print-directory checks-scan-reset-$(1) $$(eco_scan_variables)
+endef
+$(foreach level,$(CHECKS_LEVELS),$(eval $(call eco_scan_rules,$(level))))
 
 check-eco-flat:
 	@status=0; \

@@ -239,8 +239,8 @@ ECO revision
 
 The automotive revision is made by an ECO on each routed base database, and
 ``make checks-eco`` checks it against the base it started from. Two checks are its
-own, and the base's checks of SLVT share, hold cell area, idle power, IR drop,
-flat timing and ``noc_clk`` skew run again on the ECO's files.
+own, and the base's checks of scan shift, reset, SLVT share, hold cell area, idle
+power, IR drop, flat timing and ``noc_clk`` skew run again on the ECO's files.
 
 .. list-table::
    :header-rows: 1
@@ -257,6 +257,9 @@ flat timing and ``noc_clk`` skew run again on the ECO's files.
    * - SS setup (``check-eco-setup-<level>``)
      - WNS and TNS of each mode and clock no worse than the base's
      - both layouts with their SS parasitics
+   * - Scan shift and reset (``check-eco-scan-<level>``, ``check-eco-reset-<level>``)
+     - as for the base
+     - the ECO's netlists, the base's stitch records
    * - SLVT share, hold cell area, idle power, IR drop
      - as for the base
      - the ECO's DEF, parasitics and constraints
@@ -282,6 +285,14 @@ counts each endpoint once, at its worst path to that clock.
 ``checks/eco_setup_judge.py`` then compares the figures as printed, to 0.01 ps,
 and allows nothing beyond that, so an ECO that loses 0.01 ps of slack anywhere
 fails.
+
+The scan shift and reset simulations are the base's (``checks-scan-shift-<level>``,
+``checks-scan-reset-<level>``), given the ECO's netlists by ``NETLIST_<level>``
+and writing to ``$(ECO_REPORTS)/scan``. The ECO restitches no chain, so the base's
+stitch records stand; its hold and slew cells sit on shift and reset paths. The
+base's scan self-test, given the ECO's router netlist by ``NETLIST_noc_router``,
+fails on each of its bad copies of that netlist; this is run by hand, since CI has
+no layout.
 
 The hold cell check adds the ECO's ``eco.hold_cells.txt`` to the base's lists,
 because the base's hold cells stay in the layout. The IR drop check gives every
