@@ -950,20 +950,24 @@ package noc_model_pkg;
       noc_request r;
       noc_request passed[$];
 
-      // Requests that must arrive are preferred to those that a reset or fence may have lost
-      for (int pass = 0; pass < 2 && chosen < 0; pass++) begin
+      // Requests that must arrive are preferred to those that a reset or fence may have lost.
+      // Within each, a request whose stream has no earlier request that may have vanished
+      // comes first: two sources may read one line, and the command is then taken as the one
+      // that needs no earlier request of its stream to have been lost.
+      for (int pass = 0; pass < 4 && chosen < 0; pass++) begin
         for (int i = 0; i < pending.size(); i++) begin
           r = pending[i];
           if (!(r.dest == node || r.alternate_dest == node)) continue;
           if (r.write != write || r.line_address != line_address) continue;
           if (src_node >= 0 && r.src_node != 6'(src_node)) continue;
           if (write && !same_write(r, data, strobe)) continue;
-          if (pass == 0 && r.may_vanish) continue;
+          if (pass < 2 && r.may_vanish) continue;
           if (!order_ok(i, node)) begin
             if (fallback < 0 && blockers_twinned(i, node)) fallback = i;
             if (untwinned < 0) untwinned = i;
             continue;
           end
+          if (pass % 2 == 0 && passes_vanishing(i, node)) continue;
           chosen = i;
           break;
         end
@@ -1004,6 +1008,15 @@ package noc_model_pkg;
         if (served_log.size() > 512) void'(served_log.pop_front());
       end
       return r;
+    endfunction
+
+    // Whether an earlier request of the stream, which a reset or fence may have lost, would
+    // have to be taken as lost if this one were served now
+    function bit passes_vanishing(int index, int node);
+      for (int i = 0; i < index; i++) begin
+        if (same_stream(pending[i], pending[index], node) && pending[i].may_vanish) return 1;
+      end
+      return 0;
     endfunction
 
     function int index_of(noc_request r);

@@ -35,11 +35,11 @@ review_resets_35 := plain +test=resets +seed=35
 review_resets_65 := plain +test=resets +seed=65
 review_resets_149 := plain +test=resets +seed=149
 review_resets_162 := plain +test=resets +seed=162
-REGRESSION_RUNS := random_166 random_167 random_598 resets_10 resets_28 resets_35 resets_65 resets_149
+REGRESSION_RUNS := random_166 random_167 random_598 resets_10 resets_28 resets_35 resets_65 resets_149 resets_162
 
 # Runs that pass, and runs that fail on the RTL as it stands (the README's known misses)
 REVIEW_PASSING := fence_tail crossing_equal crossing_late crossing_state_late resets_jitter slot_reuse late_response reset_drain route_change
-REVIEW_MISSES := resets_162
+REVIEW_MISSES :=
 
 .PHONY: function-review function-review-bad $(addprefix review-,$(REVIEW_PASSING) $(REVIEW_MISSES))
 
