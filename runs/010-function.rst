@@ -379,6 +379,9 @@ The following went unchecked or stays open:
   controller reset, or the model's order across IDs is stricter than AXI asks;
   which one was not settled. A waveform of the memory partition was not made:
   the simulator's tracing build of the bench stopped with an internal error.
+  Settled in run 013 (runs/013-release.rst): the controller's command for
+  380e2 was fabric port 3's read of the same line, which the model bound to
+  port 0's; the model was mended, and the seed is a regression run.
 - The new bindings are guesses like the old ones. They pick the binding that the
   trace showed in these cases, and a wrong binding that still yields consistent
   statuses and data would pass unseen.
