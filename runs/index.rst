@@ -316,6 +316,24 @@ DRC the markers left after detailed routing, for the runs that reached them.
      -
      - 0
      - 54 cells added (no hold repair, the margin met), none moved, 5 swapped to LVT against the base's partition views; hold cells 8.16% (the base's); sign-off PASS, setup +12.0 ps against +11.3 ps (runs/012-eco)
+   * - 013
+     - ``noc_segment`` automotive
+     - ECO with its shift-mode session, sign-off
+     - +14.5
+     - 0
+     - +9.4
+     -
+     - 0
+     - as run 012, and one buffer on the path to router 2's ``scan_in[1]`` swapped to SLVT by the shift-mode session (shift ``noc_clk`` +5,521.2 ps against its target of +5,516.7 ps in the session's own timing); sign-off PASS (runs/013-release)
+   * - 013
+     - all, both revisions
+     - release: one ``make signoff`` from a clean clone of 64bfdf7
+     -
+     -
+     -
+     -
+     - 0
+     - six whole runs SIGNOFF PASS (base with ``--release``), figures equal to run 012's recorded ones, every own check passing (runs/013-release)
 
 From run 006 on, slack and hold are the flow's own figures after the stage
 reached, with propagated clocks on its extraction. Run 007 is the first full pass;

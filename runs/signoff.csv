@@ -97,7 +97,7 @@ noc_segment-eco,hold_slack_ns,0.007238
 noc_segment-eco,max_delays_ns,14.25
 noc_segment-eco,period_ns,1
 noc_segment-eco,power_mw,277.848
-noc_segment-eco,setup_slack_ns,0.012026
+noc_segment-eco,setup_slack_ns,0.016448
 noc_segment-eco,synth_cells,23515
 noc_segment-eco,timed_endpoints,48112
 noc_segment-eco,wire_length_um,497607
