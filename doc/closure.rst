@@ -6,11 +6,11 @@ of hold uncertainty and 120 ps of signal transition. The automotive revision is
 made from it by an ECO on each level's routed database, at 10 ps of hold
 uncertainty and 90 ps of signal transition, with the clock tree, macros, pins,
 outline, logic and placement frozen. Both revisions of every level were built
-and signed off whole by one ``make signoff`` from a clean checkout of 6ef12b2
-(run 012), and their views are handed off by ``make handoff`` (the integration
-notes). All six runs give SIGNOFF PASS. One target of the automotive revision
-that sign-off has no figure for, the setup of each clock against the base, is
-missed by our own check at the top's shift-mode ``noc_clk``, +5,511.12 ps against the base's +5,511.23 ps (-0.11 ps).
+and signed off whole by one ``make signoff`` from a clean checkout of 64bfdf7
+(run 013), and their views are handed off by ``make handoff`` (the integration
+notes). All six runs give SIGNOFF PASS, and every own check of both revisions
+passes, those that stand in for the three targets that sign-off has no figure
+for included.
 
 Verdicts
 --------
@@ -20,7 +20,7 @@ Verdicts
 
    * - Level
      - Revision
-     - Verdict (run 012, 6ef12b2)
+     - Verdict (run 013, 64bfdf7)
      - Setup, SS (ps)
      - Hold, FF (ps)
      - Drop, VDD / VSS
@@ -57,16 +57,16 @@ Verdicts
    * - ``noc_segment``
      - automotive
      - SIGNOFF PASS, 31 checks
-     - +12.0
+     - +16.4
      - +7.2
      - 1.07% / 1.17%
 
 Hold is at 5 ps of uncertainty in the base and 10 ps in the automotive revision.
-The base's layouts and figures are those of run 010, byte for byte. The
-automotive levels' runs hold ``tool:`` rows in signoff/pending for the three
+The automotive levels' runs hold ``tool:`` rows in signoff/pending for the three
 targets that sign-off has no figure for, under which nothing failed, so they ran
-without ``--release``. Run 011 (6f70e02) had left the automotive top failing;
-runs/012-eco.rst gives what changed.
+without ``--release``. Run 011 (6f70e02) had left the automotive top failing
+(runs/012-eco.rst gives what changed), and run 012 (6ef12b2) one own check of
+it short by 0.11 ps (runs/013-release.rst).
 
 Every timing figure at SS and FF whose path passes a register file, and every
 power and drop figure, is an estimate. The register file has only a typical
@@ -81,8 +81,8 @@ Function
   The self-checking testbench of the segment, a bench of the router's own at its
   pins and the reference model pass every run at RTL and on the synthesized and
   routed netlists of both revisions, at 99% or more of lines and branches. The
-  faults found in run 010 were the reference model's, and each failing seed stays
-  a regression run in CI. Mutants: 26 of 30 at the segment, 27 of 30 in the
+  faults found in runs 010 and 013 were the reference model's, and each failing
+  seed stays a regression run in CI. Mutants: 26 of 30 at the segment, 27 of 30 in the
   router's own draw, 28 of 30 in the memory partition's.
 
 Timing
@@ -94,7 +94,11 @@ Timing
   by resizing and buffering, with the clock tree, registers and macros held in
   place. The setup that rerouting cost was won back by swapping 56 cells on the
   late paths to the low threshold voltage, against targets taken from the routed
-  base, at the top with the base's partition views (runs/012-eco.rst).
+  base, at the top with the base's partition views (runs/012-eco.rst). A
+  session of the ECO of its own times the shift mode on the repaired layout and
+  swapped one buffer of the top's scan input to the super-low threshold, which
+  took its shift-mode ``noc_clk`` from 0.11 ps under the base's figure to
+  4.3 ps over it (runs/013-release.rst).
 
 Electrical
   No signal is over 120 ps in the base or 90 ps in the automotive revision at
@@ -116,8 +120,8 @@ Layout
 
 Test
   Scan chains of at most 1,000 flops (13, 26 and 89 at the three levels) shift
-  in netlist simulation, and no control output is unknown after reset. Both ran
-  on the base's netlists; the automotive netlists' chains were not shifted.
+  in netlist simulation, and no control output is unknown after reset, on the
+  netlists of both revisions (run 013).
 
 Equivalence
   Every synthesized netlist, the router after global placement (in CI) and the
@@ -133,33 +137,16 @@ Open
    * - Item
      - Figure
      - Cause
-   * - SS setup of each clock against the base (own check), automotive top,
-       shift mode, ``noc_clk``
-     - +5,511.12 ps against the base's +5,511.23 ps (-0.11 ps), on a path with 5.5 ns of slack
-     - the shift mode's input budget counts from a register's clock arrival,
-       which sign-off's extraction reads a fraction of a picosecond later beside
-       the rerouted nets; the ECO times the functional mode only. Three
-       approaches were made (runs/011-eco.rst, runs/012-eco.rst)
    * - Targets that sign-off has no figure for, in the automotive revision:
        setup of each clock and its total against the base, SLVT share,
        hold-cell area
-     - SLVT share and hold-cell area pass (``make checks-eco``); the setup of
-       each clock misses at one clock (row above)
+     - each passes in our own checks (``make checks-eco``, run 013)
      - the command's figures give each mode's worst over all clocks (``tool:``
-       rows in signoff/pending; version 1.6d, tried again in run 012)
+       rows in signoff/pending; version 1.6d, tried again in run 013)
    * - Hold slack of the automotive partitions
      - +3.5 ps (router) and +4.0 ps (memory partition) at FF (sign-off)
      - hold repair may not spend setup below the highest of the clocks' base worst
        slacks, which stops it on a few input paths
-   * - Scan shift of the automotive netlists
-     - not run
-     - the ECO adds buffers and swaps cells only, and its netlists are proved
-       equal to the RTL with scan enable at 0, which says nothing of shift
-   * - Resets run, seed 162 of 200
-     - fails in the sign-off's simulator
-     - a fabric port's read of one ID reaches the controller after a later burst
-       of another ID across a controller reset; design or model not settled
-       (runs/010-function.rst; the sign-off runs seed 1)
    * - Idle power of the top's own cells
      - 4.9 of 10.1 mW (the segment as a whole passes at 13.26%)
      - the top's free-running link and slice registers
@@ -180,12 +167,14 @@ Open
 What a next revision would try
 ------------------------------
 
-- Time the ECO in both modes, so that the shift mode's paths near each clock's
-  worst get setup targets of their own.
+- Keep the ECO's new wires a track away from clock nets, so that the clock
+  arrivals that port budgets count from stay where the base had them.
 - A characterized register-file view at SS and FF, so that the timing, power
   and drop figures through the register files stop being estimates.
 - The early clock tap of the register files, which would take most of the input
   delay cells out of the partitions.
 - A register on the controller's write data in the top's slice, and root clock
   gates for the top whose enables come from a register ahead of them.
-- The resets run's seed 162 diagnosed in both simulators.
+- A hold repair at the partitions that may spend the setup of paths below the
+  highest clock's base slack where their own clock has room, to lift the
+  automotive partitions' +3.5 and +4.0 ps.

@@ -293,7 +293,11 @@ group, in the ``func`` mode:
      - 89.6
 
 Figures are in ps, the automotive ones from run 012 at 10 ps of hold uncertainty,
-which takes 5 ps off every hold figure. The input setup of ``mc_wdata`` is that of ``mc_wdata_ready``,
+which takes 5 ps off every hold figure. The automotive top of run 013 differs
+from run 012's by one buffer's threshold, on the path from ``scan_in[27]``,
+a path of the shift mode alone, since the functional mode holds scan enable at
+0; its worst functional setup at sign-off was +16.45 ps against run 012's
++12.03 ps, and its port slacks were not read again. The input setup of ``mc_wdata`` is that of ``mc_wdata_ready``,
 which runs straight into the memory partition.
 
 Between two abutting segments, the link from one segment's east edge to the
@@ -558,9 +562,11 @@ polarity of a chain is counted stage by stage. In run 010, 39 of the 89 chains
 inverted between ``scan_in`` and ``scan_out``. The parity of every chain is in
 the scan shift check's table for the segment
 (``build/checks/scan/shift_noc_segment.tsv``). The test program must take it
-from the same revision, because an ECO can add an inverting stage. Our
-shift simulation passed every chain of run 010 at every level (Scan shift and
-reset simulations). Capture was not simulated, and no test patterns were made.
+from the same revision, because an ECO can add an inverting stage: the
+automotive revision's table is ``build/checks/eco/scan/shift_noc_segment.tsv``.
+In run 013 the two tables of the segment are the same file: the ECO added no
+inverting stage to a chain, and 39 of the 89 chains invert in both revisions. Our shift simulation passed every chain of both revisions at every
+level in run 013 (Scan shift and reset simulations). Capture was not simulated, and no test patterns were made.
 
 Supplies and IR drop
 --------------------
@@ -616,7 +622,7 @@ lies outside the 3%.
      - 0.89%
 
 Figures are static drop in percent of 0.7 V at TT, from run 010 for the base
-and run 012 for the automotive revision, whose own check gives the worse rail
+and run 013 for the automotive revision, whose own check gives the worse rail
 only. The sign-off
 figures rest on the sign-off command's own power, which takes the register
 file's from the kit's Liberty view (about 2.7 mW each at 1 GHz). The last column
@@ -651,10 +657,10 @@ again at every level.
      - none
    * - Worst setup slack at SS
      - router +17.9 ps, memory partition +23.8 ps, top +11.3 ps
-     - router +21.1 ps, memory partition +26.9 ps, top +12.0 ps
+     - router +21.1 ps, memory partition +26.9 ps, top +16.4 ps
    * - Worst hold slack at FF
      - router +5.0 ps, memory partition +8.4 ps, top +12.3 ps
      - router +3.5 ps, memory partition +4.0 ps, top +7.2 ps
 
-The automotive figures are run 012's, in which every level of both revisions is
+The automotive figures are run 013's, in which every level of both revisions is
 signed off (the closure note).

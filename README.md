@@ -13,30 +13,32 @@ SS, 0.63 V, 100 C, with 76 register-file macros.
 1, the memory partition and the mirrored routers 2 and 3 in one row, with the
 top's logic and wires in the 11.9 um channels around them.
 doc/images/noc_router_routed.png and doc/images/noc_mem_routed.png show the
-partitions, and doc/images/noc_segment_eco_routed.png the automotive top (run 012,
-`make pictures-eco`).*
+partitions, and doc/images/noc_segment_eco_routed.png the automotive top. Each
+picture drawn again from run 013's layouts came out byte for byte the same file.*
 
-**Release 1.0 (6ef12b2, tagged `v1.0`).** Both revisions of every level are
-signed off. One `make signoff` from a clean clone of 6ef12b2 (run 012,
-`SIGNOFF_JOBS=14`) built both revisions of every level from synthesis and signed
-each off whole: base router 29 checks, memory partition 29 checks and top 30 checks,
-SIGNOFF PASS with `--release`; automotive router 30 checks, memory partition 30 checks
-and top 31 checks, SIGNOFF PASS (runs/excerpts/012-release-signoff.txt). The automotive
-levels keep `tool:` rows in signoff/pending for three targets that the command
-has no figure for, so they ran without `--release`; each such target rests on an
-own check. **One of those own checks misses:** the top's shift-mode `noc_clk`
-setup is 0.11 ps under the base's (+5,511.12 against +5,511.23 ps), so
-`make signoff` ends with that failure (Closed and open). The tag `v1.0` was first set at 6f70e02, whose release run (run 011)
-left the automotive top failing; that commit is now tagged `v1.0-rc1`.
+**Release 1.0 (64bfdf7, tagged `v1.0`).** Both revisions of every level are
+signed off, and every own check passes. One `make signoff` from a clean clone
+of 64bfdf7 (run 013, `SIGNOFF_JOBS=14`) built both revisions of every level from
+synthesis and signed each off whole: base router 29 checks, memory partition 29
+checks and top 30 checks, SIGNOFF PASS with `--release`; automotive router 30
+checks, memory partition 30 checks and top 31 checks, SIGNOFF PASS
+(runs/excerpts/013-release-signoff.txt). The automotive levels keep `tool:` rows
+in signoff/pending for three targets that the command has no figure for, so they
+ran without `--release`; each such target rests on an own check, and each of
+those passes. Earlier candidates: 6f70e02 (run 011, the automotive top failed
+sign-off) and 6ef12b2 (run 012, one own check of the automotive top 0.11 ps
+short), tagged `v1.0-rc1` and `v1.0-rc2`.
 
-The base revision's routed DEFs are byte for byte those of run 010. The automotive
-revision is made by a scripted ECO on each level's routed base (eco/,
-runs/011-eco.rst, runs/012-eco.rst). The figures below come from run 012, and
-doc/closure.rst is the closure note. RTL changes since the freeze at af29e28 each
-name their report: the router's gated configuration and input registers (the
-idle-power check) and the top's controller port slice (the flat timing check).
-CI: `make test`, 12 of 12 steps in 8.3 minutes on a clean clone of 6ef12b2, beside the release run.
-Later commits change documents and records only.
+The automotive revision is made by a scripted ECO on each level's routed base
+(eco/, runs/011-eco.rst, runs/012-eco.rst, runs/013-release.rst). The figures
+below come from run 010 for the base, whose figures run 013 gave again to their
+recorded precision, and from run 013 for the automotive revision; doc/closure.rst
+is the closure note. RTL changes since the freeze at af29e28 each name their
+report: the router's gated configuration and input registers (the idle-power
+check) and the top's controller port slice (the flat timing check). CI:
+`.ci/run` (`make test`), 12 of 12 steps in 9.9 minutes on a clean clone of
+64bfdf7, beside the release run. Later commits change documents and records
+only.
 
 ## Targets
 
@@ -71,27 +73,29 @@ partition and the top are judged by the segment testbench.
 ### Automotive revision
 
 Every target above holds for the automotive revision too, and the table gives
-what it tightens or adds. Figures come from run 012.
+what it tightens or adds. Figures come from run 013.
 
 | Target | Limit | Measured | Check |
 |---|---|---|---|
 | Hold at FF, 10 ps uncertainty, both modes | no negative slack | router +3.5 ps, memory partition +4.0 ps, top +7.2 ps at sign-off | sign-off `slack` |
 | Signal transition | 90 ps at every corner (clock pins 70 ps) | none over at any level | sign-off `electrical` |
-| Setup at SS, each mode | no worse than the base's | functional: router +21.1 ps (base +17.9), memory partition +26.9 ps (+23.8), top +12.0 ps (+11.3); shift: router +5,276 ps (+5,231), memory partition +5,451 ps (+5,432), top +5,404 ps (+5,363) | sign-off goals `setup_slack_func_SS_ns`, `setup_slack_shift_SS_ns` |
-| Setup at SS, worst and total of each mode and clock | no worse than the base's | every clock of both modes at both partitions, and the top's functional mode (`noc_clk` +12.03 against +11.33 ps, `fab_clk` +583.70 against +583.62 ps); **missed** at the top's shift-mode `noc_clk`, +5,511.12 ps against the base's +5,511.23 ps (-0.11 ps); TNS 0 everywhere | own check `check-eco-setup` (`tool:` row) |
+| Setup at SS, each mode | no worse than the base's | functional: router +21.1 ps (base +17.9), memory partition +26.9 ps (+23.8), top +16.4 ps (+11.3); shift: router +5,276 ps (+5,231), memory partition +5,451 ps (+5,432), top +5,404 ps (+5,363) | sign-off goals `setup_slack_func_SS_ns`, `setup_slack_shift_SS_ns` |
+| Setup at SS, worst and total of each mode and clock | no worse than the base's | every clock of both modes at every level; at the top, functional `noc_clk` +16.45 ps against +11.33 ps and `fab_clk` +583.70 ps against +583.62 ps, shift-mode `noc_clk` +5,515.54 ps against +5,511.23 ps; TNS 0 everywhere | own check `check-eco-setup` (`tool:` row) |
 | Frozen: clock tree, pins, outline, logic, ports, placement | unchanged against the routed base | unchanged at every level; placement excepts the buffers that the repairs nudged (4 in the router, 1 in the memory partition, none at the top) | sign-off `frozen` |
 | Cells moved | at most 2% of each level's cells | router 4, memory partition 1, top 0 (goals 1,008, 754 and 908); no register or clock cell | sign-off goal `cells_moved`, own check `check-eco-moves` |
 | Macros and partitions | none moved | none of 17, 8 and 5 | sign-off `frozen` placement, own check `check-eco-moves` |
-| SLVT share | at most 28% | 0.01%, 0.02% and 0.00% | own check (`tool:` row) |
+| SLVT share | at most 28% | 0.01%, 0.02% and 0.00% (the top's one super-low cell) | own check (`tool:` row) |
 | Hold-cell area | under 10% of cell area | router 4.41%, memory partition 4.22%, top 8.16% (the base's, no hold cells added) | own check (`tool:` row) |
 | Equivalence of the ECO netlists with the RTL | proved | proved at every level | equivalence checker (`make equiv-eco-LEVEL`), sign-off `equiv` and `rtl` |
-| Flat timing and `noc_clk` skew across the ECO hierarchy | no negative slack, 100 ps | setup +29.1 ps, hold +5.4 ps; skew 74.3 ps at SS and 36.4 ps at FF | own checks |
+| Flat timing and `noc_clk` skew across the ECO hierarchy | no negative slack, 100 ps | setup +33.5 ps, hold +5.4 ps; skew 74.3 ps at SS and 36.4 ps at FF | own checks |
+| Scan and reset of the ECO netlists | every chain shifts; no control output unknown after reset | 13, 26 and 89 chains shift; 14, 14 and 28 control outputs known | own checks, the base's simulations on the ECO netlists |
 | Idle power | at most 15% | router 7.20%, memory partition 12.20%, segment 13.25% | own check |
 | IR drop at exactly 1.2 mW per macro | 1.5% at each level | router 1.12%, memory partition 0.89%, top 1.30% | own check; sign-off `ir` router 0.54%/0.57%, memory partition 0.50%/0.40%, top 1.07%/1.17% (VDD/VSS) |
 
 The ECO added 1,654 (642, 958 and 54) cells: 1,594 delay cells (`HB1xp67`, two `HB2xp67`) in the
 partitions, and buffers for slew. It resized 107 and swapped 56 to the low
-threshold voltage (runs/012-eco.rst).
+threshold voltage (runs/012-eco.rst), and its shift-mode session swapped one of
+the top's buffers to the super-low one (runs/013-release.rst).
 
 ## Closed and open
 
@@ -128,27 +132,32 @@ Closed in runs 011 and 012 (runs/011-eco.rst, runs/012-eco.rst, doc/closure.rst)
 - Equivalence of every ECO netlist with the RTL by the equivalence checker.
 - Hand-off views of both revisions, the integration notes and the closure note.
 
+Closed in run 013 (runs/013-release.rst):
+
+- The ECO stage times the shift mode too: a session of its own reads the shift
+  constraints on the repaired layout's extraction, so that the port budgets'
+  reference register is chosen as sign-off chooses it, and brings each
+  shift-mode clock's worst path and the endpoints near it back to 0.5 ps above
+  the base by threshold swaps. It took the top's shift-mode `noc_clk` from
+  0.11 ps under the base's figure to 4.3 ps over it, with one buffer swapped to
+  the super-low threshold.
+- The automotive netlists' scan chains shift and their control outputs are known
+  after reset, in the base's simulations run on each ECO netlist
+  (`check-eco-scan-LEVEL`, `check-eco-reset-LEVEL`).
+- Resets seed 162 was a fault of the reference model, which bound a controller
+  command to the wrong one of two fabric ports that had read the same line; the
+  model was mended and the seed is a regression run.
+
 Open:
 
-- The own setup check of the automotive revision misses at one clock: the top's
-  shift-mode `noc_clk`, +5,511.12 ps against the base's +5,511.23 ps (-0.11 ps), on a path with 5.5 ns of slack. Its input
-  budget counts from a register's clock arrival, which sign-off's extraction
-  reads later beside the rerouted nets, and the ECO times the functional mode
-  only. Three approaches to the revision's setup were made (runs/011-eco.rst,
-  runs/012-eco.rst); this is the best figure of the third.
-- The scan shift and reset simulations ran on the base's netlists only; the
-  automotive netlists are proved equal to the RTL with scan enable at 0, and
-  their chains were not shifted.
 - Three targets of the automotive revision have no figure in the sign-off
-  command (version 1.6d, tried again in run 012), so they stand in `tool:` rows
+  command (version 1.6d, tried again in run 013), so they stand in `tool:` rows
   of signoff/pending at each level and rest on own checks: the worst and total
   setup of each clock (the command gives each mode's worst over all clocks), the
   SLVT share and the hold-cell area.
-- One seed of the resets run (162 of 1 to 200, in the sign-off's simulator)
-  fails; it is a listed miss of the review runs. Its trace shows a fabric
-  port's read of one ID reaching the controller after a later burst of another
-  ID across a controller reset; whether the design or the model's ordering rule
-  is at fault is not settled (runs/010-function.rst).
+- The automotive partitions' hold stays at +3.5 ps (router) and +4.0 ps (memory
+  partition) at FF at sign-off, on input paths where hold repair may not spend
+  more setup (weaknesses below).
 - The router's three memory-input macros stand upright, and the planned early
   clock tap of the macros is not built (run 006).
 - The top's own cells still idle at about half their full-load power.
@@ -164,9 +173,11 @@ Known weaknesses, found by the bench's own probes or by reasoning:
   clocks' base worst slacks. That stops it on a few of the partitions' input
   paths, whose hold stays at +3.5 ps (router) and +4.0 ps (memory partition) at
   FF at sign-off.
-- The ECO times the functional mode only, with scan enable free. The shift
-  mode's paths get no setup target of their own, which is how the top's
-  shift-mode `noc_clk` came to miss its base figure.
+- The ECO's shift-mode session times with its own extraction, which reads the
+  port budgets' reference register as sign-off does in this layout but is not
+  sign-off's extraction; the session's margin is 0.5 ps in its own timing, and
+  our own check with sign-off's parasitics read the top's shift-mode `noc_clk`
+  4.3 ps over the base. Super-low twins are allowed only in the shift mode.
 - The top's Liberty views in the hand-off are not compared with a flat timing
   of the top, and the timing model leaves out exceptions given with
   `-through` or `-to`. No list of the partitions' tied outputs is handed off.
@@ -250,7 +261,7 @@ protocol models, the Debian package `rumur`.
 | `make random-sweep`, `make resets-sweep` | the random run over seeds 1 to 1,000 and the resets run over seeds 1 to 200 in the sign-off's simulator (outside CI) |
 | `make eco-margin-noc_router` (and the other levels) | the nets over 90 ps of slew at SS and the hold endpoints under 5 ps at FF on the signed-off layout, the margin for the ECO revision |
 | `make power-breakdown` | idle and full-load power of each level by clock and by part, as a table |
-| `make signoff` | both revisions of every level from a clean checkout to GDS, then a whole `signoff run` of each, one at a time, partitions first; levels with nothing open in signoff/pending run with `--release`. The ECO netlists' equivalence runs beside them, and `make checks` and `make checks-eco` on the results (outside CI; `SIGNOFF_JOBS` sets the command's jobs: in run 012 with 14, the base router took 20 minutes, the memory partition 21, the automotive partitions 19 and 17, the base top 50 and the automotive top 52, after 8 minutes of layout) |
+| `make signoff` | both revisions of every level from a clean checkout to GDS, then a whole `signoff run` of each, one at a time, partitions first; levels with nothing open in signoff/pending run with `--release`. The ECO netlists' equivalence runs beside them, and `make checks` and `make checks-eco` on the results (outside CI; `SIGNOFF_JOBS` sets the command's jobs: in run 013 with 14, the base router took 28 minutes, the memory partition 30, the automotive partitions 30 each, the base top 85 and the automotive top 91, after 20 minutes of layout) |
 | `make eco-configs` | the automotive sign-off configurations, from the base's whole runs and the ECO stage's changes (generated, committed) |
 | `make handoff` | the hand-off views of both revisions (GDS, LEF, Liberty, netlist, SPEF and SDC of every level) in build/handoff, with their manifest (doc/integration.rst) |
 | `make pictures` | the layout pictures in doc/images from the finished levels |
