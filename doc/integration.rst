@@ -292,12 +292,13 @@ group, in the ``func`` mode:
      - 33.2
      - 89.6
 
-Figures are in ps, the automotive ones from run 012 at 10 ps of hold uncertainty,
-which takes 5 ps off every hold figure. The automotive top of run 013 differs
-from run 012's by one buffer's threshold, on the path from ``scan_in[27]``,
-a path of the shift mode alone, since the functional mode holds scan enable at
-0; its worst functional setup at sign-off was +16.45 ps against run 012's
-+12.03 ps, and its port slacks were not read again. The input setup of ``mc_wdata`` is that of ``mc_wdata_ready``,
+Figures are in ps, the automotive ones at 10 ps of hold uncertainty, which
+takes 5 ps off every hold figure. Both revisions' rows were read again from
+run 013's sign-off timing (the slack rows of its ``func`` timing at SS and FF,
+worst pin of each group): the base's equal run 010's, and the automotive
+top's equal run 012's, to the 0.1 ps shown. The automotive top of run 013
+differs from run 012's by one buffer's threshold, on a path of the shift mode
+alone. The input setup of ``mc_wdata`` is that of ``mc_wdata_ready``,
 which runs straight into the memory partition.
 
 Between two abutting segments, the link from one segment's east edge to the
@@ -371,13 +372,13 @@ mean at most.
      - 177.7 ps
      - 2.9 ps (311 registers)
    * - automotive, ``noc_clk``
-     - 467.1 ps
-     - 344.7 ps
+     - 467.2 ps
+     - 344.8 ps
      - 275.2 ps
      -
    * - automotive, ``fab_clk``
-     - 368.5 ps
-     - 275.6 ps
+     - 368.4 ps
+     - 275.5 ps
      - 222.9 ps
      -
    * - automotive, ``mc_clk``
@@ -386,9 +387,11 @@ mean at most.
      - 177.7 ps
      -
 
-The ECO leaves the clock tree as it is, with its registers held in place. Its
-sign-off run (run 012) read the same mean arrivals to within 0.1 ps; the spread of the port registers was not
-measured again.
+The ECO leaves the clock tree as it is, with its registers held in place. The
+base's rows are run 010's; run 013's sign-off timing gave them again. The
+automotive rows are the mean clock arrivals over the top's own clock sinks in
+run 013's sign-off timing, within 0.1 ps of the base's; the spread of the port
+registers was not measured again.
 
 Across the whole segment, ``noc_clk`` reaches all 44,081 registers within
 74.1 ps at SS and 36.4 ps at FF (flat skew check, run 010, each arrival taken
