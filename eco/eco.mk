@@ -62,7 +62,10 @@ $(ECO_BUILD)/$(1)/finish.odb: $(ECO_BUILD)/$(1)/finish.sum | $(ECO_BUILD)/$(1)/e
 	@grep -h -E '^(route|worst|FLOW)' $(ECO_BUILD)/$(1)/finish.log || true
 
 # GDS, with the partitions' own ECO layouts at the top
-$(ECO_BUILD)/$(1)/$(1).gds: $(ECO_BUILD)/$(1)/finish.odb flow/stream.py $(foreach p,$(eco_partitions_$(1)),$(ECO_BUILD)/$(p)/$(p).gds)
+$(ECO_BUILD)/$(1)/gds.sum: $(ECO_BUILD)/$(1)/finish.sum $(foreach p,$(eco_partitions_$(1)),$(ECO_BUILD)/$(p)/gds.sum $(ECO_BUILD)/$(p)/abstract.sum) FORCE
+	$$(call flow_stamp,$(ECO_BUILD)/$(1)/finish.sum flow/stream.py $(foreach p,$(eco_partitions_$(1)),$(ECO_BUILD)/$(p)/gds.sum $(ECO_BUILD)/$(p)/abstract.sum))
+
+$(ECO_BUILD)/$(1)/$(1).gds: $(ECO_BUILD)/$(1)/gds.sum | $(ECO_BUILD)/$(1)/finish.odb $(foreach p,$(eco_partitions_$(1)),$(ECO_BUILD)/$(p)/$(p).gds $(ECO_BUILD)/$(p)/$(p).lef)
 	$(PYTHON) flow/stream.py --top $(1) --def $(ECO_BUILD)/$(1)/finish.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --lef $(abspath $(flow_cell_lef) $(foreach p,$(eco_partitions_$(1)),$(ECO_BUILD)/$(p)/$(p).lef)) \
 	  --gds $(flow_cell_gds) $(foreach p,$(eco_partitions_$(1)),$(ECO_BUILD)/$(p)/$(p).gds) \

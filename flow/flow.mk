@@ -114,7 +114,10 @@ flow_cell_gds = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220
 flow_cell_lef = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 define flow_gds_rules
-$(FLOW_BUILD)/$(1)/$(1).gds: $(FLOW_BUILD)/$(1)/finish.odb flow/stream.py $(foreach p,$(flow_$(1)_partitions),$(FLOW_BUILD)/$(p)/$(p).gds)
+$(FLOW_BUILD)/$(1)/gds.sum: $(FLOW_BUILD)/$(1)/finish.sum $(foreach p,$(flow_$(1)_partitions),$(FLOW_BUILD)/$(p)/gds.sum $(FLOW_BUILD)/$(p)/abstract.sum) FORCE
+	$$(call flow_stamp,$(FLOW_BUILD)/$(1)/finish.sum flow/stream.py $(foreach p,$(flow_$(1)_partitions),$(FLOW_BUILD)/$(p)/gds.sum $(FLOW_BUILD)/$(p)/abstract.sum))
+
+$(FLOW_BUILD)/$(1)/$(1).gds: $(FLOW_BUILD)/$(1)/gds.sum | $(FLOW_BUILD)/$(1)/finish.odb $(foreach p,$(flow_$(1)_partitions),$(FLOW_BUILD)/$(p)/$(p).gds $(FLOW_BUILD)/$(p)/$(p).lef)
 	$(PYTHON) flow/stream.py --top $(1) --def $(FLOW_BUILD)/$(1)/finish.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --lef $(abspath $(flow_cell_lef) $(foreach p,$(flow_$(1)_partitions),$(FLOW_BUILD)/$(p)/$(p).lef)) \
 	  --gds $(flow_cell_gds) $(foreach p,$(flow_$(1)_partitions),$(FLOW_BUILD)/$(p)/$(p).gds) \
