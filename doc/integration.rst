@@ -62,6 +62,18 @@ there for a flat analysis of the segment and for tracing a finding inside it.
      - Written by the timer from the level's constraints on the finished layout.
        For the automotive revision the constraints add the 10 ps hold
        uncertainty and the 90 ps transition limit to the base's.
+   * - Tied outputs
+     - one
+     - The output ports that are tied inside the level, with their value, as
+       a table (``<level>.tied.tsv``). The timing view has no arc to such a
+       port, so a user holds it at its value by case analysis, as our top does
+       with the partitions'. Each output port is traced back through buffers
+       to a tie cell, or at the top to a partition output on the partition's
+       own list. The hand-off of run 014, on run 013's layouts, lists 33 of the
+       router's 731 outputs (the reserved flit bits of its link and memory
+       outputs), none of the memory partition's 949, and 22 of the segment's
+       1,812 (bits 138:128 of ``west_tx_flit`` and ``east_tx_flit``), the same
+       in both revisions.
 
 The register file has only a typical timing view, which the constraints derate
 by 10% at every corner. Every SS and FF figure that passes through a register
@@ -69,10 +81,17 @@ file, in these views and in the tables below, is therefore an estimate.
 
 Each SDC is resolved, so it needs none of the project's files. The clocks are
 propagated, each port budget refers to a register clock pin at the mean clock
-arrival (``-reference_pin``), and times are in ps and capacitances in fF. Read
-back into a new session on run 010's top, the functional SDC gave the same worst
-setup slack (16.66 ps) and hold slack (37.99 ps) at SS as the project's own
-constraints. The shift SDC and the partitions' SDC were not read back. A missing
+arrival (``-reference_pin``), and times are in ps and capacitances in fF. ``make
+handoff`` reads every written SDC back in a new session on the same layout, with
+the SS views and parasitics, and compares the timing with that of the project's
+constraints. The clocks and their periods, the number of timed endpoints (register
+data pins and output ports with both a setup and a hold slack) and the worst and
+summed setup and hold slack over them must be equal, or the hand-off stops. In
+run 014 all twelve files (two revisions, three levels, two modes) read back
+equal. The base top's functional file, for example, times 23,970 endpoints with
+16.66 ps of worst setup slack and 37.99 ps of worst hold slack at SS.
+``make handoff-selftest`` changes the period of ``noc_clk`` by 10 ps in a copy of
+the router's functional file and sees the comparison fail. A missing
 input stops the hand-off, as do a view that does not read as its kind, a view
 without its record, a stray file in a view folder and SPEF files of one level
 that differ. A run that fails leaves no manifest.

@@ -45,7 +45,7 @@ handoff_log_of = $(HANDOFF_DIR)/log/$(1)/$(2)
 handoff_lower = $(subst S,s,$(subst T,t,$(subst F,f,$(1))))
 handoff_view_files = $(addprefix $(call handoff_views_of,$(1),$(2))/$(2), \
   .gds .v .lef $(foreach corner,$(HANDOFF_CORNERS),_$(call handoff_lower,$(corner)).lib _$(call handoff_lower,$(corner)).spef) \
-  $(foreach mode,$(HANDOFF_MODES),.$(mode).sdc))
+  $(foreach mode,$(HANDOFF_MODES),.$(mode).sdc) .tied.tsv)
 
 # Inputs of one revision and level: its own finished layout, and the partitions'
 # views that the top's timing reads
@@ -108,6 +108,15 @@ $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_views_of,$(1),$(2))/$(2)_$(ca
 	  $(call handoff_views_of,$(1),$(2))/$(2)_$(call handoff_lower,$(corner)).spef,--corner $(corner) \
 	  --step handoff/spef.tcl --log $(call handoff_log_of,$(1),$(2))/spef.log) &&) true
 
+# Outputs tied inside the level, to which its timing view has no arc
+$(call handoff_views_of,$(1),$(2))/$(2).tied.tsv: $(call handoff_log_of,$(1),$(2))/inputs.sum \
+  handoff/tied.tcl flow/load.tcl flow/$(2).cfg
+	$(call handoff_session,$(1),$(2),handoff/tied.tcl,$(call handoff_log_of,$(1),$(2))/tied.log,\
+	  SDC=$(handoff_constraints_$(1))/$(2).func.sdc TIED_OUT=$$@.part) \
+	  && mv $$@.part $$@ || { tail -20 $(call handoff_log_of,$(1),$(2))/tied.log; rm -f $$@.part; exit 1; }
+	@$(call handoff_record,$(1),$(2),tied,$$@,--step handoff/tied.tcl \
+	  --source $(handoff_constraints_$(1))/$(2).func.sdc --log $(call handoff_log_of,$(1),$(2))/tied.log)
+
 # Constraints of each mode, read on the finished layout and written out whole
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc_rules,$(1),$(2),$(mode))))
 
@@ -124,11 +133,25 @@ define handoff_sdc_rules
 $(call handoff_views_of,$(1),$(2))/$(2).$(3).sdc: $(call handoff_log_of,$(1),$(2))/inputs.sum \
   $(call handoff_views_of,$(1),$(2))/$(2)_ss.spef $(call handoff_mode_sdc,$(1),$(2),$(3)) handoff/sdc.tcl
 	$(call handoff_session,$(1),$(2),handoff/sdc.tcl,$(call handoff_log_of,$(1),$(2))/$(3).sdc.log,\
-	  SDC=$(handoff_constraints_$(1))/$(2).$(3).sdc SPEF=$(call handoff_views_of,$(1),$(2))/$(2)_ss.spef SDC_OUT=$$@) \
+	  SDC=$(handoff_constraints_$(1))/$(2).$(3).sdc SPEF=$(call handoff_views_of,$(1),$(2))/$(2)_ss.spef SDC_OUT=$$@ \
+	  FIGURES_OUT=$(call handoff_log_of,$(1),$(2))/$(3).sdc.figures) \
 	  || { tail -20 $(call handoff_log_of,$(1),$(2))/$(3).sdc.log; rm -f $$@; exit 1; }
 	@$(call handoff_record,$(1),$(2),sdc,$$@,--mode $(3) --step handoff/sdc.tcl \
 	  --source $(handoff_constraints_$(1))/$(2).$(3).sdc --log $(call handoff_log_of,$(1),$(2))/$(3).sdc.log)
+
+# The written file read back on the same layout must time every endpoint alike
+$(call handoff_log_of,$(1),$(2))/$(3).readback: $(call handoff_views_of,$(1),$(2))/$(2).$(3).sdc
+	$(call handoff_readback,$(1),$(2),$$<,$$@.figures,$$@.log)
+	@if cmp -s $(call handoff_log_of,$(1),$(2))/$(3).sdc.figures $$@.figures; then \
+	  echo "$(1) $(2) $(3): the written constraints read back with the same timing" | tee $$@; \
+	else echo "$(1) $(2) $(3): the written constraints read back with other timing"; \
+	  diff $(call handoff_log_of,$(1),$(2))/$(3).sdc.figures $$@.figures; rm -f $$@; exit 1; fi
 endef
+
+# $(call handoff_readback,REVISION,LEVEL,SDC,FIGURES,LOG)
+handoff_readback = $(call handoff_session,$(1),$(2),handoff/sdc.tcl,$(5),\
+  SDC=$(3) SPEF=$(call handoff_views_of,$(1),$(2))/$(2)_ss.spef FIGURES_OUT=$(4)) \
+  || { tail -20 $(5); rm -f $(4); exit 1; }
 
 # The views are written from the functional constraints with scan_en free and no
 # driving cell at the inputs, as the flow writes a partition's
@@ -168,6 +191,24 @@ handoff-eco: $(foreach level,$(HANDOFF_LEVELS),handoff-eco-$(level))
 # The manifest lists every view of the revisions asked for, with its size,
 # checksum and the run that made it
 handoff_views = $(foreach revision,$(HANDOFF_REVISIONS),$(foreach level,$(HANDOFF_LEVELS),$(handoff_views_$(revision)_$(level))))
-handoff: $(handoff_views) handoff/manifest.py
+handoff_readbacks = $(foreach revision,$(HANDOFF_REVISIONS),$(foreach level,$(HANDOFF_LEVELS),\
+  $(foreach mode,$(HANDOFF_MODES),$(call handoff_log_of,$(revision),$(level))/$(mode).readback)))
+handoff: $(handoff_views) $(handoff_readbacks) handoff/manifest.py
 	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) handoff/manifest.py write --handoff $(HANDOFF_DIR) \
 	  --revisions $(HANDOFF_REVISIONS) --levels $(HANDOFF_LEVELS) --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES)
+
+# The readback on a bad input: the router's functional constraints with the
+# period of noc_clk changed by 10 ps must not time alike
+HANDOFF_SELFTEST_DIR ?= $(FLOW_BUILD)/handoff-selftest
+.PHONY: handoff-selftest
+handoff-selftest: $(call handoff_log_of,base,noc_router)/func.readback
+	@mkdir -p $(HANDOFF_SELFTEST_DIR)
+	sed -e '/^create_clock -name noc_clk/s/-period 1000\.0*/-period 1010.0000/' \
+	  $(call handoff_views_of,base,noc_router)/noc_router.func.sdc > $(HANDOFF_SELFTEST_DIR)/noc_router.func.sdc
+	@! cmp -s $(call handoff_views_of,base,noc_router)/noc_router.func.sdc $(HANDOFF_SELFTEST_DIR)/noc_router.func.sdc \
+	  || { echo "handoff-selftest: the bad copy equals the view"; exit 1; }
+	$(call handoff_readback,base,noc_router,$(HANDOFF_SELFTEST_DIR)/noc_router.func.sdc,$(HANDOFF_SELFTEST_DIR)/figures,$(HANDOFF_SELFTEST_DIR)/readback.log)
+	@if cmp -s $(call handoff_log_of,base,noc_router)/func.sdc.figures $(HANDOFF_SELFTEST_DIR)/figures; then \
+	  echo "handoff-selftest: the readback did not see the changed period"; exit 1; \
+	else echo "handoff-selftest: the readback fails on the bad constraints, as it must"; \
+	  diff $(call handoff_log_of,base,noc_router)/func.sdc.figures $(HANDOFF_SELFTEST_DIR)/figures || true; fi

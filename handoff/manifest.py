@@ -15,6 +15,7 @@ VIEWS = [
     ("liberty", "{level}_{corner}.lib", "corner"),
     ("spef", "{level}_{corner}.spef", "corner"),
     ("sdc", "{level}.{mode}.sdc", "mode"),
+    ("tied", "{level}.tied.tsv", None),
 ]
 
 # First bytes or a line that each kind must hold
@@ -25,6 +26,7 @@ SIGNATURES = {
     "liberty": lambda head, level: b"library (" in head or b"library(" in head,
     "spef": lambda head, level: head.startswith(b"*SPEF") and f'*DESIGN "{level}"'.encode() in head,
     "sdc": lambda head, level: b"create_clock" in head,
+    "tied": lambda head, level: head.startswith(f"# Outputs of {level} tied".encode()),
 }
 SIGNATURE_BYTES = 1 << 20
 

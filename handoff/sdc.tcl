@@ -1,4 +1,5 @@
-# Constraints of one mode as the timer reads them on the finished layout
+# Constraints of one mode as the timer reads them on the finished layout, written
+# out whole, or read back from that file
 set platform $::env(PLATFORM_DIR)
 read_db $::env(INPUT_DB)
 
@@ -21,4 +22,38 @@ if {$unmatched > 0} {
   exit 1
 }
 
-write_sdc $::env(SDC_OUT)
+# Slack over every register input and output port, to compare a written file
+# with the constraints that it came from
+if {[info exists ::env(FIGURES_OUT)]} {
+  set timed 0
+  set untimed 0
+  set setup_sum 0.0
+  set hold_sum 0.0
+  set setup_worst 1e30
+  set hold_worst 1e30
+  foreach pin [concat [all_registers -data_pins] [all_outputs]] {
+    set setup [get_property $pin slack_max]
+    set hold [get_property $pin slack_min]
+    if {$setup eq "INF" || $hold eq "INF" || $setup > 1e20 || $hold > 1e20} {
+      incr untimed
+      continue
+    }
+    incr timed
+    set setup_sum [expr {$setup_sum + $setup}]
+    set hold_sum [expr {$hold_sum + $hold}]
+    set setup_worst [expr {min($setup_worst, $setup)}]
+    set hold_worst [expr {min($hold_worst, $hold)}]
+  }
+  set handle [open $::env(FIGURES_OUT) w]
+  foreach clock [lsort -command {apply {{a b} {string compare [get_name $a] [get_name $b]}}} [all_clocks]] {
+    puts $handle "clock [get_name $clock] period [get_property $clock period]"
+  }
+  puts $handle "endpoints timed $timed untimed $untimed"
+  puts $handle "setup worst [format %.4f $setup_worst] sum [format %.3f $setup_sum]"
+  puts $handle "hold worst [format %.4f $hold_worst] sum [format %.3f $hold_sum]"
+  close $handle
+}
+
+if {[info exists ::env(SDC_OUT)]} {
+  write_sdc $::env(SDC_OUT)
+}

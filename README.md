@@ -180,7 +180,7 @@ Known weaknesses, found by the bench's own probes or by reasoning:
   4.3 ps over the base. Super-low twins are allowed only in the shift mode.
 - The top's Liberty views in the hand-off are not compared with a flat timing
   of the top, and the timing model leaves out exceptions given with
-  `-through` or `-to`. No list of the partitions' tied outputs is handed off.
+  `-through` or `-to`.
 - The automotive top's power figure in runs/signoff.csv was put together from a
   partial run of its own cells and the partitions' recorded figures, because
   sign-off counts a partition's power into the top only from a whole run of the
@@ -263,7 +263,8 @@ protocol models, the Debian package `rumur`.
 | `make power-breakdown` | idle and full-load power of each level by clock and by part, as a table |
 | `make signoff` | both revisions of every level from a clean checkout to GDS, then a whole `signoff run` of each, one at a time, partitions first; levels with nothing open in signoff/pending run with `--release`. The ECO netlists' equivalence runs beside them, and `make checks` and `make checks-eco` on the results (outside CI; `SIGNOFF_JOBS` sets the command's jobs: in run 013 with 14, the base router took 28 minutes, the memory partition 30, the automotive partitions 30 each, the base top 85 and the automotive top 91, after 20 minutes of layout) |
 | `make eco-configs` | the automotive sign-off configurations, from the base's whole runs and the ECO stage's changes (generated, committed) |
-| `make handoff` | the hand-off views of both revisions (GDS, LEF, Liberty, netlist, SPEF and SDC of every level) in build/handoff, with their manifest (doc/integration.rst) |
+| `make handoff` | the hand-off views of both revisions (GDS, LEF, Liberty, netlist, SPEF, SDC and the tied outputs of every level) in build/handoff, with their manifest; each SDC is read back and must time the layout as the project's constraints do (doc/integration.rst) |
+| `make handoff-selftest` | the SDC readback on a copy of the router's functional SDC with another `noc_clk` period, where it must fail |
 | `make pictures` | the layout pictures in doc/images from the finished levels |
 | `make ir-sources` | the top's feed points, from its routed DEF, into its sign-off configuration |
 
