@@ -334,6 +334,15 @@ DRC the markers left after detailed routing, for the runs that reached them.
      -
      - 0
      - six whole runs SIGNOFF PASS (base with ``--release``), figures equal to run 012's recorded ones, every own check passing (runs/013-release)
+   * - 014
+     - all, both revisions
+     - hand-off on a copy of run 013's build
+     -
+     -
+     -
+     -
+     -
+     - 72 views with each level's tied outputs; all twelve SDC files read back with the same timing as the project's constraints (runs/014-handoff)
 
 From run 006 on, slack and hold are the flow's own figures after the stage
 reached, with propagated clocks on its extraction. Run 007 is the first full pass;
