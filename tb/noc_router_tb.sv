@@ -277,17 +277,49 @@ module noc_router_tb;
   longint response_cycle;
   longint responses_sent;
 
+  // Late responses by line, and the responses of newer packets that carry a late tag
+  bit late_lines[logic [33:0]];
+  bit late_tags[logic [12:0]];
+  noc_packet late[$];
+  longint late_position[$];
+  longint late_cycle[$];
+  bit hold_reuse = 1'b0;
+  noc_packet held[$];
+
+  // Tags of the fabric port unwrapped into a running count
+  longint tag_position = 0;
+  logic [12:0] tag_newest = '0;
+
+  function automatic longint position_of(logic [12:0] tag);
+    logic [12:0] ahead = tag - tag_newest;
+    if (ahead < 13'd4096) return tag_position + longint'(ahead);
+    return tag_position - longint'(13'(tag_newest - tag));
+  endfunction
+
   always @(posedge noc_clk) begin
     noc_packet p;
     longint due;
+    longint position;
     response_cycle++;
     while (router_model.responses.size() > 0) begin
       p = router_model.responses.pop_front();
       if (response_vc == -2) p.vc = random_range(0, NUM_VCS - 1);
       else if (response_vc >= 0) p.vc = response_vc;
       p.build();
+      position = position_of(p.tag);
+      if (position > tag_position) begin
+        tag_position = position;
+        tag_newest = p.tag;
+      end
       if (withhold_responses) begin
         withheld.push_back(p);
+      end else if (late_lines.exists(p.line_address)) begin
+        late.push_back(p);
+        late_position.push_back(position);
+        late_cycle.push_back(response_cycle);
+        late_tags[p.tag] = 1'b1;
+      end else if (hold_reuse && late_tags.exists(p.tag)) begin
+        held.push_back(p);
       end else begin
         due = response_cycle + longint'(random_range(response_delay_min, response_delay_max));
         owed.push_back(p);
@@ -315,6 +347,27 @@ module noc_router_tb;
   function automatic void release_withheld();
     while (withheld.size() > 0) begin
       owed.push_back(withheld.pop_front());
+      owed_due.push_back(response_cycle + 2);
+    end
+  endfunction
+
+  // A late response goes ahead of the held response of a newer packet with its tag, which
+  // must then drop it
+  function automatic void release_late(logic [12:0] tag);
+    for (int i = 0; i < late.size(); i++) begin
+      if (late[i].tag == tag) begin
+        owed.push_back(late[i]);
+        owed_due.push_back(response_cycle + 2);
+        late.delete(i);
+        late_tags.delete(tag);
+        return;
+      end
+    end
+  endfunction
+
+  function automatic void release_held();
+    while (held.size() > 0) begin
+      owed.push_back(held.pop_front());
       owed_due.push_back(response_cycle + 2);
     end
   endfunction
@@ -359,9 +412,10 @@ module noc_router_tb;
     finish_run();
   end
 
+  // A test may raise limit_ns while it runs
   initial begin
     void'($value$plusargs("watchdog_ns=%d", limit_ns));
-    #(real'(limit_ns));
+    while ($realtime < real'(limit_ns)) #(real'(limit_ns) - $realtime);
     fail($sformatf("watchdog: test %s still running after %0d ns", test_name, limit_ns));
     report_state();
     finish_run();
@@ -528,6 +582,8 @@ module noc_router_tb;
     router_model.forget_optional();
     check_known_outputs();
     fab_agent.check_x = 1;
+    tag_position = 0;
+    tag_newest = '0;
   endtask
 
   // A neighbour resets for a number of cycles; its up rises again 16 cycles after
@@ -1018,7 +1074,120 @@ module noc_router_tb;
       repeat (800) @(posedge noc_clk);
     end
     wait_quiet(10000, "after the time-outs");
+
+    // Both sides are reset first, so that no retirement from above holds tags out of use
+    reset_all();
+    configure_map();
+    retired_tags_come_round();
     cfg_write(12'h043, 32'd0);
+  endtask
+
+  // Late reads whose responses are held while the tag counter comes round to their tags
+  // again, within the drain time. Newer packets must get other tags, and the late responses,
+  // released ahead of any newer packet's own, must be dropped.
+  //
+  // The adapter keeps retired tags by their low five bits, and a value with two retired tags
+  // is out of use for the drain time. We retire two tags for all but two values, so the
+  // counter steps over most tags and comes round in about 8,192 fab_clk cycles. That leaves
+  // time for three rounds, and each meets every late tag at another phase, because a fault
+  // in the retirement count may let a tag through at one phase of the counter only.
+  task automatic retired_tags_come_round();
+    axi_txn late_reads[$];
+    axi_txn t;
+    logic [39:0] address;
+    longint start;
+    longint deadline;
+    longint first;
+    longint last;
+    longint held_cycle;
+    int count;
+    int reads;
+
+    // FAB_TIMEOUT 16 gives a drain time of 65,536 cycles
+    limit_ns += 90000;
+    cfg_write(12'h043, 32'd16);
+    start = response_cycle;
+
+    // 64 reads in a row, all late but the first and the 34th
+    for (int k = 0; k < 64; k++) begin
+      address = address_of(k % 4, 16000 + k);
+      if (k % 32 != k / 32) begin
+        late_lines[address[39:6]] = 1'b1;
+        t = fab_agent.read(4'(8 + k % 4), address, 1);
+        t.timeout_expected = 1;
+        late_reads.push_back(t);
+      end else begin
+        void'(fab_agent.read(4'(8 + k % 4), address, 1));
+      end
+    end
+    for (int i = 0; i < 20000; i++) begin
+      count = 0;
+      foreach (late_reads[k]) count += int'(late_reads[k].done);
+      if (count == late_reads.size()) break;
+      @(posedge noc_clk);
+    end
+    if (count != late_reads.size())
+      fail($sformatf("%0d of %0d late reads answered after FAB_TIMEOUT", count, late_reads.size()));
+    if (late.size() != late_reads.size()) fail($sformatf("%0d of %0d late responses held", late.size(), late_reads.size()));
+    first = late_position[0];
+    last = late_position[0];
+    deadline = late_cycle[0];
+    foreach (late_position[k]) begin
+      if (late_position[k] < first) first = late_position[k];
+      if (late_position[k] > last) last = late_position[k];
+      if (late_cycle[k] < deadline) deadline = late_cycle[k];
+    end
+    // Counted from the first late request, which comes before any retirement
+    deadline += 65536 - 3000;
+    $display("%0t: %0d late reads timed out after %0d cycles, their tags spread over %0d", $time, late.size(),
+             response_cycle - start, last - first + 1);
+
+    // Single-line reads until the counter has come round three times or the drain time is
+    // near. Responses around the late tags take longer and vary more, so that the counter
+    // waits a different time for the tags in use before it reaches each late one.
+    hold_reuse = 1;
+    reads = 0;
+    held_cycle = -1;
+    while (tag_position < last + 3 * 8192 && response_cycle < deadline) begin
+      if (fab_agent.queued() < 2) begin
+        void'(fab_agent.read(4'(12 + reads % 4), address_of(reads % 4, 14000 + reads % 1000), 1));
+        reads++;
+      end
+      // From three rounds before the late tags to one after
+      if ((tag_position - first + 96) % 8192 < last - first + 128) begin
+        response_delay_min = 30;
+        response_delay_max = 90;
+      end else begin
+        response_delay_min = 4;
+        response_delay_max = 30;
+      end
+      // A newer packet took a late tag
+      if (held.size() > 0 && held_cycle < 0) begin
+        foreach (held[i]) release_late(held[i].tag);
+        held_cycle = response_cycle;
+      end
+      if (held_cycle >= 0 && response_cycle > held_cycle + 100) begin
+        release_held();
+        held_cycle = -1;
+      end
+      @(posedge fab_clk);
+    end
+    response_delay_min = 4;
+    response_delay_max = 30;
+    for (int i = 0; i < 1000 && fab_agent.queued() != 0; i++) @(posedge noc_clk);
+    $display("%0t: tags came round %0d times in %0d cycles, with %0d reads", $time, (tag_position - last) / 8192,
+             response_cycle - start, reads);
+    if (tag_position < last + 8192) fail("tag counter did not come round to the late tags within the drain time");
+
+    // The remaining late responses, then any held one
+    while (late.size() > 0) release_late(late[0].tag);
+    repeat (100) @(posedge noc_clk);
+    hold_reuse = 0;
+    release_held();
+    wait_quiet(20000, "late responses after the tags came round");
+    late_position.delete();
+    late_cycle.delete();
+    late_lines.delete();
   endtask
 
   // fab_rst_n alone, in mid-traffic and with a lost response

@@ -157,6 +157,8 @@ package noc_router_tb_pkg;
       end
       rx_flit = p.flits[sent[chosen]];
       rx_valid = 1'b1;
+      // The model takes a response's tag as free once its first flit has gone
+      p.flits_sent++;
       sent[chosen]++;
       credits[chosen]--;
       flits_sent++;
