@@ -12,6 +12,12 @@ notes). All six runs give SIGNOFF PASS, and every own check of both revisions
 passes, those that stand in for the three targets that sign-off has no figure
 for included.
 
+After the release, the router bench gained a check that retired tags stay out
+of use (runs/015-router-bench.rst), and both revisions of the router were
+signed off again with it on run 013's layouts (run 015): base SIGNOFF PASS with
+``--release`` (29 checks), automotive SIGNOFF PASS (30 checks). The hand-off gained
+each level's tied outputs and a readback of every SDC (runs/014-handoff.rst).
+
 Verdicts
 --------
 
@@ -82,8 +88,9 @@ Function
   pins and the reference model pass every run at RTL and on the synthesized and
   routed netlists of both revisions, at 99% or more of lines and branches. The
   faults found in runs 010 and 013 were the reference model's, and each failing
-  seed stays a regression run in CI. Mutants: 26 of 30 at the segment, 27 of 30 in the
-  router's own draw, 28 of 30 in the memory partition's.
+  seed stays a regression run in CI. Mutants: 26 of 30 at the segment, 28 of 30 in the
+  router's own draw (27 before run 015's retired-tag check), 28 of 30 in the
+  memory partition's.
 
 Timing
   Setup at SS and hold at FF close at every level in both modes, at the level
@@ -151,8 +158,16 @@ Open
      - 4.9 of 10.1 mW (the segment as a whole passes at 13.26%)
      - the top's free-running link and slice registers
    * - Surviving mutants
-     - 4 at the segment, 3 in the router's draw, 2 in the memory partition's
-     - each changes behaviour that the pins don't show (README)
+     - 4 of 30 at the segment; 2 of 30 and 2 of 20 in control logic in the
+       router's draw; 2 of 30 and 4 of 20 in the memory partition's
+     - each changes behaviour that the specification does not set at the pins
+       (README)
+   * - Retired tags while a fabric port idles
+     - a tag retired by a time-out can stay out of use past the drain time
+       (seen once in a probe: still retired about 14,000 cycles after a time-out,
+       against a drain time of 4,096 cycles)
+     - the drain ticks come from the port's gated ``noc_clk`` side, which stops
+       when it idles; no late response can reach a newer packet
    * - Register-file input hold
      - met by delay cells alone
      - the early clock tap of the register files was dropped (run 006)
@@ -175,6 +190,8 @@ What a next revision would try
   delay cells out of the partitions.
 - A register on the controller's write data in the top's slice, and root clock
   gates for the top whose enables come from a register ahead of them.
+- Keep a fabric port's drain ticks running while its ``fab_clk`` side holds a
+  retired tag, so that the tag returns to use after the drain time.
 - A hold repair at the partitions that may spend the setup of paths below the
   highest clock's base slack where their own clock has room, to lift the
   automotive partitions' +3.5 and +4.0 ps.

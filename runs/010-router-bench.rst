@@ -145,7 +145,9 @@ Survivors of run 008
    * - 20, ``retire_left`` steps below zero at each drain tick
      - survives, with no run failing. Its effect would be a slower port after
        drain ticks, and the specification gives no throughput for the port after
-       a retirement.
+       a retirement. Corrected in run 015 (runs/015-router-bench.rst): the
+       count steps in every cycle, so a retired tag is soon free, and the
+       timeouts run now catches it.
 
 Mutant 19, which the segment bench catches, survived the first version of the
 router bench, whose held writes were all two beats long. One-beat writes were

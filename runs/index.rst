@@ -343,6 +343,15 @@ DRC the markers left after detailed routing, for the runs that reached them.
      -
      -
      - 72 views with each level's tied outputs; all twelve SDC files read back with the same timing as the project's constraints (runs/014-handoff)
+   * - 015
+     - router, both revisions
+     - sign-off on run 013's layouts, router bench with the retired-tag check
+     - +17.9
+     - 0
+     - +5.0
+     -
+     - 0
+     - SIGNOFF PASS (base with ``--release``, 29 checks; automotive 30 checks); router draw 28 of 30 (runs/015-router-bench)
 
 From run 006 on, slack and hold are the flow's own figures after the stage
 reached, with propagated clocks on its extraction. Run 007 is the first full pass;

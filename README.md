@@ -37,8 +37,12 @@ is the closure note. RTL changes since the freeze at af29e28 each name their
 report: the router's gated configuration and input registers (the idle-power
 check) and the top's controller port slice (the flat timing check). CI:
 `.ci/run` (`make test`), 12 of 12 steps in 9.9 minutes on a clean clone of
-64bfdf7, beside the release run. Later commits change documents and records
-only.
+64bfdf7, beside the release run. After the release, the hand-off gained the
+tied-output lists and a readback of every SDC (run 014), the GDS step reruns on
+content alone, and the router bench checks that retired tags stay out of use
+(run 015). Both revisions of the router were signed off again with that bench
+on run 013's layouts (run 015); no design, constraint or layout input changed,
+so run 013 stands for the other levels.
 
 ## Targets
 
@@ -61,7 +65,7 @@ only.
 | IR drop | 1.5% at each level | sign-off: router 0.57%, memory partition 0.50%, top 1.07% (VDD) and 1.17% (VSS); at exactly 1.2 mW per macro: router 1.12%, memory partition 0.89%, top 1.30% | sign-off and IR check, 010 |
 | Cells | first estimate: router 22,000, memory partition 18,000, top 13,000, segment 119,000 | 36,968, 24,908 and 23,515 at synthesis; 50,428, 37,725 and 45,442 routed; the segment as placed 284,879 against 119,000 (doc/plan.rst, Partitioning, gives what the estimate left out) | 010 |
 | Macros | 76 | 76 | 010 |
-| Mutants | 26 of 30 caught, 14 of 20 in control logic | segment 26 of 30 and 20 of 20; router's own draw 27 of 30 and 18 of 20; memory partition's 28 of 30 and 16 of 20 | 010 |
+| Mutants | 26 of 30 caught, 14 of 20 in control logic | segment 26 of 30 and 20 of 20; router's own draw 28 of 30 and 18 of 20 (run 015); memory partition's 28 of 30 and 16 of 20 | 010, 015 |
 | Coverage over all bench runs | 90% of lines and of branches at every level | segment 99.4% and 99.2%, router 99.8% and 99.0%, memory partition 99.2% and 99.2% | 010 |
 | Gate-level runs | every bench run on the synthesized and the routed netlist | 24 of 24 at every level | 010 |
 | Scan | every chain shifts, at most 1,000 flops a chain | 13, 26 and 89 chains pass (longest 857, 538 and 903 flops) | scan shift simulation, 010 |
@@ -148,6 +152,19 @@ Closed in run 013 (runs/013-release.rst):
   command to the wrong one of two fabric ports that had read the same line; the
   model was mended and the seed is a regression run.
 
+Closed after release 1.0 (runs/014-handoff.rst, runs/015-router-bench.rst):
+
+- The hand-off lists each level's tied outputs, which its timing view has no
+  arc to, and reads every written SDC back on the finished layout, where it
+  must time the layout as the project's constraints do (all twelve files in
+  run 014; `make handoff-selftest` sees it fail on a changed period).
+- The router bench holds 62 tags retired by time-outs at `FAB_TIMEOUT` 16 while
+  the tag counter comes round to them three times, and checks that no newer
+  packet gets one of them or its late response. It catches router mutant 20
+  (a retired tag freed within cycles), so the router's own draw catches 28 of
+  30. Base router SIGNOFF PASS with `--release` (29 checks) and automotive
+  router SIGNOFF PASS (30 checks), both on run 013's layouts.
+
 Open:
 
 - Three targets of the automotive revision have no figure in the sign-off
@@ -191,11 +208,21 @@ Known weaknesses, found by the bench's own probes or by reasoning:
   a write-buffer clock-gate enable stuck at 1, which changes power alone, and
   the response-VC credit take of router 0's memory output, used only by a stray
   response that the memory partition drops.
-- The router's own draw leaves three: the fabric port's clock enable held on
-  (it changes `flit` only while `valid` is low), `rx_read` loaded every cycle
-  (read only after a valid flit), and the retired-tag counter wrapping, which
-  would only lower throughput after drain ticks; the specification sets none of
-  these at the pins.
+- The router's own draw leaves two of 30 and two of 20 in control logic: the
+  fabric port's clock enable held on (it changes `flit` only while `valid` is
+  low), `rx_read` loaded every cycle (read only after a valid flit), a read
+  that waits for two free slots on a write's turn, and a retired tag whose
+  count never steps down. The last two change only the port's throughput, and
+  the specification sets none of these at the pins.
+- The router bench's retired-tag check (run 015) caught its mutant in 22 of 24
+  seeds, so against a fault on one tag slot it is probabilistic. It needs the
+  adapter to step over doubly retired tags to come round three times within the
+  drain time, and covers reads at one router position and `FAB_TIMEOUT` 16.
+- While a fabric port's `noc_clk` side idles, its clock gate stops the drain
+  ticks, so a tag that a time-out retired can stay out of use past the drain
+  time (read from the RTL and seen once in a probe, not bounded by any run). No
+  late response can then reach a newer packet, but the tag returns to use only
+  once that side runs again.
 - In the memory partition's own draw, two of 30 and four of 20 in control logic
   survive; each changes only how long a crossing restart takes, a credit that a
   router ignores while its `up` is low, or a busy flag that another term
@@ -277,7 +304,8 @@ The router's own bench (tb/noc_router_tb.sv) drives its outer, inner, memory
 and fabric ports and its configuration bus against the reference model's
 router model: every route value, every VC of every input, neighbour resets
 apart from the router's, fences, fabric resets and address-map changes
-(runs/010-router-bench.rst).
+(runs/010-router-bench.rst), and tags retired by time-outs held out of use
+while the tag counter comes round to them three times (runs/015-router-bench.rst).
 
 The segment testbench (tb/) drives the segment from two neighbour segments, four AXI
 masters and a DDR controller model, and checks every response, command and
