@@ -198,10 +198,13 @@ handoff: $(handoff_views) $(handoff_readbacks) handoff/manifest.py
 	  --revisions $(HANDOFF_REVISIONS) --levels $(HANDOFF_LEVELS) --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES)
 
 # The readback on a bad input: the router's functional constraints with the
-# period of noc_clk changed by 10 ps must not time alike
+# period of noc_clk changed by 10 ps must not time alike. It reads the finished
+# hand-off and leaves its manifest in place.
 HANDOFF_SELFTEST_DIR ?= $(FLOW_BUILD)/handoff-selftest
 .PHONY: handoff-selftest
-handoff-selftest: $(call handoff_log_of,base,noc_router)/func.readback
+handoff-selftest:
+	@test -s $(call handoff_log_of,base,noc_router)/func.readback \
+	  || { echo "handoff-selftest: no readback of the router's functional SDC; run make handoff first"; exit 1; }
 	@mkdir -p $(HANDOFF_SELFTEST_DIR)
 	sed -e '/^create_clock -name noc_clk/s/-period 1000\.0*/-period 1010.0000/' \
 	  $(call handoff_views_of,base,noc_router)/noc_router.func.sdc > $(HANDOFF_SELFTEST_DIR)/noc_router.func.sdc

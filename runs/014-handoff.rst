@@ -91,5 +91,10 @@ and each structure carry. The step now reruns on a stamp of its inputs' content
 stamps), like every other stage. After the stamps were first written, touching
 every script left the layout targets with nothing to do.
 
-The hand-off wrote 72 views (66 before, and six tied-output lists). The GDS
-files in it carry the dates of this run's streaming.
+The hand-off wrote 72 views (66 before, and six tied-output lists). Made again
+in an empty folder from 8b54b45, every view but the GDS files and the new lists
+came out byte for byte equal to run 013's hand-off, and the GDS files carry the
+dates of this run's streaming. The first selftest rule ran the hand-off's input
+stamps, which remove the manifest, so a selftest after ``make handoff`` left
+none. It now reads the finished hand-off and stops if the readback is missing;
+run after ``make handoff``, it left the 72-view manifest in place.
