@@ -42,7 +42,8 @@ tied-output lists and a readback of every SDC (run 014), the GDS step reruns on
 content alone, and the router bench checks that retired tags stay out of use
 (run 015). Both revisions of the router were signed off again with that bench
 on run 013's layouts (run 015); no design, constraint or layout input changed,
-so run 013 stands for the other levels.
+so run 013 stands for the other levels. CI on a clean clone of 8b54b45, with
+that bench: 12 of 12 steps in 12.9 minutes.
 
 ## Targets
 
