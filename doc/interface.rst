@@ -43,13 +43,14 @@ Clocks and resets
      - ``mc_rst_n``
      - controller side of the memory partition, the top's controller port slice
 
-The clocks are asynchronous to each other. Each reset is active low and may be
-asserted at any time. It is synchronized by two flops in every partition that
-uses it, so the logic enters and leaves reset two or three cycles of its own
-clock after the pin changes. A reset must be held low for at least 8 cycles of
-its clock. While the logic behind a port is in reset, that port accepts no
-transfer: ready and valid outputs are low, and a link receiver drives its ``up``
-and credit outputs low.
+The clocks are asynchronous to each other. Each clock may run slower than its
+period above, but ``noc_clk`` must run at least 1.5 times as fast as
+``fab_clk``. Each reset is active low and may be asserted at any time. It is
+synchronized by two flops in every partition that uses it, so the logic enters
+and leaves reset two or three cycles of its own clock after the pin changes. A
+reset must be held low for at least 8 cycles of its clock. While the logic
+behind a port is in reset, that port accepts no transfer: ready and valid
+outputs are low, and a link receiver drives its ``up`` and credit outputs low.
 
 Every two-clock crossing restarts only after both of its sides have stopped using
 it, whatever the delay of its synchronizers, which may be two or three cycles of
@@ -98,12 +99,14 @@ of its link. A receiver raises ``up`` 16 cycles after it leaves reset, and drops
 without credit every flit that arrives before then, because flits that the
 sender launched before it saw ``up`` fall may still be on the way.
 
-While ``up`` is low, the sender treats the output as fenced (see below) and sends
-nothing. A receiver whose own transmit side sees the neighbour's ``up`` low takes
-the neighbour as down. It closes every packet that it had forwarded from that
-neighbour with a poisoned tail, and drops every flit that it still holds from the
-neighbour without returning credits, because the neighbour's counters are full
-again when it comes out of reset.
+While ``up`` is low, the sender treats the output as fenced (see below) and
+sends nothing. A sender also sends nothing while its own ``up`` is low, because
+its receiver drops without credit every flit that arrives while it sees the
+sender's ``up`` low. A receiver whose own transmit side sees the neighbour's
+``up`` low takes the neighbour as down. It closes every packet that it had
+forwarded from that neighbour with a poisoned tail, and drops every flit that it
+still holds from the neighbour without returning credits, because the
+neighbour's counters are full again when it comes out of reset.
 
 Flits and packets
 -----------------
@@ -327,7 +330,9 @@ has transactions outstanding to another destination.
      - 15:0
      - 0 (off)
      - a fabric packet with no response between ``256N`` and ``256N + 512``
-       ``noc_clk`` cycles after the adapter sends its head is answered with SLVERR
+       ``noc_clk`` cycles after the adapter sends its head is answered with SLVERR.
+       A new value applies at once to every packet still waiting, timed from its
+       head, and 0 stops the time-outs.
    * - 0x080 + 4r
      - ``MAP_BASE[r]``
      - 27:0
@@ -352,11 +357,11 @@ Fabric port
 Each router has an AXI4 slave port with 256-bit data and 4-bit IDs on
 ``fab_clk``. The top registers every channel of it in a full register slice.
 
-Bursts must be INCR with ``AxSIZE`` 5 (32 bytes). A burst of another type or size
-is answered with SLVERR for every beat (write beats are accepted and dropped). The
-low five address bits are ignored, and the strobes select the bytes written.
-``WLAST`` is not read, because a write burst ends after the number of beats that
-``AWLEN`` gives.
+Bursts must be INCR with ``AxSIZE`` 5 (32 bytes). A burst of another type or
+size is answered with SLVERR for every beat, whatever the address map gives
+(write beats are accepted and dropped). The low five address bits are ignored,
+and the strobes select the bytes written. ``WLAST`` is not read, because a write
+burst ends after the number of beats that ``AWLEN`` gives.
 Bursts must not cross a 4 KB boundary, as AXI requires.
 
 The address map has eight regions. The first enabled region for which
@@ -381,7 +386,10 @@ Order:
   until those have completed. DECERR counts as a destination.
 * Responses with different IDs may be returned in any order, and read data of
   different IDs may interleave at 64-byte line boundaries.
-* Requests from one port to one destination arrive there in issue order.
+* Requests from one port to one destination arrive there in the order in which
+  the adapter sends them: each channel's bursts in the order they were accepted
+  and each burst's lines in address order, with read and write packets
+  interleaved in any order.
 
 Responses always drain. The adapter reserves room for every response before it
 sends the request, so a master that holds RREADY or BREADY low stalls only its
@@ -409,7 +417,7 @@ soon after the request leaves the segment. The response is then dropped, and a
 write's BRESP is SLVERR even though every acknowledgement that the destination
 sent was OKAY. For example, with ``FAB_TIMEOUT`` 2, a write packet that waits 530
 cycles in the routers before it leaves the segment and is acknowledged 27 cycles
-after that is answered with SLVERR. The burst's other packets keep their own
+after that can be answered with SLVERR. The burst's other packets keep their own
 status.
 
 The drain time is 4,096 × ``FAB_TIMEOUT`` ``noc_clk`` cycles, or 4,096 cycles
@@ -527,10 +535,14 @@ The ``mc_`` port is on ``mc_clk``. It carries commands, write data and read data
      - uncorrectable error on this beat
 
 Each write command is followed on the write data channel by its two beats, in
-command order. The controller returns two read data beats for each read tag, in
-order, and may return different tags in any order and interleaved. It never
-returns a tag that is not outstanding. Commands to one line complete in issue
-order, so a read issued after a write to that line returns the written data.
+command order. At most two write commands wait for their data at a time. A
+further write command, and every command behind it, waits until the controller
+has taken the first one's data, so the controller must take a write's data
+without waiting for a later command. The controller returns two read data beats
+for each read tag, in order, and may return different tags in any order and
+interleaved. It never returns a tag that is not outstanding. Commands to one
+line complete in issue order, so a read issued after a write to that line
+returns the written data.
 The controller is reset by ``mc_rst_n`` with the memory partition's ``mc_clk``
 side. It drops every command that it holds, and returns no data after the reset
 for a command taken before it.
@@ -627,23 +639,28 @@ Resets of one domain
        neither until the ``mc_clk`` side has released it. Commands that the
        ``mc_clk`` side had not taken are dropped. New commands wait until the
        controller has returned everything that it held from before the reset.
+       At the segment's pins the top's AXI register slice still takes up to two
+       bursts on each of AW and AR. Those, and any that it holds when the reset
+       comes, reach the adapter after the reset as new bursts and use the address
+       map as reset.
    * - ``fab_rst_n``
      - Each router's fabric port acts as a fenced port until every request that it
        had in flight has been answered, or has been retired for the drain time
        (see Fabric port). When a response is lost, the port stays fenced for the
-       drain time after the reset and comes back within one and a half drain
-       times, because retired tags are counted down in steps of half the drain
-       time. A tag that a time-out retired less than the drain time
+       drain time from the assertion of the reset and comes back within one and a
+       half drain times, because retired tags are counted down in steps of half
+       the drain time. A tag that a time-out retired less than the drain time
        before the reset counts as in flight. Both sides of its crossing then
-       restart together, and
-       the ``fab_clk`` side reloads its copy of the address map before it accepts
-       a burst.
+       restart together, and the ``fab_clk`` side reloads its copy of the address
+       map before it accepts a burst.
    * - ``mc_rst_n``
      - The memory partition answers its outstanding transactions with SLVERR,
        drops the commands that the ``mc_clk`` side had not taken, and holds new
        commands until the controller side is out of reset. The controller and the
        top's controller port slice are reset with it, so a tag can be given out
-       again at once.
+       again at once. Requests that the memory partition takes before its
+       ``noc_clk`` side has seen the reset, up to three ``mc_clk`` and three
+       ``noc_clk`` cycles after the pin, are answered with SLVERR too.
    * - neighbour segment
      - A link output whose receiver's ``up`` falls fences itself, and reloads its
        credit counters to full when ``up`` rises. A link input whose neighbour is

@@ -75,10 +75,12 @@ the memory partition. The only memory is the kit's ``fakeregfile_64x64`` (64
 words of 64 bits, one write port, one registered read port on its own clock),
 always used behind the wrapper ``sram_64x64`` with the write mask tied high. Its
 Liberty view is typical only, so every figure that rests on its timing or power
-is an estimate and is marked so.
+is an estimate and is marked so. The design relies on the macro holding its read
+data from one read to the next while its read enable is low, so a replacement
+macro must do the same.
 
-``NUM_VCS`` sets the number of virtual channels on every link. It is 4 by
-default and may be 2 to 4. The input buffers keep their three macros at every
+``NUM_VCS`` sets the number of virtual channels on every link. It is 2, as the
+segment is built, and may be 2 to 4. The input buffers keep their three macros at every
 value, so each VC holds ``64 / NUM_VCS`` flits.
 
 Router

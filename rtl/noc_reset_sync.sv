@@ -1,4 +1,4 @@
-// Reset synchronizer: asserted at the pin, released through two flops
+// Reset synchronizer: asserted and released through two flops
 module noc_reset_sync (
   input  logic clk,
   input  logic rst_n_pin,

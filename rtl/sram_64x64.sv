@@ -1,4 +1,6 @@
-// Two-port 64x64 register file, write on wclk, registered read on rclk
+// Two-port 64x64 register file, write on wclk, registered read on rclk. The design relies on the
+// macro holding its read data from one read to the next while its read enable is low, so a
+// replacement macro must do the same.
 module sram_64x64 (
   input  logic        wclk,
   input  logic        we,

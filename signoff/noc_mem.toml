@@ -77,7 +77,7 @@ reason = "Gray pointers of the three two-clock FIFOs, the restart handshake stat
 [[crossing]]
 scheme = "reset"
 from = ["noc_rst_n", "mc_rst_n", "u_mc_reset_sync.u_sync.q", "u_noc_reset_sync.u_sync.q"]
-reason = "each reset is asserted asynchronously and released through its own two-flop synchronizer, and each side's synchronized reset reaches the other side only through a synchronizer, to stop both sides at power-on"
+reason = "each reset pin passes its own two-flop synchronizer, on assertion and release alike, and each side's synchronized reset reaches the other side only through a synchronizer, to stop both sides at power-on"
 
 [[crossing]]
 scheme = "qualified"

@@ -59,7 +59,7 @@ reason = "Gray pointers of the two-clock FIFOs, the link and map-update handshak
 [[crossing]]
 scheme = "reset"
 from = ["noc_rst_n", "fab_rst_n"]
-reason = "each reset is asserted asynchronously and released through its own two-flop synchronizer"
+reason = "each reset pin passes its own two-flop synchronizer, on assertion and release alike"
 
 [[crossing]]
 scheme = "qualified"
