@@ -8,6 +8,11 @@
       "late_response": test_late_response();
       "reset_drain": test_reset_drain();
       "route_change": test_route_change();
+      "retire_fab_reset": test_retire_fab_reset();
+      "retire_two_rounds": test_retire_rounds(0);
+      "retire_round_reset": test_retire_rounds(1);
+      "retire_two_resets": test_retire_two_resets();
+      "retire_long_burst": test_retire_long_burst();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -365,4 +370,352 @@
     repeat (200) @(posedge noc_clk);
     mc_agent.ready_percent = 100;
     wait_quiet(4000, "route changed with requests outstanding");
+  endtask
+
+  // Retired tags
+  //
+  // The drain time is 4,096 cycles both with FAB_TIMEOUT 1 and with FAB_TIMEOUT 0, which
+  // noc_rst_n restores, so one bound serves every case below. A retired slot is counted
+  // down in half drain times and a port must be back within one and a half.
+  localparam int DRAIN_CYCLES = 4096;
+  localparam int COMEBACK_CYCLES = DRAIN_CYCLES * 3 / 2;
+  localparam int TIMEOUT_MIN = 256;
+  localparam int TIMEOUT_MAX = 256 + 512;
+
+  // The time-out is timed from the head, so the AXI side adds both crossings and the
+  // register slices, as timeout_case allows
+  localparam int CROSSING_CYCLES = 120;
+
+  function automatic longint noc_cycle();
+    return longint'($realtime / noc_period);
+  endfunction
+
+  function automatic longint cycles_between(longint from_ns, longint to_ns);
+    return longint'(real'(to_ns - from_ns) / noc_period);
+  endfunction
+
+  function automatic longint cycles_since(longint from_cycle, longint time_ns);
+    return longint'(real'(time_ns) / noc_period) - from_cycle;
+  endfunction
+
+  function automatic bit answered_with(axi_txn t, logic [1:0] status);
+    if (!t.done || t.lines.size() == 0) return 0;
+    foreach (t.lines[k]) if (!t.lines[k].response_seen || t.lines[k].response_status != status) return 0;
+    return 1;
+  endfunction
+
+  // Waits for a read until a bound counted from a given cycle, and checks OKAY
+  task automatic wait_comeback(axi_txn t, longint from_cycle, string what, output bit answered);
+    while (!t.done && noc_cycle() - from_cycle < COMEBACK_CYCLES) @(posedge noc_clk);
+    answered = t.done;
+    if (!t.done) begin
+      fail($sformatf("%s not answered %0d cycles after %s", t.describe(), COMEBACK_CYCLES, what));
+      stim.report_state();
+      return;
+    end
+    if (!answered_with(t, ST_OKAY)) fail($sformatf("%s after %s not answered OKAY", t.describe(), what));
+    $display("%0t: fab%0d took the read %0d cycles and answered it %0d cycles after %s (bound %0d)", $time, t.port,
+             cycles_since(from_cycle, t.issue_time),
+             cycles_since(from_cycle, t.done_time), what, COMEBACK_CYCLES);
+  endtask
+
+  // Waits until every read of a list is answered, counting from a given cycle
+  task automatic wait_all_done(axi_txn reads[$], longint from_cycle, int bound, string what, output bit answered);
+    int open;
+    do begin
+      open = 0;
+      foreach (reads[i]) open += int'(!reads[i].done);
+      if (open > 0) @(posedge noc_clk);
+    end while (open > 0 && noc_cycle() - from_cycle < bound);
+    answered = open == 0;
+    if (!answered) begin
+      fail($sformatf("%s: %0d of %0d reads not answered in %0d cycles", what, open, reads.size(), bound));
+      stim.report_state();
+    end
+  endtask
+
+  function automatic void check_all_slverr(axi_txn reads[$], string what);
+    foreach (reads[i]) begin
+      if (!answered_with(reads[i], ST_SLVERR)) fail($sformatf("%s: %s not answered SLVERR", what, reads[i].describe()));
+    end
+  endfunction
+
+  task automatic wait_east_sent(int max_cycles);
+    int cycles = 0;
+    while (east_agent.queued() != 0 && cycles < max_cycles) begin
+      @(posedge noc_clk);
+      cycles++;
+    end
+    if (cycles >= max_cycles) fail("east neighbour queue did not drain");
+    repeat (40) @(posedge noc_clk);
+  endtask
+
+  // The west memory region again after noc_rst_n, written from the east because the west
+  // neighbour's queue holds answers that are not yet due
+  task automatic map_west_again(int port);
+    stim.config_write(SIDE_EAST, port, 12'h081, 32'h0f00_0000);
+    stim.map_region(SIDE_EAST, port, 1, REGION_WEST, WEST_MEM);
+    wait_east_sent(1000);
+  endtask
+
+  // Single-line reads of the west memory whose answers are lost. Each must end in SLVERR
+  // from its own time-out. A time-out allows for two R beats of every read queued before
+  // it at one beat per fab_clk, and the round for one AR per fab_clk besides.
+  task automatic lost_round(int port, int count, int first_line, string what, output longint last_answer,
+                            output bit answered);
+    axi_txn reads[$];
+    longint start = noc_cycle();
+    longint cycles;
+    longint longest = 0;
+    west_agent.withhold_responses = 1;
+    for (int n = 0; n < count; n++) begin
+      reads.push_back(fab_agent[port].read(4'(n % 16), stim.address_of(REGION_WEST, port, first_line + n), 1));
+      reads[n].timeout_expected = 1;
+    end
+    wait_all_done(reads, start, TIMEOUT_MAX + CROSSING_CYCLES + 8 * count, what, answered);
+    west_agent.withhold_responses = 0;
+    west_agent.withheld.delete();
+    if (!answered) return;
+
+    last_answer = 0;
+    foreach (reads[n]) begin
+      cycles = cycles_between(reads[n].issue_time, reads[n].done_time);
+      if (cycles > longest) longest = cycles;
+      if (cycles < TIMEOUT_MIN || cycles > TIMEOUT_MAX + CROSSING_CYCLES + 4 * n)
+        fail($sformatf("%s: %s answered %0d cycles after it was taken, FAB_TIMEOUT 1 allows %0d to %0d", what,
+                       reads[n].describe(), cycles, TIMEOUT_MIN, TIMEOUT_MAX + CROSSING_CYCLES + 4 * n));
+      if (reads[n].done_time > last_answer) last_answer = reads[n].done_time;
+    end
+    check_all_slverr(reads, what);
+    last_answer = longint'(real'(last_answer) / noc_period);
+    $display("%0t: %s, %0d reads timed out with SLVERR, the longest %0d cycles after it was taken", $time, what, count,
+             longest);
+  endtask
+
+  // Time-out, then fab_rst_n
+  //
+  // A read of the west memory loses its answer and times out, and fab_rst_n follows while
+  // its tag is retired, which counts as in flight. The port must still take and answer a
+  // read of the segment's own memory within one and a half drain times of the reset. The
+  // three rounds place the reset early and short, late and long, and at random.
+  task automatic test_retire_fab_reset();
+    int port = 1;
+    int gaps[3] = '{10, 1000, 0};
+    int lows[3] = '{8, 30, 0};
+    axi_txn lost;
+    axi_txn after;
+    longint cycles;
+    longint released;
+    bit answered;
+    gaps[2] = random_range(10, 1000);
+    lows[2] = random_range(8, 30);
+    reset_all();
+    configure_map();
+    stim.config_write(SIDE_EAST, port, 12'h043, 32'd1);
+    wait_sent(1000);
+
+    for (int round = 0; round < 3; round++) begin
+      west_agent.withhold_responses = 1;
+      lost = fab_agent[port].read(4'(round), stim.address_of(REGION_WEST, port, 80 + round), 0);
+      lost.timeout_expected = 1;
+      wait_done(lost, TIMEOUT_MAX + CROSSING_CYCLES, "read whose answer is lost");
+      west_agent.withhold_responses = 0;
+      west_agent.withheld.delete();
+      if (!lost.done) return;
+      cycles = cycles_between(lost.issue_time, lost.done_time);
+      if (!answered_with(lost, ST_SLVERR)) fail($sformatf("round %0d: the lost read was not answered SLVERR", round));
+      if (cycles < TIMEOUT_MIN || cycles > TIMEOUT_MAX + CROSSING_CYCLES)
+        fail($sformatf("round %0d: time-out after %0d cycles, FAB_TIMEOUT 1 allows %0d to %0d", round, cycles,
+                       TIMEOUT_MIN, TIMEOUT_MAX + CROSSING_CYCLES));
+      $display("%0t: round %0d, time-out %0d cycles after the read was taken, fab_rst_n %0d cycles later for %0d fab_clk cycles",
+               $time, round, cycles, gaps[round], lows[round]);
+
+      repeat (gaps[round]) @(posedge noc_clk);
+      pulse_fab_reset(lows[round]);
+      released = noc_cycle();
+      after = fab_agent[port].read(4'(8 + round), stim.address_of(REGION_LOCAL, port, 90 + round), 0);
+      wait_comeback(after, released, "fab_rst_n that followed a time-out", answered);
+      if (!answered) return;
+      wait_quiet(2000, $sformatf("round %0d", round));
+    end
+
+    // The west memory answers again, and must see no tag that the lost reads still hold
+    void'(fab_agent[port].read(4'd12, stim.address_of(REGION_WEST, port, 95), 1));
+    wait_quiet(3000, "west memory after the rounds");
+  endtask
+
+  // Two rounds of time-outs
+  //
+  // 32 reads of the west memory time out, which retires every slot of the port, and a
+  // second round of 32 retires each slot again while its first count still runs. A read of
+  // the segment's memory must be answered within one and a half drain times of the second
+  // round's last time-out. With noc_reset_after set, the second round is cut by noc_rst_n
+  // instead, with its answers due 3,000 cycles later, so they come while the tags are retired.
+  task automatic test_retire_rounds(bit noc_reset_after);
+    int port = 2;
+    axi_txn reads[$];
+    axi_txn after;
+    longint last_answer;
+    longint start;
+    bit answered;
+    reset_all();
+    configure_map();
+    stim.config_write(SIDE_EAST, port, 12'h043, 32'd1);
+    wait_sent(1000);
+
+    lost_round(port, 32, 100, "first round", last_answer, answered);
+    if (!answered) return;
+
+    if (!noc_reset_after) begin
+      lost_round(port, 32, 140, "second round", last_answer, answered);
+      if (!answered) return;
+      after = fab_agent[port].read(4'd5, stim.address_of(REGION_LOCAL, port, 180), 1);
+      wait_comeback(after, last_answer, "the second round's last time-out", answered);
+      if (!answered) return;
+      wait_quiet(2000, "two rounds of time-outs");
+      return;
+    end
+
+    // The requests reach the west memory well inside the time-out, so noc_rst_n cuts all 32
+    west_agent.response_delay_min = 3000;
+    west_agent.response_delay_max = 3000;
+    for (int n = 0; n < 32; n++)
+      reads.push_back(fab_agent[port].read(4'(n % 16), stim.address_of(REGION_WEST, port, 140 + n), 1));
+    for (int i = 0; i < 1000 && west_agent.owed.size() < 32; i++) @(posedge noc_clk);
+    if (west_agent.owed.size() < 32) begin
+      fail($sformatf("%0d of 32 reads reached the west memory, so noc_rst_n would not cut 32", west_agent.owed.size()));
+      return;
+    end
+    pulse_noc_reset(20);
+    start = noc_cycle();
+    after = fab_agent[port].read(4'd5, stim.address_of(REGION_LOCAL, port, 180), 1);
+    wait_all_done(reads, start, COMEBACK_CYCLES, "reads cut by noc_rst_n", answered);
+    if (!answered) return;
+    check_all_slverr(reads, "reads cut by noc_rst_n");
+    wait_comeback(after, start, "noc_rst_n on twice retired slots", answered);
+    if (!answered) return;
+    wait_quiet(4000, "late answers after noc_rst_n");
+    west_agent.response_delay_min = 4;
+    west_agent.response_delay_max = 30;
+  endtask
+
+  // Two resets of the network side
+  //
+  // 32 reads of the west memory, whose answers come 400 cycles late, are cut by noc_rst_n,
+  // which retires every slot. 32 more are cut by a second noc_rst_n 400 cycles after the
+  // first, while the first counts still run. A read must then be answered within one and a
+  // half drain times of the second reset.
+  task automatic test_retire_two_resets();
+    int port = 0;
+    axi_txn first[$];
+    axi_txn second[$];
+    axi_txn after;
+    longint first_reset;
+    longint second_reset;
+    longint reached;
+    bit answered;
+    reset_all();
+    configure_map();
+    west_agent.response_delay_min = 400;
+    west_agent.response_delay_max = 400;
+
+    for (int n = 0; n < 32; n++)
+      first.push_back(fab_agent[port].read(4'(n % 16), stim.address_of(REGION_WEST, port, 200 + n), 1));
+    for (int i = 0; i < 1000 && west_agent.owed.size() < 32; i++) @(posedge noc_clk);
+    if (west_agent.owed.size() < 32) begin
+      fail($sformatf("%0d of 32 reads reached the west memory before the first noc_rst_n", west_agent.owed.size()));
+      return;
+    end
+    first_reset = noc_cycle();
+    pulse_noc_reset(20);
+
+    map_west_again(port);
+    reached = west_agent.packets_received;
+    for (int n = 0; n < 32; n++)
+      second.push_back(fab_agent[port].read(4'(n % 16), stim.address_of(REGION_WEST, port, 240 + n), 1));
+    while (noc_cycle() - first_reset < 400) @(posedge noc_clk);
+    reached = west_agent.packets_received - reached;
+    $display("%0t: %0d of 32 reads reached the west memory between the resets", $time, reached);
+    if (reached < 32) begin
+      fail($sformatf("%0d of 32 reads reached the west memory before the second noc_rst_n, so it would not retire every slot",
+                     reached));
+      return;
+    end
+    second_reset = noc_cycle();
+    pulse_noc_reset(20);
+    after = fab_agent[port].read(4'd7, stim.address_of(REGION_LOCAL, port, 280), 1);
+
+    wait_all_done(first, second_reset, COMEBACK_CYCLES, "reads cut by the first noc_rst_n", answered);
+    if (!answered) return;
+    check_all_slverr(first, "reads cut by the first noc_rst_n");
+    wait_all_done(second, second_reset, COMEBACK_CYCLES, "reads cut by the second noc_rst_n", answered);
+    if (!answered) return;
+    check_all_slverr(second, "reads cut by the second noc_rst_n");
+    wait_comeback(after, second_reset, "the second noc_rst_n", answered);
+    if (!answered) return;
+    wait_quiet(2000, "late answers after two resets");
+    west_agent.response_delay_min = 4;
+    west_agent.response_delay_max = 30;
+  endtask
+
+  // A 64-line burst cut by noc_rst_n
+  //
+  // ARLEN 127 reads a whole 4 KB page, 64 packets, twice as many as the port has slots, so
+  // the adapter is still splitting the burst when noc_rst_n comes. The burst must be answered
+  // in full and the next read as well, both within one and a half drain times of the reset.
+  // The west memory answers 400 cycles late, and then the controller takes 400 mc_clk
+  // cycles a read.
+  task automatic test_retire_long_burst();
+    int port = 3;
+    axi_txn burst;
+    axi_txn after;
+    axi_txn cut[$];
+    longint commands;
+    longint released;
+    int failed_lines;
+    bit answered;
+    reset_all();
+    configure_map();
+
+    for (int remote = 1; remote >= 0; remote--) begin
+      if (remote) begin
+        west_agent.response_delay_min = 400;
+        west_agent.response_delay_max = 400;
+        commands = west_agent.packets_received;
+      end else begin
+        mc_agent.latency_min = 400;
+        mc_agent.latency_max = 400;
+        commands = mc_agent.read_commands;
+      end
+      burst = fab_agent[port].read(4'(remote), stim.address_of(remote ? REGION_WEST : REGION_LOCAL, port, 64 * (4 + remote)),
+                                   127);
+      for (int i = 0; i < 2000 && (remote ? west_agent.packets_received : mc_agent.read_commands) - commands < 16; i++)
+        @(posedge noc_clk);
+      commands = (remote ? west_agent.packets_received : mc_agent.read_commands) - commands;
+      if (commands < 16 || burst.done) begin
+        fail($sformatf("%s burst: %0d lines out and done %0d, so noc_rst_n would not cut it", remote ? "remote" : "local",
+                       commands, burst.done));
+        return;
+      end
+      pulse_noc_reset(20);
+      released = noc_cycle();
+      after = fab_agent[port].read(4'd7, stim.address_of(REGION_LOCAL, port, 300 + remote), 1);
+
+      cut.delete();
+      cut.push_back(burst);
+      wait_all_done(cut, released, COMEBACK_CYCLES, "burst cut by noc_rst_n", answered);
+      if (!answered) return;
+      failed_lines = 0;
+      foreach (burst.lines[k]) failed_lines += int'(burst.lines[k].response_status != ST_OKAY);
+      $display("%0t: %s burst cut after %0d lines had left, answered %0d cycles after noc_rst_n with %0d of 64 lines SLVERR",
+               $time, remote ? "remote" : "local", commands, cycles_since(released, burst.done_time),
+               failed_lines);
+      wait_comeback(after, released, "noc_rst_n inside a 64-line burst", answered);
+      if (!answered) return;
+      wait_quiet(4000, $sformatf("%s burst cut by noc_rst_n", remote ? "remote" : "local"));
+      west_agent.response_delay_min = 4;
+      west_agent.response_delay_max = 30;
+      mc_agent.latency_min = 6;
+      mc_agent.latency_max = 40;
+    end
   endtask

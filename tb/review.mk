@@ -22,6 +22,13 @@ review_late_response := plain +test=late_response +watchdog_ns=150000
 review_reset_drain := plain +test=reset_drain
 review_route_change := plain +test=route_change
 
+# Retired tags that must not leave a fabric port stopped
+review_retire_fab_reset := plain +test=retire_fab_reset +watchdog_ns=60000
+review_retire_two_rounds := plain +test=retire_two_rounds +watchdog_ns=30000
+review_retire_round_reset := plain +test=retire_round_reset +watchdog_ns=30000
+review_retire_two_resets := plain +test=retire_two_resets +watchdog_ns=30000
+review_retire_long_burst := plain +test=retire_long_burst +watchdog_ns=40000
+
 # Seeds at which the random run once failed, each kept as a run of its own, since the
 # sign-off's bench takes at most 12 runs (runs/010)
 review_random_166 := plain +test=random +seed=166
@@ -35,10 +42,13 @@ review_resets_35 := plain +test=resets +seed=35
 review_resets_65 := plain +test=resets +seed=65
 review_resets_149 := plain +test=resets +seed=149
 review_resets_162 := plain +test=resets +seed=162
-REGRESSION_RUNS := random_166 random_167 random_598 resets_10 resets_28 resets_35 resets_65 resets_149 resets_162
+RETIRE_RUNS := retire_fab_reset retire_two_rounds retire_round_reset retire_two_resets retire_long_burst
+REGRESSION_RUNS := random_166 random_167 random_598 resets_10 resets_28 resets_35 resets_65 resets_149 resets_162 \
+  $(RETIRE_RUNS)
 
 # Runs that pass, and runs that fail on the RTL as it stands (the README's known misses)
-REVIEW_PASSING := fence_tail crossing_equal crossing_late crossing_state_late resets_jitter slot_reuse late_response reset_drain route_change
+REVIEW_PASSING := fence_tail crossing_equal crossing_late crossing_state_late resets_jitter slot_reuse late_response reset_drain route_change \
+  $(RETIRE_RUNS)
 REVIEW_MISSES :=
 
 .PHONY: function-review function-review-bad $(addprefix review-,$(REVIEW_PASSING) $(REVIEW_MISSES))
@@ -84,7 +94,7 @@ review-$(1): $(call review_inputs_$(REVIEW_SIMULATOR),$(firstword $(review_$(1))
 	  exit 1; \
 	fi
 endef
-$(foreach run,$(REVIEW_PASSING) $(REVIEW_MISSES) $(REGRESSION_RUNS),$(eval $(call review_rule,$(run))))
+$(foreach run,$(sort $(REVIEW_PASSING) $(REVIEW_MISSES) $(REGRESSION_RUNS)),$(eval $(call review_rule,$(run))))
 
 .PHONY: function-regress $(addprefix review-,$(REGRESSION_RUNS))
 function-regress:
