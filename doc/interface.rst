@@ -648,8 +648,7 @@ Resets of one domain
        had in flight has been answered, or has been retired for the drain time
        (see Fabric port). When a response is lost, the port stays fenced for the
        drain time from the assertion of the reset and comes back within one and a
-       half drain times, because retired tags are counted down in steps of half
-       the drain time. A tag that a time-out retired less than the drain time
+       half drain times. A tag that a time-out retired less than the drain time
        before the reset counts as in flight. Both sides of its crossing then
        restart together, and the ``fab_clk`` side reloads its copy of the address
        map before it accepts a burst.

@@ -193,14 +193,28 @@ holds the packet's data and state on both sides. A tag cut by a time-out or a
 reset stays retired for the drain time, because its response may still come
 after the count has gone round all 8,192 values. We keep that record where the
 tags are chosen. Each slot on the ``fab_clk`` side holds the low four round bits
-(tag bits 8 to 5) of its last retired tag and a count of drain ticks, which the
-``noc_clk`` side sends every half drain time. While the count runs, the tag
-counter steps over that slot in every sixteenth round, which costs one cycle per
-skipped tag. So a reset that cuts all 32 slots costs the port one round in
-sixteen for up to one and a half drain times, and a second retirement on a slot
-whose count still runs takes the whole slot out of use for that long. A skipped
-tag has no slot and no pending state, so a late response to it is dropped like
-any other stray response.
+(tag bits 8 to 5) of its last retired tag and counts five drain ticks. While the
+count runs, the tag counter steps over that slot in every sixteenth round, which
+costs one cycle per skipped tag. So a reset that cuts all 32 slots costs the port
+one round in sixteen for up to one and a quarter drain times, and a second
+retirement on a slot whose count still runs takes the whole slot out of use for
+that long. A skipped tag has no slot and no pending state, so a late response to
+it is dropped like any other stray response.
+
+The ticks come from the ``noc_clk`` side every quarter of the drain time, as the
+rise of a level that falls again a step later. A record therefore lasts between
+16 and 20 steps. They are made on the free ``noc_clk``, not
+the port's gated one, and the ``fab_clk`` side takes them whether its link is up
+or not, so every record ages while the port idles, is fenced or is down. Only
+``noc_rst_n`` stops them, and it pulls the level low, which is never taken as a
+tick. The first rise after the reset comes a whole four steps later, so a record
+never ends early. That pause is safe, because while this segment's
+``noc_clk`` side is in reset its links are down and no response can reach the
+port. When the link goes down, only the slots that were busy at that moment are
+retired. The bursts that the port still splits while it is down send nothing, so
+they take any slot, blocked or not, and the tag counter skips nothing. The
+``fab_clk`` side can then drain and come back up with slots still blocked, and
+those slots return to use as their counts end.
 
 After ``fab_rst_n`` the ``fab_clk`` side has lost its records, so the ``noc_clk``
 side keeps the port fenced until every slot that was pending has been answered

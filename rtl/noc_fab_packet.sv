@@ -239,18 +239,24 @@ module noc_fab_packet
   assign req_flit = out_flit;
 
   // Time base in units of 256 cycles
+  // The prescaler runs on the free clock, because the drain count below must
+  // go on while the port idles. now only has to move while a slot is pending,
+  // and a pending slot keeps the gated clock running.
   logic [7:0]         prescale;
   logic [STAMP_W-1:0] now;
 
-  always_ff @(posedge noc_gclk) begin
-    if (!noc_rst_n) begin
+  always_ff @(posedge noc_clk) begin
+    if (!noc_rst_n)
       prescale <= '0;
-      now <= '0;
-    end else begin
+    else
       prescale <= prescale + 1'b1;
-      if (prescale == 8'hff)
-        now <= now + 1'b1;
-    end
+  end
+
+  always_ff @(posedge noc_gclk) begin
+    if (!noc_rst_n)
+      now <= '0;
+    else if (prescale == 8'hff)
+      now <= now + 1'b1;
   end
 
   // Pending slots
@@ -378,19 +384,20 @@ module noc_fab_packet
   // A drain step is FAB_TIMEOUT units of 256 cycles, or one unit while the
   // time-out is off, and the drain time is 16 steps. The count starts at 17 on
   // each time-out and when the fab side goes down, so it never ends early. Once
-  // it ends with the fab side down, the slots still pending are given up.
+  // it ends with the fab side down, the slots still pending are given up. The
+  // count and the ticks run on the free clock, so that they never wait for work.
   logic [15:0] step_units;
   logic [15:0] step_count;
   logic        step;
   logic [4:0]  drain_steps;
   logic        drain_over;
-  logic [2:0]  tick_steps;
+  logic [1:0]  tick_steps;
 
   assign step_units = (fab_timeout == 16'd0) ? 16'd1 : fab_timeout;
   assign drain_over = (drain_steps == 5'd0);
   assign drain_clear = (link_state == LINK_DOWN) && drain_over && (oldest_seq != sent_seq);
 
-  always_ff @(posedge noc_gclk) begin
+  always_ff @(posedge noc_clk) begin
     if (!noc_rst_n) begin
       step_count <= 16'd1;
       step <= 1'b0;
@@ -402,7 +409,7 @@ module noc_fab_packet
     end
   end
 
-  always_ff @(posedge noc_gclk) begin
+  always_ff @(posedge noc_clk) begin
     if (!noc_rst_n) begin
       drain_steps <= 5'd0;
       retire_live <= 1'b0;
@@ -419,16 +426,17 @@ module noc_fab_packet
     end
   end
 
-  // The fab side ages its own records of retired tags by this level, which
-  // changes every eight steps, half the drain time.
-  always_ff @(posedge noc_gclk) begin
+  // The fab side ages its own records of retired tags on each rise of this
+  // level, every four steps (a quarter of the drain time), and the level falls a
+  // step after each rise. A reset can only pull it low, so it never makes a tick,
+  // and the first rise after a reset comes a whole four steps later.
+  always_ff @(posedge noc_clk) begin
     if (!noc_rst_n) begin
-      tick_steps <= 3'd0;
+      tick_steps <= 2'd0;
       drain_tick <= 1'b0;
     end else if (step) begin
       tick_steps <= tick_steps + 1'b1;
-      if (tick_steps == 3'd7)
-        drain_tick <= !drain_tick;
+      drain_tick <= (tick_steps == 2'd3);
     end
   end
 
@@ -616,7 +624,7 @@ module noc_fab_packet
                    && !timeout_hold && !local_hold;
   assign busy = resp_valid || rx_valid || head_valid || send_active || out_valid
                 || complete_hold || timeout_hold || local_hold || sent_catch || (oldest_seq != sent_seq)
-                || check_valid || low_valid || elapsed_valid || over || !drain_over;
+                || check_valid || low_valid || elapsed_valid || over;
   assign clock_enable = busy || !noc_rst_n;
 
 endmodule

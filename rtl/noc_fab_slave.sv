@@ -280,16 +280,18 @@ module noc_fab_slave
   logic              head_room;
   logic              stage_load;
 
-  // A slot is not taken while its tag is retired, and the tag counter steps over it
+  // A slot is not taken while its tag is retired, and the tag counter steps over it.
+  // While the link is down no head is sent, so the splitters drain into any slot
+  // and the counter stays put, to let tag_oldest catch up with it.
   logic              next_retired;
   logic              after_retired;
   logic              tag_skip;
 
   assign window = tag_next - tag_oldest;
   assign slot_next = tag_next[SLOT_W-1:0];
-  assign slot_free = !window[SLOT_W] && !next_retired;
-  assign slot_free_two = slot_free && (window[SLOT_W-1:0] != {SLOT_W{1'b1}}) && !after_retired;
-  assign tag_skip = !window[SLOT_W] && next_retired && !write_open;
+  assign slot_free = !window[SLOT_W] && (!next_retired || !running);
+  assign slot_free_two = slot_free && (window[SLOT_W-1:0] != {SLOT_W{1'b1}}) && (!after_retired || !running);
+  assign tag_skip = !window[SLOT_W] && next_retired && !write_open && running;
   assign head_room = stage_load || !running;
 
   // Per-ID order tables
@@ -637,14 +639,14 @@ module noc_fab_slave
 
   // Retired tags
   // Each slot keeps the low four round bits of its last retired tag and counts
-  // drain ticks, so it gives up every sixteenth of its rounds, the retired tag's
-  // among them, for one to one and a half drain times. Four bits cost a slot no
+  // five drain ticks, so it gives up every sixteenth of its rounds, the retired
+  // tag's among them, for one to one and a quarter drain times. Four bits cost a slot no
   // more than one round in sixteen after a reset cuts every slot. A second
   // retirement on a slot while the first is still counted takes the whole slot
   // out of use, because only one tag is kept.
   localparam int ROUND_W = 4;
 
-  logic [1:0]         retire_left [SLOTS];
+  logic [2:0]         retire_left [SLOTS];
   logic [ROUND_W-1:0] retire_round [SLOTS];
   logic [SLOTS-1:0]   retire_wide;
   logic [SLOTS-1:0]   retire_set;
@@ -652,6 +654,7 @@ module noc_fab_slave
   logic [ROUND_W-1:0] oldest_round;
   logic [ROUND_W-1:0] oldest_round_step;
   logic [SLOTS-1:0]   below_oldest;
+  logic               was_running;
 
   // A busy slot below the oldest tag's slot holds a tag of the next round
   assign oldest_round = tag_oldest[SLOT_W +: ROUND_W];
@@ -661,35 +664,41 @@ module noc_fab_slave
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
       slot_round[slot] = below_oldest[slot] ? oldest_round_step : oldest_round;
-      retire_set[slot] = slot_lost[slot] || (slot_answered[slot] && response_retire);
+      retire_set[slot] = (slot_lost[slot] && was_running) || (slot_answered[slot] && response_retire);
     end
   end
 
-  // Ticks are taken only while the link is up. A noc_clk reset clears the tick
-  // level, and the extra stages make sure that we see the link go down before
-  // we see that change.
+  // Only the slots that were busy as the link went down are retired, because a
+  // packet split while it was down never left the port.
+  always_ff @(posedge fab_clk) begin
+    if (!fab_rst_n)
+      was_running <= 1'b0;
+    else
+      was_running <= running;
+  end
+
+  // A tick is a rise of the synchronized level, taken whatever the link does,
+  // so records age while the port idles or is down.
   logic drain_tick_late;
-  logic drain_tick_later;
   logic drain_tick_seen;
   logic drain_step;
 
   always_ff @(posedge fab_clk) begin
     drain_tick_late <= drain_tick;
-    drain_tick_later <= drain_tick_late;
-    drain_tick_seen <= drain_tick_later;
+    drain_tick_seen <= drain_tick_late;
   end
 
-  assign drain_step = (drain_tick_later != drain_tick_seen) && running;
+  assign drain_step = drain_tick_late && !drain_tick_seen;
 
   always_ff @(posedge fab_gclk) begin
     for (int slot = 0; slot < SLOTS; slot++) begin
       if (!fab_rst_n) begin
-        retire_left[slot] <= 2'd0;
+        retire_left[slot] <= 3'd0;
         retire_wide[slot] <= 1'b0;
       end else if (retire_set[slot]) begin
-        retire_left[slot] <= 2'd3;
-        retire_wide[slot] <= (retire_left[slot] != 2'd0);
-      end else if (drain_step && (retire_left[slot] != 2'd0)) begin
+        retire_left[slot] <= 3'd5;
+        retire_wide[slot] <= (retire_left[slot] != 3'd0);
+      end else if (drain_step && (retire_left[slot] != 3'd0)) begin
         retire_left[slot] <= retire_left[slot] - 1'b1;
       end
     end
@@ -721,7 +730,7 @@ module noc_fab_slave
       if (!fab_rst_n)
         slot_blocked[slot] <= 1'b0;
       else
-        slot_blocked[slot] <= (retire_left[slot] != 2'd0)
+        slot_blocked[slot] <= (retire_left[slot] != 3'd0)
                               && (retire_wide[slot] || (retire_round[slot]
                                   == (below_next[slot] ? next_round_step : next_round)));
     end
