@@ -3,18 +3,20 @@
 source /opt/signoff/sdc.tcl
 
 # Scan enable
-# The flow may read these files with SCAN_EN_FREE=1 so that shift paths get hold repair, in which case
-# scan_en stays free and only the sign-off modes fix its value.
+# The functional mode holds scan_en at 0. The shift mode leaves it free, so that its budget times the
+# enable tree to every scan flop and clock gate. The flow may read the functional files with
+# SCAN_EN_FREE=1, so that shift paths get hold repair there too.
 proc noc_scan_mode {value} {
+  if {$value} {
+    return
+  }
   if {[info exists ::env(SCAN_EN_FREE)] && $::env(SCAN_EN_FREE)} {
-    # scan_en only changes in shift mode, and the functional mode holds it at 0,
-    # so its paths get the time that the shift mode gives them (10 ns period less
-    # the 4 ns port budget) and not the functional period
+    # scan_en only changes in shift mode, so its paths get the time that the shift mode gives
+    # them (10 ns period less the 4 ns port budget) and not the functional period
     set_max_delay 6000 -from [get_ports scan_en]
     return
   }
-  # scan_en selects shift or functional paths for the whole block
-  set_case_analysis $value [get_ports scan_en]
+  set_case_analysis 0 [get_ports scan_en]
 }
 
 # Clocks

@@ -210,7 +210,7 @@ so the device must time them against the same reference (see Clocks).
      - south, M5
      - x 397.116
      - ``noc_clk``
-     - 500, 0
+     - 4,000, 0 in ``shift``, held at 0 in ``func``
    * - ``scan_in``, ``scan_out``
      - 89 each
      - south, M5 and M7
@@ -535,7 +535,9 @@ Scan
 ----
 
 The design has one test pin, ``scan_en``, which selects shift at every scan flop
-and opens every root clock gate. In ``shift`` all three clocks run at 10 ns. Each
+and opens every root clock gate. In ``shift`` all three clocks run at 10 ns, and
+``scan_en`` is timed from its pin to every scan flop and clock gate against its
+4,000 ps budget. The functional mode holds it at 0. Each
 chain is on one clock, stitched inside its own block, and every partition chain
 has its own pair of segment ports, in this order:
 

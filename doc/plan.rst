@@ -346,8 +346,8 @@ cells. That buffering is counted against the hold-buffer limit.
 Modes
 -----
 
-``func`` runs the periods above. ``shift`` runs all three clocks at 10 ns with
-``scan_en`` high. Both use 30 ps setup and 5 ps hold uncertainty and 5% OCV
+``func`` runs the periods above with ``scan_en`` low. ``shift`` runs all three
+clocks at 10 ns with ``scan_en`` free. Both use 30 ps setup and 5 ps hold uncertainty and 5% OCV
 derates on cells and nets, and 10% on the macros. Chains are stitched inside
 each partition by location after global placement, one clock domain to a chain
 and at most 1,000 flops a chain, and no chain ends on a synchronizer's first
@@ -391,9 +391,12 @@ early and late. The register file macro has only a typical timing view, so it is
 derated by 10%. Inputs are driven by ``BUFx2_ASAP7_75t_R`` and outputs carry
 10 fF.
 
-The functional mode holds ``scan_en`` at 0 and the shift mode at 1. The layout
-flow reads the functional files with ``SCAN_EN_FREE=1``, which leaves
-``scan_en`` free so that shift paths get their hold repair too. Timing views of a
+The functional mode holds ``scan_en`` at 0. The shift mode leaves it free, so
+that its 4,000 ps budget times the enable tree to every scan flop and clock gate,
+and both the scan and the functional inputs of each scan flop are timed at the
+shift period. The layout flow reads the functional files with
+``SCAN_EN_FREE=1``, which leaves ``scan_en`` free with 6,000 ps from the pin (the
+shift period less its budget), so that shift paths get their hold repair too. Timing views of a
 placed partition are written with ``NOC_VIEWS=1``, which drops the input driver,
 because the driver of the clock port would otherwise be counted into every arc of
 the view.
