@@ -232,6 +232,14 @@ proc read_targets {file summary} {
   foreach line [lrange [split [string trim [read $handle]] \n] 1 end] {
     lassign [split $line \t] kind clock name slack total
     if {$kind eq "clock"} {
+      # The stage may lose setup against neither the base nor its own start, so a
+      # clock that starts above the base's figure is held to its start
+      if {[dict exists $summary $clock]} {
+        set start_worst [lindex [dict get $summary $clock] 0]
+        if {$start_worst ne "none" && $start_worst > $slack} {
+          set slack $start_worst
+        }
+      }
       dict set targets $clock [list $slack $total]
     } elseif {$kind eq "endpoint"} {
       lappend endpoint_targets [list $clock $name $slack]
