@@ -186,7 +186,7 @@ module noc_segment_tb;
 
   logic [SEGMENT_SCAN_CHAINS-1:0] scan_out;
 
-  noc_segment dut (
+  noc_segment #(.NUM_VCS(NUM_VCS)) dut (
     .noc_clk       (noc_clk),
     .noc_rst_n     (noc_rst_n),
     .fab_clk       (fab_clk),
@@ -628,8 +628,12 @@ module noc_segment_tb;
     finish_run();
   end
 
+  int error_limit = 40;
+
+  initial void'($value$plusargs("error_limit=%d", error_limit));
+
   always @(posedge noc_clk) begin
-    if (errors() > 40) begin
+    if (errors() > error_limit) begin
       $display("too many errors, stopping");
       finish_run();
     end

@@ -320,7 +320,7 @@ package noc_tb_pkg;
 
     function noc_packet memory_request(bit write, logic [33:0] line_address, line_t data, line_strobe_t strobe,
                                        int src_local, int cut_after = -1, bit tail_dropped = 0,
-                                       int short_after = -1);
+                                       int short_after = -1, int vc = -1);
       noc_packet p = new();
       p.cut_after = write ? cut_after : -1;
       p.tail_dropped = tail_dropped;
@@ -333,7 +333,7 @@ package noc_tb_pkg;
       p.strobe = write ? strobe : '0;
       p.data = write ? data : '0;
       p.status = ST_OKAY;
-      p.vc = class_vc(0, p.dest, '1);
+      p.vc = vc >= 0 ? vc : class_vc(0, p.dest, '1);
       void'(model.neighbour_issue(side, p, cycle));
       send(p);
       return p;
