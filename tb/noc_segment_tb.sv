@@ -612,6 +612,7 @@ module noc_segment_tb;
       end
       "idle": test_idle();
       "fullload": test_fullload();
+      "four_vcs": test_four_vcs();
       default: run_review_test(test_name);
     endcase
     run_memory_cases(test_name);
@@ -1816,5 +1817,6 @@ module noc_segment_tb;
 `include "tb/noc_review_tests.svh"
   // Included by its path from the repository root, where every run of the bench is built
 `include "tb/noc_segment_idle.svh"
+`include "tb/noc_segment_tb_vcs.svh"
 
 endmodule
