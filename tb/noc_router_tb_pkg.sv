@@ -94,6 +94,8 @@ package noc_router_tb_pkg;
         if (cycles_down > DOWN_GRACE) fail($sformatf("%s: flit sent while the receiver's up is low", name));
         return;
       end
+      // A neighbour in reset drops what arrives, also before its up has fallen
+      if (in_reset) return;
       v = int'(tx_flit[F_VC_HI:F_VC_LO]);
       flits_received++;
       last_arrival_cycle = cycle;
