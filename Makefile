@@ -51,9 +51,9 @@ resets_noc_segment := noc_rst_n fab_rst_n mc_rst_n
 # The top keeps its partitions as instances of hardened blocks
 blackboxes_noc_segment := noc_router noc_mem
 
-# NUM_VCS=N overrides the RTL's default, for size studies only
+# NUM_VCS=N overrides a partition's default, for size studies only. The segment takes its
+# VC count from noc_pkg, as its partitions do.
 SYNTH_PARAMETERS = $(if $(NUM_VCS),NUM_VCS=$(NUM_VCS))
-built_num_vcs = $(or $(NUM_VCS),$(shell sed -n 's/.*DEFAULT_NUM_VCS *= *\([0-9]*\).*/\1/p' rtl/noc_pkg.sv))
 
 # Content stamps
 # A .sum is rewritten only when the checksum of its inputs changes, so a step
@@ -68,7 +68,7 @@ endef
 define synth_rules
 $(BUILD)/synth/$(1)/inputs.sum: FORCE
 	$$(call content_stamp,$(call design_files,$(1)) constraints/noc_common.sdc constraints/$(1).func.sdc \
-	  designs/$(1).json tools/synth.tcl tools/tools.mk $(if $(blackboxes_$(1)),flow/partition_params.py),$$(SYNTH_PARAMETERS))
+	  designs/$(1).json tools/synth.tcl tools/tools.mk,$$(SYNTH_PARAMETERS))
 
 $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/synth/$(1)/inputs.sum
 	rm -rf $(BUILD)/synth/$(1)/run
@@ -77,8 +77,6 @@ $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/synth/$(1)/inputs.sum
 	  || { tail -20 $(BUILD)/synth/$(1)/run/synth.log; exit 1; }
 	@grep -h -E 'FLOW-04[0-2]|standard cells' $(BUILD)/synth/$(1)/run/synth.log || true
 	cp $(BUILD)/synth/$(1)/run/$(1).v $$@
-	$(if $(blackboxes_$(1)),$(PYTHON) flow/partition_params.py --netlist $$@ --modules $(blackboxes_$(1)) \
-	  --expect NUM_VCS=$$(built_num_vcs) || { rm -f $$@; exit 1; })
 	cp $$@ $$(@D)/synth.v
 	printf 'set ::env(SCAN_EN_FREE) 1\nsource constraints/$(1).func.sdc\n' > $$(@D)/synth.sdc
 

@@ -80,7 +80,10 @@ data from one read to the next while its read enable is low, so a replacement
 macro must do the same.
 
 ``NUM_VCS`` sets the number of virtual channels on every link. It is 2, as the
-segment is built, and may be 2 to 4. The input buffers keep their three macros at every
+segment is built, and may be 2 to 4. Every level takes it from ``noc_pkg``, where
+a build sets another count with the define ``NOC_NUM_VCS``, because the segment
+instantiates its hardened partitions without parameter overrides and so can't
+hand them a count of its own. The input buffers keep their three macros at every
 value, so each VC holds ``64 / NUM_VCS`` flits.
 
 Router

@@ -2,13 +2,7 @@
 package noc_model_pkg;
   import noc_pkg::*;
 
-  // VCs of the bench and of the segment it builds, the segment's default unless the
-  // build defines BENCH_NUM_VCS (2 to 4)
-`ifdef BENCH_NUM_VCS
-  localparam int NUM_VCS = `BENCH_NUM_VCS;
-`else
   localparam int NUM_VCS = DEFAULT_NUM_VCS;
-`endif
   localparam int VC_DEPTH = 64 / NUM_VCS;
   localparam int REQUEST_VCS = NUM_VCS / 2;
   localparam logic [2:0] SEG_ID = 3'd3;

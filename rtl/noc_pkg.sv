@@ -9,7 +9,13 @@ package noc_pkg;
 
   // VCs per link: 2 to 4 accepted. The first synthesis gave 36,700 router cells
   // at 4, 31,900 at 3 and 29,400 at 2, so 2 comes nearest the planned 22,000.
+  // Every level takes the count from here, because the segment instantiates its
+  // hardened partitions without parameters. A build sets another with NOC_NUM_VCS.
+`ifdef NOC_NUM_VCS
+  localparam int DEFAULT_NUM_VCS = `NOC_NUM_VCS;
+`else
   localparam int DEFAULT_NUM_VCS = 2;
+`endif
 
   // Credits that the memory partition gives each request VC of a router port.
   // They cover the credit round trip of a pipelined memory link, and no more,

@@ -2,7 +2,7 @@
 module noc_segment
   import noc_pkg::*;
 #(
-  parameter int NUM_VCS = DEFAULT_NUM_VCS
+  localparam int NUM_VCS = DEFAULT_NUM_VCS
 )
 (
   // Clocks and resets
@@ -1145,7 +1145,7 @@ module noc_segment
   assign scan_out[TOP_SCAN_LO +: TOP_SCAN_CHAINS] = '0;
 
   // Routers
-  noc_router #(.NUM_VCS(NUM_VCS)) u_router0 (
+  noc_router u_router0 (
     .noc_clk         (noc_clk),
     .noc_rst_n       (noc_rst_n),
     .fab_clk         (fab_clk),
@@ -1213,7 +1213,7 @@ module noc_segment
     .scan_out        (scan_out[0 * ROUTER_SCAN_CHAINS +: ROUTER_SCAN_CHAINS])
   );
 
-  noc_router #(.NUM_VCS(NUM_VCS)) u_router1 (
+  noc_router u_router1 (
     .noc_clk         (noc_clk),
     .noc_rst_n       (noc_rst_n),
     .fab_clk         (fab_clk),
@@ -1281,7 +1281,7 @@ module noc_segment
     .scan_out        (scan_out[1 * ROUTER_SCAN_CHAINS +: ROUTER_SCAN_CHAINS])
   );
 
-  noc_router #(.NUM_VCS(NUM_VCS)) u_router2 (
+  noc_router u_router2 (
     .noc_clk         (noc_clk),
     .noc_rst_n       (noc_rst_n),
     .fab_clk         (fab_clk),
@@ -1349,7 +1349,7 @@ module noc_segment
     .scan_out        (scan_out[2 * ROUTER_SCAN_CHAINS +: ROUTER_SCAN_CHAINS])
   );
 
-  noc_router #(.NUM_VCS(NUM_VCS)) u_router3 (
+  noc_router u_router3 (
     .noc_clk         (noc_clk),
     .noc_rst_n       (noc_rst_n),
     .fab_clk         (fab_clk),
@@ -1418,7 +1418,7 @@ module noc_segment
   );
 
   // Memory partition
-  noc_mem #(.NUM_VCS(NUM_VCS)) u_mem (
+  noc_mem u_mem (
     .noc_clk         (noc_clk),
     .noc_rst_n       (noc_rst_n),
     .mc_clk          (mc_clk),

@@ -186,7 +186,7 @@ module noc_segment_tb;
 
   logic [SEGMENT_SCAN_CHAINS-1:0] scan_out;
 
-  noc_segment #(.NUM_VCS(NUM_VCS)) dut (
+  noc_segment dut (
     .noc_clk       (noc_clk),
     .noc_rst_n     (noc_rst_n),
     .fab_clk       (fab_clk),

@@ -1,4 +1,4 @@
-// Four VCs on every link, in a bench built with BENCH_NUM_VCS = 4
+// Four VCs on every link, in a bench built with NOC_NUM_VCS = 4
 
   // Each step starts from reset and a fresh map, so that packets or credits that one step
   // loses are not charged to the next

@@ -193,7 +193,7 @@ bench-four-state: $(REVIEW_BUILD)/plain.f
 	echo "$$failed of $$total bench runs failed in four states"; \
 	test $$total -gt 0 && test $$failed -eq 0
 
-# Four VCs on every link. The run has a file list of its own that defines BENCH_NUM_VCS for
+# Four VCs on every link. The run has a file list of its own that defines NOC_NUM_VCS for
 # the bench and the segment, so its builds stand apart from the two-VC ones. Its error limit
 # is raised because each step restarts from reset, and a fault in one step should not hide
 # what the later steps find.
@@ -204,6 +204,6 @@ REGRESSION_RUNS += four_vcs
 $(eval $(call review_rule,four_vcs))
 
 $(REVIEW_BUILD)/four_vcs.f: $(REVIEW_BUILD)/plain.f
-	{ echo +define+BENCH_NUM_VCS=4; cat $<; } > $@
+	{ echo +define+NOC_NUM_VCS=4; cat $<; } > $@
 
 $(REVIEW_BUILD)/verilator-four_vcs/noc_segment_tb: tb/noc_segment_tb_vcs.svh
