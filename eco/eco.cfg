@@ -21,7 +21,9 @@ eco_setup_margin = 0.5
 # be any of them
 eco_setup_window = 3
 # Modes whose endpoints may take super-low threshold twins where the low ones
-# leave them short. The top's shift-mode worst paths are port paths through
-# buffers that are low-threshold already, and its port budgets count from a
-# reference register whose clock the new wires beside the tree make later.
-eco_slvt_modes = shift
+# leave them short. The top's worst paths are port paths through buffers that
+# are low-threshold already. In the shift mode its port budgets count from a
+# reference register whose clock the new wires beside the tree make later, and
+# in the functional mode the automotive router's view asks more setup time at
+# its scan inputs than the base's.
+eco_slvt_modes = func shift
