@@ -13,13 +13,15 @@ eco_top_slew_margin = 10
 # corner, which the ports' hold paths with a 600 ps budget can't spare
 hold_cells = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R
 # A clock whose worst setup slack falls within this of its base figure gets cells
-# swapped on its late paths, since sign-off's own extraction can read a few
-# tenths of a picosecond apart
-eco_setup_margin = 0.5
+# swapped on its late paths. Sign-off picks the port budgets' reference register
+# on its own extraction, and the wires that the ECO adds beside the clock tree
+# moved that register's arrival by 1 ps in run 016, which this session's timing
+# does not see.
+eco_setup_margin = 2
 # Endpoints within this of their clock's worst setup slack in the base are each
-# brought to the margin above their base slack, since sign-off's worst path may
-# be any of them
-eco_setup_window = 3
+# brought to the margin above their base slack. Sign-off's worst path may be any
+# of them: in run 016 its worst router path lay 4.4 ps above this session's worst.
+eco_setup_window = 8
 # Modes whose endpoints may take super-low threshold twins where the low ones
 # leave them short. The top's worst paths are port paths through buffers that
 # are low-threshold already. In the shift mode its port budgets count from a
