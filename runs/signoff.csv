@@ -7,15 +7,15 @@ noc_mem,bench_workload_to_ns,3483.5
 noc_mem,cell_area_um2,7286.7
 noc_mem,core_area_um2,14867.9
 noc_mem,die_area_um2,15434.5
-noc_mem,excepted_endpoints,2204
-noc_mem,exceptions,20
+noc_mem,excepted_endpoints,4640
+noc_mem,exceptions,19
 noc_mem,hold_slack_ns,0.008396
 noc_mem,max_delays_ns,12.25
 noc_mem,period_ns,1
 noc_mem,power_mw,28.8975
 noc_mem,setup_slack_ns,0.023802
 noc_mem,synth_cells,24908
-noc_mem,timed_endpoints,58120
+noc_mem,timed_endpoints,71944
 noc_mem,wire_length_um,325930
 noc_mem-eco,bench_fabric_injection_cycles,15.2
 noc_mem-eco,bench_idle_hop_cycles,5
@@ -25,64 +25,64 @@ noc_mem-eco,bench_workload_to_ns,3483.5
 noc_mem-eco,cell_area_um2,7342.56
 noc_mem-eco,core_area_um2,14867.9
 noc_mem-eco,die_area_um2,15434.5
-noc_mem-eco,excepted_endpoints,2204
-noc_mem-eco,exceptions,20
+noc_mem-eco,excepted_endpoints,4640
+noc_mem-eco,exceptions,19
 noc_mem-eco,hold_slack_ns,0.004045
 noc_mem-eco,max_delays_ns,12.25
 noc_mem-eco,period_ns,1
-noc_mem-eco,power_mw,28.8997
+noc_mem-eco,power_mw,28.8998
 noc_mem-eco,setup_slack_ns,0.026875
 noc_mem-eco,synth_cells,24908
-noc_mem-eco,timed_endpoints,58120
+noc_mem-eco,timed_endpoints,71944
 noc_mem-eco,wire_length_um,326552
 noc_router,bench_cycles,2313
 noc_router,bench_router_link_flits_per_cycle,3
-noc_router,cell_area_um2,7224.35
+noc_router,cell_area_um2,7249.25
 noc_router,core_area_um2,19498.4
 noc_router,die_area_um2,20155.4
-noc_router,excepted_endpoints,10612
-noc_router,exceptions,20
-noc_router,hold_slack_ns,0.005017
+noc_router,excepted_endpoints,18616
+noc_router,exceptions,19
+noc_router,hold_slack_ns,0.008418
 noc_router,max_delays_ns,13
 noc_router,period_ns,1
-noc_router,power_mw,59.9723
-noc_router,setup_slack_ns,0.017866
-noc_router,synth_cells,36968
-noc_router,timed_endpoints,42012
-noc_router,wire_length_um,320481
+noc_router,power_mw,60.1296
+noc_router,setup_slack_ns,0.010462
+noc_router,synth_cells,36634
+noc_router,timed_endpoints,51752
+noc_router,wire_length_um,324649
 noc_router-eco,bench_cycles,2313
 noc_router-eco,bench_router_link_flits_per_cycle,3
-noc_router-eco,cell_area_um2,7261.58
+noc_router-eco,cell_area_um2,7307.76
 noc_router-eco,core_area_um2,19498.4
 noc_router-eco,die_area_um2,20155.4
-noc_router-eco,excepted_endpoints,10612
-noc_router-eco,exceptions,20
-noc_router-eco,hold_slack_ns,0.003546
+noc_router-eco,excepted_endpoints,18616
+noc_router-eco,exceptions,19
+noc_router-eco,hold_slack_ns,0.004529
 noc_router-eco,max_delays_ns,13
 noc_router-eco,period_ns,1
-noc_router-eco,power_mw,59.9841
-noc_router-eco,setup_slack_ns,0.021056
-noc_router-eco,synth_cells,36968
-noc_router-eco,timed_endpoints,42012
-noc_router-eco,wire_length_um,320961
+noc_router-eco,power_mw,60.1455
+noc_router-eco,setup_slack_ns,0.009575
+noc_router-eco,synth_cells,36634
+noc_router-eco,timed_endpoints,51752
+noc_router-eco,wire_length_um,325331
 noc_segment,bench_fabric_injection_cycles,15.2
 noc_segment,bench_idle_hop_cycles,5
 noc_segment,bench_router_flits_per_cycle,3.999
 noc_segment,bench_workload_from_ns,1483.5
 noc_segment,bench_workload_to_ns,3483.5
-noc_segment,cell_area_um2,6348.41
+noc_segment,cell_area_um2,6425.2
 noc_segment,core_area_um2,124482
 noc_segment,die_area_um2,124755
 noc_segment,excepted_endpoints,72
-noc_segment,exceptions,18
-noc_segment,hold_slack_ns,0.01226
+noc_segment,exceptions,17
+noc_segment,hold_slack_ns,0.009997
 noc_segment,max_delays_ns,14.25
 noc_segment,period_ns,1
 noc_segment,power_mw,277.796
-noc_segment,setup_slack_ns,0.011333
+noc_segment,setup_slack_ns,0.027631
 noc_segment,synth_cells,23515
-noc_segment,timed_endpoints,48112
-noc_segment,wire_length_um,497473
+noc_segment,timed_endpoints,57112
+noc_segment,wire_length_um,499751
 noc_segment-eco,bench_fabric_injection_cycles,15.2
 noc_segment-eco,bench_idle_hop_cycles,5
 noc_segment-eco,bench_router_flits_per_cycle,3.999
