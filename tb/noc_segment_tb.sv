@@ -604,6 +604,7 @@ module noc_segment_tb;
       "errors": begin
         test_errors();
         errors_corners();
+        test_retire_rounds(0);
       end
       "random": test_random();
       "protocol": begin
