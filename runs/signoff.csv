@@ -88,16 +88,16 @@ noc_segment-eco,bench_idle_hop_cycles,5
 noc_segment-eco,bench_router_flits_per_cycle,3.999
 noc_segment-eco,bench_workload_from_ns,1483.5
 noc_segment-eco,bench_workload_to_ns,3483.5
-noc_segment-eco,cell_area_um2,6351.16
+noc_segment-eco,cell_area_um2,6427.75
 noc_segment-eco,core_area_um2,124482
 noc_segment-eco,die_area_um2,124755
 noc_segment-eco,excepted_endpoints,72
-noc_segment-eco,exceptions,18
-noc_segment-eco,hold_slack_ns,0.007238
+noc_segment-eco,exceptions,17
+noc_segment-eco,hold_slack_ns,0.004997
 noc_segment-eco,max_delays_ns,14.25
 noc_segment-eco,period_ns,1
 noc_segment-eco,power_mw,277.848
-noc_segment-eco,setup_slack_ns,0.016448
+noc_segment-eco,setup_slack_ns,0.031063
 noc_segment-eco,synth_cells,23515
-noc_segment-eco,timed_endpoints,48112
-noc_segment-eco,wire_length_um,497607
+noc_segment-eco,timed_endpoints,57112
+noc_segment-eco,wire_length_um,499895
