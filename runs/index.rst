@@ -352,6 +352,15 @@ DRC the markers left after detailed routing, for the runs that reached them.
      -
      - 0
      - SIGNOFF PASS (base with ``--release``, 29 checks; automotive 30 checks); router draw 28 of 30 (runs/015-router-bench)
+   * - 016
+     - all, both revisions
+     - GDS and sign-off after the repair of retired tags, the partitions' VC count and ``scan_en`` timing
+     - +11.9, +21.7, +31.9
+     - 0
+     - +8.2, +8.8, +11.3
+     -
+     - 0
+     - base SIGNOFF PASS with ``--release`` at every level; automotive router and memory partition SIGNOFF PASS (30 checks each), top a partial run only (runs/016-repair)
 
 From run 006 on, slack and hold are the flow's own figures after the stage
 reached, with propagated clocks on its extraction. Run 007 is the first full pass;
