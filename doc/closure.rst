@@ -5,18 +5,17 @@ The segment is closed in two revisions. The base revision is signed off at 5 ps
 of hold uncertainty and 120 ps of signal transition. The automotive revision is
 made from it by an ECO on each level's routed database, at 10 ps of hold
 uncertainty and 90 ps of signal transition, with the clock tree, macros, pins,
-outline, logic and placement frozen. Both revisions of every level were built
-and signed off whole by one ``make signoff`` from a clean checkout of 64bfdf7
-(run 013), and their views are handed off by ``make handoff`` (the integration
-notes). All six runs give SIGNOFF PASS, and every own check of both revisions
-passes, those that stand in for the three targets that sign-off has no figure
-for included.
+outline, logic and placement frozen.
 
-After the release, the router bench gained a check that retired tags stay out
-of use (runs/015-router-bench.rst), and both revisions of the router were
-signed off again with it on run 013's layouts (run 015): base SIGNOFF PASS with
-``--release`` (29 checks), automotive SIGNOFF PASS (30 checks). The hand-off gained
-each level's tied outputs and a readback of every SDC (runs/014-handoff.rst).
+Run 016 (runs/016-repair.rst) repaired three faults of release 1.0: fabric ports
+that stopped for good on retired-tag records, a VC count that the partitions did
+not share with the segment, and ``scan_en``, which no signed-off mode timed. It
+built both revisions of every level again. The router and the top have new
+layouts, and the memory partition's routed DEF is run 013's. The three base
+levels are signed off whole with ``--release``, and the automotive router and
+memory partition whole. The automotive top was built and passed a partial
+sign-off run, but was not signed off whole in run 016, so its row below stays
+open.
 
 Verdicts
 --------
@@ -26,16 +25,16 @@ Verdicts
 
    * - Level
      - Revision
-     - Verdict (run 013, 64bfdf7)
+     - Verdict (run 016)
      - Setup, SS (ps)
      - Hold, FF (ps)
      - Drop, VDD / VSS
    * - ``noc_router``
      - base
      - SIGNOFF PASS with ``--release``, 29 checks
-     - +17.9
-     - +5.0
-     - 0.54% / 0.57%
+     - +10.5
+     - +8.4
+     - 0.62% / 0.51%
    * - ``noc_mem``
      - base
      - SIGNOFF PASS with ``--release``, 29 checks
@@ -45,34 +44,34 @@ Verdicts
    * - ``noc_segment``
      - base
      - SIGNOFF PASS with ``--release``, 30 checks
-     - +11.3
-     - +12.3
-     - 1.07% / 1.17%
+     - +27.6
+     - +10.0
+     - 1.05% / 1.44%
    * - ``noc_router``
      - automotive
      - SIGNOFF PASS, 30 checks
-     - +21.1
-     - +3.5
-     - 0.54% / 0.57%
+     - +15.5
+     - +4.5
+     - 0.62% (worst rail)
    * - ``noc_mem``
      - automotive
      - SIGNOFF PASS, 30 checks
-     - +26.9
+     - +31.8
      - +4.0
-     - 0.50% / 0.40%
+     - 0.50% (worst rail)
    * - ``noc_segment``
      - automotive
-     - SIGNOFF PASS, 31 checks
-     - +16.4
-     - +7.2
-     - 1.07% / 1.17%
+     - not signed off whole in run 016; bench, placement, routing and timing pass in a partial run
+     - +31.1
+     - +5.0
+     -
 
 Hold is at 5 ps of uncertainty in the base and 10 ps in the automotive revision.
 The automotive levels' runs hold ``tool:`` rows in signoff/pending for the three
-targets that sign-off has no figure for, under which nothing failed, so they ran
-without ``--release``. Run 011 (6f70e02) had left the automotive top failing
-(runs/012-eco.rst gives what changed), and run 012 (6ef12b2) one own check of
-it short by 0.11 ps (runs/013-release.rst).
+targets that sign-off has no figure for (version 1.6d, tried again in run 016),
+so they run without ``--release``. The shift mode's worst setup now lies on
+``scan_en`` paths, which it times since run 016: +4,644 ps at the router,
++5,260 ps at the memory partition and +2,397 ps at the top.
 
 Every timing figure at SS and FF whose path passes a register file, and every
 power and drop figure, is an estimate. The register file has only a typical
@@ -88,24 +87,33 @@ Function
   pins and the reference model pass every run at RTL and on the synthesized and
   routed netlists of both revisions, at 99% or more of lines and branches. The
   faults found in runs 010 and 013 were the reference model's, and each failing
-  seed stays a regression run in CI. Mutants: 26 of 30 at the segment, 28 of 30 in the
-  router's own draw (27 before run 015's retired-tag check), 28 of 30 in the
-  memory partition's.
+  seed stays a regression run in CI. Run 016 found two faults of the design (a
+  fabric port that stopped for good on retired tags, and a VC count that the
+  partitions did not share with the segment) and one of the router bench (its
+  link neighbour took flits in the first cycle of its own reset), and each has
+  runs that failed before the mend. Mutants in run 016: 26 of 30 and 20 of 20 in
+  control logic at the segment (with the errors run's retired-tag case), 27 of 30
+  and 19 of 20 in the router's own draw, 28 of 30 and 16 of 20 in the memory
+  partition's.
 
 Timing
   Setup at SS and hold at FF close at every level in both modes, at the level
-  and flat across the hierarchy. The top's controller port got an ``mc_clk``
+  and flat across the hierarchy (flat setup +21.6 ps and hold +9.2 ps in run
+  016). Since run 016 the shift mode times ``scan_en`` against its budget. The top's controller port got an ``mc_clk``
   register slice, which took flat setup from -20.6 to +28.7 ps (run 010). The
-  automotive revision's hold was repaired by delay cells (639 in the router, 953
-  in the memory partition, none at the top, which met its margin) and its slew
-  by resizing and buffering, with the clock tree, registers and macros held in
+  automotive revision's hold was repaired by delay cells (in run 016 the ECO
+  added 1,003 cells in the router and 958 in the memory partition, mostly delay
+  cells, and 55 buffers at the top) and its slew by resizing and buffering, with the clock tree, registers and macros held in
   place. The setup that rerouting cost was won back by swapping 56 cells on the
   late paths to the low threshold voltage, against targets taken from the routed
   base, at the top with the base's partition views (runs/012-eco.rst). A
   session of the ECO of its own times the shift mode on the repaired layout and
   swapped one buffer of the top's scan input to the super-low threshold, which
   took its shift-mode ``noc_clk`` from 0.11 ps under the base's figure to
-  4.3 ps over it (runs/013-release.rst).
+  4.3 ps over it (runs/013-release.rst). On run 016's base the stage holds each
+  endpoint within 8 ps of the base's worst to 2 ps above its base slack and may
+  use super-low twins in the functional mode too, because sign-off's choice of
+  the port budgets' reference register moved by 1 ps (runs/016-repair.rst).
 
 Electrical
   No signal is over 120 ps in the base or 90 ps in the automotive revision at
@@ -122,13 +130,14 @@ Power and drop
 
 Layout
   The outlines are those fixed at RTL freeze, and every level routes with no
-  marker. The ECO moved 4, 1 and 0 cells (buffers only) and no register, clock
-  cell or macro; sign-off's ``frozen`` check holds every other cell's place.
+  marker. In run 016 the ECO moved 16, 1 and 0 cells (buffers only) and no
+  register, clock cell or macro; sign-off's ``frozen`` check holds every other
+  cell's place.
 
 Test
   Scan chains of at most 1,000 flops (13, 26 and 89 at the three levels) shift
   in netlist simulation, and no control output is unknown after reset, on the
-  netlists of both revisions (run 013).
+  netlists of both revisions (run 016).
 
 Equivalence
   Every synthesized netlist, the router after global placement (in CI) and the
@@ -147,27 +156,32 @@ Open
    * - Targets that sign-off has no figure for, in the automotive revision:
        setup of each clock and its total against the base, SLVT share,
        hold-cell area
-     - each passes in our own checks (``make checks-eco``, run 013)
+     - each passed in our own checks in run 013 (``make checks-eco``); not run
+       on run 016's layouts
      - the command's figures give each mode's worst over all clocks (``tool:``
-       rows in signoff/pending; version 1.6d, tried again in run 013)
+       rows in signoff/pending; version 1.6d, tried again in run 016)
    * - Hold slack of the automotive partitions
-     - +3.5 ps (router) and +4.0 ps (memory partition) at FF (sign-off)
+     - +4.5 ps (router) and +4.0 ps (memory partition) at FF in whole runs,
+       +5.0 ps (top) in a partial run of run 016
      - hold repair may not spend setup below the highest of the clocks' base worst
        slacks, which stops it on a few input paths
    * - Idle power of the top's own cells
-     - 4.9 of 10.1 mW (the segment as a whole passes at 13.26%)
+     - 4.9 of 10.1 mW in run 010 (the segment as a whole passed at 13.26%)
      - the top's free-running link and slice registers
    * - Surviving mutants
-     - 4 of 30 at the segment; 2 of 30 and 2 of 20 in control logic in the
+     - 4 of 30 at the segment; 3 of 30 and 1 of 20 in control logic in the
        router's draw; 2 of 30 and 4 of 20 in the memory partition's
-     - each changes behaviour that the specification does not set at the pins
-       (README)
-   * - Retired tags while a fabric port idles
-     - a tag retired by a time-out can stay out of use past the drain time
-       (seen once in a probe: still retired about 14,000 cycles after a time-out,
-       against a drain time of 4,096 cycles)
-     - the drain ticks come from the port's gated ``noc_clk`` side, which stops
-       when it idles; no late response can reach a newer packet
+     - each analysed one changes behaviour that the specification does not set
+       at the pins (README); the router's survivor 18, new in run 016, was not
+       analysed
+   * - Automotive top not signed off whole on run 016's layout
+     - a partial run passed bench, size, placement, routing and timing (setup
+       +31.1 ps, hold +5.0 ps); equivalence with the RTL proved
+     - its whole run (about 90 minutes) did not fit the session after the
+       partitions' whole runs; run 013's verdict was on release 1.0's layout
+   * - Own checks of the automotive revision, the segment's idle power, hand-off
+     - not run on run 016's layouts; the hand-off views are release 1.0's
+     - as above
    * - Register-file input hold
      - met by delay cells alone
      - the early clock tap of the register files was dropped (run 006)
@@ -175,7 +189,7 @@ Open
      - combinational from ``mc_wdata_ready`` into the memory partition
      - the top's slice registers commands and read data only
    * - Size
-     - 284,879 cells placed against the estimate of 119,000
+     - 285,983 cells placed against the estimate of 119,000 (run 016)
      - scan, the clock trees and repair, and logic that the estimate left out
        (plan, Partitioning)
 
@@ -190,8 +204,6 @@ What a next revision would try
   delay cells out of the partitions.
 - A register on the controller's write data in the top's slice, and root clock
   gates for the top whose enables come from a register ahead of them.
-- Keep a fabric port's drain ticks running while its ``fab_clk`` side holds a
-  retired tag, so that the tag returns to use after the drain time.
 - A hold repair at the partitions that may spend the setup of paths below the
   highest clock's base slack where their own clock has room, to lift the
   automotive partitions' +3.5 and +4.0 ps.

@@ -13,9 +13,11 @@ Two revisions are delivered. The base revision is signed off at 5 ps of hold
 uncertainty and 120 ps of signal transition. The automotive revision is the same
 design after an ECO on each routed database, at 10 ps of hold uncertainty and
 90 ps of signal transition. The ECO only adds or resizes cells, so pins, outline,
-clock tree, macros and partition placement are those of the base. Base figures
-below come from run 010. Where the automotive revision will have figures of its
-own, the tables say so.
+clock tree, macros and partition placement are those of the base. Run 016 laid
+out the router and the top again (the memory partition's layout is run 013's);
+where a figure below comes from an earlier run, it names that run, and it was
+not read again from run 016's layouts. Where the automotive revision has figures
+of its own, the tables say so.
 
 Hand-off views
 --------------
@@ -547,12 +549,12 @@ has its own pair of segment ports, in this order:
    * - Ports
      - Block
      - Chains by clock
-     - Lengths (flops, run 010)
+     - Lengths (flops, run 016)
      - Pins at x (um)
    * - 0 to 12
      - ``u_router0``
      - 10 ``noc_clk``, then 3 ``fab_clk``
-     - 700 to 701, then 856 to 857
+     - 700 to 701, then 867 to 868
      - 69.948 to 71.292
    * - 13 to 25
      - ``u_router1``
@@ -580,17 +582,17 @@ has its own pair of segment ports, in this order:
      - 793 to 794, then 903, then 351
      - 68.432 to 753.360, spread along the edge
 
-The 89 chains hold 60,937 flops, and the longest has 903. The ASAP7 scan flop has
+The 89 chains hold 61,061 flops, and the longest has 903. The ASAP7 scan flop has
 only an inverted output, and repair may leave inverters on a scan net, so the
-polarity of a chain is counted stage by stage. In run 010, 39 of the 89 chains
+polarity of a chain is counted stage by stage. In run 016, 35 of the 89 chains
 inverted between ``scan_in`` and ``scan_out``. The parity of every chain is in
 the scan shift check's table for the segment
 (``build/checks/scan/shift_noc_segment.tsv``). The test program must take it
 from the same revision, because an ECO can add an inverting stage: the
 automotive revision's table is ``build/checks/eco/scan/shift_noc_segment.tsv``.
-In run 013 the two tables of the segment are the same file: the ECO added no
-inverting stage to a chain, and 39 of the 89 chains invert in both revisions. Our shift simulation passed every chain of both revisions at every
-level in run 013 (Scan shift and reset simulations). Capture was not simulated, and no test patterns were made.
+In run 016 the two tables of the segment are the same file: the ECO added no
+inverting stage to a chain. The shift simulation passed every chain of both
+revisions at every level in run 016 (Scan shift and reset simulations). Capture was not simulated, and no test patterns were made.
 
 Supplies and IR drop
 --------------------

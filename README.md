@@ -9,68 +9,62 @@ SS, 0.63 V, 100 C, with 76 register-file macros.
 
 ![The segment after routing](doc/images/noc_segment_routed.png)
 
-*The segment after routing (run 010, drawn by flow/picture.tcl as `make pictures` runs it): routers 0 and
+*The segment after routing (run 016, drawn by flow/picture.tcl as `make pictures` runs it): routers 0 and
 1, the memory partition and the mirrored routers 2 and 3 in one row, with the
 top's logic and wires in the 11.9 um channels around them.
 doc/images/noc_router_routed.png and doc/images/noc_mem_routed.png show the
-partitions, and doc/images/noc_segment_eco_routed.png the automotive top. Each
-picture drawn again from run 013's layouts came out byte for byte the same file.*
+partitions, and doc/images/noc_segment_eco_routed.png the automotive top, all
+from run 016's layouts (the memory partition's is run 013's layout, unchanged).*
 
-**Release 1.0 (64bfdf7, tagged `v1.0`).** Both revisions of every level are
-signed off, and every own check passes. One `make signoff` from a clean clone
-of 64bfdf7 (run 013, `SIGNOFF_JOBS=14`) built both revisions of every level from
-synthesis and signed each off whole: base router 29 checks, memory partition 29
-checks and top 30 checks, SIGNOFF PASS with `--release`; automotive router 30
-checks, memory partition 30 checks and top 31 checks, SIGNOFF PASS
-(runs/excerpts/013-release-signoff.txt). The automotive levels keep `tool:` rows
-in signoff/pending for three targets that the command has no figure for, so they
-ran without `--release`; each such target rests on an own check, and each of
-those passes. Earlier candidates: 6f70e02 (run 011, the automotive top failed
-sign-off) and 6ef12b2 (run 012, one own check of the automotive top 0.11 ps
-short), tagged `v1.0-rc1` and `v1.0-rc2`.
+**State: run 016 on 3e62e82.** Release 1.0 (64bfdf7, tagged `v1.0`, run 013)
+had both revisions of every level signed off. Run 016 (runs/016-repair.rst)
+repaired three of its faults: fabric ports that stopped for good on retired-tag
+records, a VC count that the partitions did not share with the segment, and
+`scan_en`, which no signed-off mode timed. It built both revisions of every
+level again from synthesis: the router and the top have new layouts, and the
+memory partition's netlist and routed DEF are run 013's. The base levels are
+signed off whole with `--release` on the inputs of d3198c2 (router 29 checks,
+memory partition 29, top 30; runs/excerpts/016-signoff.txt), whose design,
+constraint and layout inputs are those of 3e62e82. The automotive router and memory partition are
+signed off whole on 3e62e82 (SIGNOFF PASS, 30 checks each). The automotive top
+passed a partial run (bench, size, placement, routing and timing) but was not
+signed off whole in run 016, so it stays open below, with the own checks of the
+automotive revision that were not run on run 016's layouts.
 
 The automotive revision is made by a scripted ECO on each level's routed base
-(eco/, runs/011-eco.rst, runs/012-eco.rst, runs/013-release.rst). The figures
-below come from run 010 for the base, whose figures run 013 gave again to their
-recorded precision, and from run 013 for the automotive revision; doc/closure.rst
-is the closure note. RTL changes since the freeze at af29e28 each name their
-report: the router's gated configuration and input registers (the idle-power
-check) and the top's controller port slice (the flat timing check). CI:
-`.ci/run` (`make test`), 12 of 12 steps in 9.9 minutes on a clean clone of
-64bfdf7, beside the release run. After the release, the hand-off gained the
-tied-output lists and a readback of every SDC (run 014), the GDS step reruns on
-content alone, and the router bench checks that retired tags stay out of use
-(run 015). Both revisions of the router were signed off again with that bench
-on run 013's layouts (run 015); no design, constraint or layout input changed,
-so run 013 stands for the other levels. CI on a clean clone of 8b54b45, with
-that bench: 12 of 12 steps in 12.9 minutes.
+(eco/). The figures below come from run 016 unless a row names another run;
+doc/closure.rst is the closure note. RTL changes since the freeze at af29e28
+each name their report: the router's gated configuration and input registers
+(the idle-power check), the top's controller port slice (the flat timing check)
+and run 016's fabric adapter. CI: `.ci/run` (`make test`), 12 of 12 steps in 7 minutes on a clean clone of 3e62e82 (ec0c814 passed too, in 8 minutes); later commits change documents, pictures and records only.
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| `noc_clk` 1.0 GHz, setup at SS with 5% OCV and 30 ps uncertainty | no negative slack at sign-off | met at sign-off at every level, in both modes at every corner (36 items each): router +17.9 ps, memory partition +23.8 ps, top +11.3 ps | 010 |
-| `fab_clk` 500 MHz, `mc_clk` 800 MHz | as above | met at sign-off; flow figures: router `fab_clk` +118 ps, memory partition `mc_clk` +105 ps, top +578 and +111 ps | 010 |
-| Hold at FF, 5 ps uncertainty | no negative slack | router +5.0 ps, memory partition +8.4 ps, top +12.3 ps at sign-off | 010 |
-| Router throughput | at least 3.96 flits per cycle | 3.999 | segment bench workload, 010 |
-| Idle hop, link or memory input pin to output pin | at most 6 cycles | 5.00 | segment bench workload, 010 |
-| Utilization on the routed database | router at least 52%, memory partition at least 54% | 57.95% and 62.14% | utilization check, 010 |
-| Top channels | at most 12 um | 11.93 um at most (planned at 11.9 um) | utilization check, 010 |
-| Outline | router 157.464 x 128.000, memory partition 120.582 x 128.000, segment 821.838 x 151.800 um | as fixed at RTL freeze (sign-off goal `die_area_um2`) | 010 |
-| Routing layers | partitions M6, top M7 | as set; no marker after detailed routing at any level | 010 |
-| SLVT share | at most 28% at every level | 0.01%, 0.02% and 0.00% of cells | SLVT check, 010 |
-| Hold-cell area | under 10% of cell area | router 3.92%, memory partition 3.49%, top 8.16% | hold check, 010 |
-| Flat `noc_clk` skew over every register | 100 ps | 74.1 ps at SS and 36.4 ps at FF over 44,081 registers; the 56 register-file clock pins' mean within 3 ps of the registers' | flat skew check, 010 |
-| Flat timing of the whole segment, SS setup and FF hold, both modes | no negative slack | setup +28.7 ps, hold +9.2 ps; every one of 293,704 drivers' parasitics read | flat timing check, 010 |
-| Idle against full-load standard-cell power | at most 15% | router 7.21% (router 1, workload), memory partition 12.22% and segment 13.26% (full-load run); the top's own cells idle at 4.9 of 10.1 mW | idle power check, 010 |
-| IR drop | 1.5% at each level | sign-off: router 0.57%, memory partition 0.50%, top 1.07% (VDD) and 1.17% (VSS); at exactly 1.2 mW per macro: router 1.12%, memory partition 0.89%, top 1.30% | sign-off and IR check, 010 |
-| Cells | first estimate: router 22,000, memory partition 18,000, top 13,000, segment 119,000 | 36,968, 24,908 and 23,515 at synthesis; 50,428, 37,725 and 45,442 routed; the segment as placed 284,879 against 119,000 (doc/plan.rst, Partitioning, gives what the estimate left out) | 010 |
-| Macros | 76 | 76 | 010 |
-| Mutants | 26 of 30 caught, 14 of 20 in control logic | segment 26 of 30 and 20 of 20; router's own draw 28 of 30 and 18 of 20 (run 015); memory partition's 28 of 30 and 16 of 20 | 010, 015 |
-| Coverage over all bench runs | 90% of lines and of branches at every level | segment 99.4% and 99.2%, router 99.8% and 99.0%, memory partition 99.2% and 99.2% | 010 |
-| Gate-level runs | every bench run on the synthesized and the routed netlist | 24 of 24 at every level | 010 |
-| Scan | every chain shifts, at most 1,000 flops a chain | 13, 26 and 89 chains pass (longest 857, 538 and 903 flops) | scan shift simulation, 010 |
-| Reset | no control output unknown after reset | 14, 14 and 28 control outputs known | four-state reset simulation, 010 |
+| `noc_clk` 1.0 GHz, setup at SS with 5% OCV and 30 ps uncertainty | no negative slack at sign-off | met at sign-off at every level, in both modes at every corner (36 items each): router +10.5 ps, memory partition +23.8 ps, top +27.6 ps | 016 |
+| `fab_clk` 500 MHz, `mc_clk` 800 MHz | as above | met at sign-off; flow figures: router `fab_clk` +136 ps, memory partition `mc_clk` +105 ps, top +552 and +105 ps | 016 |
+| `scan_en` in the shift mode, 4,000 ps budget | no negative slack | the shift mode's worst setup lies on `scan_en` paths: router +4,644 ps, memory partition +5,260 ps, top +2,397 ps at sign-off | 016 |
+| Hold at FF, 5 ps uncertainty | no negative slack | router +8.4 ps, memory partition +8.4 ps, top +10.0 ps at sign-off | 016 |
+| Router throughput | at least 3.96 flits per cycle | 3.999 | segment bench workload, 010 (router datapath unchanged since) |
+| Idle hop, link or memory input pin to output pin | at most 6 cycles | 5.00 | segment bench workload, 010 (as above) |
+| Utilization on the routed database | router at least 52%, memory partition at least 54% | 58.07% and 62.14% | utilization check, 016 |
+| Top channels | at most 12 um | 11.93 um at most (planned at 11.9 um) | utilization check, 016 |
+| Outline | router 157.464 x 128.000, memory partition 120.582 x 128.000, segment 821.838 x 151.800 um | as fixed at RTL freeze (sign-off goal `die_area_um2`) | 016 |
+| Routing layers | partitions M6, top M7 | as set; no marker after detailed routing at any level | 016 |
+| SLVT share | at most 28% at every level | 0.00%, 0.02% and 0.00% of cells | SLVT check, 016 |
+| Hold-cell area | under 10% of cell area | router 4.03%, memory partition 3.49%, top 9.05% | hold check, 016 |
+| Flat `noc_clk` skew over every register | 100 ps | 58.3 ps at SS and 38.4 ps at FF over 44,077 registers | flat skew check, 016 |
+| Flat timing of the whole segment, SS setup and FF hold, both modes | no negative slack | setup +21.6 ps, hold +9.2 ps; shift-mode setup +2,161.9 ps | flat timing check, 016 |
+| Idle against full-load standard-cell power | at most 15% | router 7.66%, memory partition 12.22%; segment not run on run 016 (its activity run was started while the bench changed, and was not run again) | idle power check, 016 |
+| IR drop | 1.5% at each level | sign-off: router 0.62% (VDD) and 0.51% (VSS), memory partition 0.50% and 0.40%, top 1.05% and 1.44%; at exactly 1.2 mW per macro: router 1.24%, memory partition 0.89%, top 1.47% | sign-off and IR check, 016 |
+| Cells | first estimate: router 22,000, memory partition 18,000, top 13,000, segment 119,000 | 36,634, 24,908 and 23,515 at synthesis; 50,426, 37,725 and 46,554 placed; the segment as placed 285,983 against 119,000 (doc/plan.rst, Partitioning, gives what the estimate left out) | 016 |
+| Macros | 76 | 76 | 016 |
+| Mutants | 26 of 30 caught, 14 of 20 in control logic | segment 26 of 30 and 20 of 20; router's own draw 27 of 30 and 19 of 20; memory partition's 28 of 30 and 16 of 20 | 016 |
+| Coverage over all bench runs | 90% of lines and of branches at every level | segment 99.4% and 99.2%, router 99.8% and 99.2%, memory partition 99.2% and 99.2% | 016 |
+| Gate-level runs | every bench run on the synthesized and the routed netlist | 24 of 24 at every level | 016 |
+| Scan | every chain shifts, at most 1,000 flops a chain | 13, 26 and 89 chains pass (longest 868, 538 and 903 flops) | scan shift simulation, 016 |
+| Reset | no control output unknown after reset | 14, 14 and 28 control outputs known | four-state reset simulation, 016 |
 
 The router's bench is its own (tb/noc_router_tb.sv), at its pins; the memory
 partition and the top are judged by the segment testbench.
@@ -78,29 +72,30 @@ partition and the top are judged by the segment testbench.
 ### Automotive revision
 
 Every target above holds for the automotive revision too, and the table gives
-what it tightens or adds. Figures come from run 013.
+what it tightens or adds, from run 016.
 
 | Target | Limit | Measured | Check |
 |---|---|---|---|
-| Hold at FF, 10 ps uncertainty, both modes | no negative slack | router +3.5 ps, memory partition +4.0 ps, top +7.2 ps at sign-off | sign-off `slack` |
-| Signal transition | 90 ps at every corner (clock pins 70 ps) | none over at any level | sign-off `electrical` |
-| Setup at SS, each mode | no worse than the base's | functional: router +21.1 ps (base +17.9), memory partition +26.9 ps (+23.8), top +16.4 ps (+11.3); shift: router +5,276 ps (+5,231), memory partition +5,451 ps (+5,432), top +5,404 ps (+5,363) | sign-off goals `setup_slack_func_SS_ns`, `setup_slack_shift_SS_ns` |
-| Setup at SS, worst and total of each mode and clock | no worse than the base's | every clock of both modes at every level; at the top, functional `noc_clk` +16.45 ps against +11.33 ps and `fab_clk` +583.70 ps against +583.62 ps, shift-mode `noc_clk` +5,515.54 ps against +5,511.23 ps; TNS 0 everywhere | own check `check-eco-setup` (`tool:` row) |
-| Frozen: clock tree, pins, outline, logic, ports, placement | unchanged against the routed base | unchanged at every level; placement excepts the buffers that the repairs nudged (4 in the router, 1 in the memory partition, none at the top) | sign-off `frozen` |
-| Cells moved | at most 2% of each level's cells | router 4, memory partition 1, top 0 (goals 1,008, 754 and 908); no register or clock cell | sign-off goal `cells_moved`, own check `check-eco-moves` |
-| Macros and partitions | none moved | none of 17, 8 and 5 | sign-off `frozen` placement, own check `check-eco-moves` |
-| SLVT share | at most 28% | 0.01%, 0.02% and 0.00% (the top's one super-low cell) | own check (`tool:` row) |
-| Hold-cell area | under 10% of cell area | router 4.41%, memory partition 4.22%, top 8.16% (the base's, no hold cells added) | own check (`tool:` row) |
-| Equivalence of the ECO netlists with the RTL | proved | proved at every level | equivalence checker (`make equiv-eco-LEVEL`), sign-off `equiv` and `rtl` |
-| Flat timing and `noc_clk` skew across the ECO hierarchy | no negative slack, 100 ps | setup +33.5 ps, hold +5.4 ps; skew 74.3 ps at SS and 36.4 ps at FF | own checks |
-| Scan and reset of the ECO netlists | every chain shifts; no control output unknown after reset | 13, 26 and 89 chains shift; 14, 14 and 28 control outputs known | own checks, the base's simulations on the ECO netlists |
-| Idle power | at most 15% | router 7.20%, memory partition 12.20%, segment 13.25% | own check |
-| IR drop at exactly 1.2 mW per macro | 1.5% at each level | router 1.12%, memory partition 0.89%, top 1.30% | own check; sign-off `ir` router 0.54%/0.57%, memory partition 0.50%/0.40%, top 1.07%/1.17% (VDD/VSS) |
+| Hold at FF, 10 ps uncertainty, both modes | no negative slack | router +4.5 ps, memory partition +4.0 ps at sign-off (whole runs); top +5.0 ps in a partial run | sign-off `slack` |
+| Signal transition | 90 ps at every corner (clock pins 70 ps) | none over at the router and the memory partition (whole runs); the top not judged in a whole run | sign-off `electrical` |
+| Setup at SS, each mode | no worse than the base's | functional: router +15.5 ps (base +10.5), memory partition +31.8 ps (+23.8), top +31.1 ps (+27.6, partial run); shift: router +4,741 ps (+4,644), memory partition +5,297 ps (+5,260), top +2,977 ps (+2,397, partial run) | sign-off goals `setup_slack_func_SS_ns`, `setup_slack_shift_SS_ns` |
+| Setup at SS, worst and total of each mode and clock | no worse than the base's | not run on run 016's layouts; the ECO stage's own timing brought each clock of both modes to or above the base's (runs/016-repair.rst) | own check `check-eco-setup` (`tool:` row) |
+| Frozen: clock tree, pins, outline, logic, ports, placement | unchanged against the routed base | unchanged at the router and the memory partition, placement excepting the buffers that the repairs nudged (16 and 1); the top not judged in a whole run | sign-off `frozen` |
+| Cells moved | at most 2% of each level's cells | router 16, memory partition 1, top 0 (goals 1,008, 754 and 931); buffers only, no register or clock cell | sign-off goal `cells_moved`, own check `check-eco-moves` |
+| SLVT share | at most 28% | not run on run 016's layouts | own check (`tool:` row) |
+| Hold-cell area | under 10% of cell area | not run on run 016's layouts | own check (`tool:` row) |
+| Equivalence of the ECO netlists with the RTL | proved | proved at every level (run 016), with scan enable at 0 | equivalence checker (`make equiv-eco-LEVEL`), sign-off `equiv` and `rtl` |
+| Flat timing and `noc_clk` skew across the ECO hierarchy | no negative slack, 100 ps | not run on run 016's layouts | own checks |
+| Scan and reset of the ECO netlists | every chain shifts; no control output unknown after reset | 13, 26 and 89 chains shift (longest 868, 538 and 903); 14, 14 and 28 control outputs known | own checks, the base's simulations on the ECO netlists |
+| Idle power | at most 15% | not run on run 016's layouts | own check |
+| IR drop at exactly 1.2 mW per macro | 1.5% at each level | not run on run 016's layouts; sign-off `ir`: router 0.62%, memory partition 0.50% (worst rail) | own check |
 
-The ECO added 1,654 (642, 958 and 54) cells: 1,594 delay cells (`HB1xp67`, two `HB2xp67`) in the
-partitions, and buffers for slew. It resized 107 and swapped 56 to the low
-threshold voltage (runs/012-eco.rst), and its shift-mode session swapped one of
-the top's buffers to the super-low one (runs/013-release.rst).
+The ECO added 2,016 cells (1,003 in the router, 958 in the memory partition and
+55 at the top), mostly delay cells in the partitions and buffers for slew, and
+resized 100 (20, 22 and 58). Low-threshold swaps hold each clock's worst path at
+the base's figure, and where they fall short the super-low twins, in both modes
+(four of the top's buffers in the functional mode, on paths into the routers'
+scan inputs).
 
 ## Closed and open
 
@@ -166,16 +161,48 @@ Closed after release 1.0 (runs/014-handoff.rst, runs/015-router-bench.rst):
   30. Base router SIGNOFF PASS with `--release` (29 checks) and automotive
   router SIGNOFF PASS (30 checks), both on run 013's layouts.
 
+Closed in run 016 (runs/016-repair.rst), on new layouts of the router and the
+top and the memory partition's unchanged one, both revisions:
+
+- A fabric port no longer stops for good on its retired-tag records. The drain
+  count and ticks run on the free `noc_clk`, the `fab_clk` side takes a tick on
+  each rise of its level whether the link is up or not, ticks come every quarter
+  of the drain time with five to a record (16 to 20 steps), and while the link
+  is down the port drains into any slot and comes up with slots still blocked.
+  Five review runs (`retire_*`, in CI) failed before and pass: the next read is
+  answered 4,231 to 5,237 cycles after a `fab_rst_n`, two rounds of time-outs,
+  `noc_rst_n` over twice retired slots or a 64-line burst, against 6,144.
+- The VC count comes from `noc_pkg` at every level (define `NOC_NUM_VCS`), so
+  the routers and the memory partition always have the segment's; the sign-off
+  command wants hardened blocks instantiated without parameters, which rules out
+  passing `NUM_VCS` to them. The review run `four_vcs` (in CI) sends on every
+  VC of a four-VC segment; it failed with 260 errors before and passes.
+- `scan_en` is free in the shift mode, so sign-off times it from the pin to
+  every scan flop and clock gate against its 4,000 ps budget at every level.
+- The router bench's link neighbour drops what reaches it while it is in
+  reset, as a receiver must; the random run had failed at 33 of 120 seeds and
+  routers on release 1.0's RTL through that fault of the bench.
+- The ECO stage holds a clock that starts above the base's figure to its start,
+  and allows super-low twins in the functional mode too.
+
 Open:
 
+- The automotive top is not signed off whole on run 016's layouts: a partial
+  run passed bench, size, placement, routing and timing (setup +31.1 ps, hold
+  +5.0 ps), and the whole run, about 90 minutes after the partitions' whole runs,
+  did not fit the session. Its equivalence with the RTL is proved.
+- The own checks of the automotive revision (`make checks-eco`: setup of each
+  clock, SLVT share, hold-cell area, idle power, IR drop at 1.2 mW per macro,
+  flat timing and skew) were not run on run 016's layouts, nor the segment's
+  idle-power check of the base; the hand-off views (`make handoff`) were not
+  made again and are release 1.0's.
 - Three targets of the automotive revision have no figure in the sign-off
-  command (version 1.6d, tried again in run 013), so they stand in `tool:` rows
+  command (version 1.6d, tried again in run 016), so they stand in `tool:` rows
   of signoff/pending at each level and rest on own checks: the worst and total
   setup of each clock (the command gives each mode's worst over all clocks), the
   SLVT share and the hold-cell area.
-- The automotive partitions' hold stays at +3.5 ps (router) and +4.0 ps (memory
-  partition) at FF at sign-off, on input paths where hold repair may not spend
-  more setup (weaknesses below).
+- The automotive partitions' hold stays at +4.5 ps (router) and +4.0 ps (memory partition) at FF at sign-off, on
+  input paths where hold repair may not spend more setup (weaknesses below).
 - The router's three memory-input macros stand upright, and the planned early
   clock tap of the macros is not built (run 006).
 - The top's own cells still idle at about half their full-load power.
@@ -189,13 +216,12 @@ Known weaknesses, found by the bench's own probes or by reasoning:
   sign-off's own goal holds the shift mode's worst setup.
 - The ECO's hold repair may spend setup slack only down to the highest of the
   clocks' base worst slacks. That stops it on a few of the partitions' input
-  paths, whose hold stays at +3.5 ps (router) and +4.0 ps (memory partition) at
-  FF at sign-off.
+  paths, whose hold stays at +4.5 ps (router) and +4.0 ps (memory partition) at FF at sign-off.
 - The ECO's shift-mode session times with its own extraction, which reads the
   port budgets' reference register as sign-off does in this layout but is not
   sign-off's extraction; the session's margin is 0.5 ps in its own timing, and
   our own check with sign-off's parasitics read the top's shift-mode `noc_clk`
-  4.3 ps over the base. Super-low twins are allowed only in the shift mode.
+  4.3 ps over the base.
 - The top's Liberty views in the hand-off are not compared with a flat timing
   of the top, and the timing model leaves out exceptions given with
   `-through` or `-to`.
@@ -209,21 +235,16 @@ Known weaknesses, found by the bench's own probes or by reasoning:
   a write-buffer clock-gate enable stuck at 1, which changes power alone, and
   the response-VC credit take of router 0's memory output, used only by a stray
   response that the memory partition drops.
-- The router's own draw leaves two of 30 and two of 20 in control logic: the
+- The router's own draw leaves three of 30 and one of 20 in control logic: the
   fabric port's clock enable held on (it changes `flit` only while `valid` is
-  low), `rx_read` loaded every cycle (read only after a valid flit), a read
-  that waits for two free slots on a write's turn, and a retired tag whose
-  count never steps down. The last two change only the port's throughput, and
-  the specification sets none of these at the pins.
+  low), `rx_read` loaded every cycle (read only after a valid flit), a changed
+  term of `write_open` on a write's turn, and a read that waits for two free
+  slots. The read's wait changes only the port's throughput; the `write_open`
+  survivor, new in run 016, was not analysed further.
 - The router bench's retired-tag check (run 015) caught its mutant in 22 of 24
   seeds, so against a fault on one tag slot it is probabilistic. It needs the
   adapter to step over doubly retired tags to come round three times within the
   drain time, and covers reads at one router position and `FAB_TIMEOUT` 16.
-- While a fabric port's `noc_clk` side idles, its clock gate stops the drain
-  ticks, so a tag that a time-out retired can stay out of use past the drain
-  time (read from the RTL and seen once in a probe, not bounded by any run). No
-  late response can then reach a newer packet, but the tag returns to use only
-  once that side runs again.
 - In the memory partition's own draw, two of 30 and four of 20 in control logic
   survive; each changes only how long a crossing restart takes, a credit that a
   router ignores while its `up` is low, or a busy flag that another term
@@ -255,7 +276,7 @@ Known weaknesses, found by the bench's own probes or by reasoning:
   fabric port stalls after 31 more packets, until a fabric reset gives the slot
   up one drain time later. A fabric slot keeps only one retired tag, so a
   second time-out within the drain time takes the slot out of use for up to
-  one and a half drain times.
+  one and a quarter drain times.
 - The planned early clock tap of the register files is not built (run 006), so
   their input hold is met with delay cells alone.
 - The top's structure check counts the reserved flit bits as tied and unread
@@ -285,7 +306,7 @@ protocol models, the Debian package `rumur`.
 | `make model` | the Murphi models of the link and tag protocols (outside CI) |
 | `make function-review` | the review runs of tb/review.mk in the four-state simulator, or with `REVIEW_SIMULATOR=verilator` (outside CI); fails when any run fails |
 | `make function-review-bad` | each check that the review runs added, on its bad input in tests/cases/, where it must fail |
-| `make function-regress` | the seeds at which the random and resets runs once failed, each a run of its own (in CI, in the sign-off's simulator) |
+| `make function-regress` | the seeds at which the random and resets runs once failed, each a run of its own, the five retired-tag runs and the four-VC run `four_vcs` (in CI, in the sign-off's simulator) |
 | `make random-sweep`, `make resets-sweep` | the random run over seeds 1 to 1,000 and the resets run over seeds 1 to 200 in the sign-off's simulator (outside CI) |
 | `make eco-margin-noc_router` (and the other levels) | the nets over 90 ps of slew at SS and the hold endpoints under 5 ps at FF on the signed-off layout, the margin for the ECO revision |
 | `make power-breakdown` | idle and full-load power of each level by clock and by part, as a table |
@@ -328,6 +349,15 @@ subject.
 | `errors` | DECERR and unsupported bursts, controller errors, poisoned, stray, cut and malformed packets, FAB_TIMEOUT, stray acknowledgements ahead of DECERR answers, and responses cut at the memory port to router 1 with router 3's response credits compared before and after |
 | `protocol` | the counterexamples of the two protocol models |
 | `random`, seeds 1 to 3 | mixed traffic from every source, and a controller tag withheld past FAB_TIMEOUT |
+
+The review runs of tb/review.mk (`make function-review`) add directed cases
+beside these: among them `retire_fab_reset`, `retire_two_rounds`,
+`retire_round_reset`, `retire_two_resets` and `retire_long_burst`, where a fabric
+port must take and answer a read within one and a half drain times after
+time-outs and resets have retired its tags, and `four_vcs`, built with
+`NOC_NUM_VCS=4`, which sends on every VC from both neighbours, holds a
+neighbour's credits, and checks the request and response VCs of the memory
+partition and the fabric ports.
 
 Two more runs serve the idle-power check and are not among the sign-off's:
 `idle` (configured, clocks running, no traffic) and `fullload` (both transit
