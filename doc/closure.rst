@@ -171,9 +171,9 @@ Open
    * - Surviving mutants
      - 4 of 30 at the segment; 3 of 30 and 1 of 20 in control logic in the
        router's draw; 2 of 30 and 4 of 20 in the memory partition's
-     - each analysed one changes behaviour that the specification does not set
-       at the pins (README); the router's survivor 18, new in run 016, was not
-       analysed
+     - each changes behaviour that the specification does not set at the pins,
+       and the router's survivor 18 (a term of ``write_open`` on a write's turn)
+       none at all, by a reading of the RTL (README)
    * - Automotive top not signed off whole on run 016's layout
      - a partial run passed bench, size, placement, routing and timing (setup
        +31.1 ps, hold +5.0 ps); equivalence with the RTL proved

@@ -211,8 +211,11 @@ retired-tag case (ec0c814), 20 of 20 in control logic (control mutant 94,
 term), 12 (bit 5 of the drain step count at reset), 18 (a write-buffer gate
 enable stuck at 1) and 21 (a credit take of a response VC). The router's own
 draw catches 27 of 30 and 19 of 20 (survivors 7, 8 and 18, and control mutant
-98); survivor 18, a term of ``write_open`` on a write's turn, is new and was not
-analysed further. The memory partition's draw is unchanged: 28 of 30 and 16 of
+98). Survivor 18, new in this run, drops ``!write_open`` from the term that
+clears ``write_turn``; read from the RTL after the run, it differs from the
+design only while a write is open between its beats, when no read can go and
+nothing else reads ``write_turn``, and the write's last beat clears it in both,
+so no test can tell the two apart. The memory partition's draw is unchanged: 28 of 30 and 16 of
 20.
 
 Own checks on run 016's layouts (``make checks``): scan shift of 13, 26 and 89

@@ -239,8 +239,13 @@ Known weaknesses, found by the bench's own probes or by reasoning:
   fabric port's clock enable held on (it changes `flit` only while `valid` is
   low), `rx_read` loaded every cycle (read only after a valid flit), a changed
   term of `write_open` on a write's turn, and a read that waits for two free
-  slots. The read's wait changes only the port's throughput; the `write_open`
-  survivor, new in run 016, was not analysed further.
+  slots. The read's wait changes only the port's throughput. The `write_open`
+  mutant (survivor 18, new in run 016) lets `write_turn` clear in any cycle
+  without a write beat, where the design clears it only while no write is open;
+  the two differ only while a write is open between its beats, when no read can
+  go (`read_want` needs `!write_open`) and `write_turn` is read by nothing else,
+  and the open write ends with a beat that pushes and clears `write_turn` in
+  both. So no test can tell it apart: read from the RTL, not proved by a tool.
 - The router bench's retired-tag check (run 015) caught its mutant in 22 of 24
   seeds, so against a fault on one tag slot it is probabilistic. It needs the
   adapter to step over doubly retired tags to come round three times within the
