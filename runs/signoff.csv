@@ -96,7 +96,7 @@ noc_segment-eco,exceptions,17
 noc_segment-eco,hold_slack_ns,0.004997
 noc_segment-eco,max_delays_ns,14.25
 noc_segment-eco,period_ns,1
-noc_segment-eco,power_mw,277.848
+noc_segment-eco,power_mw,278.564
 noc_segment-eco,setup_slack_ns,0.031063
 noc_segment-eco,synth_cells,23515
 noc_segment-eco,timed_endpoints,57112
