@@ -12,10 +12,10 @@ that stopped for good on retired-tag records, a VC count that the partitions did
 not share with the segment, and ``scan_en``, which no signed-off mode timed. It
 built both revisions of every level again. The router and the top have new
 layouts, and the memory partition's routed DEF is run 013's. The three base
-levels are signed off whole with ``--release``, and the automotive router and
-memory partition whole. The automotive top was built and passed a partial
-sign-off run, but was not signed off whole in run 016, so its row below stays
-open.
+levels are signed off whole with ``--release``, and the three automotive
+levels whole, after a rebuild from an empty build folder that repeated the
+base's timing to the last digit. The project's own checks of both revisions
+pass on these layouts.
 
 Verdicts
 --------
@@ -61,10 +61,10 @@ Verdicts
      - 0.50% (worst rail)
    * - ``noc_segment``
      - automotive
-     - not signed off whole in run 016; bench, placement, routing and timing pass in a partial run
+     - SIGNOFF PASS, 31 checks
      - +31.1
      - +5.0
-     -
+     - 1.44% (worst rail)
 
 Hold is at 5 ps of uncertainty in the base and 10 ps in the automotive revision.
 The automotive levels' runs hold ``tool:`` rows in signoff/pending for the three
@@ -98,8 +98,8 @@ Function
 
 Timing
   Setup at SS and hold at FF close at every level in both modes, at the level
-  and flat across the hierarchy (flat setup +21.6 ps and hold +9.2 ps in run
-  016). Since run 016 the shift mode times ``scan_en`` against its budget. The top's controller port got an ``mc_clk``
+  and flat across the hierarchy (flat setup +21.6 ps and hold +9.2 ps in the
+  base, +23.5 ps and +6.4 ps in the automotive revision, run 016). Since run 016 the shift mode times ``scan_en`` against its budget. The top's controller port got an ``mc_clk``
   register slice, which took flat setup from -20.6 to +28.7 ps (run 010). The
   automotive revision's hold was repaired by delay cells (in run 016 the ECO
   added 1,003 cells in the router and 958 in the memory partition, mostly delay
@@ -156,17 +156,18 @@ Open
    * - Targets that sign-off has no figure for, in the automotive revision:
        setup of each clock and its total against the base, SLVT share,
        hold-cell area
-     - each passed in our own checks in run 013 (``make checks-eco``); not run
-       on run 016's layouts
+     - each passes in our own checks on run 016's layouts (``make checks-eco``):
+       every clock at or above the base's, SLVT at most 0.02%, hold cells
+       4.80%, 4.22% and 9.04% of cell area
      - the command's figures give each mode's worst over all clocks (``tool:``
        rows in signoff/pending; version 1.6d, tried again in run 016)
    * - Hold slack of the automotive partitions
-     - +4.5 ps (router) and +4.0 ps (memory partition) at FF in whole runs,
-       +5.0 ps (top) in a partial run of run 016
+     - +4.5 ps (router), +4.0 ps (memory partition) and +5.0 ps (top) at FF
+       at sign-off, run 016
      - hold repair may not spend setup below the highest of the clocks' base worst
        slacks, which stops it on a few input paths
    * - Idle power of the top's own cells
-     - 4.9 of 10.1 mW in run 010 (the segment as a whole passed at 13.26%)
+     - 4.8 of 10.0 mW in run 016 (the segment as a whole passes at 13.57%)
      - the top's free-running link and slice registers
    * - Surviving mutants
      - 4 of 30 at the segment; 3 of 30 and 1 of 20 in control logic in the
@@ -174,14 +175,6 @@ Open
      - each changes behaviour that the specification does not set at the pins,
        and the router's survivor 18 (a term of ``write_open`` on a write's turn)
        none at all, by a reading of the RTL (README)
-   * - Automotive top not signed off whole on run 016's layout
-     - a partial run passed bench, size, placement, routing and timing (setup
-       +31.1 ps, hold +5.0 ps); equivalence with the RTL proved
-     - its whole run (about 90 minutes) did not fit the session after the
-       partitions' whole runs; run 013's verdict was on release 1.0's layout
-   * - Own checks of the automotive revision, the segment's idle power, hand-off
-     - not run on run 016's layouts; the hand-off views are release 1.0's
-     - as above
    * - Register-file input hold
      - met by delay cells alone
      - the early clock tap of the register files was dropped (run 006)

@@ -194,11 +194,11 @@ time, partitions first:
      - 0.50% (worst rail)
    * - ``noc_segment``
      - automotive
-     - ec0c814
-     - not signed off whole; a partial run (bench, size, placement, routing, timing) passed
-     - +31.1 / +2,977
-     - +5.0
-     -
+     - 3e62e82's inputs
+     - SIGNOFF PASS, 31 checks
+     - +31.06 / +2,977
+     - +5.00
+     - 1.44% (worst rail)
 
 The shift mode's worst setup lies on ``scan_en`` paths at every level now that
 the shift mode leaves ``scan_en`` free. The top's VSS drop of 1.44% is the
@@ -222,20 +222,84 @@ Own checks on run 016's layouts (``make checks``): scan shift of 13, 26 and 89
 chains (longest 868, 538 and 903 flops) and reset (14, 14 and 28 control
 outputs) on both revisions; utilization 58.07% and 62.14%, channels 11.93 um;
 SLVT 0.00%, 0.02% and 0.00%; hold-cell area 4.03%, 3.49% and 9.05%; idle power
-router 7.66%, memory partition 12.22%, segment not judged (its activity run was started while the segment bench changed and did not run; not run again); IR at 1.2 mW per
+router 7.66%, memory partition 12.22%, segment 13.57% (the segment's run after the rebuild below); IR at 1.2 mW per
 macro 1.24%, 0.89% and 1.47%; flat setup +21.56 ps, hold +9.16 ps, shift-mode
 setup +2,161.86 ps; flat skew 58.3 ps at SS and 38.4 ps at FF over 44,077
 registers.
 
 The ECO netlists of all three levels are proved equal to the RTL with scan
 enable at 0 (``make equiv-eco-LEVEL``, run 016), and their scan chains shift and
-their control outputs are known after reset. The other own checks of the
-automotive revision (``make checks-eco``: setup of each clock against the base,
-SLVT share, hold-cell area, idle power, IR drop at 1.2 mW per macro, flat timing
-and skew) were not run on run 016's layouts.
+their control outputs are known after reset.
+
+The automotive top's whole run
+------------------------------
+
+The automotive top's first run on these layouts was partial (bench, size,
+placement, routing, timing). For its whole run, every level was built again
+from synthesis in an empty build folder at 4 threads a run (about 7 minutes for
+both revisions). Partial timing runs of the three base levels (``--only slack``,
+which also give the extraction that our own checks read) gave the base's
+sign-off slacks to the last digit: +10.462 / +8.418 ps, +23.802 / +8.396 ps and
++27.631 / +9.997 ps. The automotive levels were then signed off whole, one run at
+a time at 11 jobs, on 3e62e82's inputs: router SIGNOFF PASS, 30 checks, in 17
+minutes; memory partition SIGNOFF PASS, 30 checks, in 14; top SIGNOFF PASS, 31
+checks, in 35 (its ``levels`` check read the two partitions' reports). The top's
+figures: setup +31.06 ps (goal +27.63 ps) and +2,977 ps in the shift mode (goal
++2,397 ps, on ``scan_en``), hold +5.00 ps at FF, no pin over 90 ps (worst
+83.6 ps), drop 1.05% / 1.44%, no cell moved (goal 931), 26 of 30 and 20 of 20
+mutants with the same four survivors as the base. Its power, 278.56 mW, is now
+the figure of its record too: a power-only run with ``--record`` on the
+partitions' whole-run reports renewed the row of 277.85 mW, which a partial run
+had put together.
+
+The equivalence of the three ECO netlists was proved again on the rebuilt files,
+and our own checks of the automotive revision (``make checks-eco``) ran on them
+with sign-off's extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Router
+     - Memory partition
+     - Top
+   * - Cells moved (at most 2%)
+     - 16 of 53,678
+     - 1 of 40,437
+     - 0 of 53,928
+   * - SS setup, functional, worst clock against the base (ps)
+     - +15.50 / +10.46
+     - +31.76 / +23.80
+     - +31.06 / +27.63
+   * - SS setup, shift, worst clock against the base (ps)
+     - +4,740.88 / +4,644.26
+     - +5,296.82 / +5,259.56
+     - +2,976.56 / +2,397.13
+   * - SLVT share (at most 28%)
+     - 0.00%
+     - 0.02%
+     - 0.02%
+   * - Hold-cell area (under 10%)
+     - 4.80%
+     - 4.22%
+     - 9.04%
+   * - Idle power (at most 15%)
+     - 7.64%
+     - 12.20%
+     - 13.55%
+   * - IR drop at 1.2 mW per macro (1.5%)
+     - 1.24%
+     - 0.89%
+     - 1.47%
+
+Every clock of both modes is at or above its base figure, with no negative
+total. Across the hierarchy: flat setup +23.47 ps, hold +6.43 ps, shift-mode
+setup +2,717.97 ps, and ``noc_clk`` skew 58.0 ps at SS and 38.4 ps at FF over
+44,077 registers. The own shift-mode figures now agree with sign-off's to the
+0.1 ps that it prints. ``make handoff`` wrote the 72 views of both revisions
+from these layouts and read every SDC back on its layout.
 
 CI: ``.ci/run`` on clean clones of ec0c814 (8 minutes) and 3e62e82 (7 minutes), 12 of 12 steps each.
 
-Not run in run 016: the random and resets sweeps over 1,000 and 200 seeds, the
-protocol models, and the hand-off views (``make handoff``), whose manifest is
-release 1.0's.
+Not run in run 016: the random and resets sweeps over 1,000 and 200 seeds, and
+the protocol models.

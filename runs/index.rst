@@ -360,7 +360,7 @@ DRC the markers left after detailed routing, for the runs that reached them.
      - +8.2, +8.8, +11.3
      -
      - 0
-     - base SIGNOFF PASS with ``--release`` at every level; automotive router and memory partition SIGNOFF PASS (30 checks each), top a partial run only (runs/016-repair)
+     - base SIGNOFF PASS with ``--release`` at every level; automotive router and memory partition SIGNOFF PASS (30 checks each), top SIGNOFF PASS (31 checks) after a rebuild from an empty build folder (runs/016-repair)
 
 From run 006 on, slack and hold are the flow's own figures after the stage
 reached, with propagated clocks on its extraction. Run 007 is the first full pass;

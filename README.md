@@ -16,7 +16,7 @@ doc/images/noc_router_routed.png and doc/images/noc_mem_routed.png show the
 partitions, and doc/images/noc_segment_eco_routed.png the automotive top, all
 from run 016's layouts (the memory partition's is run 013's layout, unchanged).*
 
-**State: run 016 on 3e62e82.** Release 1.0 (64bfdf7, tagged `v1.0`, run 013)
+**State: run 016 on 3e62e82, every level of both revisions signed off.** Release 1.0 (64bfdf7, tagged `v1.0`, run 013)
 had both revisions of every level signed off. Run 016 (runs/016-repair.rst)
 repaired three of its faults: fabric ports that stopped for good on retired-tag
 records, a VC count that the partitions did not share with the segment, and
@@ -25,11 +25,13 @@ level again from synthesis: the router and the top have new layouts, and the
 memory partition's netlist and routed DEF are run 013's. The base levels are
 signed off whole with `--release` on the inputs of d3198c2 (router 29 checks,
 memory partition 29, top 30; runs/excerpts/016-signoff.txt), whose design,
-constraint and layout inputs are those of 3e62e82. The automotive router and memory partition are
-signed off whole on 3e62e82 (SIGNOFF PASS, 30 checks each). The automotive top
-passed a partial run (bench, size, placement, routing and timing) but was not
-signed off whole in run 016, so it stays open below, with the own checks of the
-automotive revision that were not run on run 016's layouts.
+constraint and layout inputs are those of 3e62e82. The automotive levels are
+signed off whole on 3e62e82's inputs, rebuilt from an empty build folder:
+router and memory partition SIGNOFF PASS with 30 checks each, top SIGNOFF PASS
+with 31; partial timing runs of the rebuilt base levels gave the base's
+sign-off slacks to the last digit. The own checks of both revisions (`make
+checks`, `make checks-eco`) and the hand-off views (`make handoff`) were run on
+these layouts.
 
 The automotive revision is made by a scripted ECO on each level's routed base
 (eco/). The figures below come from run 016 unless a row names another run;
@@ -56,7 +58,7 @@ and run 016's fabric adapter. CI: `.ci/run` (`make test`), 12 of 12 steps in 7 m
 | Hold-cell area | under 10% of cell area | router 4.03%, memory partition 3.49%, top 9.05% | hold check, 016 |
 | Flat `noc_clk` skew over every register | 100 ps | 58.3 ps at SS and 38.4 ps at FF over 44,077 registers | flat skew check, 016 |
 | Flat timing of the whole segment, SS setup and FF hold, both modes | no negative slack | setup +21.6 ps, hold +9.2 ps; shift-mode setup +2,161.9 ps | flat timing check, 016 |
-| Idle against full-load standard-cell power | at most 15% | router 7.66%, memory partition 12.22%; segment not run on run 016 (its activity run was started while the bench changed, and was not run again) | idle power check, 016 |
+| Idle against full-load standard-cell power | at most 15% | router 7.66%, memory partition 12.22%, segment 13.57% | idle power check, 016 |
 | IR drop | 1.5% at each level | sign-off: router 0.62% (VDD) and 0.51% (VSS), memory partition 0.50% and 0.40%, top 1.05% and 1.44%; at exactly 1.2 mW per macro: router 1.24%, memory partition 0.89%, top 1.47% | sign-off and IR check, 016 |
 | Cells | first estimate: router 22,000, memory partition 18,000, top 13,000, segment 119,000 | 36,634, 24,908 and 23,515 at synthesis; 50,426, 37,725 and 46,554 placed; the segment as placed 285,983 against 119,000 (doc/plan.rst, Partitioning, gives what the estimate left out) | 016 |
 | Macros | 76 | 76 | 016 |
@@ -76,19 +78,19 @@ what it tightens or adds, from run 016.
 
 | Target | Limit | Measured | Check |
 |---|---|---|---|
-| Hold at FF, 10 ps uncertainty, both modes | no negative slack | router +4.5 ps, memory partition +4.0 ps at sign-off (whole runs); top +5.0 ps in a partial run | sign-off `slack` |
-| Signal transition | 90 ps at every corner (clock pins 70 ps) | none over at the router and the memory partition (whole runs); the top not judged in a whole run | sign-off `electrical` |
-| Setup at SS, each mode | no worse than the base's | functional: router +15.5 ps (base +10.5), memory partition +31.8 ps (+23.8), top +31.1 ps (+27.6, partial run); shift: router +4,741 ps (+4,644), memory partition +5,297 ps (+5,260), top +2,977 ps (+2,397, partial run) | sign-off goals `setup_slack_func_SS_ns`, `setup_slack_shift_SS_ns` |
-| Setup at SS, worst and total of each mode and clock | no worse than the base's | not run on run 016's layouts; the ECO stage's own timing brought each clock of both modes to or above the base's (runs/016-repair.rst) | own check `check-eco-setup` (`tool:` row) |
-| Frozen: clock tree, pins, outline, logic, ports, placement | unchanged against the routed base | unchanged at the router and the memory partition, placement excepting the buffers that the repairs nudged (16 and 1); the top not judged in a whole run | sign-off `frozen` |
+| Hold at FF, 10 ps uncertainty, both modes | no negative slack | router +4.5 ps, memory partition +4.0 ps, top +5.0 ps at sign-off | sign-off `slack` |
+| Signal transition | 90 ps at every corner (clock pins 70 ps) | none over at any level; worst at SS: router 83.5 ps, memory partition 83.8 ps, top 83.6 ps | sign-off `electrical` |
+| Setup at SS, each mode | no worse than the base's | functional: router +15.5 ps (base +10.5), memory partition +31.8 ps (+23.8), top +31.1 ps (+27.6); shift: router +4,741 ps (+4,644), memory partition +5,297 ps (+5,260), top +2,977 ps (+2,397) | sign-off goals `setup_slack_func_SS_ns`, `setup_slack_shift_SS_ns` |
+| Setup at SS, worst and total of each mode and clock | no worse than the base's | every clock of both modes at every level at or above the base's worst, no negative total; functional `noc_clk`: router +15.50 ps (base +10.46), memory partition +31.76 ps (+23.80), top +31.06 ps (+27.63) | own check `check-eco-setup` (`tool:` row) |
+| Frozen: clock tree, pins, outline, logic, ports, placement | unchanged against the routed base | unchanged at every level, placement excepting the buffers that the repairs nudged (router 16, memory partition 1, top none) | sign-off `frozen` |
 | Cells moved | at most 2% of each level's cells | router 16, memory partition 1, top 0 (goals 1,008, 754 and 931); buffers only, no register or clock cell | sign-off goal `cells_moved`, own check `check-eco-moves` |
-| SLVT share | at most 28% | not run on run 016's layouts | own check (`tool:` row) |
-| Hold-cell area | under 10% of cell area | not run on run 016's layouts | own check (`tool:` row) |
+| SLVT share | at most 28% | router 0.00%, memory partition 0.02%, top 0.02% | own check (`tool:` row) |
+| Hold-cell area | under 10% of cell area | router 4.80%, memory partition 4.22%, top 9.04% | own check (`tool:` row) |
 | Equivalence of the ECO netlists with the RTL | proved | proved at every level (run 016), with scan enable at 0 | equivalence checker (`make equiv-eco-LEVEL`), sign-off `equiv` and `rtl` |
-| Flat timing and `noc_clk` skew across the ECO hierarchy | no negative slack, 100 ps | not run on run 016's layouts | own checks |
+| Flat timing and `noc_clk` skew across the ECO hierarchy | no negative slack, 100 ps | setup +23.5 ps, hold +6.4 ps, shift-mode setup +2,718.0 ps; skew 58.0 ps at SS and 38.4 ps at FF over 44,077 registers | own checks |
 | Scan and reset of the ECO netlists | every chain shifts; no control output unknown after reset | 13, 26 and 89 chains shift (longest 868, 538 and 903); 14, 14 and 28 control outputs known | own checks, the base's simulations on the ECO netlists |
-| Idle power | at most 15% | not run on run 016's layouts | own check |
-| IR drop at exactly 1.2 mW per macro | 1.5% at each level | not run on run 016's layouts; sign-off `ir`: router 0.62%, memory partition 0.50% (worst rail) | own check |
+| Idle power | at most 15% | router 7.64%, memory partition 12.20%, segment 13.55% | own check |
+| IR drop at exactly 1.2 mW per macro | 1.5% at each level | router 1.24%, memory partition 0.89%, top 1.47%; sign-off `ir` (worst rail): 0.62%, 0.50% and 1.44% | own check |
 
 The ECO added 2,016 cells (1,003 in the router, 958 in the memory partition and
 55 at the top), mostly delay cells in the partitions and buffers for slew, and
@@ -184,18 +186,14 @@ top and the memory partition's unchanged one, both revisions:
   routers on release 1.0's RTL through that fault of the bench.
 - The ECO stage holds a clock that starts above the base's figure to its start,
   and allows super-low twins in the functional mode too.
+- Every level of both revisions is signed off whole on these layouts (base with
+  `--release`; automotive router and memory partition 30 checks each, top 31),
+  the ECO netlists are proved equivalent to the RTL, the own checks of both
+  revisions pass on them (`make checks`, `make checks-eco`), and `make handoff`
+  wrote the 72 views of both revisions from them and read every SDC back.
 
 Open:
 
-- The automotive top is not signed off whole on run 016's layouts: a partial
-  run passed bench, size, placement, routing and timing (setup +31.1 ps, hold
-  +5.0 ps), and the whole run, about 90 minutes after the partitions' whole runs,
-  did not fit the session. Its equivalence with the RTL is proved.
-- The own checks of the automotive revision (`make checks-eco`: setup of each
-  clock, SLVT share, hold-cell area, idle power, IR drop at 1.2 mW per macro,
-  flat timing and skew) were not run on run 016's layouts, nor the segment's
-  idle-power check of the base; the hand-off views (`make handoff`) were not
-  made again and are release 1.0's.
 - Three targets of the automotive revision have no figure in the sign-off
   command (version 1.6d, tried again in run 016), so they stand in `tool:` rows
   of signoff/pending at each level and rest on own checks: the worst and total
@@ -212,23 +210,21 @@ Known weaknesses, found by the bench's own probes or by reasoning:
 - The own setup check of the automotive revision read the shift mode's worst
   setup higher than sign-off did in run 011 (by 198 ps at the router, 40 ps at
   the memory partition and 0.56 ps at the top, on paths from input ports); the
-  cause is not found. Both layouts are timed the same way, so its comparison stands, and
-  sign-off's own goal holds the shift mode's worst setup.
+  cause is not found. In run 016, where that worst path starts at `scan_en`, the
+  two agree to the 0.1 ps that sign-off prints, at every level. Both layouts are timed the same way, so
+  its comparison stands, and sign-off's own goal holds the shift mode's worst setup.
 - The ECO's hold repair may spend setup slack only down to the highest of the
   clocks' base worst slacks. That stops it on a few of the partitions' input
   paths, whose hold stays at +4.5 ps (router) and +4.0 ps (memory partition) at FF at sign-off.
 - The ECO's shift-mode session times with its own extraction, which reads the
   port budgets' reference register as sign-off does in this layout but is not
-  sign-off's extraction; the session's margin is 0.5 ps in its own timing, and
-  our own check with sign-off's parasitics read the top's shift-mode `noc_clk`
-  4.3 ps over the base.
+  sign-off's extraction; the session's margin is 0.5 ps in its own timing. Our
+  own check with sign-off's parasitics read every shift-mode clock at or above
+  the base's in run 016, the closest the memory partition's `mc_clk` (+5,297 ps
+  against +5,260 ps) once `scan_en` is timed.
 - The top's Liberty views in the hand-off are not compared with a flat timing
   of the top, and the timing model leaves out exceptions given with
   `-through` or `-to`.
-- The automotive top's power figure in runs/signoff.csv was put together from a
-  partial run of its own cells and the partitions' recorded figures, because
-  sign-off counts a partition's power into the top only from a whole run of the
-  partition (runs/012-eco.rst); the release run's record check compared it.
 - Four mutants survive in the segment's draw: a round-robin term at router 1's
   outer output that matters only for a route that turns a packet back out of
   the port it came in on, a bit of a fabric port's drain step counter at reset,
