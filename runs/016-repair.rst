@@ -140,6 +140,11 @@ ECO changes in run 016: router 1,003 cells added, 20 resized, 16 moved; memory
 partition 958, 22 and 1; top 55, 58 and 0. No register, clock cell or macro
 moved.
 
+No ECO script, patch or metal change became unneeded with the new layouts: the
+base's hold and transition ECO (``flow/eco.tcl``) and the automotive revision's
+stage (``eco/``) are scripted stages that read whatever routed database they are
+given, and both ran on run 016's layouts.
+
 Sign-off
 --------
 
@@ -299,7 +304,7 @@ setup +2,717.97 ps, and ``noc_clk`` skew 58.0 ps at SS and 38.4 ps at FF over
 0.1 ps that it prints. ``make handoff`` wrote the 72 views of both revisions
 from these layouts and read every SDC back on its layout.
 
-CI: ``.ci/run`` on clean clones of ec0c814 (8 minutes) and 3e62e82 (7 minutes), 12 of 12 steps each.
+CI: ``.ci/run`` on clean clones of ec0c814 (8 minutes), 3e62e82 (7 minutes) and, after the automotive top's whole run, 0fb7efc (7 minutes), 12 of 12 steps each.
 
 Not run in run 016: the random and resets sweeps over 1,000 and 200 seeds, and
 the protocol models.

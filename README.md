@@ -38,7 +38,7 @@ The automotive revision is made by a scripted ECO on each level's routed base
 doc/closure.rst is the closure note. RTL changes since the freeze at af29e28
 each name their report: the router's gated configuration and input registers
 (the idle-power check), the top's controller port slice (the flat timing check)
-and run 016's fabric adapter. CI: `.ci/run` (`make test`), 12 of 12 steps in 7 minutes on a clean clone of 3e62e82 (ec0c814 passed too, in 8 minutes); later commits change documents, pictures and records only.
+and run 016's fabric adapter. CI: `.ci/run` (`make test`), 12 of 12 steps in 7 minutes on a clean clone of 0fb7efc (3e62e82 and ec0c814 passed too); later commits change documents and records only.
 
 ## Targets
 
