@@ -13,6 +13,10 @@
       "retire_round_reset": test_retire_rounds(1);
       "retire_two_resets": test_retire_two_resets();
       "retire_long_burst": test_retire_long_burst();
+      "retire_fab_then_noc": test_retire_both_resets(1, 0);
+      "retire_noc_then_fab": test_retire_both_resets(1, 1);
+      "cut_noc_then_fab": test_retire_both_resets(0, 1);
+      "cut_fab_then_noc": test_retire_both_resets(0, 0);
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -718,4 +722,174 @@
       mc_agent.latency_min = 6;
       mc_agent.latency_max = 40;
     end
+  endtask
+
+  // Retired tags across a reset of each side
+  //
+  // Reads of the west memory leave the port and the west memory holds their answers. With
+  // timed_out set, one read is retired by its time-out (FAB_TIMEOUT 2) and both resets
+  // follow. Otherwise the first reset cuts four reads. The two resets come one after the
+  // other, in the order given. New reads of the same region must then leave with tags that
+  // are not live, get their own data, and be answered within one and a half drain times
+  // of the later reset. The held answers are sent one cycle after the first new read
+  // reaches the west memory, so that they meet the new reads at the port. The model fails
+  // a tag that is sent again while its answer is still due.
+  //
+  // A held answer is sent at the latest 256 cycles before 4,096 cycles have passed since
+  // its request, even if no new read has left by then. 4,096 cycles is the drain time while
+  // noc_rst_n has cleared FAB_TIMEOUT, so a later answer would break the rule that every
+  // packet stays in the network no longer than the drain time.
+  localparam int HELD_ANSWER_MARGIN = 256;
+
+  task automatic test_retire_both_resets(bit timed_out, bit noc_first);
+    int port = timed_out ? 1 : 2;
+    int held_count = timed_out ? 1 : 4;
+    int bound = (timed_out ? 2 * DRAIN_CYCLES : DRAIN_CYCLES) * 3 / 2;
+    string first_name = noc_first ? "noc_rst_n" : "fab_rst_n";
+    string second_name = noc_first ? "fab_rst_n" : "noc_rst_n";
+    int settle;
+    int first_low;
+    int gap;
+    int second_low;
+    axi_txn old_reads[$];
+    axi_txn new_reads[$];
+    noc_request retired[$];
+    noc_request request;
+    bit checked[4];
+    longint released;
+    longint cycles;
+    longint answer_by;
+    int first_reached = -1;
+    int open;
+    bit held_sent;
+    settle = random_range(10, 200);
+    first_low = random_range(8, 30);
+    gap = random_range(50, 300);
+    second_low = random_range(8, 30);
+    reset_all();
+    configure_map();
+    if (timed_out) begin
+      stim.config_write(SIDE_EAST, port, 12'h043, 32'd2);
+      wait_sent(1000);
+    end
+
+    // Reads whose answers are held
+    west_agent.withhold_responses = 1;
+    for (int n = 0; n < held_count; n++) begin
+      old_reads.push_back(fab_agent[port].read(4'(n), stim.address_of(REGION_WEST, port, 320 + n), 0));
+      old_reads[n].timeout_expected = timed_out;
+    end
+    for (int i = 0; i < 1000 && west_agent.withheld.size() < held_count; i++) @(posedge noc_clk);
+    west_agent.withhold_responses = 0;
+    if (west_agent.withheld.size() < held_count) begin
+      fail($sformatf("%0d of %0d reads reached the west memory, so no tag of fab%0d was live", west_agent.withheld.size(),
+                     held_count, port));
+      return;
+    end
+    foreach (old_reads[n]) begin
+      retired.push_back(old_reads[n].lines[0]);
+      $display("%0t: read of line %0h left fab%0d with tag %0h, its answer held", $time, retired[n].line_address, port,
+               retired[n].wire_tag);
+    end
+
+    if (timed_out) begin
+      wait_done(old_reads[0], 1024 + CROSSING_CYCLES, "read whose answer is held");
+      if (!old_reads[0].done) return;
+      cycles = cycles_between(old_reads[0].issue_time, old_reads[0].done_time);
+      if (!answered_with(old_reads[0], ST_SLVERR)) fail("the read whose answer is held was not answered SLVERR");
+      if (cycles < 512 || cycles > 1024 + CROSSING_CYCLES)
+        fail($sformatf("time-out after %0d cycles, FAB_TIMEOUT 2 allows 512 to %0d", cycles, 1024 + CROSSING_CYCLES));
+      $display("%0t: time-out %0d cycles after the read was taken, tag %0h retired", $time, cycles, retired[0].wire_tag);
+    end
+
+    // Both resets
+    $display("%0t: %s %0d cycles later for %0d cycles, then %s %0d cycles after it for %0d cycles", $time, first_name,
+             settle, first_low, second_name, gap, second_low);
+    repeat (settle) @(posedge noc_clk);
+    if (noc_first) pulse_noc_reset(first_low);
+    else pulse_fab_reset(first_low);
+    repeat (gap) @(posedge noc_clk);
+
+    // fab_rst_n drops the answers that are still queued, so only those given are checked
+    if (noc_first) begin
+      foreach (old_reads[n]) begin
+        if (old_reads[n].done && !answered_with(old_reads[n], ST_SLVERR))
+          fail($sformatf("%s cut by noc_rst_n not answered SLVERR", old_reads[n].describe()));
+      end
+      pulse_fab_reset(second_low);
+    end else begin
+      pulse_noc_reset(second_low);
+    end
+    released = noc_cycle();
+
+    // Same region again
+    if (timed_out) stim.config_write(SIDE_EAST, port, 12'h043, 32'd2);
+    map_west_again(port);
+    west_agent.response_delay_min = 400;
+    west_agent.response_delay_max = 400;
+    for (int n = 0; n < 4; n++)
+      new_reads.push_back(fab_agent[port].read(4'(8 + n), stim.address_of(REGION_WEST, port, 330 + n), 0));
+
+    // Held answers behind the first new read
+    answer_by = retired[0].wire_cycle + DRAIN_CYCLES - HELD_ANSWER_MARGIN;
+    do begin
+      @(posedge noc_clk);
+      foreach (new_reads[n]) begin
+        if (first_reached < 0 && new_reads[n].lines.size() > 0 && new_reads[n].lines[0].wire_cycle >= 0) first_reached = n;
+      end
+      if (!held_sent && (first_reached >= 0 || west_agent.cycle >= answer_by)) begin
+        if (first_reached >= 0) begin
+          @(posedge noc_clk);
+          request = new_reads[first_reached].lines[0];
+          $display("%0t: first new read reached the west memory with tag %0h, %0d cycles after %s", $time,
+                   request.wire_tag, noc_cycle() - released, second_name);
+          $display("%0t: held answers sent %0d cycles after their first request", $time,
+                   west_agent.cycle - retired[0].wire_cycle);
+        end else begin
+          $display("%0t: no new read out yet, held answers sent %0d cycles after their first request", $time,
+                   west_agent.cycle - retired[0].wire_cycle);
+        end
+        for (int i = west_agent.withheld.size() - 1; i >= 0; i--) answer_first(west_agent.withheld[i]);
+        west_agent.withheld.delete();
+        held_sent = 1;
+      end
+
+      foreach (new_reads[n]) begin
+        if (!new_reads[n].done || checked[n]) continue;
+        checked[n] = 1;
+        request = new_reads[n].lines[0];
+        if (answered_with(new_reads[n], ST_OKAY) && (request.wire_response == null || request.wire_response.flits_sent == 0))
+          fail($sformatf("read answered with another read's data: %s answered OKAY before the west memory sent its own",
+                         new_reads[n].describe()));
+      end
+
+      open = 0;
+      foreach (new_reads[n]) open += int'(!new_reads[n].done);
+    end while (open > 0 && noc_cycle() - released < bound);
+
+    if (open > 0) begin
+      fail($sformatf("fab%0d not back within %0d cycles of %s, one and a half drain times: %0d of %0d new reads unanswered",
+                     port, bound, second_name, open, new_reads.size()));
+      stim.report_state();
+      return;
+    end
+    foreach (new_reads[n]) begin
+      if (!answered_with(new_reads[n], ST_OKAY))
+        fail($sformatf("%s after %s and %s not answered OKAY", new_reads[n].describe(), first_name, second_name));
+    end
+    $display("%0t: new reads answered, the last %0d cycles after %s (bound %0d)", $time, noc_cycle() - released,
+             second_name, bound);
+    if (!held_sent) begin
+      fail("the held answers were never sent, so their drop went unchecked");
+      return;
+    end
+
+    wait_quiet(4000, $sformatf("held answers after %s and %s", first_name, second_name));
+    foreach (retired[i]) begin
+      if (retired[i].wire_response.flits_sent != retired[i].wire_response.flits.size())
+        fail($sformatf("the held answer to tag %0h never left the west memory, so its drop went unchecked",
+                       retired[i].wire_tag));
+    end
+    west_agent.response_delay_min = 4;
+    west_agent.response_delay_max = 30;
   endtask
