@@ -375,6 +375,8 @@ package noc_model_pkg;
     bit lost_after_ack;
     bit response_seen;
     logic [1:0] response_status = ST_OKAY;
+    // The request whose command made this one count as lost
+    noc_request passed_by;
 
     // As a remote memory saw it: its tag, when it came, and the response that it owes
     logic [12:0] wire_tag = '0;
@@ -427,6 +429,7 @@ package noc_model_pkg;
     noc_request pending[$];
     noc_request answered_pool[$];
     noc_request served_log[$];
+    noc_request presumed_lost[$];
     noc_request mc_tag_owner[int];
     axi_txn reads[4][16][$];
     axi_txn writes[4][16][$];
@@ -998,7 +1001,12 @@ package noc_model_pkg;
         if (same_stream(pending[i], r, node) && pending[i].may_vanish) passed.push_back(pending[i]);
       end
       foreach (passed[k]) begin
-        if (!swap_twin(passed[k])) pending.delete(index_of(passed[k]));
+        if (!swap_twin(passed[k])) begin
+          pending.delete(index_of(passed[k]));
+          passed[k].passed_by = r;
+          presumed_lost.push_back(passed[k]);
+          if (presumed_lost.size() > 256) void'(presumed_lost.pop_front());
+        end
       end
       r.serialized = 1;
       r.dest = node;
@@ -1063,25 +1071,61 @@ package noc_model_pkg;
     // A command earlier taken for another source's request on the same line may have been
     // this one's: give the blocking request that command, and put the other back
     function bit swap_twin(noc_request blocker);
-      noc_request twin;
       if (blocker == null) return 0;
       for (int n = served_log.size() - 1; n >= 0; n--) begin
-        twin = served_log[n];
-        if (!is_twin(twin, blocker)) continue;
-        blocker.serialized = 1;
-        blocker.answered = twin.answered;
-        blocker.status = twin.status;
-        blocker.rdata = twin.rdata;
-        twin.serialized = 0;
-        twin.answered = 0;
-        // The twin's own command is still to come, unless its response has been seen
-        if (twin.response_seen) twin.may_vanish = 1;
-        foreach (mc_tag_owner[tag]) if (mc_tag_owner[tag] == twin) mc_tag_owner[tag] = blocker;
-        foreach (answered_pool[i]) if (answered_pool[i] == twin) answered_pool[i] = blocker;
-        served_log[n] = blocker;
-        pending.delete(index_of(blocker));
-        requeue(twin);
+        if (!is_twin(served_log[n], blocker)) continue;
+        give_command(n, blocker);
         return 1;
+      end
+      return 0;
+    endfunction
+
+    // The blocking request takes the command of served_log[n], and that command's request goes back
+    function void give_command(int n, noc_request blocker);
+      noc_request twin = served_log[n];
+      blocker.serialized = 1;
+      blocker.answered = twin.answered;
+      blocker.status = twin.status;
+      blocker.rdata = twin.rdata;
+      twin.serialized = 0;
+      twin.answered = 0;
+      // The twin's own command is still to come, unless its response has been seen
+      if (twin.response_seen) twin.may_vanish = 1;
+      foreach (mc_tag_owner[tag]) if (mc_tag_owner[tag] == twin) mc_tag_owner[tag] = blocker;
+      foreach (answered_pool[i]) if (answered_pool[i] == twin) answered_pool[i] = blocker;
+      served_log[n] = blocker;
+      pending.delete(index_of(blocker));
+      requeue(twin);
+    endfunction
+
+    // A command that matches no request may be that of a request taken as lost when another
+    // source's request for the same line was served. If a request waiting now can take that
+    // command instead, the choice is undone: the waiting request takes it, the served one
+    // goes back, and every request that its choice took as lost is waiting again.
+    function bit revive_lost(bit write, logic [33:0] line_address, line_t data, line_strobe_t strobe);
+      noc_request lost;
+      noc_request served;
+      int slot;
+      for (int k = presumed_lost.size() - 1; k >= 0; k--) begin
+        lost = presumed_lost[k];
+        if (lost.write != write || lost.line_address != line_address) continue;
+        if (write && !same_write(lost, data, strobe)) continue;
+        served = lost.passed_by;
+        slot = -1;
+        foreach (served_log[n]) if (served_log[n] == served) slot = n;
+        if (slot < 0 || !served.serialized || served.response_seen) continue;
+        foreach (pending[i]) begin
+          if (pending[i].source == served.source || !is_twin(served, pending[i])) continue;
+          if (trace) $display("%0t model: %s takes the command of %s, and %s waits again", $time,
+                              pending[i].describe(), served.describe(), lost.describe());
+          give_command(slot, pending[i]);
+          for (int j = presumed_lost.size() - 1; j >= 0; j--) begin
+            if (presumed_lost[j].passed_by != served) continue;
+            requeue(presumed_lost[j]);
+            presumed_lost.delete(j);
+          end
+          return 1;
+        end
       end
       return 0;
     endfunction
@@ -1128,6 +1172,8 @@ package noc_model_pkg;
     // Controller port events, in the controller's issue order
     function void mc_read(logic [33:0] line_address, int tag);
       noc_request r = match_request(MEM_NODE, 0, line_address, '0, '0, -1, "controller read");
+      if (r == null && revive_lost(0, line_address, '0, '0))
+        r = match_request(MEM_NODE, 0, line_address, '0, '0, -1, "controller read");
       if (r == null) begin
         fail($sformatf("controller read of line %0h (tag %0d) matches no request", line_address, tag));
         mc_tag_owner[tag] = null;
@@ -1152,6 +1198,8 @@ package noc_model_pkg;
 
     function void mc_write(logic [33:0] line_address, line_t data, line_strobe_t strobe);
       noc_request r = match_request(MEM_NODE, 1, line_address, data, strobe, -1, "controller write");
+      if (r == null && revive_lost(1, line_address, data, strobe))
+        r = match_request(MEM_NODE, 1, line_address, data, strobe, -1, "controller write");
       write_line(MEM_NODE, line_address, data, strobe);
       if (r == null) begin
         fail($sformatf("controller write of line %0h strobe %h matches no request", line_address, strobe));
