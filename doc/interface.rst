@@ -403,8 +403,10 @@ A packet that has no response after ``FAB_TIMEOUT`` is answered with SLVERR at
 once and its tag is retired. A retired tag stays live until its response arrives,
 which is then dropped, or until the drain time has passed since it was retired.
 Packets that are outstanding when either side of the adapter is reset are answered
-with SLVERR and retired in the same way, and the side that stays up keeps the
-retired tags.
+with SLVERR and retired in the same way. The adapter keeps its retired tags, and
+its place in the tag sequence, through resets of either side, one after another
+in any order. Only resets of both sides asserted together for at least 8
+``fab_clk`` cycles, as at power-on, clear them, and tags then start again from 0.
 
 Each packet is timed on its own, from the cycle in which the adapter sends its
 head to the router, and nothing restarts the count. A read packet's head is sent

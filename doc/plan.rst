@@ -219,10 +219,15 @@ they take any slot, blocked or not, and the tag counter skips nothing. The
 ``fab_clk`` side can then drain and come back up with slots still blocked, and
 those slots return to use as their counts end.
 
-After ``fab_rst_n`` the ``fab_clk`` side has lost its records, so the ``noc_clk``
-side keeps the port fenced until every slot that was pending has been answered
-or the drain time has passed since the reset, and until the drain time has
-passed since its last time-out. The drain time is counted in steps of
+The ``fab_clk`` side keeps the tag counter and the records through a reset of
+either side, and its own reset retires the slots that are busy as it comes, as
+the link going down does. So a tag stays retired whatever resets follow, one
+after another and in any order. The records are cleared only while both sides
+are in reset together, as at power-on, which the ``fab_clk`` side sees through a
+synchronized copy of the ``noc_clk`` side's reset. After ``fab_rst_n`` the
+``noc_clk`` side also keeps the port fenced until every slot that was pending
+has been answered or the drain time has passed since the reset, and until the
+drain time has passed since its last time-out. The drain time is counted in steps of
 ``FAB_TIMEOUT`` units of 256 cycles, and the count starts at 17 steps, so it
 never ends before 16 steps, the drain time, have passed.
 

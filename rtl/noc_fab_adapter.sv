@@ -86,6 +86,7 @@ module noc_fab_adapter
   logic map_dirty_fab;
   logic drain_tick;
   logic drain_tick_fab;
+  logic noc_rst_n_fab;
 
   noc_sync u_noc_ready_sync (
     .clk (fab_clk),
@@ -123,9 +124,16 @@ module noc_fab_adapter
     .q   (drain_tick_fab)
   );
 
+  // The noc side's synchronized reset, so that the fab side can tell a reset of
+  // both sides at once from one of either side alone
+  noc_sync u_noc_reset_fab_sync (
+    .clk (fab_clk),
+    .d   (noc_rst_n),
+    .q   (noc_rst_n_fab)
+  );
+
   // Map snapshot, held still by the handshake
   logic [MAP_W-1:0] map_snapshot;
-  logic [TAG_W-1:0] tag_snapshot;
 
   // FIFO resets
   // Each end of a FIFO is reset by the other side's ready and not by its own
@@ -296,6 +304,7 @@ module noc_fab_adapter
   noc_fab_slave u_slave (
     .fab_clk          (fab_clk),
     .fab_rst_n        (fab_rst_n),
+    .noc_reset_n      (noc_rst_n_fab),
     .scan_en          (scan_en),
     .fab_gclk         (fab_gclk),
     .fab_awid         (fab_awid),
@@ -329,7 +338,6 @@ module noc_fab_adapter
     .fab_ready        (fab_ready),
     .drain_tick       (drain_tick_fab),
     .map_snapshot     (map_snapshot),
-    .tag_snapshot     (tag_snapshot),
     .map_request      (map_request),
     .map_acknowledge  (map_acknowledge_fab),
     .map_dirty        (map_dirty_fab),
@@ -376,7 +384,6 @@ module noc_fab_adapter
     .map_acknowledge     (map_acknowledge),
     .map_dirty           (map_dirty),
     .map_snapshot        (map_snapshot),
-    .tag_snapshot        (tag_snapshot),
     .head_valid          (head_valid),
     .head_data           (head_data),
     .head_ready          (head_pop),

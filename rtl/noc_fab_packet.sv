@@ -43,7 +43,6 @@ module noc_fab_packet
   output logic                   map_acknowledge,
   output logic                   map_dirty,
   output logic [8*63-1:0]        map_snapshot,
-  output logic [TAG_W-1:0]       tag_snapshot,
 
   // Packet heads from the fab side
   input  logic                   head_valid,
@@ -119,9 +118,8 @@ module noc_fab_packet
   // Address map snapshot
   // The snapshot holds still from one request to the next, so the fab side can
   // copy it once it sees the acknowledge.
-  logic             map_take;
-  logic             map_clk;
-  logic [TAG_W-1:0] sent_seq;
+  logic map_take;
+  logic map_clk;
 
   assign map_take = noc_rst_n && (map_request != map_acknowledge);
 
@@ -150,7 +148,6 @@ module noc_fab_packet
       map_snapshot[63*region+56 +: NODE_W] <= map_target[NODE_W*region +: NODE_W];
       map_snapshot[63*region+62] <= map_enable[region];
     end
-    tag_snapshot <= sent_seq;
   end
 
   // Head fields
@@ -265,6 +262,7 @@ module noc_fab_packet
   logic [SLOTS-1:0]   pending;
   logic [STAMP_W-1:0] stamp [SLOTS];
   logic [TAG_W-1:0]   oldest_seq;
+  logic [TAG_W-1:0]   sent_seq;
   logic [SLOT_W-1:0]  oldest_slot;
   logic               pop;
   logic               complete;

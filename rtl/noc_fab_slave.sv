@@ -4,13 +4,14 @@
 // master has taken its response. Completions may arrive in any order, so we mark
 // each slot done and answer the slots in tag order, which keeps every ID and
 // every burst in order. While the noc side is down, busy slots are done with SLVERR.
-// A tag cut by a time-out or by the noc side going down is retired, and the tag
+// A tag cut by a time-out or by a reset of either side is retired, and the tag
 // counter skips it until the drain time has passed.
 module noc_fab_slave
   import noc_pkg::*;
 (
   input  logic                   fab_clk,
   input  logic                   fab_rst_n,
+  input  logic                   noc_reset_n,
   input  logic                   scan_en,
   output logic                   fab_gclk,
 
@@ -50,7 +51,6 @@ module noc_fab_slave
 
   // Address map and tag handshake
   input  logic [8*63-1:0]        map_snapshot,
-  input  logic [TAG_W-1:0]       tag_snapshot,
   output logic                   map_request,
   input  logic                   map_acknowledge,
   input  logic                   map_dirty,
@@ -137,6 +137,14 @@ module noc_fab_slave
   end
 
   assign running = (link_state == LINK_UP) && noc_ready;
+
+  // Kept state
+  // The tag counter and the records of retired tags outlast a reset of either
+  // side alone, so a tag that is still live is never given out again, whatever
+  // resets follow. Only both resets at once, as at power-on, clear them.
+  logic records_clear;
+
+  assign records_clear = !fab_rst_n && !noc_reset_n;
   // fab_ready crosses to noc_clk, so it comes straight from a register: a decode
   // of the two state bits could glitch into the synchronizer
   assign fab_ready = fab_ready_q;
@@ -145,22 +153,18 @@ module noc_fab_slave
   logic map_loading;
   logic map_valid;
   logic map_load;
-  logic tag_lost;
-  logic tag_load;
   logic map_clk;
 
   logic map_start;
 
   assign map_load = map_loading && (map_acknowledge == map_request);
   assign map_start = running && !map_loading && (!map_valid || map_dirty);
-  assign tag_load = map_load && tag_lost && running;
 
   always_ff @(posedge fab_clk) begin
     if (!fab_rst_n) begin
       map_request <= 1'b0;
       map_loading <= 1'b0;
       map_valid <= 1'b0;
-      tag_lost <= 1'b1;
     end else begin
       map_request <= map_request ^ map_start;
       map_loading <= map_start || (map_loading && !map_load);
@@ -169,9 +173,6 @@ module noc_fab_slave
         map_valid <= 1'b0;
       else if (map_load)
         map_valid <= 1'b1;
-
-      if (tag_load)
-        tag_lost <= 1'b0;
     end
   end
 
@@ -611,15 +612,15 @@ module noc_fab_slave
   assign answer_skip = (answer_seq != tag_next) && !slot_busy[answer_slot];
 
   always_ff @(posedge fab_gclk) begin
-    if (!fab_rst_n) begin
+    if (records_clear) begin
       slot_busy <= '0;
       tag_next <= '0;
       tag_oldest <= '0;
       answer_seq <= '0;
-    end else if (tag_load) begin
-      tag_next <= tag_snapshot;
-      tag_oldest <= tag_snapshot;
-      answer_seq <= tag_snapshot;
+    end else if (!fab_rst_n) begin
+      slot_busy <= '0;
+      tag_oldest <= tag_next;
+      answer_seq <= tag_next;
     end else begin
       for (int slot = 0; slot < SLOTS; slot++) begin
         if (allocate && (slot_next == SLOT_W'(slot)))
@@ -643,13 +644,15 @@ module noc_fab_slave
   // tag's among them, for one to one and a quarter drain times. Four bits cost a slot no
   // more than one round in sixteen after a reset cuts every slot. A second
   // retirement on a slot while the first is still counted takes the whole slot
-  // out of use, because only one tag is kept.
+  // out of use, because only one tag is kept. Our own reset retires the slots
+  // that are busy as it comes, as the link going down does.
   localparam int ROUND_W = 4;
 
   logic [2:0]         retire_left [SLOTS];
   logic [ROUND_W-1:0] retire_round [SLOTS];
   logic [SLOTS-1:0]   retire_wide;
   logic [SLOTS-1:0]   retire_set;
+  logic [SLOTS-1:0]   slot_cut;
   logic [ROUND_W-1:0] slot_round [SLOTS];
   logic [ROUND_W-1:0] oldest_round;
   logic [ROUND_W-1:0] oldest_round_step;
@@ -664,7 +667,8 @@ module noc_fab_slave
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
       slot_round[slot] = below_oldest[slot] ? oldest_round_step : oldest_round;
-      retire_set[slot] = (slot_lost[slot] && was_running) || (slot_answered[slot] && response_retire);
+      slot_cut[slot] = !fab_rst_n && running && slot_busy[slot] && !slot_done[slot];
+      retire_set[slot] = (slot_lost[slot] && was_running) || (slot_answered[slot] && response_retire) || slot_cut[slot];
     end
   end
 
@@ -692,7 +696,7 @@ module noc_fab_slave
 
   always_ff @(posedge fab_gclk) begin
     for (int slot = 0; slot < SLOTS; slot++) begin
-      if (!fab_rst_n) begin
+      if (records_clear) begin
         retire_left[slot] <= 3'd0;
         retire_wide[slot] <= 1'b0;
       end else if (retire_set[slot]) begin
@@ -727,7 +731,7 @@ module noc_fab_slave
 
   always_ff @(posedge fab_gclk) begin
     for (int slot = 0; slot < SLOTS; slot++) begin
-      if (!fab_rst_n)
+      if (records_clear)
         slot_blocked[slot] <= 1'b0;
       else
         slot_blocked[slot] <= (retire_left[slot] != 3'd0)

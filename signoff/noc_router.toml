@@ -53,8 +53,8 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # Clock-domain crossings of the fabric adapter and the asynchronous pins
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_fab_adapter.u_done_fifo.rptr_gray", "u_fab_adapter.u_done_fifo.wptr_gray", "u_fab_adapter.u_head_fifo.rptr_gray", "u_fab_adapter.u_head_fifo.wptr_gray", "u_fab_adapter.u_packet.link_state", "u_fab_adapter.u_packet.map_acknowledge", "u_fab_adapter.u_packet.map_dirty", "u_fab_adapter.u_slave.map_request", "u_fab_adapter.u_slave.fab_ready_q", "u_fab_adapter.u_packet.drain_tick"]
-reason = "Gray pointers of the two-clock FIFOs, the link and map-update handshake flags and the drain tick, each into a two-flop synchronizer"
+from = ["u_fab_adapter.u_done_fifo.rptr_gray", "u_fab_adapter.u_done_fifo.wptr_gray", "u_fab_adapter.u_head_fifo.rptr_gray", "u_fab_adapter.u_head_fifo.wptr_gray", "u_fab_adapter.u_packet.link_state", "u_fab_adapter.u_packet.map_acknowledge", "u_fab_adapter.u_packet.map_dirty", "u_fab_adapter.u_slave.map_request", "u_fab_adapter.u_slave.fab_ready_q", "u_fab_adapter.u_packet.drain_tick", "u_noc_reset_sync.u_sync.q"]
+reason = "Gray pointers of the two-clock FIFOs, the link and map-update handshake flags, the drain tick and the synchronized noc_rst_n, each into a two-flop synchronizer"
 
 [[crossing]]
 scheme = "reset"
@@ -68,7 +68,7 @@ reason = "FIFO words, read only at entries that the synchronized write pointer h
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_fab_adapter.u_packet.map_snapshot", "u_fab_adapter.u_packet.tag_snapshot"]
+from = ["u_fab_adapter.u_packet.map_snapshot"]
 reason = "held while the map-update handshake crosses, and loaded only after its synchronized acknowledge"
 
 [[crossing]]
