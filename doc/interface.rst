@@ -45,7 +45,7 @@ Clocks and resets
 
 The clocks are asynchronous to each other. Each clock may run slower than its
 period above, but ``noc_clk`` must run at least 1.5 times as fast as
-``fab_clk``. Each reset is active low and may be asserted at any time. It is
+``fab_clk`` and at least half as fast as ``mc_clk``. Each reset is active low and may be asserted at any time. It is
 synchronized by two flops in every partition that uses it, so the logic enters
 and leaves reset two or three cycles of its own clock after the pin changes. A
 reset must be held low for at least 8 cycles of its clock. While the logic

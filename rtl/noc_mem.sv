@@ -580,7 +580,8 @@ module noc_mem
     .r_ready (cmd_pop_mc)
   );
 
-  // The noc_clk side takes every completion at once, so these never fill
+  // The noc_clk side takes a completion every cycle and the mc_clk side makes at most one
+  // every two cycles, so these never fill while noc_clk runs at least half as fast as mc_clk
   assign read_done_push = read_done_valid_mc && mc_link_up;
   assign write_done_push = write_done_valid_mc && mc_link_up;
   assign read_done_valid_noc = read_done_valid_fifo && noc_link_up;
