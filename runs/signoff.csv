@@ -40,7 +40,7 @@ noc_router,bench_router_link_flits_per_cycle,3
 noc_router,cell_area_um2,7249.25
 noc_router,core_area_um2,19498.4
 noc_router,die_area_um2,20155.4
-noc_router,excepted_endpoints,18616
+noc_router,excepted_endpoints,18391
 noc_router,exceptions,19
 noc_router,hold_slack_ns,0.008418
 noc_router,max_delays_ns,13
