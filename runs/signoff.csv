@@ -52,37 +52,37 @@ noc_router,timed_endpoints,51752
 noc_router,wire_length_um,324649
 noc_router-eco,bench_cycles,2313
 noc_router-eco,bench_router_link_flits_per_cycle,3
-noc_router-eco,cell_area_um2,7307.76
+noc_router-eco,cell_area_um2,7257.95
 noc_router-eco,core_area_um2,19498.4
 noc_router-eco,die_area_um2,20155.4
-noc_router-eco,excepted_endpoints,18616
+noc_router-eco,excepted_endpoints,18391
 noc_router-eco,exceptions,19
-noc_router-eco,hold_slack_ns,0.004529
+noc_router-eco,hold_slack_ns,0.004401
 noc_router-eco,max_delays_ns,13
 noc_router-eco,period_ns,1
-noc_router-eco,power_mw,60.1455
-noc_router-eco,setup_slack_ns,0.009575
-noc_router-eco,synth_cells,36634
+noc_router-eco,power_mw,60.1585
+noc_router-eco,setup_slack_ns,0.022016
+noc_router-eco,synth_cells,36642
 noc_router-eco,timed_endpoints,51752
-noc_router-eco,wire_length_um,325331
+noc_router-eco,wire_length_um,321296
 noc_segment,bench_fabric_injection_cycles,15.2
 noc_segment,bench_idle_hop_cycles,5
 noc_segment,bench_router_flits_per_cycle,3.999
 noc_segment,bench_workload_from_ns,1483.5
 noc_segment,bench_workload_to_ns,3483.5
-noc_segment,cell_area_um2,6425.2
+noc_segment,cell_area_um2,6441.97
 noc_segment,core_area_um2,124482
 noc_segment,die_area_um2,124755
 noc_segment,excepted_endpoints,72
 noc_segment,exceptions,17
-noc_segment,hold_slack_ns,0.009997
+noc_segment,hold_slack_ns,0.008375
 noc_segment,max_delays_ns,14.25
 noc_segment,period_ns,1
-noc_segment,power_mw,277.796
-noc_segment,setup_slack_ns,0.027631
+noc_segment,power_mw,278.511
+noc_segment,setup_slack_ns,0.008385
 noc_segment,synth_cells,23515
 noc_segment,timed_endpoints,57112
-noc_segment,wire_length_um,499751
+noc_segment,wire_length_um,501448
 noc_segment-eco,bench_fabric_injection_cycles,15.2
 noc_segment-eco,bench_idle_hop_cycles,5
 noc_segment-eco,bench_router_flits_per_cycle,3.999
