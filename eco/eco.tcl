@@ -59,6 +59,10 @@ puts "eco: hold repair keeps setup slack above $setup_guard ps"
 # Hold repair runs only where some endpoint lies within the margin: the repair
 # also pads every narrowly met endpoint, which a level that already meets the
 # margin doesn't need.
+set hold_margin [dict get $settings eco_hold_margin]
+if {[llength $partitions] > 0} {
+  set hold_margin [dict get $settings eco_top_hold_margin]
+}
 set before_hold [cell_names]
 tee -variable hold_log -quiet {report_worst_slack -min}
 set hold_worst [lindex $hold_log end]
@@ -66,10 +70,10 @@ if {![string is double -strict $hold_worst]} {
   puts "FLOW-ERROR: no worst hold slack in '$hold_log'"
   exit 1
 }
-if {$hold_worst < [dict get $settings eco_hold_margin]} {
-  repair_hold -hold_margin [dict get $settings eco_hold_margin] -setup_margin $setup_guard -max_buffer_percent 5
+if {$hold_worst < $hold_margin} {
+  repair_hold -hold_margin $hold_margin -setup_margin $setup_guard -max_buffer_percent 5
 } else {
-  puts "eco: hold worst $hold_worst ps meets the [dict get $settings eco_hold_margin] ps margin, no hold repair"
+  puts "eco: hold worst $hold_worst ps meets the $hold_margin ps margin, no hold repair"
 }
 puts "hold: [write_new_cells $before_hold $out/eco.hold_cells.txt] cells added"
 repair_timing -setup -setup_margin 0
