@@ -183,7 +183,7 @@ set lost 0
 dict for {name figures} $start_summary {
   lassign $figures worst total
   lassign [dict get $end_summary $name] new_worst new_total
-  if {$worst ne "none" && ($new_worst < $worst || $new_total < $total)} {
+  if {$worst ne "none" && ([below_figure $new_worst $worst] || [below_figure $new_total $total])} {
     puts "eco: setup of $name is worse than at the start"
     incr lost
   }

@@ -53,7 +53,11 @@ def main():
         print(f"stream: {errors} errors, no GDS written")
         return 1
 
-    result.write(args.out)
+    # No time stamps, so that the same layout always streams to the same bytes:
+    # sign-off ties each level's report to its GDS by content.
+    save_options = db.SaveLayoutOptions()
+    save_options.gds2_write_timestamps = False
+    result.write(args.out, save_options)
     print(f"stream: {args.out}, {result.cells()} cells")
     return 0
 
