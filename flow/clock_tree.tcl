@@ -106,29 +106,6 @@ estimate_parasitics -placement
 report_clock_skew -digits 1
 tee -variable hold_log -quiet {report_worst_slack -min}
 puts "clock: worst hold slack before repair [lindex $hold_log end]"
-
-# Sign-off holds the registers on port paths within 50 ps of their mean clock
-# arrival. The top's tree left its west end 45 ps early in run 017, so with
-# clock_lift set each subtree whose registers arrive on average more than that
-# many ps before the clock's mean gets one tree buffer at its root.
-if {[dict exists $settings clock_lift]} {
-  source flow/clock_lift.tcl
-  set lifted 0
-  foreach clock [all_clocks] {
-    set arrivals [lift_arrivals [get_name $clock]]
-    if {[dict size $arrivals] == 0} {
-      continue
-    }
-    set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
-    set root [[[ord::get_db_block] findBTerm [get_name $clock]] getNet]
-    foreach net_name [lift_nets $root $arrivals $mean [dict get $settings clock_lift]] {
-      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets $net_name] -buffer_name clklift
-      incr lifted
-    }
-  }
-  puts "clock: $lifted early subtrees lifted by a tree buffer"
-  estimate_parasitics -placement
-}
 set macro_inputs [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == fakeregfile_64x64" *] -filter "direction == input"]
 if {[llength $macro_inputs] > 0} {
   report_checks -path_delay min -to $macro_inputs -group_path_count 5 -format full_clock_expanded -digits 1 > $out/clock_tree.macro_hold.rpt

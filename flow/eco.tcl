@@ -15,8 +15,27 @@ set hold_slack [lindex $hold_log end]
 set setup_slack [lindex $setup_log end]
 puts "eco: setup slack $setup_slack ps, hold slack $hold_slack ps and $slew_misses slew or load misses before"
 
+# Sign-off holds the registers on port paths within 50 ps of their mean clock
+# arrival. The top's routed tree left its west end about 50 ps early in run 017,
+# where the tree builder's own estimate had not seen it, so with clock_lift set
+# each subtree whose registers arrive on average more than that many ps before
+# the clock's mean, on this extraction, gets one tree buffer at its root.
+set lift {}
+if {[dict exists $settings clock_lift]} {
+  source flow/clock_lift.tcl
+  foreach clock [all_clocks] {
+    set arrivals [lift_arrivals [get_name $clock]]
+    if {[dict size $arrivals] == 0} {
+      continue
+    }
+    set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+    set root [[$block findBTerm [get_name $clock]] getNet]
+    lappend lift {*}[lift_nets $root $arrivals $mean [dict get $settings clock_lift]]
+  }
+}
+
 # A clean design is written as it stands, so that the ECO adds nothing it doesn't need
-if {$hold_slack >= 0 && $setup_slack >= 0 && $slew_misses == 0} {
+if {$hold_slack >= 0 && $setup_slack >= 0 && $slew_misses == 0 && [llength $lift] == 0} {
   close [open $out/eco.hold_cells.txt w]
   puts "eco: nothing to repair"
   report_stage_timing eco
@@ -31,6 +50,10 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+foreach net_name $lift {
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets $net_name] -buffer_name clklift
+}
+puts "clock: [llength $lift] early subtrees lifted by a tree buffer"
 set before [cell_names]
 repair_design
 repair_hold -hold_margin [dict get $settings eco_hold_margin] -max_buffer_percent 20 -warn_on_max_buffer_count

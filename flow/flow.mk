@@ -26,10 +26,10 @@ flow_pin_place_inputs = flow/pins.py flow/flowcfg.py
 flow_scan_stitch_inputs = flow/scan_chains.py flow/flowcfg.py
 flow_global_place_inputs = flow/fences.tcl
 flow_detail_place_inputs = flow/fences.tcl
-flow_clock_tree_inputs = flow/fences.tcl flow/clock_lift.tcl $(PNR_HOOKS)
+flow_clock_tree_inputs = flow/fences.tcl $(PNR_HOOKS)
 flow_global_route_inputs = flow/fences.tcl
 flow_detail_route_inputs = $(PNR_HOOKS)
-flow_eco_inputs = flow/fences.tcl
+flow_eco_inputs = flow/fences.tcl flow/clock_lift.tcl
 flow_finish_inputs = $(PNR_HOOKS)
 
 # Partitions that the top places as abstracts
