@@ -361,6 +361,15 @@ DRC the markers left after detailed routing, for the runs that reached them.
      -
      - 0
      - base SIGNOFF PASS with ``--release`` at every level; automotive router and memory partition SIGNOFF PASS (30 checks each), top SIGNOFF PASS (31 checks) after a rebuild from an empty build folder (runs/016-repair)
+   * - 017
+     - all, both revisions
+     - GDS and sign-off after the fabric adapter kept its retired tags through resets of both sides
+     - +13.1, +21.7, +15.3
+     - 0
+     - +9.4, +8.8, +8.3
+     -
+     - 0
+     - base SIGNOFF PASS with ``--release`` at every level; automotive router and memory partition SIGNOFF PASS (30 checks each); automotive top SIGNOFF FAIL on two clock pins over 90 ps; flat skew 110.7 ps against 100 ps (runs/017-reset-tags)
 
 From run 006 on, slack and hold are the flow's own figures after the stage
 reached, with propagated clocks on its extraction. Run 007 is the first full pass;

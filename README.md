@@ -9,64 +9,63 @@ SS, 0.63 V, 100 C, with 76 register-file macros.
 
 ![The segment after routing](doc/images/noc_segment_routed.png)
 
-*The segment after routing (run 016, drawn by flow/picture.tcl as `make pictures` runs it): routers 0 and
+*The segment after routing (run 017, drawn by flow/picture.tcl as `make pictures` runs it): routers 0 and
 1, the memory partition and the mirrored routers 2 and 3 in one row, with the
 top's logic and wires in the 11.9 um channels around them.
 doc/images/noc_router_routed.png and doc/images/noc_mem_routed.png show the
 partitions, and doc/images/noc_segment_eco_routed.png the automotive top, all
-from run 016's layouts (the memory partition's is run 013's layout, unchanged).*
+from run 017's layouts (the memory partition's is run 013's layout, unchanged).*
 
-**State: run 016 on 3e62e82, every level of both revisions signed off.** Release 1.0 (64bfdf7, tagged `v1.0`, run 013)
-had both revisions of every level signed off. Run 016 (runs/016-repair.rst)
-repaired three of its faults: fabric ports that stopped for good on retired-tag
-records, a VC count that the partitions did not share with the segment, and
-`scan_en`, which no signed-off mode timed. It built both revisions of every
-level again from synthesis: the router and the top have new layouts, and the
-memory partition's netlist and routed DEF are run 013's. The base levels are
-signed off whole with `--release` on the inputs of d3198c2 (router 29 checks,
-memory partition 29, top 30; runs/excerpts/016-signoff.txt), whose design,
-constraint and layout inputs are those of 3e62e82. The automotive levels are
-signed off whole on 3e62e82's inputs, rebuilt from an empty build folder:
-router and memory partition SIGNOFF PASS with 30 checks each, top SIGNOFF PASS
-with 31; partial timing runs of the rebuilt base levels gave the base's
-sign-off slacks to the last digit. The own checks of both revisions (`make
-checks`, `make checks-eco`) and the hand-off views (`make handoff`) were run on
-these layouts.
+**State: run 017 (figures from the layouts of a32c3eb), every base level signed off; the automotive router and memory partition signed off, the automotive top not (two clock pins over 90 ps); the flat skew target missed.** Release 1.0 (64bfdf7, tagged `v1.0`, run 013)
+had both revisions of every level signed off, and run 016 (runs/016-repair.rst)
+repaired three of its faults. Run 017 (runs/017-reset-tags.rst) mends a fabric
+port that gave out a retired tag again after `fab_rst_n` and `noc_rst_n` came
+one after the other. It built the router and the top again, with both
+revisions; the memory partition's netlist and layouts came out byte for byte as
+before. The base levels are SIGNOFF PASS with `--release` (router 29 checks,
+memory partition 29, top 30), and the automotive router and memory partition
+SIGNOFF PASS with 30 checks each (runs/excerpts/017-signoff.txt). The automotive
+top passes 30 checks and fails `electrical`: two clock pins at the west end
+reach 98.2 ps and 90.9 ps against 90 ps, listed in signoff/pending. Our own
+checks pass on these layouts but the flat `noc_clk` skew, 110.7 ps at SS against
+100 ps. `make handoff` wrote the 72 views of both revisions from these layouts
+and read all twelve SDC files back with the same timing.
 
 The automotive revision is made by a scripted ECO on each level's routed base
-(eco/). The figures below come from run 016 unless a row names another run;
+(eco/). The figures below come from run 017 unless a row names another run;
 doc/closure.rst is the closure note. RTL changes since the freeze at af29e28
 each name their report: the router's gated configuration and input registers
 (the idle-power check), the top's controller port slice (the flat timing check)
-and run 016's fabric adapter. CI: `.ci/run` (`make test`), 12 of 12 steps in 7 minutes on a clean clone of 0fb7efc (3e62e82 and ec0c814 passed too); later commits change documents and records only.
+and the fabric adapter of runs 016 and 017. CI: `.ci/run` (`make test`), 12 of 12 steps in 18 minutes on a clean clone of a32c3eb, beside sign-off runs; later commits change documents, records and sign-off configurations only.
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| `noc_clk` 1.0 GHz, setup at SS with 5% OCV and 30 ps uncertainty | no negative slack at sign-off | met at sign-off at every level, in both modes at every corner (36 items each): router +10.5 ps, memory partition +23.8 ps, top +27.6 ps | 016 |
-| `fab_clk` 500 MHz, `mc_clk` 800 MHz | as above | met at sign-off; flow figures: router `fab_clk` +136 ps, memory partition `mc_clk` +105 ps, top +552 and +105 ps | 016 |
-| `scan_en` in the shift mode, 4,000 ps budget | no negative slack | the shift mode's worst setup lies on `scan_en` paths: router +4,644 ps, memory partition +5,260 ps, top +2,397 ps at sign-off | 016 |
-| Hold at FF, 5 ps uncertainty | no negative slack | router +8.4 ps, memory partition +8.4 ps, top +10.0 ps at sign-off | 016 |
+| `noc_clk` 1.0 GHz, setup at SS with 5% OCV and 30 ps uncertainty | no negative slack at sign-off | met at sign-off at every level, in both modes at every corner (36 items each): router +16.1 ps, memory partition +23.8 ps, top +4.9 ps | 017 |
+| `fab_clk` 500 MHz, `mc_clk` 800 MHz | as above | met at sign-off; flow figures: router `fab_clk` +210 ps, memory partition `mc_clk` +105 ps, top +525 and +105 ps | 017 |
+| `scan_en` in the shift mode, 4,000 ps budget | no negative slack | the shift mode's worst setup lies on `scan_en` paths: router +4,341 ps, memory partition +5,260 ps, top +2,748 ps at sign-off | 017 |
+| Hold at FF, 5 ps uncertainty | no negative slack | router +9.6 ps, memory partition +8.4 ps, top +8.4 ps at sign-off | 017 |
 | Router throughput | at least 3.96 flits per cycle | 3.999 | segment bench workload, 010 (router datapath unchanged since) |
 | Idle hop, link or memory input pin to output pin | at most 6 cycles | 5.00 | segment bench workload, 010 (as above) |
-| Utilization on the routed database | router at least 52%, memory partition at least 54% | 58.07% and 62.14% | utilization check, 016 |
-| Top channels | at most 12 um | 11.93 um at most (planned at 11.9 um) | utilization check, 016 |
-| Outline | router 157.464 x 128.000, memory partition 120.582 x 128.000, segment 821.838 x 151.800 um | as fixed at RTL freeze (sign-off goal `die_area_um2`) | 016 |
-| Routing layers | partitions M6, top M7 | as set; no marker after detailed routing at any level | 016 |
-| SLVT share | at most 28% at every level | 0.00%, 0.02% and 0.00% of cells | SLVT check, 016 |
-| Hold-cell area | under 10% of cell area | router 4.03%, memory partition 3.49%, top 9.05% | hold check, 016 |
-| Flat `noc_clk` skew over every register | 100 ps | 58.3 ps at SS and 38.4 ps at FF over 44,077 registers | flat skew check, 016 |
-| Flat timing of the whole segment, SS setup and FF hold, both modes | no negative slack | setup +21.6 ps, hold +9.2 ps; shift-mode setup +2,161.9 ps | flat timing check, 016 |
-| Idle against full-load standard-cell power | at most 15% | router 7.66%, memory partition 12.22%, segment 13.57% | idle power check, 016 |
-| IR drop | 1.5% at each level | sign-off: router 0.62% (VDD) and 0.51% (VSS), memory partition 0.50% and 0.40%, top 1.05% and 1.44%; at exactly 1.2 mW per macro: router 1.24%, memory partition 0.89%, top 1.47% | sign-off and IR check, 016 |
-| Cells | first estimate: router 22,000, memory partition 18,000, top 13,000, segment 119,000 | 36,634, 24,908 and 23,515 at synthesis; 50,426, 37,725 and 46,554 placed; the segment as placed 285,983 against 119,000 (doc/plan.rst, Partitioning, gives what the estimate left out) | 016 |
-| Macros | 76 | 76 | 016 |
-| Mutants | 26 of 30 caught, 14 of 20 in control logic | segment 26 of 30 and 20 of 20; router's own draw 27 of 30 and 19 of 20; memory partition's 28 of 30 and 16 of 20 | 016 |
-| Coverage over all bench runs | 90% of lines and of branches at every level | segment 99.4% and 99.2%, router 99.8% and 99.2%, memory partition 99.2% and 99.2% | 016 |
-| Gate-level runs | every bench run on the synthesized and the routed netlist | 24 of 24 at every level | 016 |
-| Scan | every chain shifts, at most 1,000 flops a chain | 13, 26 and 89 chains pass (longest 868, 538 and 903 flops) | scan shift simulation, 016 |
-| Reset | no control output unknown after reset | 14, 14 and 28 control outputs known | four-state reset simulation, 016 |
+| Utilization on the routed database | router at least 52%, memory partition at least 54% | 57.94% and 62.14% | utilization check, 017 |
+| Top channels | at most 12 um | 11.93 um at most (planned at 11.9 um) | utilization check, 017 |
+| Outline | router 157.464 x 128.000, memory partition 120.582 x 128.000, segment 821.838 x 151.800 um | as fixed at RTL freeze (sign-off goal `die_area_um2`) | 017 |
+| Routing layers | partitions M6, top M7 | as set; no marker after detailed routing at any level | 017 |
+| Port registers' clock arrival | within 50 ps of their mean (sign-off `clocks`) | top 26.4 ps at SS, after the routed ECO stage lifted three early subtrees | 017 |
+| SLVT share | at most 28% at every level | 0.03%, 0.02% and 0.00% of cells | SLVT check, 017 |
+| Hold-cell area | under 10% of cell area | router 4.23%, memory partition 3.49%, top 9.67% | hold check, 017 |
+| Flat `noc_clk` skew over every register | 100 ps | **missed**: 110.7 ps at SS (router 0's registers from 446.4 ps, the top's up to 557.1 ps), 81.4 ps at FF, over 44,025 registers | flat skew check, 017 (016: 58.3 ps) |
+| Flat timing of the whole segment, SS setup and FF hold, both modes | no negative slack | setup +8.6 ps, hold +8.4 ps; shift-mode setup +2,482.9 ps | flat timing check, 017 |
+| Idle against full-load standard-cell power | at most 15% | router 7.37%, memory partition 12.22%, segment 13.31% | idle power check, 017 |
+| IR drop | 1.5% at each level | sign-off: router 0.61% (VDD) and 0.45% (VSS), memory partition 0.50% and 0.40%, top 1.09% and 1.19%; at exactly 1.2 mW per macro: router 1.23%, memory partition 0.89%, top 1.22% | sign-off and IR check, 017 |
+| Cells | first estimate: router 22,000, memory partition 18,000, top 13,000, segment 119,000 | 36,642, 24,908 and 23,515 at synthesis; 50,355, 37,725 and 47,045 placed; the segment as placed 286,190 against 119,000 (doc/plan.rst, Partitioning, gives what the estimate left out) | 017 |
+| Macros | 76 | 76 | 017 |
+| Mutants | 26 of 30 caught, 14 of 20 in control logic | segment 26 of 30 and 19 of 20; router's own draw 27 of 30 and 19 of 20; memory partition's 28 of 30 and 17 of 20 | 017 |
+| Coverage over all bench runs | 90% of lines and of branches at every level | segment 99.5% and 99.3%, router 99.8% and 99.2%, memory partition 99.5% and 99.6% | 017 |
+| Gate-level runs | every bench run on the synthesized and the routed netlist | 24 of 24 at every level | 017 |
+| Scan | every chain shifts, at most 1,000 flops a chain | 13, 26 and 89 chains pass (longest 868, 538 and 903 flops) | scan shift simulation, 017 |
+| Reset | no control output unknown after reset | 14, 14 and 28 control outputs known | four-state reset simulation, 017 |
 
 The router's bench is its own (tb/noc_router_tb.sv), at its pins; the memory
 partition and the top are judged by the segment testbench.
@@ -74,27 +73,27 @@ partition and the top are judged by the segment testbench.
 ### Automotive revision
 
 Every target above holds for the automotive revision too, and the table gives
-what it tightens or adds, from run 016.
+what it tightens or adds, from run 017.
 
 | Target | Limit | Measured | Check |
 |---|---|---|---|
-| Hold at FF, 10 ps uncertainty, both modes | no negative slack | router +4.5 ps, memory partition +4.0 ps, top +5.0 ps at sign-off | sign-off `slack` |
-| Signal transition | 90 ps at every corner (clock pins 70 ps) | none over at any level; worst at SS: router 83.5 ps, memory partition 83.8 ps, top 83.6 ps | sign-off `electrical` |
-| Setup at SS, each mode | no worse than the base's | functional: router +15.5 ps (base +10.5), memory partition +31.8 ps (+23.8), top +31.1 ps (+27.6); shift: router +4,741 ps (+4,644), memory partition +5,297 ps (+5,260), top +2,977 ps (+2,397) | sign-off goals `setup_slack_func_SS_ns`, `setup_slack_shift_SS_ns` |
-| Setup at SS, worst and total of each mode and clock | no worse than the base's | every clock of both modes at every level at or above the base's worst, no negative total; functional `noc_clk`: router +15.50 ps (base +10.46), memory partition +31.76 ps (+23.80), top +31.06 ps (+27.63) | own check `check-eco-setup` (`tool:` row) |
-| Frozen: clock tree, pins, outline, logic, ports, placement | unchanged against the routed base | unchanged at every level, placement excepting the buffers that the repairs nudged (router 16, memory partition 1, top none) | sign-off `frozen` |
-| Cells moved | at most 2% of each level's cells | router 16, memory partition 1, top 0 (goals 1,008, 754 and 931); buffers only, no register or clock cell | sign-off goal `cells_moved`, own check `check-eco-moves` |
-| SLVT share | at most 28% | router 0.00%, memory partition 0.02%, top 0.02% | own check (`tool:` row) |
-| Hold-cell area | under 10% of cell area | router 4.80%, memory partition 4.22%, top 9.04% | own check (`tool:` row) |
-| Equivalence of the ECO netlists with the RTL | proved | proved at every level (run 016), with scan enable at 0 | equivalence checker (`make equiv-eco-LEVEL`), sign-off `equiv` and `rtl` |
-| Flat timing and `noc_clk` skew across the ECO hierarchy | no negative slack, 100 ps | setup +23.5 ps, hold +6.4 ps, shift-mode setup +2,718.0 ps; skew 58.0 ps at SS and 38.4 ps at FF over 44,077 registers | own checks |
+| Hold at FF, 10 ps uncertainty, both modes | no negative slack | router +4.4 ps, memory partition +4.0 ps, top +3.4 ps at sign-off | sign-off `slack` |
+| Signal transition | 90 ps at every corner (clock pins 70 ps) | router and memory partition none over (worst at SS 84.4 ps and 83.8 ps); **top missed**: two clock pins on the west end's leaf net `clknet_leaf_8_noc_clk` at 98.2 ps and 90.9 ps at SS (94.8 ps at TT, 95.3 ps at FF) | sign-off `electrical` (signoff/pending) |
+| Setup at SS, each mode | no worse than the base's | functional: router +22.0 ps (base +16.1), memory partition +31.8 ps (+23.8), top +7.4 ps (+4.9); shift: router +4,615 ps (+4,341), memory partition +5,297 ps (+5,260), top +3,122 ps (+2,748) | sign-off goals `setup_slack_func_SS_ns`, `setup_slack_shift_SS_ns` |
+| Setup at SS, worst and total of each mode and clock | no worse than the base's | every clock of both modes at every level at or above the base's worst, no negative total; functional `noc_clk`: router +22.02 ps (base +16.12), memory partition +31.76 ps (+23.80), top +7.37 ps (+4.93) | own check `check-eco-setup` (`tool:` row) |
+| Frozen: clock tree, pins, outline, logic, ports, placement | unchanged against the routed base | unchanged at every level, placement excepting the one buffer that the memory partition's repairs nudged | sign-off `frozen` |
+| Cells moved | at most 2% of each level's cells | router 0, memory partition 1, top 0 (goals 1,007, 754 and 940); no register or clock cell | sign-off goal `cells_moved`, own check `check-eco-moves` |
+| SLVT share | at most 28% | router 0.03%, memory partition 0.02%, top 0.01% | own check (`tool:` row) |
+| Hold-cell area | under 10% of cell area | router 4.70%, memory partition 4.22%, top 9.67% | own check (`tool:` row) |
+| Equivalence of the ECO netlists with the RTL | proved | proved at every level (run 017), with scan enable at 0 | equivalence checker (`make equiv-eco-LEVEL`), sign-off `equiv` and `rtl` |
+| Flat timing and `noc_clk` skew across the ECO hierarchy | no negative slack, 100 ps | setup +2.3 ps, hold +3.4 ps, shift-mode setup +2,858.4 ps; skew **missed**: 110.0 ps at SS (81.5 ps at FF) over 44,025 registers | own checks |
 | Scan and reset of the ECO netlists | every chain shifts; no control output unknown after reset | 13, 26 and 89 chains shift (longest 868, 538 and 903); 14, 14 and 28 control outputs known | own checks, the base's simulations on the ECO netlists |
-| Idle power | at most 15% | router 7.64%, memory partition 12.20%, segment 13.55% | own check |
-| IR drop at exactly 1.2 mW per macro | 1.5% at each level | router 1.24%, memory partition 0.89%, top 1.47%; sign-off `ir` (worst rail): 0.62%, 0.50% and 1.44% | own check |
+| Idle power | at most 15% | router 7.35%, memory partition 12.20%, segment 13.29% | own check |
+| IR drop at exactly 1.2 mW per macro | 1.5% at each level | router 1.23%, memory partition 0.89%, top 1.22%; sign-off `ir` (worst rail): 0.61%, 0.50% and 1.19% | own check |
 
-The ECO added 2,016 cells (1,003 in the router, 958 in the memory partition and
-55 at the top), mostly delay cells in the partitions and buffers for slew, and
-resized 100 (20, 22 and 58). Low-threshold swaps hold each clock's worst path at
+The ECO added 1,609 cells (601 in the router, 958 in the memory partition and
+50 at the top), mostly delay cells in the partitions and buffers for slew, and
+resized 94 by its repairs (19, 22 and 53), besides threshold swaps. Low-threshold swaps hold each clock's worst path at
 the base's figure, and where they fall short the super-low twins, in both modes
 (four of the top's buffers in the functional mode, on paths into the routers'
 scan inputs).
@@ -192,14 +191,53 @@ top and the memory partition's unchanged one, both revisions:
   revisions pass on them (`make checks`, `make checks-eco`), and `make handoff`
   wrote the 72 views of both revisions from them and read every SDC back.
 
+Closed in run 017 (runs/017-reset-tags.rst), on new layouts of the router and
+the top and the memory partition's unchanged one, both revisions:
+
+- A fabric port keeps its retired tags through resets of either side, one after
+  another and in either order: its `fab_clk` side keeps the tag counter and the
+  records through a reset of either side alone, its own reset retires the busy
+  slots, and only both resets together, as at power-on, clear them. Four review
+  runs (`retire_fab_then_noc`, `retire_noc_then_fab`, `cut_noc_then_fab`,
+  `cut_fab_then_noc`, in CI) failed before with a live tag sent again and a new
+  read answered with the old one's data, and pass.
+- The interface specification limits `noc_clk` to at least half of `mc_clk`,
+  which the memory partition's completion crossings need.
+- The reference model can revive a request that it took as lost when another
+  source's request for the same line took its command (resets seed 149).
+- The base's routed ECO stage lifts the top's clock subtrees whose registers
+  arrive more than 25 ps before the clock's mean, on its extraction, which
+  keeps the port registers within sign-off's 50 ps (26.4 ps); the automotive
+  top's ECO repairs hold to a 3 ps margin, which keeps its hold-cell area under
+  10% (9.67%); and GDS streams without time stamps, so a rebuilt layout keeps
+  its sign-off reports valid.
+- Base levels SIGNOFF PASS with `--release` (29, 29 and 30 checks); automotive
+  router and memory partition SIGNOFF PASS (30 checks each); the three ECO
+  netlists proved equivalent to the RTL; the own checks of both revisions run on
+  these layouts.
+
 Open:
 
+- The automotive top is not signed off: it passes 30 checks and fails
+  `electrical` on two clock pins of the west end's leaf net
+  `clknet_leaf_8_noc_clk` (98.2 ps at `u_west_tx_stage.u_flit_gate.u_icg/CLK`
+  and 90.9 ps at SS, against 90 ps), listed in signoff/pending. They lie below
+  the `BUFx4` that the clock lift put where the tree had a `BUFx12f` driver, the
+  likely cause, not yet confirmed by a run. The ECO stage holds clock nets, so
+  the mend belongs in the base's lift (a buffer of its driver's strength), with
+  both tops built and signed off again.
+- The flat `noc_clk` skew across the hierarchy is 110.7 ps at SS against 100 ps
+  (run 016: 58.3 ps). The new top tree clocks router 0 and the memory partition
+  early (from 446.4 ps) and its own registers late (to 557.1 ps). Flat timing
+  still passes. The clock lift judges the top's own registers only; lifting
+  the early partitions' clock pins by the flat arrival of their registers was
+  not tried in run 017.
 - Three targets of the automotive revision have no figure in the sign-off
-  command (version 1.6d, tried again in run 016), so they stand in `tool:` rows
+  command (version 1.6d, tried again in run 017), so they stand in `tool:` rows
   of signoff/pending at each level and rest on own checks: the worst and total
   setup of each clock (the command gives each mode's worst over all clocks), the
   SLVT share and the hold-cell area.
-- The automotive partitions' hold stays at +4.5 ps (router) and +4.0 ps (memory partition) at FF at sign-off, on
+- The automotive levels' hold stays at +4.4 ps (router), +4.0 ps (memory partition) and +3.4 ps (top) at FF at sign-off, on
   input paths where hold repair may not spend more setup (weaknesses below).
 - The router's three memory-input macros stand upright, and the planned early
   clock tap of the macros is not built (run 006).
@@ -220,8 +258,8 @@ Known weaknesses, found by the bench's own probes or by reasoning:
   port budgets' reference register as sign-off does in this layout but is not
   sign-off's extraction; the session's margin is 0.5 ps in its own timing. Our
   own check with sign-off's parasitics read every shift-mode clock at or above
-  the base's in run 016, the closest the memory partition's `mc_clk` (+5,297 ps
-  against +5,260 ps) once `scan_en` is timed.
+  the base's in run 017, the closest the top's `mc_clk` (+4,647.9 ps against
+  +4,629.5 ps).
 - The top's Liberty views in the hand-off are not compared with a flat timing
   of the top, and the timing model leaves out exceptions given with
   `-through` or `-to`.
@@ -230,7 +268,13 @@ Known weaknesses, found by the bench's own probes or by reasoning:
   the port it came in on, a bit of a fabric port's drain step counter at reset,
   a write-buffer clock-gate enable stuck at 1, which changes power alone, and
   the response-VC credit take of router 0's memory output, used only by a stray
-  response that the memory partition drops.
+  response that the memory partition drops. Control survivor 99 (run 017)
+  inverts `slot_busy[4]` in router 2's `slot_cut`, so `fab_rst_n` retires slot 4
+  when it is free and leaves it unretired when busy. Its tag is then out of the
+  `noc_clk` side's window after the reset, and the tag counter, which the reset
+  keeps, reaches it again only after all 8,192 tags; no bench run issues that
+  many packets from one port within a drain time around the two resets, which is
+  what a test that catches it would need.
 - The router's own draw leaves three of 30 and one of 20 in control logic: the
   fabric port's clock enable held on (it changes `flit` only while `valid` is
   low), `rx_read` loaded every cycle (read only after a valid flit), a changed
@@ -252,7 +296,9 @@ Known weaknesses, found by the bench's own probes or by reasoning:
   covers, none of which shows at the segment's pins.
 - The reference model matches controller commands to requests by line and
   order, with rules that let two sources' requests for one line swap their
-  answers; a wrong binding that keeps statuses and data consistent would pass.
+  answers, and that let a command revive a request taken as lost when another
+  source's waiting request can take the served one's command; a wrong binding
+  that keeps statuses and data consistent would pass.
   Its fabric time-out rule is a lower bound only: an adapter that answers a slow
   packet with SLVERR too early could pass once 256 x `FAB_TIMEOUT` cycles have
   gone by.
@@ -273,6 +319,13 @@ Known weaknesses, found by the bench's own probes or by reasoning:
   controller's reset, as the specification now says.
 - A fence inside a packet is placed by trying successive cycles of a stream.
   At a fabric port no pin shows where the fence fell.
+- A fabric port keeps its retired tags through resets of either side, but
+  resets of both sides asserted together, as at power-on, clear them, so a
+  response still in the network after such a reset may reach a new packet.
+  `noc_rst_n` also sets `FAB_TIMEOUT` back to 0, and until it is written again
+  the records age at the 4,096-cycle drain time, so a response held longer
+  under a larger `FAB_TIMEOUT` set before the reset may reach a new packet too.
+  The review runs write `FAB_TIMEOUT` again right after the resets.
 - With FAB_TIMEOUT off, a response lost behind a fence holds its slot, so a
   fabric port stalls after 31 more packets, until a fabric reset gives the slot
   up one drain time later. A fabric slot keeps only one retired tag, so a
@@ -307,7 +360,7 @@ protocol models, the Debian package `rumur`.
 | `make model` | the Murphi models of the link and tag protocols (outside CI) |
 | `make function-review` | the review runs of tb/review.mk in the four-state simulator, or with `REVIEW_SIMULATOR=verilator` (outside CI); fails when any run fails |
 | `make function-review-bad` | each check that the review runs added, on its bad input in tests/cases/, where it must fail |
-| `make function-regress` | the seeds at which the random and resets runs once failed, each a run of its own, the five retired-tag runs and the four-VC run `four_vcs` (in CI, in the sign-off's simulator) |
+| `make function-regress` | the seeds at which the random and resets runs once failed, each a run of its own, the nine retired-tag runs and the four-VC run `four_vcs` (in CI, in the sign-off's simulator) |
 | `make random-sweep`, `make resets-sweep` | the random run over seeds 1 to 1,000 and the resets run over seeds 1 to 200 in the sign-off's simulator (outside CI) |
 | `make eco-margin-noc_router` (and the other levels) | the nets over 90 ps of slew at SS and the hold endpoints under 5 ps at FF on the signed-off layout, the margin for the ECO revision |
 | `make power-breakdown` | idle and full-load power of each level by clock and by part, as a table |
@@ -355,7 +408,11 @@ The review runs of tb/review.mk (`make function-review`) add directed cases
 beside these: among them `retire_fab_reset`, `retire_two_rounds`,
 `retire_round_reset`, `retire_two_resets` and `retire_long_burst`, where a fabric
 port must take and answer a read within one and a half drain times after
-time-outs and resets have retired its tags, and `four_vcs`, built with
+time-outs and resets have retired its tags; `retire_fab_then_noc`,
+`retire_noc_then_fab`, `cut_noc_then_fab` and `cut_fab_then_noc`, where tags
+retired by a time-out or cut by the first reset must stay out of use through
+`fab_rst_n` and `noc_rst_n` one after the other, in both orders, while their
+answers arrive among new reads; and `four_vcs`, built with
 `NOC_NUM_VCS=4`, which sends on every VC from both neighbours, holds a
 neighbour's credits, and checks the request and response VCs of the memory
 partition and the fabric ports.
