@@ -205,6 +205,11 @@ Open
 What a next revision would try
 ------------------------------
 
+- A clock-lift buffer of its driver's strength at the top, which should bring
+  the automotive top's two west-end clock pins under 90 ps.
+- Lifting the early partitions' clock pins (router 0, the memory partition) by
+  the flat arrival of their registers, to bring the flat skew back under 100 ps.
+
 - Keep the ECO's new wires a track away from clock nets, so that the clock
   arrivals that port budgets count from stay where the base had them.
 - A characterized register-file view at SS and FF, so that the timing, power
