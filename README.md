@@ -36,7 +36,7 @@ The automotive revision is made by a scripted ECO on each level's routed base
 doc/closure.rst is the closure note. RTL changes since the freeze at af29e28
 each name their report: the router's gated configuration and input registers
 (the idle-power check), the top's controller port slice (the flat timing check)
-and the fabric adapter of runs 016 and 017. CI: `.ci/run` (`make test`), 12 of 12 steps in 18 minutes on a clean clone of a32c3eb, beside sign-off runs; later commits change documents, records and sign-off configurations only.
+and the fabric adapter of runs 016 and 017. CI: `.ci/run` (`make test`), 12 of 12 steps in 11 minutes on a clean clone of 94247b0 (a32c3eb passed too, in 18 minutes beside sign-off runs); later commits change documents only.
 
 ## Targets
 
