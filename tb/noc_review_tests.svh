@@ -17,6 +17,7 @@
       "retire_noc_then_fab": test_retire_both_resets(1, 1);
       "cut_noc_then_fab": test_retire_both_resets(0, 1);
       "cut_fab_then_noc": test_retire_both_resets(0, 0);
+      "retire_tag_wrap": test_retire_tag_wrap();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -890,6 +891,170 @@
         fail($sformatf("the held answer to tag %0h never left the west memory, so its drop went unchecked",
                        retired[i].wire_tag));
     end
+    west_agent.response_delay_min = 4;
+    west_agent.response_delay_max = 30;
+  endtask
+
+  // A tag retired by fab_rst_n after the tag counter has come round
+  //
+  // A read of the west memory holds slot 4 of fab2 and its answer is held. fab_rst_n retires
+  // its tag T, and noc_rst_n follows, because fab_rst_n alone keeps the port fenced until
+  // that answer comes. The network side forgets T in its reset, so from then on only the
+  // fabric side's record keeps T out of use. With FAB_TIMEOUT 16 the drain time is 65,536
+  // cycles, while fab2 comes round all 8,192 tags in about 41,000. The held answer is sent
+  // as soon as the west memory sees T again or a tag past it. T must not be sent again, and
+  // no read may take the held answer's data. Reads from the tag before T's place on are
+  // answered 300 cycles late, so that a read answered with the held answer finishes before
+  // its own answer leaves.
+  localparam int WRAP_TIMEOUT = 16;
+  localparam int WRAP_SLOT = 4;
+  localparam int TAG_COUNT = 8192;
+  localparam int WRAP_AHEAD = 64;
+
+  task automatic test_retire_tag_wrap();
+    int port = 2;
+    longint drain = longint'(DRAIN_CYCLES) * WRAP_TIMEOUT;
+    int settle;
+    int fab_low;
+    int gap;
+    int noc_low;
+    axi_txn probe;
+    axi_txn reads[$];
+    bit checked[$];
+    noc_packet held;
+    noc_request request;
+    logic [12:0] retired_tag;
+    logic [12:0] last_tag;
+    longint held_cycle;
+    longint retired_cycle;
+    longint answer_by;
+    longint travelled = 0;
+    longint release_cycle = 0;
+    int arrived = 0;
+    int answered = 0;
+    int line = 1024;
+    bit released = 0;
+    settle = random_range(10, 200);
+    fab_low = random_range(8, 30);
+    gap = random_range(50, 300);
+    noc_low = random_range(8, 30);
+    reset_all();
+    configure_map();
+    stim.config_write(SIDE_EAST, port, 12'h043, 32'(WRAP_TIMEOUT));
+    wait_sent(1000);
+
+    // Reads of the west memory until one holds slot 4
+    west_agent.withhold_responses = 1;
+    for (int n = 0; n < 64 && held == null; n++) begin
+      probe = fab_agent[port].read(4'd1, stim.address_of(REGION_WEST, port, 400 + n), 1);
+      for (int i = 0; i < 1000 && west_agent.withheld.size() == 0; i++) @(posedge noc_clk);
+      if (west_agent.withheld.size() == 0) break;
+      if (west_agent.withheld[0].tag[4:0] == 5'(WRAP_SLOT)) begin
+        held = west_agent.withheld.pop_front();
+      end else begin
+        west_agent.release_withheld();
+        wait_done(probe, 1000, "read ahead of slot 4");
+      end
+    end
+    west_agent.withhold_responses = 0;
+    if (held == null) begin
+      fail($sformatf("no read of fab%0d reached the west memory on slot %0d", port, WRAP_SLOT));
+      return;
+    end
+    retired_tag = held.tag;
+    held_cycle = probe.lines[0].wire_cycle;
+    $display("%0t: read of line %0h left fab%0d with tag %0h, its answer held", $time, probe.lines[0].line_address, port,
+             retired_tag);
+
+    // fab_rst_n retires T, noc_rst_n clears the network side
+    $display("%0t: fab_rst_n %0d cycles later for %0d cycles, then noc_rst_n %0d cycles after it for %0d cycles", $time,
+             settle, fab_low, gap, noc_low);
+    repeat (settle) @(posedge noc_clk);
+    retired_cycle = west_agent.cycle;
+    pulse_fab_reset(fab_low);
+    repeat (gap) @(posedge noc_clk);
+    pulse_noc_reset(noc_low);
+
+    // noc_rst_n clears FAB_TIMEOUT. It is written again while the held answer is still far
+    // younger than 4,096 cycles, so that answer stays within the drain time in force.
+    stim.config_write(SIDE_EAST, port, 12'h043, 32'(WRAP_TIMEOUT));
+    map_west_again(port);
+
+    // Round the tag space
+    answer_by = held_cycle + drain - HELD_ANSWER_MARGIN;
+    last_tag = retired_tag;
+    do begin
+      while (!released && reads.size() - arrived < WRAP_AHEAD) begin
+        reads.push_back(fab_agent[port].read(4'(reads.size() % 16), stim.address_of(REGION_WEST, port, line++), 1));
+        checked.push_back(1'b0);
+      end
+      @(posedge noc_clk);
+
+      // Tags as the west memory sees them
+      while (arrived < reads.size()) begin
+        if (reads[arrived].lines.size() == 0) break;
+        request = reads[arrived].lines[0];
+        if (request.wire_cycle < 0 && !reads[arrived].done) break;
+        arrived++;
+        if (request.wire_cycle < 0) begin
+          fail($sformatf("%s never reached the west memory", reads[arrived - 1].describe()));
+          continue;
+        end
+        travelled += longint'(13'(request.wire_tag - last_tag));
+        last_tag = request.wire_tag;
+        if (travelled >= TAG_COUNT - 1) begin
+          west_agent.response_delay_min = 300;
+          west_agent.response_delay_max = 300;
+        end
+        if (travelled == TAG_COUNT) begin
+          if (request.wire_cycle - retired_cycle < drain)
+            fail($sformatf("fab%0d sent tag %0h again %0d cycles after fab_rst_n retired it, within the drain time of %0d cycles",
+                           port, retired_tag, request.wire_cycle - retired_cycle, drain));
+          else
+            $display("%0t: tag %0h sent again %0d cycles after fab_rst_n, past the drain time", $time, retired_tag,
+                     request.wire_cycle - retired_cycle);
+        end
+        if (!released && travelled >= TAG_COUNT) begin
+          $display("%0t: fab%0d came round to tag %0h, %0d cycles after fab_rst_n, and sent tag %0h; held answer sent",
+                   $time, port, retired_tag, west_agent.cycle - retired_cycle, request.wire_tag);
+          answer_first(held);
+          released = 1;
+          release_cycle = west_agent.cycle;
+        end
+      end
+
+      // A read answered before its own answer left took another's data
+      for (int n = answered; n < arrived; n++) begin
+        if (checked[n] || !reads[n].done) continue;
+        checked[n] = 1;
+        request = reads[n].lines[0];
+        if (!answered_with(reads[n], ST_OKAY))
+          fail($sformatf("%s not answered OKAY", reads[n].describe()));
+        else if (request.wire_response == null || request.wire_response.flits_sent == 0)
+          fail($sformatf("read answered with another read's data: %s (tag %0h) answered OKAY before the west memory sent its own",
+                         reads[n].describe(), request.wire_tag));
+      end
+      while (answered < arrived && checked[answered]) answered++;
+
+      if (!released && west_agent.cycle >= answer_by) begin
+        fail($sformatf("fab%0d came %0d of %0d tags round in %0d cycles, so the case was not reached", port, travelled,
+                       TAG_COUNT, west_agent.cycle - retired_cycle));
+        answer_first(held);
+        released = 1;
+        release_cycle = west_agent.cycle;
+      end
+    end while (answered < reads.size() && !(released && west_agent.cycle - release_cycle > 4000));
+
+    if (answered < reads.size()) begin
+      fail($sformatf("%0d of %0d reads of fab%0d unanswered 4,000 cycles after the held answer was sent", reads.size() - answered,
+                     reads.size(), port));
+      stim.report_state();
+    end
+    $display("%0t: %0d reads answered, the held answer went %0d cycles after its request (drain time %0d)", $time,
+             reads.size(), release_cycle - held_cycle, drain);
+
+    wait_quiet(4000, "held answer after the tags came round");
+    if (held.flits_sent != held.flits.size()) fail($sformatf("the held answer to tag %0h never left the west memory", retired_tag));
     west_agent.response_delay_min = 4;
     west_agent.response_delay_max = 30;
   endtask
