@@ -45,3 +45,25 @@ if {$corner eq "SS"} {
   }
   close $handle
 }
+
+# Clock latency inside the partition, from each clock port to its registers at
+# the slow corner, for the top's clock lift: a register's arrival in the whole
+# segment is the arrival at the partition's pin plus this.
+if {$corner eq "SS"} {
+  set handle [open $out/$level.latency.tsv w]
+  puts $handle "#clock\tregisters\tearliest\tlatest"
+  foreach clock [all_clocks] {
+    set arrivals {}
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival ne ""} {
+        lappend arrivals $arrival
+      }
+    }
+    if {[llength $arrivals] > 0} {
+      puts $handle [format "%s\t%d\t%.2f\t%.2f" [get_name $clock] [llength $arrivals] \
+        [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+    }
+  }
+  close $handle
+}

@@ -72,3 +72,152 @@ proc lift_nets {net arrivals mean threshold} {
   }
   return $chosen
 }
+
+# The buffer that lifts a net: its driver's own cell where that is a buffer, so
+# that the loads keep the slew that the tree gave them
+proc lift_buffer {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set master [[$iterm getInst] getMaster]
+      if {[string match BUF* [$master getName]]} {
+        return [$master getName]
+      }
+    }
+  }
+  return BUFx12f_ASAP7_75t_L
+}
+
+# Clock pins of the hardened partitions on a clock, each with the earliest and
+# latest slow-corner arrival at its registers inside (from the partition's
+# latency table), as {pin earliest latest}
+proc lift_partition_pins {clock} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+      continue
+    }
+    set table $::env(BUILD)/[$master getName]/[$master getName].latency.tsv
+    set handle [open $table]
+    foreach line [lrange [split [string trim [read $handle]] \n] 1 end] {
+      lassign [split $line \t] port registers earliest latest
+      set iterm [$inst findITerm $port]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set pin [get_pins "[$inst getName]/$port"]
+      set clocks [get_property $pin clocks]
+      if {[lsearch -exact [lmap c $clocks {get_name $c}] $clock] < 0} {
+        continue
+      }
+      lappend found [list $pin $earliest $latest]
+    }
+    close $handle
+  }
+  return $found
+}
+
+# Lifts the clock pin of each partition whose registers start more than spread
+# ps before the clock's latest register in the whole segment, by a chain of
+# tree buffers ahead of the pin, each timed before the next is added
+proc lift_partitions {clock top_latest spread {dry 0}} {
+  set pins [lift_partition_pins $clock]
+  set latest $top_latest
+  foreach entry $pins {
+    lassign $entry pin earliest inner_latest
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise] + $inner_latest)}]
+  }
+  set added 0
+  foreach entry $pins {
+    lassign $entry pin earliest inner_latest
+    set name [get_full_name $pin]
+    set start [get_property $pin arrival_max_rise]
+    for {set count 0} {$count < 4} {incr count} {
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival + $earliest >= $latest - $spread} {
+        break
+      }
+      if {$dry} {
+        incr added
+        break
+      }
+      set db_pin [sta::sta_to_db_pin $pin]
+      insert_buffer -buffer_cell [lift_buffer [$db_pin getNet]] -load_pins [list $pin] -buffer_name clklift
+      incr added
+    }
+    if {$count > 0 && !$dry} {
+      puts [format "clock: %s lifted by %d tree buffers, %.1f ps, its registers from %.1f to %.1f ps against the latest %.1f ps" \
+        $name $count [expr {[get_property $pin arrival_max_rise] - $start}] \
+        [expr {$start + $earliest}] [expr {[get_property $pin arrival_max_rise] + $earliest}] $latest]
+    }
+  }
+  return $added
+}
+
+# Clock nets whose routed slew at a load exceeds limit ps, each as {net loads x y
+# cell}: the loads over the limit, and a repeater of the driver's cell at their
+# centre. Halfway to them, the repeater's own input was routed round the top
+# edge of router 0, whose abstract blocks M6 beside the channel, and read 106 ps.
+proc repeat_candidates {limit} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set loads {}
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        set driver $inst
+        continue
+      }
+      set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+      if {[llength $pin] == 0} {
+        continue
+      }
+      set slew [get_property $pin slew_max]
+      if {$slew ne "" && $slew > $limit} {
+        lappend loads [get_full_name $pin]
+        lassign [$inst getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+    }
+    if {$driver eq "" || [llength $loads] == 0 || ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    lassign [$driver getLocation] x y
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set repeat_x [expr {$sum_x / [llength $loads] / double($dbu)}]
+    set repeat_y [expr {$sum_y / [llength $loads] / double($dbu)}]
+    lassign [outside_blocks $repeat_x $repeat_y] repeat_x repeat_y
+    lappend found [list [$net getName] $loads $repeat_x $repeat_y [[$driver getMaster] getName]]
+  }
+  return $found
+}
+
+# A point inside a hardened block moves to the channel beside its nearest edge,
+# since the legalizer would take a cell placed there wherever it finds room
+proc outside_blocks {x y} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set left [expr {[$box xMin] / double($dbu)}]
+    set right [expr {[$box xMax] / double($dbu)}]
+    set bottom [expr {[$box yMin] / double($dbu)}]
+    set top [expr {[$box yMax] / double($dbu)}]
+    if {$x <= $left || $x >= $right || $y <= $bottom || $y >= $top} {
+      continue
+    }
+    set edges [list [list [expr {$x - $left}] [expr {$left - 1.0}] $y] [list [expr {$right - $x}] [expr {$right + 1.0}] $y] \
+      [list [expr {$y - $bottom}] $x [expr {$bottom - 1.0}]] [list [expr {$top - $y}] $x [expr {$top + 1.0}]]]
+    lassign [lindex [lsort -real -index 0 $edges] 0] distance x y
+  }
+  return [list $x $y]
+}
