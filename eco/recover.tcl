@@ -275,6 +275,24 @@ proc recover_targets {targets endpoint_targets summary swaps tiers} {
       foreach cell $swapped {
         puts $swaps $cell
       }
+
+      # Where the low threshold leaves the clock short, as on a port path whose
+      # cells are low-threshold already, its worst endpoint gets the mode's tiers
+      for {set round 0} {$round < 8} {incr round} {
+        set paths [find_timing_paths -path_delay max -path_group $name -group_path_count 1]
+        if {[llength $paths] == 0 || [get_property [lindex $paths 0] slack] >= $worst + $margin} {
+          break
+        }
+        set endpoint [get_full_name [get_property [lindex $paths 0] endpoint]]
+        set swapped [recover_endpoint $endpoint [expr {$worst + $margin}] $hold_floor $tiers]
+        puts "eco: $name worst endpoint $endpoint, [llength $swapped] cells swapped"
+        if {[llength $swapped] == 0} {
+          break
+        }
+        foreach cell $swapped {
+          puts $swaps $cell
+        }
+      }
     }
   }
 
