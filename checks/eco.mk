@@ -5,7 +5,7 @@ ECO_SDC_DIR ?= eco/constraints
 ECO_REPORTS ?= $(CHECKS_BUILD)/checks/eco
 ECO_SETUP_MODES := func shift
 ECO_SETUP_CORNER := SS
-ECO_NAMES := moves setup scan reset slvt hold-area idle-power ir-drop
+ECO_NAMES := moves setup scan reset slvt hold-area idle-power ir-drop clock-slew
 
 # The layout checks and the flat check, pointed at the ECO's files. The base's hold
 # lists still count, since their cells stay in the layout, and the ECO adds its own.
@@ -62,7 +62,7 @@ define eco_layout_rules
 check-eco-$(2)-$(1):
 	@$$(MAKE) --no-print-directory check-$(2)-$(1) $$(eco_layout_variables)
 endef
-$(foreach level,$(CHECKS_LEVELS),$(foreach name,slvt hold-area idle-power ir-drop,\
+$(foreach level,$(CHECKS_LEVELS),$(foreach name,slvt hold-area idle-power ir-drop clock-slew,\
   $(eval $(call eco_layout_rules,$(level),$(name)))))
 
 # Shift through every chain and reset, by the base's simulations on the ECO's netlists.

@@ -1,7 +1,7 @@
 # The project's own layout checks of targets that the sign-off command does not measure
 
 CHECKS_LEVELS := noc_router noc_mem noc_segment
-CHECKS_NAMES := utilization slvt hold-area idle-power ir-drop
+CHECKS_NAMES := utilization slvt hold-area idle-power ir-drop clock-slew
 CHECKS_BUILD ?= $(or $(BUILD),build)
 CHECKS_PLATFORM ?= $(or $(PLATFORM_DIR),$(FLOW_HOME)/platforms/asap7)
 CHECKS_PYTHON := PYTHONDONTWRITEBYTECODE=1 python3
@@ -185,6 +185,27 @@ check-ir-drop-$(1):
 endef
 $(foreach level,$(CHECKS_LEVELS),$(eval $(call checks_power_check_rules,$(level))))
 
+# Clock transition at SS, where it is largest, on the slow corner's extraction. The
+# sign-off command holds clock pins to the signal limit, not to the clock limit.
+CHECKS_SLEW_CORNER := SS
+checks_slew_spef = $(if $(filter extracted,$(CHECKS_PARASITICS)),$(call checks_signoff,$(1))/parasitics/$(CHECKS_SLEW_CORNER).spef)
+define checks_clock_slew_rules
+check-clock-slew-$(1):
+	@mkdir -p $(CHECKS_REPORTS)/$(1) $(call checks_work,$(1)); rm -f $(CHECKS_REPORTS)/$(1)/clock_slew.txt
+	@limit=$$$$($(CHECKS_PYTHON) checks/toml_value.py checks/targets.toml $(1) clock_transition_max_ps); \
+	PLATFORM_DIR=$(CHECKS_PLATFORM) CORNER=$(CHECKS_SLEW_CORNER) DEF=$(call checks_def,$(1)) SDC=$(call checks_sdc,$(1)) \
+	  SPEF="$(call checks_slew_spef,$(1))" PARTITION_LEFS="$(call checks_lefs,$(1))" \
+	  PARTITION_LIBS="$(foreach p,$(checks_partitions_$(1)),$(CHECKS_LAYOUT_BUILD)/$(p)/$(p)_ss.lib)" THREADS=$(CHECKS_THREADS) \
+	  LEVEL=$(1) LIMIT_PS="$$$$limit" REPORT=$(CHECKS_REPORTS)/$(1)/clock_slew.txt \
+	  $(CHECKS_OPENROAD) -no_init -no_splash -exit -threads $(CHECKS_THREADS) checks/clock_slew.tcl \
+	  > $(call checks_work,$(1))/clock_slew.log 2>&1; status=$$$$?; \
+	if [ -f $(CHECKS_REPORTS)/$(1)/clock_slew.txt ]; then head -1 $(CHECKS_REPORTS)/$(1)/clock_slew.txt; \
+	  echo "             report $(CHECKS_REPORTS)/$(1)/clock_slew.txt"; \
+	else $(call checks_fail_line,$(1),clock transition,see $(call checks_work,$(1))/clock_slew.log); fi; \
+	test $$$$status -eq 0 -a -f $(CHECKS_REPORTS)/$(1)/clock_slew.txt
+endef
+$(foreach level,$(CHECKS_LEVELS),$(eval $(call checks_clock_slew_rules,$(level))))
+
 # Each check at every level, and all of them; every one runs even after one fails
 $(addprefix check-,$(CHECKS_NAMES)): check-%:
 	@status=0; for level in $(CHECKS_LEVELS); do \
@@ -247,6 +268,10 @@ checks-layout-selftest: $(CHECKS_SELFTEST)/tiny.full.saif $(CHECKS_SELFTEST)/tin
 	  --results $(CHECKS_SELFTEST)/power.tsv --judge tiny --reports $(CHECKS_SELFTEST)/checks); \
 	rm -f $(CHECKS_SELFTEST)/ir_drop.txt; \
 	$(call checks_expect_fail,IR drop,$(checks_tiny_ir)); \
+	$(call checks_expect_fail,clock transition,$(checks_tiny_env) SDC=$(CHECKS_CASES)/tiny_slow_clock.sdc LEVEL=noc_router \
+	  LIMIT_PS=$$($(CHECKS_PYTHON) checks/toml_value.py checks/targets.toml noc_router clock_transition_max_ps) \
+	  REPORT=$(CHECKS_SELFTEST)/clock_slew.txt $(CHECKS_OPENROAD) -no_init -no_splash -exit -threads $(CHECKS_THREADS) \
+	  checks/clock_slew.tcl); \
 	exit $$status
 
 # Margin for the ECO revision, a report and no check: nets over its slew limit at SS,

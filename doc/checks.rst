@@ -46,6 +46,10 @@ the IR drop limit, which is each level's ``ir_drop_pct`` in its sign-off limits.
      - every level
      - at most 1.5% on each supply net
      - routed DEF, parasitics, bench workload
+   * - Clock transition
+     - every level
+     - at most 70 ps
+     - routed DEF, SS parasitics, constraints
 
 What is counted
 ---------------
@@ -171,6 +175,20 @@ its idle power results plus 1.2 mW for each of its register files (17 for a
 router, 8 for the memory partition). The sign-off figure, which takes the Liberty
 power, is reported beside it when the sign-off report exists.
 
+Clock transition
+----------------
+
+Every clock is held to 70 ps of transition in both revisions. The constraints
+say so with ``set_max_transition -clock_path``, and the layout tool's own timing
+applies it, but the sign-off command's ``electrical`` check held the top's clock
+tree pins to the signal limit (120 ps, 90 ps in the automotive revision) in run
+018, and its ``clocks`` check limits the register clock pins alone, at TT. So
+the check times each level at SS, where transitions are largest, on the sign-off
+run's SS extraction. It takes every load of a net that the layout marks as a
+clock net (tree buffers, clock gates, registers, macros and partition clock
+pins) and every register clock pin, and reports the slower edge at each against
+the limit. TT and FF are not checked.
+
 Running the checks
 ------------------
 
@@ -182,7 +200,7 @@ Running the checks
    * - ``make checks-layout``
      - every check at every level
    * - ``make check-utilization`` (and ``check-slvt``, ``check-hold-area``,
-       ``check-idle-power``, ``check-ir-drop``)
+       ``check-idle-power``, ``check-ir-drop``, ``check-clock-slew``)
      - one check at every level
    * - ``make check-ir-drop-noc_mem`` (and the other levels)
      - one check at one level
@@ -230,6 +248,10 @@ Bad inputs
      - the same block, whose register file reaches the supply only through the M2
        rails
      - 54%
+   * - Clock transition
+     - the same block with ``tiny_slow_clock.sdc``, whose clock arrives at 150 ps
+       of transition
+     - 150 ps
 
 ``make checks-layout-selftest`` fails when a check passes its bad input, or fails
 it for want of an input instead of by its figure.
