@@ -8,13 +8,13 @@ uncertainty and 90 ps of signal transition, with the clock tree, macros, pins,
 outline, logic and placement frozen.
 
 Run 017 (runs/017-reset-tags.rst) mended the fabric adapter, which gave out a
-retired tag again after ``fab_rst_n`` and ``noc_rst_n`` came one after the other.
-It built the router and the top again, with both revisions, and the memory
-partition's netlist and layouts came out byte for byte as before. Every level of
-both revisions is signed off whole on these layouts: the base levels with
-``--release``. The project's own checks pass on them but one: the flat
-``noc_clk`` skew across the hierarchy is 110.7 ps at SS against 100 ps (Open,
-below).
+retired tag again after ``fab_rst_n`` and ``noc_rst_n`` came one after the other,
+and built the router and the top again. Run 018 (runs/018-clock-repairs.rst)
+repaired the top's clock tree on its routed layout and built both revisions of
+the top again, on run 017's partitions. Every level of both revisions is signed
+off whole on these layouts, the base levels with ``--release``. The project's
+own checks pass on them but one: one clock pin of the top reads 88.0 ps at SS
+against the 70 ps clock limit, in both revisions (Open, below).
 
 Verdicts
 --------
@@ -24,7 +24,7 @@ Verdicts
 
    * - Level
      - Revision
-     - Verdict (run 017)
+     - Verdict (run 017, top run 018)
      - Setup, SS (ps)
      - Hold, FF (ps)
      - Drop, VDD / VSS
@@ -43,8 +43,8 @@ Verdicts
    * - ``noc_segment``
      - base
      - SIGNOFF PASS with ``--release``, 30 checks
-     - +4.9
-     - +8.4
+     - +11.1
+     - +9.2
      - 1.09% / 1.19%
    * - ``noc_router``
      - automotive
@@ -60,17 +60,17 @@ Verdicts
      - 0.50% (worst rail)
    * - ``noc_segment``
      - automotive
-     - SIGNOFF FAIL, 30 passed, ``electrical`` failed (two clock pins over 90 ps, signoff/pending)
-     - +7.4
-     - +3.4
+     - SIGNOFF PASS, 31 checks
+     - +17.9
+     - +4.2
      - 1.19% (worst rail)
 
 Hold is at 5 ps of uncertainty in the base and 10 ps in the automotive revision.
 The automotive levels' runs hold ``tool:`` rows in signoff/pending for the three
-targets that sign-off has no figure for (version 1.6d, tried again in run 017),
+targets that sign-off has no figure for (version 1.6d, tried again in run 018),
 so they run without ``--release``. The shift mode's worst setup lies on
 ``scan_en`` paths: +4,341 ps at the router, +5,260 ps at the memory partition
-and +2,748 ps at the top.
+and +2,749 ps at the top.
 
 Every timing figure at SS and FF whose path passes a register file, and every
 power and drop figure, is an estimate. The register file has only a typical
@@ -92,19 +92,23 @@ Function
   link neighbour took flits in the first cycle of its own reset), and each has
   runs that failed before the mend. Run 017 found a third: a fabric port gave out
   a live tag again after a reset of each side in turn, which four review runs
-  showed and now pass. Mutants in run 017: 26 of 30 and 19 of 20 in control logic
-  at the segment, 27 of 30 and 19 of 20 in the router's own draw, 28 of 30 and
-  17 of 20 in the memory partition's.
+  showed and now pass. Mutants in runs 017 and 018: 26 of 30 and 19 of 20 in
+  control logic at the segment, 27 of 30 and 19 of 20 in the router's own draw,
+  28 of 30 and 17 of 20 in the memory partition's. The segment's control
+  survivor, a busy slot left unretired at ``fab_rst_n``, is caught by the review
+  run ``retire_tag_wrap`` (run 018), which sign-off's twelve bench runs do not
+  include.
 
 Timing
   Setup at SS and hold at FF close at every level in both modes, at the level
-  and flat across the hierarchy (flat setup +8.6 ps and hold +8.4 ps in the
-  base, +2.3 ps and +3.4 ps in the automotive revision, run 017). Since run 016 the shift mode times ``scan_en`` against its budget. The top's controller port got an ``mc_clk``
+  and flat across the hierarchy (flat setup +20.0 ps and hold +9.2 ps in the
+  base, +20.8 ps and +4.2 ps in the automotive revision, run 018). Since run 016 the shift mode times ``scan_en`` against its budget. The top's controller port got an ``mc_clk``
   register slice, which took flat setup from -20.6 to +28.7 ps (run 010). The
   automotive revision's hold was repaired by delay cells (in run 017 the ECO
   added 601 cells in the router and 958 in the memory partition, mostly delay
-  cells, and 50 buffers at the top, whose hold margin is 3 ps to keep its
-  hold-cell area under 10%) and its slew by resizing and buffering, with the clock tree, registers and macros held in
+  cells; the top's, with a 3 ps hold margin to keep its hold-cell area under
+  10%, needed no hold cell on run 018's base) and its slew by resizing and
+  buffering, with the clock tree, registers and macros held in
   place. The setup that rerouting cost was won back by swapping 56 cells on the
   late paths to the low threshold voltage, against targets taken from the routed
   base, at the top with the base's partition views (runs/012-eco.rst). A
@@ -116,12 +120,22 @@ Timing
   use super-low twins in the functional mode too, because sign-off's choice of
   the port budgets' reference register moved by 1 ps (runs/016-repair.rst). The
   base's routed ECO stage lifts the top's early clock subtrees by one tree buffer
-  each, which keeps its port registers within 50 ps of their mean (26.4 ps in
-  run 017).
+  each, which keeps its port registers within 50 ps of their mean (37.7 ps at SS
+  and 40.5 ps at FF in run 018), and lifts the clock pins of the partitions that
+  the top's tree clocks early, which took the flat ``noc_clk`` skew from 110.7 to
+  91.6 ps at SS (run 018). Where the automotive ECO leaves a clock short of its
+  start after low-threshold swaps, its worst endpoint gets super-low twins
+  (one cell at the top in run 018).
 
 Electrical
   No signal is over 120 ps in the base or 90 ps in the automotive revision at
-  any corner, and no clock pin over 70 ps. The top's nets behind tied partition
+  any corner. The clock limit of 70 ps holds in the partitions (49.0 and
+  58.9 ps at SS) but not at one pin of the top (Open). Sign-off holds clock
+  pins to the signal limit, so our own clock transition check judges them; in
+  run 017 the top's clock gate ``u_west_tx_stage.u_flit_gate.u_icg`` had
+  reached 98.2 ps, which no check caught then. A repeater beside the far loads
+  of the west channel's long leaf net brought that net to 66.0 ps at worst, the
+  repeater's own input (run 018). The top's nets behind tied partition
   outputs needed the ECO to see them as sign-off does (runs/011-eco.rst), and
   the top a 10% slew margin (runs/012-eco.rst).
 
@@ -157,26 +171,29 @@ Open
    * - Item
      - Figure
      - Cause
-   * - Flat ``noc_clk`` skew across the hierarchy
-     - 110.7 ps at SS against 100 ps (81.4 ps at FF), run 017; 58.3 ps in
-       run 016
-     - the top's new tree clocks router 0 (registers from 446.4 ps) and the
-       memory partition early and the top's own registers late (up to
-       557.1 ps, ``u_mem0_req_stage``); the clock lift judges the top's own
-       registers only. Flat timing still passes (setup +8.6 ps, hold +8.4 ps).
-       Not yet attempted: lifting partition clock pins by the flat arrival of
-       their registers in the same routed stage
+   * - Clock transition at the top, both revisions
+     - 88.0 ps at SS against 70 ps at ``clkrepeat24997/A``, 1 of 9,778 clock
+       pins (own check, run 018); the next, ``clkbuf_leaf_63_noc_clk/A`` on the
+       same net, reads 68.2 ps
+     - the net ``clknet_12_19__f_noc_clk`` runs from the channel between routers
+       2 and 3 to loads at its north and south ends. Its route goes up to the
+       north channel and back down along router 2's edge, since router 2's
+       abstract blocks M6 beside the channel, so the south load hangs on about
+       200 um of wire. The repeater that the routed stage put beside that load
+       leaves the wire as it was, and a stronger driver took 4.9 ps off on the
+       flow's extraction. Sign-off's ``electrical`` holds clock pins to the
+       signal limit, so only our own check fails
    * - Targets that sign-off has no figure for, in the automotive revision:
        setup of each clock and its total against the base, SLVT share,
        hold-cell area
-     - each passes in our own checks on run 017's layouts (``make checks-eco``):
-       every clock at or above the base's, SLVT at most 0.03%, hold cells
-       4.70%, 4.22% and 9.67% of cell area
+     - each passes in our own checks (``make checks-eco``, partitions run 017,
+       top run 018): every clock at or above the base's, SLVT at most 0.03%,
+       hold cells 4.70%, 4.22% and 9.53% of cell area
      - the command's figures give each mode's worst over all clocks (``tool:``
-       rows in signoff/pending; version 1.6d, tried again in run 017)
+       rows in signoff/pending; version 1.6d, tried again in run 018)
    * - Hold slack of the automotive partitions
-     - +4.4 ps (router), +4.0 ps (memory partition) and +3.4 ps (top) at FF
-       at sign-off, run 017
+     - +4.4 ps (router), +4.0 ps (memory partition) at FF at sign-off, run 017,
+       and +4.2 ps (top), run 018
      - hold repair may not spend setup below the highest of the clocks' base worst
        slacks, which stops it on a few input paths
    * - Idle power of the top's own cells
@@ -188,9 +205,9 @@ Open
      - each changes behaviour that the specification does not set at the pins,
        and the router's survivor 18 (a term of ``write_open`` on a write's turn)
        none at all, by a reading of the RTL (README). The segment's control
-       survivor 99, new in run 017, leaves one busy slot unretired at
-       ``fab_rst_n``, which shows only once the port's tag counter comes round
-       all 8,192 tags within the drain time (README)
+       survivor 99 leaves one busy slot unretired at ``fab_rst_n``. The review
+       run ``retire_tag_wrap`` catches it (run 018), but the sign-off bench
+       holds its twelve runs without it, so sign-off still counts it
    * - Register-file input hold
      - met by delay cells alone
      - the early clock tap of the register files was dropped (run 006)
@@ -198,17 +215,17 @@ Open
      - combinational from ``mc_wdata_ready`` into the memory partition
      - the top's slice registers commands and read data only
    * - Size
-     - 286,190 cells placed against the estimate of 119,000 (run 017)
+     - 286,052 cells placed against the estimate of 119,000 (run 018)
      - scan, the clock trees and repair, and logic that the estimate left out
        (plan, Partitioning)
 
 What a next revision would try
 ------------------------------
 
-- A clock-lift buffer of its driver's strength at the top, which should bring
-  the automotive top's two west-end clock pins under 90 ps.
-- Lifting the early partitions' clock pins (router 0, the memory partition) by
-  the flat arrival of their registers, to bring the flat skew back under 100 ps.
+- Clock nets of the top that run along a partition's edge: route them inside
+  the channel, where M6 is free (a routing guide or a blockage over the edge's
+  M7 tracks), or build the north and south ends of a channel from separate
+  tree branches, so that no load hangs behind a wire that turns back.
 
 - Keep the ECO's new wires a track away from clock nets, so that the clock
   arrivals that port budgets count from stay where the base had them.

@@ -9,91 +9,100 @@ SS, 0.63 V, 100 C, with 76 register-file macros.
 
 ![The segment after routing](doc/images/noc_segment_routed.png)
 
-*The segment after routing (run 017, drawn by flow/picture.tcl as `make pictures` runs it): routers 0 and
+*The segment after routing (run 018, drawn by flow/picture.tcl as `make pictures` runs it): routers 0 and
 1, the memory partition and the mirrored routers 2 and 3 in one row, with the
 top's logic and wires in the 11.9 um channels around them.
 doc/images/noc_router_routed.png and doc/images/noc_mem_routed.png show the
-partitions, and doc/images/noc_segment_eco_routed.png the automotive top, all
-from run 017's layouts (the memory partition's is run 013's layout, unchanged).*
+partitions (run 017's router and run 013's memory partition, both unchanged
+since), and doc/images/noc_segment_eco_routed.png the automotive top of run 018.*
 
-**State: run 017 (figures from the layouts of a32c3eb), every base level signed off; the automotive router and memory partition signed off, the automotive top not (two clock pins over 90 ps); the flat skew target missed.** Release 1.0 (64bfdf7, tagged `v1.0`, run 013)
+**State: run 018 (figures from the layouts of 7d6b10b), every level of both revisions signed off; the clock transition target missed at one clock pin of the top.** Release 1.0 (64bfdf7, tagged `v1.0`, run 013)
 had both revisions of every level signed off, and run 016 (runs/016-repair.rst)
-repaired three of its faults. Run 017 (runs/017-reset-tags.rst) mends a fabric
+repaired three of its faults. Run 017 (runs/017-reset-tags.rst) mended a fabric
 port that gave out a retired tag again after `fab_rst_n` and `noc_rst_n` came
-one after the other. It built the router and the top again, with both
-revisions; the memory partition's netlist and layouts came out byte for byte as
-before. The base levels are SIGNOFF PASS with `--release` (router 29 checks,
-memory partition 29, top 30), and the automotive router and memory partition
-SIGNOFF PASS with 30 checks each (runs/excerpts/017-signoff.txt). The automotive
-top passes 30 checks and fails `electrical`: two clock pins at the west end
-reach 98.2 ps and 90.9 ps against 90 ps, listed in signoff/pending. Our own
-checks pass on these layouts but the flat `noc_clk` skew, 110.7 ps at SS against
-100 ps. `make handoff` wrote the 72 views of both revisions from these layouts
-and read all twelve SDC files back with the same timing.
+one after the other, and built the router and the top again. Run 018
+(runs/018-clock-repairs.rst) repairs the top's clock tree on its routed layout
+and builds both revisions of the top again: a repeater beside the far loads of
+a long clock net in the west channel, and tree buffers ahead of the clock pins
+of the partitions that the top clocked early. The partitions' layouts are run
+017's, byte for byte (the memory partition's unchanged since run 013), and so
+are their sign-off reports.
+
+The base levels are SIGNOFF PASS with `--release` (router 29 checks, memory
+partition 29, top 30), and the automotive levels SIGNOFF PASS (router and
+memory partition 30 checks each, top 31; runs/excerpts/018-signoff.txt,
+runs/excerpts/017-signoff.txt). Our own
+checks pass on these layouts but one: the new clock transition check
+(doc/checks.rst), which sign-off does not make, reads 88.0 ps at SS against
+70 ps at one of the top's 9,778 clock pins, in both revisions. Flat `noc_clk`
+skew is 91.6 ps at SS against 100 ps (110.7 ps in run 017).
 
 The automotive revision is made by a scripted ECO on each level's routed base
-(eco/). The figures below come from run 017 unless a row names another run;
+(eco/). The figures below come from run 018 for the top and the segment, and
+from run 017 for the partitions, unless a row names another run;
 doc/closure.rst is the closure note. RTL changes since the freeze at af29e28
 each name their report: the router's gated configuration and input registers
 (the idle-power check), the top's controller port slice (the flat timing check)
-and the fabric adapter of runs 016 and 017. CI: `.ci/run` (`make test`), 12 of 12 steps in 11 minutes on a clean clone of 94247b0 (a32c3eb passed too, in 18 minutes beside sign-off runs); later commits change documents only.
+and the fabric adapter of runs 016 and 017. CI: `.ci/run` (`make test`), 12 of 12 steps in 11 minutes on a clean clone of 94247b0 (run 017); not yet run on run 018's commits.
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| `noc_clk` 1.0 GHz, setup at SS with 5% OCV and 30 ps uncertainty | no negative slack at sign-off | met at sign-off at every level, in both modes at every corner (36 items each): router +16.1 ps, memory partition +23.8 ps, top +4.9 ps | 017 |
-| `fab_clk` 500 MHz, `mc_clk` 800 MHz | as above | met at sign-off; flow figures: router `fab_clk` +210 ps, memory partition `mc_clk` +105 ps, top +525 and +105 ps | 017 |
-| `scan_en` in the shift mode, 4,000 ps budget | no negative slack | the shift mode's worst setup lies on `scan_en` paths: router +4,341 ps, memory partition +5,260 ps, top +2,748 ps at sign-off | 017 |
-| Hold at FF, 5 ps uncertainty | no negative slack | router +9.6 ps, memory partition +8.4 ps, top +8.4 ps at sign-off | 017 |
+| `noc_clk` 1.0 GHz, setup at SS with 5% OCV and 30 ps uncertainty | no negative slack at sign-off | met at sign-off at every level, in both modes at every corner (36 items each): router +16.1 ps, memory partition +23.8 ps (017), top +11.1 ps (018) | 017, 018 |
+| `fab_clk` 500 MHz, `mc_clk` 800 MHz | as above | met at sign-off; flow figures: router `fab_clk` +210 ps, memory partition `mc_clk` +105 ps, top +525 and +105 ps | 017, 018 |
+| `scan_en` in the shift mode, 4,000 ps budget | no negative slack | the shift mode's worst setup lies on `scan_en` paths: router +4,341 ps, memory partition +5,260 ps, top +2,749 ps at sign-off | 017, 018 |
+| Hold at FF, 5 ps uncertainty | no negative slack | router +9.6 ps, memory partition +8.4 ps, top +9.2 ps at sign-off | 017, 018 |
 | Router throughput | at least 3.96 flits per cycle | 3.999 | segment bench workload, 010 (router datapath unchanged since) |
 | Idle hop, link or memory input pin to output pin | at most 6 cycles | 5.00 | segment bench workload, 010 (as above) |
-| Utilization on the routed database | router at least 52%, memory partition at least 54% | 57.94% and 62.14% | utilization check, 017 |
-| Top channels | at most 12 um | 11.93 um at most (planned at 11.9 um) | utilization check, 017 |
-| Outline | router 157.464 x 128.000, memory partition 120.582 x 128.000, segment 821.838 x 151.800 um | as fixed at RTL freeze (sign-off goal `die_area_um2`) | 017 |
-| Routing layers | partitions M6, top M7 | as set; no marker after detailed routing at any level | 017 |
-| Port registers' clock arrival | within 50 ps of their mean (sign-off `clocks`) | top 26.4 ps at SS, after the routed ECO stage lifted three early subtrees | 017 |
-| SLVT share | at most 28% at every level | 0.03%, 0.02% and 0.00% of cells | SLVT check, 017 |
-| Hold-cell area | under 10% of cell area | router 4.23%, memory partition 3.49%, top 9.67% | hold check, 017 |
-| Flat `noc_clk` skew over every register | 100 ps | **missed**: 110.7 ps at SS (router 0's registers from 446.4 ps, the top's up to 557.1 ps), 81.4 ps at FF, over 44,025 registers | flat skew check, 017 (016: 58.3 ps) |
-| Flat timing of the whole segment, SS setup and FF hold, both modes | no negative slack | setup +8.6 ps, hold +8.4 ps; shift-mode setup +2,482.9 ps | flat timing check, 017 |
-| Idle against full-load standard-cell power | at most 15% | router 7.37%, memory partition 12.22%, segment 13.31% | idle power check, 017 |
-| IR drop | 1.5% at each level | sign-off: router 0.61% (VDD) and 0.45% (VSS), memory partition 0.50% and 0.40%, top 1.09% and 1.19%; at exactly 1.2 mW per macro: router 1.23%, memory partition 0.89%, top 1.22% | sign-off and IR check, 017 |
-| Cells | first estimate: router 22,000, memory partition 18,000, top 13,000, segment 119,000 | 36,642, 24,908 and 23,515 at synthesis; 50,355, 37,725 and 47,045 placed; the segment as placed 286,190 against 119,000 (doc/plan.rst, Partitioning, gives what the estimate left out) | 017 |
-| Macros | 76 | 76 | 017 |
-| Mutants | 26 of 30 caught, 14 of 20 in control logic | segment 26 of 30 and 19 of 20; router's own draw 27 of 30 and 19 of 20; memory partition's 28 of 30 and 17 of 20 | 017 |
-| Coverage over all bench runs | 90% of lines and of branches at every level | segment 99.5% and 99.3%, router 99.8% and 99.2%, memory partition 99.5% and 99.6% | 017 |
-| Gate-level runs | every bench run on the synthesized and the routed netlist | 24 of 24 at every level | 017 |
-| Scan | every chain shifts, at most 1,000 flops a chain | 13, 26 and 89 chains pass (longest 868, 538 and 903 flops) | scan shift simulation, 017 |
-| Reset | no control output unknown after reset | 14, 14 and 28 control outputs known | four-state reset simulation, 017 |
+| Utilization on the routed database | router at least 52%, memory partition at least 54% | 57.94% and 62.14% | utilization check, 018 |
+| Top channels | at most 12 um | 11.93 um at most (planned at 11.9 um) | utilization check, 018 |
+| Outline | router 157.464 x 128.000, memory partition 120.582 x 128.000, segment 821.838 x 151.800 um | as fixed at RTL freeze (sign-off goal `die_area_um2`) | 017, 018 |
+| Routing layers | partitions M6, top M7 | as set; no marker after detailed routing at any level | 017, 018 |
+| Port registers' clock arrival | within 50 ps of their mean (sign-off `clocks`) | top 37.7 ps at SS and 40.5 ps at FF, after the routed ECO stage lifted three early subtrees | 018 |
+| Clock transition | 70 ps at every clock pin | **missed** at the top: 88.0 ps at SS at the input of the repeater on `clknet_12_19__f_noc_clk`, 1 of 9,778 pins; router 49.0 ps, memory partition 58.9 ps | clock transition check, 018 |
+| SLVT share | at most 28% at every level | 0.03%, 0.02% and 0.00% of cells | SLVT check, 018 |
+| Hold-cell area | under 10% of cell area | router 4.23%, memory partition 3.49%, top 9.54% | hold check, 018 |
+| Flat `noc_clk` skew over every register | 100 ps | 91.6 ps at SS (the top's own registers from 465.5 to 557.1 ps), 65.1 ps at FF, over 44,025 registers | flat skew check, 018 (017: 110.7 ps) |
+| Flat timing of the whole segment, SS setup and FF hold, both modes | no negative slack | setup +20.0 ps, hold +9.2 ps; shift-mode setup +2,465.4 ps | flat timing check, 018 |
+| Idle against full-load standard-cell power | at most 15% | router 7.37%, memory partition 12.22%, segment 13.33% | idle power check, 018 |
+| IR drop | 1.5% at each level | sign-off: router 0.61% (VDD) and 0.45% (VSS), memory partition 0.50% and 0.40%, top 1.09% and 1.19%; at exactly 1.2 mW per macro: router 1.23%, memory partition 0.89%, top 1.22% | sign-off and IR check, 017 (top 018) |
+| Cells | first estimate: router 22,000, memory partition 18,000, top 13,000, segment 119,000 | 36,642, 24,908 and 23,515 at synthesis; 50,355, 37,725 and 46,907 placed; the segment as placed 286,052 against 119,000 (doc/plan.rst, Partitioning, gives what the estimate left out) | 017, 018 |
+| Macros | 76 | 76 | 017, 018 |
+| Mutants | 26 of 30 caught, 14 of 20 in control logic | segment 26 of 30 and 19 of 20; router's own draw 27 of 30 and 19 of 20; memory partition's 28 of 30 and 17 of 20 | 017, 018 |
+| Coverage over all bench runs | 90% of lines and of branches at every level | segment 99.5% and 99.3%, router 99.8% and 99.2%, memory partition 99.5% and 99.6% | 017, 018 |
+| Gate-level runs | every bench run on the synthesized and the routed netlist | 24 of 24 at every level | 017, 018 |
+| Scan | every chain shifts, at most 1,000 flops a chain | 13, 26 and 89 chains pass (longest 868, 538 and 903 flops) | scan shift simulation, 018 |
+| Reset | no control output unknown after reset | 14, 14 and 28 control outputs known | four-state reset simulation, 018 |
 
 The router's bench is its own (tb/noc_router_tb.sv), at its pins; the memory
 partition and the top are judged by the segment testbench.
 
 ### Automotive revision
 
-Every target above holds for the automotive revision too, and the table gives
-what it tightens or adds, from run 017.
+Every target above holds for the automotive revision too, the clock transition
+target as missed at the same pin of the top (88.0 ps), and the table gives what
+it tightens or adds, from run 017 for the partitions and run 018 for the top.
 
 | Target | Limit | Measured | Check |
 |---|---|---|---|
-| Hold at FF, 10 ps uncertainty, both modes | no negative slack | router +4.4 ps, memory partition +4.0 ps, top +3.4 ps at sign-off | sign-off `slack` |
-| Signal transition | 90 ps at every corner (clock pins 70 ps) | router and memory partition none over (worst at SS 84.4 ps and 83.8 ps); **top missed**: two clock pins on the west end's leaf net `clknet_leaf_8_noc_clk` at 98.2 ps and 90.9 ps at SS (94.8 ps at TT, 95.3 ps at FF) | sign-off `electrical` (signoff/pending) |
-| Setup at SS, each mode | no worse than the base's | functional: router +22.0 ps (base +16.1), memory partition +31.8 ps (+23.8), top +7.4 ps (+4.9); shift: router +4,615 ps (+4,341), memory partition +5,297 ps (+5,260), top +3,122 ps (+2,748) | sign-off goals `setup_slack_func_SS_ns`, `setup_slack_shift_SS_ns` |
-| Setup at SS, worst and total of each mode and clock | no worse than the base's | every clock of both modes at every level at or above the base's worst, no negative total; functional `noc_clk`: router +22.02 ps (base +16.12), memory partition +31.76 ps (+23.80), top +7.37 ps (+4.93) | own check `check-eco-setup` (`tool:` row) |
+| Hold at FF, 10 ps uncertainty, both modes | no negative slack | router +4.4 ps, memory partition +4.0 ps, top +4.2 ps at sign-off | sign-off `slack` |
+| Signal transition | 90 ps at every corner | none over; worst at SS: router 84.4 ps, memory partition 83.8 ps, top 88.0 ps, at a clock pin, which sign-off holds to this limit and not to the clocks' 70 ps (row Clock transition above) | sign-off `electrical` |
+| Setup at SS, each mode | no worse than the base's | functional: router +22.0 ps (base +16.1), memory partition +31.8 ps (+23.8), top +17.9 ps (+11.1); shift: router +4,615 ps (+4,341), memory partition +5,297 ps (+5,260), top +3,123 ps (+2,749) | sign-off goals `setup_slack_func_SS_ns`, `setup_slack_shift_SS_ns` |
+| Setup at SS, worst and total of each mode and clock | no worse than the base's | every clock of both modes at every level at or above the base's worst, no negative total; functional `noc_clk`: router +22.02 ps (base +16.12), memory partition +31.76 ps (+23.80), top +17.93 ps (+11.07) | own check `check-eco-setup` (`tool:` row) |
 | Frozen: clock tree, pins, outline, logic, ports, placement | unchanged against the routed base | unchanged at every level, placement excepting the one buffer that the memory partition's repairs nudged | sign-off `frozen` |
-| Cells moved | at most 2% of each level's cells | router 0, memory partition 1, top 0 (goals 1,007, 754 and 940); no register or clock cell | sign-off goal `cells_moved`, own check `check-eco-moves` |
+| Cells moved | at most 2% of each level's cells | router 0, memory partition 1, top 0 (goals 1,007, 754 and 938); no register or clock cell | sign-off goal `cells_moved`, own check `check-eco-moves` |
 | SLVT share | at most 28% | router 0.03%, memory partition 0.02%, top 0.01% | own check (`tool:` row) |
-| Hold-cell area | under 10% of cell area | router 4.70%, memory partition 4.22%, top 9.67% | own check (`tool:` row) |
-| Equivalence of the ECO netlists with the RTL | proved | proved at every level (run 017), with scan enable at 0 | equivalence checker (`make equiv-eco-LEVEL`), sign-off `equiv` and `rtl` |
-| Flat timing and `noc_clk` skew across the ECO hierarchy | no negative slack, 100 ps | setup +2.3 ps, hold +3.4 ps, shift-mode setup +2,858.4 ps; skew **missed**: 110.0 ps at SS (81.5 ps at FF) over 44,025 registers | own checks |
+| Hold-cell area | under 10% of cell area | router 4.70%, memory partition 4.22%, top 9.53% | own check (`tool:` row) |
+| Equivalence of the ECO netlists with the RTL | proved | proved at every level (partitions run 017, top run 018), with scan enable at 0 | equivalence checker (`make equiv-eco-LEVEL`), sign-off `equiv` and `rtl` |
+| Flat timing and `noc_clk` skew across the ECO hierarchy | no negative slack, 100 ps | setup +20.8 ps, hold +4.2 ps, shift-mode setup +2,843.8 ps; skew 91.9 ps at SS (65.1 ps at FF) over 44,025 registers | own checks |
 | Scan and reset of the ECO netlists | every chain shifts; no control output unknown after reset | 13, 26 and 89 chains shift (longest 868, 538 and 903); 14, 14 and 28 control outputs known | own checks, the base's simulations on the ECO netlists |
-| Idle power | at most 15% | router 7.35%, memory partition 12.20%, segment 13.29% | own check |
+| Idle power | at most 15% | router 7.35%, memory partition 12.20%, segment 13.31% | own check |
 | IR drop at exactly 1.2 mW per macro | 1.5% at each level | router 1.23%, memory partition 0.89%, top 1.22%; sign-off `ir` (worst rail): 0.61%, 0.50% and 1.19% | own check |
 
-The ECO added 1,609 cells (601 in the router, 958 in the memory partition and
-50 at the top), mostly delay cells in the partitions and buffers for slew, and
-resized 94 by its repairs (19, 22 and 53), besides threshold swaps. Low-threshold swaps hold each clock's worst path at
+The ECO added 1,611 cells (601 in the router, 958 in the memory partition and
+52 at the top), mostly delay cells in the partitions and buffers for slew, and
+resized 91 by its repairs (19, 22 and 50), besides threshold swaps. Low-threshold swaps hold each clock's worst path at
 the base's figure, and where they fall short the super-low twins, in both modes
 (four of the top's buffers in the functional mode, on paths into the routers'
 scan inputs).
@@ -216,28 +225,45 @@ the top and the memory partition's unchanged one, both revisions:
   netlists proved equivalent to the RTL; the own checks of both revisions run on
   these layouts.
 
+Closed in run 018 (runs/018-clock-repairs.rst), on new layouts of both
+revisions of the top and run 017's partitions:
+
+- The automotive top is signed off (SIGNOFF PASS, 31 checks). The west channel's
+  leaf net `clknet_leaf_8_noc_clk`, which had reached 98.2 ps at its clock gate,
+  gets a repeater beside its far loads in the base's routed ECO stage, and no
+  pin of the automotive top is over 90 ps (88.0 ps at worst). The lift buffers
+  take their driver's cell.
+- Flat `noc_clk` skew is 91.6 ps at SS (110.7 ps in run 017): the routed ECO
+  stage lifts the clock pins of the partitions that the top clocks early, by
+  their registers' arrival in the whole segment, from a latency table that each
+  partition writes with its abstract.
+- The automotive ECO repairs the worst endpoint of a clock that low-threshold
+  swaps leave short, with the mode's tiers.
+- The review run `retire_tag_wrap` (in CI) comes round all 8,192 tags of a
+  fabric port after `fab_rst_n` and `noc_rst_n` and catches a port whose own
+  reset leaves a busy slot's tag unretired, which passed every earlier run.
+- A clock transition check of our own (`make check-clock-slew-LEVEL`, in `make
+  checks` and `make checks-eco`) holds every clock pin to the specification's
+  70 ps, which sign-off does not judge.
+
 Open:
 
-- The automotive top is not signed off: it passes 30 checks and fails
-  `electrical` on two clock pins of the west end's leaf net
-  `clknet_leaf_8_noc_clk` (98.2 ps at `u_west_tx_stage.u_flit_gate.u_icg/CLK`
-  and 90.9 ps at SS, against 90 ps), listed in signoff/pending. They lie below
-  the `BUFx4` that the clock lift put where the tree had a `BUFx12f` driver, the
-  likely cause, not yet confirmed by a run. The ECO stage holds clock nets, so
-  the mend belongs in the base's lift (a buffer of its driver's strength), with
-  both tops built and signed off again.
-- The flat `noc_clk` skew across the hierarchy is 110.7 ps at SS against 100 ps
-  (run 016: 58.3 ps). The new top tree clocks router 0 and the memory partition
-  early (from 446.4 ps) and its own registers late (to 557.1 ps). Flat timing
-  still passes. The clock lift judges the top's own registers only; lifting
-  the early partitions' clock pins by the flat arrival of their registers was
-  not tried in run 017.
+- The clock transition target is missed at the top, in both revisions: the
+  input of the repeater on `clknet_12_19__f_noc_clk` reads 88.0 ps at SS against
+  70 ps (1 of 9,778 clock pins; the next is 68.2 ps). The net's route climbs to
+  the north channel and comes back down along router 2's edge, where the
+  partition's abstract blocks M6, so its south load hangs on about 200 um of
+  wire. A repeater beside the load, one below the driver, and BUFx16f drivers
+  were tried, the last two outside the tree (85.4 ps at best). Sign-off's
+  `electrical` check holds clock pins to the signal limit (120 ps, 90 ps), so
+  only our own check fails. In run 017 the west clock gate was over this limit
+  too, at 98.2 ps, and no check saw it.
 - Three targets of the automotive revision have no figure in the sign-off
-  command (version 1.6d, tried again in run 017), so they stand in `tool:` rows
+  command (version 1.6d, tried again in run 018), so they stand in `tool:` rows
   of signoff/pending at each level and rest on own checks: the worst and total
   setup of each clock (the command gives each mode's worst over all clocks), the
   SLVT share and the hold-cell area.
-- The automotive levels' hold stays at +4.4 ps (router), +4.0 ps (memory partition) and +3.4 ps (top) at FF at sign-off, on
+- The automotive levels' hold stays at +4.4 ps (router), +4.0 ps (memory partition) and +4.2 ps (top) at FF at sign-off, on
   input paths where hold repair may not spend more setup (weaknesses below).
 - The router's three memory-input macros stand upright, and the planned early
   clock tap of the macros is not built (run 006).
@@ -268,13 +294,15 @@ Known weaknesses, found by the bench's own probes or by reasoning:
   the port it came in on, a bit of a fabric port's drain step counter at reset,
   a write-buffer clock-gate enable stuck at 1, which changes power alone, and
   the response-VC credit take of router 0's memory output, used only by a stray
-  response that the memory partition drops. Control survivor 99 (run 017)
-  inverts `slot_busy[4]` in router 2's `slot_cut`, so `fab_rst_n` retires slot 4
-  when it is free and leaves it unretired when busy. Its tag is then out of the
-  `noc_clk` side's window after the reset, and the tag counter, which the reset
-  keeps, reaches it again only after all 8,192 tags; no bench run issues that
-  many packets from one port within a drain time around the two resets, which is
-  what a test that catches it would need.
+  response that the memory partition drops. Control survivor 99 inverts
+  `slot_busy[4]` in router 2's `slot_cut`, so `fab_rst_n` leaves a busy slot 4
+  unretired. The review run `retire_tag_wrap` catches it in both simulators (on
+  a copy of the adapter with that term inverted for router 2 only: tag 4 sent
+  again 41,134 cycles after the reset, within the 65,536-cycle drain time, and a
+  read answered with the held read's data), but sign-off's bench keeps its twelve
+  runs without it, so sign-off still counts a survivor. The run does not check
+  that the held read itself was answered SLVERR, since the bench's fabric master
+  is reset with the port.
 - The router's own draw leaves three of 30 and one of 20 in control logic: the
   fabric port's clock enable held on (it changes `flit` only while `valid` is
   low), `rx_read` loaded every cycle (read only after a valid flit), a changed
@@ -353,14 +381,14 @@ protocol models, the Debian package `rumur`.
 | `make layout-noc_segment` (and the other levels) | every level through the clock tree, routing, the ECO stage and the finish to its GDS, with each partition's LEF and a Liberty view for each corner |
 | `make layout-eco-noc_segment` (and the other levels) | the automotive revision: the ECO stage on a copy of each routed base, partitions first, then its finish, GDS and partition views in build/eco/ |
 | `make equiv-eco-noc_router` (and the other levels) | the ECO netlist of a level proved equal to the RTL by the equivalence checker |
-| `make checks` | the project's own checks on the finished levels: scan shift and reset simulations, flat timing and `noc_clk` skew across the hierarchy, utilization and channels, SLVT share, hold-cell area, idle power and IR drop at 1.2 mW per macro (doc/checks.rst, doc/checks_flat.rst, doc/checks_scan.rst) |
+| `make checks` | the project's own checks on the finished levels: scan shift and reset simulations, flat timing and `noc_clk` skew across the hierarchy, utilization and channels, SLVT share, hold-cell area, idle power, IR drop at 1.2 mW per macro and clock transition (doc/checks.rst, doc/checks_flat.rst, doc/checks_scan.rst) |
 | `make checks-selftest` | each of those checks on its bad input in tests/cases/, where it must fail |
 | `make checks-eco` | the ECO revision against its base: cells moved and macros, SS setup of each mode and clock, then SLVT share, hold-cell area, idle power, IR drop and the flat checks on the ECO's files (doc/checks.rst) |
 | `make checks-eco-selftest` | the ECO revision's checks on their bad inputs in tests/cases/eco/ |
 | `make model` | the Murphi models of the link and tag protocols (outside CI) |
 | `make function-review` | the review runs of tb/review.mk in the four-state simulator, or with `REVIEW_SIMULATOR=verilator` (outside CI); fails when any run fails |
 | `make function-review-bad` | each check that the review runs added, on its bad input in tests/cases/, where it must fail |
-| `make function-regress` | the seeds at which the random and resets runs once failed, each a run of its own, the nine retired-tag runs and the four-VC run `four_vcs` (in CI, in the sign-off's simulator) |
+| `make function-regress` | the seeds at which the random and resets runs once failed, each a run of its own, the ten retired-tag runs and the four-VC run `four_vcs` (in CI, in the sign-off's simulator) |
 | `make random-sweep`, `make resets-sweep` | the random run over seeds 1 to 1,000 and the resets run over seeds 1 to 200 in the sign-off's simulator (outside CI) |
 | `make eco-margin-noc_router` (and the other levels) | the nets over 90 ps of slew at SS and the hold endpoints under 5 ps at FF on the signed-off layout, the margin for the ECO revision |
 | `make power-breakdown` | idle and full-load power of each level by clock and by part, as a table |
@@ -412,7 +440,9 @@ time-outs and resets have retired its tags; `retire_fab_then_noc`,
 `retire_noc_then_fab`, `cut_noc_then_fab` and `cut_fab_then_noc`, where tags
 retired by a time-out or cut by the first reset must stay out of use through
 `fab_rst_n` and `noc_rst_n` one after the other, in both orders, while their
-answers arrive among new reads; and `four_vcs`, built with
+answers arrive among new reads; `retire_tag_wrap`, where a tag cut by
+`fab_rst_n` must stay out of use while the port comes round all 8,192 tags
+within the drain time; and `four_vcs`, built with
 `NOC_NUM_VCS=4`, which sends on every VC from both neighbours, holds a
 neighbour's credits, and checks the request and response VCs of the memory
 partition and the fabric ports.
