@@ -155,9 +155,53 @@ proc lift_partitions {clock top_latest spread {dry 0}} {
 }
 
 # Clock nets whose routed slew at a load exceeds limit ps, each as {net loads x y
-# cell}: the loads over the limit, and a repeater of the driver's cell at their
-# centre. Halfway to them, the repeater's own input was routed round the top
-# edge of router 0, whose abstract blocks M6 beside the channel, and read 106 ps.
+# cell}: the loads over the limit, and a repeater of the driver's cell. Several
+# slow loads get it at their centre, which takes their branches off the long
+# wire; halfway to them, the repeater's own input was routed round the top edge
+# of router 0, whose abstract blocks M6 beside the channel, and read 106 ps. A
+# single slow load gets it beside the driver in the middle of the channel, where
+# its wire can start on a free track: beside the load, the wire still went round
+# router 2's top edge and read 88 ps (run 018), and from the channel's middle 27.
+proc channel_middle {x y} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set left ""
+  set right ""
+  set below ""
+  set above ""
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x_min [expr {[$box xMin] / double($dbu)}]
+    set x_max [expr {[$box xMax] / double($dbu)}]
+    set y_min [expr {[$box yMin] / double($dbu)}]
+    set y_max [expr {[$box yMax] / double($dbu)}]
+    if {$y >= $y_min && $y <= $y_max} {
+      if {$x_max <= $x && ($left eq "" || $x_max > $left)} {
+        set left $x_max
+      }
+      if {$x_min >= $x && ($right eq "" || $x_min < $right)} {
+        set right $x_min
+      }
+    }
+    if {$x >= $x_min && $x <= $x_max} {
+      if {$y_max <= $y && ($below eq "" || $y_max > $below)} {
+        set below $y_max
+      }
+      if {$y_min >= $y && ($above eq "" || $y_min < $above)} {
+        set above $y_min
+      }
+    }
+  }
+  if {$left ne "" && $right ne ""} {
+    return [list [expr {($left + $right) / 2.0}] $y]
+  }
+  if {$below ne "" && $above ne ""} {
+    return [list $x [expr {($below + $above) / 2.0}]]
+  }
+  return [list $x $y]
+}
 proc repeat_candidates {limit} {
   set found {}
   foreach net [[ord::get_db_block] getNets] {
@@ -191,8 +235,12 @@ proc repeat_candidates {limit} {
     }
     lassign [$driver getLocation] x y
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-    set repeat_x [expr {$sum_x / [llength $loads] / double($dbu)}]
-    set repeat_y [expr {$sum_y / [llength $loads] / double($dbu)}]
+    if {[llength $loads] == 1} {
+      lassign [channel_middle [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] repeat_x repeat_y
+    } else {
+      set repeat_x [expr {$sum_x / [llength $loads] / double($dbu)}]
+      set repeat_y [expr {$sum_y / [llength $loads] / double($dbu)}]
+    }
     lassign [outside_blocks $repeat_x $repeat_y] repeat_x repeat_y
     lappend found [list [$net getName] $loads $repeat_x $repeat_y [[$driver getMaster] getName]]
   }

@@ -49,7 +49,7 @@ if {[dict exists $settings clock_lift]} {
 # The top's west channel is tall and narrow, and a tree net from its foot to
 # loads 100 to 130 um up read 98 ps of slew at sign-off (run 017), where the tree
 # builder had estimated 50. Each clock net with a load over clock_repeat_slew on
-# this extraction gets a repeater beside those loads.
+# this extraction gets a repeater, placed as repeat_candidates says.
 set repeats {}
 if {[dict exists $settings clock_repeat_slew]} {
   set repeats [repeat_candidates [dict get $settings clock_repeat_slew]]
