@@ -70,34 +70,34 @@ noc_segment,bench_idle_hop_cycles,5
 noc_segment,bench_router_flits_per_cycle,3.999
 noc_segment,bench_workload_from_ns,1483.5
 noc_segment,bench_workload_to_ns,3483.5
-noc_segment,cell_area_um2,6435.66
+noc_segment,cell_area_um2,6435.77
 noc_segment,core_area_um2,124482
 noc_segment,die_area_um2,124755
 noc_segment,excepted_endpoints,72
 noc_segment,exceptions,17
-noc_segment,hold_slack_ns,0.009198
+noc_segment,hold_slack_ns,0.007516
 noc_segment,max_delays_ns,14.25
 noc_segment,period_ns,1
-noc_segment,power_mw,278.542
-noc_segment,setup_slack_ns,0.011074
+noc_segment,power_mw,278.54
+noc_segment,setup_slack_ns,0.011196
 noc_segment,synth_cells,23515
 noc_segment,timed_endpoints,57112
-noc_segment,wire_length_um,501166
+noc_segment,wire_length_um,501128
 noc_segment-eco,bench_fabric_injection_cycles,15.2
 noc_segment-eco,bench_idle_hop_cycles,5
 noc_segment-eco,bench_router_flits_per_cycle,3.999
 noc_segment-eco,bench_workload_from_ns,1483.5
 noc_segment-eco,bench_workload_to_ns,3483.5
-noc_segment-eco,cell_area_um2,6438.51
+noc_segment-eco,cell_area_um2,6438.63
 noc_segment-eco,core_area_um2,124482
 noc_segment-eco,die_area_um2,124755
 noc_segment-eco,excepted_endpoints,72
 noc_segment-eco,exceptions,17
-noc_segment-eco,hold_slack_ns,0.004198
+noc_segment-eco,hold_slack_ns,0.002583
 noc_segment-eco,max_delays_ns,14.25
 noc_segment-eco,period_ns,1
-noc_segment-eco,power_mw,278.599
-noc_segment-eco,setup_slack_ns,0.017926
+noc_segment-eco,power_mw,278.598
+noc_segment-eco,setup_slack_ns,0.018067
 noc_segment-eco,synth_cells,23515
 noc_segment-eco,timed_endpoints,57112
-noc_segment-eco,wire_length_um,501233
+noc_segment-eco,wire_length_um,501195
