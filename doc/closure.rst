@@ -12,9 +12,9 @@ retired tag again after ``fab_rst_n`` and ``noc_rst_n`` came one after the other
 and built the router and the top again. Run 018 (runs/018-clock-repairs.rst)
 repaired the top's clock tree on its routed layout and built both revisions of
 the top again, on run 017's partitions. Every level of both revisions is signed
-off whole on these layouts, the base levels with ``--release``. The project's
-own checks pass on them but one: one clock pin of the top reads 88.0 ps at SS
-against the 70 ps clock limit, in both revisions (Open, below).
+off whole on these layouts, the base levels with ``--release``, and the
+project's own checks pass on them, among them a new check of the 70 ps clock
+transition limit, which sign-off does not judge.
 
 Verdicts
 --------
@@ -43,8 +43,8 @@ Verdicts
    * - ``noc_segment``
      - base
      - SIGNOFF PASS with ``--release``, 30 checks
-     - +11.1
-     - +9.2
+     - +11.2
+     - +7.5
      - 1.09% / 1.19%
    * - ``noc_router``
      - automotive
@@ -61,8 +61,8 @@ Verdicts
    * - ``noc_segment``
      - automotive
      - SIGNOFF PASS, 31 checks
-     - +17.9
-     - +4.2
+     - +18.1
+     - +2.6
      - 1.19% (worst rail)
 
 Hold is at 5 ps of uncertainty in the base and 10 ps in the automotive revision.
@@ -101,8 +101,8 @@ Function
 
 Timing
   Setup at SS and hold at FF close at every level in both modes, at the level
-  and flat across the hierarchy (flat setup +20.0 ps and hold +9.2 ps in the
-  base, +20.8 ps and +4.2 ps in the automotive revision, run 018). Since run 016 the shift mode times ``scan_en`` against its budget. The top's controller port got an ``mc_clk``
+  and flat across the hierarchy (flat setup +14.8 ps and hold +7.5 ps in the
+  base, +20.8 ps and +2.6 ps in the automotive revision, run 018). Since run 016 the shift mode times ``scan_en`` against its budget. The top's controller port got an ``mc_clk``
   register slice, which took flat setup from -20.6 to +28.7 ps (run 010). The
   automotive revision's hold was repaired by delay cells (in run 017 the ECO
   added 601 cells in the router and 958 in the memory partition, mostly delay
@@ -120,8 +120,8 @@ Timing
   use super-low twins in the functional mode too, because sign-off's choice of
   the port budgets' reference register moved by 1 ps (runs/016-repair.rst). The
   base's routed ECO stage lifts the top's early clock subtrees by one tree buffer
-  each, which keeps its port registers within 50 ps of their mean (37.7 ps at SS
-  and 40.5 ps at FF in run 018), and lifts the clock pins of the partitions that
+  each, which keeps its port registers within 50 ps of their mean (37.5 ps at SS
+  and 40.6 ps at FF in run 018), and lifts the clock pins of the partitions that
   the top's tree clocks early, which took the flat ``noc_clk`` skew from 110.7 to
   91.6 ps at SS (run 018). Where the automotive ECO leaves a clock short of its
   start after low-threshold swaps, its worst endpoint gets super-low twins
@@ -129,13 +129,13 @@ Timing
 
 Electrical
   No signal is over 120 ps in the base or 90 ps in the automotive revision at
-  any corner. The clock limit of 70 ps holds in the partitions (49.0 and
-  58.9 ps at SS) but not at one pin of the top (Open). Sign-off holds clock
-  pins to the signal limit, so our own clock transition check judges them; in
-  run 017 the top's clock gate ``u_west_tx_stage.u_flit_gate.u_icg`` had
-  reached 98.2 ps, which no check caught then. A repeater beside the far loads
-  of the west channel's long leaf net brought that net to 66.0 ps at worst, the
-  repeater's own input (run 018). The top's nets behind tied partition
+  any corner, and no clock pin over 70 ps (router 49.0 ps, memory partition
+  58.9 ps, top 66.1 ps at SS, run 018). Sign-off holds clock pins to the signal
+  limit, so our own clock transition check judges them; in run 017 the top's
+  clock gate ``u_west_tx_stage.u_flit_gate.u_icg`` had reached 98.2 ps, which
+  no check caught then. The base's routed stage gives a clock net with a load
+  over 75 ps a repeater, beside several far loads or beside the driver for one
+  (runs/018-clock-repairs.rst). The top's nets behind tied partition
   outputs needed the ECO to see them as sign-off does (runs/011-eco.rst), and
   the top a 10% slew margin (runs/012-eco.rst).
 
@@ -171,18 +171,6 @@ Open
    * - Item
      - Figure
      - Cause
-   * - Clock transition at the top, both revisions
-     - 88.0 ps at SS against 70 ps at ``clkrepeat24997/A``, 1 of 9,778 clock
-       pins (own check, run 018); the next, ``clkbuf_leaf_63_noc_clk/A`` on the
-       same net, reads 68.2 ps
-     - the net ``clknet_12_19__f_noc_clk`` runs from the channel between routers
-       2 and 3 to loads at its north and south ends. Its route goes up to the
-       north channel and back down along router 2's edge, since router 2's
-       abstract blocks M6 beside the channel, so the south load hangs on about
-       200 um of wire. The repeater that the routed stage put beside that load
-       leaves the wire as it was, and a stronger driver took 4.9 ps off on the
-       flow's extraction. Sign-off's ``electrical`` holds clock pins to the
-       signal limit, so only our own check fails
    * - Targets that sign-off has no figure for, in the automotive revision:
        setup of each clock and its total against the base, SLVT share,
        hold-cell area
@@ -193,7 +181,7 @@ Open
        rows in signoff/pending; version 1.6d, tried again in run 018)
    * - Hold slack of the automotive partitions
      - +4.4 ps (router), +4.0 ps (memory partition) at FF at sign-off, run 017,
-       and +4.2 ps (top), run 018
+       and +2.6 ps (top), run 018
      - hold repair may not spend setup below the highest of the clocks' base worst
        slacks, which stops it on a few input paths
    * - Idle power of the top's own cells
@@ -215,7 +203,7 @@ Open
      - combinational from ``mc_wdata_ready`` into the memory partition
      - the top's slice registers commands and read data only
    * - Size
-     - 286,052 cells placed against the estimate of 119,000 (run 018)
+     - 286,054 cells placed against the estimate of 119,000 (run 018)
      - scan, the clock trees and repair, and logic that the estimate left out
        (plan, Partitioning)
 
@@ -225,7 +213,8 @@ What a next revision would try
 - Clock nets of the top that run along a partition's edge: route them inside
   the channel, where M6 is free (a routing guide or a blockage over the edge's
   M7 tracks), or build the north and south ends of a channel from separate
-  tree branches, so that no load hangs behind a wire that turns back.
+  tree branches, so that no load hangs behind a wire that turns back and the
+  routed stage needs no repeater (it added two in run 018).
 
 - Keep the ECO's new wires a track away from clock nets, so that the clock
   arrivals that port budgets count from stay where the base had them.

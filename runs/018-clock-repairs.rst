@@ -25,8 +25,9 @@ the west channel (11.9, 11.1 um) and drives two buffers beside it and two loads
 95.3 ps), so the wire sets it. The tree builder had estimated the net at 50 ps.
 
 The routed ECO stage now gives a clock net whose load reads over 75 ps on the
-stage's extraction (``clock_repeat_slew``) a repeater of its driver's cell
-beside those loads. Two nets qualify. The first try put the repeater halfway,
+stage's extraction (``clock_repeat_slew``) a repeater of its driver's cell. Two
+nets qualify, this one and ``clknet_12_19__f_noc_clk`` (Clock transition,
+below). Here the first try put the repeater halfway,
 over router 0, and the legalizer took it back to the channel's foot. Moved out
 of the block to the channel, halfway up, its own input read 106 ps, since router
 0's abstract blocks M6 beside the channel and the input wire went up to the
@@ -36,14 +37,14 @@ up once and the loads hang on a short net.
 .. list-table::
    :header-rows: 1
 
-   * - Automotive top, worst clock pin at SS (sign-off ``electrical``)
+   * - ``clknet_leaf_8_noc_clk``, worst pin at SS (sign-off's extraction)
      - Slew
    * - run 017, no repeater
      - 98.2 ps at ``u_west_tx_stage.u_flit_gate.u_icg/CLK``
    * - repeater halfway, moved to the channel
      - 106.5 ps at the repeater's input
    * - repeater beside the loads (this run)
-     - 88.0 ps at the repeater's input, every other clock pin lower
+     - 66.1 ps at the repeater's input, the clock gate 21.8 ps (flow's extraction)
 
 Flat skew
 ---------
@@ -79,7 +80,7 @@ buffer each, of 26 to 28 ps.
      - 65.1 ps
 
 The earliest register is now one of the top's own, in the west ingress. Flat
-timing holds: setup +20.0 ps at SS and hold +9.2 ps at FF.
+timing holds: setup +14.8 ps at SS and hold +7.5 ps at FF.
 
 Automotive ECO on the new top
 -----------------------------
@@ -128,14 +129,14 @@ Sign-off
      - Notes
    * - ``noc_segment``
      - SIGNOFF PASS with ``--release``, 30 checks
-     - +11.1 ps (shift +2,748.9 ps)
-     - +9.2 ps
-     - port registers within 37.7 ps (SS) and 40.5 ps (FF) of their mean; drop 1.09% and 1.19%
+     - +11.2 ps (shift +2,749.1 ps)
+     - +7.5 ps
+     - port registers within 37.5 ps (SS) and 40.6 ps (FF) of their mean; drop 1.09% and 1.19%
    * - ``noc_segment-eco``
      - SIGNOFF PASS, 31 checks
-     - +17.9 ps (shift +3,122.6 ps)
-     - +4.2 ps
-     - no cell moved; worst pin 88.0 ps against 90 ps; drop 1.06% and 1.19%
+     - +18.1 ps (shift +3,122.7 ps)
+     - +2.6 ps
+     - no cell moved; worst signal 84.2 ps against 90 ps; drop 1.06% and 1.19%
 
 The router, the memory partition and their automotive revisions keep run 017's
 verdicts, on the same layouts. Record runs (slack, size, placement, routing,
@@ -145,8 +146,8 @@ runs. Excerpts: runs/excerpts/018-signoff.txt.
 Our own checks
 --------------
 
-``make checks`` and ``make checks-eco`` ran on these layouts with sign-off's
-parasitics, and all pass but the new clock transition check at the top:
+``make checks`` and ``make checks-eco`` ran on the final layouts with sign-off's
+parasitics, and all pass:
 
 .. list-table::
    :header-rows: 1
@@ -155,8 +156,8 @@ parasitics, and all pass but the new clock transition check at the top:
      - Base
      - Automotive
    * - flat setup SS, hold FF, shift setup
-     - +20.0, +9.2, +2,465.4 ps
-     - +20.8, +4.2, +2,843.8 ps
+     - +14.8, +7.5, +2,470.1 ps
+     - +20.8, +2.6, +2,843.8 ps
    * - flat ``noc_clk`` skew SS, FF
      - 91.6, 65.1 ps
      - 91.9, 65.1 ps
@@ -167,26 +168,46 @@ parasitics, and all pass but the new clock transition check at the top:
      - 13.33%, 1.22%
      - 13.31%, 1.22%
    * - clock transition at SS (limit 70 ps)
-     - **88.0 ps**, 1 of 9,778 pins
-     - **88.0 ps**, the same pin
+     - 66.1 ps, none of 9,778 pins over
+     - 66.1 ps, the same pin
    * - setup of each clock and mode against the base
      - not judged (the base is the reference)
-     - every clock at or above the base's, ``noc_clk`` +17.93 ps against +11.07 ps
+     - every clock at or above the base's, ``noc_clk`` +18.07 ps against +11.20 ps
 
 The clock transition check is new in this run (doc/checks.rst). The constraints
 hold every clock to 70 ps, and the layout tool applies that limit, but sign-off's
 ``electrical`` check held the top's clock tree pins to the signal limit, so no
-check judged them before. The router reads 49.0 ps and the memory partition
-58.9 ps (59.4 ps in its automotive revision). At the top, one pin fails: the
-input of the repeater on ``clknet_12_19__f_noc_clk``, whose driver stands in the
-channel between routers 2 and 3 at mid-height with loads at both ends. Its route
-goes up to the north channel and back down along router 2's edge, so the south
-load hangs on about 200 um of wire, and a repeater beside that load leaves the
-wire as it was (88.0 ps, as the load read before). Two placements were tried on
-a copy of the routed stage, outside the tree: below the driver (93.1 ps, the
-route still went round the north), and beside the load with both drivers
-upsized to BUFx16f (85.4 ps). Neither was kept. In run 017 the west channel's
-clock gate had read 98.2 ps, over this limit too, unseen.
+check judged them before. In run 017 the west channel's clock gate had read
+98.2 ps, over this limit too, unseen. The router reads 49.0 ps and the memory
+partition 58.9 ps (59.4 ps in its automotive revision).
+
+On the first layouts of this run the top failed at one pin: the input of the
+repeater on ``clknet_12_19__f_noc_clk``, at 88.0 ps. The net's driver stands in
+the channel between routers 2 and 3 at mid-height, with one load at each end.
+Its route climbed to the north channel and came back down along router 2's
+edge, where the partition's abstract blocks M6, so the south load hung on about
+200 um of wire, and a repeater beside that load left the wire as it was. We
+tried other places on a copy of the routed stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Repeater of ``clknet_12_19__f_noc_clk``
+     - Its input at SS (flow's extraction)
+   * - beside the south load (first layouts)
+     - 90.3 ps (88.0 ps on sign-off's)
+   * - below the driver, in the south channel
+     - 93.1 ps, the route still went round the north
+   * - beside the load, both drivers upsized to BUFx16f
+     - 85.4 ps
+   * - beside the driver, in the middle of the channel
+     - 26.5 ps, its output 28.6 ps
+   * - in the north channel above the load
+     - 32.3 ps
+
+A single slow load now gets its repeater beside the driver in the middle of the
+channel, and several keep it at their centre. On the final layouts no clock pin
+of the top is over 66.1 ps at SS, the west repeater's input, in either revision.
 
 Scan shift and reset pass on the new netlists (89 chains of the top, longest
 903), and ``make handoff`` rebuilt the top's views of both revisions and read
@@ -197,7 +218,9 @@ the RTL (``make equiv-eco-noc_segment``).
 Not done
 --------
 
-The clock transition target is missed at the top, as above. The clock
-transition check runs at SS alone. The tag-wrap run is not among sign-off's
+The clock transition check runs at SS alone. The first layouts of this run,
+with the 88.0 ps pin, were signed off whole too (base SIGNOFF PASS with
+``--release``, automotive SIGNOFF PASS) and then replaced; their figures are not
+kept here. The tag-wrap run is not among sign-off's
 bench runs, so sign-off's mutant figures are unchanged. The partitions were not
 laid out again.

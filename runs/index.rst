@@ -372,13 +372,13 @@ DRC the markers left after detailed routing, for the runs that reached them.
      - base SIGNOFF PASS with ``--release`` at every level; automotive router and memory partition SIGNOFF PASS (30 checks each); automotive top SIGNOFF FAIL on two clock pins over 90 ps; flat skew 110.7 ps against 100 ps (runs/017-reset-tags)
    * - 018
      - top, both revisions
-     - GDS and sign-off after the routed stage repaired the top's clock tree (a repeater in the west channel, partition clock pins lifted)
+     - GDS and sign-off after the routed stage repaired the top's clock tree (repeaters on two channel nets, partition clock pins lifted)
      - +9.3 (top)
      - 0
      - +8.3 (top)
      -
      - 0
-     - base top SIGNOFF PASS with ``--release`` (30 checks), automotive top SIGNOFF PASS (31 checks), partitions as in run 017; flat skew 91.6 ps; clock transition 88.0 ps at one top pin against 70 ps, our own new check (runs/018-clock-repairs)
+     - base top SIGNOFF PASS with ``--release`` (30 checks), automotive top SIGNOFF PASS (31 checks), partitions as in run 017; flat skew 91.6 ps; clock transition 66.1 ps at worst against 70 ps, our own new check (runs/018-clock-repairs)
 
 From run 006 on, slack and hold are the flow's own figures after the stage
 reached, with propagated clocks on its extraction. Run 007 is the first full pass;

@@ -16,15 +16,15 @@ doc/images/noc_router_routed.png and doc/images/noc_mem_routed.png show the
 partitions (run 017's router and run 013's memory partition, both unchanged
 since), and doc/images/noc_segment_eco_routed.png the automotive top of run 018.*
 
-**State: run 018 (figures from the layouts of 7d6b10b), every level of both revisions signed off; the clock transition target missed at one clock pin of the top.** Release 1.0 (64bfdf7, tagged `v1.0`, run 013)
+**State: run 018 (figures from the layouts of d3cbd85), every level of both revisions signed off, and every own check passes.** Release 1.0 (64bfdf7, tagged `v1.0`, run 013)
 had both revisions of every level signed off, and run 016 (runs/016-repair.rst)
 repaired three of its faults. Run 017 (runs/017-reset-tags.rst) mended a fabric
 port that gave out a retired tag again after `fab_rst_n` and `noc_rst_n` came
 one after the other, and built the router and the top again. Run 018
 (runs/018-clock-repairs.rst) repairs the top's clock tree on its routed layout
-and builds both revisions of the top again: a repeater beside the far loads of
-a long clock net in the west channel, and tree buffers ahead of the clock pins
-of the partitions that the top clocked early. The partitions' layouts are run
+and builds both revisions of the top again: repeaters on two long clock nets of
+the channels, and tree buffers ahead of the clock pins of the partitions that
+the top clocked early. The partitions' layouts are run
 017's, byte for byte (the memory partition's unchanged since run 013), and so
 are their sign-off reports.
 
@@ -32,10 +32,13 @@ The base levels are SIGNOFF PASS with `--release` (router 29 checks, memory
 partition 29, top 30), and the automotive levels SIGNOFF PASS (router and
 memory partition 30 checks each, top 31; runs/excerpts/018-signoff.txt,
 runs/excerpts/017-signoff.txt). Our own
-checks pass on these layouts but one: the new clock transition check
-(doc/checks.rst), which sign-off does not make, reads 88.0 ps at SS against
-70 ps at one of the top's 9,778 clock pins, in both revisions. Flat `noc_clk`
-skew is 91.6 ps at SS against 100 ps (110.7 ps in run 017).
+checks pass on these layouts, among them a new clock transition check
+(doc/checks.rst), since sign-off holds clock pins to the signal limit and not to
+the clocks' 70 ps: 66.1 ps at worst at the top. Flat `noc_clk` skew is 91.6 ps
+at SS against 100 ps (110.7 ps in run 017). The automotive top's netlist is
+proved equivalent to the RTL, and `make handoff` wrote the top's views of both
+revisions from these layouts and read their four SDC files back with the same
+timing (the partitions' views and readbacks are run 017's).
 
 The automotive revision is made by a scripted ECO on each level's routed base
 (eco/). The figures below come from run 018 for the top and the segment, and
@@ -49,25 +52,25 @@ and the fabric adapter of runs 016 and 017. CI: `.ci/run` (`make test`), 12 of 1
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| `noc_clk` 1.0 GHz, setup at SS with 5% OCV and 30 ps uncertainty | no negative slack at sign-off | met at sign-off at every level, in both modes at every corner (36 items each): router +16.1 ps, memory partition +23.8 ps (017), top +11.1 ps (018) | 017, 018 |
+| `noc_clk` 1.0 GHz, setup at SS with 5% OCV and 30 ps uncertainty | no negative slack at sign-off | met at sign-off at every level, in both modes at every corner (36 items each): router +16.1 ps, memory partition +23.8 ps (017), top +11.2 ps (018) | 017, 018 |
 | `fab_clk` 500 MHz, `mc_clk` 800 MHz | as above | met at sign-off; flow figures: router `fab_clk` +210 ps, memory partition `mc_clk` +105 ps, top +525 and +105 ps | 017, 018 |
 | `scan_en` in the shift mode, 4,000 ps budget | no negative slack | the shift mode's worst setup lies on `scan_en` paths: router +4,341 ps, memory partition +5,260 ps, top +2,749 ps at sign-off | 017, 018 |
-| Hold at FF, 5 ps uncertainty | no negative slack | router +9.6 ps, memory partition +8.4 ps, top +9.2 ps at sign-off | 017, 018 |
+| Hold at FF, 5 ps uncertainty | no negative slack | router +9.6 ps, memory partition +8.4 ps, top +7.5 ps at sign-off | 017, 018 |
 | Router throughput | at least 3.96 flits per cycle | 3.999 | segment bench workload, 010 (router datapath unchanged since) |
 | Idle hop, link or memory input pin to output pin | at most 6 cycles | 5.00 | segment bench workload, 010 (as above) |
 | Utilization on the routed database | router at least 52%, memory partition at least 54% | 57.94% and 62.14% | utilization check, 018 |
 | Top channels | at most 12 um | 11.93 um at most (planned at 11.9 um) | utilization check, 018 |
 | Outline | router 157.464 x 128.000, memory partition 120.582 x 128.000, segment 821.838 x 151.800 um | as fixed at RTL freeze (sign-off goal `die_area_um2`) | 017, 018 |
 | Routing layers | partitions M6, top M7 | as set; no marker after detailed routing at any level | 017, 018 |
-| Port registers' clock arrival | within 50 ps of their mean (sign-off `clocks`) | top 37.7 ps at SS and 40.5 ps at FF, after the routed ECO stage lifted three early subtrees | 018 |
-| Clock transition | 70 ps at every clock pin | **missed** at the top: 88.0 ps at SS at the input of the repeater on `clknet_12_19__f_noc_clk`, 1 of 9,778 pins; router 49.0 ps, memory partition 58.9 ps | clock transition check, 018 |
+| Port registers' clock arrival | within 50 ps of their mean (sign-off `clocks`) | top 37.5 ps at SS and 40.6 ps at FF, after the routed ECO stage lifted three early subtrees | 018 |
+| Clock transition | 70 ps at every clock pin | at SS: router 49.0 ps, memory partition 58.9 ps, top 66.1 ps (the west channel's repeater input), none over | clock transition check, 018 (017: the top's west clock gate at 98.2 ps, unchecked) |
 | SLVT share | at most 28% at every level | 0.03%, 0.02% and 0.00% of cells | SLVT check, 018 |
 | Hold-cell area | under 10% of cell area | router 4.23%, memory partition 3.49%, top 9.54% | hold check, 018 |
 | Flat `noc_clk` skew over every register | 100 ps | 91.6 ps at SS (the top's own registers from 465.5 to 557.1 ps), 65.1 ps at FF, over 44,025 registers | flat skew check, 018 (017: 110.7 ps) |
-| Flat timing of the whole segment, SS setup and FF hold, both modes | no negative slack | setup +20.0 ps, hold +9.2 ps; shift-mode setup +2,465.4 ps | flat timing check, 018 |
+| Flat timing of the whole segment, SS setup and FF hold, both modes | no negative slack | setup +14.8 ps, hold +7.5 ps; shift-mode setup +2,470.1 ps | flat timing check, 018 |
 | Idle against full-load standard-cell power | at most 15% | router 7.37%, memory partition 12.22%, segment 13.33% | idle power check, 018 |
 | IR drop | 1.5% at each level | sign-off: router 0.61% (VDD) and 0.45% (VSS), memory partition 0.50% and 0.40%, top 1.09% and 1.19%; at exactly 1.2 mW per macro: router 1.23%, memory partition 0.89%, top 1.22% | sign-off and IR check, 017 (top 018) |
-| Cells | first estimate: router 22,000, memory partition 18,000, top 13,000, segment 119,000 | 36,642, 24,908 and 23,515 at synthesis; 50,355, 37,725 and 46,907 placed; the segment as placed 286,052 against 119,000 (doc/plan.rst, Partitioning, gives what the estimate left out) | 017, 018 |
+| Cells | first estimate: router 22,000, memory partition 18,000, top 13,000, segment 119,000 | 36,642, 24,908 and 23,515 at synthesis; 50,355, 37,725 and 46,909 placed; the segment as placed 286,054 against 119,000 (doc/plan.rst, Partitioning, gives what the estimate left out) | 017, 018 |
 | Macros | 76 | 76 | 017, 018 |
 | Mutants | 26 of 30 caught, 14 of 20 in control logic | segment 26 of 30 and 19 of 20; router's own draw 27 of 30 and 19 of 20; memory partition's 28 of 30 and 17 of 20 | 017, 018 |
 | Coverage over all bench runs | 90% of lines and of branches at every level | segment 99.5% and 99.3%, router 99.8% and 99.2%, memory partition 99.5% and 99.6% | 017, 018 |
@@ -80,22 +83,22 @@ partition and the top are judged by the segment testbench.
 
 ### Automotive revision
 
-Every target above holds for the automotive revision too, the clock transition
-target as missed at the same pin of the top (88.0 ps), and the table gives what
-it tightens or adds, from run 017 for the partitions and run 018 for the top.
+Every target above holds for the automotive revision too, and the table gives
+what it tightens or adds, from run 017 for the partitions and run 018 for the
+top.
 
 | Target | Limit | Measured | Check |
 |---|---|---|---|
-| Hold at FF, 10 ps uncertainty, both modes | no negative slack | router +4.4 ps, memory partition +4.0 ps, top +4.2 ps at sign-off | sign-off `slack` |
-| Signal transition | 90 ps at every corner | none over; worst at SS: router 84.4 ps, memory partition 83.8 ps, top 88.0 ps, at a clock pin, which sign-off holds to this limit and not to the clocks' 70 ps (row Clock transition above) | sign-off `electrical` |
-| Setup at SS, each mode | no worse than the base's | functional: router +22.0 ps (base +16.1), memory partition +31.8 ps (+23.8), top +17.9 ps (+11.1); shift: router +4,615 ps (+4,341), memory partition +5,297 ps (+5,260), top +3,123 ps (+2,749) | sign-off goals `setup_slack_func_SS_ns`, `setup_slack_shift_SS_ns` |
-| Setup at SS, worst and total of each mode and clock | no worse than the base's | every clock of both modes at every level at or above the base's worst, no negative total; functional `noc_clk`: router +22.02 ps (base +16.12), memory partition +31.76 ps (+23.80), top +17.93 ps (+11.07) | own check `check-eco-setup` (`tool:` row) |
+| Hold at FF, 10 ps uncertainty, both modes | no negative slack | router +4.4 ps, memory partition +4.0 ps, top +2.6 ps at sign-off | sign-off `slack` |
+| Signal transition | 90 ps at every corner | none over; worst at SS: router 84.4 ps, memory partition 83.8 ps, top 84.2 ps | sign-off `electrical` |
+| Setup at SS, each mode | no worse than the base's | functional: router +22.0 ps (base +16.1), memory partition +31.8 ps (+23.8), top +18.1 ps (+11.2); shift: router +4,615 ps (+4,341), memory partition +5,297 ps (+5,260), top +3,123 ps (+2,749) | sign-off goals `setup_slack_func_SS_ns`, `setup_slack_shift_SS_ns` |
+| Setup at SS, worst and total of each mode and clock | no worse than the base's | every clock of both modes at every level at or above the base's worst, no negative total; functional `noc_clk`: router +22.02 ps (base +16.12), memory partition +31.76 ps (+23.80), top +18.07 ps (+11.20) | own check `check-eco-setup` (`tool:` row) |
 | Frozen: clock tree, pins, outline, logic, ports, placement | unchanged against the routed base | unchanged at every level, placement excepting the one buffer that the memory partition's repairs nudged | sign-off `frozen` |
 | Cells moved | at most 2% of each level's cells | router 0, memory partition 1, top 0 (goals 1,007, 754 and 938); no register or clock cell | sign-off goal `cells_moved`, own check `check-eco-moves` |
 | SLVT share | at most 28% | router 0.03%, memory partition 0.02%, top 0.01% | own check (`tool:` row) |
 | Hold-cell area | under 10% of cell area | router 4.70%, memory partition 4.22%, top 9.53% | own check (`tool:` row) |
 | Equivalence of the ECO netlists with the RTL | proved | proved at every level (partitions run 017, top run 018), with scan enable at 0 | equivalence checker (`make equiv-eco-LEVEL`), sign-off `equiv` and `rtl` |
-| Flat timing and `noc_clk` skew across the ECO hierarchy | no negative slack, 100 ps | setup +20.8 ps, hold +4.2 ps, shift-mode setup +2,843.8 ps; skew 91.9 ps at SS (65.1 ps at FF) over 44,025 registers | own checks |
+| Flat timing and `noc_clk` skew across the ECO hierarchy | no negative slack, 100 ps | setup +20.8 ps, hold +2.6 ps, shift-mode setup +2,843.8 ps; skew 91.9 ps at SS (65.1 ps at FF) over 44,025 registers | own checks |
 | Scan and reset of the ECO netlists | every chain shifts; no control output unknown after reset | 13, 26 and 89 chains shift (longest 868, 538 and 903); 14, 14 and 28 control outputs known | own checks, the base's simulations on the ECO netlists |
 | Idle power | at most 15% | router 7.35%, memory partition 12.20%, segment 13.31% | own check |
 | IR drop at exactly 1.2 mW per macro | 1.5% at each level | router 1.23%, memory partition 0.89%, top 1.22%; sign-off `ir` (worst rail): 0.61%, 0.50% and 1.19% | own check |
@@ -228,11 +231,12 @@ the top and the memory partition's unchanged one, both revisions:
 Closed in run 018 (runs/018-clock-repairs.rst), on new layouts of both
 revisions of the top and run 017's partitions:
 
-- The automotive top is signed off (SIGNOFF PASS, 31 checks). The west channel's
-  leaf net `clknet_leaf_8_noc_clk`, which had reached 98.2 ps at its clock gate,
-  gets a repeater beside its far loads in the base's routed ECO stage, and no
-  pin of the automotive top is over 90 ps (88.0 ps at worst). The lift buffers
-  take their driver's cell.
+- The automotive top is signed off (SIGNOFF PASS, 31 checks). The base's routed
+  ECO stage gives each clock net with a load over 75 ps a repeater: beside the
+  far loads of the west channel's leaf net `clknet_leaf_8_noc_clk`, which had
+  reached 98.2 ps at its clock gate, and beside the driver, in the middle of the
+  channel, for the one far load of `clknet_12_19__f_noc_clk`, whose wire had
+  turned back round router 2's edge. The lift buffers take their driver's cell.
 - Flat `noc_clk` skew is 91.6 ps at SS (110.7 ps in run 017): the routed ECO
   stage lifts the clock pins of the partitions that the top clocks early, by
   their registers' arrival in the whole segment, from a latency table that each
@@ -244,26 +248,18 @@ revisions of the top and run 017's partitions:
   reset leaves a busy slot's tag unretired, which passed every earlier run.
 - A clock transition check of our own (`make check-clock-slew-LEVEL`, in `make
   checks` and `make checks-eco`) holds every clock pin to the specification's
-  70 ps, which sign-off does not judge.
+  70 ps, which sign-off does not judge (its `electrical` check holds clock pins
+  to the signal limit). Every level of both revisions passes it, the top at
+  66.1 ps; run 017's top had a clock gate at 98.2 ps that no check saw.
 
 Open:
 
-- The clock transition target is missed at the top, in both revisions: the
-  input of the repeater on `clknet_12_19__f_noc_clk` reads 88.0 ps at SS against
-  70 ps (1 of 9,778 clock pins; the next is 68.2 ps). The net's route climbs to
-  the north channel and comes back down along router 2's edge, where the
-  partition's abstract blocks M6, so its south load hangs on about 200 um of
-  wire. A repeater beside the load, one below the driver, and BUFx16f drivers
-  were tried, the last two outside the tree (85.4 ps at best). Sign-off's
-  `electrical` check holds clock pins to the signal limit (120 ps, 90 ps), so
-  only our own check fails. In run 017 the west clock gate was over this limit
-  too, at 98.2 ps, and no check saw it.
 - Three targets of the automotive revision have no figure in the sign-off
   command (version 1.6d, tried again in run 018), so they stand in `tool:` rows
   of signoff/pending at each level and rest on own checks: the worst and total
   setup of each clock (the command gives each mode's worst over all clocks), the
   SLVT share and the hold-cell area.
-- The automotive levels' hold stays at +4.4 ps (router), +4.0 ps (memory partition) and +4.2 ps (top) at FF at sign-off, on
+- The automotive levels' hold stays at +4.4 ps (router), +4.0 ps (memory partition) and +2.6 ps (top) at FF at sign-off, on
   input paths where hold repair may not spend more setup (weaknesses below).
 - The router's three memory-input macros stand upright, and the planned early
   clock tap of the macros is not built (run 006).
