@@ -183,7 +183,9 @@ Open
      - +4.4 ps (router), +4.0 ps (memory partition) at FF at sign-off, run 017,
        and +2.6 ps (top), run 018
      - hold repair may not spend setup below the highest of the clocks' base worst
-       slacks, which stops it on a few input paths
+       slacks, which stops it on a few input paths of the partitions; the top
+       repairs to a 3 ps margin (hold-cell area), which its stage's extraction
+       read as met (3.27 ps)
    * - Idle power of the top's own cells
      - 4.8 of 10.0 mW in run 016 (the segment as a whole passes at 13.31% in run 017)
      - the top's free-running link and slice registers

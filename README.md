@@ -46,7 +46,7 @@ from run 017 for the partitions, unless a row names another run;
 doc/closure.rst is the closure note. RTL changes since the freeze at af29e28
 each name their report: the router's gated configuration and input registers
 (the idle-power check), the top's controller port slice (the flat timing check)
-and the fabric adapter of runs 016 and 017. CI: `.ci/run` (`make test`), 12 of 12 steps in 11 minutes on a clean clone of 94247b0 (run 017); not yet run on run 018's commits.
+and the fabric adapter of runs 016 and 017. CI: `.ci/run` (`make test`), 12 of 12 steps in 9 minutes on a clean clone of 30fb250; later commits change documents only.
 
 ## Targets
 
@@ -259,8 +259,12 @@ Open:
   of signoff/pending at each level and rest on own checks: the worst and total
   setup of each clock (the command gives each mode's worst over all clocks), the
   SLVT share and the hold-cell area.
-- The automotive levels' hold stays at +4.4 ps (router), +4.0 ps (memory partition) and +2.6 ps (top) at FF at sign-off, on
-  input paths where hold repair may not spend more setup (weaknesses below).
+- The automotive levels' hold stays low at FF at sign-off. The router (+4.4 ps)
+  and the memory partition (+4.0 ps) stop on input paths where hold repair may
+  not spend more setup (weaknesses below). The top (+2.6 ps, on a scan shift
+  path of `u_cfg_east_hop`) repairs hold only to a 3 ps margin, to keep its
+  hold-cell area under 10%, and its stage's own extraction read 3.27 ps there,
+  so it added no hold cell.
 - The router's three memory-input macros stand upright, and the planned early
   clock tap of the macros is not built (run 006).
 - The top's own cells still idle at about half their full-load power.
