@@ -475,7 +475,9 @@ the west and east edges, because the edge channels lie up to 460 um from the pin
 Each reset may be asserted at any time and alone, with the outcomes that the
 interface specification gives (Resets of one domain). At power-on, ``noc_rst_n``
 and ``fab_rst_n`` must be asserted together for at least 8 ``fab_clk`` cycles,
-because only that clears each fabric port's retired tags (interface
+so that each fabric port starts from known tag records. The ports then send
+their first packets about 5,120 ``noc_clk`` cycles after ``noc_rst_n`` rises,
+because resets of both sides retire every tag for the drain time (interface
 specification, Fabric port). The device must reset the
 hard controller's user port with ``mc_rst_n``, because the memory partition
 takes for granted that the controller drops the commands it holds and returns no

@@ -405,8 +405,20 @@ which is then dropped, or until the drain time has passed since it was retired.
 Packets that are outstanding when either side of the adapter is reset are answered
 with SLVERR and retired in the same way. The adapter keeps its retired tags, and
 its place in the tag sequence, through resets of either side, one after another
-in any order. Only resets of both sides asserted together for at least 8
-``fab_clk`` cycles, as at power-on, clear them, and tags then start again from 0.
+in any order.
+
+Resets of both sides that meet at the adapter, as at power-on, clear these
+records, and the adapter then treats every tag as retired. It gives out no tag
+until one to one and a quarter drain times have passed since ``noc_rst_n`` rose,
+counted at the ``FAB_TIMEOUT`` in force, and tags then start again from 0.
+Bursts that it accepts in the meantime wait. The resets meet when both pins are
+low together, and they may meet when ``fab_rst_n`` is asserted up to three
+``fab_clk`` cycles after ``noc_rst_n`` rises, because the adapter sees
+``noc_rst_n`` through two synchronizers in turn. Either way no live tag is given
+out again. After power-on, with ``FAB_TIMEOUT`` at 0, the first packet leaves a
+fabric port about 5,120 ``noc_clk`` cycles after ``noc_rst_n`` rises, and
+after any resets of both sides the port answers its first new burst within one
+and a half drain times of the later release.
 
 Each packet is timed on its own, from the cycle in which the adapter sends its
 head to the router, and nothing restarts the count. A read packet's head is sent

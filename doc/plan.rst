@@ -222,9 +222,16 @@ those slots return to use as their counts end.
 The ``fab_clk`` side keeps the tag counter and the records through a reset of
 either side, and its own reset retires the slots that are busy as it comes, as
 the link going down does. So a tag stays retired whatever resets follow, one
-after another and in any order. The records are cleared only while both sides
-are in reset together, as at power-on, which the ``fab_clk`` side sees through a
-synchronized copy of the ``noc_clk`` side's reset. After ``fab_rst_n`` the
+after another and in any order. While both sides are in reset together, which
+the ``fab_clk`` side sees through a synchronized copy of the ``noc_clk`` side's
+reset, the records and the tag counter are cleared, as power-on needs. Such
+resets may also come in mid-traffic, when any tag may still be live, so they
+also load a port-wide count of five drain ticks, set again in every cycle of
+the resets, and no slot is taken until it has run out. That holds every tag for
+16 to 20 steps after the ``noc_clk`` side leaves reset. The copy of the reset
+lags the ``noc_clk`` side's release by up to three ``fab_clk`` cycles, so a
+``fab_rst_n`` that comes within that time after ``noc_rst_n`` counts as a reset
+of both sides too. After ``fab_rst_n`` the
 ``noc_clk`` side also keeps the port fenced until every slot that was pending
 has been answered or the drain time has passed since the reset, and until the
 drain time has passed since its last time-out. The drain time is counted in steps of

@@ -141,7 +141,11 @@ module noc_fab_slave
   // Kept state
   // The tag counter and the records of retired tags outlast a reset of either
   // side alone, so a tag that is still live is never given out again, whatever
-  // resets follow. Only both resets at once, as at power-on, clear them.
+  // resets follow. Both resets at once, as at power-on, bring them to a known
+  // state, and then the port gives out no tag for the drain time (see Retired
+  // tags), since any tag may still be live when the resets come in mid-traffic.
+  // Both sides are seen in reset at once for as long as the second copy of the
+  // noc side's reset lags its release, so resets that nearly touch count too.
   logic records_clear;
 
   assign records_clear = !fab_rst_n && !noc_reset_n;
@@ -287,10 +291,11 @@ module noc_fab_slave
   logic              next_retired;
   logic              after_retired;
   logic              tag_skip;
+  logic              tags_held;
 
   assign window = tag_next - tag_oldest;
   assign slot_next = tag_next[SLOT_W-1:0];
-  assign slot_free = !window[SLOT_W] && (!next_retired || !running);
+  assign slot_free = !window[SLOT_W] && ((!next_retired && !tags_held) || !running);
   assign slot_free_two = slot_free && (window[SLOT_W-1:0] != {SLOT_W{1'b1}}) && (!after_retired || !running);
   assign tag_skip = !window[SLOT_W] && next_retired && !write_open && running;
   assign head_room = stage_load || !running;
@@ -714,6 +719,21 @@ module noc_fab_slave
         retire_round[slot] <= slot_round[slot];
     end
   end
+
+  // Every tag held after both resets
+  // The records are cleared, so every tag counts as retired at once: no slot is
+  // taken for five drain ticks, as long as any record lasts. The count is set
+  // again in each cycle of the resets, so a tick already on its way is not counted.
+  logic [2:0] hold_left;
+
+  always_ff @(posedge fab_gclk) begin
+    if (records_clear)
+      hold_left <= 3'd5;
+    else if (drain_step && (hold_left != 3'd0))
+      hold_left <= hold_left - 1'b1;
+  end
+
+  assign tags_held = (hold_left != 3'd0);
 
   // Blocked slots, for the tags that tag_next will give them
   // The flags are a cycle old. That is safe, because the tag that a slot ahead
