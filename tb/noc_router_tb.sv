@@ -16,6 +16,7 @@ module noc_router_tb;
   localparam int REGION_EAST = 2;
   localparam int REGION_FAR = 3;
   localparam int REGION_UNMAPPED = 15;
+  localparam int TAG_HOLD_CYCLES = 5150;
 
   // Clocks and resets
   real noc_period = 1.0;
@@ -584,6 +585,12 @@ module noc_router_tb;
     fab_agent.check_x = 1;
     tag_position = 0;
     tag_newest = '0;
+
+    // Tag hold after both resets
+    // The fabric port gives out no tag for 5,120 noc_clk cycles and a few of
+    // synchronization, so the tests start once it has passed.
+    limit_ns += longint'(real'(TAG_HOLD_CYCLES) * noc_period);
+    repeat (TAG_HOLD_CYCLES) @(posedge noc_clk);
   endtask
 
   // A neighbour resets for a number of cycles; its up rises again 16 cycles after

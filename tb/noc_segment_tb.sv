@@ -543,6 +543,7 @@ module noc_segment_tb;
   localparam int REGION_WEST = 1;
   localparam int REGION_EAST = 2;
   localparam int REGION_UNMAPPED = 15;
+  localparam int TAG_HOLD_CYCLES = 5150;
 
   // Run control
   noc_model model = model_instance();
@@ -622,9 +623,10 @@ module noc_segment_tb;
 
   longint limit_ns = 25000;
 
+  // Each reset of both sides raises limit_ns by the tag hold
   initial begin
     void'($value$plusargs("watchdog_ns=%d", limit_ns));
-    #(real'(limit_ns));
+    while ($realtime < real'(limit_ns)) #(real'(limit_ns) - $realtime);
     fail($sformatf("watchdog: test %s still running after %0d ns", test_name, limit_ns));
     stim.report_state();
     finish_run();
@@ -716,6 +718,12 @@ module noc_segment_tb;
     repeat (10) @(posedge fab_clk);
     check_known_outputs();
     stim.set_x_checks(1);
+
+    // Tag hold after both resets
+    // The fabric ports give out no tag for 5,120 noc_clk cycles and a few of
+    // synchronization, so the tests start once it has passed.
+    limit_ns += longint'(real'(TAG_HOLD_CYCLES) * noc_period);
+    repeat (TAG_HOLD_CYCLES) @(posedge noc_clk);
   endtask
 
   // The register slice in front of a fabric port may still take a burst or two while the
