@@ -728,10 +728,15 @@ module noc_segment_tb;
 
   // The register slice in front of a fabric port may still take a burst or two while the
   // network side is in reset, so only more than that counts
-  task automatic pulse_noc_reset(int cycles);
-    @(negedge noc_clk) noc_rst_n = 1'b0;
+  //
+  // With at_once set, the reset is asserted at the call rather than at the next falling
+  // edge, to place it against the other clock. The partial cycle that follows is not counted.
+  task automatic pulse_noc_reset(int cycles, bit at_once = 0);
+    if (!at_once) @(negedge noc_clk);
+    noc_rst_n = 1'b0;
     $display("%0t: noc_rst_n low for %0d cycles", $time, cycles);
     model.noc_reset();
+    if (at_once) @(negedge noc_clk);
     if (cycles < 12) begin
       repeat (cycles) @(negedge noc_clk);
       noc_rst_n = 1'b1;
@@ -753,10 +758,12 @@ module noc_segment_tb;
     end
   endtask
 
-  task automatic pulse_fab_reset(int cycles);
-    @(negedge fab_clk) fab_rst_n = 1'b0;
+  task automatic pulse_fab_reset(int cycles, bit at_once = 0);
+    if (!at_once) @(negedge fab_clk);
+    fab_rst_n = 1'b0;
     $display("%0t: fab_rst_n low for %0d cycles", $time, cycles);
     model.fab_reset();
+    if (at_once) @(negedge fab_clk);
     repeat (4) @(negedge fab_clk);
     fab_reset_check = 1;
     repeat (cycles - 4) @(negedge fab_clk);
