@@ -1,5 +1,13 @@
 // Directed tests of the design review's cases, included in the segment testbench
 
+  // Timings of the two resets in test_retire_both_resets
+  localparam int RESETS_APART = 0;
+  localparam int OVERLAP_FAB_FIRST = 1;
+  localparam int OVERLAP_NOC_FIRST = 2;
+  localparam int FAB_AFTER_NOC_RELEASE = 3;
+  localparam int FAB_AT_NOC_RELEASE = 4;
+  localparam int RESETS_TOGETHER = 5;
+
   task automatic run_review_test(string name);
     case (name)
       "fence_tail": test_fence_tail();
@@ -18,6 +26,11 @@
       "cut_noc_then_fab": test_retire_both_resets(0, 1);
       "cut_fab_then_noc": test_retire_both_resets(0, 0);
       "retire_tag_wrap": test_retire_tag_wrap();
+      "retire_overlap_fab_first": test_retire_both_resets(1, 0, OVERLAP_FAB_FIRST);
+      "retire_overlap_noc_first": test_retire_both_resets(1, 1, OVERLAP_NOC_FIRST);
+      "retire_after_noc_release": test_retire_near_release(FAB_AFTER_NOC_RELEASE);
+      "retire_at_noc_release": test_retire_near_release(FAB_AT_NOC_RELEASE);
+      "retire_together": test_retire_both_resets(1, 1, RESETS_TOGETHER);
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -736,18 +749,24 @@
   // reaches the west memory, so that they meet the new reads at the port. The model fails
   // a tag that is sent again while its answer is still due.
   //
+  // The other timings bring the resets together or nearly so (see overlap_resets). A time-out
+  // retired tag must then stay out of use for the drain time of FAB_TIMEOUT 2 (8,192 cycles)
+  // from its SLVERR answer. The bound on the new reads counts from the later release.
+  //
   // A held answer is sent at the latest 256 cycles before 4,096 cycles have passed since
   // its request, even if no new read has left by then. 4,096 cycles is the drain time while
   // noc_rst_n has cleared FAB_TIMEOUT, so a later answer would break the rule that every
   // packet stays in the network no longer than the drain time.
   localparam int HELD_ANSWER_MARGIN = 256;
 
-  task automatic test_retire_both_resets(bit timed_out, bit noc_first);
+  task automatic test_retire_both_resets(bit timed_out, bit noc_first, int timing = RESETS_APART, int phase = -1);
     int port = timed_out ? 1 : 2;
     int held_count = timed_out ? 1 : 4;
-    int bound = (timed_out ? 2 * DRAIN_CYCLES : DRAIN_CYCLES) * 3 / 2;
+    int drain = timed_out ? 2 * DRAIN_CYCLES : DRAIN_CYCLES;
+    int bound = drain * 3 / 2;
     string first_name = noc_first ? "noc_rst_n" : "fab_rst_n";
     string second_name = noc_first ? "fab_rst_n" : "noc_rst_n";
+    string later_name = timing == RESETS_APART ? second_name : "the later release";
     int settle;
     int first_low;
     int gap;
@@ -757,7 +776,9 @@
     noc_request retired[$];
     noc_request request;
     bit checked[4];
+    bit tag_checked[4];
     longint released;
+    longint retired_cycle;
     longint cycles;
     longint answer_by;
     int first_reached = -1;
@@ -796,6 +817,7 @@
     if (timed_out) begin
       wait_done(old_reads[0], 1024 + CROSSING_CYCLES, "read whose answer is held");
       if (!old_reads[0].done) return;
+      retired_cycle = west_agent.cycle;
       cycles = cycles_between(old_reads[0].issue_time, old_reads[0].done_time);
       if (!answered_with(old_reads[0], ST_SLVERR)) fail("the read whose answer is held was not answered SLVERR");
       if (cycles < 512 || cycles > 1024 + CROSSING_CYCLES)
@@ -804,22 +826,26 @@
     end
 
     // Both resets
-    $display("%0t: %s %0d cycles later for %0d cycles, then %s %0d cycles after it for %0d cycles", $time, first_name,
-             settle, first_low, second_name, gap, second_low);
-    repeat (settle) @(posedge noc_clk);
-    if (noc_first) pulse_noc_reset(first_low);
-    else pulse_fab_reset(first_low);
-    repeat (gap) @(posedge noc_clk);
-
-    // fab_rst_n drops the answers that are still queued, so only those given are checked
-    if (noc_first) begin
-      foreach (old_reads[n]) begin
-        if (old_reads[n].done && !answered_with(old_reads[n], ST_SLVERR))
-          fail($sformatf("%s cut by noc_rst_n not answered SLVERR", old_reads[n].describe()));
-      end
-      pulse_fab_reset(second_low);
+    if (timing != RESETS_APART) begin
+      overlap_resets(timing, settle, phase);
     end else begin
-      pulse_noc_reset(second_low);
+      $display("%0t: %s %0d cycles later for %0d cycles, then %s %0d cycles after it for %0d cycles", $time, first_name,
+               settle, first_low, second_name, gap, second_low);
+      repeat (settle) @(posedge noc_clk);
+      if (noc_first) pulse_noc_reset(first_low);
+      else pulse_fab_reset(first_low);
+      repeat (gap) @(posedge noc_clk);
+
+      // fab_rst_n drops the answers that are still queued, so only those given are checked
+      if (noc_first) begin
+        foreach (old_reads[n]) begin
+          if (old_reads[n].done && !answered_with(old_reads[n], ST_SLVERR))
+            fail($sformatf("%s cut by noc_rst_n not answered SLVERR", old_reads[n].describe()));
+        end
+        pulse_fab_reset(second_low);
+      end else begin
+        pulse_noc_reset(second_low);
+      end
     end
     released = noc_cycle();
 
@@ -843,7 +869,7 @@
           @(posedge noc_clk);
           request = new_reads[first_reached].lines[0];
           $display("%0t: first new read reached the west memory with tag %0h, %0d cycles after %s", $time,
-                   request.wire_tag, noc_cycle() - released, second_name);
+                   request.wire_tag, noc_cycle() - released, later_name);
           $display("%0t: held answers sent %0d cycles after their first request", $time,
                    west_agent.cycle - retired[0].wire_cycle);
         end else begin
@@ -853,6 +879,16 @@
         for (int i = west_agent.withheld.size() - 1; i >= 0; i--) answer_first(west_agent.withheld[i]);
         west_agent.withheld.delete();
         held_sent = 1;
+      end
+
+      // The timed-out tag out again
+      foreach (new_reads[n]) begin
+        if (!timed_out || tag_checked[n] || new_reads[n].lines.size() == 0 || new_reads[n].lines[0].wire_cycle < 0) continue;
+        tag_checked[n] = 1;
+        request = new_reads[n].lines[0];
+        if (request.wire_tag == retired[0].wire_tag && request.wire_cycle - retired_cycle < drain)
+          fail($sformatf("fab%0d sent retired tag %0h again %0d cycles after its time-out, within the drain time of %0d cycles",
+                         port, request.wire_tag, request.wire_cycle - retired_cycle, drain));
       end
 
       foreach (new_reads[n]) begin
@@ -870,7 +906,7 @@
 
     if (open > 0) begin
       fail($sformatf("fab%0d not back within %0d cycles of %s, one and a half drain times: %0d of %0d new reads unanswered",
-                     port, bound, second_name, open, new_reads.size()));
+                     port, bound, later_name, open, new_reads.size()));
       stim.report_state();
       return;
     end
@@ -879,7 +915,7 @@
         fail($sformatf("%s after %s and %s not answered OKAY", new_reads[n].describe(), first_name, second_name));
     end
     $display("%0t: new reads answered, the last %0d cycles after %s (bound %0d)", $time, noc_cycle() - released,
-             second_name, bound);
+             later_name, bound);
     if (!held_sent) begin
       fail("the held answers were never sent, so their drop went unchecked");
       return;
@@ -893,6 +929,132 @@
     end
     west_agent.response_delay_min = 4;
     west_agent.response_delay_max = 30;
+  endtask
+
+  // Resets of both sides that overlap or nearly touch
+  //
+  // Each timing is drawn from the run's seed:
+  //
+  // * OVERLAP_FAB_FIRST: fab_rst_n low for 16 to 30 cycles, noc_rst_n (8 to 30) asserted 2 to 6
+  //   fab_clk cycles before fab_rst_n rises.
+  // * OVERLAP_NOC_FIRST: noc_rst_n low for 24 to 60 cycles, fab_rst_n (8 to 30) asserted 2 to 6
+  //   fab_clk cycles before noc_rst_n rises.
+  // * FAB_AFTER_NOC_RELEASE and FAB_AT_NOC_RELEASE: noc_rst_n (8 to 30), then fab_rst_n (8 to
+  //   30) one noc_clk cycle after its rise or in the same cycle, so the pins are never low together.
+  // * RESETS_TOGETHER: both asserted in one cycle, fab_rst_n for 8 to 30 cycles and noc_rst_n
+  //   for twice as many noc_clk cycles or up to 30 more.
+  //
+  // phase, where given, places the rise of noc_rst_n while fab_clk is low (0) or high (1).
+  localparam real FAB_PERIOD = 2.0;
+
+  realtime noc_rst_fall;
+  realtime noc_rst_rise;
+  realtime fab_rst_fall;
+  realtime fab_rst_rise;
+
+  always @(negedge noc_rst_n) noc_rst_fall = $realtime;
+  always @(posedge noc_rst_n) noc_rst_rise = $realtime;
+  always @(negedge fab_rst_n) fab_rst_fall = $realtime;
+  always @(posedge fab_rst_n) fab_rst_rise = $realtime;
+
+  task automatic overlap_resets(int timing, int settle, int phase);
+    int fab_low;
+    int noc_low;
+    int lead = 0;
+    bit rise_level;
+    bit placed;
+    real apart;
+    case (timing)
+      OVERLAP_FAB_FIRST: begin
+        fab_low = random_range(16, 30);
+        noc_low = random_range(8, 30);
+        lead = random_range(2, 6);
+      end
+      OVERLAP_NOC_FIRST: begin
+        noc_low = random_range(24, 60);
+        fab_low = random_range(8, 30);
+        lead = random_range(2, 6);
+      end
+      RESETS_TOGETHER: begin
+        fab_low = random_range(8, 30);
+        noc_low = random_range(2 * fab_low, 2 * fab_low + 30);
+      end
+      default: begin
+        noc_low = random_range(8, 30);
+        fab_low = random_range(8, 30);
+      end
+    endcase
+    $display("%0t: resets %0d cycles later, noc_rst_n for %0d cycles, fab_rst_n for %0d cycles", $time, settle, noc_low,
+             fab_low);
+    repeat (settle) @(posedge noc_clk);
+
+    case (timing)
+      OVERLAP_FAB_FIRST: fork
+        pulse_fab_reset(fab_low);
+        begin
+          @(negedge fab_clk);
+          repeat (fab_low - lead) @(negedge fab_clk);
+          pulse_noc_reset(noc_low, 1);
+        end
+      join
+      OVERLAP_NOC_FIRST: fork
+        pulse_noc_reset(noc_low);
+        begin
+          @(negedge noc_clk);
+          repeat (noc_low - 2 * lead) @(negedge noc_clk);
+          pulse_fab_reset(fab_low, 1);
+        end
+      join
+      RESETS_TOGETHER: fork
+        pulse_noc_reset(noc_low);
+        begin
+          @(negedge noc_clk);
+          pulse_fab_reset(fab_low, 1);
+        end
+      join
+      default: begin
+        // noc_rst_n rises noc_low + 1 falling edges of noc_clk after this one
+        @(negedge noc_clk);
+        if (phase >= 0)
+          while ((fab_clk ^ 1'((noc_low + 1) % 2)) != 1'(phase)) @(negedge noc_clk);
+        pulse_noc_reset(noc_low);
+        rise_level = fab_clk;
+        if (timing == FAB_AFTER_NOC_RELEASE) @(negedge noc_clk);
+        pulse_fab_reset(fab_low, 1);
+      end
+    endcase
+
+    // The edge monitors run after this process in the time step of the last edge
+    #0;
+    $display("%0t: noc_rst_n low from %0.2f to %0.2f ns, fab_rst_n from %0.2f to %0.2f ns", $time, noc_rst_fall,
+             noc_rst_rise, fab_rst_fall, fab_rst_rise);
+
+    // The bench placed the pins as the case asks
+    case (timing)
+      OVERLAP_FAB_FIRST: begin
+        apart = (fab_rst_rise - noc_rst_fall) / FAB_PERIOD;
+        placed = apart >= 2.0 && apart <= 6.0;
+      end
+      OVERLAP_NOC_FIRST: begin
+        apart = (noc_rst_rise - fab_rst_fall) / FAB_PERIOD;
+        placed = apart >= 2.0 && apart <= 6.0;
+      end
+      FAB_AFTER_NOC_RELEASE: placed = fab_rst_fall - noc_rst_rise == noc_period;
+      FAB_AT_NOC_RELEASE: placed = fab_rst_fall == noc_rst_rise;
+      default: placed = fab_rst_fall == noc_rst_fall;
+    endcase
+    if (phase >= 0 && rise_level != 1'(phase)) placed = 0;
+    if (!placed) fail("bench: the resets were not placed as the case asks");
+  endtask
+
+  // fab_rst_n just after noc_rst_n rises, with that rise at each phase of fab_clk
+  task automatic test_retire_near_release(int timing);
+    string level;
+    for (int phase = 0; phase < 2; phase++) begin
+      level = phase ? "high" : "low";
+      $display("%0t: trial with fab_clk %s as noc_rst_n rises", $time, level);
+      test_retire_both_resets(1, 1, timing, phase);
+    end
   endtask
 
   // A tag retired by fab_rst_n after the tag counter has come round

@@ -39,6 +39,14 @@ review_cut_fab_then_noc := plain +test=cut_fab_then_noc +watchdog_ns=20000
 # A tag retired by fab_rst_n, then noc_rst_n, while the port comes round all 8,192 tags
 review_retire_tag_wrap := plain +test=retire_tag_wrap +watchdog_ns=80000
 
+# A timed-out tag across resets of both sides that overlap or nearly touch. The runs with
+# fab_rst_n at noc_rst_n's release take one trial at each phase of fab_clk.
+review_retire_overlap_fab_first := plain +test=retire_overlap_fab_first +watchdog_ns=30000
+review_retire_overlap_noc_first := plain +test=retire_overlap_noc_first +watchdog_ns=30000
+review_retire_after_noc_release := plain +test=retire_after_noc_release +watchdog_ns=50000
+review_retire_at_noc_release := plain +test=retire_at_noc_release +watchdog_ns=50000
+review_retire_together := plain +test=retire_together +watchdog_ns=30000
+
 # Seeds at which the random run once failed, each kept as a run of its own, since the
 # sign-off's bench takes at most 12 runs (runs/010)
 review_random_166 := plain +test=random +seed=166
@@ -53,7 +61,8 @@ review_resets_65 := plain +test=resets +seed=65
 review_resets_149 := plain +test=resets +seed=149
 review_resets_162 := plain +test=resets +seed=162
 RETIRE_RUNS := retire_fab_reset retire_two_rounds retire_round_reset retire_two_resets retire_long_burst \
-  retire_fab_then_noc retire_noc_then_fab cut_noc_then_fab cut_fab_then_noc retire_tag_wrap
+  retire_fab_then_noc retire_noc_then_fab cut_noc_then_fab cut_fab_then_noc retire_tag_wrap \
+  retire_overlap_fab_first retire_overlap_noc_first retire_after_noc_release retire_at_noc_release retire_together
 REGRESSION_RUNS := random_166 random_167 random_598 resets_10 resets_28 resets_35 resets_65 resets_149 resets_162 \
   $(RETIRE_RUNS)
 

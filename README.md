@@ -353,7 +353,11 @@ Known weaknesses, found by the bench's own probes or by reasoning:
   `noc_rst_n` also sets `FAB_TIMEOUT` back to 0, and until it is written again
   the records age at the 4,096-cycle drain time, so a response held longer
   under a larger `FAB_TIMEOUT` set before the reset may reach a new packet too.
-  The review runs write `FAB_TIMEOUT` again right after the resets.
+  The review runs write `FAB_TIMEOUT` again right after the resets. The five
+  review runs with resets that overlap or nearly touch (`retire_overlap_*`,
+  `retire_*_noc_release`, `retire_together`) fail on this RTL: the retired tag
+  is sent again a few hundred cycles after its time-out and the new read takes
+  the held read's data.
 - With FAB_TIMEOUT off, a response lost behind a fence holds its slot, so a
   fabric port stalls after 31 more packets, until a fabric reset gives the slot
   up one drain time later. A fabric slot keeps only one retired tag, so a
@@ -388,7 +392,7 @@ protocol models, the Debian package `rumur`.
 | `make model` | the Murphi models of the link and tag protocols (outside CI) |
 | `make function-review` | the review runs of tb/review.mk in the four-state simulator, or with `REVIEW_SIMULATOR=verilator` (outside CI); fails when any run fails |
 | `make function-review-bad` | each check that the review runs added, on its bad input in tests/cases/, where it must fail |
-| `make function-regress` | the seeds at which the random and resets runs once failed, each a run of its own, the ten retired-tag runs and the four-VC run `four_vcs` (in CI, in the sign-off's simulator) |
+| `make function-regress` | the seeds at which the random and resets runs once failed, each a run of its own, the fifteen retired-tag runs and the four-VC run `four_vcs` (in CI, in the sign-off's simulator) |
 | `make random-sweep`, `make resets-sweep` | the random run over seeds 1 to 1,000 and the resets run over seeds 1 to 200 in the sign-off's simulator (outside CI) |
 | `make eco-margin-noc_router` (and the other levels) | the nets over 90 ps of slew at SS and the hold endpoints under 5 ps at FF on the signed-off layout, the margin for the ECO revision |
 | `make power-breakdown` | idle and full-load power of each level by clock and by part, as a table |
@@ -442,7 +446,10 @@ retired by a time-out or cut by the first reset must stay out of use through
 `fab_rst_n` and `noc_rst_n` one after the other, in both orders, while their
 answers arrive among new reads; `retire_tag_wrap`, where a tag cut by
 `fab_rst_n` must stay out of use while the port comes round all 8,192 tags
-within the drain time; and `four_vcs`, built with
+within the drain time; `retire_overlap_fab_first`, `retire_overlap_noc_first`,
+`retire_after_noc_release`, `retire_at_noc_release` and `retire_together`, where
+a tag retired by a time-out must stay out of use for the drain time through
+resets of both sides that overlap, touch within a cycle or come together; and `four_vcs`, built with
 `NOC_NUM_VCS=4`, which sends on every VC from both neighbours, holds a
 neighbour's credits, and checks the request and response VCs of the memory
 partition and the fabric ports.
