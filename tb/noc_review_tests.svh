@@ -886,9 +886,13 @@
         if (!timed_out || tag_checked[n] || new_reads[n].lines.size() == 0 || new_reads[n].lines[0].wire_cycle < 0) continue;
         tag_checked[n] = 1;
         request = new_reads[n].lines[0];
-        if (request.wire_tag == retired[0].wire_tag && request.wire_cycle - retired_cycle < drain)
+        if (request.wire_tag != retired[0].wire_tag) continue;
+        if (request.wire_cycle - retired_cycle < drain)
           fail($sformatf("fab%0d sent retired tag %0h again %0d cycles after its time-out, within the drain time of %0d cycles",
                          port, request.wire_tag, request.wire_cycle - retired_cycle, drain));
+        else
+          $display("%0t: tag %0h sent again %0d cycles after its time-out, %0d after %s (drain time %0d)", $time,
+                   request.wire_tag, request.wire_cycle - retired_cycle, noc_cycle() - released, later_name, drain);
       end
 
       foreach (new_reads[n]) begin
