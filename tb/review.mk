@@ -43,8 +43,8 @@ review_retire_tag_wrap := plain +test=retire_tag_wrap +watchdog_ns=80000
 # fab_rst_n at noc_rst_n's release take one trial at each phase of fab_clk.
 review_retire_overlap_fab_first := plain +test=retire_overlap_fab_first +watchdog_ns=30000
 review_retire_overlap_noc_first := plain +test=retire_overlap_noc_first +watchdog_ns=30000
-review_retire_after_noc_release := plain +test=retire_after_noc_release +watchdog_ns=50000
-review_retire_at_noc_release := plain +test=retire_at_noc_release +watchdog_ns=50000
+review_retire_after_noc_release := plain +test=retire_after_noc_release +watchdog_ns=40000
+review_retire_at_noc_release := plain +test=retire_at_noc_release +watchdog_ns=40000
 review_retire_together := plain +test=retire_together +watchdog_ns=30000
 
 # Seeds at which the random run once failed, each kept as a run of its own, since the
