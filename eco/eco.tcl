@@ -47,15 +47,6 @@ if {[llength $partitions] > 0} {
 }
 puts "eco: slew and load repaired with $slew_margin% in hand"
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
-# Hold repair may spend setup slack only down to the best of the clocks' base
-# worst slacks, so that no clock's worst slack falls below its base figure
-set setup_guard 0.0
-dict for {name figures} $start_summary {
-  if {[lindex $figures 0] ne "none"} {
-    set setup_guard [expr {max($setup_guard, [lindex $figures 0])}]
-  }
-}
-puts "eco: hold repair keeps setup slack above $setup_guard ps"
 # Hold repair runs only where some endpoint lies within the margin: the repair
 # also pads every narrowly met endpoint, which a level that already meets the
 # margin doesn't need.
@@ -64,16 +55,40 @@ if {[llength $partitions] > 0} {
   set hold_margin [dict get $settings eco_top_hold_margin]
 }
 set before_hold [cell_names]
-tee -variable hold_log -quiet {report_worst_slack -min}
-set hold_worst [lindex $hold_log end]
-if {![string is double -strict $hold_worst]} {
-  puts "FLOW-ERROR: no worst hold slack in '$hold_log'"
-  exit 1
+
+# Hold repair may spend setup slack only down to the best base worst slack of
+# the clocks that it repairs, so that no clock's worst slack falls below its
+# base figure. A clock whose hold meets the margin is left out, since its far
+# larger slack would bar repair on the tight clock's paths. So a second pass
+# repairs what the first left, with only the clocks that still miss.
+proc hold_guard {start_summary hold_margin} {
+  set guard none
+  dict for {name figures} $start_summary {
+    set paths [find_timing_paths -path_delay min -path_group $name -group_path_count 1]
+    if {[llength $paths] == 0 || [get_property [lindex $paths 0] slack] >= $hold_margin} {
+      continue
+    }
+    set worst [lindex $figures 0]
+    if {$worst eq "none"} {
+      set worst 0.0
+    }
+    set guard [expr {$guard eq "none" ? max(0.0, $worst) : max($guard, $worst)}]
+  }
+  return $guard
 }
-if {$hold_worst < $hold_margin} {
+set last_guard none
+for {set pass 1} {$pass <= 2} {incr pass} {
+  set setup_guard [hold_guard $start_summary $hold_margin]
+  if {$setup_guard eq "none"} {
+    puts "eco: hold meets the $hold_margin ps margin on every clock, no hold repair"
+    break
+  }
+  if {$setup_guard eq $last_guard} {
+    break
+  }
+  puts "eco: hold repair pass $pass keeps setup slack above $setup_guard ps"
   repair_hold -hold_margin $hold_margin -setup_margin $setup_guard -max_buffer_percent 5
-} else {
-  puts "eco: hold worst $hold_worst ps meets the $hold_margin ps margin, no hold repair"
+  set last_guard $setup_guard
 }
 puts "hold: [write_new_cells $before_hold $out/eco.hold_cells.txt] cells added"
 repair_timing -setup -setup_margin 0
