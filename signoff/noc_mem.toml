@@ -88,3 +88,9 @@ reason = "FIFO words, read only at entries that the synchronized write pointer h
 scheme = "static"
 from = ["seg_id"]
 reason = "strap tied on the device, constant while the segment runs"
+
+# Power from the workload's traffic, after the fabric ports' tag hold that
+# follows power-on
+[power]
+workload = "test=workload"
+from_ns = "traffic_from_ns"

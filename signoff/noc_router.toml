@@ -96,3 +96,9 @@ reason = "bursts are of 32-byte beats, so the low five address bits are ignored,
 what = "unread_input"
 names = ["cfg_data[28]", "cfg_data[29]", "cfg_data[30]"]
 reason = "the router's configuration words fill fewer than 32 data bits"
+
+# Power from the workload's traffic, after the fabric ports' tag hold that
+# follows power-on
+[power]
+workload = "test=workload"
+from_ns = "traffic_from_ns"

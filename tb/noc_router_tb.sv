@@ -740,7 +740,10 @@ module noc_router_tb;
     longint flits_before;
     longint start;
     real rate;
+
+    // Power is taken from here on, past the tag hold
     reset_all();
+    $display("FIGURE traffic_from_ns %0.3f", $realtime);
     configure_map();
 
     for (int n = 0; n < 40; n++) begin

@@ -869,7 +869,9 @@ module noc_segment_tb;
     real memory_rate;
     real fabric_rate;
 
+    // Power is taken from here on, past the tag hold
     reset_all();
+    $display("FIGURE traffic_from_ns %0.3f", $realtime);
     measure_idle_hop(SIDE_WEST, hop);
     if (hop > hop_most) hop_most = hop;
     measure_idle_hop(SIDE_EAST, hop);
