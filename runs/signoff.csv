@@ -2,8 +2,9 @@ name,figure,value
 noc_mem,bench_fabric_injection_cycles,15.2
 noc_mem,bench_idle_hop_cycles,5
 noc_mem,bench_router_flits_per_cycle,3.999
-noc_mem,bench_workload_from_ns,1483.5
-noc_mem,bench_workload_to_ns,3483.5
+noc_mem,bench_traffic_from_ns,5228.5
+noc_mem,bench_workload_from_ns,6633.5
+noc_mem,bench_workload_to_ns,8633.5
 noc_mem,cell_area_um2,7286.7
 noc_mem,core_area_um2,14867.9
 noc_mem,die_area_um2,15434.5
@@ -12,7 +13,7 @@ noc_mem,exceptions,19
 noc_mem,hold_slack_ns,0.008396
 noc_mem,max_delays_ns,12.25
 noc_mem,period_ns,1
-noc_mem,power_mw,28.8975
+noc_mem,power_mw,28.948
 noc_mem,setup_slack_ns,0.023802
 noc_mem,synth_cells,24908
 noc_mem,timed_endpoints,71944
@@ -35,21 +36,22 @@ noc_mem-eco,setup_slack_ns,0.026875
 noc_mem-eco,synth_cells,24908
 noc_mem-eco,timed_endpoints,71944
 noc_mem-eco,wire_length_um,326552
-noc_router,bench_cycles,2313
+noc_router,bench_cycles,7463
 noc_router,bench_router_link_flits_per_cycle,3
-noc_router,cell_area_um2,7249.25
+noc_router,bench_traffic_from_ns,5228.5
+noc_router,cell_area_um2,7237.69
 noc_router,core_area_um2,19498.4
 noc_router,die_area_um2,20155.4
-noc_router,excepted_endpoints,18391
+noc_router,excepted_endpoints,18400
 noc_router,exceptions,19
-noc_router,hold_slack_ns,0.008418
+noc_router,hold_slack_ns,0.005863
 noc_router,max_delays_ns,13
 noc_router,period_ns,1
-noc_router,power_mw,60.1296
-noc_router,setup_slack_ns,0.010462
-noc_router,synth_cells,36634
+noc_router,power_mw,60.3562
+noc_router,setup_slack_ns,0.020746
+noc_router,synth_cells,37288
 noc_router,timed_endpoints,51752
-noc_router,wire_length_um,324649
+noc_router,wire_length_um,325744
 noc_router-eco,bench_cycles,2313
 noc_router-eco,bench_router_link_flits_per_cycle,3
 noc_router-eco,cell_area_um2,7257.95
