@@ -70,21 +70,22 @@ noc_router-eco,wire_length_um,321296
 noc_segment,bench_fabric_injection_cycles,15.2
 noc_segment,bench_idle_hop_cycles,5
 noc_segment,bench_router_flits_per_cycle,3.999
-noc_segment,bench_workload_from_ns,1483.5
-noc_segment,bench_workload_to_ns,3483.5
-noc_segment,cell_area_um2,6435.77
+noc_segment,bench_traffic_from_ns,5228.5
+noc_segment,bench_workload_from_ns,6633.5
+noc_segment,bench_workload_to_ns,8633.5
+noc_segment,cell_area_um2,6332.62
 noc_segment,core_area_um2,124482
 noc_segment,die_area_um2,124755
 noc_segment,excepted_endpoints,72
 noc_segment,exceptions,17
-noc_segment,hold_slack_ns,0.007516
+noc_segment,hold_slack_ns,0.002565
 noc_segment,max_delays_ns,14.25
 noc_segment,period_ns,1
-noc_segment,power_mw,278.54
-noc_segment,setup_slack_ns,0.011196
+noc_segment,power_mw,279.596
+noc_segment,setup_slack_ns,0.012535
 noc_segment,synth_cells,23515
 noc_segment,timed_endpoints,57112
-noc_segment,wire_length_um,501128
+noc_segment,wire_length_um,499543
 noc_segment-eco,bench_fabric_injection_cycles,15.2
 noc_segment-eco,bench_idle_hop_cycles,5
 noc_segment-eco,bench_router_flits_per_cycle,3.999
