@@ -228,7 +228,7 @@ DRC the markers left after detailed routing, for the runs that reached them.
      - 37,725 cells, 62.14% routed; straps 7.2 um apart, own drop 0.89%
    * - 010
      - ``noc_segment``
-     - sign-off (TOP_INDEX)
+     - sign-off (every check but ``levels`` (the memory partition's report was stale))
      - +14.2
      - 0
      - +14.4
@@ -379,6 +379,15 @@ DRC the markers left after detailed routing, for the runs that reached them.
      -
      - 0
      - base top SIGNOFF PASS with ``--release`` (30 checks), automotive top SIGNOFF PASS (31 checks), partitions as in run 017; flat skew 91.6 ps; clock transition 66.1 ps at worst against 70 ps, our own new check (runs/018-clock-repairs)
+   * - 019
+     - router and top, both revisions
+     - GDS after the fabric adapter's tag hold; automotive ECO with a second hold pass
+     - +17.0 (router), +11.4 (top)
+     - 0
+     - +9.4 (router), +10.4 (top)
+     -
+     - 0
+     - base router and memory partition SIGNOFF PASS with ``--release``; base top every check but ``levels`` (the memory partition's report was stale); automotive levels not signed off whole (runs/019-tag-hold)
 
 From run 006 on, slack and hold are the flow's own figures after the stage
 reached, with propagated clocks on its extraction. Run 007 is the first full pass;
