@@ -14,7 +14,7 @@ repaired the top's clock tree on its routed layout and built both revisions of
 the top again, on run 017's partitions. Run 019 (runs/019-tag-hold.rst) mended
 the fabric adapter again, so that resets of both sides hold every tag for the
 drain time, and built the router and both revisions of the top again. The base
-levels are signed off whole on run 019's layouts. The automotive levels were
+levels are SIGNOFF PASS with ``--release`` on run 019's layouts. The automotive levels were
 signed off whole only on the layouts of runs 017 and 018, which run 019
 replaced, and are not signed off on the new ones (partial runs below).
 
@@ -44,7 +44,7 @@ Verdicts
      - 0.50% / 0.40%
    * - ``noc_segment``
      - base
-     - 28 checks pass, ``levels`` failed on the memory partition's stale report (run 019)
+     - SIGNOFF PASS with ``--release``, 30 checks (run 019)
      - +12.5
      - +2.6
      - 1.21% (worst rail)

@@ -138,9 +138,9 @@ Sign-off
      - the memory partition's report then predated the adapter; drop 1.21%; port skew 39.5 ps
    * - ``noc_segment``
      - whole, ``--release``
-     - not finished in this round
-     -
-     -
+     - SIGNOFF PASS, 30 checks
+     - +12.5 ps (shift +2,338.9 ps)
+     - +2.6 ps
      - same layout, after the memory partition's run
    * - ``noc_router-eco``
      - ``slack``

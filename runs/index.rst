@@ -387,7 +387,7 @@ DRC the markers left after detailed routing, for the runs that reached them.
      - +9.4 (router), +10.4 (top)
      -
      - 0
-     - base router and memory partition SIGNOFF PASS with ``--release``; base top every check but ``levels`` (the memory partition's report was stale); automotive levels not signed off whole (runs/019-tag-hold)
+     - base router and memory partition SIGNOFF PASS with ``--release``; base top SIGNOFF PASS with ``--release`` (30 checks); automotive levels not signed off whole (runs/019-tag-hold)
 
 From run 006 on, slack and hold are the flow's own figures after the stage
 reached, with propagated clocks on its extraction. Run 007 is the first full pass;

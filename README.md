@@ -16,7 +16,7 @@ doc/images/noc_router_routed.png and doc/images/noc_mem_routed.png show the
 partitions (run 019's router and run 013's memory partition, unchanged
 since), and doc/images/noc_segment_eco_routed.png the automotive top of run 018.*
 
-**State: run 019 (runs/019-tag-hold.rst, figures from the layouts of f57518e): the base levels are signed off again, the automotive levels are not.** Release 1.0 (64bfdf7, tagged `v1.0`, run 013)
+**State: run 019 (runs/019-tag-hold.rst, figures from the layouts of f57518e): every base level is SIGNOFF PASS with `--release` again; the automotive levels are not signed off on the new layouts.** Release 1.0 (64bfdf7, tagged `v1.0`, run 013)
 had both revisions of every level signed off, and runs 016 to 018 repaired the
 fabric port's retired tags and the top's clock tree. Run 019 mends a fabric port
 that gave out a live tag again when `fab_rst_n` and `noc_rst_n` overlapped or
@@ -25,7 +25,7 @@ for the drain time. Only the router's netlist changed, so the router and both
 revisions of the top were laid out again, and the memory partition keeps its
 base layout of run 013.
 
-Base router and memory partition: SIGNOFF PASS with `--release`, 29 checks each (router setup +20.7 ps, hold +5.9 ps). Base top: a whole `--record` run passed 28 checks (setup +12.5 ps, hold +2.6 ps) and failed only `levels`, since the memory partition's report then predated the adapter; the memory partition has passed since, and the top's `--release` run on the same layout was not finished in this round.
+Base router and memory partition: SIGNOFF PASS with `--release`, 29 checks each (router setup +20.7 ps, hold +5.9 ps). Base top: SIGNOFF PASS with `--release`, 30 checks (setup +12.5 ps, hold +2.6 ps, shift +2,338.9 ps).
 The automotive router, memory partition and top were laid out by the ECO stage
 on the new bases, and their netlists are proved equivalent to the RTL, but no
 whole sign-off run of them fitted in this round (their partial runs:
@@ -274,7 +274,7 @@ both revisions of the top and the memory partition's unchanged base layout:
   repairs, in a second pass, so the new router's hold is no longer barred by
   `fab_clk`'s 124 ps (sign-off read -1.1 ps before, +5.7 ps after).
 - The base router and memory partition are SIGNOFF PASS with `--release` (29
-  checks each). The base top passed every check but `levels` in a whole run, before the memory partition's run renewed its report.
+  checks each). The base top is SIGNOFF PASS with `--release` (30 checks), after a first whole run had failed only `levels` on the memory partition's stale report.
 
 Open:
 
