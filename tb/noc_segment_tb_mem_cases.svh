@@ -7,6 +7,7 @@
       "remap": memory_tag_cases();
       "errors": memory_cut_cases();
       "ordering": memory_twin_cases();
+      "fences": memory_fence_cases();
       default: ;
     endcase
   endtask
@@ -89,6 +90,35 @@
              side == SIDE_WEST ? "west" : "east");
     agent.hold_credits[REQUEST_VCS] = 0;
     wait_quiet(6000, "reads behind held response credits");
+  endtask
+
+  // A write that the memory partition collects when its port to router 0 is fenced. The west
+  // neighbour sends the write's head and holds the rest until the fence holds, so that its data
+  // flits and its tail are dropped at the fenced port and never reach the partition's merge.
+  // Once the fence is lifted, the same VC's next packets from the west and fab1's writes
+  // through port 1 must all be answered: the write cut by the fence may not keep the merge.
+  task automatic memory_fence_cases();
+    noc_packet held;
+    longint sent_before = west_agent.flits_sent;
+    west_agent.hold_open = 1;
+    held = stim.neighbour_memory(SIDE_WEST, 1, 1900);
+    for (int i = 0; i < 1000 && held.flits_sent == 0; i++) @(posedge noc_clk);
+    repeat (100) @(posedge noc_clk);
+    if (held.flits_sent != 1 || west_agent.flits_sent != sent_before + 1)
+      fail($sformatf("the west neighbour sent %0d flits of the held write, not its head alone", held.flits_sent));
+    stim.config_write(SIDE_EAST, 4, 12'h041, 32'h1);
+    model.relax_neighbour(SIDE_WEST);
+    for (int i = 0; i < 1000 && east_agent.queued() != 0; i++) @(posedge noc_clk);
+    repeat (40) @(posedge noc_clk);
+    west_agent.hold_open = 0;
+    for (int i = 0; i < 1000 && held.flits_sent < held.flits.size(); i++) @(posedge noc_clk);
+    if (held.flits_sent != held.flits.size()) fail("the west neighbour did not send the rest of the held write");
+    repeat (100) @(posedge noc_clk);
+    fence_memory_ports(4'd0);
+    model.forget_optional();
+    for (int n = 0; n < 6; n++) void'(stim.neighbour_memory(SIDE_WEST, n % 2, 1901 + n));
+    for (int n = 0; n < 4; n++) void'(fab_agent[1].write(4'(n), stim.address_of(REGION_LOCAL, 1, 1910 + n), 1));
+    wait_quiet(4000, "requests after a write cut by a memory port fence");
   endtask
 
   task automatic fence_memory_ports(logic [3:0] ports);

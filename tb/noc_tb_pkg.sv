@@ -17,6 +17,7 @@ package noc_tb_pkg;
     bit interleave = 1;
     int drain_percent[NUM_VCS];
     bit hold_credits[NUM_VCS];
+    bit hold_open;
     int response_delay_min = 4;
     int response_delay_max = 30;
     int poison_percent = 0;
@@ -132,12 +133,13 @@ package noc_tb_pkg;
       if (!receiver_up() || rx_up !== 1'b1) return;
       if (gap_percent > 0 && chance(gap_percent)) return;
 
+      // hold_open keeps every packet that has sent its head from sending more
       if (!interleave && open_packet(last_vc)) begin
-        if (credits[last_vc] > 0) chosen = last_vc;
+        if (credits[last_vc] > 0 && !hold_open) chosen = last_vc;
       end else begin
         for (int k = 1; k <= NUM_VCS; k++) begin
           v = (last_vc + k) % NUM_VCS;
-          if (active[v] != null) begin
+          if (active[v] != null && !(hold_open && open_packet(v))) begin
             if (credits[v] > 0) begin
               chosen = v;
               break;
