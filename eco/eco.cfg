@@ -5,11 +5,10 @@
 # than the functional mode's, which the ECO times. Slew is repaired with 5% in
 # hand against the 90 ps limit, since sign-off extracts the wires afresh.
 eco_hold_margin = 5
-# The top's delay cells already take 9.65% of its cell area after the base flow,
-# against a limit of 10%, and its fabric slices' input paths end the base within
-# a few ps of one another: in run 017 a 5 ps margin padded 1,725 of them and took
-# the area to 11.03%. The 3 ps margin still covers the shift mode's earlier mean
-# arrival (2 ps), and at the top sign-off read hold as this stage did in run 016.
+# The top's fabric slices' input paths end the base within a few ps of one
+# another, so each picosecond of margin pads many of them: in run 017 a 5 ps
+# margin padded 1,725 and took the hold-cell area to 11.03%, against a limit of
+# 10%. The 3 ps margin still covers the shift mode's earlier mean arrival (2 ps).
 eco_top_hold_margin = 3
 eco_slew_margin = 5
 # The top's long channel nets read further from sign-off's extraction: in run 011

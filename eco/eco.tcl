@@ -15,11 +15,15 @@ extract_both eco_start
 set start_summary [timing_summary]
 report_summary before $start_summary
 
-# Cells and places of the base
-set start [dict create]
-foreach inst [$block getInsts] {
-  dict set start [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName] [$inst getPlacementStatus] [$inst isDoNotTouch]]
+# Cells and places at one moment: those of the base, and those before each round
+proc cell_state {} {
+  set state [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set state [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName] [$inst getPlacementStatus] [$inst isDoNotTouch]]
+  }
+  return $state
 }
+set start [cell_state]
 
 # Repairs
 global_route -start_incremental
@@ -27,17 +31,20 @@ global_route -start_incremental
 # macros on its nets are held in place through the repairs and keep their sizes,
 # so that no clock wire is routed again. The repairs' own legalization may still
 # shove other cells aside.
-set clock_cells 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isSequential] || [on_clock_net $inst]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
+proc hold_clock_cells {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isSequential] || [on_clock_net $inst]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+      }
+      $inst setDoNotTouch 1
+      incr count
     }
-    $inst setDoNotTouch 1
-    incr clock_cells
   }
+  return $count
 }
-puts "eco: $clock_cells registers, macros and clock tree cells held"
+puts "eco: [hold_clock_cells] registers, macros and clock tree cells held"
 
 # Slew is repaired with a margin to the 90 ps limit, since sign-off extracts
 # afresh; the top's long channel nets take a wider one.
@@ -94,93 +101,163 @@ puts "hold: [write_new_cells $before_hold $out/eco.hold_cells.txt] cells added"
 repair_timing -setup -setup_margin 0
 join_fences
 
-# Only new and resized cells are legalized; every other start cell is held in place
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $start $name]} {
-    continue
-  }
-  if {[lindex [dict get $start $name] 2] eq [[$inst getMaster] getName] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $start $name]} {
-    $inst setPlacementStatus [lindex [dict get $start $name] 3]
-    $inst setDoNotTouch [lindex [dict get $start $name] 4]
-  }
-}
-
-
-# Changes against the base, and the nets that they touch
-set touched [dict create]
-set counts [dict create added 0 resized 0 moved 0 removed 0]
-set changes [open $out/eco.changes.tsv w]
-puts $changes "#cell\tchange\tmaster"
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set master [[$inst getMaster] getName]
-  if {![dict exists $start $name]} {
-    set change added
-  } else {
-    lassign [dict get $start $name] location orient old_master
-    set change {}
-    if {$old_master ne $master} {
-      lappend change resized
-    }
-    if {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
-      lappend change moved
-    }
-    if {$change eq {}} {
+# Only new and resized cells are legalized; every other cell of the reference
+# state is held in place, and gets its status back afterwards
+proc legalize_changed {reference} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $reference $name]} {
       continue
     }
+    if {[lindex [dict get $reference $name] 2] eq [[$inst getMaster] getName] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
   }
-  foreach kind $change {
-    dict incr counts $kind
-  }
-  puts $changes "$name\t[join $change ,]\t$master"
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
+  detailed_placement
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $reference $name]} {
+      $inst setPlacementStatus [lindex [dict get $reference $name] 3]
+      $inst setDoNotTouch [lindex [dict get $reference $name] 4]
     }
   }
 }
-foreach name [dict keys $start] {
-  if {[$block findInst $name] eq "NULL"} {
-    dict incr counts removed
-    puts $changes "$name\tremoved\t[lindex [dict get $start $name] 2]"
+
+# Cells added, resized, moved or removed against a reference state. With a file,
+# each is written there and the counts are printed. Returns the nets that the
+# changed cells touch.
+proc changed_nets {reference {file {}}} {
+  set block [ord::get_db_block]
+  set touched [dict create]
+  set counts [dict create added 0 resized 0 moved 0 removed 0]
+  if {$file ne {}} {
+    set changes [open $file w]
+    puts $changes "#cell\tchange\tmaster"
   }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $reference $name]} {
+      set change added
+    } else {
+      lassign [dict get $reference $name] location orient old_master
+      set change {}
+      if {$old_master ne $master} {
+        lappend change resized
+      }
+      if {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
+        lappend change moved
+      }
+      if {$change eq {}} {
+        continue
+      }
+    }
+    foreach kind $change {
+      dict incr counts $kind
+    }
+    if {$file ne {}} {
+      puts $changes "$name\t[join $change ,]\t$master"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach name [dict keys $reference] {
+    if {[$block findInst $name] eq "NULL"} {
+      dict incr counts removed
+      if {$file ne {}} {
+        puts $changes "$name\tremoved\t[lindex [dict get $reference $name] 2]"
+      }
+    }
+  }
+  if {$file ne {}} {
+    close $changes
+    puts "eco: [dict get $counts added] cells added, [dict get $counts resized] resized, [dict get $counts moved] moved, [dict get $counts removed] removed"
+  }
+  return $touched
 }
-close $changes
-puts "eco: [dict get $counts added] cells added, [dict get $counts resized] resized, [dict get $counts moved] moved, [dict get $counts removed] removed"
 
 # Wires of every touched net are taken up and routed again; none is a clock net
-foreach net [dict values $touched] {
-  if {[$net getSigType] eq "CLOCK"} {
-    puts "FLOW-ERROR: the ECO touched clock net [$net getName]"
-    exit 1
+proc route_again {touched} {
+  global settings max_layer out
+  foreach net [dict values $touched] {
+    if {[$net getSigType] eq "CLOCK"} {
+      puts "FLOW-ERROR: the ECO touched clock net [$net getName]"
+      exit 1
+    }
   }
-}
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
   }
+  puts "eco: [dict size $touched] nets routed again"
+  global_route -end_incremental
+  detailed_route -output_drc $out/eco.drc.rpt \
+    -bottom_routing_layer [dict get $settings min_layer] -top_routing_layer $max_layer \
+    -droute_end_iter 64 -verbose 1
+  check_supplies
 }
-puts "eco: [dict size $touched] nets routed again"
-global_route -end_incremental
-detailed_route -output_drc $out/eco.drc.rpt \
-  -bottom_routing_layer [dict get $settings min_layer] -top_routing_layer $max_layer \
-  -droute_end_iter 64 -verbose 1
-check_supplies
+
+legalize_changed $start
+set touched [changed_nets $start $out/eco.changes.tsv]
+route_again $touched
 
 # Timing after the edits, against the base
 extract_both eco
 set end_summary [timing_summary]
 report_summary after $end_summary
+
+# Slew and load repaired once more on the routed wires, where they still miss,
+# and hold once more where that repair left it under the margin. The first
+# repair timed the nets that hold repair made or changed by estimate, and hold
+# repair downsizes drivers: in run 019's memory partition three pins of hold
+# cells' nets ended at 90.2 to 93.8 ps, over the 90 ps limit, behind an input
+# buffer that hold repair had made smaller and behind a delay cell on a 20 um
+# wire, and the driver that the slew repair then sized up left 1.7 ps of hold.
+for {set round 1} {$round <= 2} {incr round} {
+  set misses [slew_misses]
+  set hold_now [hold_worst]
+  if {$misses == 0 && $hold_now >= $hold_margin} {
+    break
+  }
+  puts "eco: routed round $round: $misses slew or load misses, hold worst $hold_now ps"
+  set before_round [cell_state]
+  hold_clock_cells
+  global_route -start_incremental
+  if {$misses > 0} {
+    repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+  }
+  set setup_guard [hold_guard $start_summary $hold_margin]
+  if {$setup_guard ne "none"} {
+    puts "eco: routed round $round: hold repair keeps setup slack above $setup_guard ps"
+    set before_hold [cell_names]
+    repair_hold -hold_margin $hold_margin -setup_margin $setup_guard -max_buffer_percent 5
+    set handle [open $out/eco.hold_cells.txt a]
+    set known [dict create]
+    foreach name $before_hold {
+      dict set known $name 1
+    }
+    foreach name [cell_names] {
+      if {![dict exists $known $name]} {
+        puts $handle $name
+      }
+    }
+    close $handle
+  }
+  join_fences
+  legalize_changed $before_round
+  route_again [changed_nets $before_round]
+  changed_nets $start $out/eco.changes.tsv
+  extract_both eco
+  set end_summary [timing_summary]
+  report_summary after $end_summary
+}
 
 # Setup won back against the base's figures
 set targets $start_summary

@@ -1,13 +1,43 @@
 # Automotive revision: the ECO's timing figures and its setup recovery, shared by
 # the repair session and the shift-mode session
 
+# Extraction as sign-off extracts: the layout as a DEF, extracted by OpenROAD
+# (eco/extract.tcl, which says why), and the SPEF read back
+proc extract_signoff_like {name} {
+  global out platform vt_flavors partitions
+  set lefs [list $platform/lef/asap7_tech_1x_201209.lef]
+  foreach vt $vt_flavors {
+    lappend lefs $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  lappend lefs $platform/lef/fakeregfile_64x64.lef
+  foreach partition $partitions {
+    lappend lefs $::env(BUILD)/$partition/$partition.lef
+  }
+  write_def $out/$name.extract.def
+  set ::env(EXTRACT_LEFS) $lefs
+  set ::env(EXTRACT_DEF) $out/$name.extract.def
+  set ::env(EXTRACT_SPEF) $out/$name.spef
+  if {[catch {exec {*}$::env(ECO_EXTRACT) eco/extract.tcl > $out/$name.extract.log 2>@1} message]} {
+    puts "FLOW-ERROR: extraction of $name failed: $message"
+    exit 1
+  }
+  set handle [open $out/$name.extract.log]
+  set log [read $handle]
+  close $handle
+  if {![regexp {extract: .* written} $log] || [regexp {EXTRACT-ERROR|\[ERROR} $log]} {
+    puts "FLOW-ERROR: extraction of $name did not finish, see $out/$name.extract.log"
+    exit 1
+  }
+  file delete $out/$name.extract.def
+  puts "eco: $name extracted as sign-off extracts"
+}
+
 # Extracted wires at both corners
 # One SPEF read without a corner annotates only the first one, and hold at the
 # fast corner then reads several picoseconds off the sign-off figure.
 proc extract_both {name} {
   global out platform corners
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $out/$name.spef
+  extract_signoff_like $name
   foreach corner_name $corners {
     read_spef -corner $corner_name $out/$name.spef
   }
@@ -62,14 +92,25 @@ proc timing_summary {} {
   }
   return $summary
 }
+# Pins over a slew or load limit in the timing as it stands
+proc slew_misses {} {
+  tee -variable slew_log -quiet {report_check_types -max_slew -max_capacitance -violators}
+  return [regexp -all -line {VIOLATED} $slew_log]
+}
+
+# Worst hold slack in the timing as it stands, in ps
+proc hold_worst {} {
+  tee -variable hold_log -quiet {report_worst_slack -min}
+  return [lindex $hold_log end]
+}
+
 proc report_summary {when summary} {
   dict for {name figures} $summary {
     lassign $figures worst total
     puts [format "eco: %-6s %-8s setup worst %s ps, total %.2f ps" $when $name $worst $total]
   }
   tee -variable hold_log -quiet {report_worst_slack -min}
-  tee -variable slew_log -quiet {report_check_types -max_slew -max_capacitance -violators}
-  puts "eco: $when hold worst [lindex $hold_log end] ps, [regexp -all -line {VIOLATED} $slew_log] slew or load misses"
+  puts "eco: $when hold worst [lindex $hold_log end] ps, [slew_misses] slew or load misses"
 }
 
 proc on_clock_net {inst} {

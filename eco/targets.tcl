@@ -10,8 +10,7 @@ source eco/recover.tcl
 set mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
 
 set window [dict get $settings eco_setup_window]
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/eco_targets.spef
+extract_signoff_like eco_targets
 foreach corner_name $corners {
   read_spef -corner $corner_name $out/eco_targets.spef
 }
