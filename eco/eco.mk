@@ -109,7 +109,7 @@ pictures-eco: $(ECO_BUILD)/noc_segment/finish.odb
 
 # The automotive sign-off configurations, generated from the base's whole runs and
 # the ECO's changes, and committed
-ECO_BASE_RUN ?= run 011
+ECO_BASE_RUN ?= run 019
 .PHONY: eco-configs
 eco-configs: $(foreach level,$(ECO_LEVELS),$(ECO_BUILD)/$(level)/eco.odb)
 	for level in $(ECO_LEVELS); do \

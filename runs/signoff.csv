@@ -21,21 +21,22 @@ noc_mem,wire_length_um,325930
 noc_mem-eco,bench_fabric_injection_cycles,15.2
 noc_mem-eco,bench_idle_hop_cycles,5
 noc_mem-eco,bench_router_flits_per_cycle,3.999
-noc_mem-eco,bench_workload_from_ns,1483.5
-noc_mem-eco,bench_workload_to_ns,3483.5
-noc_mem-eco,cell_area_um2,7342.56
+noc_mem-eco,bench_traffic_from_ns,5228.5
+noc_mem-eco,bench_workload_from_ns,6633.5
+noc_mem-eco,bench_workload_to_ns,8633.5
+noc_mem-eco,cell_area_um2,7447.84
 noc_mem-eco,core_area_um2,14867.9
 noc_mem-eco,die_area_um2,15434.5
 noc_mem-eco,excepted_endpoints,4640
 noc_mem-eco,exceptions,19
-noc_mem-eco,hold_slack_ns,0.004045
+noc_mem-eco,hold_slack_ns,0.007271
 noc_mem-eco,max_delays_ns,12.25
 noc_mem-eco,period_ns,1
-noc_mem-eco,power_mw,28.8998
-noc_mem-eco,setup_slack_ns,0.026875
+noc_mem-eco,power_mw,28.9503
+noc_mem-eco,setup_slack_ns,0.026004
 noc_mem-eco,synth_cells,24908
 noc_mem-eco,timed_endpoints,71944
-noc_mem-eco,wire_length_um,326552
+noc_mem-eco,wire_length_um,327889
 noc_router,bench_cycles,7463
 noc_router,bench_router_link_flits_per_cycle,3
 noc_router,bench_traffic_from_ns,5228.5
@@ -52,21 +53,22 @@ noc_router,setup_slack_ns,0.020746
 noc_router,synth_cells,37288
 noc_router,timed_endpoints,51752
 noc_router,wire_length_um,325744
-noc_router-eco,bench_cycles,2313
+noc_router-eco,bench_cycles,7463
 noc_router-eco,bench_router_link_flits_per_cycle,3
-noc_router-eco,cell_area_um2,7257.95
+noc_router-eco,bench_traffic_from_ns,5228.5
+noc_router-eco,cell_area_um2,7286.78
 noc_router-eco,core_area_um2,19498.4
 noc_router-eco,die_area_um2,20155.4
-noc_router-eco,excepted_endpoints,18391
+noc_router-eco,excepted_endpoints,18400
 noc_router-eco,exceptions,19
-noc_router-eco,hold_slack_ns,0.004401
+noc_router-eco,hold_slack_ns,0.007844
 noc_router-eco,max_delays_ns,13
 noc_router-eco,period_ns,1
-noc_router-eco,power_mw,60.1585
-noc_router-eco,setup_slack_ns,0.022016
-noc_router-eco,synth_cells,36642
-noc_router-eco,timed_endpoints,51752
-noc_router-eco,wire_length_um,321296
+noc_router-eco,power_mw,60.3765
+noc_router-eco,setup_slack_ns,0.023448
+noc_router-eco,synth_cells,37288
+noc_router-eco,timed_endpoints,51707
+noc_router-eco,wire_length_um,326710
 noc_segment,bench_fabric_injection_cycles,15.2
 noc_segment,bench_idle_hop_cycles,5
 noc_segment,bench_router_flits_per_cycle,3.999
