@@ -91,18 +91,19 @@ noc_segment,wire_length_um,499543
 noc_segment-eco,bench_fabric_injection_cycles,15.2
 noc_segment-eco,bench_idle_hop_cycles,5
 noc_segment-eco,bench_router_flits_per_cycle,3.999
-noc_segment-eco,bench_workload_from_ns,1483.5
-noc_segment-eco,bench_workload_to_ns,3483.5
-noc_segment-eco,cell_area_um2,6438.63
+noc_segment-eco,bench_traffic_from_ns,5228.5
+noc_segment-eco,bench_workload_from_ns,6633.5
+noc_segment-eco,bench_workload_to_ns,8633.5
+noc_segment-eco,cell_area_um2,6424.15
 noc_segment-eco,core_area_um2,124482
 noc_segment-eco,die_area_um2,124755
 noc_segment-eco,excepted_endpoints,72
 noc_segment-eco,exceptions,17
-noc_segment-eco,hold_slack_ns,0.002583
+noc_segment-eco,hold_slack_ns,0.006721
 noc_segment-eco,max_delays_ns,14.25
 noc_segment-eco,period_ns,1
-noc_segment-eco,power_mw,278.598
-noc_segment-eco,setup_slack_ns,0.018067
+noc_segment-eco,power_mw,279.734
+noc_segment-eco,setup_slack_ns,0.015363
 noc_segment-eco,synth_cells,23515
 noc_segment-eco,timed_endpoints,57112
-noc_segment-eco,wire_length_um,501195
+noc_segment-eco,wire_length_um,502047
