@@ -116,11 +116,3 @@ eco-configs: $(foreach level,$(ECO_LEVELS),$(ECO_BUILD)/$(level)/eco.odb)
 	  $(PYTHON) eco/signoff_configs.py --level $$level --base-report $(BUILD)/signoff/$$level/report.json \
 	    --run "$(ECO_BASE_RUN)" --changes $(ECO_BUILD)/$$level/eco.changes.tsv --out signoff/$$level-eco.toml || exit 1; \
 	done
-
-# Picture of the automotive top for the documents, as the base's are drawn
-.PHONY: pictures-eco
-pictures-eco: $(ECO_BUILD)/noc_segment/finish.odb
-	mkdir -p doc/images
-	WIDTH=1200 DEF=$(ECO_BUILD)/noc_segment/finish.def PNG=doc/images/noc_segment_eco_routed.png \
-	  PARTITION_LEFS="$(ECO_BUILD)/noc_router/noc_router.lef $(ECO_BUILD)/noc_mem/noc_mem.lef" \
-	  $(PICTURE_RUN) > $(ECO_BUILD)/noc_segment/picture.log 2>&1
