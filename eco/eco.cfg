@@ -11,21 +11,22 @@ eco_hold_margin = 5
 # 10%. The 3 ps margin still covers the shift mode's earlier mean arrival (2 ps).
 eco_top_hold_margin = 3
 eco_slew_margin = 5
-# The top's long channel nets read further from sign-off's extraction: in run 011
-# one pin that the ECO's own extraction put inside the 5% margin was at 90.66 ps
+# The top's long channel nets take a wider margin: in run 011, when the ECO still
+# timed on the layout tool's extraction, one pin inside the 5% margin was at
+# 90.66 ps at sign-off
 eco_top_slew_margin = 10
 # The two smaller delay cells only: HB3 and HB4 add over 100 ps at the slow
 # corner, which the ports' hold paths with a 600 ps budget can't spare
 hold_cells = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R
 # A clock whose worst setup slack falls within this of its base figure gets cells
-# swapped on its late paths. Sign-off picks the port budgets' reference register
-# on its own extraction, and the wires that the ECO adds beside the clock tree
-# moved that register's arrival by 1 ps in run 016, which this session's timing
-# does not see.
+# swapped on its late paths. The port budgets count from a reference register
+# whose clock the wires that the ECO adds beside the tree can make later (1 ps in
+# run 016), and the margin covers such a shift.
 eco_setup_margin = 2
 # Endpoints within this of their clock's worst setup slack in the base are each
 # brought to the margin above their base slack. Sign-off's worst path may be any
-# of them: in run 016 its worst router path lay 4.4 ps above this session's worst.
+# of them: in run 016, on the layout tool's extraction, its worst router path lay
+# 4.4 ps above this session's worst.
 eco_setup_window = 8
 # Modes whose endpoints may take super-low threshold twins where the low ones
 # leave them short. The top's worst paths are port paths through buffers that
