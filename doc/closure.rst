@@ -13,10 +13,10 @@ and built the router and the top again. Run 018 (runs/018-clock-repairs.rst)
 repaired the top's clock tree on its routed layout and built both revisions of
 the top again, on run 017's partitions. Run 019 (runs/019-tag-hold.rst) mended
 the fabric adapter again, so that resets of both sides hold every tag for the
-drain time, and built the router and both revisions of the top again. The base
-levels are SIGNOFF PASS with ``--release`` on run 019's layouts. The automotive levels were
-signed off whole only on the layouts of runs 017 and 018, which run 019
-replaced, and are not signed off on the new ones (partial runs below).
+drain time, and built the router and both revisions of the top again. Run 020
+(runs/020-eco-extraction.rst) made the automotive revision of every level again
+with an ECO stage that times on sign-off's extraction. Every level of both
+revisions is SIGNOFF PASS on these layouts, the base with ``--release``.
 
 Verdicts
 --------
@@ -50,26 +50,26 @@ Verdicts
      - 1.21% (worst rail)
    * - ``noc_router``
      - automotive
-     - not signed off on run 019's layout; ``slack`` alone passes
-     - +20.8
-     - +5.7
-     -
+     - SIGNOFF PASS, 29 checks (run 020)
+     - +23.4
+     - +7.8
+     - 0.67% (worst rail)
    * - ``noc_mem``
      - automotive
-     - not signed off on run 019's layout; ``slack`` and ``electrical`` pass
-     - +22.9
-     - +4.0
-     -
+     - SIGNOFF PASS, 29 checks (run 020)
+     - +26.0
+     - +7.3
+     - 0.52% (worst rail)
    * - ``noc_segment``
      - automotive
-     - no sign-off run on run 019's layout
-     -
-     -
-     -
+     - SIGNOFF PASS, 30 checks (run 020)
+     - +15.4
+     - +6.7
+     - 1.21% (worst rail)
 
 Hold is at 5 ps of uncertainty in the base and 10 ps in the automotive revision.
 The automotive levels' runs hold ``tool:`` rows in signoff/pending for the three
-targets that sign-off has no figure for (version 1.6d, tried again in run 018),
+targets that sign-off has no figure for (version 1.6d, tried again in run 020),
 so they run without ``--release``. The shift mode's worst setup lies on
 ``scan_en`` paths: +4,473 ps at the router, +5,260 ps at the memory partition
 and +2,339 ps at the top (run 019).
@@ -94,9 +94,11 @@ Function
   link neighbour took flits in the first cycle of its own reset), and each has
   runs that failed before the mend. Run 017 found a third: a fabric port gave out
   a live tag again after a reset of each side in turn, which four review runs
-  showed and now pass. Mutants in runs 017 and 018: 26 of 30 and 19 of 20 in
-  control logic at the segment, 27 of 30 and 19 of 20 in the router's own draw,
-  28 of 30 and 17 of 20 in the memory partition's. The segment's control
+  showed and now pass. Mutants in run 020: 26 of 30 and 19 of 20 in
+  control logic at the segment, 27 of 30 and 18 of 20 in the router's own draw,
+  29 of 30 and 16 of 20 in the memory partition's. A merge in the memory
+  partition that never gave up a write cut by a fence of its port passed every
+  run until run 020, whose fences run cuts such a write. The segment's control
   survivor, a busy slot left unretired at ``fab_rst_n``, is caught by the review
   run ``retire_tag_wrap`` (run 018), which sign-off's twelve bench runs do not
   include.
@@ -104,12 +106,12 @@ Function
 Timing
   Setup at SS and hold at FF close at every level in both modes, at the level
   and flat across the hierarchy (flat setup +14.8 ps and hold +7.5 ps in the
-  base, +20.8 ps and +2.6 ps in the automotive revision, run 018). Since run 016 the shift mode times ``scan_en`` against its budget. The top's controller port got an ``mc_clk``
+  base in run 019, +18.2 ps and +7.5 ps in the automotive revision in run 020). Since run 016 the shift mode times ``scan_en`` against its budget. The top's controller port got an ``mc_clk``
   register slice, which took flat setup from -20.6 to +28.7 ps (run 010). The
-  automotive revision's hold was repaired by delay cells (in run 017 the ECO
-  added 601 cells in the router and 958 in the memory partition, mostly delay
-  cells; the top's, with a 3 ps hold margin to keep its hold-cell area under
-  10%, needed no hold cell on run 018's base) and its slew by resizing and
+  automotive revision's hold was repaired by delay cells (in run 020 the ECO
+  added 867 cells in the router, 2,835 in the memory partition and 1,569 at the
+  top, nearly all delay cells; the top's 3 ps hold margin keeps its hold-cell
+  area at 8.83%, under 10%) and its slew by resizing and
   buffering, with the clock tree, registers and macros held in
   place. The setup that rerouting cost was won back by swapping 56 cells on the
   late paths to the low threshold voltage, against targets taken from the routed
@@ -127,7 +129,11 @@ Timing
   the top's tree clocks early, which took the flat ``noc_clk`` skew from 110.7 to
   91.6 ps at SS (run 018). Where the automotive ECO leaves a clock short of its
   start after low-threshold swaps, its worst endpoint gets super-low twins
-  (one cell at the top in run 018).
+  (one cell at the top in run 018). Since run 020 the ECO times on OpenROAD's
+  extraction of its DEF, which is sign-off's: the layout tool's own had read the
+  top's clocks up to 14 ps earlier and passed a hold of -2.5 ps and setup under
+  the base's (runs/020-eco-extraction.rst). It then repairs slew and hold once
+  more on the routed wires where they still miss.
 
 Electrical
   No signal is over 120 ps in the base or 90 ps in the automotive revision at
@@ -150,14 +156,14 @@ Power and drop
 
 Layout
   The outlines are those fixed at RTL freeze, and every level routes with no
-  marker. In run 017 the ECO moved 0, 1 and 0 cells (a buffer) and no
+  marker. In run 020 the ECO moved 1, 0 and 0 cells (a buffer) and no
   register, clock cell or macro; sign-off's ``frozen`` check holds every other
   cell's place.
 
 Test
   Scan chains of at most 1,000 flops (13, 26 and 89 at the three levels) shift
   in netlist simulation, and no control output is unknown after reset, on the
-  netlists of both revisions (run 017).
+  netlists of both revisions (the automotive ones in run 020).
 
 Equivalence
   Every synthesized netlist, the router after global placement (in CI) and the
@@ -173,31 +179,26 @@ Open
    * - Item
      - Figure
      - Cause
-   * - Sign-off of the automotive revision on run 019's layouts
-     - router ``slack`` +20.8 / +5.7 ps, memory partition ``slack`` and
-       ``electrical`` +22.9 / +4.0 ps; no run of the top; ECO netlists proved
-       equivalent
-     - the whole runs, one at a time, did not fit in the round after the base
-       levels' runs
-   * - Idle power check
-     - not measured on run 019's layouts
-     - its full-load run fails: with traffic 5,150 cycles after power-on, fab0's
-       third write is answered SLVERR before the memory partition takes it, on
-       run 018's adapter too; with the traffic 1,000 cycles later it passes.
-       Cause not found
+   * - Idle power check, both revisions, and the top's own IR check
+     - not measured on run 019's or run 020's layouts
+     - both take activity from the full-load run, which fails: with traffic
+       5,150 cycles after power-on, fab0's third write is answered SLVERR
+       before the memory partition takes it, on run 018's adapter too; with the
+       traffic 1,000 cycles later it passes. Cause not found. Sign-off's own
+       drop analysis passes at every level
    * - Targets that sign-off has no figure for, in the automotive revision:
        setup of each clock and its total against the base, SLVT share,
        hold-cell area
-     - each passes in our own checks (``make checks-eco``, partitions run 017,
-       top run 018): every clock at or above the base's, SLVT at most 0.03%,
-       hold cells 4.70%, 4.22% and 9.53% of cell area
+     - each passes in our own checks (``make checks-eco``, run 020): every
+       clock at or above the base's, SLVT at most 0.02%, hold cells 4.87%,
+       5.63% and 8.83% of cell area
      - the command's figures give each mode's worst over all clocks (``tool:``
-       rows in signoff/pending; version 1.6d, tried again in run 018)
+       rows in signoff/pending; version 1.6d, tried again in run 020)
    * - Low hold slack
-     - base top +2.6 ps at FF (run 019); automotive memory partition +4.0 ps in
-       its partial run, where the stage's own extraction read +6.9 ps
-     - the base top's flow read +10.3 ps after its routed stage, so sign-off's
-       extraction is the tighter one there, not yet looked into
+     - base top +2.6 ps at FF (run 019)
+     - the base flow read +10.4 ps after its routed stage on the layout tool's
+       extraction, which differs from sign-off's net by net (run 020); the base
+       flow keeps it, and only the ECO times on sign-off's
    * - Idle power of the top's own cells
      - 4.8 of 10.0 mW in run 016 (the segment as a whole passes at 13.31% in run 017)
      - the top's free-running link and slice registers
@@ -238,6 +239,6 @@ What a next revision would try
   delay cells out of the partitions.
 - A register on the controller's write data in the top's slice, and root clock
   gates for the top whose enables come from a register ahead of them.
-- A hold repair at the partitions that may spend the setup of paths below the
-  highest clock's base slack where their own clock has room, to lift the
-  automotive partitions' +3.5 and +4.0 ps.
+- Time the base flow's routed stages on sign-off's extraction too, as the ECO
+  does since run 020, so that the base top's hold is repaired against the
+  figure that sign-off reads.

@@ -388,6 +388,15 @@ DRC the markers left after detailed routing, for the runs that reached them.
      -
      - 0
      - base router and memory partition SIGNOFF PASS with ``--release``; base top SIGNOFF PASS with ``--release`` (30 checks); automotive levels not signed off whole (runs/019-tag-hold)
+   * - 020
+     - automotive revision, all levels
+     - GDS of the ECO timed on sign-off's extraction, with a routed round for slew and hold
+     - +21.5, +25.6, +14.3
+     - 0
+     - +10.7, +6.1, +8.3
+     -
+     - 0
+     - every level of both revisions SIGNOFF PASS on run 019's bases, the base with ``--release``; ECO figures are the stage's own, on sign-off's extraction (runs/020-eco-extraction)
 
 From run 006 on, slack and hold are the flow's own figures after the stage
 reached, with propagated clocks on its extraction. Run 007 is the first full pass;

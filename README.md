@@ -14,36 +14,40 @@ SS, 0.63 V, 100 C, with 76 register-file macros.
 top's logic and wires in the 11.9 um channels around them.
 doc/images/noc_router_routed.png and doc/images/noc_mem_routed.png show the
 partitions (run 019's router and run 013's memory partition, unchanged
-since), and doc/images/noc_segment_eco_routed.png the automotive top of run 018.*
+since), and doc/images/noc_segment_eco_routed.png the automotive top of run 020.*
 
-**State: run 019 (runs/019-tag-hold.rst, figures from the layouts of f57518e): every base level is SIGNOFF PASS with `--release` again; the automotive levels are not signed off on the new layouts.** Release 1.0 (64bfdf7, tagged `v1.0`, run 013)
+**State: run 020 (runs/020-eco-extraction.rst, figures from the layouts of 2631627): every level of both revisions is SIGNOFF PASS, the base with `--release`, on run 019's base layouts and run 020's automotive ECO.** Release 1.0 (64bfdf7, tagged `v1.0`, run 013)
 had both revisions of every level signed off, and runs 016 to 018 repaired the
-fabric port's retired tags and the top's clock tree. Run 019 mends a fabric port
-that gave out a live tag again when `fab_rst_n` and `noc_rst_n` overlapped or
-came within a few cycles of each other: resets of both sides now hold every tag
-for the drain time. Only the router's netlist changed, so the router and both
-revisions of the top were laid out again, and the memory partition keeps its
-base layout of run 013.
+fabric port's retired tags and the top's clock tree. Run 019 mended a fabric
+port that gave out a live tag again when `fab_rst_n` and `noc_rst_n` overlapped
+or came within a few cycles of each other, and laid out the router and both
+revisions of the top again. Run 020 made the automotive revision again: its ECO
+stage now times on sign-off's extraction (OpenROAD's, eco/extract.tcl), since the
+layout tool's own extraction had hidden a hold miss of -2.5 ps at the top and
+setup below the base's at the top and the memory partition, and it repairs slew
+and hold once more on the routed wires. The base layouts are run 019's.
 
-Base router and memory partition: SIGNOFF PASS with `--release`, 29 checks each (router setup +20.7 ps, hold +5.9 ps). Base top: SIGNOFF PASS with `--release`, 30 checks (setup +12.5 ps, hold +2.6 ps, shift +2,338.9 ps).
-The automotive router, memory partition and top were laid out by the ECO stage
-on the new bases, and their netlists are proved equivalent to the RTL, but no
-whole sign-off run of them fitted in this round (their partial runs:
-router `slack` +20.8 ps and +5.7 ps, memory partition `slack` and
-`electrical` +22.9 ps and +4.0 ps). The five new review runs for resets of both sides
-(`retire_overlap_*`, `retire_*_noc_release`, `retire_together`, in CI) failed on
-run 018's RTL and pass. Our own checks pass on the base layouts (flat setup
-+20.8 ps, hold +2.5 ps, flat `noc_clk` skew 63.6 ps at SS), but the idle-power
-check could not run, because its full-load run fails (Open).
+Base router, memory partition and top: SIGNOFF PASS with `--release`, 29, 29
+and 30 checks (setup +20.7, +23.8 and +12.5 ps; hold +5.9, +8.4 and +2.6 ps).
+Automotive router, memory partition and top: SIGNOFF PASS, 29, 29 and 30 checks,
+with `--record` (setup +23.4, +26.0 and +15.4 ps, each above its base; hold +7.8,
++7.3 and +6.7 ps at 10 ps of uncertainty). The three ECO netlists are proved
+equivalent to the RTL. The segment bench's fences run now also cuts a write at a
+fenced memory-partition port, which no run had done: a merge that never gave up
+such a write passed every run in CI, and fails that run now. Our own checks pass
+on the automotive revision (`make checks-eco`, run 020) and on the base (run
+019), except the idle-power check and the top's own IR check, which could not run
+in either because the full-load run that they take their activity from fails
+(Open).
 
 The automotive revision is made by a scripted ECO on each level's routed base
-(eco/). The figures below come from run 019 where a row names it, and otherwise
-from run 018 for the top and the segment and run 017 for the partitions, whose
-layouts run 019 replaced, so those rows are history until they are run again;
-doc/closure.rst is the closure note. RTL changes since the freeze at af29e28
-each name their report: the router's gated configuration and input registers
-(the idle-power check), the top's controller port slice (the flat timing check)
-and the fabric adapter of runs 016, 017 and 019. CI: `.ci/run` (`make test`), 12 of 12 steps in 12 minutes on a clean clone of f57518e; later commits change records, pictures and documents only.
+(eco/). Base figures below come from run 019's layouts (their sign-off runs of
+run 020 gave the same figures) where a row names 019, and otherwise from the run
+that a row names; doc/closure.rst is the closure note. RTL changes since the
+freeze at af29e28 each name their report: the router's gated configuration and
+input registers (the idle-power check), the top's controller port slice (the flat
+timing check) and the fabric adapter of runs 016, 017 and 019. Tools: see
+tools/README.rst for which tool runs each step. CI: `.ci/run` (`make test`), 12 of 12 steps in 11 minutes on a clean clone of 2631627; the later commits change documents and comments, and drop a repeated make rule.
 
 ## Targets
 
@@ -66,7 +70,7 @@ and the fabric adapter of runs 016, 017 and 019. CI: `.ci/run` (`make test`), 12
 | Flat `noc_clk` skew over every register | 100 ps | 63.6 ps at SS, 47.9 ps at FF, over 44,025 registers | flat skew check, 019 (017: 110.7 ps) |
 | Flat timing of the whole segment, SS setup and FF hold, both modes | no negative slack | setup +20.8 ps, hold +2.5 ps; shift-mode setup +2,059.6 ps | flat timing check, 019 |
 | Idle against full-load standard-cell power | at most 15% | not measured in run 019: the check's full-load run fails (Open); run 018: router 7.37%, memory partition 12.22%, segment 13.33% | idle power check, 018 |
-| IR drop | 1.5% at each level | sign-off, worst rail: router 0.67%, memory partition 0.51%, top 1.21%; at exactly 1.2 mW per macro: router 1.37%, memory partition 0.89% (top not run in 019; 1.22% in 018) | sign-off and IR check, 019 |
+| IR drop | 1.5% at each level | sign-off, worst rail: router 0.67%, memory partition 0.51%, top 1.21%; at exactly 1.2 mW per macro: router 1.37%, memory partition 0.89% (top not measured in 019 or 020, since its activity is the failing full-load run's; 1.22% in 018) | sign-off and IR check, 019 |
 | Cells | first estimate: router 22,000, memory partition 18,000, top 13,000, segment 119,000 | 37,288, 24,908 and 23,515 at synthesis; 50,927, 37,725 and 45,179 placed; the segment as placed 286,612 against 119,000 (doc/plan.rst, Partitioning, gives what the estimate left out) | 019 |
 | Macros | 76 | 76 | 019 |
 | Mutants | 26 of 30 caught, 14 of 20 in control logic | segment 26 of 30 and 19 of 20; router's own draw 27 of 30 and 18 of 20; memory partition's 29 of 30 and 16 of 20 | 019 |
@@ -80,37 +84,32 @@ partition and the top are judged by the segment testbench.
 
 ### Automotive revision
 
-The table gives what the automotive revision tightens or adds, as it was signed
-off whole in run 017 (partitions) and run 018 (top), on layouts that run 019
-has replaced. On run 019's layouts the ECO stage ran at every level and the
-netlists are proved equivalent, but sign-off ran only in part: `slack` on the
-router (setup +20.8 ps, hold +5.7 ps) and `slack` and `electrical` on the memory
-partition (+22.9 ps, +4.0 ps, no transition over 90 ps). The automotive top has
-no sign-off run on these layouts, and its own checks were not run.
+The table gives what the automotive revision tightens or adds, as run 020
+signed it off whole on its ECO layouts (runs/020-eco-extraction.rst).
 
 | Target | Limit | Measured | Check |
 |---|---|---|---|
-| Hold at FF, 10 ps uncertainty, both modes | no negative slack | router +4.4 ps, memory partition +4.0 ps, top +2.6 ps at sign-off | sign-off `slack` |
-| Signal transition | 90 ps at every corner | none over; worst at SS: router 84.4 ps, memory partition 83.8 ps, top 84.2 ps | sign-off `electrical` |
-| Setup at SS, each mode | no worse than the base's | functional: router +22.0 ps (base +16.1), memory partition +31.8 ps (+23.8), top +18.1 ps (+11.2); shift: router +4,615 ps (+4,341), memory partition +5,297 ps (+5,260), top +3,123 ps (+2,749) | sign-off goals `setup_slack_func_SS_ns`, `setup_slack_shift_SS_ns` |
-| Setup at SS, worst and total of each mode and clock | no worse than the base's | every clock of both modes at every level at or above the base's worst, no negative total; functional `noc_clk`: router +22.02 ps (base +16.12), memory partition +31.76 ps (+23.80), top +18.07 ps (+11.20) | own check `check-eco-setup` (`tool:` row) |
-| Frozen: clock tree, pins, outline, logic, ports, placement | unchanged against the routed base | unchanged at every level, placement excepting the one buffer that the memory partition's repairs nudged | sign-off `frozen` |
-| Cells moved | at most 2% of each level's cells | router 0, memory partition 1, top 0 (goals 1,007, 754 and 938); no register or clock cell | sign-off goal `cells_moved`, own check `check-eco-moves` |
-| SLVT share | at most 28% | router 0.03%, memory partition 0.02%, top 0.01% | own check (`tool:` row) |
-| Hold-cell area | under 10% of cell area | router 4.70%, memory partition 4.22%, top 9.53% | own check (`tool:` row) |
-| Equivalence of the ECO netlists with the RTL | proved | proved at every level on run 019's ECO netlists, with scan enable at 0 | equivalence checker (`make equiv-eco-LEVEL`), sign-off `equiv` and `rtl` |
-| Flat timing and `noc_clk` skew across the ECO hierarchy | no negative slack, 100 ps | setup +20.8 ps, hold +2.6 ps, shift-mode setup +2,843.8 ps; skew 91.9 ps at SS (65.1 ps at FF) over 44,025 registers | own checks |
-| Scan and reset of the ECO netlists | every chain shifts; no control output unknown after reset | 13, 26 and 89 chains shift (longest 868, 538 and 903); 14, 14 and 28 control outputs known | own checks, the base's simulations on the ECO netlists |
-| Idle power | at most 15% | router 7.35%, memory partition 12.20%, segment 13.31% | own check |
-| IR drop at exactly 1.2 mW per macro | 1.5% at each level | router 1.23%, memory partition 0.89%, top 1.22%; sign-off `ir` (worst rail): 0.61%, 0.50% and 1.19% | own check |
+| Hold at FF, 10 ps uncertainty, both modes | no negative slack | router +7.8 ps, memory partition +7.3 ps, top +6.7 ps at sign-off | sign-off `slack` |
+| Signal transition | 90 ps at every corner | none over; worst at SS: router 85.6 ps, memory partition 88.1 ps, top 81.9 ps | sign-off `electrical` |
+| Setup at SS, each mode | no worse than the base's | functional: router +23.4 ps (base +20.7), memory partition +26.0 ps (+23.8), top +15.4 ps (+12.5); shift: router +4,691.7 ps (+4,472.8), memory partition +5,294.7 ps (+5,259.6), top +2,888.7 ps (+2,338.9) | sign-off goals `setup_slack_func_SS_ns`, `setup_slack_shift_SS_ns` |
+| Setup at SS, worst and total of each mode and clock | no worse than the base's | every clock of both modes at every level at or above the base's worst, no negative total; functional `noc_clk`: router +23.45 ps (base +20.75), memory partition +26.00 ps (+23.80), top +15.36 ps (+12.54) | own check `check-eco-setup` (`tool:` row) |
+| Frozen: clock tree, pins, outline, logic, ports, placement | unchanged against the routed base | unchanged at every level, placement excepting the one buffer that the router's repairs nudged | sign-off `frozen` |
+| Cells moved | at most 2% of each level's cells | router 1, memory partition 0, top 0 (goals 1,018, 754 and 903); no register or clock cell | sign-off goal `cells_moved`, own check `check-eco-moves` |
+| SLVT share | at most 28% | router 0.02%, memory partition 0.02%, top 0.00% | own check (`tool:` row) |
+| Hold-cell area | under 10% of cell area | router 4.87%, memory partition 5.63%, top 8.83% | own check (`tool:` row) |
+| Equivalence of the ECO netlists with the RTL | proved | proved at every level on run 020's ECO netlists, with scan enable at 0 | equivalence checker (`make equiv-eco-LEVEL`), sign-off `equiv` and `rtl` |
+| Flat timing and `noc_clk` skew across the ECO hierarchy | no negative slack, 100 ps | setup +18.2 ps, hold +7.5 ps, shift-mode setup +2,608.8 ps; skew 63.2 ps at SS (47.7 ps at FF) over 44,025 registers | own checks |
+| Scan and reset of the ECO netlists | every chain shifts; no control output unknown after reset | 13, 26 and 89 chains shift (longest 869, 538 and 903); 14, 14 and 28 control outputs known | own checks, the base's simulations on the ECO netlists |
+| Clock transition | 70 ps at every clock pin | router 50.3 ps, memory partition 59.2 ps, top 60.7 ps at SS | own check |
+| Idle power | at most 15% | not measured in run 020: the check's full-load run fails (Open); run 018: router 7.35%, memory partition 12.20%, segment 13.31% | own check |
+| IR drop | 1.5% at each level | sign-off `ir` (worst rail): router 0.67%, memory partition 0.52%, top 1.21%; own check at exactly 1.2 mW per macro: router 1.37%, memory partition 0.90%, top not measured (its activity is the full-load run's) | sign-off, own check |
 
-In run 019 the ECO added 2,734 cells (801 in the router, 1,882 in the memory
-partition and 51 at the top), mostly delay cells in the partitions and buffers
-for slew, and resized 295 by its repairs (88, 157 and 50), besides threshold
-swaps. Low-threshold swaps hold each clock's worst path at
-the base's figure, and where they fall short the super-low twins, in both modes
-(four of the top's buffers in the functional mode, on paths into the routers'
-scan inputs).
+In run 020 the ECO added 5,271 cells (867 in the router, 2,835 in the memory
+partition and 1,569 at the top), nearly all delay cells, besides buffers and
+resized drivers for slew and threshold swaps. Sign-off's extraction showed the
+top's scan hops and fabric slice inputs within its 3 ps hold margin, which the
+layout tool's had not. Low-threshold swaps hold each clock's worst path at the
+base's figure, and where they fall short the super-low twins, in both modes.
 
 ## Closed and open
 
@@ -276,30 +275,55 @@ both revisions of the top and the memory partition's unchanged base layout:
 - The base router and memory partition are SIGNOFF PASS with `--release` (29
   checks each). The base top is SIGNOFF PASS with `--release` (30 checks), after a first whole run had failed only `levels` on the memory partition's stale report.
 
+Closed in run 020 (runs/020-eco-extraction.rst), on new ECO layouts of every
+level and run 019's bases:
+
+- The automotive ECO times on sign-off's extraction. With the same rules file,
+  the layout tool's extraction and OpenROAD's, which sign-off runs, differed net
+  by net (the top's median net 12% apart, its clock nets from 0.52 to 1.25
+  times), so the ECO had passed a scan hop of the top at +5.3 ps of hold that
+  sign-off read at -2.5 ps, and setup that sign-off read under the base's at the
+  top (+9.8 against +12.5 ps) and the memory partition (+22.9 against
+  +23.8 ps). Its three sessions now write the layout as a DEF and time on
+  OpenROAD's extraction of it, with the kit's via resistances as sign-off sets
+  them (eco/extract.tcl; tools/README.rst says why this step leaves the layout
+  tool).
+- After routing, the ECO repairs slew and then hold once more where the routed
+  wires still miss, at most twice; on sign-off's extraction the memory
+  partition's stage had left three pins of hold cells' nets at 90.2 to 93.8 ps.
+- The automotive records take the benches' workload window of the tag hold
+  (6,633.5 to 8,633.5 ns) and the new layouts' figures.
+- Every level of both revisions is signed off whole on these layouts, the ECO
+  netlists are proved equivalent, and `make checks-eco` passes except the
+  idle-power and the top's IR checks, which could not run (below).
+- The segment bench's fences run ends with a write from the west whose head
+  reaches the memory partition's merge while the rest is held back; the port is
+  fenced so that the rest is dropped, and once the fence is lifted the same VC's
+  next requests and fab1's writes must all be answered. A merge that never gives
+  up such a write (`act_close` reduced to `locked && head && !front_valid &&
+  close_port`) had passed every run in CI; it fails the fences run now, in
+  sign-off's bench too.
+
 Open:
 
-- The automotive router, memory partition and top have no whole sign-off run
-  on run 019's layouts; the round needs them, with the own checks of that
-  revision (`make checks-eco`). Partial runs: router `slack` (+20.8 ps, +5.7 ps),
-  memory partition `slack` and `electrical` (+22.9 ps, +4.0 ps). Their ECO
-  netlists are proved equivalent to the RTL.
-- The idle-power check cannot run in run 019: its full-load run fails. When the
-  traffic starts 5,150 `noc_clk` cycles after power-on, fab0's third write is
-  answered SLVERR before the memory partition takes it, and the run stops at its
+- The idle-power check (both revisions) and the top's own IR check cannot run:
+  they take activity from the full-load run, which fails. When the traffic
+  starts 5,150 `noc_clk` cycles after power-on, fab0's third write is answered
+  SLVERR before the memory partition takes it, and the run stops at its
   watchdog. The same happens with run 018's adapter, and with the traffic 1,000
   cycles later the run passes. The cause is not found. The sign-off bench's runs
-  and the workload pass.
-- `make handoff` was not run on run 019's layouts; the views in build/ are run
-  018's.
+  and the workload pass, and sign-off's own drop analysis passes at every level.
+- `make handoff` was not run on run 019's or run 020's layouts; the views in
+  build/ are run 018's.
 
 - Three targets of the automotive revision have no figure in the sign-off
   command (version 1.6d, tried again in run 018), so they stand in `tool:` rows
   of signoff/pending at each level and rest on own checks: the worst and total
   setup of each clock (the command gives each mode's worst over all clocks), the
   SLVT share and the hold-cell area.
-- Hold is low but met at FF at sign-off on the base top (+2.6 ps) and, in the
-  partial run, on the automotive memory partition (+4.0 ps, where the stage's
-  own extraction read +6.9 ps).
+- Hold is low but met at FF at sign-off on the base top (+2.6 ps), where the
+  base flow, on the layout tool's extraction, read +10.4 ps. The base flow keeps
+  that extraction; only the ECO times on sign-off's.
 - The router's three memory-input macros stand upright, and the planned early
   clock tap of the macros is not built (run 006).
 - The top's own cells still idle at about half their full-load power.
@@ -312,12 +336,11 @@ Known weaknesses, found by the bench's own probes or by reasoning:
   cause is not found. In run 016, where that worst path starts at `scan_en`, the
   two agree to the 0.1 ps that sign-off prints, at every level. Both layouts are timed the same way, so
   its comparison stands, and sign-off's own goal holds the shift mode's worst setup.
-- The ECO's shift-mode session times with its own extraction, which reads the
-  port budgets' reference register as sign-off does in this layout but is not
-  sign-off's extraction; the session's margin is 0.5 ps in its own timing. Our
-  own check with sign-off's parasitics read every shift-mode clock at or above
-  the base's in run 017, the closest the top's `mc_clk` (+4,647.9 ps against
-  +4,629.5 ps).
+- The ECO's extraction equals sign-off's on the nets of the DEF that it
+  writes, but the top's timing still reads the partitions' Liberty views, which
+  the base flow writes on the layout tool's extraction; sign-off reads the same
+  views, so the two agree, but neither is a flat timing of the partitions' wires.
+  The flat checks time the whole segment on sign-off's parasitics and pass.
 - The top's Liberty views in the hand-off are not compared with a flat timing
   of the top, and the timing model leaves out exceptions given with
   `-through` or `-to`.
