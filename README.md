@@ -47,7 +47,7 @@ that a row names; doc/closure.rst is the closure note. RTL changes since the
 freeze at af29e28 each name their report: the router's gated configuration and
 input registers (the idle-power check), the top's controller port slice (the flat
 timing check) and the fabric adapter of runs 016, 017 and 019. Tools: see
-tools/README.rst for which tool runs each step. CI: `.ci/run` (`make test`), 12 of 12 steps in 11 minutes on a clean clone of 2631627; the later commits change documents and comments, and drop a repeated make rule.
+tools/README.rst for which tool runs each step. CI: `.ci/run` (`make test`), 12 of 12 steps in 11 minutes on a clean clone of 287ac66 (and of 2631627, the layouts' commit); the later commit changes this line alone.
 
 ## Targets
 
