@@ -31,6 +31,8 @@
       "retire_after_noc_release": test_retire_near_release(FAB_AFTER_NOC_RELEASE);
       "retire_at_noc_release": test_retire_near_release(FAB_AT_NOC_RELEASE);
       "retire_together": test_retire_both_resets(1, 1, RESETS_TOGETHER);
+      "mem_credit_mc_reset": test_mem_credit_mc_reset();
+      "mem_credit_fullload": test_mem_credit_fullload();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -1223,4 +1225,89 @@
     if (held.flits_sent != held.flits.size()) fail($sformatf("the held answer to tag %0h never left the west memory", retired_tag));
     west_agent.response_delay_min = 4;
     west_agent.response_delay_max = 30;
+  endtask
+
+  // The memory outputs have no credit time-out
+  //
+  // Both runs set CREDIT_TIMEOUT, under which a link output fences itself, and make the
+  // memory partition hold the routers' memory credits for longer than it. A memory output
+  // that timed out as a link output does would stay fenced, since the partition's up bit
+  // does not fall, and its router's requests to the memory would never be answered again.
+
+  // Keeps `depth` bursts of one to max_len + 1 beats, reads and writes in turn, queued to
+  // this segment's memory at every fabric port while keep_busy is set
+  bit keep_busy;
+
+  task automatic keep_ports_busy(int depth, int max_len);
+    int n = 0;
+    while (keep_busy) begin
+      for (int p = 0; p < 4; p++) begin
+        while (fab_agent[p].queued() < depth) begin
+          stim.random_burst(p, REGION_LOCAL, n % 2, max_len);
+          n++;
+        end
+      end
+      @(posedge noc_clk);
+    end
+  endtask
+
+  // A controller reset longer than the time-out. Routers 0 and 3, whose outer links face the
+  // neighbour segments, have CREDIT_TIMEOUT 17 (272 to 288 cycles). Every fabric port keeps
+  // six one- and two-beat bursts queued to this segment's memory, and the controller answers
+  // reads after 2 to 60 mc_clk cycles. 800 cycles in, mc_rst_n is held low for 2,281 mc_clk
+  // cycles (2,851 noc_clk cycles, below the drain time of 4,096), and the traffic goes on for
+  // 3,000 cycles after it. The model allows SLVERR only for the requests outstanding at the
+  // reset; every later request must be answered OKAY, and every port must drain.
+  task automatic test_mem_credit_mc_reset();
+    longint done_at_release[4];
+    reset_all();
+    configure_map();
+    stim.config_write(SIDE_WEST, 0, 12'h042, 32'd17);
+    stim.config_write(SIDE_WEST, 3, 12'h042, 32'd17);
+    wait_sent(1000);
+    mc_agent.latency_min = 2;
+    mc_agent.latency_max = 60;
+    keep_busy = 1;
+    fork
+      keep_ports_busy(6, 1);
+    join_none
+    repeat (800) @(posedge noc_clk);
+    pulse_mc_reset(2281);
+    for (int p = 0; p < 4; p++) done_at_release[p] = fab_agent[p].r_beats + fab_agent[p].b_count;
+    repeat (3000) @(posedge noc_clk);
+    keep_busy = 0;
+    for (int p = 0; p < 4; p++) begin
+      longint answers = fab_agent[p].r_beats + fab_agent[p].b_count - done_at_release[p];
+      if (answers < 20) fail($sformatf("fab%0d: %0d R beats and B responses in the 3,000 cycles after mc_rst_n rose", p, answers));
+    end
+    wait_quiet(20000, "traffic across a controller reset longer than the credit time-out");
+  endtask
+
+  // Full load, as in the full-load run, started twelve times. All four routers have
+  // CREDIT_TIMEOUT 1 (16 to 32 cycles); the neighbours take every flit at once, and a stream
+  // of one-flit transit packets passes each way. Every fabric port keeps eight reads and
+  // writes of one to eight beats queued to this segment's memory, so the memory partition's
+  // controller port runs at its limit and the routers' memory outputs wait for credits. The
+  // controller answers reads after 4 to 10 mc_clk cycles in even rounds and 4 to 40 in odd
+  // ones. Each round runs 600 cycles and then drains.
+  task automatic test_mem_credit_fullload();
+    reset_all();
+    configure_map();
+    set_all_routers(SIDE_WEST, 12'h042, 32'd1);
+    for (int round = 0; round < 12; round++) begin
+      keep_busy = 1;
+      mc_agent.latency_min = 4;
+      mc_agent.latency_max = round % 2 ? 40 : 10;
+      fork
+        keep_ports_busy(8, 7);
+        while (keep_busy) begin
+          while (west_agent.queued() < 4) void'(west_agent.pass_through({SEG_ID + 3'd1, 3'(random_range(0, 7))}, 0));
+          while (east_agent.queued() < 4) void'(east_agent.pass_through({SEG_ID - 3'd1, 3'(random_range(0, 7))}, 0));
+          @(posedge noc_clk);
+        end
+      join_none
+      repeat (600) @(posedge noc_clk);
+      keep_busy = 0;
+      wait_quiet(8000, $sformatf("full load, round %0d", round));
+    end
   endtask

@@ -926,6 +926,22 @@ module noc_router_tb;
     wait_quiet(3000, "credit time-out");
     for (int n = 0; n < 6; n++) outer_link.send(link_packet(int'(PORT_OUTER), EAST_MEM, OP_WRITE_REQ, n % NUM_VCS));
     wait_quiet(3000, "after the credit time-out");
+
+    // The memory output has no credit time-out: with CREDIT_TIMEOUT set, it waits for the
+    // memory partition's credits for ten times the time-out (as while the controller side is
+    // in reset), and then delivers every packet in full
+    cfg_write(12'h042, 32'd2);
+    mem_link.hold_credits = 1;
+    for (int n = 0; n < 24; n++) begin
+      outer_link.send(link_packet(int'(PORT_OUTER), MEM_NODE, n % 2 ? OP_READ_REQ : OP_WRITE_REQ, n % NUM_VCS));
+      inner_link.send(link_packet(int'(PORT_INNER), MEM_NODE, n % 2 ? OP_WRITE_REQ : OP_READ_REQ, (n + 1) % NUM_VCS));
+    end
+    repeat (480) @(posedge noc_clk);
+    mem_link.hold_credits = 0;
+    wait_quiet(3000, "memory output held past the credit time-out");
+    for (int n = 0; n < 6; n++) outer_link.send(link_packet(int'(PORT_OUTER), MEM_NODE, OP_WRITE_REQ, n % NUM_VCS));
+    wait_quiet(3000, "after the memory output's long wait");
+    cfg_write(12'h042, 32'd0);
   endtask
 
   // Burst forms, errors and back pressure at the fabric port

@@ -47,6 +47,13 @@ review_retire_after_noc_release := plain +test=retire_after_noc_release +watchdo
 review_retire_at_noc_release := plain +test=retire_at_noc_release +watchdog_ns=40000
 review_retire_together := plain +test=retire_together +watchdog_ns=30000
 
+# The memory outputs have no credit time-out: a controller reset longer than CREDIT_TIMEOUT,
+# and full load with CREDIT_TIMEOUT 1 on every router, with two VCs and with four
+review_mem_credit_mc_reset := plain +test=mem_credit_mc_reset +watchdog_ns=45000
+review_mem_credit_fullload := plain +test=mem_credit_fullload +watchdog_ns=140000
+review_mem_credit_mc_reset_4vc := four_vcs +test=mem_credit_mc_reset +watchdog_ns=45000
+review_mem_credit_fullload_4vc := four_vcs +test=mem_credit_fullload +watchdog_ns=140000
+
 # Seeds at which the random run once failed, each kept as a run of its own, since the
 # sign-off's bench takes at most 12 runs (runs/010)
 review_random_166 := plain +test=random +seed=166
@@ -63,12 +70,13 @@ review_resets_162 := plain +test=resets +seed=162
 RETIRE_RUNS := retire_fab_reset retire_two_rounds retire_round_reset retire_two_resets retire_long_burst \
   retire_fab_then_noc retire_noc_then_fab cut_noc_then_fab cut_fab_then_noc retire_tag_wrap \
   retire_overlap_fab_first retire_overlap_noc_first retire_after_noc_release retire_at_noc_release retire_together
+MEM_CREDIT_RUNS := mem_credit_mc_reset mem_credit_fullload mem_credit_mc_reset_4vc mem_credit_fullload_4vc
 REGRESSION_RUNS := random_166 random_167 random_598 resets_10 resets_28 resets_35 resets_65 resets_149 resets_162 \
-  $(RETIRE_RUNS)
+  $(RETIRE_RUNS) $(MEM_CREDIT_RUNS)
 
 # Runs that pass, and runs that fail on the RTL as it stands (the README's known misses)
 REVIEW_PASSING := fence_tail crossing_equal crossing_late crossing_state_late resets_jitter slot_reuse late_response reset_drain route_change \
-  $(RETIRE_RUNS)
+  $(RETIRE_RUNS) $(MEM_CREDIT_RUNS)
 REVIEW_MISSES :=
 
 .PHONY: function-review function-review-bad $(addprefix review-,$(REVIEW_PASSING) $(REVIEW_MISSES))
