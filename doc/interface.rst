@@ -324,7 +324,8 @@ has transactions outstanding to another destination.
      - 15:0
      - 0 (off)
      - a link output fences itself after waiting between ``16N`` and ``16N + 16``
-       cycles for a credit
+       cycles for a credit. The outer and inner outputs are link outputs; the
+       memory output has no time-out and waits for the memory partition's credits
    * - 0x043
      - ``FAB_TIMEOUT``
      - 15:0

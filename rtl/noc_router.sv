@@ -232,7 +232,8 @@ module noc_router
   noc_router_credit #(
     .NUM_VCS (NUM_VCS),
     .DEPTH   (LINK_DEPTH),
-    .LINK    (1'b1)
+    .LINK    (1'b1),
+    .TIMEOUT (1'b1)
   ) u_credit_outer (
     .clk            (noc_clk),
     .rst_n          (rst_n),
@@ -258,7 +259,8 @@ module noc_router
   noc_router_credit #(
     .NUM_VCS (NUM_VCS),
     .DEPTH   (LINK_DEPTH),
-    .LINK    (1'b1)
+    .LINK    (1'b1),
+    .TIMEOUT (1'b1)
   ) u_credit_inner (
     .clk            (noc_clk),
     .rst_n          (rst_n),
@@ -284,7 +286,8 @@ module noc_router
   noc_router_credit #(
     .NUM_VCS (NUM_VCS),
     .DEPTH   (FAB_RESP_DEPTH),
-    .LINK    (1'b0)
+    .LINK    (1'b0),
+    .TIMEOUT (1'b0)
   ) u_credit_fab (
     .clk            (noc_clk),
     .rst_n          (rst_n),
@@ -310,7 +313,8 @@ module noc_router
   noc_router_credit #(
     .NUM_VCS (NUM_VCS),
     .DEPTH   (MEM_LINK_DEPTH),
-    .LINK    (1'b1)
+    .LINK    (1'b1),
+    .TIMEOUT (1'b0)
   ) u_credit_mem (
     .clk            (noc_clk),
     .rst_n          (rst_n),

@@ -1,9 +1,12 @@
-// Credit counters of one router output, with the receiver's up bit and the credit
-// time-out for a link. Counters hold at full depth while up is low.
+// Credit counters of one router output, with the receiver's up bit (LINK) and the
+// credit time-out (TIMEOUT). Counters hold at full depth while up is low. Only the
+// outer and inner link outputs have a time-out: the memory output has the memory
+// partition's up bit and waits for its credits for as long as the partition holds them.
 module noc_router_credit #(
   parameter int NUM_VCS = 4,
   parameter int DEPTH = 16,
-  parameter bit LINK = 1'b1
+  parameter bit LINK = 1'b1,
+  parameter bit TIMEOUT = 1'b1
 )
 (
   input  logic               clk,
@@ -61,7 +64,7 @@ module noc_router_credit #(
   // it fires it holds until FENCE is written or up falls.
   logic timeout_q;
 
-  if (LINK) begin : g_timeout
+  if (TIMEOUT) begin : g_timeout
     logic        waiting_q;
     logic [15:0] remaining_q;
 
