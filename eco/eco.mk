@@ -4,8 +4,6 @@
 ECO_LEVELS := noc_router noc_mem noc_segment
 ECO_BUILD ?= $(FLOW_BUILD)/eco
 ECO_THREADS ?= $(FLOW_THREADS)
-# The ECO's timing reads wires extracted as sign-off extracts them (eco/extract.tcl)
-ECO_EXTRACT ?= openroad -no_splash -no_init -exit
 eco_partitions_noc_segment := noc_router noc_mem
 
 # Settings of the level with the ECO's own after them, and the constraints that the
@@ -20,7 +18,7 @@ eco_partition_views = $(foreach p,$(eco_partitions_$(1)),$(ECO_BUILD)/$(p)/abstr
 # $(call eco_run,LEVEL,STAGE,SCRIPT,INPUT,LOG,EXTRA)
 eco_run = LEVEL=$(1) STAGE=$(2) OUT=$(ECO_BUILD)/$(1) BUILD=$(ECO_BUILD) SETTINGS=$(call eco_settings,$(1)) \
   SDC=$(call eco_sdc,$(1)) INPUT_DB=$(4) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(ECO_THREADS) \
-  PNR_HOOKS=$(PNR_HOOKS) PYTHON=$(PYTHON) PYTHONDONTWRITEBYTECODE=1 ECO_EXTRACT="$(ECO_EXTRACT)" $(6) \
+  PNR_HOOKS=$(PNR_HOOKS) PYTHON=$(PYTHON) PYTHONDONTWRITEBYTECODE=1 EXTRACT_COMMAND="$(EXTRACT_COMMAND)" $(6) \
   $(if $(FLOW_CPUS),taskset -c $(FLOW_CPUS)) $(PNR) $(subst -threads $(PNR_THREADS),-threads $(ECO_THREADS),$(PNR_FLAGS)) \
   $(3) > $(5) 2>&1
 
@@ -29,7 +27,7 @@ eco_run = LEVEL=$(1) STAGE=$(2) OUT=$(ECO_BUILD)/$(1) BUILD=$(ECO_BUILD) SETTING
 define eco_rules
 # ECO on a copy of the routed base
 $(ECO_BUILD)/$(1)/eco.sum: $(FLOW_BUILD)/$(1)/finish.sum $(call eco_partition_views,$(1)) FORCE
-	$$(call flow_stamp,$(FLOW_BUILD)/$(1)/finish.sum $(call eco_partition_views,$(1)) eco/eco.tcl eco/shift.tcl eco/recover.tcl eco/targets.tcl eco/extract.tcl flow/fences.tcl $(eco_inputs) $(PNR_HOOKS))
+	$$(call flow_stamp,$(FLOW_BUILD)/$(1)/finish.sum $(call eco_partition_views,$(1)) eco/eco.tcl eco/shift.tcl eco/recover.tcl eco/targets.tcl flow/extract_rc.tcl flow/extract.tcl flow/fences.tcl $(eco_inputs) $(PNR_HOOKS))
 
 $(ECO_BUILD)/$(1)/eco.odb: $(ECO_BUILD)/$(1)/eco.sum | $(FLOW_BUILD)/$(1)/finish.odb \
   $(foreach p,$(eco_partitions_$(1)),$(ECO_BUILD)/$(p)/$(p).lef)
@@ -56,7 +54,7 @@ $(ECO_BUILD)/$(1)/eco.odb: $(ECO_BUILD)/$(1)/eco.sum | $(FLOW_BUILD)/$(1)/finish
 
 # Fill and the final netlist, by the base's finish step
 $(ECO_BUILD)/$(1)/finish.sum: $(ECO_BUILD)/$(1)/eco.sum FORCE
-	$$(call flow_stamp,$(ECO_BUILD)/$(1)/eco.sum flow/finish.tcl $(eco_inputs) $(PNR_HOOKS))
+	$$(call flow_stamp,$(ECO_BUILD)/$(1)/eco.sum flow/finish.tcl flow/extract_rc.tcl flow/extract.tcl $(eco_inputs) $(PNR_HOOKS))
 
 $(ECO_BUILD)/$(1)/finish.odb: $(ECO_BUILD)/$(1)/finish.sum | $(ECO_BUILD)/$(1)/eco.odb
 	$(call eco_run,$(1),finish,flow/finish.tcl,$(ECO_BUILD)/$(1)/eco.odb,$(ECO_BUILD)/$(1)/finish.log,CORNERS="SS FF") \

@@ -1,47 +1,7 @@
 # Automotive revision: the ECO's timing figures and its setup recovery, shared by
 # the repair session and the shift-mode session
 
-# Extraction as sign-off extracts: the layout as a DEF, extracted by OpenROAD
-# (eco/extract.tcl, which says why), and the SPEF read back
-proc extract_signoff_like {name} {
-  global out platform vt_flavors partitions
-  set lefs [list $platform/lef/asap7_tech_1x_201209.lef]
-  foreach vt $vt_flavors {
-    lappend lefs $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-  }
-  lappend lefs $platform/lef/fakeregfile_64x64.lef
-  foreach partition $partitions {
-    lappend lefs $::env(BUILD)/$partition/$partition.lef
-  }
-  write_def $out/$name.extract.def
-  set ::env(EXTRACT_LEFS) $lefs
-  set ::env(EXTRACT_DEF) $out/$name.extract.def
-  set ::env(EXTRACT_SPEF) $out/$name.spef
-  if {[catch {exec {*}$::env(ECO_EXTRACT) eco/extract.tcl > $out/$name.extract.log 2>@1} message]} {
-    puts "FLOW-ERROR: extraction of $name failed: $message"
-    exit 1
-  }
-  set handle [open $out/$name.extract.log]
-  set log [read $handle]
-  close $handle
-  if {![regexp {extract: .* written} $log] || [regexp {EXTRACT-ERROR|\[ERROR} $log]} {
-    puts "FLOW-ERROR: extraction of $name did not finish, see $out/$name.extract.log"
-    exit 1
-  }
-  file delete $out/$name.extract.def
-  puts "eco: $name extracted as sign-off extracts"
-}
-
-# Extracted wires at both corners
-# One SPEF read without a corner annotates only the first one, and hold at the
-# fast corner then reads several picoseconds off the sign-off figure.
-proc extract_both {name} {
-  global out platform corners
-  extract_signoff_like $name
-  foreach corner_name $corners {
-    read_spef -corner $corner_name $out/$name.spef
-  }
-}
+source flow/extract_rc.tcl
 
 # Sign-off holds no partition output at its tied value, so the slew on the nets
 # behind those outputs counts there. The repairs see them the same way.
@@ -62,19 +22,6 @@ proc free_partition_constants {} {
       }
     }
   }
-}
-
-# The constraints read again on the extracted wires: port budgets count from the
-# register nearest the mean clock arrival, which sign-off chooses on its own
-# extraction. A command that matches nothing stops the run.
-proc reread_constraints {} {
-  tee -variable sdc_log -quiet [list read_sdc $::env(SDC)]
-  set unmatched [regexp -all -line {^.*(not found|does nothing|matches nothing).*$} $sdc_log]
-  if {$unmatched > 0} {
-    puts "FLOW-ERROR: constraints in $::env(SDC) match nothing ($unmatched warnings)"
-    exit 1
-  }
-  set_propagated_clock [all_clocks]
 }
 
 # Worst and total setup slack of each clock, hold slack and limit misses

@@ -2,10 +2,17 @@
 source flow/load.tcl
 
 source flow/fences.tcl
+source flow/extract_rc.tcl
 set block [ord::get_db_block]
 set max_layer [dict get $settings max_layer]
 set_routing_layers -signal [dict get $settings min_layer]-$max_layer -clock M4-$max_layer
-extract_for_timing eco
+
+# The repairs time on wires extracted as sign-off extracts them, at both corners,
+# with the port budgets counted from the register that sign-off picks on them. The
+# budgets had counted from a register chosen before extraction, and a router input
+# read 6.2 ps of hold here where sign-off read -0.2 ps (run 021).
+extract_both eco_start
+reread_constraints
 
 tee -variable hold_log -quiet {report_worst_slack -min}
 tee -variable setup_log -quiet {report_worst_slack -max}
@@ -87,7 +94,58 @@ foreach repeat $repeats {
 }
 set before [cell_names]
 repair_design
-repair_hold -hold_margin [dict get $settings eco_hold_margin] -max_buffer_percent 20 -warn_on_max_buffer_count
+# Hold. A few endpoints under the margin each get delay cells at their own pin,
+# while their setup slack can take it. repair_hold on the router's four such
+# endpoints (run 021) added 272 cells and resized 182, and the placement and
+# wires that they moved took the configuration inputs' setup from +23.2 to
+# +6.8 ps. Many endpoints, or one that delay cells cannot mend, go to
+# repair_hold, which may not take setup below its figure before the repair.
+set hold_margin [dict get $settings eco_hold_margin]
+# At most this many endpoints are mended by delay cells at their pins, each only
+# where its setup slack is this many ps over the guard (an HB1 at SS is under 40)
+set hold_pins_most 50
+set hold_cell_delay 40
+set setup_guard [expr {max(0.0, $setup_slack)}]
+set hold_cell [lindex [dict get $settings hold_cells] 0]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+proc hold_misses {margin} {
+  lmap path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
+    get_full_name [get_property $path endpoint]
+  }
+}
+set misses [hold_misses $hold_margin]
+set delay_cells 0
+set left {}
+if {[llength $misses] <= $hold_pins_most} {
+  for {set round 1} {$round <= 4 && [llength $misses] > 0} {incr round} {
+    set left {}
+    foreach pin_name $misses {
+      set setup_paths [find_timing_paths -path_delay max -to [get_pins $pin_name] -group_path_count 1]
+      set setup [expr {[llength $setup_paths] ? [get_property [lindex $setup_paths 0] slack] : 1e9}]
+      if {$setup < $setup_guard + $hold_cell_delay} {
+        lappend left $pin_name
+        continue
+      }
+      set inst [[sta::sta_to_db_pin [get_pins $pin_name]] getInst]
+      lassign [$inst getLocation] x y
+      insert_buffer -buffer_cell $hold_cell -load_pins [get_pins $pin_name] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name holdfix
+      incr delay_cells
+    }
+    set misses {}
+    foreach pin_name [hold_misses $hold_margin] {
+      if {$pin_name ni $left} {
+        lappend misses $pin_name
+      }
+    }
+  }
+  set misses [concat $left $misses]
+  puts "hold: $delay_cells delay cells at endpoint pins, [llength $misses] endpoints still under the $hold_margin ps margin"
+}
+if {[llength $misses] > 0} {
+  puts "eco: hold repair keeps setup slack above $setup_guard ps"
+  repair_hold -hold_margin $hold_margin -setup_margin $setup_guard -max_buffer_percent 20 -warn_on_max_buffer_count
+}
 repair_timing -setup -setup_margin 0
 puts "hold: [write_new_cells $before $out/eco.hold_cells.txt] cells added"
 join_fences
@@ -120,6 +178,7 @@ detailed_route -output_drc $out/eco.drc.rpt \
   -bottom_routing_layer [dict get $settings min_layer] -top_routing_layer $max_layer -verbose 1
 check_supplies
 
-extract_for_timing eco
+extract_both eco
+reread_constraints
 report_stage_timing eco
 write_stage eco

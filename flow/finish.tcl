@@ -18,7 +18,9 @@ if {[regexp -nocase {violation|overlap|error} $placement_log]} {
 
 flow_hook finish_checks $out
 
-extract_for_timing finish
+source flow/extract_rc.tcl
+extract_both finish
+reread_constraints
 report_stage_timing finish
 write_stage finish
 write_verilog -remove_cells $fillers $out/$level.v

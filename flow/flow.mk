@@ -9,6 +9,8 @@ FLOW_THREADS ?= 4
 FLOW_CPUS ?=
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 PYTHON ?= python3
+# The routed stages time on wires extracted as sign-off extracts them (flow/extract.tcl)
+EXTRACT_COMMAND ?= openroad -no_splash -no_init -exit
 
 # The router's command line comes from the tool include (PNR, PNR_FLAGS)
 FLOW_RUN = $(if $(FLOW_CPUS),taskset -c $(FLOW_CPUS)) $(PNR) $(PNR_FLAGS)
@@ -29,8 +31,8 @@ flow_detail_place_inputs = flow/fences.tcl
 flow_clock_tree_inputs = flow/fences.tcl $(PNR_HOOKS)
 flow_global_route_inputs = flow/fences.tcl
 flow_detail_route_inputs = $(PNR_HOOKS)
-flow_eco_inputs = flow/fences.tcl flow/clock_lift.tcl
-flow_finish_inputs = $(PNR_HOOKS)
+flow_eco_inputs = flow/fences.tcl flow/clock_lift.tcl flow/extract_rc.tcl flow/extract.tcl
+flow_finish_inputs = $(PNR_HOOKS) flow/extract_rc.tcl flow/extract.tcl
 
 # Partitions that the top places as abstracts
 flow_noc_segment_partitions = noc_router noc_mem
@@ -59,7 +61,7 @@ $(FLOW_BUILD)/$(1)/$(2).odb: $(FLOW_BUILD)/$(1)/$(2).sum
 	SETTINGS=flow/$(1).cfg NETLIST=$(call flow_netlist,$(1)) SDC=$(call flow_sdc,$(1)) \
 	INPUT_DB=$(FLOW_BUILD)/$(1)/$(4).odb PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(FLOW_THREADS) \
 	$(if $(filter $(2),$(FLOW_TREE_STAGES)),CORNERS="SS FF") PNR_HOOKS=$(PNR_HOOKS) \
-	PYTHON=$(PYTHON) PYTHONDONTWRITEBYTECODE=1 \
+	PYTHON=$(PYTHON) PYTHONDONTWRITEBYTECODE=1 EXTRACT_COMMAND="$(EXTRACT_COMMAND)" \
 	$$(FLOW_RUN) flow/$(2).tcl > $(FLOW_BUILD)/$(1)/$(2).log 2>&1 \
 	  || { tail -30 $(FLOW_BUILD)/$(1)/$(2).log; rm -f $$@; exit 1; }
 	@grep -h -E '^(floorplan|macros|pins|fences|scan|clock|hold|route|worst slack|worst hold|tns|FLOW)' $(FLOW_BUILD)/$(1)/$(2).log || true

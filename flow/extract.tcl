@@ -1,9 +1,9 @@
-# Extraction of the ECO's layout in OpenROAD, as sign-off extracts it
+# Extraction of a routed layout in OpenROAD, as sign-off extracts it
 #
 # The layout tool's own extraction, with the same rules file, gave the routed top
 # a different capacitance on most nets than sign-off's (the median net 12% more,
-# clock nets from half to 1.25 times as much), and sign-off read a scan hop's hold
-# 7.8 ps worse than the ECO did. OpenROAD's extraction of the same DEF gives
+# clock nets from half to 1.25 times as much), and sign-off read hold up to 7.8 ps
+# worse than the layout tool did. OpenROAD's extraction of the same DEF gives
 # sign-off's figures net for net. Via resistances are the kit's, from the
 # platform's RC settings (in kilohms there), since the technology LEF has none.
 #
