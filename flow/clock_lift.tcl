@@ -155,13 +155,18 @@ proc lift_partitions {clock top_latest spread {dry 0}} {
 }
 
 # Clock nets whose routed slew at a load exceeds limit ps, each as {net loads x y
-# cell}: the loads over the limit, and a repeater of the driver's cell. Several
-# slow loads get it at their centre, which takes their branches off the long
-# wire; halfway to them, the repeater's own input was routed round the top edge
-# of router 0, whose abstract blocks M6 beside the channel, and read 106 ps. A
-# single slow load gets it beside the driver in the middle of the channel, where
-# its wire can start on a free track: beside the load, the wire still went round
-# router 2's top edge and read 88 ps (run 018), and from the channel's middle 27.
+# cell}: the loads over the limit, and a repeater of the driver's cell. The slow
+# loads are grouped by their side of the driver (north, south, east or west, by
+# the larger offset), and each side gets a repeater of its own: in run 021 one
+# net went 43 um south and 86 um north along a channel, the centre of its three
+# loads lay inside a block and moved back beside the driver, and the repeater
+# there drove the same wire at 112.6 ps. Several slow loads on one side get it at
+# their centre, which takes their branches off the long wire; halfway to them, the
+# repeater's own input was routed round the top edge of router 0, whose abstract
+# blocks M6 beside the channel, and read 106 ps. A single slow load gets it beside
+# the driver in the middle of the channel, where its wire can start on a free
+# track: beside the load, the wire still went round router 2's top edge and read
+# 88 ps (run 018), and from the channel's middle 27.
 proc channel_middle {x y} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set left ""
@@ -204,14 +209,13 @@ proc channel_middle {x y} {
 }
 proc repeat_candidates {limit} {
   set found {}
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ne "CLOCK"} {
       continue
     }
     set driver ""
-    set loads {}
-    set sum_x 0
-    set sum_y 0
+    set slow {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {[$iterm isOutputSignal]} {
@@ -224,25 +228,43 @@ proc repeat_candidates {limit} {
       }
       set slew [get_property $pin slew_max]
       if {$slew ne "" && $slew > $limit} {
-        lappend loads [get_full_name $pin]
         lassign [$inst getLocation] x y
-        incr sum_x $x
-        incr sum_y $y
+        lappend slow [list [get_full_name $pin] $x $y]
       }
     }
-    if {$driver eq "" || [llength $loads] == 0 || ![string match BUF* [[$driver getMaster] getName]]} {
+    if {$driver eq "" || [llength $slow] == 0 || ![string match BUF* [[$driver getMaster] getName]]} {
       continue
     }
-    lassign [$driver getLocation] x y
-    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-    if {[llength $loads] == 1} {
-      lassign [channel_middle [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] repeat_x repeat_y
-    } else {
-      set repeat_x [expr {$sum_x / [llength $loads] / double($dbu)}]
-      set repeat_y [expr {$sum_y / [llength $loads] / double($dbu)}]
+    lassign [$driver getLocation] driver_x driver_y
+    set sides [dict create]
+    foreach load $slow {
+      lassign $load name x y
+      set dx [expr {$x - $driver_x}]
+      set dy [expr {$y - $driver_y}]
+      if {abs($dy) >= abs($dx)} {
+        set side [expr {$dy >= 0 ? "north" : "south"}]
+      } else {
+        set side [expr {$dx >= 0 ? "east" : "west"}]
+      }
+      dict lappend sides $side $load
     }
-    lassign [outside_blocks $repeat_x $repeat_y] repeat_x repeat_y
-    lappend found [list [$net getName] $loads $repeat_x $repeat_y [[$driver getMaster] getName]]
+    foreach side [lsort [dict keys $sides]] {
+      set loads [dict get $sides $side]
+      if {[llength $loads] == 1} {
+        lassign [channel_middle [expr {$driver_x / double($dbu)}] [expr {$driver_y / double($dbu)}]] repeat_x repeat_y
+      } else {
+        set sum_x 0
+        set sum_y 0
+        foreach load $loads {
+          incr sum_x [lindex $load 1]
+          incr sum_y [lindex $load 2]
+        }
+        set repeat_x [expr {$sum_x / [llength $loads] / double($dbu)}]
+        set repeat_y [expr {$sum_y / [llength $loads] / double($dbu)}]
+      }
+      lassign [outside_blocks $repeat_x $repeat_y] repeat_x repeat_y
+      lappend found [list [$net getName] [lmap load $loads {lindex $load 0}] $repeat_x $repeat_y [[$driver getMaster] getName]]
+    }
   }
   return $found
 }
