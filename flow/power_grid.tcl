@@ -42,6 +42,65 @@ if {[dict exists $settings partitions]} {
     add_pdn_stripe -grid core -layer M5 -width [dict get $settings strap_width_m5] -pitch 1.2 -offset $offset \
       -number_of_straps 1 -starts_with $first
   }
+
+  # Channels between two partitions: their rails run only across the channel, and
+  # the core straps leave one strap of each net in it, up to 9.4 um of rail from
+  # the channel's far end. A clock buffer at such an end read the top's worst
+  # drop, 1.81% on VSS (run 021). Where a net's nearest core strap lies more than
+  # channel_strap_reach um from an end of a channel, a strap of that net goes
+  # channel_strap_inset um inside that end. pdngen starts the core straps with the
+  # ground net, at the offset, and the power net half a pitch after it.
+  set core_x [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] xMin]]
+  set reach [dict get $settings channel_strap_reach]
+  set inset [dict get $settings channel_strap_inset]
+  set spans {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend spans [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]]
+    }
+  }
+  set spans [lsort -real -index 0 $spans]
+  set strap_width [dict get $settings strap_width_m5]
+  for {set index 1} {$index < [llength $spans]} {incr index} {
+    set channel_left [lindex $spans [expr {$index - 1}] 1]
+    set channel_right [lindex $spans $index 0]
+    # Core straps in the channel, each net's as {x net}
+    set straps {}
+    foreach {net first} [list VSS [expr {$core_x + $pitch / 2}] VDD [expr {$core_x + $pitch}]] {
+      for {set x $first} {$x <= $channel_right} {set x [expr {$x + $pitch}]} {
+        if {$x >= $channel_left} {
+          lappend straps [list $x $net]
+        }
+      }
+    }
+    set added {}
+    foreach net {VSS VDD} {
+      set own [lmap strap $straps {expr {[lindex $strap 1] eq $net ? [lindex $strap 0] : [continue]}}]
+      foreach {end step} [list $channel_left 1 $channel_right -1] {
+        set distance 1e9
+        foreach x $own {
+          set distance [expr {min($distance, abs($x - $end))}]
+        }
+        if {$distance <= $reach} {
+          continue
+        }
+        # inset from the end, and a further 0.6 um inward while another strap
+        # stands within 0.6 um
+        set strap_x [expr {$step > 0 ? $end + $inset : $end - $inset - $strap_width}]
+        set taken [concat [lmap strap $straps {lindex $strap 0}] $added]
+        while {[llength [lmap x $taken {expr {abs($x - $strap_x) < 0.6 ? $x : [continue]}}]] > 0} {
+          set strap_x [expr {$strap_x + 0.6 * $step}]
+        }
+        lappend added $strap_x
+        add_pdn_stripe -grid core -layer M5 -width $strap_width -pitch 1.2 \
+          -offset [expr {$strap_x - $core_x}] -number_of_straps 1 -nets $net
+        puts [format "power: %s strap at %.3f um in the channel %.3f to %.3f, where the nearest was %.1f um from its end" \
+          $net $strap_x $channel_left $channel_right $distance]
+      }
+    }
+  }
+
   define_pdn_grid -macro -default -name partitions -halo [list $halo $halo] -grid_over_boundary
   add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
 } else {
