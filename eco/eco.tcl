@@ -11,7 +11,12 @@ free_partition_constants
 
 # Fill comes out before the edits and goes back in the finish stage
 remove_fillers
+# The port budgets count from the register that sign-off picks on these wires, as
+# in the targets and shift sessions: read before extraction, the top's reference
+# register sat 20 ps later, and the repair session read an input into the memory
+# partition's scan pins 20 ps short of sign-off (run 021)
 extract_both eco_start
+reread_constraints
 set start_summary [timing_summary]
 report_summary before $start_summary
 
@@ -63,6 +68,75 @@ if {[llength $partitions] > 0} {
 }
 set before_hold [cell_names]
 
+# A few endpoints under the margin each get a buffer of the regular threshold at
+# their own pin, one a round for up to four rounds, where their setup slack stays
+# hold_cell_delay ps (the buffer's delay at SS is under 20) over their clock's
+# start figure. On the router, repair_hold
+# added 1,151 cells for endpoints from +0.6 ps up, and its delay on the scan
+# inputs raised their setup time in the router's view from 48 to 125 ps, which
+# the top's paths into them could not give; an HB1 there still gave 107 ps (run
+# 021). The buffer gives a few ps at FF, which these endpoints lack, for a
+# fraction of a delay cell's setup. More endpoints, and those left, go to
+# repair_hold.
+set hold_pins_most 400
+set hold_cell_delay 20
+proc hold_pin_misses {margin} {
+  lmap path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
+    get_full_name [get_property $path endpoint]
+  }
+}
+set misses [hold_pin_misses $hold_margin]
+puts "eco: [llength $misses] endpoints under the $hold_margin ps hold margin"
+# After the buffers, repair_hold runs only for endpoints still under 0 ps: for
+# the one endpoint that four buffers left under 5 ps on the router it had added
+# some 1,000 cells and resized the scan inputs' port buffers (run 021)
+set repair_margin $hold_margin
+if {[llength $misses] > 0 && [llength $misses] <= $hold_pins_most} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set hold_cell BUFx2_ASAP7_75t_R
+  set delay_cells 0
+  set left {}
+  for {set round 1} {$round <= 4 && [llength $misses] > 0} {incr round} {
+    foreach pin_name $misses {
+      if {$pin_name in $left} {
+        continue
+      }
+      set setup_paths [find_timing_paths -path_delay max -to [get_pins $pin_name] -group_path_count 1]
+      set fits 0
+      if {[llength $setup_paths] == 0} {
+        set fits 1
+      } else {
+        set setup_path [lindex $setup_paths 0]
+        set clock [get_name [get_property $setup_path endpoint_clock]]
+        set floor [expr {[dict exists $start_summary $clock] ? max(0.0, [lindex [dict get $start_summary $clock] 0]) : 0.0}]
+        set fits [expr {[get_property $setup_path slack] >= $floor + $hold_cell_delay}]
+      }
+      if {!$fits} {
+        lappend left $pin_name
+        continue
+      }
+      # The load is held, which insert_buffer refuses, so it is let go for the
+      # insertion alone; the delay cell lands on the load's net side, not in it
+      set inst [[sta::sta_to_db_pin [get_pins $pin_name]] getInst]
+      set held [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      lassign [$inst getLocation] x y
+      insert_buffer -buffer_cell $hold_cell -load_pins [get_pins $pin_name] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name holdfix
+      $inst setDoNotTouch $held
+      incr delay_cells
+    }
+    set misses {}
+    foreach pin_name [hold_pin_misses $hold_margin] {
+      if {$pin_name ni $left} {
+        lappend misses $pin_name
+      }
+    }
+  }
+  puts "eco: $delay_cells delay cells at endpoint pins, [llength [concat $left $misses]] endpoints still under the $hold_margin ps margin"
+  set repair_margin 0.0
+}
+
 # Hold repair may spend setup slack only down to the best base worst slack of
 # the clocks that it repairs, so that no clock's worst slack falls below its
 # base figure. A clock whose hold meets the margin is left out, since its far
@@ -85,16 +159,16 @@ proc hold_guard {start_summary hold_margin} {
 }
 set last_guard none
 for {set pass 1} {$pass <= 2} {incr pass} {
-  set setup_guard [hold_guard $start_summary $hold_margin]
+  set setup_guard [hold_guard $start_summary $repair_margin]
   if {$setup_guard eq "none"} {
-    puts "eco: hold meets the $hold_margin ps margin on every clock, no hold repair"
+    puts "eco: hold meets the $repair_margin ps margin on every clock, no hold repair"
     break
   }
   if {$setup_guard eq $last_guard} {
     break
   }
   puts "eco: hold repair pass $pass keeps setup slack above $setup_guard ps"
-  repair_hold -hold_margin $hold_margin -setup_margin $setup_guard -max_buffer_percent 5
+  repair_hold -hold_margin $repair_margin -setup_margin $setup_guard -max_buffer_percent 5
   set last_guard $setup_guard
 }
 puts "hold: [write_new_cells $before_hold $out/eco.hold_cells.txt] cells added"
@@ -210,6 +284,7 @@ route_again $touched
 
 # Timing after the edits, against the base
 extract_both eco
+reread_constraints
 set end_summary [timing_summary]
 report_summary after $end_summary
 
@@ -223,7 +298,7 @@ report_summary after $end_summary
 for {set round 1} {$round <= 2} {incr round} {
   set misses [slew_misses]
   set hold_now [hold_worst]
-  if {$misses == 0 && $hold_now >= $hold_margin} {
+  if {$misses == 0 && $hold_now >= $repair_margin} {
     break
   }
   puts "eco: routed round $round: $misses slew or load misses, hold worst $hold_now ps"
@@ -233,11 +308,11 @@ for {set round 1} {$round <= 2} {incr round} {
   if {$misses > 0} {
     repair_design -slew_margin $slew_margin -cap_margin $slew_margin
   }
-  set setup_guard [hold_guard $start_summary $hold_margin]
+  set setup_guard [hold_guard $start_summary $repair_margin]
   if {$setup_guard ne "none"} {
     puts "eco: routed round $round: hold repair keeps setup slack above $setup_guard ps"
     set before_hold [cell_names]
-    repair_hold -hold_margin $hold_margin -setup_margin $setup_guard -max_buffer_percent 5
+    repair_hold -hold_margin $repair_margin -setup_margin $setup_guard -max_buffer_percent 5
     set handle [open $out/eco.hold_cells.txt a]
     set known [dict create]
     foreach name $before_hold {
@@ -255,6 +330,7 @@ for {set round 1} {$round <= 2} {incr round} {
   route_again [changed_nets $before_round]
   changed_nets $start $out/eco.changes.tsv
   extract_both eco
+  reread_constraints
   set end_summary [timing_summary]
   report_summary after $end_summary
 }
