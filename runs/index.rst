@@ -397,6 +397,15 @@ DRC the markers left after detailed routing, for the runs that reached them.
      -
      - 0
      - every level of both revisions SIGNOFF PASS on run 019's bases, the base with ``--release``; ECO figures are the stage's own, on sign-off's extraction (runs/020-eco-extraction)
+   * - 021
+     - router and top, both revisions; every level's ECO
+     - GDS after the router's memory output lost its credit time-out; base routed stage and ECO timed with the port budgets counted on sign-off's extraction; channel straps near each end
+     - +23.2 (router), +38.1 (top)
+     - 0
+     - +5.6 (router), +8.7 (top)
+     -
+     - 0
+     - every level of both revisions SIGNOFF PASS, the base with ``--release``; ECO figures are the stage's own on sign-off's extraction (runs/021-mem-credit)
 
 From run 006 on, slack and hold are the flow's own figures after the stage
 reached, with propagated clocks on its extraction. Run 007 is the first full pass;

@@ -9,107 +9,109 @@ SS, 0.63 V, 100 C, with 76 register-file macros.
 
 ![The segment after routing](doc/images/noc_segment_routed.png)
 
-*The segment after routing (run 019, drawn by flow/picture.tcl as `make pictures` runs it): routers 0 and
+*The segment after routing (run 021, drawn by flow/picture.tcl as `make pictures` runs it): routers 0 and
 1, the memory partition and the mirrored routers 2 and 3 in one row, with the
 top's logic and wires in the 11.9 um channels around them.
 doc/images/noc_router_routed.png and doc/images/noc_mem_routed.png show the
-partitions (run 019's router and run 013's memory partition, unchanged
-since), and doc/images/noc_segment_eco_routed.png the automotive top of run 020.*
+partitions (run 021's router and run 013's memory partition, unchanged
+since), and doc/images/noc_segment_eco_routed.png the automotive top of run 021.*
 
-**State: run 020 (runs/020-eco-extraction.rst, figures from the layouts of 2631627): every level of both revisions is SIGNOFF PASS, the base with `--release`, on run 019's base layouts and run 020's automotive ECO.** Release 1.0 (64bfdf7, tagged `v1.0`, run 013)
-had both revisions of every level signed off, and runs 016 to 018 repaired the
-fabric port's retired tags and the top's clock tree. Run 019 mended a fabric
-port that gave out a live tag again when `fab_rst_n` and `noc_rst_n` overlapped
-or came within a few cycles of each other, and laid out the router and both
-revisions of the top again. Run 020 made the automotive revision again: its ECO
-stage now times on sign-off's extraction (OpenROAD's, eco/extract.tcl), since the
-layout tool's own extraction had hidden a hold miss of -2.5 ps at the top and
-setup below the base's at the top and the memory partition, and it repairs slew
-and hold once more on the routed wires. The base layouts are run 019's.
+**State: run 021 (runs/021-mem-credit.rst, figures from the layouts of a332688): every level of both revisions is SIGNOFF PASS, the base with `--release`, except the automotive top, which misses its base's functional setup by 4.2 ps (Open).** Release 1.0 (64bfdf7, tagged `v1.0`, run 013)
+had both revisions of every level signed off, and runs 016 to 019 repaired the
+fabric port's retired tags and the top's clock tree. Run 020 made the
+automotive ECO time on sign-off's extraction. Run 021 mended a router whose
+memory output fenced itself by its credit time-out while the memory partition
+held its credits, through a controller reset or under full load, and never
+recovered; the router and both revisions of the top were laid out again, and the
+automotive revision of every level was made again.
 
 Base router, memory partition and top: SIGNOFF PASS with `--release`, 29, 29
-and 30 checks (setup +20.7, +23.8 and +12.5 ps; hold +5.9, +8.4 and +2.6 ps).
-Automotive router, memory partition and top: SIGNOFF PASS, 29, 29 and 30 checks,
-with `--record` (setup +23.4, +26.0 and +15.4 ps, each above its base; hold +7.8,
-+7.3 and +6.7 ps at 10 ps of uncertainty). The three ECO netlists are proved
-equivalent to the RTL. The segment bench's fences run now also cuts a write at a
-fenced memory-partition port, which no run had done: a merge that never gave up
-such a write passed every run in CI, and fails that run now. Our own checks pass
-on the automotive revision (`make checks-eco`, run 020) and on the base (run
-019), except the idle-power check and the top's own IR check, which could not run
-in either because the full-load run that they take their activity from fails
-(Open).
+and 30 checks (setup +23.4, +23.8 and +38.8 ps; hold +5.6, +8.4 and +8.7 ps).
+Automotive router and memory partition: SIGNOFF PASS, 29 checks each, with
+`--record` (setup +26.9 and +25.6 ps, each above its base; hold +4.5 and +5.0 ps
+at 10 ps of uncertainty). Automotive top: SIGNOFF FAIL, 29 of 30 checks, on the
+goal that its functional setup be no worse than the base's (+34.6 against
++38.8 ps; hold +3.7 ps), now a row of signoff/pending after three attempts
+(Open). The three ECO netlists are proved
+equivalent to the RTL. Our own checks pass on both revisions (`make checks`,
+`make checks-eco`, run 021), the idle-power check and the top's own IR check
+included, which take their activity from the full-load run that now passes,
+except the automotive top's setup against the base (the same miss). `make
+handoff` wrote the 72 views of both revisions from these layouts and read all
+twelve SDC files back with the same timing.
 
 The automotive revision is made by a scripted ECO on each level's routed base
-(eco/). Base figures below come from run 019's layouts (their sign-off runs of
-run 020 gave the same figures) where a row names 019, and otherwise from the run
-that a row names; doc/closure.rst is the closure note. RTL changes since the
-freeze at af29e28 each name their report: the router's gated configuration and
-input registers (the idle-power check), the top's controller port slice (the flat
-timing check) and the fabric adapter of runs 016, 017 and 019. Tools: see
-tools/README.rst for which tool runs each step. CI: `.ci/run` (`make test`), 12 of 12 steps in 11 minutes on a clean clone of 287ac66 (and of 2631627, the layouts' commit); the later commit changes this line alone.
+(eco/). Figures below come from run 021's layouts where a row names 021, and
+otherwise from the run that a row names; doc/closure.rst is the closure note.
+RTL changes since the freeze at af29e28 each name their report: the router's
+gated configuration and input registers (the idle-power check), the top's
+controller port slice (the flat timing check), the fabric adapter of runs 016,
+017 and 019, and the router's memory output of run 021 (the review runs
+`mem_credit_*`). Tools: see tools/README.rst for which tool runs each step. CI:
+`.ci/run` (`make test`), 12 of 12 steps in 13 minutes on a clean clone of a332688, the layouts' commit; the later commits change documents, records and sign-off configurations only.
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| `noc_clk` 1.0 GHz, setup at SS with 5% OCV and 30 ps uncertainty | no negative slack at sign-off | met at sign-off at every level, in both modes at every corner (36 items each): router +20.7 ps, memory partition +23.8 ps, top +12.5 ps | 019 |
-| `fab_clk` 500 MHz, `mc_clk` 800 MHz | as above | met at sign-off; flow figures: router `fab_clk` +124 ps, memory partition `mc_clk` +105 ps, top +524 and +110 ps | 019 |
-| `scan_en` in the shift mode, 4,000 ps budget | no negative slack | the shift mode's worst setup lies on `scan_en` paths: router +4,473 ps, memory partition +5,260 ps, top +2,339 ps at sign-off | 019 |
-| Hold at FF, 5 ps uncertainty | no negative slack | router +5.9 ps, memory partition +8.4 ps, top +2.6 ps at sign-off | 019 |
-| Router throughput | at least 3.96 flits per cycle | 3.999 | segment bench workload, 010 (router datapath unchanged since) |
-| Idle hop, link or memory input pin to output pin | at most 6 cycles | 5.00 | segment bench workload, 010 (as above) |
-| Utilization on the routed database | router at least 52%, memory partition at least 54% | 58.01% and 62.14% | utilization check, 019 |
-| Top channels | at most 12 um | 11.93 um at most (planned at 11.9 um) | utilization check, 019 |
-| Outline | router 157.464 x 128.000, memory partition 120.582 x 128.000, segment 821.838 x 151.800 um | as fixed at RTL freeze (sign-off goal `die_area_um2`) | 019 |
-| Routing layers | partitions M6, top M7 | as set; no marker after detailed routing at any level | 019 |
-| Port registers' clock arrival | within 50 ps of their mean (sign-off `clocks`) | top 39.5 ps at its worst corner | 019 |
-| Clock transition | 70 ps at every clock pin | at SS: router 50.2 ps, memory partition 58.9 ps, top 60.7 ps, none over | clock transition check, 019 (017: the top's west clock gate at 98.2 ps, unchecked) |
-| SLVT share | at most 28% at every level | 0.02%, 0.02% and 0.00% of cells | SLVT check, 019 |
-| Hold-cell area | under 10% of cell area | router 4.20%, memory partition 3.49%, top 7.51% | hold check, 019 |
-| Flat `noc_clk` skew over every register | 100 ps | 63.6 ps at SS, 47.9 ps at FF, over 44,025 registers | flat skew check, 019 (017: 110.7 ps) |
-| Flat timing of the whole segment, SS setup and FF hold, both modes | no negative slack | setup +20.8 ps, hold +2.5 ps; shift-mode setup +2,059.6 ps | flat timing check, 019 |
-| Idle against full-load standard-cell power | at most 15% | not measured in run 019: the check's full-load run fails (Open); run 018: router 7.37%, memory partition 12.22%, segment 13.33% | idle power check, 018 |
-| IR drop | 1.5% at each level | sign-off, worst rail: router 0.67%, memory partition 0.51%, top 1.21%; at exactly 1.2 mW per macro: router 1.37%, memory partition 0.89% (top not measured in 019 or 020, since its activity is the failing full-load run's; 1.22% in 018) | sign-off and IR check, 019 |
-| Cells | first estimate: router 22,000, memory partition 18,000, top 13,000, segment 119,000 | 37,288, 24,908 and 23,515 at synthesis; 50,927, 37,725 and 45,179 placed; the segment as placed 286,612 against 119,000 (doc/plan.rst, Partitioning, gives what the estimate left out) | 019 |
-| Macros | 76 | 76 | 019 |
-| Mutants | 26 of 30 caught, 14 of 20 in control logic | segment 26 of 30 and 19 of 20; router's own draw 27 of 30 and 18 of 20; memory partition's 29 of 30 and 16 of 20 | 019 |
-| Coverage over all bench runs | 90% of lines and of branches at every level | segment 99.5% and 99.3% (018), router 99.8% and 99.2%, memory partition 99.5% and 99.6% | 019 |
-| Gate-level runs | every bench run on the synthesized and the routed netlist | 24 of 24 at every level | 019 |
-| Scan | every chain shifts, at most 1,000 flops a chain | 13, 26 and 89 chains pass (longest 868, 538 and 903 flops) | scan shift simulation, 018 |
-| Reset | no control output unknown after reset | 14, 14 and 28 control outputs known | four-state reset simulation, 018 |
+| `noc_clk` 1.0 GHz, setup at SS with 5% OCV and 30 ps uncertainty | no negative slack at sign-off | met at sign-off at every level, in both modes at every corner (36 items each): router +23.4 ps, memory partition +23.8 ps, top +38.8 ps | 021 |
+| `fab_clk` 500 MHz, `mc_clk` 800 MHz | as above | met at sign-off; flow figures on sign-off's extraction: router `fab_clk` +175.4 ps, memory partition `mc_clk` +112.5 ps, top +483.7 and +113.3 ps | 021 |
+| `scan_en` in the shift mode, 4,000 ps budget | no negative slack | the shift mode's worst setup at sign-off: router +4,716 ps, memory partition +5,260 ps, top +2,471 ps | 021 |
+| Hold at FF, 5 ps uncertainty | no negative slack | router +5.6 ps, memory partition +8.4 ps, top +8.7 ps at sign-off | 021 |
+| Router throughput | at least 3.96 flits per cycle | 3.999 | segment bench workload, 021 (sign-off's `bench_router_flits_per_cycle`) |
+| Idle hop, link or memory input pin to output pin | at most 6 cycles | 5.00 | segment bench workload, 021 (sign-off's `bench_idle_hop_cycles`) |
+| Utilization on the routed database | router at least 52%, memory partition at least 54% | 57.79% and 62.14% | utilization check, 021 |
+| Top channels | at most 12 um | 11.93 um at most (planned at 11.9 um) | utilization check, 021 |
+| Outline | router 157.464 x 128.000, memory partition 120.582 x 128.000, segment 821.838 x 151.800 um | as fixed at RTL freeze (sign-off goal `die_area_um2`) | 021 |
+| Routing layers | partitions M6, top M7 | as set; no marker after detailed routing at any level | 021 |
+| Port registers' clock arrival | within 50 ps of their mean (sign-off `clocks`) | top 32.3 ps at its worst corner | 021 |
+| Clock transition | 70 ps at every clock pin | at SS: router 52.4 ps, memory partition 58.9 ps, top 66.0 ps, none over | clock transition check, 021 (017: the top's west clock gate at 98.2 ps, unchecked) |
+| SLVT share | at most 28% at every level | 0.00%, 0.02% and 0.00% of cells | SLVT check, 021 |
+| Hold-cell area | under 10% of cell area | router 3.81%, memory partition 3.49%, top 8.80% | hold check, 021 |
+| Flat `noc_clk` skew over every register | 100 ps | 65.0 ps at SS, 46.8 ps at FF, over 43,953 registers | flat skew check, 021 (017: 110.7 ps) |
+| Flat timing of the whole segment, SS setup and FF hold, both modes | no negative slack | setup +17.7 ps, hold +8.7 ps; shift-mode setup +2,283.9 ps | flat timing check, 021 |
+| Idle against full-load standard-cell power | at most 15% | router 7.52%, memory partition 12.23%, segment 13.52% | idle power check, 021 |
+| IR drop | 1.5% at each level | sign-off, worst rail: router 0.81%, memory partition 0.51%, top 1.03%; at exactly 1.2 mW per macro: router 1.27%, memory partition 0.89%, top 1.20% | sign-off and IR check, 021 |
+| Cells | first estimate: router 22,000, memory partition 18,000, top 13,000, segment 119,000 | 37,197, 24,908 and 23,515 at synthesis; 50,519, 37,725 and 46,275 placed; the segment as placed 286,076 against 119,000 (doc/plan.rst, Partitioning, gives what the estimate left out) | 021 |
+| Macros | 76 | 76 | 021 |
+| Mutants | 26 of 30 caught, 14 of 20 in control logic | segment 26 of 30 and 19 of 20; router's own draw 27 of 30 and 18 of 20; memory partition's 29 of 30 and 16 of 20 | 021 |
+| Coverage over all bench runs | 90% of lines and of branches at every level | segment 99.5% and 99.3%, router 99.8% and 99.2%, memory partition 99.5% and 99.6% | 021 |
+| Gate-level runs | every bench run on the synthesized and the routed netlist | 24 of 24 at every level | 021 |
+| Scan | every chain shifts, at most 1,000 flops a chain | 13, 26 and 89 chains pass (longest 869, 538 and 903 flops) | scan shift simulation, 021 |
+| Reset | no control output unknown after reset | 14, 14 and 28 control outputs known | four-state reset simulation, 021 |
 
 The router's bench is its own (tb/noc_router_tb.sv), at its pins; the memory
 partition and the top are judged by the segment testbench.
 
 ### Automotive revision
 
-The table gives what the automotive revision tightens or adds, as run 020
-signed it off whole on its ECO layouts (runs/020-eco-extraction.rst).
+The table gives what the automotive revision tightens or adds, as run 021
+signed it off whole on its ECO layouts (runs/021-mem-credit.rst).
 
 | Target | Limit | Measured | Check |
 |---|---|---|---|
-| Hold at FF, 10 ps uncertainty, both modes | no negative slack | router +7.8 ps, memory partition +7.3 ps, top +6.7 ps at sign-off | sign-off `slack` |
-| Signal transition | 90 ps at every corner | none over; worst at SS: router 85.6 ps, memory partition 88.1 ps, top 81.9 ps | sign-off `electrical` |
-| Setup at SS, each mode | no worse than the base's | functional: router +23.4 ps (base +20.7), memory partition +26.0 ps (+23.8), top +15.4 ps (+12.5); shift: router +4,691.7 ps (+4,472.8), memory partition +5,294.7 ps (+5,259.6), top +2,888.7 ps (+2,338.9) | sign-off goals `setup_slack_func_SS_ns`, `setup_slack_shift_SS_ns` |
-| Setup at SS, worst and total of each mode and clock | no worse than the base's | every clock of both modes at every level at or above the base's worst, no negative total; functional `noc_clk`: router +23.45 ps (base +20.75), memory partition +26.00 ps (+23.80), top +15.36 ps (+12.54) | own check `check-eco-setup` (`tool:` row) |
-| Frozen: clock tree, pins, outline, logic, ports, placement | unchanged against the routed base | unchanged at every level, placement excepting the one buffer that the router's repairs nudged | sign-off `frozen` |
-| Cells moved | at most 2% of each level's cells | router 1, memory partition 0, top 0 (goals 1,018, 754 and 903); no register or clock cell | sign-off goal `cells_moved`, own check `check-eco-moves` |
-| SLVT share | at most 28% | router 0.02%, memory partition 0.02%, top 0.00% | own check (`tool:` row) |
-| Hold-cell area | under 10% of cell area | router 4.87%, memory partition 5.63%, top 8.83% | own check (`tool:` row) |
-| Equivalence of the ECO netlists with the RTL | proved | proved at every level on run 020's ECO netlists, with scan enable at 0 | equivalence checker (`make equiv-eco-LEVEL`), sign-off `equiv` and `rtl` |
-| Flat timing and `noc_clk` skew across the ECO hierarchy | no negative slack, 100 ps | setup +18.2 ps, hold +7.5 ps, shift-mode setup +2,608.8 ps; skew 63.2 ps at SS (47.7 ps at FF) over 44,025 registers | own checks |
+| Hold at FF, 10 ps uncertainty, both modes | no negative slack | router +4.5 ps, memory partition +5.0 ps, top +3.7 ps at sign-off | sign-off `slack` |
+| Signal transition | 90 ps at every corner | none over; worst at SS: router 83.9 ps, memory partition 84.5 ps, top 81.1 ps | sign-off `electrical` |
+| Setup at SS, each mode | no worse than the base's | functional: router +26.9 ps (base +23.4), memory partition +25.6 ps (+23.8), **top +34.6 ps, under the base's +38.8 ps (Open)**; shift: router +4,772.8 ps (+4,715.9), memory partition +5,296.0 ps (+5,259.6), top +2,674.3 ps (+2,470.9) | sign-off goals `setup_slack_func_SS_ns`, `setup_slack_shift_SS_ns` |
+| Setup at SS, worst and total of each mode and clock | no worse than the base's | every clock of both modes at or above the base's worst, no negative total, at the router and the memory partition; at the top `noc_clk` functional +34.65 ps against +38.81 ps fails, every other clock passes | own check `check-eco-setup` (`tool:` row) |
+| Frozen: clock tree, pins, outline, logic, ports, placement | unchanged against the routed base | unchanged at every level, placement excepting the cells that the repairs nudged (one at the router, two at the top) | sign-off `frozen` |
+| Cells moved | at most 2% of each level's cells | router 1, memory partition 0, top 2 (goals 1,010, 754 and 925); no register or clock cell | sign-off goal `cells_moved`, own check `check-eco-moves` |
+| SLVT share | at most 28% | router 0.00%, memory partition 0.02%, top 0.01% | own check (`tool:` row) |
+| Hold-cell area | under 10% of cell area | router 3.90%, memory partition 3.50%, top 8.79% | own check (`tool:` row) |
+| Equivalence of the ECO netlists with the RTL | proved | proved at every level on run 021's ECO netlists, with scan enable at 0 | equivalence checker (`make equiv-eco-LEVEL`), sign-off `equiv` and `rtl` |
+| Flat timing and `noc_clk` skew across the ECO hierarchy | no negative slack, 100 ps | setup +17.7 ps, hold +3.7 ps, shift-mode setup +2,517.6 ps; skew 65.0 ps at SS (46.9 ps at FF) over 43,953 registers | own checks |
 | Scan and reset of the ECO netlists | every chain shifts; no control output unknown after reset | 13, 26 and 89 chains shift (longest 869, 538 and 903); 14, 14 and 28 control outputs known | own checks, the base's simulations on the ECO netlists |
-| Clock transition | 70 ps at every clock pin | router 50.3 ps, memory partition 59.2 ps, top 60.7 ps at SS | own check |
-| Idle power | at most 15% | not measured in run 020: the check's full-load run fails (Open); run 018: router 7.35%, memory partition 12.20%, segment 13.31% | own check |
-| IR drop | 1.5% at each level | sign-off `ir` (worst rail): router 0.67%, memory partition 0.52%, top 1.21%; own check at exactly 1.2 mW per macro: router 1.37%, memory partition 0.90%, top not measured (its activity is the full-load run's) | sign-off, own check |
+| Clock transition | 70 ps at every clock pin | router 52.6 ps, memory partition 58.9 ps, top 66.0 ps at SS | own check |
+| Idle power | at most 15% | router 7.51%, memory partition 12.23%, segment 13.51% | own check |
+| IR drop | 1.5% at each level | sign-off `ir` (worst rail): router 0.81%, memory partition 0.51%, top 1.03%; own check at exactly 1.2 mW per macro: router 1.27%, memory partition 0.89%, top 1.20% | sign-off, own check |
 
-In run 020 the ECO added 5,271 cells (867 in the router, 2,835 in the memory
-partition and 1,569 at the top), nearly all delay cells, besides buffers and
-resized drivers for slew and threshold swaps. Sign-off's extraction showed the
-top's scan hops and fabric slice inputs within its 3 ps hold margin, which the
-layout tool's had not. Low-threshold swaps hold each clock's worst path at the
-base's figure, and where they fall short the super-low twins, in both modes.
+In run 021 the ECO added 122 cells (84 in the router, 15 in the memory
+partition and 23 at the top): a regular-threshold buffer at each endpoint pin
+whose hold lay under the margin, besides buffers and resized drivers for slew
+and threshold swaps. The automotive top's functional setup misses the base's
+by 4.2 ps on its scan inputs into router 3, whose automotive view asks 7.8 ps
+more setup at its scan pins (Open). Flat timing of the same layouts reads
++17.7 ps in both revisions.
 
 ## Closed and open
 
@@ -286,7 +288,7 @@ level and run 019's bases:
   top (+9.8 against +12.5 ps) and the memory partition (+22.9 against
   +23.8 ps). Its three sessions now write the layout as a DEF and time on
   OpenROAD's extraction of it, with the kit's via resistances as sign-off sets
-  them (eco/extract.tcl; tools/README.rst says why this step leaves the layout
+  them (now flow/extract.tcl; tools/README.rst says why this step leaves the layout
   tool).
 - After routing, the ECO repairs slew and then hold once more where the routed
   wires still miss, at most twice; on sign-off's extraction the memory
@@ -304,26 +306,51 @@ level and run 019's bases:
   close_port`) had passed every run in CI; it fails the fences run now, in
   sign-off's bench too.
 
+Closed in run 021 (runs/021-mem-credit.rst), on new layouts of the router and
+both revisions of the top, new ECO layouts of every level and the memory
+partition's unchanged base layout:
+
+- A router's memory output no longer times out: the credit time-out belongs to
+  the outer and inner link outputs alone, and the memory output waits for the
+  memory partition's credits for as long as the partition holds them, through a
+  controller reset or under full load. Before, with `CREDIT_TIMEOUT` set, it
+  fenced itself and stayed fenced, since a controller reset does not take the
+  partition's `up` down, so its router's fabric port and link inputs never
+  reached the memory again. The review runs `mem_credit_mc_reset` and
+  `mem_credit_fullload` (each also with four VCs, in CI) and the router bench's
+  `fences` run failed on the RTL before and pass. The full-load run passes, so
+  the idle-power check of both revisions and the top's own IR check run again.
+- The base flow's routed eco stage times on sign-off's extraction with the port
+  budgets counted on it, and mends a few hold misses by a delay cell at each pin
+  before it falls back to repair_hold: the first router of this run had passed
+  its layout at +6.4 ps of hold and failed sign-off at -0.2 ps.
+- Each channel between partitions gets a supply strap near each end where a net
+  had none within 4 um; a clock buffer 9.4 um of rail from its VSS strap had
+  read 1.81% of drop at sign-off. Slow clock loads on both sides of their driver
+  get a repeater each.
+- The automotive ECO counts the port budgets on its extraction in the repair
+  session too, and mends hold by a buffer at each pin before repair_hold, which
+  had put 75 ps of setup time on the router's scan inputs in its view.
+
 Open:
 
-- The idle-power check (both revisions) and the top's own IR check cannot run:
-  they take activity from the full-load run, which fails. When the traffic
-  starts 5,150 `noc_clk` cycles after power-on, fab0's third write is answered
-  SLVERR before the memory partition takes it, and the run stops at its
-  watchdog. The same happens with run 018's adapter, and with the traffic 1,000
-  cycles later the run passes. The cause is not found. The sign-off bench's runs
-  and the workload pass, and sign-off's own drop analysis passes at every level.
-- `make handoff` was not run on run 019's or run 020's layouts; the views in
-  build/ are run 018's.
-
+- The automotive top's functional setup at SS is +34.6 ps, under the base's
+  +38.8 ps, below which the automotive revision may not fall (sign-off
+  goal `setup_slack_func_SS_ns` fails; own check `check-eco-setup-noc_segment`
+  fails). The worst paths run from the top's scan inputs into router 3's scan
+  pins, where the automotive router's view asks 96.0 ps of setup against the
+  base router's 88.2 ps, for the buffers that mend those inputs' hold at 10 ps
+  of uncertainty; the top's own buffers on them are already of low and
+  super-low threshold. Three attempts in run 021 read +4.5, +12.8 and +34.6 ps
+  (repair_hold in the router, then a delay cell at each pin, then a regular
+  buffer at each pin and no repair_hold). The miss stands in signoff/pending
+  with this reason; the whole run before that row was added failed on it alone.
+  Flat timing of the same layouts reads +17.7 ps in both revisions.
 - Three targets of the automotive revision have no figure in the sign-off
-  command (version 1.6d, tried again in run 018), so they stand in `tool:` rows
+  command (version 1.6d, tried again in run 021), so they stand in `tool:` rows
   of signoff/pending at each level and rest on own checks: the worst and total
   setup of each clock (the command gives each mode's worst over all clocks), the
   SLVT share and the hold-cell area.
-- Hold is low but met at FF at sign-off on the base top (+2.6 ps), where the
-  base flow, on the layout tool's extraction, read +10.4 ps. The base flow keeps
-  that extraction; only the ECO times on sign-off's.
 - The router's three memory-input macros stand upright, and the planned early
   clock tap of the macros is not built (run 006).
 - The top's own cells still idle at about half their full-load power.
@@ -344,7 +371,7 @@ Known weaknesses, found by the bench's own probes or by reasoning:
 - The top's Liberty views in the hand-off are not compared with a flat timing
   of the top, and the timing model leaves out exceptions given with
   `-through` or `-to`.
-- Four mutants survive in the segment's draw: a round-robin term at router 1's
+- Four mutants survive in the segment's draw in run 021: a round-robin term at router 1's
   outer output that matters only for a route that turns a packet back out of
   the port it came in on, a bit of a fabric port's drain step counter at reset,
   a write-buffer clock-gate enable stuck at 1, which changes power alone, and
@@ -358,12 +385,16 @@ Known weaknesses, found by the bench's own probes or by reasoning:
   runs without it, so sign-off still counts a survivor. The run does not check
   that the held read itself was answered SLVERR, since the bench's fabric master
   is reset with the port.
-- The router's own draw leaves three of 30 and one of 20 in control logic: the
-  fabric port's clock enable held on (it changes `flit` only while `valid` is
-  low), `rx_read` loaded every cycle (read only after a valid flit), a changed
-  term of `write_open` on a write's turn, and a read that waits for two free
-  slots. The read's wait changes only the port's throughput. The `write_open`
-  mutant (survivor 18, new in run 016) lets `write_turn` clear in any cycle
+- The router's own draw in run 021 leaves three of 30 and two of 20 in control
+  logic (one more of the 20 was proved equivalent). Of the 30: the fabric port's
+  clock enable held on (it changes `flit` only while `valid` is low), `rx_read`
+  loaded every cycle (read only after a valid flit), and a changed term of
+  `write_open` on a write's turn (survivor 18). Of the 20: a read that waits for
+  two free slots, which changes only the port's throughput, and the fabric
+  packet time-out no longer giving way to a tail that arrives in the same cycle
+  (survivor 95, `!tail_in` held at 1). No run puts a response's tail in the very
+  cycle that the oldest slot's time-out fires; that mutant was read from the RTL
+  and has no test. The `write_open` mutant lets `write_turn` clear in any cycle
   without a write beat, where the design clears it only while no write is open;
   the two differ only while a write is open between its beats, when no read can
   go (`read_want` needs `!write_open`) and `write_turn` is read by nothing else,
@@ -373,10 +404,15 @@ Known weaknesses, found by the bench's own probes or by reasoning:
   seeds, so against a fault on one tag slot it is probabilistic. It needs the
   adapter to step over doubly retired tags to come round three times within the
   drain time, and covers reads at one router position and `FAB_TIMEOUT` 16.
-- In the memory partition's own draw, two of 30 and four of 20 in control logic
-  survive; each changes only how long a crossing restart takes, a credit that a
-  router ignores while its `up` is low, or a busy flag that another term
-  covers, none of which shows at the segment's pins.
+- In the memory partition's own draw in run 021, one of 30 and four of 20 in
+  control logic survive (two of the 30 and two of the 20 were proved equivalent,
+  three of the 20 set aside). Sign-off names them: a constant bit inverted in
+  `cross_next`'s `other == CROSS_CLEAR`, `mc_dwell[1]` stuck at 1, bit 0 of a
+  receiver's `popped` reset value inverted, `neighbour_was_up` inverted in port
+  1's receiver, and `mc_cmd_ready` held at 0 in the controller port's command
+  take. The last takes a command only while the port's command register is
+  empty, one cycle more a command, and no run measures that port's rate; the
+  other four were not analysed in run 021 and have no test of their own.
 - The reference model matches controller commands to requests by line and
   order, with rules that let two sources' requests for one line swap their
   answers, and that let a command revive a request taken as lost when another
@@ -440,7 +476,7 @@ protocol models, the Debian package `rumur`.
 | `make model` | the Murphi models of the link and tag protocols (outside CI) |
 | `make function-review` | the review runs of tb/review.mk in the four-state simulator, or with `REVIEW_SIMULATOR=verilator` (outside CI); fails when any run fails |
 | `make function-review-bad` | each check that the review runs added, on its bad input in tests/cases/, where it must fail |
-| `make function-regress` | the seeds at which the random and resets runs once failed, each a run of its own, the fifteen retired-tag runs and the four-VC run `four_vcs` (in CI, in the sign-off's simulator) |
+| `make function-regress` | the seeds at which the random and resets runs once failed, each a run of its own, the fifteen retired-tag runs, the four-VC run `four_vcs` and the four memory-credit runs (in CI, in the sign-off's simulator) |
 | `make random-sweep`, `make resets-sweep` | the random run over seeds 1 to 1,000 and the resets run over seeds 1 to 200 in the sign-off's simulator (outside CI) |
 | `make eco-margin-noc_router` (and the other levels) | the nets over 90 ps of slew at SS and the hold endpoints under 5 ps at FF on the signed-off layout, the margin for the ECO revision |
 | `make power-breakdown` | idle and full-load power of each level by clock and by part, as a table |
@@ -497,10 +533,18 @@ answers arrive among new reads; `retire_tag_wrap`, where a tag cut by
 within the drain time; `retire_overlap_fab_first`, `retire_overlap_noc_first`,
 `retire_after_noc_release`, `retire_at_noc_release` and `retire_together`, where
 a tag retired by a time-out must stay out of use for the drain time through
-resets of both sides that overlap, touch within a cycle or come together; and `four_vcs`, built with
+resets of both sides that overlap, touch within a cycle or come together; `four_vcs`, built with
 `NOC_NUM_VCS=4`, which sends on every VC from both neighbours, holds a
 neighbour's credits, and checks the request and response VCs of the memory
-partition and the fabric ports.
+partition and the fabric ports; and `mem_credit_mc_reset` and
+`mem_credit_fullload`, each also in the four-VC build (`_4vc`), where the
+memory partition holds the routers' memory credits for longer than
+`CREDIT_TIMEOUT`: through a controller reset of 2,281 `mc_clk` cycles with
+`CREDIT_TIMEOUT` 17 on routers 0 and 3, and under full load, started twelve
+times, with `CREDIT_TIMEOUT` 1 on all four. Every request that the partition
+takes after the reset must be answered OKAY and every port must drain. The
+router bench's `fences` run holds the memory output's credits for ten times a
+time-out of 2 and asks for every packet in full.
 
 Two more runs serve the idle-power check and are not among the sign-off's:
 `idle` (configured, clocks running, no traffic) and `fullload` (both transit
