@@ -297,7 +297,7 @@ level and run 019's bases:
   (6,633.5 to 8,633.5 ns) and the new layouts' figures.
 - Every level of both revisions is signed off whole on these layouts, the ECO
   netlists are proved equivalent, and `make checks-eco` passes except the
-  idle-power and the top's IR checks, which could not run (below).
+  idle-power and the top's IR checks, which could not run until run 021.
 - The segment bench's fences run ends with a write from the west whose head
   reaches the memory partition's merge while the rest is held back; the port is
   fenced so that the rest is dropped, and once the fence is lifted the same VC's
