@@ -48,7 +48,7 @@ gated configuration and input registers (the idle-power check), the top's
 controller port slice (the flat timing check), the fabric adapter of runs 016,
 017 and 019, and the router's memory output of run 021 (the review runs
 `mem_credit_*`). Tools: see tools/README.rst for which tool runs each step. CI:
-`.ci/run` (`make test`), 12 of 12 steps in 13 minutes on a clean clone of a332688, the layouts' commit; the later commits change documents, records and sign-off configurations only.
+`.ci/run` (`make test`), 12 of 12 steps in 13 minutes on clean clones of a332688 (the layouts' commit) and of c8e7a49; the later commits change the README alone.
 
 ## Targets
 
